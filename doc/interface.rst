@@ -1,0 +1,242 @@
+Zaratite-DET interface specification
+====================================
+
+The detector node receives one frame per resource block (RB) on the ingress
+link, returns one frame of detected symbols per RB on the egress link, and
+is controlled through a register port on its own clock. This document gives
+what is seen at the ports and registers, in enough detail to verify from.
+
+Ports
+-----
+
+=================  =====  ======  =========================================================
+port               dir    width   function
+=================  =====  ======  =========================================================
+``core_clk``       in     1       compute clock, 1.0 GHz
+``core_rst_n``     in     1       compute reset, active low, asynchronous assertion
+``cfg_clk``        in     1       register port clock, 100 MHz, asynchronous to core_clk
+``cfg_rst_n``      in     1       register port reset, active low, asynchronous assertion
+``in_data``        in     64      ingress beat
+``in_first``       in     1       first beat of a frame (the header)
+``in_last``        in     1       last beat of a frame
+``in_valid``       in     1       beat offered
+``in_ready``       out    1       beat accepted when ``in_valid`` and ``in_ready`` are 1
+``out_data``       out    64      egress beat
+``out_first``      out    1       first beat of a frame (the header)
+``out_last``       out    1       last beat of a frame
+``out_valid``      out    1       beat offered
+``out_ready``      in     1       beat taken when ``out_valid`` and ``out_ready`` are 1
+``reg_req``        in     1       register request
+``reg_write``      in     1       1 for a write
+``reg_addr``       in     4       word address
+``reg_wdata``      in     32      write data
+``reg_rdata``      out    32      read data, valid while ``reg_ack`` is 1
+``reg_ack``        out    1       register acknowledge
+``scan_en``        in     1       scan shift enable
+``test_mode``      in     1       resets bypass their synchronizers
+``scan_in``        in     17      scan chain inputs (16 on core_clk, bit 16 on cfg_clk)
+``scan_out``       out    17      scan chain outputs
+=================  =====  ======  =========================================================
+
+The link ports are sampled and driven on the rising edge of ``core_clk``, the
+register port on the rising edge of ``cfg_clk``. In functional operation
+``scan_en`` and ``test_mode`` are 0.
+
+Links
+-----
+
+A transfer happens at a rising edge of ``core_clk`` where valid and ready
+are both 1. An offered egress beat stays unchanged until it is taken. The
+ingress may take several cycles to raise ``in_ready``, and the sender may
+drop ``in_valid`` between beats.
+
+Ingress frame
+~~~~~~~~~~~~~
+
+An ingress frame has 81 beats. ``in_first`` is 1 on beat 0 only and
+``in_last`` on beat 80 only.
+
+=========  ==============================================================
+beats      content
+=========  ==============================================================
+0          header
+1 .. 32    ``G^T``: word ``i`` (column ``i`` of ``G``) in beats ``4i+1`` to ``4i+4``
+33 .. 80   ``y_0`` to ``y_11``: vector ``j`` in beats ``4j+33`` to ``4j+36``
+=========  ==============================================================
+
+Beat ``b`` of a word carries its elements ``2b`` and ``2b+1``, each as
+``{imaginary, real}`` with the real part in the low 16 bits.
+
+Ingress header:
+
+=========  ==================================================
+bits       field
+=========  ==================================================
+63:56      code, ``8'hC3``
+55:16      reserved, 0
+15:8       tag, returned in the egress header
+7:0        Gram exponent ``e``, signed, -127 to 127
+=========  ==================================================
+
+A header is bad if the code differs, a reserved bit is 1, or ``e`` is -128.
+
+Egress frame
+~~~~~~~~~~~~
+
+An egress frame has 49 beats: the header, then ``s_0`` to ``s_11`` in beats
+``4j+1`` to ``4j+4``, elements as above. ``out_first`` is 1 on the header
+and ``out_last`` on beat 48.
+
+=========  ==================================================
+bits       field
+=========  ==================================================
+63:56      code, ``8'h3C``
+55:16      0
+15:8       tag of the ingress frame
+7:0        output exponent ``-e``
+=========  ==================================================
+
+Egress frames leave in the order in which their ingress frames were
+accepted.
+
+Framing errors and resynchronisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress is either *waiting* for a header or *inside* a frame.
+
+* While waiting, a beat with ``in_first`` at 1 starts a frame. A beat with
+  ``in_first`` at 0 is discarded and sets ``beat_drop``.
+* Inside a frame, ``in_last`` before beat 80 (a short frame), beat 80
+  without ``in_last`` (a long frame) or a bad header makes the frame bad.
+  A beat with ``in_first`` at 1 inside a frame ends the current frame as
+  short and starts a new frame with that beat.
+* A bad frame is discarded, sets ``frame_error``, and the ingress discards
+  beats until the next beat with ``in_first`` at 1, which it takes as a
+  header. A long frame's beat 80 is discarded with the rest.
+* After a reset of ``core_rst_n`` the ingress is waiting.
+
+A good frame is never lost to the resynchronisation: a header that follows
+a bad or interrupted frame starts a frame at once.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``in_ready`` is 0 while
+
+* ``core_rst_n`` is asserted or its synchronizer has not released,
+* no run is active, or the run has accepted all its frames,
+* the ingress waits for a header and the buffer that the next frame would
+  fill is still in use,
+* the Gram part of a frame is complete and the seed is still working on
+  the previous frame,
+* a Gram or matched-filter word waits for a free edge on its SRAM and the
+  next word is complete.
+
+Discarded beats are taken at full rate while a run is active.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``:
+
+1. the master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``,
+2. the node performs the access and raises ``reg_ack``, with ``reg_rdata``
+   valid for a read,
+3. the master lowers ``reg_req``,
+4. the node lowers ``reg_ack``. A new request may follow.
+
+The master holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from step 1 to
+step 3. An access crosses to core_clk and back, and takes up to 8 cfg_clk
+cycles.
+
+Registers
+~~~~~~~~~
+
+All registers are in the core_clk domain.
+
+=======  ============  ======  ====================================================================
+addr     name          access  content
+=======  ============  ======  ====================================================================
+0x0      CTRL          W       bit 0 START, bit 1 CLEAR; reads 0
+0x1      RB_COUNT      R/W     bits 15:0, RBs in the next run
+0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
+0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
+0x4      STATUS        R/W1C   see below
+0x5      ID            R       ``0x5A0D_00NN``, ``NN`` = NUM_TILES
+other    -             -       reads 0, writes ignored
+=======  ============  ======  ====================================================================
+
+STATUS bits (W1C: writing 1 clears a sticky bit):
+
+=====  ================  ==========================================================
+bit    name              meaning
+=====  ================  ==========================================================
+0      ``busy``          a run is active (read only)
+1      ``done``          the last run has sent all its frames (read only)
+2      ``frame_error``   sticky: a frame was discarded (short, long, bad header)
+3      ``beat_drop``     sticky: a beat was discarded while waiting for a header
+4      ``start_ignored`` sticky: START was written while busy
+5      ``seed_sat``      sticky: a seed reciprocal saturated
+=====  ================  ==========================================================
+
+Writing START with ``busy`` at 0 latches RB_COUNT for the run, clears RB_DONE
+and SAT_COUNT, sets ``busy`` and clears ``done``. The run accepts exactly
+that many good frames and ends when as many egress frames have been sent:
+``busy`` then falls and ``done`` rises. A run with RB_COUNT 0 ends at once.
+CLEAR clears the four sticky bits. START and CLEAR in one write act as
+CLEAR, then START.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* START while busy is ignored and sets ``start_ignored``; the run goes on.
+* A write of RB_COUNT during a run changes the register at once, as a read
+  shows, but not the running count; the next START latches it.
+* A read of SAT_COUNT or RB_DONE during a run returns the value at one edge
+  of core_clk during the access; the two are not read together.
+* A write of 1 to a STATUS bit at the edge where the same bit is set again
+  leaves it set.
+* Ingress writes, seed writes, egress reads and the compute schedule share
+  the SRAMs by the fixed rule in the specification's SRAM port use; their
+  order never changes a result.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. No port accepts or offers a transfer while
+the logic behind it is in reset: ``in_ready``, ``out_valid`` and ``reg_ack``
+are gated by the synchronizer outputs and fall in the same instant as the
+reset input, not at the next clock edge.
+
+``core_rst_n`` alone
+  clears the whole compute domain: the run (``busy`` 0, ``done`` 0), all
+  registers, the buffers and any partial ingress or egress frame. SRAM
+  contents are kept but are treated as empty. A partly sent egress frame is
+  cut off, so the receiver sees a frame without ``out_last`` and must wait
+  for ``out_first``. A register access that is pending, or that arrives while
+  the core is in reset, is held without ``reg_ack`` and is performed once
+  both domains are out of reset, if ``reg_req`` is still 1. An access that had
+  been performed and then lost its acknowledge to the reset is performed
+  again, so a write can take effect twice; START is then issued again to a
+  core whose run the reset had ended.
+
+``cfg_rst_n`` alone
+  clears the register port and both halves of the register crossing. The
+  compute domain goes on with its run. A pending access is abandoned; its
+  write has taken effect or not, and the master must not rely on either.
+
+both together
+  clear everything. A port is usable from the first edge after its own
+  synchronizer and the crossing synchronizer have released.
+
+Minimum reset length: ``core_rst_n`` low for 16 core_clk cycles and
+``cfg_rst_n`` low for 4 cfg_clk cycles, with both clocks running. The core
+length covers the synchronizer (2 cycles), the pipelined tile reset (2) and
+the crossing synchronizer on cfg_clk, which asserts at once and releases 2
+cfg_clk edges after the reset.
+
+First access after a reset: the ingress takes a header in the first cycle
+in which ``in_ready`` is 1, and a register request raised in the first
+cfg_clk cycle after release is acknowledged normally.

@@ -1,0 +1,10 @@
+// One 64x256 single-port SRAM macro.
+module det_sram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata            // valid in the cycle after a read
+);
+endmodule

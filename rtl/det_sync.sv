@@ -1,0 +1,8 @@
+// Two-stage synchronizer for one level signal.
+module det_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+endmodule
