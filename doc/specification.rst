@@ -8,7 +8,7 @@ placed 16 times, and a top level, ``det_node``, that holds the five SRAMs,
 the operand broadcast, the result collector and the control. All logic runs
 on ``core_clk`` at 1.0 GHz except the register port, which runs on
 ``cfg_clk`` at 100 MHz. The ports, frames and registers are specified in the
-interface specification (doc/interface.rst), which this document relies on.
+interface specification, which this document relies on.
 
 Arithmetic
 ----------
@@ -311,7 +311,7 @@ the spine. Quadrant ``c`` (the south and north halves of each column) holds
 column group ``c``. The south end holds the five SRAMs, the roots and the
 control. The ingress link is on the west edge near the south end, the
 egress on the east edge, and the register port on the south edge. The
-outlines are derived in the floorplan notes (doc/floorplan.rst).
+outlines are derived in the floorplan notes.
 
 Clocking and reset
 ------------------

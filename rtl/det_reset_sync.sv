@@ -5,4 +5,17 @@ module det_reset_sync (
   input  logic test_mode,               // pass rst_in_n straight through
   output logic rst_out_n
 );
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+
 endmodule
