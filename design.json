@@ -1,0 +1,48 @@
+{
+  "top": "det_node",
+  "files": [
+    "rtl/det_pkg.sv",
+    "rtl/det_clock_gate.sv",
+    "rtl/det_sync.sv",
+    "rtl/det_reset_sync.sv",
+    "rtl/det_sram.sv",
+    "rtl/det_round_sat.sv",
+    "rtl/det_held_row.sv",
+    "rtl/det_mac_lane.sv",
+    "rtl/det_tile.sv",
+    "rtl/det_row_store.sv",
+    "rtl/det_bc_station.sv",
+    "rtl/det_broadcast.sv",
+    "rtl/det_col_station.sv",
+    "rtl/det_collector.sv",
+    "rtl/det_sequencer.sv",
+    "rtl/det_ingress.sv",
+    "rtl/det_egress.sv",
+    "rtl/det_seed.sv",
+    "rtl/det_regs.sv",
+    "rtl/det_reg_bridge.sv",
+    "rtl/det_node.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "det_node_tb",
+    "files": ["tb/det_node_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/det_model.py",
+  "macros": ["fakeram7_64x256", "det_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/det_node/config.mk", "sdc": ["constraints/det_node_func.sdc", "constraints/det_node_scan.sdc"]},
+  "goal": {"figure": "bench_rb_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,49 @@
+include = "signoff/det_node.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/det_node/synth.v"
+def = "build/det_node/final.def"
+gds = "build/det_node/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/det_node_func.sdc", "constraints/det_node_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/det_node_shift.sdc", "constraints/det_node_scan.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/det_sram_trace_pkg.sv", "tb/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "det_tile"
+lef = "build/det_tile/det_tile.lef"
+gds = "build/det_tile/final.gds"
+lib = { slow = "build/det_tile/det_tile_ss.lib", typical = "build/det_tile/det_tile_tt.lib", fast = "build/det_tile/det_tile_ff.lib" }
+report = "build/signoff/det_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.*"]
+reason = "four-phase request and acknowledge levels of the register port crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.*"]
+reason = "register address, write data and read data held stable while the synchronized request or acknowledge is up"
