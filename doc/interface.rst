@@ -102,7 +102,8 @@ accepted.
 Framing errors and resynchronisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress is either *waiting* for a header or *inside* a frame.
+The ingress is *waiting* for a header, *inside* a frame, or *discarding*
+the rest of a bad frame.
 
 * While waiting, a beat with ``in_first`` at 1 starts a frame. A beat with
   ``in_first`` at 0 is discarded and sets ``beat_drop``.
@@ -110,10 +111,12 @@ The ingress is either *waiting* for a header or *inside* a frame.
   without ``in_last`` (a long frame) or a bad header makes the frame bad.
   A beat with ``in_first`` at 1 inside a frame ends the current frame as
   short and starts a new frame with that beat.
-* A bad frame is discarded, sets ``frame_error``, and the ingress discards
-  beats until the next beat with ``in_first`` at 1, which it takes as a
-  header. A long frame's beat 80 is discarded with the rest.
-* After a reset of ``core_rst_n`` the ingress is waiting.
+* A bad frame is discarded and sets ``frame_error``. The ingress then
+  discards beats until the next beat with ``in_first`` at 1, which it takes
+  as a header. Beats discarded in this way do not set ``beat_drop``. A long
+  frame's beat 80 is discarded with the rest.
+* After a reset of ``core_rst_n``, and after the last beat of a good frame,
+  the ingress is waiting.
 
 A good frame is never lost to the resynchronisation: a header that follows
 a bad or interrupted frame starts a frame at once.

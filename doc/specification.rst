@@ -75,7 +75,9 @@ Seed
 * ``g = 0`` gives ``x = 32767``.
 
 A seed that is clamped, or whose ``g`` is zero, sets the sticky status bit
-``seed_sat``. Seed saturation is not added to the saturation count. All
+``seed_sat``. The seed starts once the Gram part of a frame has arrived. For
+a frame that is discarded after that point, ``seed_sat`` may or may not be
+set. Seed saturation is not added to the saturation count. All
 eight reciprocals of an RB take at most 80 core_clk cycles from the cycle
 after the Gram part of its frame has arrived (radix-4 division, at most ten
 cycles each).
@@ -209,11 +211,12 @@ written in two ways:
 
 X passes and apply passes stream store rows ``0 .. 7``. The store is read
 like an SRAM: its read address is registered at the read edge, and the
-root register captures the row one edge later. A store row that is written
-and read at the same edge gives its old value. At 12 tiles the X3 product's
-first results are written into the store while its last pass still streams
-``X2^T``: row ``r`` is written at relative edge ``r + 1``, after its read at
-edge ``r``, so every row is read before it is overwritten.
+root register captures the row one edge later. A write to that row at the
+capture edge does not change what the root captures. At 12 tiles the X3
+product's first results are written into the store while its last pass
+still streams ``X2^T``: row ``r`` is written at relative edge ``r + 1``, the
+capture edge of its read at edge ``r``, so every row is read before it is
+overwritten.
 
 SRAM port use
 ~~~~~~~~~~~~~
@@ -239,7 +242,9 @@ Buffer life
 ~~~~~~~~~~~
 
 The ingress fills buffers in order: slot A then slot B of the pair parity
-that starts next. A pair of parity ``p`` starts at a window boundary when
+that starts next. The held rows of a pair's first pass are read in the
+window before it, so the decision to start is taken at edge 0 of that
+window. A pair of parity ``p`` starts in window ``w + 1`` when, at ``T_w``,
 
 * buffer ``2p`` holds a complete frame whose seed is written, and
 * buffer ``2p + 1`` holds a complete seeded frame, or no frame has begun
@@ -280,9 +285,11 @@ E+10    SRAM captures row group 0 (row group g at E+10+g)
 ======  ==========================================================
 
 For beat 7 of pass ``w`` (``E = T_w + 7``) the last row group is written at
-``E + 9 + R``, that is 13 edges after the read at 16 tiles and 12 at 12
-tiles. The bound is 14. The latency is the same for every pass, and the
-result writes fall on relative edges 1 to ``R`` of window ``w + 2``.
+``E + 9 + n``, where ``n`` is the number of row groups present in the pass.
+At 16 tiles every pass has four, so the latency is 13 edges. At 12 tiles it
+is 12, and 11 for the last pass of a product, which holds only rows 6 and 7.
+The bound is 14. Every result row is written exactly ``10 + g`` edges after
+the read of beat 7, on relative edge ``1 + g`` of window ``w + 2``.
 
 The held row of pass ``w + 1`` for row group 0 is read at ``T_w`` and
 reaches the tile's held buffer at ``T_w + 3``, the same edge at which the
