@@ -13,7 +13,163 @@ module det_tile (
   output logic [63:0]  res_data,
   output logic [3:0]   res_sat,          // {lane1 im, lane1 re, lane0 im, lane0 re}
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   scan_in,          // scan is stitched in layout
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
 );
+
+  import det_pkg::BEAT_BITS, det_pkg::ELEM_BITS, det_pkg::ACC_BITS;
+
+  localparam int SELECT_COPIES = 8;
+
+  assign scan_out = '0;
+
+  // E+3 INPUT REGISTERS
+  logic s3_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= bc_stream_valid;
+    end
+  end
+
+  logic s3_clk;
+
+  det_clock_gate u_cg_s3 (
+    .clk         (core_clk),
+    .enable      (bc_stream_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  // The stream slice and the element select are held in equal copies to
+  // limit the load on each register bit. The keep attribute stops synthesis
+  // from merging them again.
+  (* keep *) logic [BEAT_BITS-1:0]           s3_stream_a;      // read with the held real part
+  (* keep *) logic [BEAT_BITS-1:0]           s3_stream_b;      // read with the held imaginary part
+  (* keep *) logic [SELECT_COPIES-1:0][2:0]  s3_k;
+  (* keep *) logic [SELECT_COPIES-1:0]       s3_buf;
+  logic                                      s3_shift;
+
+  always_ff @(posedge s3_clk) begin
+    s3_stream_a <= bc_stream;
+    s3_stream_b <= bc_stream;
+    s3_k <= {SELECT_COPIES{bc_stream_k}};
+    s3_buf <= {SELECT_COPIES{bc_stream_buf}};
+    s3_shift <= bc_shift;
+  end
+
+  // HELD ROW
+  logic [ELEM_BITS-1:0] held_element;
+
+  det_held_row #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_held (
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .load       (bc_held_load),
+    .load_buf   (bc_held_buf),
+    .row_in     (bc_held),
+    .select_k   (s3_k),
+    .select_buf (s3_buf),
+    .element    (held_element)
+  );
+
+  // PIPELINE CONTROL
+  logic s4_valid;
+  logic s4_first;
+  logic s4_last;
+  logic s5_valid;
+  logic s5_first;
+  logic s5_last;
+  logic s6_last;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s4_valid <= 1'b0;
+      s4_first <= 1'b0;
+      s4_last <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_first <= 1'b0;
+      s5_last <= 1'b0;
+      s6_last <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_first <= s3_valid && (s3_k[0] == 3'd0);
+      s4_last <= s3_valid && (s3_k[0] == 3'd7);
+      s5_valid <= s4_valid;
+      s5_first <= s4_first;
+      s5_last <= s4_last;
+      s6_last <= s5_last;
+    end
+  end
+
+  // The shift travels with its beat and is read only with s6_last.
+  logic s4_shift;
+  logic s5_shift;
+  logic s6_shift;
+
+  always_ff @(posedge core_clk) begin
+    s4_shift <= s3_shift;
+    s5_shift <= s4_shift;
+    s6_shift <= s5_shift;
+  end
+
+  // LANES
+  logic [1:0][ACC_BITS-1:0] acc_re;
+  logic [1:0][ACC_BITS-1:0] acc_im;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    det_mac_lane u_lane (
+      .clk       (core_clk),
+      .scan_en   (scan_en),
+      .held      (held_element),
+      .stream_hr (s3_stream_a[l*ELEM_BITS +: ELEM_BITS]),
+      .stream_hi (s3_stream_b[l*ELEM_BITS +: ELEM_BITS]),
+      .s3_valid  (s3_valid),
+      .s4_valid  (s4_valid),
+      .s5_valid  (s5_valid),
+      .s5_first  (s5_first),
+      .acc_re    (acc_re[l]),
+      .acc_im    (acc_im[l])
+    );
+  end
+
+  // E+7 ROUND AND SATURATE
+  logic [3:0][15:0] rounded;
+  logic [3:0]       rounded_sat;
+
+  for (genvar l = 0; l < 2; l++) begin : g_round
+    det_round_sat u_re (
+      .acc       (acc_re[l]),
+      .shift_x   (s6_shift),
+      .result    (rounded[2*l]),
+      .saturated (rounded_sat[2*l])
+    );
+
+    det_round_sat u_im (
+      .acc       (acc_im[l]),
+      .shift_x   (s6_shift),
+      .result    (rounded[2*l+1]),
+      .saturated (rounded_sat[2*l+1])
+    );
+  end
+
+  logic result_clk;
+
+  det_clock_gate u_cg_result (
+    .clk         (core_clk),
+    .enable      (s6_last),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_data <= rounded;
+    res_sat <= rounded_sat;
+  end
+
 endmodule
