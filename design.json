@@ -15,6 +15,8 @@
     "rtl/det_broadcast.sv",
     "rtl/det_col_station.sv",
     "rtl/det_collector.sv",
+    "rtl/det_seq_buffers.sv",
+    "rtl/det_seq_port.sv",
     "rtl/det_sequencer.sv",
     "rtl/det_ingress.sv",
     "rtl/det_egress.sv",
@@ -25,24 +27,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "det_node_tb",
-    "files": ["tb/det_node_tb.sv"],
+    "files": [
+      "tb/det_node_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/det_model.py",
-  "macros": ["fakeram7_64x256", "det_tile"],
+  "macros": [
+    "fakeram7_64x256",
+    "det_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/det_node/config.mk", "sdc": ["constraints/det_node_func.sdc", "constraints/det_node_scan.sdc"]},
-  "goal": {"figure": "bench_rb_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/det_node/config.mk",
+    "sdc": [
+      "constraints/det_node_func.sdc",
+      "constraints/det_node_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rb_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
