@@ -135,7 +135,8 @@ Back-pressure
 * a Gram or matched-filter word waits for a free edge on its SRAM and the
   next word is complete.
 
-Discarded beats are taken at full rate while a run is active.
+Discarded beats are taken at full rate while a run is active and the buffer
+that the next frame would fill is free.
 
 Register port
 -------------

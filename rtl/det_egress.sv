@@ -19,4 +19,113 @@ module det_egress (
   input  logic [255:0] rd_data,         // valid in the cycle after a grant
   output logic         frame_sent       // pulse: out_last transferred
 );
+
+  localparam logic [3:0] WORDS = 4'd12;
+
+  logic sending;
+  logic [1:0] frame_buf;
+  logic [3:0] words_read;               // addresses granted so far
+  logic reading;                        // rd_data arrives in this cycle
+
+  logic [255:0] word;
+  logic word_valid;
+  logic word_last;                      // the word held is s_11
+  logic [1:0] beat_index;
+
+  logic out_valid_q;
+  logic taken;
+  logic load_beat;
+  logic [7:0] out_exponent;
+
+  assign out_valid = rst_n & out_valid_q;
+  assign taken = out_valid & out_ready;
+  assign drain_take = drain_valid & !sending;
+  assign out_exponent = 8'h00 - drain_exp;
+
+  // FRAME STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      frame_buf <= 2'd0;
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= taken & out_last;
+      if (drain_take) begin
+        sending <= 1'b1;
+        frame_buf <= drain_buf;
+      end else if (taken && out_last) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  // WORD READS
+  // A read is issued only into an empty word register, because the macro
+  // gives its data in exactly one cycle.
+  assign rd_req = sending & (words_read != WORDS) & !reading & !word_valid;
+  assign rd_addr = {frame_buf, words_read};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_read <= 4'd0;
+      reading <= 1'b0;
+      drain_free <= 1'b0;
+    end else begin
+      reading <= rd_req & rd_grant;
+      drain_free <= reading & (words_read == WORDS);
+      if (drain_take) begin
+        words_read <= 4'd0;
+      end else if (rd_req && rd_grant) begin
+        words_read <= words_read + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      word <= rd_data;
+    end
+  end
+
+  // BEAT OUTPUT
+  assign load_beat = word_valid & (!out_valid_q | taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      beat_index <= 2'd0;
+    end else if (reading) begin
+      word_valid <= 1'b1;
+      word_last <= words_read == WORDS;
+      beat_index <= 2'd0;
+    end else if (load_beat) begin
+      beat_index <= beat_index + 2'd1;
+      if (beat_index == 2'd3) begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_data <= 64'h0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (drain_take) begin
+      out_valid_q <= 1'b1;
+      out_data <= {det_pkg::HEADER_CODE_OUT, 40'h00_0000_0000, drain_tag, out_exponent};
+      out_first <= 1'b1;
+      out_last <= 1'b0;
+    end else if (load_beat) begin
+      out_valid_q <= 1'b1;
+      out_data <= word[64*beat_index +: 64];
+      out_first <= 1'b0;
+      out_last <= word_last & (beat_index == 2'd3);
+    end else if (taken) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
 endmodule
