@@ -47,3 +47,39 @@ reason = "four-phase request and acknowledge levels of the register port crossin
 scheme = "qualified"
 from = ["u_reg_bridge.*"]
 reason = "register address, write data and read data held stable while the synchronized request or acknowledge is up"
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

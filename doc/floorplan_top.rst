@@ -1,0 +1,172 @@
+Top-level floorplan
+===================
+
+The top ``det_node`` is 219.24 um wide and 438.48 um tall, exactly twice as
+tall as wide. Two columns of eight tiles flank a vertical spine of 76.68 um,
+and the five SRAMs stand in two stacks at the south end with the root logic
+between them. Signals route on M2 to M7. M8 and M9 carry power alone.
+
+Outline
+-------
+
+We derive the outline from the tile, the SRAMs and the placement grid. A
+tile has its pins on M2 and M4, so it moves in steps of 2.16 um, the least
+common multiple of the 0.27 um row and the 0.048 um M4 pitch. An SRAM has
+its pins on M4 and moves in steps of 0.048 um. The core is inset by 1.08 um
+on every side.
+
+======================================  ===========  ======================================
+item                                    size (um)    reason
+======================================  ===========  ======================================
+tile                                    70.2 x 35.1  tile floorplan
+tile pitch in a column                  36.72        35.1 rounded up to the 2.16 um step
+channel between tiles                   1.62         pitch less tile height
+tile column                             292.14       7 x 36.72 + 35.1
+SRAM stack                              141.36       3 x 46.8 + 2 gaps of 0.48
+gap from stack to first tile            2.256        first tile on the 2.16 um grid
+die height                              438.48       1.104 + 141.36 + 2.256 + 292.14 + 0.54 + 1.08
+die width                               219.24       half the height
+spine                                   76.68        219.24 - 2 x 1.08 - 2 x 70.2
+root region between the SRAM stacks     150.58       219.24 - 2 x 1.08 - 2 x 33.25
+======================================  ===========  ======================================
+
+The height is set by the south end and the tile columns. We then chose the
+width for a 2:1 outline and checked that the spine that it leaves is wide
+enough for the buses.
+
+Spine
+-----
+
+At its south end the spine carries about 1,600 vertical wires: the held row
+to four stations (4 x 256), four stream slices of 64 bits, four result lanes
+of 64 bits and the pass control. In 76.68 um, M5 has 1,597 tracks and M7 has
+1,198. The supply straps take about 4% of M5 and 6% of M7, so the buses use
+a little under 60% of the two layers, and M3 is left to the station logic.
+M6 and M7 over the inner edges of the tiles are free of tile wiring (the tile
+routes on M1 to M5) and take what the spine cannot.
+
+Tiles
+-----
+
+Tile ``t`` is in column group ``c = t / 4`` and row group ``g = t mod 4``.
+Column group ``c`` fills one quadrant, and the row groups count northwards
+inside it. The west column is mirrored (MY) so that every tile's pins face
+the spine.
+
+=============  ==========  ===========  ==============  ==============
+column group   tiles       quadrant     orientation     y of row group 0
+=============  ==========  ===========  ==============  ==============
+0              00 to 03    south-west   MY              144.72
+1              04 to 07    south-east   R0              144.72
+2              08 to 11    north-west   MY              291.60
+3              12 to 15    north-east   R0              291.60
+=============  ==========  ===========  ==============  ==============
+
+The west column spans x 1.08 to 71.28 and the east column x 147.96 to
+218.16. The channels between tiles hold no rows, since the row halo of 2 um
+around each macro covers them.
+
+South end
+---------
+
+Every SRAM has its 521 pins on one 46.8 um edge on M4, so only R0 and MY are
+used, and each pin edge faces the root region between the stacks. The backs
+of the SRAMs face the die edge or each other's short edges.
+
+======================  ======  ======  ============  ===================
+SRAM                    stack   slot    orientation   y (um)
+======================  ======  ======  ============  ===================
+Gram                    west    0       MY            1.104 to 47.904
+matched filter          west    1       MY            48.384 to 95.184
+iterate                 west    2       MY            95.664 to 142.464
+output                  east    0       R0            1.104 to 47.904
+product                 east    2       R0            95.664 to 142.464
+======================  ======  ======  ============  ===================
+
+The Gram and matched-filter SRAMs are on the ingress side and the output SRAM
+on the egress side. The iterate and product SRAMs sit at the top of the
+stacks, nearest the broadcast and collector roots at the mouth of the spine.
+The middle slot of the east stack holds the egress logic and its pins.
+
+Pins
+----
+
+==========================================  ======  =====  ===============
+pins                                        edge    layer  span (um)
+==========================================  ======  =====  ===============
+ingress link, ``in_*`` (68)                 west    M6     y 35.1 to 63.1
+egress link, ``out_*`` (68)                 east    M4     y 58.7 to 84.5
+scan, clocks, resets, register port (111)   south   M5     x 86.0 to 135.9
+==========================================  ======  =====  ===============
+
+The ingress pins lie on M6 because the Gram and matched-filter SRAMs cover M1
+to M4 at the west edge. Pins skip the tracks of the supply straps on their
+layer. The south group is centred under the spine, so that ``core_clk``
+enters where the trunk starts.
+
+Power grid
+----------
+
+=======  ==============  ============  ===========  ==========================
+layer    direction       width (um)    pitch (um)   joins
+=======  ==============  ============  ===========  ==========================
+M1, M2   rails           0.018         0.54         cell rows
+M5       vertical        0.12          10.8         rails, SRAM M4 supply pins
+M6       horizontal      0.288         10.8         tile M5 supply pins
+M7       vertical        0.544         21.6
+M8       horizontal      1.6           43.2
+M9       vertical        1.6           43.2         bumps
+=======  ==============  ============  ===========  ==========================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default arrays break the cut spacing
+rules. Each rail has an M9 strap every 43.2 um, which matches a bump pitch of
+about 40 um. The drop budget of the top is 2.5% of the supply.
+
+Scan
+----
+
+The 8,637 scan flops of the top form 17 chains. Chain ``i`` (0 to 15) runs
+from ``scan_in[i]`` through a band of about 536 top flops and then through
+the four chains of tile ``i`` in order, and ends at ``scan_out[i]``. The
+bands are dealt from south to north and go to the tiles in the same order.
+Chain 16 holds the 55 ``cfg_clk`` flops. The 12 synchronizer flops stay out
+of the chains.
+
+Results through global placement
+--------------------------------
+
+The tile is timed by an abstract of its placed database, and the SRAM by its
+only (typical) view, so all timing below is an estimate.
+
+=========================================  =================================
+figure                                     value
+=========================================  =================================
+synthesized cells                          19,744 (19,723 standard cells)
+registers                                  8,649
+standard cell area after synthesis         3,571 um2
+placed standard cells                      31,581, of which 11,866 buffers
+taps and end caps                          5,809
+placed standard cell area                  5,238 um2
+utilization, macros included               55.6%
+SLVT share                                 1.6%
+setup WNS / TNS at SS, placed              +67.3 ps / 0
+hold WNS at FF, ideal clocks               -11.0 ps
+global route overflow                      18 gcell edges by one track
+setup WNS / TNS at SS, global route        +69.8 ps / 0
+=========================================  =================================
+
+The synthesized top has 19,723 standard cells against the 18,000 planned,
+9.6% more. Placement adds 11,866 buffers, 10,923 of them from timing repair
+and 6,469 of them in the spine, where the 256-bit rows fan out to the
+stations and tiles.
+
+The worst setup path runs from ``in_data[43]`` to the ingress ready register,
+followed by ``scan_en`` into the north tiles (+77.5 ps). Paths between the
+stations and the tiles keep more slack. The tightest routing is at the pin
+edge of the west column (107% at x 70.7, y 207.5), where the tile pins enter
+from the spine. The hold misses are on the data inputs of the
+matched-filter SRAM, which need hold buffers after the clock tree.
+
+Not yet run: the clock tree, detailed routing, IR drop against real bump
+positions and timing on the routed tile's views.
