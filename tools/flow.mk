@@ -1,0 +1,23 @@
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# TOOLS
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+EQUIV_EXE ?= eqcheck
+THREADS ?= 8
+
+# SYNTHESIS
+# $(call synthesize,TOP,NETLIST,RTL and SDC files)
+synthesize = mkdir -p $(dir $(2)) && \
+  NUM_CORES=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth_$(1).tcl $(2) $(3) > $(basename $(2)).log 2>&1 || \
+  { tail -40 $(basename $(2)).log; exit 1; }
+
+# LAYOUT
+# $(call layout,CONFIG,WORK_HOME,TARGETS)
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(3)
+
+# EQUIVALENCE
+# $(call prove,TOP,NETLIST,STAGES,OUT_DIR,RTL)
+prove = THREADS=$(THREADS) EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+  $(TOOLS_DIR)/prove.sh $(1) $(2) $(3) $(4) $(5)
