@@ -19,3 +19,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.5]

@@ -1,0 +1,150 @@
+Floorplan notes
+===============
+
+The tile ``det_tile`` is a rectangle twice as wide as tall. Every pin sits on
+its west edge, which faces the spine: the east column of the top places the
+tile as it is, and the west column places it mirrored (MY). The tile routes
+on M1 to M5 and leaves M6 and M7 to the top.
+
+Tile outline
+------------
+
+We size the core for 62% utilization from the placed cell area of the first
+synthesis of the tile RTL at the slow corner.
+
+=====================================================  ============
+step                                                   area (um2)
+=====================================================  ============
+synthesis: 8,182 cells, 1,428 of them flops            1,219.7
+scan flops: 1,428 x (0.3645 - 0.2916) for SDFH         +104.1
+port buffers, placement buffers and inverters          +51.4
+taps and endcaps (368)                                 +10.7
+placed cell area                                       1,385.9
+core for 62%: 1,385.9 / 0.62                           2,235.3
+=====================================================  ============
+
+With a core margin of ``m`` = 1.08 um (four rows) on every side, a 2:1 die
+needs a core width of ``2h + 2m`` for a core height ``h``. Solving
+``h (2h + 2.16) = 2,235.3`` gives ``h`` = 32.9 um, which we round to rows
+and sites:
+
+* core: 122 rows of 0.27 um by 1,260 sites of 0.054 um, 68.04 x 32.94 um
+  (2,241.2 um2),
+* die: 70.20 x 35.10 um, exactly 2:1,
+* utilization after global placement: 61.8%.
+
+The outline is smaller than the 96 x 48 um first planned, because the tile
+synthesizes to about a third of the cells that were estimated before RTL.
+The top shrinks with it. A column of eight tiles is about 350 um tall with
+channels of 10 um.
+
+The margin keeps the M2 and M4 pin stubs clear of the rows and gives the
+router room to turn the 407 signal nets into the core.
+
+Pins
+----
+
+The 407 signal pins are spread evenly along the west edge, south to north,
+with four free slots between groups. Every fourth slot is on M2 and the
+others on M4, because the platform gives M2 one pin track per 0.27 um row
+against about six on M4. The slot pitch is 0.081 um, so pins on one layer
+are at least 0.16 um apart.
+
+=================  ==========================================================  =====  ==============
+group              ports                                                       pins   y (um)
+=================  ==========================================================  =====  ==============
+held row           ``bc_held[255:0]``                                          256    0.5 to 21.5
+clock              ``core_clk``, on M4 with two free slots on each side         1      17.5
+stream, control    ``bc_stream[63:0]``, ``bc_stream_valid``, ``bc_stream_k``,  73     21.9 to 27.7
+                   ``bc_stream_buf``, ``bc_shift``, ``bc_held_load``,
+                   ``bc_held_buf``, ``core_rst_n``
+result             ``res_data[63:0]``, ``res_sat[3:0]``                         68     28.1 to 33.5
+scan               ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``             9      33.8 to 34.6
+=================  ==========================================================  =====  ==============
+
+Power grid
+----------
+
+* M1 and M2 rails, 0.018 um wide, follow every row.
+* M5 straps, 0.12 um wide, run north to south in VDD and VSS pairs every
+  5.4 um. They are the tile's supply pins, and the top lands its M6 straps
+  on them.
+* Nothing of the grid is above M5, and there is no ring, so the west edge
+  stays free for signal pins on M2 and M4.
+
+The straps take about 7% of the M5 tracks. The tile's share of the static
+drop is 0.5% of the supply, which the sign-off run measures.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the tile's registers. The
+top balances its stations against the tile's registers, not against the
+tile's clock pin, so these budgets hold after both clock trees are built.
+
+Every ``bc_*`` bit and the pipelined ``core_rst_n`` are launched by a quadrant
+station in the spine, which drives at most four tiles. At the slow corner
+the top's part of that path is about 135 ps:
+
+* clock to output of the station register, 60 ps,
+* one buffer for up to four tiles, 25 ps,
+* spine wire to the farthest of the four tiles, about 100 um on M4 and M5
+  (0.02 kohm/um, 0.18 fF/um), 20 ps,
+* input slew and skew between station and tile registers, 30 ps.
+
+The results go the other way. The collector station of the quadrant selects
+one row group of four and captures ``res_data`` and ``res_sat``. The top's part
+is about 90 ps: 20 ps of wire, 40 ps for the 4:1 select and 30 ps of setup.
+
+We give the top 400 ps on both sides, about three times its estimate,
+because station clones from fanout repair and hold buffers for the fast
+corner add delay on these paths at the slow corner. The tile keeps 570 ps
+after the 30 ps of uncertainty, for a port buffer, at most 70 um of wire
+and a register, which take about 100 ps.
+
+==========================  =====  =========  =========  ========================================
+ports                       dir    max (ps)   min (ps)   outside the tile
+==========================  =====  =========  =========  ========================================
+``bc_*``, ``core_rst_n``    in     400        0          quadrant station, up to four tiles
+``res_*``                   out    400        0          quadrant collector station
+``scan_en``                 in     500        0          top's buffer tree over the whole spine
+``scan_in[3:0]``            in     300        0          previous chain segment of the same tile
+``scan_out[3:0]``           out    300        0          next chain segment of the same tile
+==========================  =====  =========  =========  ========================================
+
+The ``-min`` delays are 0, so the tile meets hold on its ports without credit
+for any delay outside it. ``scan_en`` crosses the whole spine to all 16
+tiles, about 550 um, and its tree inside the tile reaches 1,438 enable pins
+(1,428 flops and 10 clock gates), so it gets the largest budget. The scan
+ports join chain segments of one tile beside its edge.
+
+Every input is driven by a BUFx2, the smallest buffer that the top uses at
+a station or repeater. Every output carries 10 fF: up to 50 um of M4 to the
+top's first repeater (9.5 fF) and its input pin.
+
+The shift mode uses the same budgets at its 10 ns period.
+
+Scan
+----
+
+Every flop of the tile is a scan flop, and the tile has no synchronizer.
+The synthesis maps registers to DFFHQN only, and the layout swaps each one
+for the SDFH of the same drive and threshold after the floorplan, under the
+same instance name. SE joins ``scan_en``. The clock gates keep ``scan_en`` as
+their test enable, so every gated register shifts.
+
+After a first global placement the flops are dealt into four equal bands,
+south to north, one chain a band. A chain runs east along the lower half of
+its band and back west along the upper half, so that it starts and ends
+near the west edge. The RTL ties ``scan_out`` low, so the stitch removes the tie
+cells and their buffers and connects each port to the last flop of its
+chain. The four chains hold 357 flops each. SDFH has only a QN output, so
+each chain inverts at every flop.
+
+Threshold voltages
+------------------
+
+LVT is the default flavour, and the flops, taps, ties and port buffers are
+LVT. Synthesis may use SLVT cells on late paths. The share of SLVT cells is
+16.4% in the netlist and 18.8% after global placement, against a limit of
+25% at each level.

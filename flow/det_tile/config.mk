@@ -1,0 +1,35 @@
+TILE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+
+# DESIGN
+export DESIGN_NAME = det_tile
+export DESIGN_NICKNAME = det_tile
+export PLATFORM = asap7
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and tie cells are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# Outline and margins are derived in the floorplan notes. The pins are
+# placed by the footprint script, which also keeps the flow's own pin
+# placement from moving them later.
+export DIE_AREA = 0 0 70.200 35.100
+export CORE_AREA = 1.080 1.080 69.120 34.020
+export FOOTPRINT_TCL = $(TILE_ROOT)/flow/floorplan.tcl
+export PDN_TCL = $(TILE_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+# Port paths have hundreds of ps in hand, so their buffers stay LVT and the
+# SLVT share is left to the core logic.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.70
+export SCAN_CHAINS = 4

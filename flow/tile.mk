@@ -1,0 +1,63 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(PROJECT_ROOT)/tools/flow.mk
+
+TILE_BUILD = $(PROJECT_ROOT)/build/det_tile
+TILE_CONFIG = $(PROJECT_ROOT)/flow/det_tile/config.mk
+TILE_RESULTS = $(TILE_BUILD)/results/asap7/det_tile/base
+
+TILE_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,det_pkg.sv det_clock_gate.sv det_round_sat.sv \
+  det_held_row.sv det_mac_lane.sv det_tile.sv)
+TILE_SDC = $(addprefix $(PROJECT_ROOT)/constraints/,det_tile_func.sdc det_tile_scan.sdc)
+TILE_SCRIPTS = $(TILE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl \
+  scan_swap.tcl scan_stitch.tcl)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+TILE_LAYOUT = $(call layout,$(TILE_CONFIG),$(TILE_BUILD),\
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*" \
+  SKIP_REPORT_METRICS=1 $(1))
+
+.PHONY: tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-early
+
+# SYNTHESIS
+tile-synth: $(TILE_BUILD)/synth.v
+
+$(TILE_BUILD)/synth.v: $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth_tile.tcl
+	rm -rf $(TILE_BUILD)/synth_stages
+	$(call synthesize,tile,$@,$(TILE_RTL) $(TILE_SDC))
+	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $@
+
+# FLOORPLAN
+# The layout starts from this netlist and from an SDC that sources the
+# committed ones.
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SCRIPTS)
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
+	cp $< $(TILE_RESULTS)/1_2_yosys.v
+	printf 'source %s\n' $(TILE_SDC) > $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call TILE_LAYOUT,do-1_synth do-floorplan)
+
+# PLACEMENT
+tile-place: $(TILE_RESULTS)/3_place.def
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
+	rm -f $(TILE_RESULTS)/3_*
+	$(call TILE_LAYOUT,do-place)
+
+$(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/report_place.tcl
+	$(call TILE_LAYOUT,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+
+# CHECKS
+tile-checks: $(TILE_RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_CONFIG=$(TILE_CONFIG) openroad -exit -no_splash -no_init \
+	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(TILE_RESULTS)/3_place.v
+	FANOUT_DEF=$< openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/fanout_check.tcl
+
+tile-equiv: $(TILE_RESULTS)/3_place.def
+	$(call prove,det_tile,$(TILE_RESULTS)/3_place.v,$(TILE_BUILD)/synth_stages,$(TILE_BUILD)/equiv,$(TILE_RTL))
+
+tile-early: $(TILE_RESULTS)/3_place.def
+	cd $(PROJECT_ROOT) && signoff run signoff/det_tile.toml --early $<
