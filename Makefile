@@ -4,7 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 
-.PHONY: test model bench four-state function tile-ci help
+.PHONY: test model bench four-state function tile-ci help pictures
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -35,3 +35,16 @@ function:
 tile-ci: tile-place tile-checks tile-equiv tile-early
 
 test: model function tile-ci
+
+# PICTURES
+# The layout pictures in doc/images are made by this rule from the placed DEF.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+pictures:
+	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_placed.png 400 \
+	  build/det_tile/results/asap7/det_tile/base/3_place.def $(PICTURE_LEFS)
+	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_placed.png 300 \
+	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
