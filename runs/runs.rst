@@ -1,0 +1,69 @@
+Run table
+=========
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks
+before the clock tree. Hold is at the fast corner. Overflow is the global
+router's count of gcell edges over capacity. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - tile synthesis
+     - 837d9c5
+     - det_tile
+     - synthesis
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,182
+     - 1,219.7
+   * - tile placement
+     - 837d9c5
+     - det_tile
+     - global placement
+     - +25.6
+     - 0
+     - +0.9
+     - not run
+     - not run
+     - 9,155
+     - 1,385.9
+   * - top synthesis
+     - 0b1e294
+     - det_node
+     - synthesis
+     - +3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,744
+     - 3,571
+   * - top placement
+     - 0b1e294
+     - det_node
+     - global route
+     - +67.3 (+69.8 after global route)
+     - 0
+     - -11.0
+     - 18
+     - not run
+     - 31,581
+     - not recorded
+
+The records of these runs are in the first placement record
+(2026-12-25-first-placement.rst).
