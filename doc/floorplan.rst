@@ -31,7 +31,9 @@ and sites:
 * core: 122 rows of 0.27 um by 1,260 sites of 0.054 um, 68.04 x 32.94 um
   (2,241.2 um2),
 * die: 70.20 x 35.10 um, exactly 2:1,
-* utilization after global placement: 61.8%.
+* utilization after global placement: 61.8% for that netlist, and 63.8%
+  once the stream and select registers were cloned further to meet the
+  fanout target (1,590 flops, 9,329 placed cells).
 
 The outline is smaller than the 96 x 48 um first planned, because the tile
 synthesizes to about a third of the cells that were estimated before RTL.
@@ -114,8 +116,8 @@ ports                       dir    max (ps)   min (ps)   outside the tile
 
 The ``-min`` delays are 0, so the tile meets hold on its ports without credit
 for any delay outside it. ``scan_en`` crosses the whole spine to all 16
-tiles, about 550 um, and its tree inside the tile reaches 1,438 enable pins
-(1,428 flops and 10 clock gates), so it gets the largest budget. The scan
+tiles, about 550 um, and its tree inside the tile reaches 1,600 enable pins
+(1,590 flops and 10 clock gates), so it gets the largest budget. The scan
 ports join chain segments of one tile beside its edge.
 
 Every input is driven by a BUFx2, the smallest buffer that the top uses at
@@ -138,7 +140,7 @@ south to north, one chain a band. A chain runs east along the lower half of
 its band and back west along the upper half, so that it starts and ends
 near the west edge. The RTL ties ``scan_out`` low, so the stitch removes the tie
 cells and their buffers and connects each port to the last flop of its
-chain. The four chains hold 357 flops each. SDFH has only a QN output, so
+chain. The four chains hold 397 or 398 flops each. SDFH has only a QN output, so
 each chain inverts at every flop.
 
 Threshold voltages
@@ -146,5 +148,4 @@ Threshold voltages
 
 LVT is the default flavour, and the flops, taps, ties and port buffers are
 LVT. Synthesis may use SLVT cells on late paths. The share of SLVT cells is
-16.4% in the netlist and 18.8% after global placement, against a limit of
-25% at each level.
+22.7% after global placement, against a limit of 25% at each level.

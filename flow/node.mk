@@ -27,7 +27,7 @@ NODE_LAYOUT = $(call layout,$(NODE_CONFIG),$(NODE_BUILD),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*" \
   SKIP_REPORT_METRICS=1 $(1))
 
-.PHONY: tile-views node-synth node-floorplan node-place node-checks node-early
+.PHONY: tile-views node-synth node-floorplan node-place node-checks node-fanout node-early
 
 tile-views: $(TILE_VIEWS)
 
@@ -77,6 +77,10 @@ node-checks: $(NODE_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_CONFIG=$(NODE_CONFIG) TILE_LEF=$(TILE_BUILD)/det_tile.lef \
 	  openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/check_floorplan_node.tcl
 	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(NODE_RESULTS)/3_place.v
+
+node-fanout: $(NODE_RESULTS)/3_place.def
+	FANOUT_DEF=$< TILE_LEF=$(TILE_BUILD)/det_tile.lef openroad -exit -no_splash -no_init \
+	  $(PROJECT_ROOT)/scripts/fanout_check.tcl
 
 node-early: $(NODE_RESULTS)/3_place.def
 	cd $(PROJECT_ROOT) && signoff run signoff/det_node.toml --early $< --out $(NODE_BUILD)/early

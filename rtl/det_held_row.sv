@@ -2,7 +2,7 @@
 module det_held_row
   import det_pkg::ROW_BITS, det_pkg::ELEM_BITS;
 #(
-  parameter int SELECT_COPIES = 8
+  parameter int SELECT_COPIES = 16
 ) (
   input  logic                          clk,
   input  logic                          scan_en,
@@ -40,7 +40,7 @@ module det_held_row
 
   // ELEMENT SELECT
   // Select copy s steers slice s of the element, so that one select register
-  // drives a few tens of mux inputs and not all 512.
+  // drives the mux inputs of two element bits and not all 32.
   for (genvar s = 0; s < SELECT_COPIES; s++) begin : g_slice
     assign element[s*SLICE_BITS +: SLICE_BITS] = held[select_buf[s]][select_k[s]][s*SLICE_BITS +: SLICE_BITS];
   end

@@ -2,34 +2,33 @@
 module det_mac_lane
   import det_pkg::ELEM_BITS, det_pkg::ACC_BITS;
 (
-  input  logic                 clk,
-  input  logic                 scan_en,
-  input  logic [ELEM_BITS-1:0] held,        // selected in stage E+4
-  input  logic [ELEM_BITS-1:0] stream_hr,   // streamed element, copy read with hr
-  input  logic [ELEM_BITS-1:0] stream_hi,   // streamed element, copy read with hi
-  input  logic                 s3_valid,
-  input  logic                 s4_valid,
-  input  logic                 s5_valid,
-  input  logic                 s5_first,
-  output logic [ACC_BITS-1:0]  acc_re,
-  output logic [ACC_BITS-1:0]  acc_im
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic [ELEM_BITS-1:0]      held,     // selected in stage E+4
+  input  logic [3:0][ELEM_BITS-1:0] stream,   // streamed element, copies for hr low, hr high, hi low, hi high
+  input  logic                      s3_valid,
+  input  logic                      s4_valid,
+  input  logic                      s5_valid,
+  input  logic                      s5_first,
+  output logic [ACC_BITS-1:0]       acc_re,
+  output logic [ACC_BITS-1:0]       acc_im
 );
 
   localparam int PARTIAL_BITS = 24;
   localparam int SUM_BITS = 33;
   localparam int EXTEND_BITS = ACC_BITS - SUM_BITS;
 
-  // held part times the unsigned low byte of a streamed part
-  function automatic logic [PARTIAL_BITS-1:0] multiply_low(logic [15:0] h, logic [7:0] s_low);
+  // signed high byte of a held part times a streamed part
+  function automatic logic [PARTIAL_BITS-1:0] multiply_high(logic [7:0] h_high, logic [15:0] s);
     logic signed [PARTIAL_BITS-1:0] product;
-    product = $signed(h) * $signed({1'b0, s_low});
+    product = $signed(h_high) * $signed(s);
     return product;
   endfunction
 
-  // held part times the signed high byte of a streamed part
-  function automatic logic [PARTIAL_BITS-1:0] multiply_high(logic [15:0] h, logic [7:0] s_high);
+  // unsigned low byte of a held part times a streamed part
+  function automatic logic [PARTIAL_BITS-1:0] multiply_low(logic [7:0] h_low, logic [15:0] s);
     logic signed [PARTIAL_BITS-1:0] product;
-    product = $signed(h) * $signed(s_high);
+    product = $signed({1'b0, h_low}) * $signed(s);
     return product;
   endfunction
 
@@ -41,21 +40,15 @@ module det_mac_lane
   // OPERANDS
   logic [15:0] hr;
   logic [15:0] hi;
-  logic [15:0] sr_a;
-  logic [15:0] si_a;
-  logic [15:0] sr_b;
-  logic [15:0] si_b;
 
   assign hr = held[15:0];
   assign hi = held[31:16];
-  assign sr_a = stream_hr[15:0];
-  assign si_a = stream_hr[31:16];
-  assign sr_b = stream_hi[15:0];
-  assign si_b = stream_hi[31:16];
 
   // E+4 PARTIAL PRODUCTS
-  // Each 16x16 product is split at the streamed operand's byte boundary, so
-  // that a 16x8 multiply and its adder fit the cycle after the element select.
+  // Each 16x16 product is split at the held operand's byte boundary, and
+  // each held byte meets its own copy of the streamed element. A stream
+  // register then feeds one 8x16 multiply, and each multiply with its adder
+  // fits the cycle after the element select.
   logic s4_clk;
 
   det_clock_gate u_cg_s4 (
@@ -65,24 +58,24 @@ module det_mac_lane
     .gated_clk   (s4_clk)
   );
 
-  logic [PARTIAL_BITS-1:0] rr_high;   // hr * sr
-  logic [PARTIAL_BITS-1:0] rr_low;
-  logic [PARTIAL_BITS-1:0] ii_high;   // hi * si
+  logic [PARTIAL_BITS-1:0] rr_high;   // hr[15:8] * sr
+  logic [PARTIAL_BITS-1:0] rr_low;    // hr[7:0] * sr
+  logic [PARTIAL_BITS-1:0] ii_high;   // hi[15:8] * si
   logic [PARTIAL_BITS-1:0] ii_low;
-  logic [PARTIAL_BITS-1:0] ri_high;   // hr * si
+  logic [PARTIAL_BITS-1:0] ri_high;   // hr[15:8] * si
   logic [PARTIAL_BITS-1:0] ri_low;
-  logic [PARTIAL_BITS-1:0] ir_high;   // hi * sr
+  logic [PARTIAL_BITS-1:0] ir_high;   // hi[15:8] * sr
   logic [PARTIAL_BITS-1:0] ir_low;
 
   always_ff @(posedge s4_clk) begin
-    rr_high <= multiply_high(hr, sr_a[15:8]);
-    rr_low <= multiply_low(hr, sr_a[7:0]);
-    ri_high <= multiply_high(hr, si_a[15:8]);
-    ri_low <= multiply_low(hr, si_a[7:0]);
-    ii_high <= multiply_high(hi, si_b[15:8]);
-    ii_low <= multiply_low(hi, si_b[7:0]);
-    ir_high <= multiply_high(hi, sr_b[15:8]);
-    ir_low <= multiply_low(hi, sr_b[7:0]);
+    rr_high <= multiply_high(hr[15:8], stream[1][15:0]);
+    rr_low <= multiply_low(hr[7:0], stream[0][15:0]);
+    ri_high <= multiply_high(hr[15:8], stream[1][31:16]);
+    ri_low <= multiply_low(hr[7:0], stream[0][31:16]);
+    ii_high <= multiply_high(hi[15:8], stream[3][31:16]);
+    ii_low <= multiply_low(hi[7:0], stream[2][31:16]);
+    ir_high <= multiply_high(hi[15:8], stream[3][15:0]);
+    ir_low <= multiply_low(hi[7:0], stream[2][15:0]);
   end
 
   // E+5 COMPLEX SUMS

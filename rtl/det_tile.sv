@@ -21,7 +21,8 @@ module det_tile (
 
   import det_pkg::BEAT_BITS, det_pkg::ELEM_BITS, det_pkg::ACC_BITS;
 
-  localparam int SELECT_COPIES = 8;
+  localparam int STREAM_COPIES = 4;
+  localparam int SELECT_COPIES = 16;
 
   assign scan_out = '0;
 
@@ -45,20 +46,23 @@ module det_tile (
     .gated_clk   (s3_clk)
   );
 
-  // The stream slice and the element select are held in equal copies to
-  // limit the load on each register bit. The keep attribute stops synthesis
-  // from merging them again.
-  (* keep *) logic [BEAT_BITS-1:0]           s3_stream_a;      // read with the held real part
-  (* keep *) logic [BEAT_BITS-1:0]           s3_stream_b;      // read with the held imaginary part
-  (* keep *) logic [SELECT_COPIES-1:0][2:0]  s3_k;
-  (* keep *) logic [SELECT_COPIES-1:0]       s3_buf;
-  logic                                      s3_shift;
+  // The stream slice and the element select are held in equal copies, so
+  // that no register bit drives more than 24 loads. The keep attribute stops
+  // synthesis from merging them again. The first and last beat flags are
+  // decoded ahead of the register to keep that logic off the select copies.
+  (* keep *) logic [STREAM_COPIES-1:0][BEAT_BITS-1:0] s3_stream;   // one copy per held byte
+  (* keep *) logic [SELECT_COPIES-1:0][2:0]           s3_k;
+  (* keep *) logic [SELECT_COPIES-1:0]                s3_buf;
+  logic                                               s3_first;
+  logic                                               s3_last;
+  logic                                               s3_shift;
 
   always_ff @(posedge s3_clk) begin
-    s3_stream_a <= bc_stream;
-    s3_stream_b <= bc_stream;
+    s3_stream <= {STREAM_COPIES{bc_stream}};
     s3_k <= {SELECT_COPIES{bc_stream_k}};
     s3_buf <= {SELECT_COPIES{bc_stream_buf}};
+    s3_first <= (bc_stream_k == 3'd0);
+    s3_last <= (bc_stream_k == 3'd7);
     s3_shift <= bc_shift;
   end
 
@@ -98,8 +102,8 @@ module det_tile (
       s6_last <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
-      s4_first <= s3_valid && (s3_k[0] == 3'd0);
-      s4_last <= s3_valid && (s3_k[0] == 3'd7);
+      s4_first <= s3_valid && s3_first;
+      s4_last <= s3_valid && s3_last;
       s5_valid <= s4_valid;
       s5_first <= s4_first;
       s5_last <= s4_last;
@@ -123,18 +127,23 @@ module det_tile (
   logic [1:0][ACC_BITS-1:0] acc_im;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [STREAM_COPIES-1:0][ELEM_BITS-1:0] stream;
+
+    for (genvar c = 0; c < STREAM_COPIES; c++) begin : g_copy
+      assign stream[c] = s3_stream[c][l*ELEM_BITS +: ELEM_BITS];
+    end
+
     det_mac_lane u_lane (
-      .clk       (core_clk),
-      .scan_en   (scan_en),
-      .held      (held_element),
-      .stream_hr (s3_stream_a[l*ELEM_BITS +: ELEM_BITS]),
-      .stream_hi (s3_stream_b[l*ELEM_BITS +: ELEM_BITS]),
-      .s3_valid  (s3_valid),
-      .s4_valid  (s4_valid),
-      .s5_valid  (s5_valid),
-      .s5_first  (s5_first),
-      .acc_re    (acc_re[l]),
-      .acc_im    (acc_im[l])
+      .clk      (core_clk),
+      .scan_en  (scan_en),
+      .held     (held_element),
+      .stream   (stream),
+      .s3_valid (s3_valid),
+      .s4_valid (s4_valid),
+      .s5_valid (s5_valid),
+      .s5_first (s5_first),
+      .acc_re   (acc_re[l]),
+      .acc_im   (acc_im[l])
     );
   end
 
