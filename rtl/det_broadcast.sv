@@ -41,11 +41,16 @@ module det_broadcast #(
 );
 
   localparam int GROUPS = NUM_TILES / 4;
-  localparam int PARTS = 16;            // select copies, one per 16-bit part
+  localparam int PARTS = 16;            // 16-bit parts of a row
+  localparam int HELD_COPIES = 32;      // one per byte
+  localparam int RESULT_COPIES = 64;    // one per 4 bits
 
   // READ EDGE
-  logic       gram_select [PARTS];
-  logic [2:0] held_select [PARTS];
+  // The source selects are held in equal copies, so that no register bit
+  // drives more than about 20 loads. The keep attribute stops synthesis from
+  // merging them again.
+  (* keep *) logic       gram_select [PARTS];
+  (* keep *) logic [2:0] held_select [HELD_COPIES];
   logic       read_valid;
   logic [2:0] read_k;
   logic       read_buf;
@@ -56,14 +61,22 @@ module det_broadcast #(
   logic [1:0] capture_store;
   logic [2:0] capture_row;
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_select
+  for (genvar part = 0; part < PARTS; part++) begin : g_gram_select
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         gram_select[part] <= 1'b0;
-        held_select[part] <= 3'b000;
       end else begin
         gram_select[part] <= stream_gram;
-        held_select[part] <= held_source;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < HELD_COPIES; copy++) begin : g_held_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_select[copy] <= 3'b000;
+      end else begin
+        held_select[copy] <= held_source;
       end
     end
   end
@@ -95,7 +108,7 @@ module det_broadcast #(
   // fall on one edge.
   logic [1:0]   result_store;
   logic [2:0]   result_store_row;
-  logic         result_select [PARTS];
+  (* keep *) logic result_select [RESULT_COPIES];
   logic [255:0] store_data;
   logic [255:0] store_rdata [2];
 
@@ -111,16 +124,16 @@ module det_broadcast #(
     result_store_row <= store_write_row;
   end
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_store_data
+  for (genvar copy = 0; copy < RESULT_COPIES; copy++) begin : g_store_data
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        result_select[part] <= 1'b0;
+        result_select[copy] <= 1'b0;
       end else begin
-        result_select[part] <= |store_write;
+        result_select[copy] <= |store_write;
       end
     end
 
-    assign store_data[16 * part +: 16] = result_select[part] ? result_row[16 * part +: 16] : iter_rdata[16 * part +: 16];
+    assign store_data[4 * copy +: 4] = result_select[copy] ? result_row[4 * copy +: 4] : iter_rdata[4 * copy +: 4];
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_store
@@ -147,10 +160,15 @@ module det_broadcast #(
   logic [1:0]   root_held_group;
   logic         root_held_buf;
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_root
+  for (genvar part = 0; part < PARTS; part++) begin : g_root_stream
     always_ff @(posedge clk) begin
       root_stream[16 * part +: 16] <= (gram_rdata[16 * part +: 16] & {16{gram_select[part]}}) | store_rdata[0][16 * part +: 16] | store_rdata[1][16 * part +: 16];
-      root_held[16 * part +: 16] <= (iter_rdata[16 * part +: 16] & {16{held_select[part][0]}}) | (prod_rdata[16 * part +: 16] & {16{held_select[part][1]}}) | (mf_rdata[16 * part +: 16] & {16{held_select[part][2]}});
+    end
+  end
+
+  for (genvar copy = 0; copy < HELD_COPIES; copy++) begin : g_root_held
+    always_ff @(posedge clk) begin
+      root_held[8 * copy +: 8] <= (iter_rdata[8 * copy +: 8] & {8{held_select[copy][0]}}) | (prod_rdata[8 * copy +: 8] & {8{held_select[copy][1]}}) | (mf_rdata[8 * copy +: 8] & {8{held_select[copy][2]}});
     end
   end
 

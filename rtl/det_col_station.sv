@@ -11,11 +11,15 @@ module det_col_station #(
   output logic [3:0]               sat
 );
 
-  localparam int PARTS = 4;              // select copies, one per 16-bit part and its flag
+  localparam int PARTS = 4;              // 16-bit parts, each with its flag
+  localparam int COPIES = 2 * PARTS;     // select copies, one per byte
 
   logic [2:0]        next_beat;
   logic [GROUPS-1:0] next_select;
-  logic [GROUPS-1:0] select [PARTS];
+
+  // The keep attribute holds the copies apart in synthesis, so that no select
+  // bit drives more than about 20 loads.
+  (* keep *) logic [GROUPS-1:0] select [COPIES];
 
   // GROUP SELECT
   // Row group g is taken at the end of the cycle with window beat g.
@@ -25,24 +29,29 @@ module det_col_station #(
     assign next_select[group] = next_beat == 3'(group);
   end
 
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select[copy] <= '0;
+      end else begin
+        select[copy] <= next_select;
+      end
+    end
+  end
+
+  // GROUP MUX
+  // The low byte of a part and its flag use one copy, the high byte the other.
   for (genvar part = 0; part < PARTS; part++) begin : g_part
     logic [15:0] part_data;
     logic        part_sat;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        select[part] <= '0;
-      end else begin
-        select[part] <= next_select;
-      end
-    end
 
     always_comb begin
       part_data = 16'd0;
       part_sat = 1'b0;
       for (int group = 0; group < GROUPS; group++) begin
-        part_data = part_data | (res_data[group][16 * part +: 16] & {16{select[part][group]}});
-        part_sat = part_sat | (res_sat[group][part] & select[part][group]);
+        part_data[7:0] = part_data[7:0] | (res_data[group][16 * part +: 8] & {8{select[2 * part][group]}});
+        part_data[15:8] = part_data[15:8] | (res_data[group][16 * part + 8 +: 8] & {8{select[2 * part + 1][group]}});
+        part_sat = part_sat | (res_sat[group][part] & select[2 * part][group]);
       end
     end
 

@@ -7,7 +7,7 @@ module det_collector #(
   input  logic [2:0]                  window_beat,
   input  logic [NUM_TILES-1:0][63:0]  res_data,
   input  logic [NUM_TILES-1:0][3:0]   res_sat,
-  input  logic                        twos,          // P pass: write 2I - P
+  input  logic                        twos,          // P pass: write 2I - P, one cycle ahead of the root edge
   input  logic [2:0]                  diag,          // element on the diagonal of this row
   input  logic                        count,         // valid slot and present row group
   output logic [255:0]                row,
@@ -15,6 +15,7 @@ module det_collector #(
 );
 
   localparam int GROUPS = NUM_TILES / 4;
+  localparam int TWOS_COPIES = 32;       // one per byte of the row
 
   logic [3:0][63:0] station_data;
   logic [3:0][3:0]  station_sat;
@@ -34,6 +35,17 @@ module det_collector #(
     );
   end
 
+  // PASS KIND
+  // The P pass flag is registered here in one copy per byte, so that no copy
+  // drives more than about 20 loads. The keep attribute holds them apart.
+  (* keep *) logic twos_copy [TWOS_COPIES];
+
+  for (genvar copy = 0; copy < TWOS_COPIES; copy++) begin : g_twos
+    always_ff @(posedge clk) begin
+      twos_copy[copy] <= twos;
+    end
+  end
+
   // 2I - P
   // Element e sits in station e / 2, lane e % 2. The diagonal real part
   // becomes 32768 - p, every other part -p, both saturated to 16 bits.
@@ -50,6 +62,8 @@ module det_collector #(
     logic        diagonal_clamps;
     logic [15:0] negated;
     logic [15:0] from_two;
+    logic [15:0] twos_value;
+    logic        twos_flag;
 
     assign parts[part] = station_data[part / 4][16 * (part % 4) +: 16];
 
@@ -59,18 +73,13 @@ module det_collector #(
     assign negated = negate_clamps ? 16'h7fff : 16'd0 - parts[part];
     assign from_two = diagonal_clamps ? 16'h7fff : 16'h8000 - parts[part];
 
-    always_comb begin
-      if (!twos) begin
-        result[part] = parts[part];
-        flagged[part] = station_sat[part / 4][part % 4];
-      end else if (on_diagonal) begin
-        result[part] = from_two;
-        flagged[part] = station_sat[part / 4][part % 4] || diagonal_clamps;
-      end else begin
-        result[part] = negated;
-        flagged[part] = station_sat[part / 4][part % 4] || negate_clamps;
-      end
-    end
+    assign twos_value = on_diagonal ? from_two : negated;
+    assign twos_flag = on_diagonal ? diagonal_clamps : negate_clamps;
+
+    // The low byte and the flag use one copy, the high byte the other.
+    assign result[part][7:0] = twos_copy[2 * part] ? twos_value[7:0] : parts[part][7:0];
+    assign result[part][15:8] = twos_copy[2 * part + 1] ? twos_value[15:8] : parts[part][15:8];
+    assign flagged[part] = station_sat[part / 4][part % 4] || (twos_copy[2 * part] && twos_flag);
 
     always_ff @(posedge clk) begin
       row[16 * part +: 16] <= result[part];

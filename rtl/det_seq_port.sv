@@ -20,6 +20,10 @@ module det_seq_port (
   assign sram_ce = compute_ce | user_req;
   assign sram_we = compute_ce ? compute_we : user_we;
   assign sram_addr = compute_ce ? compute_addr : user_addr;
-  assign sram_wdata = compute_ce ? compute_wdata : user_wdata;
+
+  // The write data follows the grant rather than compute_ce, which keeps the
+  // 256 data selects off the command register. The two differ only when the
+  // SRAM is idle.
+  assign sram_wdata = user_grant ? user_wdata : compute_wdata;
 
 endmodule

@@ -53,7 +53,7 @@ module det_sequencer #(
 
   // COLLECTOR
   output logic [2:0] window_beat,
-  output logic       col_twos,          // valid in the cycle that ends at the root edge
+  output logic       col_twos,          // one cycle ahead of the root edge, registered by the collector
   output logic [2:0] col_diag,
   output logic       col_count
 );
@@ -78,7 +78,9 @@ module det_sequencer #(
     logic       pair_last;
   } pass_t;
 
-  logic [2:0] beat;
+  logic [2:0] beat;                     // window end, result writes, collector root
+  (* keep *) logic [2:0] beat_stream;   // stream commands, collector stations
+  (* keep *) logic [2:0] beat_held;     // held reads
   logic       window_end;
   logic       held_toggle;              // held buffer of the current pass
 
@@ -104,16 +106,22 @@ module det_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // WINDOWS
+  // The beat counter runs in three equal copies, so that no bit drives more
+  // than about 20 loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= 3'd0;
+      beat_stream <= 3'd0;
+      beat_held <= 3'd0;
     end else begin
       beat <= beat + 3'd1;
+      beat_stream <= beat_stream + 3'd1;
+      beat_held <= beat_held + 3'd1;
     end
   end
 
   assign window_end = beat == 3'd7;
-  assign window_beat = beat;
+  assign window_beat = beat_stream;
 
   // PAIR SEQUENCE
   always_comb begin
@@ -225,8 +233,8 @@ module det_sequencer #(
   logic       held_from_prod;
   logic       held_from_mf;
 
-  assign held_beat = beat == 3'd0 || (beat >= 3'd5 && 32'(beat) - 4 < GROUPS);
-  assign held_index = beat == 3'd0 ? 2'd0 : 2'(beat - 3'd4);
+  assign held_beat = beat_held == 3'd0 || (beat_held >= 3'd5 && 32'(beat_held) - 4 < GROUPS);
+  assign held_index = beat_held == 3'd0 ? 2'd0 : 2'(beat_held - 3'd4);
   assign held_row_full = 4'(next_pass.pass * GROUPS) + 4'(held_index);
   assign held_present = next_pass.kind == KIND_APPLY ? held_row_full < 4'd12 : held_row_full < 4'd8;
   assign held_on = held_beat && next_pass.valid && held_present;
@@ -270,6 +278,9 @@ module det_sequencer #(
   assign collect_on = collect_beat && write_pass.valid && collect_present;
   assign collect_x3 = collect_on && write_pass.kind == KIND_X && write_pass.last_x;
 
+  // The collector registers this flag in its own copies, one per byte.
+  assign col_twos = write_pass.kind == KIND_P;
+
   // COMMAND REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,8 +307,8 @@ module det_sequencer #(
       mf_ce <= held_from_mf;
       out_ce <= write_to_out;
       stream_gram <= stream_from_gram;
-      stream_store[0] <= stream_from_store[0] ? 8'(1 << beat) : 8'd0;
-      stream_store[1] <= stream_from_store[1] ? 8'(1 << beat) : 8'd0;
+      stream_store[0] <= stream_from_store[0] ? 8'(1 << beat_stream) : 8'd0;
+      stream_store[1] <= stream_from_store[1] ? 8'(1 << beat_stream) : 8'd0;
       stream_valid <= cur_pass.valid;
       held_source <= {held_from_mf, held_from_prod, held_from_iter};
       held_store[0] <= held_from_iter && !next_pass.slot;
@@ -309,19 +320,18 @@ module det_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    gram_addr <= {1'b0, cur_pass.parity, cur_pass.slot, beat};
+    gram_addr <= {1'b0, cur_pass.parity, cur_pass.slot, beat_stream};
     iter_addr <= write_to_iter ? {1'b0, write_pass.parity, write_pass.slot, write_row_full[2:0]} : {1'b0, next_pass.parity, next_pass.slot, held_row_full[2:0]};
     prod_addr <= write_to_prod ? {2'b00, write_pass.slot, write_row_full[2:0]} : {2'b00, next_pass.slot, held_row_full[2:0]};
     mf_addr <= {next_pass.parity, next_pass.slot, held_row_full};
     out_addr <= {write_pass.parity, write_pass.slot, write_row_full};
-    stream_k <= beat;
+    stream_k <= beat_stream;
     stream_buf <= held_toggle;
     stream_shift <= cur_pass.kind == KIND_X;
     held_group <= held_index;
     held_buf <= ~held_toggle;
     held_row <= held_row_full[2:0];
     store_write_row <= collect_row_full[2:0];
-    col_twos <= write_pass.kind == KIND_P;
     col_diag <= collect_row_full[2:0];
   end
 
