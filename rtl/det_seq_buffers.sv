@@ -42,6 +42,8 @@ module det_seq_buffers (
   logic [1:0] out_state [4];
   logic [7:0] exponent [4];
   logic [7:0] tag [4];
+  logic [7:0] out_exponent [4];         // header of the RB in each output region
+  logic [7:0] out_tag [4];
   logic       pair_parity;              // parity of the pair that starts next
   logic [1:0] pair_has_b;               // slot B held an RB, by parity
   logic [1:0] free_buf;                 // next output region to be freed
@@ -126,6 +128,18 @@ module det_seq_buffers (
     end
   end
 
+  // The input side of a buffer is refilled as soon as its pair ends, while
+  // its output region may still wait for the egress, so the header moves to
+  // the output side when the pair starts.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (pair_start && b / 2 == int'(start_parity)) begin
+        out_exponent[b] <= exponent[b];
+        out_tag[b] <= tag[b];
+      end
+    end
+  end
+
   // PAIRS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,7 +195,7 @@ module det_seq_buffers (
   end
 
   assign drain_valid = out_state[drain_buf] == OUT_READY;
-  assign drain_exp = exponent[drain_buf];
-  assign drain_tag = tag[drain_buf];
+  assign drain_exp = out_exponent[drain_buf];
+  assign drain_tag = out_tag[drain_buf];
 
 endmodule
