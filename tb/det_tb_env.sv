@@ -1,0 +1,1658 @@
+`timescale 1ns/1ps
+module det_tb_env #(
+  parameter int NUM_TILES = 16
+) (
+  output logic        core_clk,
+  output logic        core_rst_n,
+  output logic        cfg_clk,
+  output logic        cfg_rst_n,
+  output logic [63:0] in_data,
+  output logic        in_first,
+  output logic        in_last,
+  output logic        in_valid,
+  input  logic        in_ready,
+  input  logic [63:0] out_data,
+  input  logic        out_first,
+  input  logic        out_last,
+  input  logic        out_valid,
+  output logic        out_ready,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [3:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_ack,
+  output logic        scan_en,
+  output logic        test_mode,
+  output logic [16:0] scan_in,
+  input  logic [16:0] scan_out
+);
+
+  import det_tb_model_pkg::*;
+  import det_tb_status_pkg::*;
+  import det_tb_stimulus_pkg::*;
+
+  localparam int ROWS = NUM_TILES / 4;
+  localparam int RB_INTERVAL_LIMIT = NUM_TILES == 16 ? 128 : 176;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int LATENCY_EXPECTED = 9 + ROWS;
+  localparam bit [31:0] ID_VALUE = 32'h5A0D_0000 | NUM_TILES;
+  localparam int SLACK_CYCLES = 24;
+  localparam int ERROR_LIMIT = 40;
+
+  localparam bit [3:0] CTRL = 4'h0;
+  localparam bit [3:0] RB_COUNT = 4'h1;
+  localparam bit [3:0] RB_DONE = 4'h2;
+  localparam bit [3:0] SAT_COUNT = 4'h3;
+  localparam bit [3:0] STATUS = 4'h4;
+  localparam bit [3:0] ID = 4'h5;
+
+  localparam bit [31:0] START = 32'h1;
+  localparam bit [31:0] CLEAR = 32'h2;
+
+  // SETTINGS
+
+  real    period_ns;
+  longint period_ps;
+  longint cfg_period_ps;
+  longint cfg_offset_ps;
+  real    watchdog_ns;
+  string  test_name;
+  int     seed;
+  bit     verbose;
+
+  function automatic void read_settings();
+    period_ns = 1.0;
+    cfg_period_ps = 10030;
+    cfg_offset_ps = 3322;
+    watchdog_ns = 60000.0;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    verbose = $test$plusargs("verbose");
+    period_ps = longint'(period_ns * 1000.0);
+    if (cfg_offset_ps % 10 == 0)
+      cfg_offset_ps += 3;
+    void'($urandom(seed));
+  endfunction
+
+  function automatic longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // ERRORS
+
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH ERROR: %0d ps: %s", now_ps(), message);
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // STATE
+
+  bit     checking;
+  longint first_edge_ps;
+  longint core_edges;
+  longint cfg_first_edge_ps;
+  longint cfg_edges;
+  event   core_drive_slot;
+  event   cfg_drive_slot;
+
+  // run as the bench sees it
+  bit     run_busy;                      // START acted and frames are still to be sent
+  bit     accept_open;                   // in_ready may be 1
+  int     run_length;
+  int     run_accepted;
+  int     run_sent;
+  longint egress_starts [$];             // core edge of every egress header
+
+  // reference cases and figures
+  int     reference_frame;
+  int     reference_count;
+  bit     reference_active;
+  bit     print_latency;
+
+  // register fields
+  field_model rb_count_field;
+  field_model busy_field;
+  field_model done_field;
+  field_model frame_error_field;
+  field_model beat_drop_field;
+  field_model start_ignored_field;
+  field_model seed_sat_field;
+  count_model rb_done_count;
+  count_model sat_count;
+
+  class frame_record;
+    beat_t       beats [49];
+    int          number;
+    int unsigned saturated;
+    bit          seed_saturated;
+    field_change seed_change;
+    count_part   saturation;
+  endclass
+
+  function automatic void reset_fields(longint t_lo, longint t_hi);
+    rb_count_field.reset(0, t_lo, t_hi);
+    busy_field.reset(0, t_lo, t_hi);
+    done_field.reset(0, t_lo, t_hi);
+    frame_error_field.reset(0, t_lo, t_hi);
+    beat_drop_field.reset(0, t_lo, t_hi);
+    start_ignored_field.reset(0, t_lo, t_hi);
+    seed_sat_field.reset(0, t_lo, t_hi);
+    rb_done_count.clear();
+    sat_count.clear();
+  endfunction
+
+  // CLOCKS
+
+  // The core_clk edges fall on whole nanoseconds, so that an access record
+  // that keeps only whole nanoseconds still names its edge.
+  initial begin : core_clock
+    core_clk = 1'b0;
+    #(0.001);
+    #(period_ns / 2.0 - 0.001);
+    forever begin
+      #(period_ns / 2.0 - 0.005);
+      core_sample();
+      #(0.005);
+      core_clk = 1'b1;
+      if (core_edges == 0)
+        first_edge_ps = now_ps();
+      core_edges++;
+      #(0.1);
+      core_drive();
+      ->core_drive_slot;
+      #(period_ns / 2.0 - 0.1);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The cfg_clk edges never fall on a whole nanosecond, so they never meet a
+  // core_clk edge. The period is 0.3% long, so the phase between the clocks
+  // drifts through every value.
+  initial begin : cfg_clock
+    cfg_clk = 1'b0;
+    #(0.002);
+    #((cfg_offset_ps - 2) / 1000.0);
+    forever begin
+      cfg_clk = 1'b1;
+      if (cfg_edges == 0)
+        cfg_first_edge_ps = now_ps();
+      cfg_edges++;
+      #(0.2);
+      cfg_drive();
+      ->cfg_drive_slot;
+      #(cfg_period_ps / 2000.0 - 0.2);
+      cfg_clk = 1'b0;
+      #(cfg_period_ps / 2000.0 - 0.005);
+      cfg_sample();
+      #(0.005);
+    end
+  end
+
+  function automatic bit near_edge(longint t);
+    longint core_offset = (t - first_edge_ps) % period_ps;
+    longint cfg_offset = (t - cfg_first_edge_ps) % cfg_period_ps;
+    if (core_offset < 0)
+      core_offset += period_ps;
+    if (cfg_offset < 0)
+      cfg_offset += cfg_period_ps;
+    return core_offset < 60 || core_offset > period_ps - 60 || cfg_offset < 60 || cfg_offset > cfg_period_ps - 60;
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_edge(now_ps()))
+      #(0.037);
+  endtask
+
+  // INGRESS DRIVER
+
+  typedef struct {
+    beat_t data;
+    bit    first;
+    bit    last;
+  } link_beat_t;
+
+  link_beat_t ingress_queue [$];
+  bit ingress_offered;
+  bit ingress_taken;
+  int ingress_gap_left;
+  int ingress_gap_percent;
+
+  // EGRESS DRIVER
+
+  int egress_ready_percent;
+  int egress_stall_left;
+
+  function automatic void core_drive();
+    if (ingress_taken) begin
+      void'(ingress_queue.pop_front());
+      ingress_offered = 1'b0;
+      ingress_taken = 1'b0;
+      if (ingress_gap_percent > 0 && $urandom_range(99) < ingress_gap_percent)
+        ingress_gap_left = $urandom_range(4, 1);
+    end
+    if (!ingress_offered && ingress_queue.size() > 0) begin
+      if (ingress_gap_left > 0)
+        ingress_gap_left--;
+      else
+        ingress_offered = 1'b1;
+    end
+    if (ingress_offered) begin
+      in_valid = 1'b1;
+      in_data = ingress_queue[0].data;
+      in_first = ingress_queue[0].first;
+      in_last = ingress_queue[0].last;
+    end else begin
+      in_valid = 1'b0;
+      in_data = {$urandom, $urandom};
+      in_first = 1'($urandom);
+      in_last = 1'($urandom);
+    end
+
+    if (egress_stall_left > 0) begin
+      egress_stall_left--;
+      out_ready = 1'b0;
+    end else if (egress_ready_percent < 100) begin
+      out_ready = $urandom_range(99) < egress_ready_percent;
+      if ($urandom_range(999) < 4)
+        egress_stall_left = $urandom_range(160, 40);
+    end else begin
+      out_ready = 1'b1;
+    end
+  endfunction
+
+  function automatic void ingress_flush();
+    ingress_queue.delete();
+    ingress_offered = 1'b0;
+    ingress_taken = 1'b0;
+    ingress_gap_left = 0;
+  endfunction
+
+  function automatic void push_beat(beat_t data, bit first, bit last);
+    link_beat_t beat;
+    beat.data = data;
+    beat.first = first;
+    beat.last = last;
+    ingress_queue.push_back(beat);
+  endfunction
+
+  // The first `length` beats of a frame, with in_last moved to beat last_at.
+  function automatic void push_frame(rb_input_t rb, int length = 81, int last_at = 80, beat_t header_flip = '0);
+    beat_t beats [81];
+    rb_maker::frame(rb, beats);
+    beats[0] ^= header_flip;
+    for (int i = 0; i < length; i++)
+      push_beat(i < 81 ? beats[i] : beat_t'({$urandom, $urandom}), i == 0, i == last_at);
+  endfunction
+
+  // INGRESS MONITOR
+
+  typedef enum {WAITING, INSIDE, DISCARDING} link_state_t;
+
+  link_state_t link_state;
+  beat_t       frame_beats [81];
+  int          frame_position;           // beats of the current frame taken so far
+  int          frames_seen;
+  field_change gram_seed_change;
+  bit          header_was_bad;
+  int          discard_beats;            // beats taken since a bad header
+  frame_record expected_frames [$];
+
+  function automatic bit header_bad(beat_t header);
+    return header[63:56] != 8'hC3 || header[55:16] != 40'h0 || header[7:0] == 8'h80;
+  endfunction
+
+  function automatic rb_input_t frame_input(bit with_vectors);
+    rb_input_t rb;
+    rb.tag = frame_beats[0][15:8];
+    rb.exponent = frame_beats[0][7:0];
+    for (int i = 0; i < 8; i++)
+      rb.gram[i] = {frame_beats[4*i + 4], frame_beats[4*i + 3], frame_beats[4*i + 2], frame_beats[4*i + 1]};
+    for (int j = 0; j < 12; j++)
+      rb.vectors[j] = with_vectors ? {frame_beats[4*j + 36], frame_beats[4*j + 35], frame_beats[4*j + 34],
+                                      frame_beats[4*j + 33]} : '0;
+    return rb;
+  endfunction
+
+  function automatic void frame_bad(longint t);
+    frame_error_field.set(1, t, t + SLACK_CYCLES * period_ps);
+    if (gram_seed_change != null) begin
+      // the seed of a discarded frame may or may not run
+      gram_seed_change.add(0);
+      gram_seed_change.t_hi = t + 400 * period_ps;
+      gram_seed_change = null;
+    end
+    link_state = DISCARDING;
+    header_was_bad = 1'b0;
+  endfunction
+
+  function automatic void gram_complete(longint t);
+    rb_input_t rb = frame_input(1'b0);
+    rb_result_t result = rb_maker::compute(rb);
+    foreach (result.seed[i])
+      det_tb_sram_check_pkg::add_word(result.seed[i], det_tb_sram_check_pkg::WORD_SEED);
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 8; i++) begin
+        det_tb_sram_check_pkg::add_word(result.iterate[k][i], det_tb_sram_check_pkg::WORD_ITERATE);
+        det_tb_sram_check_pkg::add_word(result.product[k][i], det_tb_sram_check_pkg::WORD_PRODUCT);
+      end
+    gram_seed_change = result.seed_saturated ? seed_sat_field.set(1, t, NEVER) : null;
+  endfunction
+
+  function automatic void frame_good(longint t);
+    rb_input_t rb = frame_input(1'b1);
+    rb_result_t result = rb_maker::compute(rb);
+    frame_record record = new;
+    egress_beats(rb, result, record.beats);
+    foreach (result.symbols[j])
+      det_tb_sram_check_pkg::add_word(result.symbols[j], det_tb_sram_check_pkg::WORD_SYMBOL);
+    record.number = frames_seen;
+    if (verbose)
+      $display("%0d ps: frame %0d accepted, %0d saturated parts", t, frames_seen, result.saturated);
+    record.saturated = result.saturated;
+    record.seed_saturated = result.seed_saturated;
+    record.seed_change = gram_seed_change;
+    record.saturation = sat_count.add(result.saturated, t, NEVER);
+    gram_seed_change = null;
+    if (reference_active)
+      compare_reference(record);
+    expected_frames.push_back(record);
+    frames_seen++;
+    run_accepted++;
+    if (run_accepted >= run_length)
+      accept_open = 1'b0;
+    link_state = WAITING;
+  endfunction
+
+  function automatic void ingress_beat(beat_t data, bit first, bit last);
+    longint t = now_ps();
+    if (first) begin
+      if (link_state == INSIDE)
+        frame_bad(t);
+      frame_beats[0] = data;
+      frame_position = 1;
+      gram_seed_change = null;
+      if (header_bad(data)) begin
+        frame_bad(t);
+        header_was_bad = 1'b1;
+        discard_beats = 0;
+      end else if (last) begin
+        frame_bad(t);
+      end else begin
+        link_state = INSIDE;
+      end
+      return;
+    end
+
+    case (link_state)
+      WAITING: begin
+        beat_drop_field.set(1, t, t + SLACK_CYCLES * period_ps);
+      end
+      DISCARDING: begin
+        // whether beats dropped after a bad frame count as beat_drop is left open
+        beat_drop_field.set(1, t, t + SLACK_CYCLES * period_ps, 1'b1);
+        discard_beats++;
+      end
+      default: begin
+        int position = frame_position;
+        frame_beats[position] = data;
+        frame_position++;
+        if (position % 4 == 0) begin
+          det_tb_model_pkg::word_t word = {frame_beats[position], frame_beats[position - 1], frame_beats[position - 2],
+                                           frame_beats[position - 3]};
+          det_tb_sram_check_pkg::add_word(word, position <= 32 ? det_tb_sram_check_pkg::WORD_GRAM :
+                                                                 det_tb_sram_check_pkg::WORD_MATCHED);
+        end
+        if (position == 32)
+          gram_complete(t);
+        if (position < 80 && last)
+          frame_bad(t);
+        else if (position == 80 && last)
+          frame_good(t);
+        else if (position == 80)
+          frame_bad(t);
+      end
+    endcase
+  endfunction
+
+  // EGRESS MONITOR
+
+  int     egress_beat;
+  bit     egress_hold;
+  beat_t  held_data;
+  bit     held_first;
+  bit     held_last;
+  bit     egress_orphan_reported;
+
+  function automatic void egress_sample();
+    longint t = now_ps();
+    frame_record frame;
+    if (out_valid !== 1'b1) begin
+      if (egress_hold)
+        fail($sformatf("out_valid fell before egress beat %0d was taken", egress_beat));
+      egress_hold = 1'b0;
+      return;
+    end
+    if ($isunknown({out_first, out_last, out_data}))
+      fail($sformatf("egress beat %0d is unknown while out_valid is 1", egress_beat));
+    if (egress_hold && (out_data !== held_data || out_first !== held_first || out_last !== held_last))
+      fail($sformatf("egress beat %0d changed before it was taken", egress_beat));
+    egress_hold = !out_ready;
+    held_data = out_data;
+    held_first = out_first;
+    held_last = out_last;
+    if (expected_frames.size() == 0) begin
+      if (!egress_orphan_reported)
+        fail("out_valid is 1 while no accepted frame is outstanding");
+      egress_orphan_reported = 1'b1;
+      return;
+    end
+    frame = expected_frames[0];
+    if (out_first !== (egress_beat == 0) || out_last !== (egress_beat == 48))
+      fail($sformatf("egress frame %0d beat %0d: out_first %b out_last %b", frame.number, egress_beat, out_first,
+                     out_last));
+    if (out_data !== frame.beats[egress_beat])
+      fail($sformatf("egress frame %0d beat %0d: out_data %h, expected %h", frame.number, egress_beat, out_data,
+                     frame.beats[egress_beat]));
+    if (!out_ready)
+      return;
+
+    if (egress_beat == 0) begin
+      egress_starts.push_back(core_edges);
+      if (frame.seed_change != null)
+        frame.seed_change.t_hi = t;
+      frame.saturation.t_hi = t;
+    end
+    egress_beat++;
+    if (egress_beat == 49) begin
+      if (verbose)
+        $display("%0d ps: egress frame %0d sent", t, frame.number);
+      egress_beat = 0;
+      void'(expected_frames.pop_front());
+      rb_done_count.add(1, t, t + SLACK_CYCLES * period_ps);
+      run_sent++;
+      if (run_busy && run_sent >= run_length) begin
+        run_busy = 1'b0;
+        busy_field.set(0, t, t + SLACK_CYCLES * period_ps);
+        done_field.set(1, t, t + SLACK_CYCLES * period_ps);
+      end
+    end
+  endfunction
+
+  // CORE SAMPLE
+
+  bit discard_check;                     // discarded beats must be taken at full rate
+  int discard_cycles_checked;
+
+  function automatic void core_sample();
+    bit transfer;
+    if (!checking)
+      return;
+    if (core_rst_n !== 1'b1) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready is not 0 while core_rst_n is asserted");
+      if (out_valid !== 1'b0)
+        fail("out_valid is not 0 while core_rst_n is asserted");
+      return;
+    end
+    if ($isunknown({in_ready, out_valid, out_first, out_last})) begin
+      fail($sformatf("in_ready %b out_valid %b out_first %b out_last %b are unknown after reset", in_ready, out_valid,
+                     out_first, out_last));
+      return;
+    end
+    if (in_ready && !accept_open)
+      fail(run_busy ? "in_ready is 1 after the run has accepted all its frames" : "in_ready is 1 while no run is active");
+    if (discard_check && in_valid && link_state == DISCARDING && header_was_bad && discard_beats >= 2 &&
+        accept_open && run_accepted == run_sent && expected_frames.size() == 0) begin
+      discard_cycles_checked++;
+      if (!in_ready)
+        fail($sformatf("in_ready is 0 while the beats of a bad frame are discarded (beat %0d after the header)",
+                       discard_beats));
+    end
+    egress_sample();
+    transfer = in_valid && in_ready;
+    if (transfer)
+      ingress_beat(in_data, in_first, in_last);
+    ingress_taken = transfer;
+  endfunction
+
+  // REGISTER PORT
+
+  typedef enum {ACCESS_IDLE, ACCESS_WAIT_ACK, ACCESS_ACKED, ACCESS_WAIT_DROP, ACCESS_DONE, ACCESS_ABANDONED} access_state_t;
+
+  access_state_t access_state;
+  bit            access_write;
+  bit [3:0]      access_address;
+  bit [31:0]     access_data;
+  bit [31:0]     access_rdata;
+  longint        access_start_ps;
+  bit            access_core_reset;      // the core was reset while the access waited
+  bit            access_start_acts;
+  int            ack_count;
+  int            usable_cycles;
+  int            ack_wait;
+  int            slowest_access;         // cfg_clk cycles from reg_req to reg_ack
+  int            drop_wait;
+  bit            prev_ack;
+  bit            prev_req;
+
+  function automatic void cfg_drive();
+    if (access_state == ACCESS_IDLE || access_state == ACCESS_ABANDONED) begin
+      reg_write = 1'($urandom);
+      reg_addr = 4'($urandom);
+      reg_wdata = $urandom;
+    end
+  endfunction
+
+  function automatic void check_value(string name, bit [31:0] data, int unsigned values[$]);
+    string text = "";
+    if (contains(values, data))
+      return;
+    foreach (values[i])
+      text = {text, $sformatf(" %h", values[i])};
+    fail($sformatf("%s read %h, expected one of%s", name, data, text));
+  endfunction
+
+  function automatic void check_bit(string name, bit data, field_model field, longint a, longint b);
+    int unsigned values[$];
+    field.allowed(a, b, values);
+    if (!contains(values, data))
+      fail($sformatf("STATUS.%s read %b, expected %0d", name, data, values[0]));
+  endfunction
+
+  function automatic void check_count(string name, bit [31:0] data, count_model count, longint a, longint b);
+    longint low;
+    longint high;
+    count.range(a, b, low, high);
+    if (data < low || data > high)
+      fail($sformatf("%s read %0d, expected %0d to %0d", name, data, low, high));
+  endfunction
+
+  function automatic void check_read(bit [3:0] address, bit [31:0] data, longint a, longint b);
+    int unsigned values[$];
+    case (address)
+      RB_COUNT: begin
+        rb_count_field.allowed(a, b, values);
+        check_value("RB_COUNT", data, values);
+      end
+      RB_DONE: check_count("RB_DONE", data, rb_done_count, a, b);
+      SAT_COUNT: check_count("SAT_COUNT", data, sat_count, a, b);
+      STATUS: begin
+        if (data[31:6] != 0)
+          fail($sformatf("STATUS read %h, bits 31:6 set", data));
+        check_bit("busy", data[0], busy_field, a, b);
+        check_bit("done", data[1], done_field, a, b);
+        check_bit("frame_error", data[2], frame_error_field, a, b);
+        check_bit("beat_drop", data[3], beat_drop_field, a, b);
+        check_bit("start_ignored", data[4], start_ignored_field, a, b);
+        check_bit("seed_sat", data[5], seed_sat_field, a, b);
+      end
+      ID: begin
+        values.push_back(ID_VALUE);
+        check_value("ID", data, values);
+      end
+      default: begin
+        values.push_back(0);
+        check_value($sformatf("register %h", address), data, values);
+      end
+    endcase
+  endfunction
+
+  // Decided when the request is raised, since the run may start at any
+  // core_clk edge before the acknowledge.
+  function automatic void start_requested();
+    int unsigned length;
+    access_start_acts = !run_busy;
+    if (!access_start_acts)
+      return;
+    if (!rb_count_field.certain(now_ps(), length))
+      fail("bench: START written while RB_COUNT is not known");
+    run_length = length;
+    run_accepted = 0;
+    run_sent = 0;
+    run_busy = length != 0;
+    accept_open = length != 0;
+  endfunction
+
+  function automatic void apply_write(bit [3:0] address, bit [31:0] data, longint a, longint b);
+    case (address)
+      RB_COUNT: rb_count_field.set(data[15:0], a, b);
+      STATUS: begin
+        if (data[2])
+          frame_error_field.set(0, a, b);
+        if (data[3])
+          beat_drop_field.set(0, a, b);
+        if (data[4])
+          start_ignored_field.set(0, a, b);
+        if (data[5])
+          seed_sat_field.set(0, a, b);
+      end
+      CTRL: begin
+        if (data[1]) begin
+          frame_error_field.set(0, a, b);
+          beat_drop_field.set(0, a, b);
+          start_ignored_field.set(0, a, b);
+          seed_sat_field.set(0, a, b);
+        end
+        if (data[0]) begin
+          if (access_core_reset)
+            start_requested();
+          if (access_start_acts) begin
+            rb_done_count.clear();
+            sat_count.clear();
+            busy_field.set(1, a, b);
+            done_field.set(0, a, b);
+            if (run_length == 0) begin
+              busy_field.set(0, a, b + SLACK_CYCLES * period_ps, 1'b0, 1'b1);
+              done_field.set(1, a, b + SLACK_CYCLES * period_ps, 1'b0, 1'b1);
+            end
+          end else begin
+            start_ignored_field.set(1, a, b);
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void access_acked();
+    longint b = now_ps();
+    ack_count++;
+    if (verbose)
+      $display("%0d ps: register %h %s %h", b, access_address, access_write ? "written" : "reads",
+               access_write ? access_data : access_rdata);
+    if (access_write)
+      apply_write(access_address, access_data, access_start_ps, b);
+    else
+      check_read(access_address, access_rdata, access_start_ps, b);
+  endfunction
+
+  function automatic void cfg_sample();
+    bit ack;
+    if (!checking)
+      return;
+    if (cfg_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
+      if (reg_ack !== 1'b0)
+        fail("reg_ack is not 0 while a reset is asserted");
+      usable_cycles = 0;
+      prev_ack = 1'b0;
+      prev_req = reg_req;
+      ack_wait = 0;
+      drop_wait = 0;
+      return;
+    end
+    if ($isunknown(reg_ack)) begin
+      fail("reg_ack is unknown after reset");
+      return;
+    end
+    usable_cycles++;
+    ack = reg_ack;
+    if (ack && !prev_ack && !prev_req)
+      fail("reg_ack rose while reg_req was 0");
+    if (!ack && prev_ack && prev_req)
+      fail("reg_ack fell while reg_req was 1");
+
+    if (reg_req && !ack && usable_cycles > 3) begin
+      ack_wait++;
+      if (ack_wait == 9)
+        fail($sformatf("no reg_ack within 8 cfg_clk cycles (address %h)", access_address));
+      if (ack_wait == 40)
+        access_state = ACCESS_ABANDONED;
+    end else if (ack) begin
+      if (ack_wait > slowest_access)
+        slowest_access = ack_wait;
+      ack_wait = 0;
+    end
+    if (!reg_req && ack) begin
+      drop_wait++;
+      if (drop_wait == 9)
+        fail("reg_ack still 1 8 cfg_clk cycles after reg_req fell");
+    end else begin
+      drop_wait = 0;
+    end
+
+    case (access_state)
+      ACCESS_WAIT_ACK:
+        if (ack) begin
+          access_rdata = reg_rdata;
+          if (!access_write && $isunknown(reg_rdata))
+            fail("reg_rdata is unknown while reg_ack is 1");
+          access_state = ACCESS_ACKED;
+          access_acked();
+        end
+      ACCESS_ACKED, ACCESS_WAIT_DROP: begin
+        if (ack && !access_write && reg_rdata !== access_rdata)
+          fail("reg_rdata changed while reg_ack is 1");
+        if (!ack && access_state == ACCESS_WAIT_DROP)
+          access_state = ACCESS_DONE;
+      end
+      default: ;
+    endcase
+    prev_ack = ack;
+    prev_req = reg_req;
+  endfunction
+
+  task automatic reg_access(input bit write, input bit [3:0] address, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit completed);
+    @(cfg_drive_slot);
+    while (cfg_rst_n !== 1'b1)
+      @(cfg_drive_slot);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_start_ps = now_ps();
+    access_core_reset = core_rst_n !== 1'b1;
+    access_start_acts = 1'b0;
+    if (write && address == CTRL && data[0] && !access_core_reset)
+      start_requested();
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    access_state = ACCESS_WAIT_ACK;
+    wait (access_state != ACCESS_WAIT_ACK);
+    if (access_state == ACCESS_ABANDONED) begin
+      completed = 1'b0;
+      rdata = '0;
+      reg_req = 1'b0;
+      access_state = ACCESS_IDLE;
+      return;
+    end
+    @(cfg_drive_slot);
+    if (access_state == ACCESS_ACKED) begin
+      reg_req = 1'b0;
+      access_state = ACCESS_WAIT_DROP;
+      wait (access_state != ACCESS_WAIT_DROP);
+    end
+    rdata = access_rdata;
+    completed = 1'b1;
+    access_state = ACCESS_IDLE;
+  endtask
+
+  task automatic write_reg(bit [3:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit completed;
+    reg_access(1'b1, address, data, rdata, completed);
+    if (!completed)
+      fail($sformatf("write of register %h was not acknowledged", address));
+  endtask
+
+  task automatic read_reg(bit [3:0] address, output bit [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, 0, data, completed);
+    if (!completed)
+      fail($sformatf("read of register %h was not acknowledged", address));
+  endtask
+
+  task automatic read_check(bit [3:0] address);
+    bit [31:0] data;
+    read_reg(address, data);
+  endtask
+
+  // RESETS
+
+  function automatic void core_reset_asserted();
+    longint t = now_ps();
+    if (det_tb_sram_check_pkg::epoch_end_ps.size() > 0)
+      det_tb_sram_check_pkg::epoch_end_ps[det_tb_sram_check_pkg::epoch_end_ps.size() - 1] = t;
+    reset_fields(t, t + 3 * period_ps);
+    ingress_flush();
+    link_state = WAITING;
+    frame_position = 0;
+    gram_seed_change = null;
+    header_was_bad = 1'b0;
+    expected_frames.delete();
+    egress_beat = 0;
+    egress_hold = 1'b0;
+    run_busy = 1'b0;
+    accept_open = 1'b0;
+    run_length = 0;
+    run_accepted = 0;
+    run_sent = 0;
+    if (access_state == ACCESS_WAIT_ACK)
+      access_core_reset = 1'b1;
+  endfunction
+
+  task automatic assert_core_reset();
+    away_from_edges();
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    #(0.001);
+    if (in_ready !== 1'b0)
+      fail("in_ready did not fall with core_rst_n");
+    if (out_valid !== 1'b0)
+      fail("out_valid did not fall with core_rst_n");
+    if (reg_ack !== 1'b0)
+      fail("reg_ack did not fall with core_rst_n");
+  endtask
+
+  task automatic release_core_reset();
+    away_from_edges();
+    core_rst_n = 1'b1;
+    det_tb_sram_check_pkg::epoch_start_ps.push_back(now_ps());
+    det_tb_sram_check_pkg::epoch_end_ps.push_back(NEVER);
+    if (access_state == ACCESS_WAIT_ACK && access_core_reset)
+      access_start_ps = now_ps();
+  endtask
+
+  task automatic assert_cfg_reset();
+    longint t;
+    away_from_edges();
+    t = now_ps();
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    if (access_state == ACCESS_WAIT_ACK) begin
+      // an abandoned write may or may not have landed
+      if (access_write && access_address == RB_COUNT)
+        rb_count_field.set(access_data[15:0], access_start_ps, t, 1'b1);
+      else if (access_write && access_address inside {CTRL, STATUS})
+        fail("bench: a CTRL or STATUS write must not be abandoned");
+      access_state = ACCESS_ABANDONED;
+    end else if (access_state inside {ACCESS_ACKED, ACCESS_WAIT_DROP}) begin
+      access_state = ACCESS_DONE;
+    end
+    #(0.001);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack did not fall with cfg_rst_n");
+  endtask
+
+  task automatic assert_both_resets();
+    away_from_edges();
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    assert_cfg_reset();
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail("in_ready or out_valid did not fall with both resets");
+  endtask
+
+  task automatic release_cfg_reset();
+    away_from_edges();
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_phase(int phase_ps);
+    @(core_drive_slot);
+    if (phase_ps > 100)
+      #((phase_ps - 100) / 1000.0);
+  endtask
+
+  task automatic wait_cfg_phase(int phase_ps);
+    @(cfg_drive_slot);
+    if (phase_ps > 200)
+      #((phase_ps - 200) / 1000.0);
+  endtask
+
+  function automatic longint core_phase_now();
+    longint offset = (now_ps() - first_edge_ps) % period_ps;
+    return offset < 0 ? offset + period_ps : offset;
+  endfunction
+
+  function automatic longint cfg_phase_now();
+    longint offset = (now_ps() - cfg_first_edge_ps) % cfg_period_ps;
+    return offset < 0 ? offset + cfg_period_ps : offset;
+  endfunction
+
+  // Holds core_rst_n low across exactly `cycles` rising edges, or one more
+  // when the release phase comes earlier in the cycle than the assertion.
+  task automatic hold_core_reset(int cycles, int release_phase_ps);
+    longint assert_phase = core_phase_now();
+    repeat (cycles)
+      @(posedge core_clk);
+    if (release_phase_ps < assert_phase)
+      @(posedge core_clk);
+    #(release_phase_ps / 1000.0);
+    release_core_reset();
+  endtask
+
+  task automatic hold_cfg_reset(int cycles, int release_phase_ps);
+    longint assert_phase = cfg_phase_now();
+    repeat (cycles)
+      @(posedge cfg_clk);
+    if (release_phase_ps < assert_phase)
+      @(posedge cfg_clk);
+    #(release_phase_ps / 1000.0);
+    release_cfg_reset();
+  endtask
+
+  task automatic core_reset_pulse(int phase_ps, int release_phase_ps, int cycles = 16);
+    wait_core_phase(phase_ps);
+    assert_core_reset();
+    hold_core_reset(cycles, release_phase_ps);
+  endtask
+
+  task automatic cfg_reset_pulse(int phase_ps, int release_phase_ps, int cycles = 4);
+    wait_cfg_phase(phase_ps);
+    assert_cfg_reset();
+    hold_cfg_reset(cycles, release_phase_ps);
+  endtask
+
+  // Both asserted in one instant, each released after its own minimum.
+  task automatic both_reset_pulse(int phase_ps, int core_release_ps, int cfg_release_ps);
+    wait_cfg_phase(phase_ps);
+    assert_both_resets();
+    fork
+      hold_core_reset(16, core_release_ps);
+      hold_cfg_reset(4, cfg_release_ps);
+    join
+  endtask
+
+  // STIMULUS
+
+  bit [7:0] next_tag;
+
+  function automatic void send_random(int count);
+    repeat (count) begin
+      push_frame(rb_maker::random_rb(next_tag));
+      next_tag++;
+    end
+  endfunction
+
+  // RUN CONTROL
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(core_drive_slot);
+  endtask
+
+  task automatic start_run(int count);
+    write_reg(RB_COUNT, count);
+    write_reg(CTRL, START);
+  endtask
+
+  task automatic wait_run_end(int limit_cycles);
+    longint deadline = core_edges + limit_cycles;
+    while (run_busy && core_edges < deadline)
+      @(core_drive_slot);
+    if (run_busy)
+      fail($sformatf("run did not end within %0d cycles (%0d of %0d frames accepted, %0d sent)", limit_cycles,
+                     run_accepted, run_length, run_sent));
+    wait_core(SLACK_CYCLES);
+  endtask
+
+  task automatic wait_accepted(int count, int limit_cycles);
+    longint deadline = core_edges + limit_cycles;
+    while (run_accepted < count && core_edges < deadline)
+      @(core_drive_slot);
+    if (run_accepted < count)
+      fail($sformatf("only %0d of %0d frames accepted", run_accepted, count));
+  endtask
+
+  task automatic run_frames(int count, int limit_cycles = 0);
+    start_run(count);
+    send_random(count);
+    wait_run_end(limit_cycles > 0 ? limit_cycles : 600 * count + 3000);
+  endtask
+
+  task automatic check_registers();
+    for (int address = 0; address <= 5; address++)
+      read_check(4'(address));
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int count = NUM_TILES == 16 ? 20 : 10;
+    int pairs = (count - 3) / 2;
+    real interval;
+    start_run(count);
+    send_random(count);
+    wait_run_end(300 * count + 3000);
+    check_registers();
+    if (egress_starts.size() != count) begin
+      fail($sformatf("%0d egress frames seen, expected %0d", egress_starts.size(), count));
+      return;
+    end
+    interval = real'(egress_starts[2 + 2 * pairs] - egress_starts[2]) / real'(2 * pairs);
+    $display("FIGURE rb_interval_cycles %0d", int'($ceil(interval)));
+    if (interval > RB_INTERVAL_LIMIT)
+      fail($sformatf("RB interval %0.2f cycles is above %0d", interval, RB_INTERVAL_LIMIT));
+    print_latency = 1'b1;
+  endtask
+
+  bit background_reads;
+  bit background_done;
+
+  // One RB alone, so slot B runs idle passes, then every register.
+  task automatic test_lone();
+    run_frames(1);
+    for (int address = 0; address < 16; address++)
+      read_check(4'(address));
+  endtask
+
+  task automatic test_traffic();
+    int lengths [5] = '{1, 3, 8, 5, 1};
+    ingress_gap_percent = 30;
+    egress_ready_percent = 60;
+    foreach (lengths[i]) begin
+      if (i == 2) begin
+        ingress_gap_percent = 0;
+        egress_ready_percent = 35;
+      end else if (i == 3) begin
+        ingress_gap_percent = 60;
+        egress_ready_percent = 100;
+      end
+      start_run(lengths[i]);
+      send_random(lengths[i]);
+      background_reads = 1'b1;
+      fork
+        begin
+          while (background_reads) begin
+            read_check(STATUS);
+            read_check(RB_DONE);
+            read_check(SAT_COUNT);
+          end
+          background_done = 1'b1;
+        end
+      join_none
+      wait_run_end(3000 * lengths[i] + 4000);
+      background_reads = 1'b0;
+      wait (background_done);
+      background_done = 1'b0;
+      wait_core(40);
+      check_registers();
+    end
+  endtask
+
+  task automatic test_framing();
+    rb_input_t rb;
+    int good = 18;
+    int reserved_bits [3] = '{16, 37, 55};
+    discard_check = 1'b1;
+    ingress_gap_percent = 10;
+    start_run(good);
+
+    // stray beats while waiting for a header
+    push_beat(64'h1234, 1'b0, 1'b0);
+    push_beat(64'h5678, 1'b0, 1'b1);
+    send_random(1);
+
+    // short frames
+    push_frame(rb_maker::random_rb(8'hA0), 41, 40);
+    send_random(1);
+    push_frame(rb_maker::random_rb(8'hA1), 13, 12);
+    send_random(1);
+    push_frame(rb_maker::random_rb(8'hA2), 71, 70);
+    send_random(1);
+    push_frame(rb_maker::random_rb(8'hA3), 1, 0);
+    send_random(1);
+
+    // a long frame: beat 80 without in_last, then one beat more
+    push_frame(rb_maker::random_rb(8'hA4), 82, 81);
+    send_random(1);
+
+    // bad headers
+    push_frame(rb_maker::random_rb(8'hA5), 81, 80, 64'h0100_0000_0000_0000);
+    send_random(1);
+    foreach (reserved_bits[i]) begin
+      push_frame(rb_maker::random_rb(8'hA6 + 8'(i)), 81, 80, 64'h1 << reserved_bits[i]);
+      send_random(1);
+    end
+    rb = rb_maker::random_rb(8'hA9);
+    rb.exponent = 8'h80;
+    push_frame(rb);
+    send_random(1);
+
+    // in_first inside a frame starts the next frame
+    push_frame(rb_maker::random_rb(8'hB0), 50, 80);
+    send_random(1);
+    push_frame(rb_maker::random_rb(8'hB1), 5, 80);
+    send_random(1);
+    push_frame(rb_maker::random_rb(8'hB2), 80, 80);
+    send_random(1);
+
+    // exponent limits
+    rb = rb_maker::random_rb(8'hFF);
+    rb.exponent = 8'd127;
+    push_frame(rb);
+    rb = rb_maker::random_rb(8'h00);
+    rb.exponent = 8'h81;
+    push_frame(rb);
+
+    // stray beats after a good frame, then the last frame
+    push_beat(64'h9ABC, 1'b0, 1'b0);
+    send_random(1);
+
+    // a bad header on an idle node, whose beats must be taken at full rate
+    wait (run_accepted == good - 1);
+    wait (expected_frames.size() == 0);
+    ingress_gap_percent = 0;
+    push_frame(rb_maker::random_rb(8'hC0), 81, 80, 64'h0000_0000_0001_0000);
+    send_random(1);
+
+    wait_run_end(40000);
+    check_registers();
+    if (run_accepted != good)
+      fail($sformatf("%0d good frames accepted, expected %0d", run_accepted, good));
+    if (discard_cycles_checked < 70)
+      fail($sformatf("bench: only %0d cycles of discarded beats were checked for full rate", discard_cycles_checked));
+
+    // W1C, one bit at a time, and the read-only bits
+    write_reg(STATUS, 32'h4);
+    read_check(STATUS);
+    write_reg(STATUS, 32'h8);
+    read_check(STATUS);
+    write_reg(STATUS, 32'h3);
+    read_check(STATUS);
+    write_reg(STATUS, 32'hFFFF_FFC0);
+    read_check(STATUS);
+  endtask
+
+  task automatic test_arith();
+    // corners without seed saturation, both slots full
+    start_run(4);
+    for (int kind = 0; kind < 4; kind++)
+      push_frame(rb_maker::corner_rb(kind, 8'(kind)));
+    wait_run_end(8000);
+    check_registers();
+    if (sat_count.total() == 0)
+      fail("bench: the arithmetic corners saturate nothing");
+
+    // seed saturation, one RB per run, with CLEAR between
+    for (int kind = 4; kind < 8; kind++) begin
+      start_run(1);
+      push_frame(rb_maker::corner_rb(kind, 8'(kind)));
+      wait_run_end(4000);
+      check_registers();
+      write_reg(CTRL, CLEAR);
+      read_check(STATUS);
+    end
+
+    // an odd count mixing both
+    start_run(3);
+    push_frame(rb_maker::corner_rb(1, 8'h11));
+    push_frame(rb_maker::corner_rb(4, 8'h12));
+    push_frame(rb_maker::corner_rb(0, 8'h13));
+    wait_run_end(8000);
+    check_registers();
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] data;
+    for (int address = 0; address < 16; address++)
+      read_check(4'(address));
+
+    // writes that must not land
+    for (int address = 2; address < 16; address++)
+      if (address != STATUS)
+        write_reg(4'(address), 32'hFFFF_FFFF);
+    write_reg(RB_COUNT, 32'hFFFF_1234);
+    for (int address = 0; address < 16; address++)
+      read_check(4'(address));
+
+    // a run of zero RBs ends at once
+    write_reg(RB_COUNT, 0);
+    write_reg(CTRL, START);
+    read_check(STATUS);
+    read_check(RB_DONE);
+
+    // START while busy, and RB_COUNT written during the run
+    start_run(3);
+    send_random(1);
+    write_reg(CTRL, START);
+    read_check(STATUS);
+    write_reg(RB_COUNT, 5);
+    read_check(RB_COUNT);
+    send_random(2);
+    wait_accepted(3, 4000);
+    send_random(1);                      // must wait, the run takes only three
+    wait_run_end(6000);
+    check_registers();
+    if (run_accepted != 3)
+      fail($sformatf("run of 3 accepted %0d frames", run_accepted));
+    ingress_flush();
+
+    // the next START latches 5; START with CLEAR while busy clears, then is ignored
+    write_reg(CTRL, START);
+    send_random(1);
+    write_reg(CTRL, CLEAR);
+    read_check(STATUS);
+    push_beat(64'h0, 1'b1, 1'b1);        // short frame sets frame_error
+    send_random(1);
+    wait_accepted(2, 4000);
+    read_check(STATUS);
+    write_reg(CTRL, START | CLEAR);
+    read_check(STATUS);
+    send_random(3);
+    read_check(RB_DONE);
+    read_check(SAT_COUNT);
+    wait_run_end(8000);
+    check_registers();
+
+    // START with CLEAR while idle
+    write_reg(STATUS, 32'h10);
+    read_check(STATUS);
+    push_beat(64'h0, 1'b1, 1'b1);
+    write_reg(RB_COUNT, 2);
+    write_reg(CTRL, START);
+    send_random(1);
+    wait_accepted(1, 4000);
+    read_check(STATUS);
+    write_reg(CTRL, CLEAR | START);
+    read_check(STATUS);
+    send_random(1);
+    wait_run_end(6000);
+    check_registers();
+    write_reg(CTRL, CLEAR | START);
+    read_check(STATUS);
+    send_random(2);
+    wait_run_end(6000);
+    for (int address = 0; address < 16; address++)
+      read_check(4'(address));
+    read_reg(ID, data);
+  endtask
+
+  // First accesses after a core reset: a request in the first cfg_clk cycle,
+  // and a header offered before in_ready rises.
+  task automatic after_core_reset(int count);
+    read_check(STATUS);
+    read_check(RB_COUNT);
+    read_check(SAT_COUNT);
+    send_random(count);
+    start_run(count);
+    wait_run_end(800 * count + 3000);
+    check_registers();
+  endtask
+
+  task automatic test_core_reset();
+    int phases [4] = '{150, 420, 660, 910};
+    bit [31:0] data;
+    bit completed;
+    egress_ready_percent = 70;
+
+    // during ingress of a frame, then of the vectors
+    start_run(6);
+    send_random(6);
+    wait (run_accepted == 1 && frame_position == 20);
+    core_reset_pulse(phases[0], phases[2]);
+    after_core_reset(2);
+
+    start_run(4);
+    send_random(4);
+    wait (run_accepted == 2 && frame_position == 60);
+    core_reset_pulse(phases[1], phases[3]);
+    after_core_reset(1);
+
+    // during compute, before any egress
+    start_run(2);
+    send_random(2);
+    wait (run_accepted == 2);
+    wait_core(30);
+    core_reset_pulse(phases[2], phases[0]);
+    after_core_reset(2);
+
+    // during an egress frame held by back-pressure
+    egress_ready_percent = 30;
+    start_run(3);
+    send_random(3);
+    wait (egress_beat == 10);
+    core_reset_pulse(phases[3], phases[1]);
+    egress_ready_percent = 100;
+    after_core_reset(3);
+
+    // with the link idle while the run waits for frames, then one complete frame
+    start_run(3);
+    send_random(1);
+    wait (run_sent == 1);
+    wait_core(20);
+    core_reset_pulse(phases[1], phases[1], 40);
+    after_core_reset(1);
+
+    // START written while core_rst_n is held low
+    wait_core_phase(phases[2]);
+    assert_core_reset();
+    fork
+      begin
+        int acks = ack_count;
+        reg_access(1'b1, CTRL, START, data, completed);
+        if (!completed || ack_count != acks + 1)
+          fail("START held over a core reset was not acknowledged exactly once");
+      end
+      begin
+        repeat (30) @(posedge cfg_clk);
+        if (access_state != ACCESS_WAIT_ACK)
+          fail("START was acknowledged while core_rst_n was asserted");
+        #(phases[3] / 1000.0);
+        release_core_reset();
+      end
+    join
+    read_check(STATUS);
+    read_check(RB_DONE);
+    after_core_reset(2);
+  endtask
+
+  task automatic test_cfg_reset();
+    int phases [4] = '{300, 2700, 5100, 8800};
+    egress_ready_percent = 70;
+    ingress_gap_percent = 20;
+    start_run(10);
+    send_random(10);
+    for (int i = 0; i < 4; i++) begin
+      wait (run_accepted >= 1 + 2 * i);
+      cfg_reset_pulse(phases[i], phases[(i + 1) % 4]);
+      read_check(STATUS);
+      read_check(RB_DONE);
+    end
+    wait (run_sent >= 8 && egress_beat >= 20);
+    cfg_reset_pulse(phases[1], phases[1], 9);
+    read_check(RB_COUNT);
+    wait_run_end(20000);
+    check_registers();
+
+    // a new run after a cfg reset that hit an idle node
+    cfg_reset_pulse(phases[2], phases[0]);
+    write_reg(RB_COUNT, 3);
+    write_reg(CTRL, START);
+    send_random(3);
+    wait_run_end(6000);
+    check_registers();
+  endtask
+
+  task automatic test_both_reset();
+    int phases [3] = '{700, 4400, 9100};
+    egress_ready_percent = 60;
+    for (int i = 0; i < 3; i++) begin
+      start_run(4);
+      send_random(4);
+      case (i)
+        0: wait (run_accepted == 1 && frame_position == 30);
+        1: wait (run_accepted == 3);
+        default: wait (egress_beat == 5);
+      endcase
+      both_reset_pulse(phases[i], 200 + 300 * i, phases[(i + 1) % 3]);
+      after_core_reset(2);
+    end
+
+    // cfg_rst_n first, core_rst_n a little later, released in the other order
+    start_run(3);
+    send_random(3);
+    wait (run_accepted == 1);
+    wait_cfg_phase(1500);
+    assert_cfg_reset();
+    #(3.3);
+    assert_core_reset();
+    fork
+      hold_core_reset(16, 300);
+      begin
+        repeat (4) @(posedge cfg_clk);
+        #(6.0);
+        release_cfg_reset();
+      end
+    join
+    after_core_reset(1);
+  endtask
+
+  // A reset in every cfg_clk cycle of a register transfer, at phases that
+  // drift against core_clk from one transfer to the next.
+  task automatic test_xfer_reset();
+    bit [31:0] data;
+    bit completed;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int cycle = 0; cycle < 11; cycle++) begin
+        bit write = cycle % 2;
+        bit [31:0] value = 32'h100 + 16 * kind + cycle;
+        int phase = 300 + 850 * cycle;
+        fork
+          reg_access(write, write ? RB_COUNT : STATUS, value, data, completed);
+          begin
+            @(cfg_drive_slot);
+            repeat (cycle) @(cfg_drive_slot);
+            #(phase / 1000.0);
+            case (kind)
+              0: begin
+                assert_core_reset();
+                hold_core_reset(16, 200 + 61 * cycle);
+              end
+              1: begin
+                assert_cfg_reset();
+                hold_cfg_reset(4, 400 + 700 * cycle);
+              end
+              default: begin
+                assert_both_resets();
+                fork
+                  hold_core_reset(16, 200 + 61 * cycle);
+                  hold_cfg_reset(4, 400 + 700 * cycle);
+                join
+              end
+            endcase
+          end
+        join
+        if (kind == 0 && !completed)
+          fail("an access held over a core reset was not performed");
+        read_check(RB_COUNT);
+        read_check(STATUS);
+      end
+    end
+    run_frames(1);
+  endtask
+
+  // REFERENCE CASES
+
+  logic [31:0] case_info [4];
+  logic [65:0] case_stream [4096];
+  logic [65:0] case_egress [2048];
+  logic [32:0] case_saturation [64];
+
+  // Every frame that the bench accepts is held against the reference model's
+  // frame of the same order, beside the check of the design against the bench.
+  function automatic void compare_reference(frame_record record);
+    if (reference_frame >= reference_count) begin
+      fail($sformatf("frame %0d is beyond the %0d frames of the case", reference_frame, reference_count));
+      return;
+    end
+    for (int beat = 0; beat < 49; beat++) begin
+      logic [65:0] line = case_egress[49 * reference_frame + beat];
+      if (line !== {beat == 0, beat == 48, record.beats[beat]})
+        fail($sformatf("case frame %0d beat %0d: bench model %h, reference model %h", reference_frame, beat,
+                       record.beats[beat], line[63:0]));
+    end
+    if (case_saturation[reference_frame] !== {record.seed_saturated, record.saturated})
+      fail($sformatf("case frame %0d: bench model seed_sat %b and %0d saturated parts, reference model %h",
+                     reference_frame, record.seed_saturated, record.saturated, case_saturation[reference_frame]));
+    reference_frame++;
+  endfunction
+
+  task automatic run_case(string name);
+    string path = {"tests/cases/", name};
+    bit [31:0] status;
+    bit [31:0] saturated;
+    foreach (case_info[i])
+      case_info[i] = 'x;
+    foreach (case_stream[i])
+      case_stream[i] = 'x;
+    foreach (case_egress[i])
+      case_egress[i] = 'x;
+    foreach (case_saturation[i])
+      case_saturation[i] = 'x;
+    $readmemh({path, "_info.hex"}, case_info);
+    if ($isunknown(case_info[0]) || $isunknown(case_info[3]) || case_info[0] > 4096 || case_info[1] > 40) begin
+      fail($sformatf("cannot read %s_info.hex", path));
+      return;
+    end
+    $readmemh({path, "_in.hex"}, case_stream);
+    $readmemh({path, "_out.hex"}, case_egress);
+    $readmemh({path, "_sat.hex"}, case_saturation);
+    if ($isunknown(case_stream[case_info[0] - 1]) || $isunknown(case_egress[49 * case_info[1] - 1]) ||
+        $isunknown(case_saturation[case_info[1] - 1])) begin
+      fail($sformatf("case files of %s are shorter than %s_info.hex says", path, path));
+      return;
+    end
+
+    reference_frame = 0;
+    reference_count = case_info[1];
+    reference_active = 1'b1;
+    write_reg(CTRL, CLEAR);
+    start_run(reference_count);
+    for (int i = 0; i < case_info[0]; i++)
+      push_beat(case_stream[i][63:0], case_stream[i][65], case_stream[i][64]);
+    wait_run_end(800 * reference_count + 3000);
+    check_registers();
+    read_reg(STATUS, status);
+    read_reg(SAT_COUNT, saturated);
+    if (status[5:2] != case_info[2][5:2] || saturated != case_info[3])
+      fail($sformatf("case %s: STATUS %h and SAT_COUNT %0d after the run, reference model %h and %0d", name, status,
+                     saturated, case_info[2], case_info[3]));
+    if (reference_frame != reference_count)
+      fail($sformatf("case %s: %0d of %0d frames accepted", name, reference_frame, reference_count));
+    reference_active = 1'b0;
+    ingress_flush();
+  endtask
+
+  task automatic test_cases();
+    egress_ready_percent = 80;
+    run_case("random");
+    egress_ready_percent = 100;
+    ingress_gap_percent = 15;
+    run_case("corner");
+    run_case("framing");
+  endtask
+
+  // END OF A RUN
+
+  task automatic finish_run();
+    wait (access_state == ACCESS_IDLE);
+    if (run_busy || expected_frames.size() != 0)
+      fail($sformatf("%0d frames still outstanding at the end", expected_frames.size()));
+    det_tb_sram_check_pkg::tiles = NUM_TILES;
+    det_tb_sram_check_pkg::edge_origin_ps = first_edge_ps;
+    det_tb_sram_check_pkg::period_ps = period_ps;
+    det_tb_sram_check_pkg::check();
+    errors += det_tb_sram_check_pkg::errors;
+    $display("SRAM check: %0d passes in %0d pairs, largest latency %0d", det_tb_sram_check_pkg::passes_seen,
+             det_tb_sram_check_pkg::pairs_seen, det_tb_sram_check_pkg::max_latency);
+    if (frames_seen > 0 && det_tb_sram_check_pkg::passes_seen == 0)
+      fail("frames were processed but the SRAM trace holds no pass");
+    if (det_tb_sram_check_pkg::passes_seen > 0 && det_tb_sram_check_pkg::max_latency != LATENCY_EXPECTED)
+      fail($sformatf("largest pass latency %0d, expected %0d", det_tb_sram_check_pkg::max_latency, LATENCY_EXPECTED));
+    if (print_latency) begin
+      $display("FIGURE pass_latency_cycles %0d", det_tb_sram_check_pkg::max_latency);
+      if (det_tb_sram_check_pkg::max_latency > LATENCY_LIMIT || det_tb_sram_check_pkg::passes_seen == 0)
+        fail($sformatf("pass latency %0d is above %0d", det_tb_sram_check_pkg::max_latency, LATENCY_LIMIT));
+    end
+    $display("%0d frames checked, %0d register accesses of up to %0d cfg_clk cycles, %0d core_clk cycles", frames_seen,
+             ack_count, slowest_access, core_edges);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    read_settings();
+    rb_count_field = new("RB_COUNT", 0);
+    busy_field = new("busy", 0);
+    done_field = new("done", 0);
+    frame_error_field = new("frame_error", 0);
+    beat_drop_field = new("beat_drop", 0);
+    start_ignored_field = new("start_ignored", 0);
+    seed_sat_field = new("seed_sat", 0);
+    rb_done_count = new("RB_DONE", 64'hFFFF);
+    sat_count = new("SAT_COUNT", 64'hFFFF_FFFF);
+    errors = 0;
+    checking = 1'b0;
+    core_edges = 0;
+    cfg_edges = 0;
+    first_edge_ps = 0;
+    cfg_first_edge_ps = 0;
+    run_busy = 1'b0;
+    accept_open = 1'b0;
+    run_length = 0;
+    run_accepted = 0;
+    run_sent = 0;
+    ingress_gap_percent = 0;
+    egress_ready_percent = 100;
+    egress_stall_left = 0;
+    link_state = WAITING;
+    frame_position = 0;
+    frames_seen = 0;
+    gram_seed_change = null;
+    header_was_bad = 1'b0;
+    discard_beats = 0;
+    discard_check = 1'b0;
+    discard_cycles_checked = 0;
+    egress_beat = 0;
+    egress_hold = 1'b0;
+    egress_orphan_reported = 1'b0;
+    access_state = ACCESS_IDLE;
+    ack_count = 0;
+    usable_cycles = 0;
+    ack_wait = 0;
+    slowest_access = 0;
+    drop_wait = 0;
+    prev_ack = 1'b0;
+    prev_req = 1'b0;
+    next_tag = 8'h40;
+    print_latency = 1'b0;
+    reference_active = 1'b0;
+    background_reads = 1'b0;
+    background_done = 1'b0;
+    ingress_flush();
+    det_tb_sram_check_pkg::epoch_start_ps.delete();
+    det_tb_sram_check_pkg::epoch_end_ps.delete();
+
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_first = 1'b0;
+    in_last = 1'b0;
+    out_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog at %0.0f ns, %0d of %0d frames accepted, %0d sent", watchdog_ns, run_accepted,
+                 run_length, run_sent);
+        $finish;
+      end
+    join_none
+
+    // both resets long enough to act before any output is judged
+    wait (core_edges >= 24 && cfg_edges >= 5);
+    checking = 1'b1;
+    wait_cfg_phase(1700);
+    release_cfg_reset();
+    wait_core_phase(330);
+    release_core_reset();
+    wait_core(8);
+
+    case (test_name)
+      "workload": test_workload();
+      "traffic": test_traffic();
+      "lone": test_lone();
+      "framing": test_framing();
+      "arith": test_arith();
+      "regs": test_regs();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "both_reset": test_both_reset();
+      "xfer_reset": test_xfer_reset();
+      "cases": test_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
