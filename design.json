@@ -53,6 +53,13 @@
   "bench": {
     "top": "det_node_tb",
     "files": [
+      "tb/det_sram_trace_pkg.sv",
+      "tb/fakeram7_64x256.sv",
+      "tb/det_tb_model_pkg.sv",
+      "tb/det_tb_status_pkg.sv",
+      "tb/det_tb_sram_check_pkg.sv",
+      "tb/det_tb_stimulus_pkg.sv",
+      "tb/det_tb_env.sv",
       "tb/det_node_tb.sv"
     ],
     "inc": [],
@@ -61,7 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2 +cfg_offset_ps=7711",
+      "+test=framing",
+      "+test=arith",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_reset",
+      "+test=xfer_reset",
+      "+test=cases",
+      "+test=lone"
     ]
   },
   "spec": "doc/specification.rst",

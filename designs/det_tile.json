@@ -10,23 +10,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "det_node_tb",
-    "files": ["tb/det_node_tb.sv"],
+    "files": [
+      "rtl/det_sync.sv",
+      "rtl/det_reset_sync.sv",
+      "rtl/det_sram.sv",
+      "rtl/det_row_store.sv",
+      "rtl/det_bc_station.sv",
+      "rtl/det_broadcast.sv",
+      "rtl/det_col_station.sv",
+      "rtl/det_collector.sv",
+      "rtl/det_seq_buffers.sv",
+      "rtl/det_seq_port.sv",
+      "rtl/det_sequencer.sv",
+      "rtl/det_ingress.sv",
+      "rtl/det_egress.sv",
+      "rtl/det_seed.sv",
+      "rtl/det_regs.sv",
+      "rtl/det_reg_bridge.sv",
+      "rtl/det_node.sv",
+      "tb/det_sram_trace_pkg.sv",
+      "tb/fakeram7_64x256.sv",
+      "tb/det_tb_model_pkg.sv",
+      "tb/det_tb_status_pkg.sv",
+      "tb/det_tb_sram_check_pkg.sv",
+      "tb/det_tb_stimulus_pkg.sv",
+      "tb/det_tb_env.sv",
+      "tb/det_node_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile_00",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/det_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/det_tile/config.mk", "sdc": ["constraints/det_tile_func.sdc", "constraints/det_tile_scan.sdc"]},
-  "goal": {"figure": "bench_pass_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/det_tile/config.mk",
+    "sdc": [
+      "constraints/det_tile_func.sdc",
+      "constraints/det_tile_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
