@@ -4,7 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 
-.PHONY: test model bench four-state function tile-ci help pictures
+.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -12,7 +12,10 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make four-state  four-state run: no control output unknown after reset"
 	@echo "make function    sign-off lock, design and bench checks of the top"
-	@echo "make tile-place  tile from RTL through global placement"
+	@echo "make mutants     sign-off mutation check of the testbench"
+	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
+	@echo "make node-ci     top through global placement, its checks, early sign-off"
+	@echo "make pictures    layout pictures in doc/images"
 
 # REFERENCE MODEL
 model:
@@ -27,14 +30,24 @@ bench:
 four-state:
 	tools/four_state.sh
 
+# The 12-tile bench overrides NUM_TILES, which the sign-off command's
+# mutation runs cannot follow, so it runs here rather than as an extra bench.
+bench12:
+	tools/bench.sh det_node_12_tb
+
 # SIGN-OFF, FUNCTION
 function:
 	signoff run signoff/det_node.toml --only lock,design,bench --out build/signoff/function
 
+mutants:
+	signoff run signoff/det_node.toml --only mutants --out build/signoff/mutants
+
 # CONTINUOUS INTEGRATION
 tile-ci: tile-place tile-checks tile-equiv tile-early
 
-test: model function tile-ci
+node-ci: node-place node-checks node-fanout node-early
+
+test: model function bench12 mutants tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed DEF.

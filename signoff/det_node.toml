@@ -83,8 +83,3 @@ output_ns = [0.0, 0.3]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
-
-[[extra_bench]]
-top = "det_node_12_tb"
-files = ["tb/det_sram_trace_pkg.sv", "tb/fakeram7_64x256.sv", "tb/det_tb_model_pkg.sv", "tb/det_tb_status_pkg.sv", "tb/det_tb_sram_check_pkg.sv", "tb/det_tb_stimulus_pkg.sv", "tb/det_tb_env.sv", "tb/det_node_12_tb.sv"]
-plusargs = ["+test=workload", "+test=arith"]
