@@ -25,73 +25,73 @@ Plan review
      - serious
      - The collector root also writes X3 rows into the slot's row store, and every apply pass streams from the store. The iterate SRAM is never streamed from.
      - Reference model cycle table of a full pair at 12 and 16 tiles, with the planted fault failing; SRAM-conflict assertion in every testbench run.
-     - open
+     - closed: cycle table checks and planted fault (reference model tests); SRAM check in every bench run
    * - R2
      - A core reset after beat 40 of an 81-beat frame leaves every later frame 41 beats off, without status.
      - serious
      - Frames carry ``in_first``/``in_last`` and ``out_first``/``out_last``; a bad frame is dropped up to the next header and sets ``frame_error``.
      - Testbench runs with a core reset mid-frame and with short, long and bad-header frames, each followed by a frame that must come out bit-exact.
-     - open
+     - closed: bench runs framing and core_reset
    * - R3
      - The core reset falls at 40.3 ns but ``in_ready`` is a flop that stays 1 until the edge at 41 ns, where a beat is retired that the reset then discards. The same holds for ``out_valid`` and ``reg_ack``.
      - serious
      - Those outputs are gated by the synchronizer output of their domain, which asserts asynchronously.
      - Testbench assertions that no handshake completes in reset, with each reset at several phases, alone and together, and an access in the first cycle after each reset.
-     - open
+     - closed: bench runs core_reset, cfg_reset, both_reset, xfer_reset
    * - R4
      - With 12 tiles, ``c = t / 4`` and ``g = t mod 4`` give 3 column groups and leave columns 6 and 7 uncomputed.
      - serious at 12 tiles
      - ``R = NUM_TILES / 4``, ``g = t mod R``, ``c = t / R``; an absent row group writes nothing and counts no saturation.
      - Extra bench at 12 tiles, bit-exact, with its RB interval of 176 cycles.
-     - open
+     - closed: 12-tile bench, bit-exact, 176 cycles, latency 12
    * - R5
      - 8 reciprocals of 16 cycles each, plus one cycle of overhead, give 136 cycles per RB.
      - minor
      - All eight reciprocals of an RB in at most 80 cycles (radix-4).
      - Workload figure ``rb_interval_cycles`` (at most 128) and the seed's own cycle count in its unit test.
-     - open
+     - closed: workload gives 126 cycles per RB
    * - R6
      - Slot B's idle passes after a lone RB read unwritten SRAM words, so the saturation count turns X in four-state simulation.
      - minor
      - An idle pass reads no SRAM, streams zeros, and its writes and flags are suppressed.
      - Four-state run with a lone RB, in which no control output is unknown after reset.
-     - open
+     - closed: four-state run of a lone RB passes
    * - R7
      - With ``scan_en`` held at 1, the timer passes no edge through a clock gate, so the flow never repairs hold on the gated shift paths.
      - minor
      - The flow's SDC leaves ``scan_en`` free; only the sign-off shift mode holds it at 1.
      - Shift-mode timing at the fast corner on both routed levels, and the scan shift simulation through every chain.
-     - open
+     - open: shift mode not yet timed after the clock tree
    * - R8
      - An X pass streams from the row store, so read literally its last SRAM operand read is the held-row load, 21 cycles before its last write.
      - minor
      - The store read, in the same pipeline slot as an SRAM read, is the reference edge for those passes.
      - Cycle-exact latency assertion on every pass type, and the figure ``pass_latency_cycles`` (at most 14).
-     - open
+     - closed: latency checked on every pass of every bench run, 13 cycles
    * - R9
      - With the tile clock pins balanced to the stations, about 5,000 station-to-tile inputs miss hold at the fast corner by the tile's own insertion delay.
      - serious
      - A fixed tile insertion budget, and a top tree that reaches the tile clock pins that much earlier.
      - Flat timing across both levels (setup at SS, hold at FF) and the hold buffer count at the top.
-     - open
+     - open: no clock tree yet
    * - R10
      - Each SRAM has all 523 pins on one 46.8 um edge, so five SRAMs with free pin edges do not fit a 120 um south end.
      - serious
      - A south end of about 150 um and every pin edge facing a logic channel.
      - Floorplan check in CI (macro orientation, pin edges, keep-outs, channels) and a placed top with no overflow at global route.
-     - open
+     - open: floorplan check passes; the placed top still has 18 global-route edges one track over
    * - R11
      - Straps only over tiles and SRAMs leave the spine's cells unfed from M8/M9, and single-point bumps 40 um apart read about 2.2% at the top alone.
      - serious
      - M5 to M7 straps over every standard-cell region, bumps as several source points, and the 3% split as 2.5% top and 0.5% tile.
      - Grid and IR sign-off at both levels and the project's script that adds both levels' drops for each rail.
-     - open
+     - open: no IR analysis yet
    * - R12
      - Row stores, stations, collector, links, repeaters and SRAM hold buffers come to 20,000 to 21,000 cells against 18,000 for the top.
      - minor
      - The planned size is corrected from the first synthesis, never padded or cut.
      - Cell counts at the first synthesis, recorded in the run table.
-     - open
+     - closed: 19,744 top cells at the first synthesis, in the run table
 
 Second review
 -------------
@@ -113,16 +113,16 @@ These cases were found later by reading the plan and the requirements.
      - serious
      - ``in_first`` and ``out_first`` mark the header. After a reset or a bad frame the ingress discards beats only until the next ``in_first``, and a header inside a frame starts a new frame at once.
      - Testbench runs: reset while idle then a complete frame; short frame then a good frame; header inside a frame.
-     - open
+     - closed: bench runs core_reset (reset with the link idle, then a frame) and framing
    * - S2
      - With ``core_rst_n`` held and ``cfg_clk`` running, a START write could be acknowledged while the core is in reset, or be repeated after release because the two halves of the crossing were reset apart.
      - serious
      - Either reset clears both halves of the crossing, ``reg_ack`` is held until both domains are out of reset, and the interface specification states the outcome of an interrupted access.
      - Testbench run that writes START with the core in reset and checks one acknowledge after release and exactly one run.
-     - open
+     - closed: bench run core_reset (START held over a core reset, acknowledged once)
    * - S3
      - The tile is signed off at 0.5% with sources of its own choosing, while the top feeds it sparsely at the spine edge. A drop that grows with the square of the span could reach about 2% in the tile and 4.5% in total.
      - serious
      - The top's feed points over the tile are fixed as a shared constraint, the tile's IR run uses only those points as sources, and the top's grid is checked to connect every one.
      - Tile IR sign-off with those sources and the project's script that adds both levels' drops for each rail.
-     - open
+     - open: no IR analysis yet
