@@ -10,6 +10,42 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# LEGALITY AND SUPPLIES
+# A stage that leaves an illegal cell or macro, or a supply pin on no net,
+# stops here rather than at sign-off.
+check_placement -verbose
+
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+      if {$floating <= 10} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are on no net"
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set die [$block getDieArea]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro [$inst getName] lies outside the die"
+    }
+    if {![$inst isFixed]} {
+      error "macro [$inst getName] is not fixed"
+    }
+  }
+}
+
 # SIZE
 report_design_area
 report_cell_usage
