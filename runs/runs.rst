@@ -65,5 +65,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 31,581
      - not recorded
 
-The records of these runs are in the first placement record
-(2026-12-25-first-placement.rst).
+   * - tile placement, cloned stream and select
+     - 6f00cfb
+     - det_tile
+     - global placement
+     - +29.6
+     - 0
+     - +1.1
+     - not run
+     - not run
+     - 9,329
+     - 1,430.9
+   * - top placement, cloned selects
+     - 574b6a6
+     - det_node
+     - global placement
+     - -42.2
+     - -47.5
+     - -10.3
+     - not run
+     - not run
+     - 37,019
+     - not recorded
+
+The first four runs are described in the record of the first synthesis and
+placement, the last two in the record of the fanout fix.
