@@ -149,3 +149,43 @@ Threshold voltages
 LVT is the default flavour, and the flops, taps, ties and port buffers are
 LVT. Synthesis may use SLVT cells on late paths. The share of SLVT cells is
 22.7% after global placement, against a limit of 25% at each level.
+
+Clock tree
+----------
+
+``core_clk`` enters at the west edge and drives one tree to the 1,590 flops
+and the 10 clock gates. The tree has six levels of LVT buffers (BUFx4, BUFx8
+and BUFx12f, 112 in all) and is routed on M4 and M5. Its skew is bounded at
+20 ps, because nearly every register of the tile sits on a port path and the
+port budgets count from the mean clock arrival at the registers.
+
+The tile's insertion delay is a fixed budget of 180 ps at SS. The top's tree
+reaches the ``core_clk`` pin of each tile that much earlier than the clock
+pins of the stations, so that the tile's registers, not its pins, are
+balanced with the top's registers. A later tile run must arrive within this
+budget, or the top's tree is balanced again. The routed tile measures as
+follows (mean arrival at the registers, extracted parasitics, derates
+included):
+
+======  ===================  ============
+corner  insertion delay      skew
+======  ===================  ============
+SS      176.1 ps             6.5 ps
+TT      129.8 ps
+FF      103.6 ps
+======  ===================  ============
+
+The largest clock-pin slew is 22.8 ps at TT, and the registers on port
+paths lie within 3.4 ps of the mean. The SS timing view gives clock tree
+paths of 160 to 181 ps.
+
+Timing repair waits until the tree is built. The port delays are then read
+again from the constraints, which place them at the mean arrival, and setup
+and hold are repaired together. Hold is repaired to 10 ps at FF, because
+hold inside a tile reads a few ps worse in flat timing at the top. This
+takes 1,591 hold buffers and raises utilization from 64% to 71%:
+
+* 515 buffers, one on each scan path from QN to SI that joins neighbouring
+  flops,
+* about 1,070 on the paths from the input pins, whose hold budget is 0,
+  mostly two on each branch.

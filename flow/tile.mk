@@ -11,13 +11,17 @@ TILE_SDC = $(addprefix $(PROJECT_ROOT)/constraints/,det_tile_func.sdc det_tile_s
 TILE_SCRIPTS = $(TILE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl \
   scan_swap.tcl scan_stitch.tcl)
 
-# The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin.
+# The platform sets DONT_USE_CELLS and adds to FILL_CELLS itself, so both
+# lists go on the command line. DFFHQx4 has no scan twin. The fill is plain
+# fillers of both flavours, because decap cells put in after routing can
+# break spacing to the wires beside them.
 TILE_LAYOUT = $(call layout,$(TILE_CONFIG),$(TILE_BUILD),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*" \
+  FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
   SKIP_REPORT_METRICS=1 $(1))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-early \
+  tile-cts tile-grt tile-route tile-final tile-report tile-picture tile-signoff
 
 # SYNTHESIS
 tile-synth: $(TILE_BUILD)/synth.v
@@ -48,6 +52,51 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/report_place.tcl
 	$(call TILE_LAYOUT,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+
+# CLOCK TREE
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/cts_repair.tcl
+	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(call TILE_LAYOUT,do-cts)
+
+# GLOBAL ROUTE
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(call TILE_LAYOUT,do-5_1_grt)
+
+# DETAILED ROUTE AND FILL
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
+	$(call TILE_LAYOUT,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL DATABASE, PARASITICS AND GDS
+# Sign-off reads the DEF and GDS at the tile's build folder.
+tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	rm -f $(TILE_RESULTS)/6_*
+	$(call TILE_LAYOUT,do-finish do-gds)
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds &: $(TILE_RESULTS)/6_final.odb
+	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+
+tile-report: $(TILE_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/tile_report_final.tcl
+	$(call TILE_LAYOUT,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile_report_final.tcl RUN_LOG_NAME_STEM=6_report_final)
+
+tile-picture: $(TILE_BUILD)/final.def
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py $(TILE_BUILD)/det_tile_routed.png 400 $< \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+# SIGN-OFF
+tile-signoff: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
+	cd $(PROJECT_ROOT) && signoff run signoff/det_tile.toml -j $(THREADS) --out build/signoff/det_tile
 
 # CHECKS
 tile-checks: $(TILE_RESULTS)/3_place.def

@@ -33,3 +33,20 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 4
+
+# CLOCK TREE
+# The tree is bounded in skew, because nearly every register sits on a port
+# path and the port budgets count from the mean arrival. Timing repair waits
+# for the post-tree script, which reads the port budgets again against the
+# built tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_ROOT)/flow/cts_repair.tcl
+export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
+  $(TILE_ROOT)/constraints/det_tile_scan.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,0 +1,24 @@
+# PORT BUDGETS AGAINST THE TREE
+# The SDC places its port delays at the mean clock arrival once the tree is
+# marked as built, so it is read again before any timing repair.
+set ::clock_tree_built 1
+foreach sdc_file $::env(TILE_SDC_FILES) {
+  source $sdc_file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK TREE REPORT
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
