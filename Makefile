@@ -59,5 +59,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 pictures:
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_placed.png 400 \
 	  build/det_tile/results/asap7/det_tile/base/3_place.def $(PICTURE_LEFS)
+	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_routed.png 400 \
+	  build/det_tile/final.def $(PICTURE_LEFS)
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_placed.png 300 \
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef

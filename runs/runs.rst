@@ -88,5 +88,18 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 37,019
      - not recorded
 
+   * - tile sign-off
+     - 17199d1
+     - det_tile
+     - GDS, whole sign-off run (PASS)
+     - +35.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 10,702
+     - 1,580.9
+
 The first four runs are described in the record of the first synthesis and
-placement, the last two in the record of the fanout fix.
+placement, the next two in the record of the fanout fix, and the tile's
+sign-off in the record of the first whole sign-off run of the tile.
