@@ -170,3 +170,146 @@ matched-filter SRAM, which need hold buffers after the clock tree.
 
 Not yet run: the clock tree, detailed routing, IR drop against real bump
 positions and timing on the routed tile's views.
+
+Clock tree and routing
+----------------------
+
+The top is taken from placement to GDS with the tile's views written from
+the routed tile. Every stage saves its database, so a change restarts at
+the stage that it touches (``make node-cts``, ``node-grt``, ``node-route``,
+``node-final`` and ``node-report``, in that order).
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the south pin group and its tree is built from there
+up the spine. It has 659 buffers of LVT BUFx4 to BUFx12f in 6 to 12 levels
+and 505 leaf buffers for 8,865 sinks, with a skew bound of 15 ps.
+``cfg_clk`` has its own small tree of 7 buffers at the south end (61 sinks,
+72 ps).
+
+The tile's view carries the insertion delay of the tile's own tree as a clock
+tree path on its clock pin (181 to 226 ps at SS and 107 to 131 ps at FF,
+by input slew). The tree builder reaches each tile clock pin earlier by
+that much, so that the tile's registers, not its pins, are balanced with the
+top's. A view written from a tile without its tree carries no delay. The
+flow then times the tile from a copy of the view with a provisional delay
+of 200 ps at SS, 150 ps at TT and 120 ps at FF added to its arcs and its
+clock tree path, and says so in the log.
+
+The five SRAM clock pins are taken off the clock net before the tree is
+built, since the tree builder would otherwise put them on a macro tree of
+their own. Once the tree stands, each joins the net one buffer above the leaf
+of its nearest register. That clocks the SRAM slightly ahead of its
+registers, because its inputs need about 50 ps of hold. Joining two buffers
+up made hold worse elsewhere (-88 ps before repair).
+
+Arrivals at the clock pins after routing, with the late derate at SS and the
+early one at FF:
+
+===========================  ====================  ====================
+clock pins of ``core_clk``   SS (ps)               FF (ps)
+===========================  ====================  ====================
+8,849 registers              405 to 450, mean 421  220 to 239, mean 224
+16 tile clock pins           220 to 232, mean 223  123 to 131, mean 125
+5 SRAMs                      403 to 420            219 to 228
+===========================  ====================  ====================
+
+The tile pins are 198 ps ahead of the register mean at SS and 99 ps at FF,
+so the tile's registers come within about 15 ps of the top's at both corners.
+
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shift hop from QN to SI has no logic between the flops, so any skew
+between two flops on different leaves misses hold and takes hold buffers.
+The chains are stitched by location after placement, which puts most hops
+between leaves. After the tree is built, the inner flops of each of the 16
+``core_clk`` chains are threaded again, one leaf after another, with the
+leaves of one parent buffer kept together. Each chain keeps its flops, its
+length and both ends. The ``cfg_clk`` chain is left as stitched.
+
+=========================================  ===================  ============
+tree and chains (placed tile views)        hops between leaves  hold buffers
+=========================================  ===================  ============
+skew bound 30 ps, chains by location       not counted          7,333
+skew bound 15 ps, chains by location       5,326                6,788
+chains threaded by leaf                    1,221                2,587
+chains threaded by leaf and parent         1,221                1,928
+=========================================  ===================  ============
+
+With the routed tile's views the same steps leave 1,244 hops and 1,920 hold
+buffers after the tree. The remaining hold buffers are mostly on the SRAM
+write data and on the row stores' chain hops between parents.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Timing is not repaired by the tree step itself. After the SRAM pins are
+joined and the chains threaded, the functional and scan SDC files are read
+again with the tree marked as built, so the port budgets count from the
+mean arrival at the registers, and setup and hold are repaired with a hold
+margin of 10 ps.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The west column is mirrored, so its tile pins end 0.03 um past a gcell line
+and the global router puts them in gcells that lie wholly inside the tile.
+There only M6 and M7 are free, and at the default reserve of 25% such a
+gcell holds 6 M6 tracks against about 6.6 pins. The east column's pin gcells
+reach 0.33 um into the spine and never overflowed. The detailed router
+reaches the pins on M2 and M4 from the spine side, so we lowered the reserve
+of the upper layers (M5 to 20%, M6 and M7 to 10%) rather than give the pins
+room that they never use. A soft placement blockage 5.4 um deep along each
+tile pin edge also keeps the cells out of the first microns of spine, where
+the wires turn onto the pins.
+
+The flow's design repair at this stage buffered about 12,000 nets into and
+over the tiles (13,364 buffers) for sharper edges than any slew or load
+limit asks for, so it is skipped. No net breaks a slew, capacitance or
+fanout limit on the global routes, and timing alone is repaired there.
+
+================================================  =====================
+global route                                      gcell edges over
+================================================  =====================
+placed tile views, before any change              23 (126 after repair)
+reserve lowered on M5 to M7                       1 (21 after repair)
+soft blockage at the tile pin edges as well       0 (1 after repair)
+routed tile views, timing repair only             0 (0 after repair)
+================================================  =====================
+
+Detailed routing and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, with M1 for pin access only. M8 and M9 carry
+the supply straps alone. The router ended with no violations and the
+antenna check found none. Filler cells of both flavours fill the rows,
+without decap cells. The GDS is merged with the routed tile's GDS
+(``build/det_tile/final.gds``). The SRAM has no drawn layout in the platform,
+so it stays an empty cell.
+
+Results
+~~~~~~~
+
+Timing is from estimated wires up to global routing and from the extracted
+parasitics after routing, read once for each corner. Standard cells exclude
+the 5,809 taps and end caps and the fill.
+
+==================  ==============  =========  ========  =======  ===============  ============
+stage               setup SS (ps)   hold FF    overflow  router   standard cells   hold
+                    WNS / TNS       (ps)                 DRC      (buffers)        buffers
+==================  ==============  =========  ========  =======  ===============  ============
+placement           -18.7 / -40.3   -11.1      \-        \-       31,207 (10,811)  0
+clock tree          +2.3 / 0        +10.0      \-        \-       33,514 (13,118)  1,920
+global route        +20.2 / 0       +10.4      0         \-       34,196 (13,800)  2,602
+detailed route      +32.2 / 0       +11.1      \-        0        34,196 (13,800)  2,602
+==================  ==============  =========  ========  =======  ===============  ============
+
+Buffers count repair and clock buffers (666). Placement hold is with ideal
+clocks. The worst setup path after routing runs from ``in_data[62]`` to the
+ingress ready register, and the worst hold path from the broadcast root to a
+row store. Routed wire is 781 mm, of which 147 mm is on M7.
+
+Not yet checked: sign-off timing and electrical checks, the supply drop
+against the real bump positions, and the equivalence of the routed netlist.

@@ -27,7 +27,8 @@ NODE_LAYOUT = $(call layout,$(NODE_CONFIG),$(NODE_BUILD),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*" \
   SKIP_REPORT_METRICS=1 $(1))
 
-.PHONY: tile-views node-synth node-floorplan node-place node-checks node-fanout node-early
+.PHONY: tile-views node-synth node-floorplan node-place node-checks node-fanout node-early \
+  node-tile-timing node-cts node-grt node-route node-final node-report node-picture
 
 tile-views: $(TILE_VIEWS)
 
@@ -65,7 +66,7 @@ $(NODE_RESULTS)/2_floorplan.odb: $(NODE_NETLIST) $(NODE_SCRIPTS)
 # PLACEMENT
 node-place: $(NODE_RESULTS)/3_place.def
 
-$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb
+$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/node_route_keepout.tcl
 	rm -f $(NODE_RESULTS)/3_*
 	$(call NODE_LAYOUT,do-place)
 
@@ -84,3 +85,72 @@ node-fanout: $(NODE_RESULTS)/3_place.def
 
 node-early: $(NODE_RESULTS)/3_place.def
 	cd $(PROJECT_ROOT) && signoff run signoff/det_node.toml --early $< --out $(NODE_BUILD)/early
+
+# TILE TIMING FROM THE CLOCK TREE ON
+# The top's tree reaches each tile clock pin earlier than its own registers by
+# the tile's insertion delay. A view written from a tile without its tree has
+# none, so the copies below carry a provisional one (ps), scaled to FF by the
+# ratio of the tile's own tree at the two corners.
+TILE_TIMING = $(NODE_BUILD)/tile_timing
+TILE_INSERTION_ss = 200
+TILE_INSERTION_tt = 150
+TILE_INSERTION_ff = 120
+TILE_TIMING_LIBS = $(addprefix $(TILE_TIMING)/,det_tile_ss.lib det_tile_tt.lib det_tile_ff.lib)
+
+node-tile-timing: $(TILE_TIMING_LIBS)
+
+$(TILE_TIMING)/det_tile_%.lib: $(TILE_BUILD)/det_tile_%.lib $(PROJECT_ROOT)/flow/node_tile_views.py
+	mkdir -p $(TILE_TIMING)
+	python3 $(PROJECT_ROOT)/flow/node_tile_views.py $< $@ $(TILE_INSERTION_$*)
+
+# Plain fillers of both flavours, as in the tile, because decap cells put in
+# after routing can break spacing to the wires beside them.
+NODE_BACK = $(call NODE_LAYOUT,TILE_TIMING=$(TILE_TIMING) \
+  FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
+  ADDITIONAL_GDS="$(wildcard $(TILE_BUILD)/final.gds)" $(1))
+
+# CLOCK TREE
+node-cts: $(NODE_RESULTS)/4_cts.odb
+
+$(NODE_RESULTS)/4_cts.odb: $(NODE_RESULTS)/3_place.odb $(TILE_TIMING_LIBS) \
+  $(addprefix $(PROJECT_ROOT)/flow/,node_cts_pre.tcl node_cts_repair.tcl node_cts_restitch.tcl)
+	rm -f $(NODE_RESULTS)/4_* $(NODE_RESULTS)/5_* $(NODE_RESULTS)/6_*
+	$(call NODE_BACK,do-cts)
+
+# GLOBAL ROUTE
+node-grt: $(NODE_RESULTS)/5_1_grt.odb
+
+$(NODE_RESULTS)/5_1_grt.odb: $(NODE_RESULTS)/4_cts.odb \
+  $(addprefix $(PROJECT_ROOT)/flow/,node_route_pre.tcl node_route_post.tcl)
+	rm -f $(NODE_RESULTS)/5_* $(NODE_RESULTS)/6_* $(NODE_BUILD)/reports/asap7/det_node/base/congestion*.rpt
+	$(call NODE_BACK,do-5_1_grt)
+
+# DETAILED ROUTE AND FILL
+node-route: $(NODE_RESULTS)/5_route.odb
+
+$(NODE_RESULTS)/5_route.odb: $(NODE_RESULTS)/5_1_grt.odb
+	rm -f $(NODE_RESULTS)/5_2_* $(NODE_RESULTS)/5_3_* $(NODE_RESULTS)/5_route.* $(NODE_RESULTS)/6_*
+	$(call NODE_BACK,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL DATABASE, PARASITICS AND GDS
+# Without a routed tile GDS the tile stays an empty cell in the top's GDS.
+node-final: $(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds
+
+$(NODE_RESULTS)/6_final.odb: $(NODE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/node_final_rc.tcl
+	rm -f $(NODE_RESULTS)/6_*
+	$(call NODE_BACK,do-finish do-gds GDS_ALLOW_EMPTY="fakeram.*|det_tile")
+
+$(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds &: $(NODE_RESULTS)/6_final.odb
+	cp $(NODE_RESULTS)/6_final.def $(NODE_BUILD)/final.def
+	cp $(NODE_RESULTS)/6_final.gds $(NODE_BUILD)/final.gds
+
+node-report: $(NODE_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/node_report_final.tcl
+	$(call NODE_BACK,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/node_report_final.tcl RUN_LOG_NAME_STEM=6_report_final)
+
+NODE_PICTURE ?= $(NODE_BUILD)/det_node_routed.png
+
+node-picture: $(NODE_BUILD)/final.def
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py $(NODE_PICTURE) 400 $< \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_BUILD)/det_tile.lef

@@ -13,13 +13,16 @@ export VERILOG_FILES = $(NODE_ROOT)/rtl/det_node.sv
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
+# From the clock tree on, the tile's timing comes from the copies that carry
+# its insertion delay (TILE_TIMING, set by node.mk).
 export TILE_VIEWS = $(NODE_ROOT)/build/det_tile
+export TILE_TIMING ?= $(TILE_VIEWS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_VIEWS)/det_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)/det_tile_ss.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_TIMING)/det_tile_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  $(TILE_VIEWS)/det_tile_ss.lib
+  $(TILE_TIMING)/det_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  $(TILE_VIEWS)/det_tile_ff.lib
+  $(TILE_TIMING)/det_tile_ff.lib
 
 # FLOORPLAN
 # Outline and margins are derived in the floorplan notes.
@@ -36,6 +39,31 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NODE_ROOT)/flow/node_route_keepout.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NODE_ROOT)/flow/node_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The SRAM clock pins leave the net for the build and join the register tree
+# after it. Timing repair waits for the post-tree script, which reads the port
+# budgets again against the built tree.
+export PRE_CTS_TCL = $(NODE_ROOT)/flow/node_cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NODE_ROOT)/flow/node_cts_repair.tcl
+export NODE_SDC_FILES = $(NODE_ROOT)/constraints/det_node_func.sdc $(NODE_ROOT)/constraints/det_node_scan.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(NODE_ROOT)/flow/node_route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(NODE_ROOT)/flow/node_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINAL
+# The platform gives M8 and M9 no resistance, and the supply straps there
+# stop the drop analysis of the final report without one.
+export PRE_FINAL_REPORT_TCL = $(NODE_ROOT)/flow/node_final_rc.tcl

@@ -1,0 +1,23 @@
+# TIMING REPAIR ON GLOBAL ROUTES
+# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
+# because its design repair buffered about 12,000 nets into and over the
+# tiles for sharper edges that no slew or load limit asks for. Timing alone
+# is repaired here.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+
+# GUIDES
+# The flow wrote its guides before this script, so they are written again
+# from the repaired routes.
+write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
