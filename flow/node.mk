@@ -14,11 +14,10 @@ NODE_SCRIPTS = $(NODE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,node_floorplan.t
 NODE_NETLIST = $(NODE_BUILD)/synth.v
 
 # TILE ABSTRACT
-# The top reads the tile as a LEF and a Liberty view at each corner. Each view
-# is written in a session of its own, from the placed tile until the routed
-# one and its parasitics (TILE_VIEW_SPEF) stand.
-TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
-TILE_VIEW_SPEF ?=
+# The top reads the tile as a LEF and a Liberty view at each corner, each
+# written in a session of its own from the routed tile and its parasitics.
+TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/6_final.odb
+TILE_VIEW_SPEF ?= $(TILE_RESULTS)/6_final.spef
 TILE_VIEWS = $(addprefix $(TILE_BUILD)/,det_tile.lef det_tile_ss.lib det_tile_tt.lib det_tile_ff.lib)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
