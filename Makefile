@@ -63,3 +63,5 @@ pictures:
 	  build/det_tile/final.def $(PICTURE_LEFS)
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_placed.png 300 \
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
+	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
+	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
