@@ -36,6 +36,10 @@ module det_tb_env #(
   localparam int RB_INTERVAL_LIMIT = NUM_TILES == 16 ? 128 : 176;
   localparam int LATENCY_LIMIT = 14;
   localparam int LATENCY_EXPECTED = 9 + ROWS;
+  localparam int PRODUCT_PASSES = (8 + ROWS - 1) / ROWS;
+  localparam int APPLY_PASSES = (12 + ROWS - 1) / ROWS;
+  localparam int PAIR_CYCLES = 8 * (12 * PRODUCT_PASSES + 2 * APPLY_PASSES);
+  localparam int SEED_CYCLES = 80;
   localparam bit [31:0] ID_VALUE = 32'h5A0D_0000 | NUM_TILES;
   localparam int SLACK_CYCLES = 24;
   localparam int ERROR_LIMIT = 40;
@@ -990,6 +994,14 @@ module det_tb_env #(
       fail($sformatf("only %0d of %0d frames accepted", run_accepted, count));
   endtask
 
+  task automatic wait_sent(int count, int limit_cycles);
+    longint deadline = core_edges + limit_cycles;
+    while (run_sent < count && core_edges < deadline)
+      @(core_drive_slot);
+    if (run_sent < count)
+      fail($sformatf("only %0d of %0d frames sent within %0d cycles", run_sent, count, limit_cycles));
+  endtask
+
   task automatic run_frames(int count, int limit_cycles = 0);
     start_run(count);
     send_random(count);
@@ -1027,9 +1039,52 @@ module det_tb_env #(
 
   // One RB alone, so slot B runs idle passes, then every register.
   task automatic test_lone();
+    int short_lasts [2] = '{12, 40};
+    int limit;
     run_frames(1);
     for (int address = 0; address < 16; address++)
       read_check(4'(address));
+
+    // A header cuts a frame after its Gram part, and the good frame behind it
+    // fills the same buffer while the seed of the first may still run. Only
+    // the seed of the good frame may mark the buffer seeded.
+    for (int cut = 40; cut <= 60; cut += 10) begin
+      start_run(1);
+      push_frame(rb_maker::random_rb(next_tag), cut, 80);
+      next_tag++;
+      send_random(1);
+      wait_run_end(2000);
+    end
+
+    // A short frame leaves slot B empty, so the good frame before it must
+    // leave without waiting for another. The bound allows for the seed, two
+    // windows to the start, a whole pair with its pass latency and the 49
+    // egress beats.
+    limit = SEED_CYCLES + 16 + PAIR_CYCLES + LATENCY_LIMIT + 49 + SLACK_CYCLES;
+    foreach (short_lasts[i]) begin
+      start_run(2);
+      send_random(1);
+      push_frame(rb_maker::random_rb(next_tag), short_lasts[i] + 1, short_lasts[i]);
+      next_tag++;
+      wait (ingress_queue.size() == 0);
+      wait_sent(1, limit);
+      send_random(1);
+      wait_run_end(2000);
+    end
+
+    // The second header is sent at every delay over six windows, so that one
+    // of them lands on the edge where the pair decides to start with slot B
+    // idle.
+    start_run(96);
+    for (int delay = 0; delay < 48; delay++) begin
+      send_random(1);
+      wait (ingress_queue.size() == 0);
+      wait_core(delay);
+      send_random(1);
+      wait_sent(2 * delay + 2, 2000);
+    end
+    wait_run_end(2000);
+    check_registers();
   endtask
 
   task automatic test_traffic();
@@ -1064,6 +1119,27 @@ module det_tb_env #(
       wait_core(40);
       check_registers();
     end
+
+    // With the egress stopped, two pairs run and two more fill all four
+    // buffers, after which no header is taken. The pair that starts once the
+    // egress resumes must keep its input regions until its last window. The
+    // lone RB between the two rounds is one pair, so the stopped pair has
+    // parity 0 in one round and parity 1 in the other.
+    ingress_gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      egress_ready_percent = 0;
+      start_run(12);
+      send_random(12);
+      wait_accepted(8, 4000);
+      wait_core(400);
+      if (run_accepted != 8)
+        fail($sformatf("%0d frames accepted while the egress was stopped, expected 8", run_accepted));
+      egress_ready_percent = 100;
+      wait_run_end(4000);
+      if (round == 0)
+        run_frames(1);
+    end
+    check_registers();
   endtask
 
   task automatic test_framing();
@@ -1255,11 +1331,11 @@ module det_tb_env #(
   endtask
 
   // First accesses after a core reset: a request in the first cfg_clk cycle,
-  // and a header offered before in_ready rises.
+  // every register at its reset value before START, and a header offered
+  // before in_ready rises.
   task automatic after_core_reset(int count);
     read_check(STATUS);
-    read_check(RB_COUNT);
-    read_check(SAT_COUNT);
+    check_registers();
     send_random(count);
     start_run(count);
     wait_run_end(800 * count + 3000);
@@ -1293,11 +1369,11 @@ module det_tb_env #(
     core_reset_pulse(phases[2], phases[0]);
     after_core_reset(2);
 
-    // during an egress frame held by back-pressure
+    // during the second egress frame, held by back-pressure
     egress_ready_percent = 30;
     start_run(3);
     send_random(3);
-    wait (egress_beat == 10);
+    wait (run_sent == 1 && egress_beat == 10);
     core_reset_pulse(phases[3], phases[1]);
     egress_ready_percent = 100;
     after_core_reset(3);
@@ -1369,7 +1445,7 @@ module det_tb_env #(
       case (i)
         0: wait (run_accepted == 1 && frame_position == 30);
         1: wait (run_accepted == 3);
-        default: wait (egress_beat == 5);
+        default: wait (run_sent == 1 && egress_beat == 5);
       endcase
       both_reset_pulse(phases[i], 200 + 300 * i, phases[(i + 1) % 3]);
       after_core_reset(2);
