@@ -15,6 +15,7 @@ module det_seq_buffers (
   output logic       start_parity,
   output logic       start_b_valid,
   input  logic       pair_start,
+  input  logic       start_near,        // the last two beats before a possible start
   input  logic       pair_end,          // the last window of a pair has ended
   input  logic       pair_end_parity,
   input  logic       apply_done,        // last apply row of apply_done_buf written
@@ -70,7 +71,14 @@ module det_seq_buffers (
 
   // A header that cuts a frame short restarts the same buffer, so a buffer
   // being filled still counts as free for the ingress.
-  assign fill_free = in_state[fill_buf] == IN_FREE || in_state[fill_buf] == IN_FILLING;
+  // A header taken at the start edge itself would go to slot B after the
+  // pair had started with B idle, because the ingress reports it one edge
+  // later. Slot B is therefore closed to new headers for the two beats
+  // before each possible start.
+  logic b_closing;
+
+  assign b_closing = start_near && fill_buf == buf_b && in_state[buf_b] == IN_FREE;
+  assign fill_free = (in_state[fill_buf] == IN_FREE || in_state[fill_buf] == IN_FILLING) && !b_closing;
 
   // INPUT REGIONS
   always_ff @(posedge clk) begin

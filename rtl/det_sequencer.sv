@@ -200,6 +200,7 @@ module det_sequencer #(
     .start_parity    (start_parity),
     .start_b_valid   (start_b_valid),
     .pair_start      (pair_start),
+    .start_near      (beat == 3'd6 || window_end),
     .pair_end        (pair_end),
     .pair_end_parity (cur_pass.parity),
     .apply_done      (apply_done),
