@@ -4,7 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 
-.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures
+.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures bumps
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -65,3 +65,8 @@ pictures:
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
+
+# SUPPLY BUMPS
+# signoff/det_node_bumps.toml is generated from the routed top by this rule.
+bumps: build/det_node/final.def
+	$(PYTHON) scripts/bump_sources.py $< signoff/det_node_bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/det_node.limits.toml"
+include = ["signoff/det_node.limits.toml", "signoff/det_node_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -28,9 +28,9 @@ report = "build/signoff/det_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the tiles' chains"
 
 [[crossing]]
 scheme = "reset"
@@ -40,13 +40,28 @@ reason = "asynchronous reset inputs, released through two-stage synchronizers in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.*"]
-reason = "four-phase request and acknowledge levels of the register port crossing"
+from = ["u_bridge.cross_request", "u_bridge.cross_ack"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.*"]
-reason = "register address, write data and read data held stable while the synchronized request or acknowledge is up"
+from = ["u_bridge.held_write", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "register payload held stable in cfg_clk registers while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_rdata"]
+reason = "read data held stable in core_clk registers until the synchronized acknowledge has been seen"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held at 0 in functional operation; in test it only selects the reset source of the synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above 15; the port is 32 bits wide for reads"
 
 [[timing.port]]
 name = "in_*"
