@@ -4,7 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 
-.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures bumps
+.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures bumps signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -70,3 +70,33 @@ pictures:
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.
 bumps: build/det_node/final.def
 	$(PYTHON) scripts/bump_sources.py $< signoff/det_node_bumps.toml
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks. Flat timing and the scan shift simulation
+# come from flow/checks.mk.
+signoff-node: node-final
+	signoff run signoff/det_node.toml --out build/signoff/det_node
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
+
+own-checks: four-state tile-checks node-checks node-fanout ir-sum
+
+signoff: tile-signoff signoff-node own-checks
+
+# HAND-OFF VIEWS
+# The tile abstract, both GDS, netlists and parasitics, and the constraints.
+HANDOFF = build/handoff
+
+handoff: tile-final tile-views node-final
+	mkdir -p $(HANDOFF)
+	cp build/det_tile/det_tile.lef build/det_tile/det_tile_ss.lib build/det_tile/det_tile_tt.lib \
+	  build/det_tile/det_tile_ff.lib $(HANDOFF)/
+	cp build/det_tile/final.gds $(HANDOFF)/det_tile.gds
+	cp build/det_node/final.gds $(HANDOFF)/det_node.gds
+	cp build/det_tile/results/asap7/det_tile/base/6_final.v $(HANDOFF)/det_tile.v
+	cp build/det_node/results/asap7/det_node/base/6_final.v $(HANDOFF)/det_node.v
+	cp build/det_tile/results/asap7/det_tile/base/6_final.spef $(HANDOFF)/det_tile.spef
+	cp build/det_node/results/asap7/det_node/base/6_final.spef $(HANDOFF)/det_node.spef
+	cp constraints/*.sdc $(HANDOFF)/
