@@ -9,7 +9,7 @@ gds = "build/det_node/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/det_node_func.sdc", "constraints/det_node_scan.sdc"]
+sdc = ["constraints/det_node_func.sdc", "constraints/det_node_scan.sdc", "constraints/det_node_func_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -27,8 +27,8 @@ lib = { slow = "build/det_tile/det_tile_ss.lib", typical = "build/det_tile/det_t
 report = "build/signoff/det_tile/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0, "g_tiles_16.u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the tiles' chains"
 
@@ -52,11 +52,6 @@ reason = "register payload held stable in cfg_clk registers while the synchroniz
 scheme = "qualified"
 from = ["u_regs.acc_rdata"]
 reason = "read data held stable in core_clk registers until the synchronized acknowledge has been seen"
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "held at 0 in functional operation; in test it only selects the reset source of the synchronizers"
 
 [[allow]]
 what = "unread_input"
