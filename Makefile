@@ -3,6 +3,7 @@ PYTHON ?= python3
 
 include flow/tile.mk
 include flow/node.mk
+include flow/checks.mk
 
 .PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures bumps signoff signoff-node ir-sum own-checks handoff
 
@@ -81,7 +82,7 @@ signoff-node: node-final
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
-own-checks: four-state tile-checks node-checks node-fanout ir-sum
+own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift
 
 signoff: tile-signoff signoff-node own-checks
 
