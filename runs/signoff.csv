@@ -1,4 +1,19 @@
 name,figure,value
+det_node,bench_pass_latency_cycles,13
+det_node,bench_rb_interval_cycles,126
+det_node,cell_area_um2,5610.28
+det_node,core_area_um2,79330.8
+det_node,die_area_um2,96132.4
+det_node,excepted_endpoints,6054
+det_node,exceptions,22
+det_node,hold_slack_ns,0.010208
+det_node,max_delays_ns,8.85
+det_node,period_ns,1
+det_node,power_mw,119.405
+det_node,setup_slack_ns,0.036111
+det_node,synth_cells,20427
+det_node,timed_endpoints,49192
+det_node,wire_length_um,785233
 det_tile,bench_pass_latency_cycles,13
 det_tile,bench_rb_interval_cycles,126
 det_tile,cell_area_um2,1580.85
