@@ -99,7 +99,19 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 10,702
      - 1,580.9
+   * - top sign-off, third run
+     - df708b8
+     - det_node
+     - GDS, whole sign-off run (FAIL: crossings, electrical)
+     - +36.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 33,470
+     - 5,610.3
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
-sign-off in the record of the first whole sign-off run of the tile.
+sign-off in the record of the first whole sign-off run of the tile, and
+the top's in the record of the first whole sign-off runs of the top.
