@@ -47,11 +47,11 @@ sign-off's functional mode holds ``scan_en`` and ``test_mode`` at 0::
 =========================  ===============  ===============  ===============
 figure                     first run        second run       third run
 =========================  ===============  ===============  ===============
-setup WNS at SS            +42.5 ps         +42.5 ps         +36.1 ps
-hold WNS at FF             +10.2 ps         +10.2 ps         +10.2 ps
+setup WNS at SS            +42.5 ps         +36.1 ps         +36.1 ps
+hold WNS at FF             +10.2 ps         +10.0 ps         +10.2 ps
 static drop, worst rail    3.64%            4.46%            2.04%
-port skew at SS            within           53 ps            32 ps
-placed cells               n/a              n/a              33,470
+port skew at SS            within 50 ps     53 ps            32 ps
+placed cells               not read         not read         33,470
 router violations          0                0                0
 =========================  ===============  ===============  ===============
 
