@@ -12,7 +12,7 @@ help:
 	@echo "make model       reference model tests and cycle table"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make four-state  four-state run: no control output unknown after reset"
-	@echo "make function    sign-off lock, design and bench checks of the top"
+	@echo "make function    sign-off lock, design, bench and coverage checks of the top"
 	@echo "make mutants     sign-off mutation check of the testbench"
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
@@ -38,7 +38,7 @@ bench12:
 
 # SIGN-OFF, FUNCTION
 function:
-	signoff run signoff/det_node.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/det_node.toml --only lock,design,bench,coverage --out build/signoff/function
 
 mutants:
 	signoff run signoff/det_node.toml --only mutants --out build/signoff/mutants

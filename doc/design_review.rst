@@ -61,7 +61,7 @@ Plan review
      - minor
      - The flow's SDC leaves ``scan_en`` free; only the sign-off shift mode holds it at 1.
      - Shift-mode timing at the fast corner on both routed levels, and the scan shift simulation through every chain.
-     - open: shift mode not yet timed after the clock tree
+     - closed: shift-mode hold at FF passes in the sign-off runs of both routed levels; the scan shift simulation passes on all 4 tile and 17 top chains
    * - R8
      - An X pass streams from the row store, so read literally its last SRAM operand read is the held-row load, 21 cycles before its last write.
      - minor
@@ -73,19 +73,19 @@ Plan review
      - serious
      - A fixed tile insertion budget, and a top tree that reaches the tile clock pins that much earlier.
      - Flat timing across both levels (setup at SS, hold at FF) and the hold buffer count at the top.
-     - open: no clock tree yet
+     - closed: the top reaches the tile clock pins about 198 ps early at SS; flat timing across both levels gives setup +35.9 ps at SS and hold +6.2 ps at FF, and the top needed 2,602 hold buffers
    * - R10
      - Each SRAM has all 523 pins on one 46.8 um edge, so five SRAMs with free pin edges do not fit a 120 um south end.
      - serious
      - A south end of about 150 um and every pin edge facing a logic channel.
      - Floorplan check in CI (macro orientation, pin edges, keep-outs, channels) and a placed top with no overflow at global route.
-     - open: floorplan check passes; the placed top still has 18 global-route edges one track over
+     - closed: floorplan check in CI; the routed top has no global-route overflow and no router violation
    * - R11
      - Straps only over tiles and SRAMs leave the spine's cells unfed from M8/M9, and single-point bumps 40 um apart read about 2.2% at the top alone.
      - serious
      - M5 to M7 straps over every standard-cell region, bumps as several source points, and the 3% split as 2.5% top and 0.5% tile.
      - Grid and IR sign-off at both levels and the project's script that adds both levels' drops for each rail.
-     - open: no IR analysis yet
+     - closed: grid and IR pass at both levels (top 2.04%, tile 0.18%); their sum is 2.19% against 3%
    * - R12
      - Row stores, stations, collector, links, repeaters and SRAM hold buffers come to 20,000 to 21,000 cells against 18,000 for the top.
      - minor
@@ -125,4 +125,4 @@ These cases were found later by reading the plan and the requirements.
      - serious
      - The top's feed points over the tile are fixed as a shared constraint, the tile's IR run uses only those points as sources, and the top's grid is checked to connect every one.
      - Tile IR sign-off with those sources and the project's script that adds both levels' drops for each rail.
-     - open: no IR analysis yet
+     - open: the tile's IR run is still fed over its own M5 straps, not only at the points where the top lands on them

@@ -6,6 +6,24 @@ its west edge, which faces the spine: the east column of the top places the
 tile as it is, and the west column places it mirrored (MY). The tile routes
 on M1 to M5 and leaves M6 and M7 to the top.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b5eff6b, with both outlines fixed from here on
+and never grown:
+
+=========  ====================  =====================================================
+level      die (um)              derived from
+=========  ====================  =====================================================
+det_tile   70.20 x 35.10         62% utilization of the placed cell area of the first
+                                 synthesis (see Tile outline)
+det_node   219.24 x 438.48       the tiles, channels, spine and SRAM stacks (see the
+                                 top-level floorplan notes)
+=========  ====================  =====================================================
+
+A later RTL change needs its reason from a sign-off report, a review case or
+a failing test.
+
 Tile outline
 ------------
 
