@@ -114,4 +114,6 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
 sign-off in the record of the first whole sign-off run of the tile, and
-the top's in the record of the first whole sign-off runs of the top.
+the top's in the record of the first whole sign-off runs of the top. Flat
+timing, the scan shift simulation and the IR sum are in the record of the
+project checks on the routed levels.
