@@ -55,3 +55,7 @@ max = 128
 [[goal]]
 figure = "bench_pass_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 96132.4
