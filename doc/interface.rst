@@ -208,11 +208,19 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. No port accepts or offers a transfer while
-the logic behind it is in reset: ``in_ready``, ``out_valid`` and ``reg_ack``
-are gated by the synchronizer outputs and fall in the same instant as the
-reset input, not at the next clock edge.
+Each reset input is taken in its own domain by a synchronizer of three
+stages. The first two are cleared by the input and release it after two
+edges. The third is a plain register, so the registers of the domain see a
+reset that begins and ends at a clock edge: it reaches them at the second
+edge after the input falls, and they leave it at the third edge after the
+input rises.
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+``in_ready`` and ``out_valid`` are gated by ``core_rst_n`` itself, and
+``reg_ack`` by both reset inputs, so each falls in the same instant as the
+reset input, through gates only. At the first edge of a reset the core can
+still act on a beat that the port no longer offered or accepted. The second
+edge clears that work with the rest.
 
 ``core_rst_n`` alone
   clears the whole compute domain: the run (``busy`` 0, ``done`` 0), all
@@ -235,11 +243,26 @@ both together
   clear everything. A port is usable from the first edge after its own
   synchronizer and the crossing synchronizer have released.
 
-Minimum reset length: ``core_rst_n`` low for 16 core_clk cycles and
-``cfg_rst_n`` low for 4 cfg_clk cycles, with both clocks running. The core
-length covers the synchronizer (2 cycles), the pipelined tile reset (2) and
-the crossing synchronizer on cfg_clk, which asserts at once and releases 2
-cfg_clk edges after the reset.
+Minimum reset lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - low for at least
+     - set by
+   * - ``core_rst_n``
+     - 16 core_clk cycles and 3 cfg_clk cycles
+     - the crossing's cfg_clk half, which is cleared at the second cfg_clk
+       edge, and the tile reset, which is two stages behind the core
+       synchronizer
+   * - ``cfg_rst_n``
+     - 4 cfg_clk cycles
+     - the cfg_clk synchronizer and the crossing, cleared at the second
+       edge in each domain
+
+The minimum keeps ``in_ready``, ``out_valid`` and ``reg_ack`` low until the
+logic behind them has been cleared.
 
 First access after a reset: the ingress takes a header in the first cycle
 in which ``in_ready`` is 1, and a register request raised in the first

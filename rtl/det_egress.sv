@@ -2,6 +2,7 @@
 module det_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,      // core_rst_n pin, drops out_valid at once
   output logic [63:0]  out_data,
   output logic         out_first,
   output logic         out_last,
@@ -37,8 +38,8 @@ module det_egress (
   logic load_beat;
   logic [7:0] out_exponent;
 
-  assign out_valid = rst_n & out_valid_q;
-  assign taken = out_valid & out_ready;
+  assign out_valid = port_rst_n & out_valid_q;
+  assign taken = out_valid_q & out_ready;
   assign drain_take = drain_valid & !sending;
   assign out_exponent = 8'h00 - drain_exp;
 

@@ -1,7 +1,8 @@
 // Ingress link: frame checks, word assembly and the write buffer.
 module det_ingress (
   input  logic         clk,
-  input  logic         rst_n,           // core reset synchronizer output, asserts asynchronously
+  input  logic         rst_n,           // core reset synchronizer output
+  input  logic         port_rst_n,      // core_rst_n pin, drops in_ready at once
   input  logic [63:0]  in_data,
   input  logic         in_first,
   input  logic         in_last,
@@ -73,8 +74,11 @@ module det_ingress (
   logic gram_complete;
   logic last_granted;
 
-  assign in_ready = rst_n & ready_q;
-  assign transfer = in_valid & in_ready;
+  // The pin gates the port without a clock edge. The logic behind it takes
+  // only the synchronized reset, so at the first edge of a reset it can still
+  // act on a beat that the port did not accept, and the next edge clears it.
+  assign in_ready = port_rst_n & ready_q;
+  assign transfer = in_valid & ready_q;
 
   assign header_good = (in_data[63:56] == det_pkg::HEADER_CODE_IN) & (in_data[55:16] == 40'h0) & (in_data[7:0] != 8'h80) & !in_last;
   assign start_frame = transfer & in_first & header_good;

@@ -90,6 +90,7 @@ module det_node #(
     .cfg_link_rst_n  (cfg_link_rst_n),
     .core_clk        (core_clk),
     .core_link_rst_n (core_link_rst_n),
+    .port_rst_n      (link_rst_in_n),
     .test_mode       (test_mode),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
@@ -145,6 +146,7 @@ module det_node #(
   det_ingress u_ingress (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .port_rst_n  (core_rst_n),
     .in_data     (in_data),
     .in_first    (in_first),
     .in_last     (in_last),
@@ -216,6 +218,7 @@ module det_node #(
   det_egress u_egress (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .port_rst_n  (core_rst_n),
     .out_data    (out_data),
     .out_first   (out_first),
     .out_last    (out_last),

@@ -5,6 +5,7 @@ module det_reg_bridge (
   input  logic         cfg_link_rst_n,  // crossing reset, cfg side (either reset)
   input  logic         core_clk,
   input  logic         core_link_rst_n, // crossing reset, core side (either reset)
+  input  logic         port_rst_n,      // both reset pins, drop reg_ack at once
   input  logic         test_mode,
   input  logic         reg_req,
   input  logic         reg_write,
@@ -87,7 +88,7 @@ module det_reg_bridge (
   end
 
   assign reg_rdata = rdata_q;
-  assign reg_ack = ack_q & cfg_rst_n & cfg_link_rst_n;
+  assign reg_ack = ack_q & port_rst_n;
 
   // CORE HALF
   det_sync u_request_sync (
