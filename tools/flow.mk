@@ -14,8 +14,10 @@ synthesize = mkdir -p $(dir $(2)) && \
 
 # LAYOUT
 # $(call layout,CONFIG,WORK_HOME,TARGETS)
+# The settings hook runs ahead of global placement, so it is stored in the
+# database before the first repair.
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(3)
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/place_settings.tcl $(3)
 
 # EQUIVALENCE
 # $(call prove,TOP,NETLIST,STAGES,OUT_DIR,RTL)
