@@ -46,7 +46,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_SCRIPTS)
 # PLACEMENT
 tile-place: $(TILE_RESULTS)/3_place.def
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TOOLS_DIR)/place_settings.tcl
 	rm -f $(TILE_RESULTS)/3_*
 	$(call TILE_LAYOUT,do-place)
 
