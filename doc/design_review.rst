@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was read against the requirements by people who had no part in it,
-who worked concrete cases through it and reported only faults that they
-could show. Each fault below has its failing case, its severity, the fix
+The plan was checked against the requirements before design work began, by
+working concrete cases through it, and only faults that a case could show
+are listed. Each fault below has its failing case, its severity, the fix
 that the plan and the specification now carry, and the test or run that
 shows it closed. The status column says what has been run so far.
 
