@@ -123,6 +123,6 @@ These cases were found later by reading the plan and the requirements.
    * - S3
      - The tile is signed off at 0.5% with sources of its own choosing, while the top feeds it sparsely at the spine edge. A drop that grows with the square of the span could reach about 2% in the tile and 4.5% in total.
      - serious
-     - The top's feed points over the tile are fixed as a shared constraint, the tile's IR run uses only those points as sources, and the top's grid is checked to connect every one.
-     - Tile IR sign-off with those sources and the project's script that adds both levels' drops for each rail.
-     - open: the tile's IR run is still fed over its own M5 straps, not only at the points where the top lands on them
+     - The top's M6 pitch is a third of the tile pitch (12.24 um), so every tile has the same 39 landing points per rail. The points are generated from the grid and floorplan scripts into the tile's [power] sources, and the top's flow fails if any point of any tile lacks its M5-M6 via or M6 strap.
+     - Tile IR sign-off with those sources, the top's landing check on the routed top, and the project's script that adds both levels' drops for each rail.
+     - open: the tile's IR check alone, fed at the landing points, gives 0.32% on VDD and 0.34% on VSS, and the landing check passes on a top floorplan with the new grid. The top's drop, the landing check on the routed top and the sum come from the next routed top and its sign-off run.

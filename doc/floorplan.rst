@@ -93,7 +93,9 @@ Power grid
   stays free for signal pins on M2 and M4.
 
 The straps take about 7% of the M5 tracks. The tile's share of the static
-drop is 0.5% of the supply, which the sign-off run measures.
+drop is 0.5% of the supply, which the sign-off run measures with the supply
+fed only where the top's M6 straps land on the M5 straps, three points on
+each strap (Top-level floorplan, Tile landing points).
 
 Port budgets
 ------------

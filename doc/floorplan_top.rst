@@ -112,16 +112,118 @@ layer    direction       width (um)    pitch (um)   joins
 =======  ==============  ============  ===========  ==========================
 M1, M2   rails           0.018         0.54         cell rows
 M5       vertical        0.12          10.8         rails, SRAM M4 supply pins
-M6       horizontal      0.288         10.8         tile M5 supply pins
+M6       horizontal      0.288         12.24        tile M5 supply pins
 M7       vertical        0.544         21.6
-M8       horizontal      1.6           43.2
-M9       vertical        1.6           43.2         bumps
+M8       horizontal      2.0           21.6
+M9       vertical        2.0           21.6         bumps
 =======  ==============  ============  ===========  ==========================
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
-and M9 one of 0.114 um, because the default arrays break the cut spacing
-rules. Each rail has an M9 strap every 43.2 um, which matches a bump pitch of
-about 40 um. The drop budget of the top is 2.5% of the supply.
+The straps come in pairs, VSS first at the offset from the core edge that
+the grid script gives and VDD beside it. The vias between M6 and M7 use a
+cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because
+the default arrays break the cut spacing rules. The drop budget of the top
+is 2.5% of the supply.
+
+Bumps
+~~~~~
+
+The top's drop analysis assumes the bump array below, so the package must
+provide it. The sources of the analysis are written from the routed DEF by
+``make bumps``.
+
+==========  ==================================================================
+item        requirement
+==========  ==================================================================
+rails       VDD and VSS, 100 bumps each
+array       10 columns by 20 rows at a pitch of 21.6 um, first bump (VDD) at
+            x 14.88, y 14.88 um
+pattern     checkerboard, VDD where the column and row numbers add up to an
+            even number and VSS where they add up to an odd one
+site        the crossing of an M9 and an M8 strap of the bump's rail, so the
+            VSS sites lie 3.0 um west and south of the array points
+pad         16 um, fed in the analysis at three points on its M9 strap: the
+            centre and 6 um north and south of it
+==========  ==================================================================
+
+Neighbouring pads of opposite rails are 18.8 um apart centre to centre and
+2.6 um apart at their edges. This is a fine bump pitch, and a package with a
+coarser one needs the analysis run again on its own array.
+
+Tile landing points
+~~~~~~~~~~~~~~~~~~~
+
+The top feeds a tile only where its M6 straps cross the tile's M5 straps,
+through an M5-M6 via at each crossing. The M6 pitch is a third of the tile
+pitch in a column (36.72 um), and every tile origin lies at y 144.72 um plus
+a whole number of tile pitches, so all 16 tiles see the same points. The
+west column is mirrored in x only, which leaves the heights unchanged. In
+the tile's own coordinates:
+
+=====  ======  ==========================  ==========================
+rail   points  x (um)                      y (um)
+=====  ======  ==========================  ==========================
+VDD    39      13 straps, 2.622 + 5.4 k    6.324, 18.564, 30.804
+VSS    39      13 straps, 2.430 + 5.4 k    5.940, 18.180, 30.420
+=====  ======  ==========================  ==========================
+
+Along a tile strap the landings are 12.24 um apart, and the strap ends are
+at most 4.86 um from the nearest one. At the former M6 pitch of 10.8 um the
+16 tiles fell into five different sets of landings, and the worst left the
+north 10.8 um of every VSS strap fed from one end only.
+
+We chose the common pitch over a macro grid of its own for each tile,
+because it changes one number of the grid script, keeps the M6 mesh
+continuous over the tiles and the spine, and takes M6 tracks from the pin
+gcells of the west column no more often than before (three strap pairs per
+tile instead of three or four). A quarter of the tile pitch (9.18 um) would
+also give the same points in every tile, with four rows, but it puts more
+M6 straps over the tile pin edges, where the global router is shortest of
+M6 tracks.
+
+The landing points are generated from the grid scripts, the top's floorplan
+script and the configurations by ``make tile-sources``, and the tile's drop
+analysis is fed at them alone. The top's flow checks that every point of
+every tile has an M5-M6 via and an M6 strap of its rail (``make
+node-landing`` on the routed DEF, also part of ``make node-checks``).
+``LANDING_INPUT`` set to the floorplan database gives the same answer right
+after the grid is built.
+
+The grid was tried on a top floorplan of its own, from the netlist of the
+current routed top:
+
+==========================================  ================  ==============
+top floorplan                               M6 at 10.8 um     M6 at 12.24 um
+==========================================  ================  ==============
+M6 strap pairs                              41                36
+M5-M6 vias, VDD / VSS                       1,080 / 1,093     1,032 / 1,032
+M6-M7 vias on each rail                     410               360
+landing check (1,248 points)                not run           pass
+==========================================  ================  ==============
+
+The landing check failed, as it must, on a copy of that floorplan's DEF
+with one M5-M6 via of tile 05 removed, and on the routed top of the former
+grid (1,144 of 1,248 points missing). The floorplan check passed its
+outline, tile, SRAM, pin and supply items on the new floorplan. The scan
+chain items were not judged there, because the chains are stitched after
+placement.
+
+The tile's drop, from the sign-off IR check run alone on the routed tile:
+
+=====  ==================================  ==================================
+rail   over all M5 straps (tile sign-off)  at the 39 landing points
+=====  ==================================  ==================================
+VDD    0.181%, 1.27 mV                     0.323%, 2.26 mV
+VSS    0.137%, 0.96 mV                     0.337%, 2.36 mV
+=====  ==================================  ==================================
+
+Both stay within the tile's share of 0.5%. The top's own drop with the new
+M6 pitch has not been measured, because it is only judged on a routed top.
+The worst point in the top's third sign-off run is the current node of the
+Gram SRAM (2.04% on VSS), and the Gram and output SRAMs are now crossed by
+four M6 strap pairs instead of five. The routed top's sign-off run gives the
+top's drop, and ``make ir-sum`` adds it to the tile's. Should the top exceed
+its share, the pitch of 9.18 um is the fallback, and the landing points and
+their check follow it without change.
 
 Scan
 ----

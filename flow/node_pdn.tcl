@@ -12,7 +12,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# The M6 pitch is a third of the tile pitch in a column, so the M6 straps
+# cross every tile at the same heights, where the tile's own drop analysis
+# is fed (scripts/tile_sources.py).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.24 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 10.8

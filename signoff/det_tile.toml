@@ -1,4 +1,4 @@
-include = "signoff/det_tile.limits.toml"
+include = ["signoff/det_tile.limits.toml", "signoff/det_tile_sources.toml"]
 design = "designs/det_tile.json"
 
 [files]
