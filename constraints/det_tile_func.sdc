@@ -23,7 +23,11 @@ set outside [at_mean_arrival core_clk]
 
 set broadcast [get_ports {core_rst_n bc_*}]
 set_input_delay {*}$outside -max 400 $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+# The earliest launch is the station register's clock to output at FF plus
+# the shortest wire to a tile pin, against a station clock that arrives with
+# the tile's registers: 25.1 ps on the routed top, less 10 ps for flat timing
+# and for the next layout of the top (Floorplan notes, Port budgets).
+set_input_delay {*}$outside -min 15 $broadcast
 
 # RESULT OUTPUTS
 # The collector station selects one row group of four and captures it,

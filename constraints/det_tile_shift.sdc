@@ -25,7 +25,7 @@ set outside [at_mean_arrival core_clk]
 
 set broadcast [get_ports {core_rst_n bc_*}]
 set_input_delay {*}$outside -max 400 $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+set_input_delay {*}$outside -min 15 $broadcast
 
 # RESULT OUTPUTS
 set result [get_ports res_*]

@@ -23,7 +23,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.3]
+input_ns = [0.015, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
@@ -31,12 +31,17 @@ load_ff = 10
 [[timing.port]]
 name = "bc_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.4]
+input_ns = [0.015, 0.4]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.4]
+input_ns = [0.015, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "res_*"
