@@ -76,7 +76,7 @@
       "+test=regs",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_reset",
+      "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=xfer_reset",
       "+test=cases",
       "+test=lone"

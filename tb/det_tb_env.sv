@@ -43,6 +43,13 @@ module det_tb_env #(
   localparam bit [31:0] ID_VALUE = 32'h5A0D_0000 | NUM_TILES;
   localparam int SLACK_CYCLES = 24;
   localparam int ERROR_LIMIT = 40;
+  localparam int ACCESS_CYCLES = 8;
+
+  // reset minimums, and the edges after a release that still reset a domain
+  localparam int CORE_RESET_CORE_CYCLES = 16;
+  localparam int CORE_RESET_CFG_CYCLES = 3;
+  localparam int CFG_RESET_CYCLES = 4;
+  localparam int RELEASE_EDGES = 3;
 
   localparam bit [3:0] CTRL = 4'h0;
   localparam bit [3:0] RB_COUNT = 4'h1;
@@ -64,16 +71,18 @@ module det_tb_env #(
   string  test_name;
   int     seed;
   bit     verbose;
+  bit     start_random;                  // the simulator starts the design's registers at random values
 
   function automatic void read_settings();
     period_ns = 1.0;
     cfg_period_ps = 10030;
     cfg_offset_ps = 3322;
-    watchdog_ns = 60000.0;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
+    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : 60000.0;
+    start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -112,6 +121,16 @@ module det_tb_env #(
   longint cfg_edges;
   event   core_drive_slot;
   event   cfg_drive_slot;
+
+  // resets as the bench drives them
+  longint core_fall_ps;
+  longint cfg_fall_ps;
+  longint released_ps;                   // last release of either reset
+  int     core_release_edges;            // core_clk edges since core_rst_n rose
+  int     port_release_edges;            // cfg_clk edges since both resets are high
+  int     pulses_at_minimum;
+  int     pulses_longer;
+  int     ports_checked [3][3];          // by reset kind and port, assertions that met the port at 1
 
   // run as the bench sees it
   bit     run_busy;                      // START acted and frames are still to be sent
@@ -510,7 +529,14 @@ module det_tb_env #(
         fail("in_ready is not 0 while core_rst_n is asserted");
       if (out_valid !== 1'b0)
         fail("out_valid is not 0 while core_rst_n is asserted");
+      core_release_edges = 0;
       return;
+    end
+    if (core_release_edges < RELEASE_EDGES) begin
+      core_release_edges++;
+      if (in_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("in_ready %b out_valid %b at core_clk edge %0d after core_rst_n rose, with the core still in reset",
+                       in_ready, out_valid, core_release_edges));
     end
     if ($isunknown({in_ready, out_valid, out_first, out_last})) begin
       fail($sformatf("in_ready %b out_valid %b out_first %b out_last %b are unknown after reset", in_ready, out_valid,
@@ -552,6 +578,9 @@ module det_tb_env #(
   int            drop_wait;
   bit            prev_ack;
   bit            prev_req;
+  bit            first_timed;            // raised in the instant a reset was released
+  int            first_wait;
+  int            slowest_first;
 
   function automatic void cfg_drive();
     if (access_state == ACCESS_IDLE || access_state == ACCESS_ABANDONED) begin
@@ -696,7 +725,14 @@ module det_tb_env #(
       prev_req = reg_req;
       ack_wait = 0;
       drop_wait = 0;
+      port_release_edges = 0;
       return;
+    end
+    if (port_release_edges < RELEASE_EDGES) begin
+      port_release_edges++;
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b at cfg_clk edge %0d after the resets were released, with the crossing still in reset",
+                       reg_ack, port_release_edges));
     end
     if ($isunknown(reg_ack)) begin
       fail("reg_ack is unknown after reset");
@@ -704,6 +740,19 @@ module det_tb_env #(
     end
     usable_cycles++;
     ack = reg_ack;
+
+    // The synchronizers count against the first access, since it is
+    // acknowledged normally.
+    if (first_timed && reg_req && !ack) begin
+      first_wait++;
+      if (first_wait == ACCESS_CYCLES + 1)
+        fail($sformatf("no reg_ack within %0d cfg_clk cycles of the first request after a reset (address %h)",
+                       ACCESS_CYCLES, access_address));
+    end else if (first_timed && ack) begin
+      if (first_wait > slowest_first)
+        slowest_first = first_wait;
+      first_timed = 1'b0;
+    end
     if (ack && !prev_ack && !prev_req)
       fail("reg_ack rose while reg_req was 0");
     if (!ack && prev_ack && prev_req)
@@ -750,10 +799,12 @@ module det_tb_env #(
   endfunction
 
   task automatic reg_access(input bit write, input bit [3:0] address, input bit [31:0] data,
-                            output bit [31:0] rdata, output bit completed);
-    @(cfg_drive_slot);
-    while (cfg_rst_n !== 1'b1)
+                            output bit [31:0] rdata, output bit completed, input bit at_once = 1'b0);
+    if (!at_once) begin
       @(cfg_drive_slot);
+      while (cfg_rst_n !== 1'b1)
+        @(cfg_drive_slot);
+    end
     access_write = write;
     access_address = address;
     access_data = data;
@@ -806,6 +857,19 @@ module det_tb_env #(
     read_reg(address, data);
   endtask
 
+  // Raised in the instant of a release, so that the first cfg_clk edge after
+  // it already sees the request.
+  task automatic first_access(bit write, bit [3:0] address, bit [31:0] data = 0);
+    bit [31:0] rdata;
+    bit completed;
+    first_timed = 1'b1;
+    first_wait = 0;
+    reg_access(write, address, data, rdata, completed, 1'b1);
+    first_timed = 1'b0;
+    if (!completed)
+      fail($sformatf("first access after a reset (register %h) was not acknowledged", address));
+  endtask
+
   // RESETS
 
   function automatic void core_reset_asserted();
@@ -830,61 +894,151 @@ module det_tb_env #(
       access_core_reset = 1'b1;
   endfunction
 
-  task automatic assert_core_reset();
-    away_from_edges();
-    core_rst_n = 1'b0;
-    core_reset_asserted();
+  // An abandoned write may or may not have landed. A core reset in the same
+  // instant clears it either way, so it must be called ahead of
+  // core_reset_asserted.
+  function automatic void cfg_reset_asserted(bit with_core);
+    reg_req = 1'b0;
+    if (access_state == ACCESS_WAIT_ACK) begin
+      if (!with_core && access_write && access_address == RB_COUNT)
+        rb_count_field.set(access_data[15:0], access_start_ps, now_ps(), 1'b1);
+      else if (!with_core && access_write && access_address inside {CTRL, STATUS})
+        fail("bench: a CTRL or STATUS write must not be abandoned");
+      access_state = ACCESS_ABANDONED;
+    end else if (access_state inside {ACCESS_ACKED, ACCESS_WAIT_DROP}) begin
+      access_state = ACCESS_DONE;
+    end
+  endfunction
+
+  // PORTS AT AN ASSERTION
+
+  function automatic logic port_value(int port);
+    case (port)
+      0: return in_ready;
+      1: return out_valid;
+      default: return reg_ack;
+    endcase
+  endfunction
+
+  function automatic bit [2:0] port_levels();
+    return {reg_ack === 1'b1, out_valid === 1'b1, in_ready === 1'b1};
+  endfunction
+
+  // One picosecond after the assertion, with no clock edge between, every
+  // port that the reset gates is 0 and every other port is unchanged.
+  task automatic check_ports(int kind, bit [2:0] levels, bit [2:0] gated, string reset_name);
+    string names [3] = '{"in_ready", "out_valid", "reg_ack"};
+    bit [2:0] now_levels;
     #(0.001);
-    if (in_ready !== 1'b0)
-      fail("in_ready did not fall with core_rst_n");
-    if (out_valid !== 1'b0)
-      fail("out_valid did not fall with core_rst_n");
-    if (reg_ack !== 1'b0)
-      fail("reg_ack did not fall with core_rst_n");
+    now_levels = port_levels();
+    for (int port = 0; port < 3; port++) begin
+      if (gated[port] && port_value(port) !== 1'b0)
+        fail($sformatf("%s did not fall with %s", names[port], reset_name));
+      else if (!gated[port] && now_levels[port] != levels[port])
+        fail($sformatf("%s changed with %s alone", names[port], reset_name));
+      else if (levels[port])
+        ports_checked[kind][port]++;
+    end
   endtask
+
+  function automatic void require_ports(int kind, bit [2:0] ports);
+    string names [3] = '{"in_ready", "out_valid", "reg_ack"};
+    string kinds [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
+    for (int port = 0; port < 3; port++)
+      if (ports[port] && ports_checked[kind][port] == 0)
+        fail($sformatf("bench: no assertion of %s met %s at 1", kinds[kind], names[port]));
+  endfunction
+
+  // ASSERTION
+
+  task automatic assert_core_reset();
+    bit [2:0] levels;
+    away_from_edges();
+    levels = port_levels();
+    core_rst_n = 1'b0;
+    core_fall_ps = now_ps();
+    core_reset_asserted();
+    check_ports(0, levels, 3'b111, "core_rst_n");
+  endtask
+
+  task automatic assert_cfg_reset();
+    bit [2:0] levels;
+    away_from_edges();
+    levels = port_levels();
+    cfg_rst_n = 1'b0;
+    cfg_fall_ps = now_ps();
+    cfg_reset_asserted(1'b0);
+    check_ports(1, levels, 3'b100, "cfg_rst_n");
+  endtask
+
+  task automatic assert_both_resets();
+    bit [2:0] levels;
+    away_from_edges();
+    levels = port_levels();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_fall_ps = now_ps();
+    cfg_fall_ps = core_fall_ps;
+    cfg_reset_asserted(1'b1);
+    core_reset_asserted();
+    check_ports(2, levels, 3'b111, "both resets");
+  endtask
+
+  // RELEASE
+
+  function automatic longint core_reset_minimum_ps();
+    longint core_part = CORE_RESET_CORE_CYCLES * period_ps;
+    longint cfg_part = CORE_RESET_CFG_CYCLES * cfg_period_ps;
+    return core_part > cfg_part ? core_part : cfg_part;
+  endfunction
+
+  function automatic longint cfg_reset_minimum_ps();
+    return CFG_RESET_CYCLES * cfg_period_ps;
+  endfunction
+
+  // A pulse within 0.2 ns of its minimum counts as one at the minimum, which
+  // leaves room for the step away from the clock edges at the release.
+  function automatic void count_pulse(string name, longint length_ps, longint minimum_ps);
+    if (length_ps < minimum_ps)
+      fail($sformatf("bench: %s low for %0d ps, below its minimum of %0d ps", name, length_ps, minimum_ps));
+    else if (length_ps < minimum_ps + 200)
+      pulses_at_minimum++;
+    else
+      pulses_longer++;
+  endfunction
 
   task automatic release_core_reset();
     away_from_edges();
     core_rst_n = 1'b1;
+    released_ps = now_ps();
+    count_pulse("core_rst_n", now_ps() - core_fall_ps, core_reset_minimum_ps());
     det_tb_sram_check_pkg::epoch_start_ps.push_back(now_ps());
     det_tb_sram_check_pkg::epoch_end_ps.push_back(NEVER);
     if (access_state == ACCESS_WAIT_ACK && access_core_reset)
       access_start_ps = now_ps();
   endtask
 
-  task automatic assert_cfg_reset();
-    longint t;
-    away_from_edges();
-    t = now_ps();
-    cfg_rst_n = 1'b0;
-    reg_req = 1'b0;
-    if (access_state == ACCESS_WAIT_ACK) begin
-      // an abandoned write may or may not have landed
-      if (access_write && access_address == RB_COUNT)
-        rb_count_field.set(access_data[15:0], access_start_ps, t, 1'b1);
-      else if (access_write && access_address inside {CTRL, STATUS})
-        fail("bench: a CTRL or STATUS write must not be abandoned");
-      access_state = ACCESS_ABANDONED;
-    end else if (access_state inside {ACCESS_ACKED, ACCESS_WAIT_DROP}) begin
-      access_state = ACCESS_DONE;
-    end
-    #(0.001);
-    if (reg_ack !== 1'b0)
-      fail("reg_ack did not fall with cfg_rst_n");
-  endtask
-
-  task automatic assert_both_resets();
-    away_from_edges();
-    core_rst_n = 1'b0;
-    core_reset_asserted();
-    assert_cfg_reset();
-    if (in_ready !== 1'b0 || out_valid !== 1'b0)
-      fail("in_ready or out_valid did not fall with both resets");
-  endtask
-
   task automatic release_cfg_reset();
     away_from_edges();
     cfg_rst_n = 1'b1;
+    released_ps = now_ps();
+    count_pulse("cfg_rst_n", now_ps() - cfg_fall_ps, cfg_reset_minimum_ps());
+  endtask
+
+  task automatic wait_until_ps(longint t);
+    if (t > now_ps())
+      #((t - now_ps()) / 1000.0);
+  endtask
+
+  // Held for the minimum, one picosecond for rounding, and extra_ps more.
+  task automatic hold_core_reset(longint extra_ps = 0);
+    wait_until_ps(core_fall_ps + core_reset_minimum_ps() + 1 + extra_ps);
+    release_core_reset();
+  endtask
+
+  task automatic hold_cfg_reset(longint extra_ps = 0);
+    wait_until_ps(cfg_fall_ps + cfg_reset_minimum_ps() + 1 + extra_ps);
+    release_cfg_reset();
   endtask
 
   task automatic wait_core_phase(int phase_ps);
@@ -899,59 +1053,82 @@ module det_tb_env #(
       #((phase_ps - 200) / 1000.0);
   endtask
 
-  function automatic longint core_phase_now();
-    longint offset = (now_ps() - first_edge_ps) % period_ps;
-    return offset < 0 ? offset + period_ps : offset;
-  endfunction
-
-  function automatic longint cfg_phase_now();
-    longint offset = (now_ps() - cfg_first_edge_ps) % cfg_period_ps;
-    return offset < 0 ? offset + cfg_period_ps : offset;
-  endfunction
-
-  // Holds core_rst_n low across exactly `cycles` rising edges, or one more
-  // when the release phase comes earlier in the cycle than the assertion.
-  task automatic hold_core_reset(int cycles, int release_phase_ps);
-    longint assert_phase = core_phase_now();
-    repeat (cycles)
-      @(posedge core_clk);
-    if (release_phase_ps < assert_phase)
-      @(posedge core_clk);
-    #(release_phase_ps / 1000.0);
-    release_core_reset();
-  endtask
-
-  task automatic hold_cfg_reset(int cycles, int release_phase_ps);
-    longint assert_phase = cfg_phase_now();
-    repeat (cycles)
-      @(posedge cfg_clk);
-    if (release_phase_ps < assert_phase)
-      @(posedge cfg_clk);
-    #(release_phase_ps / 1000.0);
-    release_cfg_reset();
-  endtask
-
-  task automatic core_reset_pulse(int phase_ps, int release_phase_ps, int cycles = 16);
+  task automatic core_reset_pulse(int phase_ps, longint extra_ps = 0);
     wait_core_phase(phase_ps);
     assert_core_reset();
-    hold_core_reset(cycles, release_phase_ps);
+    hold_core_reset(extra_ps);
   endtask
 
-  task automatic cfg_reset_pulse(int phase_ps, int release_phase_ps, int cycles = 4);
+  task automatic cfg_reset_pulse(int phase_ps, longint extra_ps = 0);
     wait_cfg_phase(phase_ps);
     assert_cfg_reset();
-    hold_cfg_reset(cycles, release_phase_ps);
+    hold_cfg_reset(extra_ps);
   endtask
 
   // Both asserted in one instant, each released after its own minimum.
-  task automatic both_reset_pulse(int phase_ps, int core_release_ps, int cfg_release_ps);
+  task automatic both_reset_pulse(int phase_ps, longint core_extra_ps = 0, longint cfg_extra_ps = 0);
     wait_cfg_phase(phase_ps);
     assert_both_resets();
     fork
-      hold_core_reset(16, core_release_ps);
-      hold_cfg_reset(4, cfg_release_ps);
+      hold_core_reset(core_extra_ps);
+      hold_cfg_reset(cfg_extra_ps);
     join
   endtask
+
+  // kind 0 is core_rst_n alone, 1 is cfg_rst_n alone and 2 is both
+  task automatic reset_of_kind(int kind, longint extra_ps = 0);
+    case (kind)
+      0: begin
+        assert_core_reset();
+        hold_core_reset(extra_ps);
+      end
+      1: begin
+        assert_cfg_reset();
+        hold_cfg_reset(extra_ps);
+      end
+      default: begin
+        assert_both_resets();
+        fork
+          hold_core_reset(extra_ps);
+          hold_cfg_reset(extra_ps);
+        join
+      end
+    endcase
+  endtask
+
+  // The reset lands while reg_ack is 1 and before the master has seen it.
+  task automatic reset_on_ack(int kind, bit write, bit [3:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit completed;
+    fork
+      reg_access(write, address, data, rdata, completed);
+      begin
+        @(posedge reg_ack);
+        #(3.3);
+        reset_of_kind(kind);
+      end
+    join
+    if (kind == 0 && !completed)
+      fail($sformatf("an access to register %h whose reg_ack a core reset took was not performed again", address));
+  endtask
+
+  function automatic void offer_now();
+    if (ingress_offered || ingress_queue.size() == 0)
+      return;
+    ingress_offered = 1'b1;
+    ingress_gap_left = 0;
+    in_valid = 1'b1;
+    in_data = ingress_queue[0].data;
+    in_first = ingress_queue[0].first;
+    in_last = ingress_queue[0].last;
+  endfunction
+
+  function automatic void pulse_summary();
+    $display("reset pulses: %0d at the minimum, %0d longer; first access after a reset took up to %0d cfg_clk cycles",
+             pulses_at_minimum, pulses_longer, slowest_first);
+    if (pulses_at_minimum == 0 || pulses_longer == 0)
+      fail("bench: the resets were not driven both at their minimum and longer");
+  endfunction
 
   // STIMULUS
 
@@ -1330,16 +1507,53 @@ module det_tb_env #(
     read_reg(ID, data);
   endtask
 
-  // First accesses after a core reset: a request in the first cfg_clk cycle,
-  // every register at its reset value before START, and a header offered
-  // before in_ready rises.
-  task automatic after_core_reset(int count);
-    read_check(STATUS);
-    check_registers();
+  // First accesses after a core reset: every register at its reset value
+  // before START, and a header offered before in_ready rises. With at_once
+  // the request and the header start in the instant of the release.
+  task automatic after_core_reset(int count, bit at_once = 1'b0);
     send_random(count);
+    if (at_once) begin
+      offer_now();
+      first_access(1'b0, STATUS);
+    end else begin
+      read_check(STATUS);
+    end
+    check_registers();
     start_run(count);
     wait_run_end(800 * count + 3000);
     check_registers();
+  endtask
+
+  // The master raises a write and drops it again after `cycles` cfg_clk
+  // edges, with reg_ack still 0.
+  task automatic withdrawn_write(bit [3:0] address, bit [31:0] data, int cycles);
+    @(cfg_drive_slot);
+    access_write = 1'b1;
+    access_address = address;
+    access_data = data;
+    access_start_ps = now_ps();
+    access_core_reset = core_rst_n !== 1'b1;
+    access_state = ACCESS_WAIT_ACK;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    repeat (cycles)
+      @(cfg_drive_slot);
+    reg_req = 1'b0;
+    access_state = ACCESS_IDLE;
+  endtask
+
+  // Waits for a cycle in which one frame is part way into the ingress with
+  // in_ready at 1 and another part way out of the egress with out_valid at 1.
+  task automatic wait_links_busy(int limit_cycles);
+    longint deadline = core_edges + limit_cycles;
+    do
+      @(core_drive_slot);
+    while (!(link_state == INSIDE && frame_position >= 8 && in_valid && in_ready && egress_beat >= 4 && out_valid) &&
+           core_edges < deadline);
+    if (core_edges >= deadline)
+      fail("bench: no cycle with frames in flight on both links");
   endtask
 
   task automatic test_core_reset();
@@ -1352,13 +1566,13 @@ module det_tb_env #(
     start_run(6);
     send_random(6);
     wait (run_accepted == 1 && frame_position == 20);
-    core_reset_pulse(phases[0], phases[2]);
-    after_core_reset(2);
+    core_reset_pulse(phases[0]);
+    after_core_reset(2, 1'b1);
 
     start_run(4);
     send_random(4);
     wait (run_accepted == 2 && frame_position == 60);
-    core_reset_pulse(phases[1], phases[3]);
+    core_reset_pulse(phases[1]);
     after_core_reset(1);
 
     // during compute, before any egress
@@ -1366,27 +1580,53 @@ module det_tb_env #(
     send_random(2);
     wait (run_accepted == 2);
     wait_core(30);
-    core_reset_pulse(phases[2], phases[0]);
-    after_core_reset(2);
+    core_reset_pulse(phases[2], 2 * cfg_period_ps + 4700);
+    after_core_reset(2, 1'b1);
 
     // during the second egress frame, held by back-pressure
     egress_ready_percent = 30;
     start_run(3);
     send_random(3);
     wait (run_sent == 1 && egress_beat == 10);
-    core_reset_pulse(phases[3], phases[1]);
+    core_reset_pulse(phases[3]);
     egress_ready_percent = 100;
     after_core_reset(3);
+
+    // frames in flight on both links while the run is busy
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    #(0.4);
+    reset_of_kind(0);
+    after_core_reset(2, 1'b1);
 
     // with the link idle while the run waits for frames, then one complete frame
     start_run(3);
     send_random(1);
     wait (run_sent == 1);
     wait_core(20);
-    core_reset_pulse(phases[1], phases[1], 40);
+    core_reset_pulse(phases[1], 40 * period_ps);
     after_core_reset(1);
 
-    // START written while core_rst_n is held low
+    // a write raised and withdrawn while core_rst_n is low is never performed
+    wait_core_phase(phases[0]);
+    assert_core_reset();
+    withdrawn_write(RB_COUNT, 32'h55, 2);
+    hold_core_reset();
+    read_check(RB_COUNT);
+    read_check(STATUS);
+
+    // A START whose reg_ack the reset takes before the master has seen it is
+    // performed again. The reset has cleared RB_COUNT by then, so the second
+    // START is a run of no RBs, which ends at once.
+    write_reg(RB_COUNT, 2);
+    reset_on_ack(0, 1'b1, CTRL, START);
+    read_check(STATUS);
+    read_check(RB_DONE);
+    after_core_reset(1);
+
+    // START written while core_rst_n is held low, and a header offered in
+    // the instant of the release
     wait_core_phase(phases[2]);
     assert_core_reset();
     fork
@@ -1402,11 +1642,19 @@ module det_tb_env #(
           fail("START was acknowledged while core_rst_n was asserted");
         #(phases[3] / 1000.0);
         release_core_reset();
+        send_random(2);
+        offer_now();
       end
     join
     read_check(STATUS);
     read_check(RB_DONE);
-    after_core_reset(2);
+    check_registers();
+    start_run(2);
+    wait_run_end(4600);
+    check_registers();
+
+    require_ports(0, 3'b111);
+    pulse_summary();
   endtask
 
   task automatic test_cfg_reset();
@@ -1417,27 +1665,64 @@ module det_tb_env #(
     send_random(10);
     for (int i = 0; i < 4; i++) begin
       wait (run_accepted >= 1 + 2 * i);
-      cfg_reset_pulse(phases[i], phases[(i + 1) % 4]);
-      read_check(STATUS);
+      cfg_reset_pulse(phases[i], i == 3 ? 6100 : 0);
+      if (i % 2 == 0)
+        first_access(1'b0, STATUS);
+      else
+        read_check(STATUS);
       read_check(RB_DONE);
     end
     wait (run_sent >= 8 && egress_beat >= 20);
-    cfg_reset_pulse(phases[1], phases[1], 9);
+    cfg_reset_pulse(phases[1], 5 * cfg_period_ps);
     read_check(RB_COUNT);
     wait_run_end(20000);
     check_registers();
 
+    // frames in flight on both links, which a cfg reset leaves alone
+    start_run(6);
+    send_random(6);
+    wait_links_busy(6000);
+    #(0.4);
+    reset_of_kind(1);
+    first_access(1'b0, RB_DONE);
+    wait_run_end(6000);
+    check_registers();
+
+    // a header offered in the instant of the release, with the ingress waiting
+    ingress_gap_percent = 0;
+    start_run(2);
+    send_random(1);
+    wait (run_accepted == 1);
+    cfg_reset_pulse(phases[3]);
+    send_random(1);
+    offer_now();
+    first_access(1'b0, STATUS);
+    wait_run_end(4000);
+
+    // accesses whose reg_ack the reset takes are abandoned, and the write may
+    // or may not have landed
+    write_reg(RB_COUNT, 4);
+    reset_on_ack(1, 1'b1, RB_COUNT, 7);
+    first_access(1'b0, RB_COUNT);
+    reset_on_ack(1, 1'b0, STATUS, 0);
+    read_check(STATUS);
+
     // a new run after a cfg reset that hit an idle node
-    cfg_reset_pulse(phases[2], phases[0]);
-    write_reg(RB_COUNT, 3);
+    cfg_reset_pulse(phases[2]);
+    first_access(1'b1, RB_COUNT, 3);
     write_reg(CTRL, START);
     send_random(3);
     wait_run_end(6000);
     check_registers();
+
+    require_ports(1, 3'b111);
+    pulse_summary();
   endtask
 
   task automatic test_both_reset();
     int phases [3] = '{700, 4400, 9100};
+    longint core_extra [3] = '{0, 12000, 0};
+    longint cfg_extra [3] = '{0, 0, 3700};
     egress_ready_percent = 60;
     for (int i = 0; i < 3; i++) begin
       start_run(4);
@@ -1447,9 +1732,22 @@ module det_tb_env #(
         1: wait (run_accepted == 3);
         default: wait (run_sent == 1 && egress_beat == 5);
       endcase
-      both_reset_pulse(phases[i], 200 + 300 * i, phases[(i + 1) % 3]);
-      after_core_reset(2);
+      both_reset_pulse(phases[i], core_extra[i], cfg_extra[i]);
+      after_core_reset(2, i != 1);
     end
+
+    // frames in flight on both links while the run is busy
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    #(0.4);
+    reset_of_kind(2);
+    after_core_reset(1, 1'b1);
+
+    // a write whose reg_ack both resets take is cleared with the rest
+    write_reg(RB_COUNT, 6);
+    reset_on_ack(2, 1'b1, RB_COUNT, 9);
+    first_access(1'b0, RB_COUNT);
 
     // cfg_rst_n first, core_rst_n a little later, released in the other order
     start_run(3);
@@ -1460,58 +1758,112 @@ module det_tb_env #(
     #(3.3);
     assert_core_reset();
     fork
-      hold_core_reset(16, 300);
+      hold_core_reset();
       begin
         repeat (4) @(posedge cfg_clk);
         #(6.0);
         release_cfg_reset();
       end
     join
-    after_core_reset(1);
+    after_core_reset(1, 1'b1);
+
+    require_ports(2, 3'b111);
+    pulse_summary();
   endtask
 
-  // A reset in every cfg_clk cycle of a register transfer, at phases that
-  // drift against core_clk from one transfer to the next.
+  // A reset lands in every core_clk cycle of one register access, from before
+  // the request to after reg_ack has fallen, so that it meets every cfg_clk
+  // cycle of the crossing as well. The access is a write of RB_COUNT or a
+  // read of STATUS. Every fourth pulse is longer than the minimum.
   task automatic test_xfer_reset();
-    bit [31:0] data;
-    bit completed;
+    string kinds [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
+    string stages [5] = '{"before the request", "while reg_req waits", "while reg_req and reg_ack are 1",
+                          "while reg_ack waits for reg_req to fall", "after the access"};
     for (int kind = 0; kind < 3; kind++) begin
-      for (int cycle = 0; cycle < 11; cycle++) begin
-        bit write = cycle % 2;
-        bit [31:0] value = 32'h100 + 16 * kind + cycle;
-        int phase = 300 + 850 * cycle;
-        fork
-          reg_access(write, write ? RB_COUNT : STATUS, value, data, completed);
-          begin
-            @(cfg_drive_slot);
-            repeat (cycle) @(cfg_drive_slot);
-            #(phase / 1000.0);
-            case (kind)
-              0: begin
-                assert_core_reset();
-                hold_core_reset(16, 200 + 61 * cycle);
-              end
-              1: begin
-                assert_cfg_reset();
-                hold_cfg_reset(4, 400 + 700 * cycle);
-              end
-              default: begin
-                assert_both_resets();
-                fork
-                  hold_core_reset(16, 200 + 61 * cycle);
-                  hold_cfg_reset(4, 400 + 700 * cycle);
-                join
-              end
-            endcase
+      int stages_hit [5] = '{0, 0, 0, 0, 0};
+      for (int pass = 0; pass < 2; pass++) begin
+        bit write = pass == 0;
+        int after_end = 0;
+        for (int step = -3; after_end < 2; step++) begin
+          bit [31:0] data;
+          bit completed;
+          bit [31:0] value = 32'h1000 * (kind + 1) + step + 8;
+          longint extra_ps = step % 4 == 3 ? 1700 + 2900 * kind : 0;
+          longint raise_ps;
+          longint reset_ps;
+          int stage;
+          if (step > 160) begin
+            fail($sformatf("bench: the %s sweep did not reach the end of the access", kinds[kind]));
+            break;
           end
-        join
-        if (kind == 0 && !completed)
-          fail("an access held over a core reset was not performed");
-        read_check(RB_COUNT);
-        read_check(STATUS);
+          @(cfg_drive_slot);
+          raise_ps = now_ps() + cfg_period_ps;
+          reset_ps = first_edge_ps + ((raise_ps - first_edge_ps) / period_ps + step) * period_ps + 300 + 200 * kind +
+                     100 * pass;
+          fork
+            reg_access(write, write ? RB_COUNT : STATUS, value, data, completed);
+            begin
+              wait_until_ps(reset_ps);
+              away_from_edges();
+              if (now_ps() < raise_ps)
+                stage = 0;
+              else if (reg_req && !reg_ack)
+                stage = 1;
+              else if (reg_req && reg_ack)
+                stage = 2;
+              else if (reg_ack)
+                stage = 3;
+              else
+                stage = 4;
+              stages_hit[stage]++;
+              if (stage == 4)
+                after_end++;
+              reset_of_kind(kind, extra_ps);
+            end
+          join
+          if (kind == 0 && !completed)
+            fail("an access held over a core reset was not performed");
+          if (now_ps() == released_ps)
+            first_access(1'b0, RB_COUNT);
+          else
+            read_check(RB_COUNT);
+          read_check(STATUS);
+        end
       end
+      foreach (stages_hit[stage])
+        if (stages_hit[stage] == 0)
+          fail($sformatf("bench: no %s landed %s", kinds[kind], stages[stage]));
+      if (verbose)
+        $display("%s sweep: %0d, %0d, %0d, %0d and %0d resets by stage", kinds[kind], stages_hit[0], stages_hit[1],
+                 stages_hit[2], stages_hit[3], stages_hit[4]);
+      run_frames(1);
+      require_ports(kind, 3'b100);
     end
-    run_frames(1);
+    pulse_summary();
+  endtask
+
+  // From a random start the reset inputs have no falling edge to act on, so
+  // both pulses are timed from the first edge of the later clock. The data
+  // outputs are not gated, so their values at the start show whether the
+  // start is random at all.
+  task automatic power_up_random();
+    logic [97:0] data_outputs;
+    checking = 1'b1;
+    #(0.001);
+    data_outputs = {out_data, out_first, out_last, reg_rdata};
+    if ($isunknown(data_outputs) || data_outputs == '0)
+      fail($sformatf("bench: +start=random, but the data outputs start at %h", data_outputs));
+    if (in_ready !== 1'b0 || out_valid !== 1'b0 || reg_ack !== 1'b0)
+      fail($sformatf("in_ready %b out_valid %b reg_ack %b at the start, with both resets asserted", in_ready, out_valid,
+                     reg_ack));
+    wait (core_edges > 0 && cfg_edges > 0);
+    core_fall_ps = first_edge_ps > cfg_first_edge_ps ? first_edge_ps : cfg_first_edge_ps;
+    cfg_fall_ps = core_fall_ps;
+    fork
+      hold_core_reset();
+      hold_cfg_reset();
+    join
+    after_core_reset(1, 1'b1);
   endtask
 
   // REFERENCE CASES
@@ -1672,6 +2024,18 @@ module det_tb_env #(
     drop_wait = 0;
     prev_ack = 1'b0;
     prev_req = 1'b0;
+    first_timed = 1'b0;
+    first_wait = 0;
+    slowest_first = 0;
+    core_fall_ps = 0;
+    cfg_fall_ps = 0;
+    released_ps = -1;
+    core_release_edges = RELEASE_EDGES;
+    port_release_edges = RELEASE_EDGES;
+    pulses_at_minimum = 0;
+    pulses_longer = 0;
+    foreach (ports_checked[kind, port])
+      ports_checked[kind][port] = 0;
     next_tag = 8'h40;
     print_latency = 1'b0;
     reference_active = 1'b0;
@@ -1705,14 +2069,19 @@ module det_tb_env #(
       end
     join_none
 
-    // both resets long enough to act before any output is judged
-    wait (core_edges >= 24 && cfg_edges >= 5);
-    checking = 1'b1;
-    wait_cfg_phase(1700);
-    release_cfg_reset();
-    wait_core_phase(330);
-    release_core_reset();
-    wait_core(8);
+    if (start_random) begin
+      power_up_random();
+    end else begin
+      // both resets long enough to act before any output is judged
+      wait (core_edges >= 24 && cfg_edges >= 5);
+      checking = 1'b1;
+      wait_cfg_phase(1700);
+      release_cfg_reset();
+      wait_core_phase(330);
+      release_core_reset();
+      wait_core(8);
+      pulses_longer = 0;
+    end
 
     case (test_name)
       "workload": test_workload();
