@@ -4,19 +4,23 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 include flow/checks.mk
+include flow/handoff.mk
 
-.PHONY: test model bench bench12 four-state function mutants tile-ci node-ci help pictures bumps signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
 	@echo "make model       reference model tests and cycle table"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make four-state  four-state run: no control output unknown after reset"
+	@echo "make formal      proofs behind the surviving buffer mutant"
 	@echo "make function    sign-off lock, design, bench and coverage checks of the top"
 	@echo "make mutants     sign-off mutation check of the testbench"
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
+	@echo "make handoff     views of both levels for chip integration, with a manifest"
+	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 
 # REFERENCE MODEL
 model:
@@ -30,6 +34,10 @@ bench:
 
 four-state:
 	tools/four_state.sh
+
+# Proofs behind the surviving buffer mutant (Testbench notes, Mutants).
+formal:
+	tb/formal/run.sh
 
 # The 12-tile bench overrides NUM_TILES, which the sign-off command's
 # mutation runs cannot follow, so it runs here rather than as an extra bench.
@@ -72,32 +80,21 @@ pictures:
 bumps: build/det_node/final.def
 	$(PYTHON) scripts/bump_sources.py $< signoff/det_node_bumps.toml
 
+# signoff/det_tile_sources.toml, the points where the top's grid lands on the
+# tile, is generated from the grid and floorplan scripts by this rule.
+tile-sources:
+	$(PYTHON) scripts/tile_sources.py --out signoff/det_tile_sources.toml
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks. Flat timing and the scan shift simulation
-# come from flow/checks.mk.
+# then the project's own checks. Flat timing, the scan shift simulation and
+# the Liberty check come from flow/checks.mk.
 signoff-node: node-final
 	signoff run signoff/det_node.toml --out build/signoff/det_node
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
-own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift
+own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check
 
 signoff: tile-signoff signoff-node own-checks
-
-# HAND-OFF VIEWS
-# The tile abstract, both GDS, netlists and parasitics, and the constraints.
-HANDOFF = build/handoff
-
-handoff: tile-final tile-views node-final
-	mkdir -p $(HANDOFF)
-	cp build/det_tile/det_tile.lef build/det_tile/det_tile_ss.lib build/det_tile/det_tile_tt.lib \
-	  build/det_tile/det_tile_ff.lib $(HANDOFF)/
-	cp build/det_tile/final.gds $(HANDOFF)/det_tile.gds
-	cp build/det_node/final.gds $(HANDOFF)/det_node.gds
-	cp build/det_tile/results/asap7/det_tile/base/6_final.v $(HANDOFF)/det_tile.v
-	cp build/det_node/results/asap7/det_node/base/6_final.v $(HANDOFF)/det_node.v
-	cp build/det_tile/results/asap7/det_tile/base/6_final.spef $(HANDOFF)/det_tile.spef
-	cp build/det_node/results/asap7/det_node/base/6_final.spef $(HANDOFF)/det_node.spef
-	cp constraints/*.sdc $(HANDOFF)/
