@@ -332,11 +332,14 @@ clock          period     use
 
 In the shift mode both clocks run at 10 ns with ``scan_en`` at 1.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
-released through a two-stage synchronizer in their own domain. Every
-functional register resets synchronously from its domain's synchronizer
-output. The tile receives ``core_rst_n`` through two pipeline registers in
-the broadcast path. The synchronizer flops are the only non-scan flops:
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is
+taken in its own domain by a synchronizer of two flops with an asynchronous
+clear, followed by a plain register. Every functional register resets
+synchronously from that register, so its reset starts and ends at a clock
+edge. The ports that must fall at once with a reset (``in_ready``,
+``out_valid``, ``reg_ack``) are gated by the reset inputs themselves. The
+tile receives ``core_rst_n`` through two pipeline registers in the broadcast
+path. The synchronizers' first two flops are the only non-scan flops:
 
 =================================  ========  ===========================================
 synchronizer                       clock     input
