@@ -17,7 +17,7 @@ NODE_ROUTED_NETLIST = $(call signoff_or_final,$(NODE_SIGNOFF)/layout/final.v,$(N
 tile_routed_spef = $(call signoff_or_final,$(TILE_SIGNOFF)/parasitics/$(1).spef,$(TILE_RESULTS)/6_final.spef)
 node_routed_spef = $(call signoff_or_final,$(NODE_SIGNOFF)/parasitics/$(1).spef,$(NODE_RESULTS)/6_final.spef)
 
-.PHONY: flat-timing scan-shift
+.PHONY: flat-timing scan-shift liberty-check
 
 # FLAT TIMING
 # Setup at SS and hold at FF in both modes, one corner to a session. The runs
@@ -54,3 +54,67 @@ SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
 scan-shift:
 	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --tile $(TILE_ROUTED_NETLIST) \
 	  --top $(NODE_ROUTED_NETLIST) --work $(SCAN_BUILD) --threads $(CHECK_THREADS)
+
+# TILE LIBERTY AGAINST FLAT TIMING
+# The top is timed once with the tile's Liberty views, as its sign-off reads
+# them, and once flat with the tile's netlist and parasitics, setup at SS and
+# hold at FF in the functional mode, one session each. The slack of every
+# tile pin is then compared.
+#
+# A Liberty that reads better than flat timing hides a miss. We allow 10 ps,
+# the hold margin to which the tile is repaired, because hold inside a block
+# reads 4 to 6 ps worse flat than alone. A Liberty that reads worse only costs
+# margin. Its arcs carry the tile's own tree (176 ps at SS) with the tile's
+# 5% derates in them, and the top derates them by 5% again with no credit for
+# the tree that launch and capture share, so a scan join that leaves a tile
+# and enters it again reads about 4 x 5% x 176 ps = 35 ps worse. We allow
+# 40 ps. Both views must come from the sign-off runs of one layout of each
+# level, or the check fails before it compares.
+LIBERTY_BUILD = $(PROJECT_ROOT)/build/liberty_check
+# One path search for each of the 6,496 tile pins takes seconds in the layout
+# tool, where sta took 22 s for the first 200 pins of the abstract.
+LIBERTY_EXE ?= $(PNR_EXE)
+LIBERTY_THREADS ?= 1
+LIBERTY_TIMEOUT ?= 1800
+LIBERTY_OPTIMISM_PS = 10
+LIBERTY_PESSIMISM_PS = 40
+LIBERTY_TILE_LIB_SS ?= $(PROJECT_ROOT)/build/det_tile/det_tile_ss.lib
+LIBERTY_TILE_LIB_FF ?= $(PROJECT_ROOT)/build/det_tile/det_tile_ff.lib
+LIBERTY_RUNS = $(addprefix liberty-check-,abstract-SS flat-SS abstract-FF flat-FF)
+liberty_side = $(word 1,$(subst -, ,$(1)))
+liberty_corner = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: $(LIBERTY_RUNS) liberty-check-SS liberty-check-FF
+
+liberty-check: liberty-check-SS liberty-check-FF
+
+$(LIBERTY_RUNS): liberty-check-%:
+	mkdir -p $(LIBERTY_BUILD)
+	@rm -f $(LIBERTY_BUILD)/$*.tsv
+	@LIBERTY_SIDE=$(call liberty_side,$*) LIBERTY_CORNER=$(call liberty_corner,$*) \
+	  LIBERTY_TABLE=$(LIBERTY_BUILD)/$*.tsv \
+	  LIBERTY_TOP_NETLIST=$(NODE_ROUTED_NETLIST) \
+	  LIBERTY_TOP_SPEF=$(call node_routed_spef,$(call liberty_corner,$*)) \
+	  LIBERTY_TILE_LIB=$(LIBERTY_TILE_LIB_$(call liberty_corner,$*)) \
+	  LIBERTY_TILE_NETLIST=$(TILE_ROUTED_NETLIST) \
+	  LIBERTY_TILE_SPEF=$(call tile_routed_spef,$(call liberty_corner,$*)) \
+	  LIBERTY_SDC="$(FLAT_SDC_func)" \
+	  timeout $(LIBERTY_TIMEOUT) $(LIBERTY_EXE) -no_splash -exit -threads $(LIBERTY_THREADS) \
+	    $(PROJECT_ROOT)/scripts/liberty_check.tcl \
+	    > $(LIBERTY_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	grep '^liberty_check' $(LIBERTY_BUILD)/$*.log; \
+	if [ $$status -ne 0 ]; then grep -v '^liberty_check' $(LIBERTY_BUILD)/$*.log | tail -3; \
+	  echo "$@ failed (exit $$status), see $(LIBERTY_BUILD)/$*.log"; exit 1; fi
+
+liberty-check-SS liberty-check-FF: liberty-check-%: liberty-check-abstract-% liberty-check-flat-%
+	@python3 $(PROJECT_ROOT)/scripts/liberty_inputs.py --corner $* \
+	  --top-report $(NODE_SIGNOFF)/report.json --tile-report $(TILE_SIGNOFF)/report.json \
+	  --top-netlist $(NODE_ROUTED_NETLIST) --top-spef $(call node_routed_spef,$*) \
+	  --tile-netlist $(TILE_ROUTED_NETLIST) --tile-spef $(call tile_routed_spef,$*) \
+	  --tile-lib $(LIBERTY_TILE_LIB_$*) > $(LIBERTY_BUILD)/$*.txt 2>&1 && \
+	python3 $(PROJECT_ROOT)/scripts/liberty_compare.py --corner $* \
+	  --check $(if $(filter SS,$*),setup,hold) \
+	  --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS) \
+	  $(LIBERTY_BUILD)/abstract-$*.tsv $(LIBERTY_BUILD)/flat-$*.tsv >> $(LIBERTY_BUILD)/$*.txt 2>&1; \
+	status=$$?; cat $(LIBERTY_BUILD)/$*.txt; exit $$status

@@ -26,19 +26,22 @@ NODE_LAYOUT = $(call layout,$(NODE_CONFIG),$(NODE_BUILD),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*" \
   SKIP_REPORT_METRICS=1 $(1))
 
-.PHONY: tile-views node-synth node-floorplan node-place node-checks node-fanout node-early \
+.PHONY: tile-views node-synth node-floorplan node-place node-checks node-landing node-fanout node-early \
   node-tile-timing node-cts node-grt node-route node-final node-report node-picture
 
 tile-views: $(TILE_VIEWS)
 
-$(TILE_VIEWS) &: $(TILE_VIEW_SOURCE) $(PROJECT_ROOT)/flow/tile_views.tcl $(TILE_SDC)
-	for corner in ss tt ff; do \
+# $(call write_tile_views,DIR): the LEF and the three Liberty views in DIR
+write_tile_views = for corner in ss tt ff; do \
 	  VIEW_DB=$(TILE_VIEW_SOURCE) VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_CORNER=$$corner \
-	  VIEW_SDC="$(TILE_SDC)" VIEW_DIR=$(TILE_BUILD) \
+	  VIEW_SDC="$(TILE_SDC)" VIEW_DIR=$(1) \
 	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
 	  $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(PROJECT_ROOT)/flow/tile_views.tcl \
-	    > $(TILE_BUILD)/views_$$corner.log 2>&1 || { tail -20 $(TILE_BUILD)/views_$$corner.log; exit 1; }; \
+	    > $(1)/views_$$corner.log 2>&1 || { tail -20 $(1)/views_$$corner.log; exit 1; }; \
 	done
+
+$(TILE_VIEWS) &: $(TILE_VIEW_SOURCE) $(PROJECT_ROOT)/flow/tile_views.tcl $(TILE_SDC)
+	$(call write_tile_views,$(TILE_BUILD))
 
 # SYNTHESIS
 # The tile and the SRAM stay black boxes, timed by their Liberty views.
@@ -73,10 +76,24 @@ $(NODE_RESULTS)/3_place.def: $(NODE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/re
 	$(call NODE_LAYOUT,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report)
 
 # CHECKS
+# The landing check reads a DEF in the open tools and a database of the flow
+# in the layout tool, which alone reads it.
+TILE_SOURCES = $(PROJECT_ROOT)/signoff/det_tile_sources.toml
+landing_check = LANDING_INPUT=$(1) LANDING_SOURCES=$(TILE_SOURCES) TILE_LEF=$(TILE_BUILD)/det_tile.lef \
+  $(if $(filter %.odb,$(1)),$(PNR_EXE),openroad) -exit -no_splash -no_init \
+  $(PROJECT_ROOT)/scripts/check_landing.tcl
+
 node-checks: $(NODE_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_CONFIG=$(NODE_CONFIG) TILE_LEF=$(TILE_BUILD)/det_tile.lef \
 	  openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/check_floorplan_node.tcl
+	$(call landing_check,$<)
 	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(NODE_RESULTS)/3_place.v
+
+# LANDING_INPUT=$(NODE_RESULTS)/2_floorplan.odb gives an answer from the floorplan.
+LANDING_INPUT ?= $(NODE_BUILD)/final.def
+
+node-landing: $(LANDING_INPUT) $(TILE_SOURCES) $(PROJECT_ROOT)/scripts/check_landing.tcl
+	$(call landing_check,$<)
 
 node-fanout: $(NODE_RESULTS)/3_place.def
 	FANOUT_DEF=$< TILE_LEF=$(TILE_BUILD)/det_tile.lef openroad -exit -no_splash -no_init \
