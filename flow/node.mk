@@ -27,7 +27,7 @@ NODE_LAYOUT = $(call layout,$(NODE_CONFIG),$(NODE_BUILD),\
   SKIP_REPORT_METRICS=1 $(1))
 
 .PHONY: tile-views node-synth node-floorplan node-place node-checks node-landing node-fanout node-early \
-  node-tile-timing node-cts node-grt node-route node-final node-report node-picture
+  node-tile-timing node-cts node-grt node-route node-final node-report node-growth node-picture
 
 tile-views: $(TILE_VIEWS)
 
@@ -162,6 +162,12 @@ $(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds &: $(NODE_RESULTS)/6_final.odb
 
 node-report: $(NODE_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/node_report_final.tcl
 	$(call NODE_BACK,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/node_report_final.tcl RUN_LOG_NAME_STEM=6_report_final)
+
+# Cells of the routed top by the step that added them, with the setup slack
+# at the outputs of the repair cells.
+node-growth: $(NODE_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/node_cell_growth.tcl
+	$(call NODE_BACK,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/node_cell_growth.tcl RUN_LOG_NAME_STEM=6_cell_growth)
+	grep '^cell_growth' $(NODE_BUILD)/logs/asap7/det_node/base/6_cell_growth.log
 
 NODE_PICTURE ?= $(NODE_BUILD)/det_node_routed.png
 

@@ -42,11 +42,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NODE_ROOT)/flow/node_route_keepout.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NODE_ROOT)/flow/node_scan_stitch.tcl
 export PLACE_DENSITY = 0.55
-# The timing-driven placer buffers at overflows of 0.3 and 0.18, while the
-# cells still crowd the middle and every wire to a tile looks long. Those
-# passes left 10,076 rebuffer cells, in chains of up to ten on single
-# inverter nets, that later repairs never took out. The placer leaves the
-# netlist alone, and the repair after placement buffers the spread layout.
+# The timing-driven placer's own buffering runs at overflows of 0.3 and
+# 0.18, while the cells still crowd the middle, and its buffers stay. The
+# placer leaves the netlist alone, and the repair after placement buffers
+# the long spine wires on the spread layout.
 export GPL_KEEP_OVERFLOW = 0
 export TNS_END_PERCENT = 100
 
