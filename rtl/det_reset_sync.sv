@@ -24,6 +24,22 @@ module det_reset_sync (
     reset_q <= stages[1];
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : reset_q;
+  // TEST BYPASS
+  // The gate that passes rst_in_n is a library cell, so that test_mode at 0
+  // blocks the raw reset right there. A multiplexer left to synthesis was
+  // built with a consensus term through which the raw reset still reached
+  // every register's data pin.
+  logic test_mode_n;
+  logic bypass_n;
+
+  assign test_mode_n = ~test_mode;
+
+  OR2x2_ASAP7_75t_L u_bypass (
+    .A (rst_in_n),
+    .B (test_mode_n),
+    .Y (bypass_n)
+  );
+
+  assign rst_out_n = (reset_q | test_mode) & bypass_n;
 
 endmodule
