@@ -68,7 +68,7 @@ $(NODE_RESULTS)/2_floorplan.odb: $(NODE_NETLIST) $(NODE_SCRIPTS)
 # PLACEMENT
 node-place: $(NODE_RESULTS)/3_place.def
 
-$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/node_route_keepout.tcl $(TOOLS_DIR)/place_settings.tcl
+$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/node_route_keepout.tcl $(PROJECT_ROOT)/flow/node_keep_cells.tcl $(TOOLS_DIR)/place_settings.tcl
 	rm -f $(NODE_RESULTS)/3_*
 	$(call NODE_LAYOUT,do-place)
 

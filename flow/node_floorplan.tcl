@@ -126,12 +126,3 @@ puts [format "node_floorplan: SRAM stacks from y %.3f to %.3f, %.3f um below the
 if {$sram_north > $tile_south} {
   error "node_floorplan: the SRAM stacks reach into the tile columns"
 }
-
-# KEPT CELLS
-# The test bypass gates of the reset synchronizers stay as written, so that
-# no repair folds the raw reset into the logic behind them.
-set bypass_gates [get_cells -hierarchical *u_bypass*]
-if {[llength $bypass_gates] != 4} {
-  error "node_floorplan: [llength $bypass_gates] reset bypass gates, not 4"
-}
-set_dont_touch $bypass_gates

@@ -47,6 +47,7 @@ export PLACE_DENSITY = 0.55
 # placer leaves the netlist alone, and the repair after placement buffers
 # the long spine wires on the spread layout.
 export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(NODE_ROOT)/flow/node_keep_cells.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
