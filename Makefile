@@ -86,11 +86,12 @@ tile-sources:
 	$(PYTHON) scripts/tile_sources.py --out signoff/det_tile_sources.toml
 
 # SIGN-OFF
+# SIGNOFF_ARGS goes to both levels' runs, for example --record or --release.
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks. Flat timing, the scan shift simulation and
 # the Liberty check come from flow/checks.mk.
 signoff-node: node-final
-	signoff run signoff/det_node.toml --out build/signoff/det_node
+	signoff run signoff/det_node.toml --out build/signoff/det_node $(SIGNOFF_ARGS)
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json

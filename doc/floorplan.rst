@@ -127,15 +127,38 @@ and a register, which take about 100 ps.
 ==========================  =====  =========  =========  ========================================
 ports                       dir    max (ps)   min (ps)   outside the tile
 ==========================  =====  =========  =========  ========================================
-``bc_*``, ``core_rst_n``    in     400        0          quadrant station, up to four tiles
+``bc_*``, ``core_rst_n``    in     400        15         quadrant station, up to four tiles
 ``res_*``                   out    400        0          quadrant collector station
 ``scan_en``                 in     500        0          top's buffer tree over the whole spine
 ``scan_in[3:0]``            in     300        0          previous chain segment of the same tile
 ``scan_out[3:0]``           out    300        0          next chain segment of the same tile
 ==========================  =====  =========  =========  ========================================
 
-The ``-min`` delays are 0, so the tile meets hold on its ports without credit
-for any delay outside it. ``scan_en`` crosses the whole spine to all 16
+The ``-min`` delay of the broadcast inputs comes from the top's launch. A
+station register and the tile registers that it feeds are balanced by the
+top's tree, so the earliest data reaches a tile pin one clock-to-output and
+one short wire after the tile's own mean clock arrival, less the skew
+between the two. We measured the terms in flat timing of the routed top at
+FF (layout of df708b8, both modes alike):
+
+==============================================  ==========
+term                                            ps
+==============================================  ==========
+station register clock to QN (SDFHx1)           30.5
+inverter after QN                               11.0
+wire to the tile's input buffer                 0.7
+station clock against the tile's mean arrival   -17.1
+earliest arrival after the tile's mean          25.1
+margin for hold reading worse flat              -6
+margin for the next layout of the top           -4.1
+``-min`` input delay                            15
+==============================================  ==========
+
+The earliest of all 16 tiles is ``u_tile_01`` (a ``bc_held`` bit into
+``input262``). The other tiles lie 26.6 to 67.1 ps after their means. Flat timing at FF in both modes
+confirms the budget on each new layout. The other ``-min`` delays are 0, so
+the tile meets hold there without credit for any delay outside it.
+``scan_en`` crosses the whole spine to all 16
 tiles, about 550 um, and its tree inside the tile reaches 1,600 enable pins
 (1,590 flops and 10 clock gates), so it gets the largest budget. The scan
 ports join chain segments of one tile beside its edge.

@@ -96,7 +96,7 @@ tile-picture: $(TILE_BUILD)/final.def
 
 # SIGN-OFF
 tile-signoff: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
-	cd $(PROJECT_ROOT) && signoff run signoff/det_tile.toml -j $(THREADS) --out build/signoff/det_tile
+	cd $(PROJECT_ROOT) && signoff run signoff/det_tile.toml -j $(THREADS) --out build/signoff/det_tile $(SIGNOFF_ARGS)
 
 # CHECKS
 tile-checks: $(TILE_RESULTS)/3_place.def
