@@ -156,7 +156,10 @@ $(NODE_RESULTS)/6_final.odb: $(NODE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/no
 	rm -f $(NODE_RESULTS)/6_*
 	$(call NODE_BACK,do-finish do-gds GDS_ALLOW_EMPTY="fakeram.*|det_tile")
 
-$(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds &: $(NODE_RESULTS)/6_final.odb
+# The routed top is handed on only if every tile landing point of its grid
+# has its via down to the tile's strap.
+$(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds &: $(NODE_RESULTS)/6_final.odb $(TILE_SOURCES)
+	$(call landing_check,$(NODE_RESULTS)/6_final.def)
 	cp $(NODE_RESULTS)/6_final.def $(NODE_BUILD)/final.def
 	cp $(NODE_RESULTS)/6_final.gds $(NODE_BUILD)/final.gds
 
