@@ -58,9 +58,15 @@ set_output_delay {*}$cfg_side -min 0 $register_outputs
 # RESETS
 # Asserted asynchronously, and under test passed around the synchronizers.
 # The bound keeps them within one core_clk cycle of the functional mode, and
-# hold is not checked on an input without a clock.
+# their hold is not checked.
 set resets [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency -from $resets 1000
+
+# The tester drives the resets from its own clock. Each gets an input delay
+# on its domain's clock, so that the paths through the bypass to the four
+# station reset stages, whose data is the reset alone, count as timed.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # in_ready, out_valid and reg_ack fall with the reset itself, through gates
 # only. The timer takes the port's own budget off a bound that ends at a port,
