@@ -36,7 +36,7 @@ first cycle after release are taken.
 Mutants
 -------
 
-One control mutant survives and stays listed. Mutant 91
+One control mutant of the node survives and stays listed. Mutant 91
 (``det_seq_buffers``, the free-on-drop line) leaves buffer 0 filling instead
 of free when a frame that was filling it is discarded. No output can show
 the difference, because every reader of the input state treats filling and
@@ -61,3 +61,24 @@ negative twin that must fail: the first asking for a free buffer, the
 second with the same change on buffer 1 (which slot B reads) or without the
 drop rule. The ``cases`` run drives such a drop twice and passes with the
 mutant.
+
+Three control mutants of the tile's own draw survive and stay listed: 91
+and 94, which drop the reset of ``s5_last`` and of ``s4_valid``, and 95,
+which holds ``s4_valid`` at 1. The broadcast drives every tile in a way
+that hides all three:
+
+* the tile reset lasts at least two ``core_clk`` edges, even after a glitch
+  on ``core_rst_n``, because it comes from the synchronizer's output register
+  through the two station registers,
+* a stream window starts at ``k`` 0 and runs without a gap to ``k`` 7, and a
+  window that a core reset cuts short has no last beat.
+
+At the second reset edge ``s4_valid`` and ``s5_last`` take the cleared values
+of the stages before them, ``s6_last`` is cleared at both edges, and the one
+extra load of the sum register is replaced before an accumulation reads it.
+The extra accumulations of mutant 95 in idle cycles are discarded by the clear
+at the first beat, so ``s6_last`` still captures exactly the eight products of
+the row. The tile's ``res_data`` and ``res_sat`` are therefore unchanged in
+every cycle. Only a reset of one edge (which ``test_mode`` at 1 allows) or a
+gap inside a window would show the mutants, and the whole bench list passes
+with each of them.
