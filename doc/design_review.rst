@@ -73,7 +73,7 @@ Plan review
      - serious
      - A fixed tile insertion budget, and a top tree that reaches the tile clock pins that much earlier.
      - Flat timing across both levels (setup at SS, hold at FF) and the hold buffer count at the top.
-     - closed: the top reaches the tile clock pins about 198 ps early at SS; flat timing across both levels gives setup +35.9 ps at SS and hold +6.2 ps at FF, and the top needed 2,602 hold buffers
+     - closed: the top reaches the tile clock pins about 198 ps early at SS; in the closure run (94f8a0d) flat timing across both levels gives setup +38.7 ps at SS and hold +8.9 ps at FF in both modes, with the tile's minimum input delay of 15 ps derived from the top's launch, and the top needed 1,846 hold buffers
    * - R10
      - Each SRAM has all 523 pins on one 46.8 um edge, so five SRAMs with free pin edges do not fit a 120 um south end.
      - serious
@@ -85,7 +85,7 @@ Plan review
      - serious
      - M5 to M7 straps over every standard-cell region, bumps as several source points, and the 3% split as 2.5% top and 0.5% tile.
      - Grid and IR sign-off at both levels and the project's script that adds both levels' drops for each rail.
-     - closed: grid and IR pass at both levels (top 2.04%, tile 0.18%); their sum is 2.19% against 3%
+     - closed: grid and IR pass at both levels in the closure run (top 2.313% VDD and 2.246% VSS, tile 0.331% and 0.335% at the top's landing points); the sums are 2.644% and 2.581% against 3%
    * - R12
      - Row stores, stations, collector, links, repeaters and SRAM hold buffers come to 20,000 to 21,000 cells against 18,000 for the top.
      - minor
@@ -125,4 +125,4 @@ These cases were found later by reading the plan and the requirements.
      - serious
      - The top's M6 pitch is a third of the tile pitch (12.24 um), so every tile has the same 39 landing points per rail. The points are generated from the grid and floorplan scripts into the tile's [power] sources, and the top's flow fails if any point of any tile lacks its M5-M6 via or M6 strap.
      - Tile IR sign-off with those sources, the top's landing check on the routed top, and the project's script that adds both levels' drops for each rail.
-     - open: the tile's IR check alone, fed at the landing points, gives 0.32% on VDD and 0.34% on VSS, and the landing check passes on a top floorplan with the new grid. The top's drop, the landing check on the routed top and the sum come from the next routed top and its sign-off run.
+     - closed: in the closure run (94f8a0d) the tile's IR sign-off, fed at the 39 landing points per rail, gives 0.331% on VDD and 0.335% on VSS, the landing check passes on the routed top (1,248 landings), and the sum with the top's drop is 2.644% and 2.581% against 3%

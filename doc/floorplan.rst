@@ -226,9 +226,7 @@ Timing repair waits until the tree is built. The port delays are then read
 again from the constraints, which place them at the mean arrival, and setup
 and hold are repaired together. Hold is repaired to 10 ps at FF, because
 hold inside a tile reads a few ps worse in flat timing at the top. This
-takes 1,591 hold buffers and raises utilization from 64% to 71%:
-
-* 515 buffers, one on each scan path from QN to SI that joins neighbouring
-  flops,
-* about 1,070 on the paths from the input pins, whose hold budget is 0,
-  mostly two on each branch.
+takes 1,100 hold buffers and utilization reaches 68.7% after routing
+(closure run, 94f8a0d). With a minimum input delay of 0 on the broadcast
+inputs it took 1,591, about 1,070 of them on the paths from the input pins,
+and 71.0%.

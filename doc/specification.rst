@@ -320,6 +320,27 @@ control. The ingress link is on the west edge near the south end, the
 egress on the east edge, and the register port on the south edge. The
 outlines are derived in the floorplan notes.
 
+Size
+----
+
+The requirements estimate the node at about 434,000 cells, 26,000 in each
+tile and 18,000 at the top. At full function the tile synthesizes to a
+third of that estimate, so we plan each level at twice its own synthesis,
+the bar that the sign-off limits carry:
+
+==========================  ===========  ===========  ==================
+level                       estimated    planned      synthesis
+==========================  ===========  ===========  ==================
+``det_tile``                26,000       17,000       8,449
+``det_node`` (own cells)    18,000       36,000       20,480
+node with 16 tiles          434,000      308,000      155,664
+==========================  ===========  ===========  ==================
+
+Sixteen tiles is the top of the sizing range, so the node stays about half
+the estimate. The top's planned size is twice the estimate because its
+synthesis already exceeded it. Placed and routed, the tile has 10,168
+cells and the top 33,233 of its own, 195,921 in all (closure run, 94f8a0d).
+
 Clocking and reset
 ------------------
 
