@@ -9,10 +9,10 @@ needs to place, power, clock, test and time it. ``make handoff`` collects
 the views under ``build/handoff`` with a manifest that gives each file's
 corner or mode, its checksum, its source and the commit it was built from.
 
-Every figure names the run that made it. The records so far come from the
-layout of df708b8 (the top's third whole sign-off run) and earlier, and the
-top is being rebuilt on the RTL with the revised resets. A figure from one
-of those runs stands until the rebuilt layout's sign-off run replaces it.
+Every figure names the run that made it. Unless a row says otherwise it
+comes from the closure run: both levels built from an empty build folder at
+commit 94f8a0d and signed off with ``make signoff SIGNOFF_ARGS=--record``
+(run record of the closure of both levels).
 
 Views
 -----
@@ -63,7 +63,8 @@ clocks, resets, register port, scan, test    south   M5     x 86.0 to 135.9  111
 supply, VDD and VSS                          top     M9     the mesh         2
 ===========================================  ======  =====  ===============  =====
 
-The signal pins are read from the final DEF of the df708b8 layout. ``core_clk``
+The signal pins are read from the final DEF of the df708b8 layout, and the
+closure run places them with the same script. ``core_clk``
 sits in the south group under the spine, where the node's clock trunk
 starts. The ingress pins are on M6 because the Gram and matched-filter SRAMs
 cover M1 to M4 at the west edge.
@@ -96,23 +97,22 @@ its own array.
 Static drop at TT on the workload, against the budget of 3% in total
 (0.5% in the tile, 2.5% at the top):
 
-==============================  ===============  ===============  ====================================
-level                           VDD              VSS              run
-==============================  ===============  ===============  ====================================
-top                             2.01%            2.04%            top sign-off, third run (df708b8)
-tile, over all its M5 straps    0.181%           0.137%           tile sign-off (17199d1)
-sum (``make ir-sum``)           2.19%            2.18%            project checks (df708b8)
-tile, at the top's landings     0.323%           0.337%           tile sign-off, ir alone (81b4a04)
-==============================  ===============  ===============  ====================================
+=======================================  ===============  ===============
+level                                    VDD              VSS
+=======================================  ===============  ===============
+top                                      2.313%           2.246%
+tile, fed at the top's landing points    0.331%           0.335%
+sum (``make ir-sum``)                    2.644%           2.581%
+=======================================  ===============  ===============
 
-The top's worst point is at the Gram SRAM. The sum with the tile fed only
-where the top lands on it has not been measured, because the top's M6
-straps moved to the pitch that gives those landings and the top's own drop
-comes from the rebuilt layout.
+The top's worst point is at the Gram SRAM. The tile's drop is taken with its
+sources at the 39 points per rail where the top's M6 straps land on its M5
+straps, and the top's flow checks every one of those landings on the routed
+layout.
 
-The node takes 119.4 mW at TT on the workload (top sign-off, third run).
-Of this, 99.6 mW is in the macros: 70.0 mW in the 16 tiles at 4.378 mW
-each (tile sign-off) and 29.6 mW in the five SRAMs, which is what their
+The node takes 117.2 mW at TT on the workload. Of this, 96.9 mW is in the
+macros: 67.4 mW in the 16 tiles at 4.21 mW each and 29.5 mW in the five
+SRAMs, which is what their
 Liberty gives plus 3.0 mW each that the node's limits add. The SRAM share
 is an estimate, and the total and the drop with it.
 
@@ -124,24 +124,26 @@ The port budgets count from the mean clock arrival at the node's registers,
 so the chip's clock tree must deliver each clock to the node's pin earlier
 than to the neighbouring registers by the node's insertion delay.
 
-========================  ============  ==========  ==========  ==========  ====================================
-figure                    clock         SS (ps)     TT (ps)     FF (ps)     run
-========================  ============  ==========  ==========  ==========  ====================================
-mean arrival, registers   ``core_clk``  386.5       291.3       237.4       top sign-off, third run (df708b8)
-worst port register       ``core_clk``  32.3        22.7        18.0        top sign-off, third run (df708b8)
-mean arrival, registers   ``cfg_clk``   57.1        42.1        33.6        top sign-off, third run (df708b8)
-worst port register       ``cfg_clk``   0.7         0.7         0.8         top sign-off, third run (df708b8)
-tile clock pins           ``core_clk``  220 to 232  not read    123 to 131  routed layout of 738a773
-tile's tree, pin to regs  ``core_clk``  176.1       129.8       103.6       tile sign-off (17199d1)
-========================  ============  ==========  ==========  ==========  ====================================
+========================  ============  ==========  ==========  ==========
+figure                    clock         SS (ps)     TT (ps)     FF (ps)
+========================  ============  ==========  ==========  ==========
+mean arrival, registers   ``core_clk``  390.3       293.0       237.7
+worst port register       ``core_clk``  18.5        13.6        11.4
+mean arrival, registers   ``cfg_clk``   68.7        50.0        39.1
+worst port register       ``cfg_clk``   0.5         0.5         0.5
+tile's tree, pin to regs  ``core_clk``  175.3       129.0       102.8
+========================  ============  ==========  ==========  ==========
 
-The worst port register is ``u_ingress.assembly[241]``, 418.7 ps at SS
-against the mean of 386.5 ps. The arrival at each port group's registers
-is not reported apart. Sign-off gives a skew of 51.1 ps over the node's own
-registers and a clock-pin slew of 25.9 ps at TT (third run). Its figures
-count neither the tile clock pins nor the tiles' registers. The tree reaches
-each tile clock pin early by about the tile's own insertion delay, so that
-the tiles' registers are balanced with the node's.
+The worst port register is ``u_broadcast.root_stream[178]`` at SS, 408.8 ps
+against the mean of 390.3 ps, and a station's ``tile_held[48]`` at TT and
+FF. The arrival at each port group's registers is not reported apart.
+Sign-off gives a skew of 46.7 ps over the node's own registers and a
+clock-pin slew of 31.1 ps at TT. Its figures count neither the tile clock
+pins nor the tiles' registers. The tree reaches each tile clock pin early
+by about the tile's own insertion delay, so that the tiles' registers are
+balanced with the node's. The tile clock pins' arrival was read on an
+earlier layout (220 to 232 ps at SS, 123 to 131 ps at FF, 738a773) and not
+again.
 
 The register port crosses from ``cfg_clk`` to ``core_clk`` and back. The
 request and the acknowledge each pass a two-stage synchronizer, and the
@@ -170,9 +172,8 @@ input            low for at least                           released
 ``in_ready`` and ``out_valid`` fall with ``core_rst_n`` and ``reg_ack``
 with either reset, through gates only. A port is usable from the first edge
 after its own synchronizer and the crossing's have released. With
-``test_mode`` at 1 the resets bypass their synchronizers. No recorded
-sign-off run has judged the three-stage synchronizers yet, since they are
-newer than the df708b8 layout.
+``test_mode`` at 1 the resets bypass their synchronizers through a kept
+OR2 cell. The crossings check of the closure run passes on them.
 
 Port budgets
 ------------
@@ -284,19 +285,18 @@ chains of tile ``i``, and ends at ``scan_out[i]``. Chain 16 holds the
 ``cfg_clk`` flops. The synchronizer flops are on no chain. Each scan flop
 has only an inverting output, so a chain inverts once for every flop.
 
-==============================  ============  ======  ==========  ===============================
-chains                          clock         flops   inversions  run
-==============================  ============  ======  ==========  ===============================
-0, 3, 5, 10, 12                 ``core_clk``  2,142   even        scan shift simulation (df708b8)
-1, 2, 4, 6 to 9, 11, 13 to 15   ``core_clk``  2,143   odd         scan shift simulation (df708b8)
-16                              ``cfg_clk``   55      odd         scan shift simulation (df708b8)
-==============================  ============  ======  ==========  ===============================
+=================================  ============  ======  ==========
+chains                             clock         flops   inversions
+=================================  ============  ======  ==========
+0, 6, 9                            ``core_clk``  2,142   even
+1 to 5, 7, 8, 10 to 15             ``core_clk``  2,143   odd
+16                                 ``cfg_clk``   57      odd
+=================================  ============  ======  ==========
 
-The 8,898 top flops and the 1,590 flops of each tile lie on exactly one
-chain, and every chain shifted in simulation. The shift mode is timed at
-100 MHz on both clocks: setup +424.1 ps at SS and hold +10.2 ps at FF (top
-sign-off, third run), and +424.1 ps and +6.2 ps in flat timing (project
-checks, df708b8). No capture mode is timed, since the functional mode holds
+The 8,902 top scan flops and the 1,590 flops of each tile lie on exactly
+one chain, and every chain shifted in simulation. The shift mode is timed
+at 100 MHz on both clocks: setup +450.5 ps at SS and hold +9.2 ps at FF in
+the sign-off run, and +450.5 ps and +8.9 ps in flat timing. No capture mode is timed, since the functional mode holds
 ``test_mode`` at 0 and the shift mode holds ``scan_en`` at 1. Test patterns
 and fault coverage have not been produced.
 
@@ -308,26 +308,33 @@ by their Liberty views, from the SPEF of the corner and the SDC files of
 the mode, after ``set ::clock_tree_built 1``. The functional mode reads
 ``det_node_func.sdc``, ``det_node_scan.sdc`` and ``det_node_func_case.sdc``,
 the shift mode ``det_node_shift.sdc`` and ``det_node_scan.sdc``. In the
-third run the functional mode met setup with +36.1 ps at SS and hold with
-+10.2 ps at FF. Flat timing with the tile's netlist and parasitics gave
-+35.9 ps and +6.2 ps (project checks, df708b8).
+closure run the functional mode met setup with +34.0 ps at SS and hold
+with +9.2 ps at FF. Flat timing with the tile's netlist and parasitics gave
++38.7 ps and +8.9 ps.
 
 The sign-off does not judge the tile's Liberty against its layout, so
 ``make liberty-check`` times the top both ways in the functional mode and
 compares the worst path through each of the 6,480 timed tile pins. On the
-outputs of the df708b8 sign-off run (Liberty check, df708b8):
+outputs of the closure run's sign-off runs:
 
 =========  ===============================  ===============================  ====================
 check      flat worse than the Liberty      flat better than the Liberty     functional pins
 =========  ===============================  ===============================  ====================
-setup, SS  4.6 ps (a last scan output)      34.3 ps (a scan join)            -2.0 to +8.0 ps
-hold, FF   3.6 ps (``bc_stream[37]``)       16.0 ps (a last scan output)     -3.6 to +1.0 ps
+setup, SS  11.6 ps (``u_tile_00`` last      32.4 ps (a scan join)            -1.6 to +9.6 ps
+           scan output)
+hold, FF   4.1 ps (``u_tile_04`` last       15.3 ps (a scan join)            -3.8 to +0.9 ps
+           scan output)
 =========  ===============================  ===============================  ====================
 
 The check fails above 10 ps with the flat view worse, the hold margin to
-which the tile is repaired, or 40 ps with it better. The scan joins between
-a tile's own chains read worse with the Liberty, since the model gives no
-common-path credit for the tile's own tree.
+which the tile is repaired, or 40 ps with it better. It fails at SS: the
+last scan output of ``u_tile_00`` and ``u_tile_04`` (``scan_out[3]``, which
+drives the node's ``scan_out`` port across the south end) reads 11.6 and
+11.5 ps worse flat than through the Liberty. Those paths have 346 and
+367 ps of setup slack, so no miss hides there, but integration should
+time the node flat wherever a tile output drives a long wire. The scan
+joins between a tile's own chains read worse with the Liberty, since the
+model gives no common-path credit for the tile's own tree.
 
 Estimates and limits
 --------------------
@@ -352,22 +359,15 @@ Not judged by the sign-off command, as its own help states:
   hold ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out`` out,
 * glitch power, and current density in the supply,
 * DRC beyond the flow's deck, which ran on 194 of the node's 968 windows
-  in the third run and does not judge the 15 rules that stock blocks also
+  in the closure run and does not judge the 15 rules that stock blocks also
   break, and LVS,
   which traces metal to the cell pins with no device extracted and treats
   the tile as its pins. The kit has no antenna rules.
 
-Open at the last recorded runs (the sign-off pending list, and the README,
-section Closed and open):
+Open after the closure run (README, section Closed and open):
 
-* crossings at the top, from the former reset synchronizers, which the
-  three-stage ones are meant to close,
-* electrical at the top: ``in_data[51]`` has no input buffer,
-* review case S3, the tile's drop fed at the top's landings, which now
-  awaits the top's own drop on the rebuilt layout,
-* the tile's input hold budget, which gave no credit for the early tile
-  clock and cost about 1,070 hold buffers. Its minimum is now 15 ps on
-  ``bc_*`` and ``core_rst_n`` (6794f00), and the rebuilt tile's run will
-  show what that saves,
-* one surviving control mutant, and an RB interval of 126 cycles against
-  128.
+* the Liberty check's miss at SS described above,
+* one surviving control mutant of the node and three of the tile, which no
+  output of the node can show (Testbench notes, Mutants),
+* no test patterns or fault coverage,
+* an RB interval of 126 cycles against 128.

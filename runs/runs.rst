@@ -110,10 +110,56 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 33,470
      - 5,610.3
+   * - tile, closure run
+     - 94f8a0d
+     - det_tile
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +38.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,168
+     - 1,529.4
+   * - top, closure run
+     - 94f8a0d
+     - det_node
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,233
+     - 5,708.3
+   * - tile, release run
+     - d42823d
+     - det_tile
+     - release run on the closure run's databases (PASS)
+     - +38.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,168
+     - 1,529.4
+   * - top, release run
+     - d71207f
+     - det_node
+     - release run on the closure run's databases (PASS)
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,233
+     - 5,708.3
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
 sign-off in the record of the first whole sign-off run of the tile, and
 the top's in the record of the first whole sign-off runs of the top. Flat
 timing, the scan shift simulation and the IR sum are in the record of the
-project checks on the routed levels.
+project checks on the routed levels. The closure runs are in the record of
+the closure of both levels, and the release runs in the record of release
+1.0.
