@@ -13,6 +13,15 @@ sign-off run 10 minutes and the top's 24 minutes, on 15 cores::
     SIGNOFF PASS det_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS det_node: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The routed layouts of this run (``make pictures``): the top with its tiles
+in green and SRAMs in red, and the tile.
+
+.. image:: ../doc/images/det_node_routed.png
+   :width: 200
+
+.. image:: ../doc/images/det_tile_routed.png
+   :width: 400
+
 Reset crossings at the top
 --------------------------
 
