@@ -173,16 +173,16 @@ other    -             -       reads 0, writes ignored
 
 STATUS bits (W1C: writing 1 clears a sticky bit):
 
-=====  ================  ==========================================================
-bit    name              meaning
-=====  ================  ==========================================================
-0      ``busy``          a run is active (read only)
-1      ``done``          the last run has sent all its frames (read only)
-2      ``frame_error``   sticky: a frame was discarded (short, long, bad header)
-3      ``beat_drop``     sticky: a beat was discarded while waiting for a header
-4      ``start_ignored`` sticky: START was written while busy
-5      ``seed_sat``      sticky: a seed reciprocal saturated
-=====  ================  ==========================================================
+=====  =================  ==========================================================
+bit    name               meaning
+=====  =================  ==========================================================
+0      ``busy``           a run is active (read only)
+1      ``done``           the last run has sent all its frames (read only)
+2      ``frame_error``    sticky: a frame was discarded (short, long, bad header)
+3      ``beat_drop``      sticky: a beat was discarded while waiting for a header
+4      ``start_ignored``  sticky: START was written while busy
+5      ``seed_sat``       sticky: a seed reciprocal saturated
+=====  =================  ==========================================================
 
 Writing START with ``busy`` at 0 latches RB_COUNT for the run, clears RB_DONE
 and SAT_COUNT, sets ``busy`` and clears ``done``. The run accepts exactly

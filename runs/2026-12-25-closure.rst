@@ -92,16 +92,16 @@ it hands the top on::
 It failed as it must on a DEF with one via removed and on the routed top
 of the old grid (1,144 of 1,248 points missing).
 
-========================  ===============  ===============
-static drop at TT         before (df708b8)  after (94f8a0d)
-========================  ===============  ===============
-tile, VDD                 0.181% (all straps)  0.331% (landings)
-tile, VSS                 0.137% (all straps)  0.335% (landings)
-top, VDD                  2.01%            2.313%
-top, VSS                  2.04%            2.246%
-sum, VDD (``ir-sum``)     2.19%            2.644%
-sum, VSS                  2.18%            2.581%
-========================  ===============  ===============
+=======================  ===================  ===================
+static drop at TT        before (df708b8)     after (94f8a0d)
+=======================  ===================  ===================
+tile, VDD                0.181% (all straps)  0.331% (landings)
+tile, VSS                0.137% (all straps)  0.335% (landings)
+top, VDD                 2.01%                2.313%
+top, VSS                 2.04%                2.246%
+sum, VDD (``ir-sum``)    2.19%                2.644%
+sum, VSS                 2.18%                2.581%
+=======================  ===================  ===================
 
 The top's drop rose with the sparser M6 straps. Its worst point is still
 the Gram SRAM. Each rail stays under its share and the sum under 3%.
