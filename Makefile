@@ -4,6 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 include flow/checks.mk
+include flow/views.mk
 include flow/handoff.mk
 
 .PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
@@ -21,6 +22,8 @@ help:
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make handoff     views of both levels for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
+	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
+	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
 
 # REFERENCE MODEL
 model:
@@ -96,6 +99,7 @@ signoff-node: node-final
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
-own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check
+own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
+  handoff-sdc-check node-liberty-check
 
 signoff: tile-signoff signoff-node own-checks

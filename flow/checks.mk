@@ -4,6 +4,8 @@ NODE_RESULTS ?= $(PROJECT_ROOT)/build/det_node/results/asap7/det_node/base
 CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
 CHECK_THREADS ?= 4
 STA_EXE ?= sta
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # ROUTED VIEWS
 # Each level is read as its sign-off run exported it. Before that run has
@@ -70,6 +72,13 @@ scan-shift:
 # and enters it again reads about 4 x 5% x 176 ps = 35 ps worse. We allow
 # 40 ps. Both views must come from the sign-off runs of one layout of each
 # level, or the check fails before it compares.
+#
+# Both views read the node's functional hand-off constraints of the corner,
+# whose port budgets are numbers at the clock ports. With the project's
+# constraints each view placed the budgets at the register nearest its own
+# mean clock arrival, and the flat view's mean takes in the tiles' registers.
+# The last scan output of a chain then met a different reference register in
+# each view, which moved its slack by up to 11.6 ps.
 LIBERTY_BUILD = $(PROJECT_ROOT)/build/liberty_check
 # One path search for each of the 6,496 tile pins takes seconds in the layout
 # tool, where sta took 22 s for the first 200 pins of the abstract.
@@ -88,6 +97,9 @@ liberty_corner = $(word 2,$(subst -, ,$(1)))
 
 liberty-check: liberty-check-SS liberty-check-FF
 
+liberty-check-abstract-SS liberty-check-flat-SS: handoff-sdc-det_node-func-ss
+liberty-check-abstract-FF liberty-check-flat-FF: handoff-sdc-det_node-func-ff
+
 $(LIBERTY_RUNS): liberty-check-%:
 	mkdir -p $(LIBERTY_BUILD)
 	@rm -f $(LIBERTY_BUILD)/$*.tsv
@@ -98,7 +110,7 @@ $(LIBERTY_RUNS): liberty-check-%:
 	  LIBERTY_TILE_LIB=$(LIBERTY_TILE_LIB_$(call liberty_corner,$*)) \
 	  LIBERTY_TILE_NETLIST=$(TILE_ROUTED_NETLIST) \
 	  LIBERTY_TILE_SPEF=$(call tile_routed_spef,$(call liberty_corner,$*)) \
-	  LIBERTY_SDC="$(FLAT_SDC_func)" \
+	  LIBERTY_SDC="$(call handoff_sdc_file,det_node,func,$(call lower,$(call liberty_corner,$*)))" \
 	  timeout $(LIBERTY_TIMEOUT) $(LIBERTY_EXE) -no_splash -exit -threads $(LIBERTY_THREADS) \
 	    $(PROJECT_ROOT)/scripts/liberty_check.tcl \
 	    > $(LIBERTY_BUILD)/$*.log 2>&1; \

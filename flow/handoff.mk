@@ -1,16 +1,16 @@
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # HAND-OFF VIEWS
-# The tile abstract, both GDS, the final netlists, the parasitics at each
-# corner and the constraints of each mode, from the routed databases, with a
-# manifest. The target builds no layout: a missing input fails it, and a
-# failed hand-off leaves no folder behind.
+# The abstracts of both levels, both GDS, the final netlists, the parasitics
+# at each corner and the constraints of each mode at each corner, from the
+# routed databases, with a manifest. The target builds no layout: a missing
+# input fails it, and a failed hand-off leaves no folder behind.
 HANDOFF = $(PROJECT_ROOT)/build/handoff
 HANDOFF_INPUTS = $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_BUILD)/final.gds $(NODE_BUILD)/final.gds
 
 .PHONY: handoff
 
-handoff:
+handoff: handoff-sdc node-views
 	@for input in $(HANDOFF_INPUTS); do \
 	  [ -s $$input ] || { echo "handoff: FAIL, $$input not found"; exit 1; }; \
 	done
@@ -21,4 +21,6 @@ handoff:
 	  --view-source $(TILE_VIEW_SOURCE) --view-spef $(TILE_VIEW_SPEF) \
 	  --level det_tile $(TILE_BUILD) $(TILE_RESULTS) $(TILE_SIGNOFF) signoff/det_tile.toml \
 	  --level det_node $(NODE_BUILD) $(NODE_RESULTS) $(NODE_SIGNOFF) signoff/det_node.toml \
+	  --sdc-dir det_tile $(HANDOFF_SDC_DIR_det_tile) --sdc-dir det_node $(HANDOFF_SDC_DIR_det_node) \
+	  --node-views $(NODE_VIEWS) --node-view-source $(HANDOFF_DB_det_node) \
 	  || { rm -rf $(HANDOFF); exit 1; }

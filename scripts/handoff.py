@@ -107,7 +107,11 @@ parser.add_argument("--view-source", required=True)
 parser.add_argument("--view-spef", required=True)
 parser.add_argument("--level", nargs=5, action="append", required=True,
                     metavar=("NAME", "BUILD", "RESULTS", "SIGNOFF", "CONFIG"))
+parser.add_argument("--sdc-dir", nargs=2, action="append", required=True, metavar=("NAME", "DIR"))
+parser.add_argument("--node-views", required=True)
+parser.add_argument("--node-view-source", required=True)
 args = parser.parse_args()
+args.sdc_dir = dict(args.sdc_dir)
 
 ROOT = Path(os.path.abspath(args.root))
 OUT = Path(os.path.abspath(args.out))
@@ -190,26 +194,34 @@ for name, build, results, signoff, config in args.level:
         levels[name]["spef"] = {corner: f"{name}_layout.spef" for corner in CORNERS}
 
     # CONSTRAINTS
+    # Each mode at each corner, with every port budget resolved to a number
+    # at the clock ports, so that the files read without the sign-off
+    # command's helper. The project's own constraints stay with sign-off.
     try:
         modes = tomllib.load(open(ROOT / config, "rb")).get("mode", [])
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {config}: {error}")
     if not modes:
         fail(f"{config} names no mode")
+    sdc_dir = Path(args.sdc_dir[name])
     constraint_dir = level_dir / "constraints"
     constraint_dir.mkdir(exist_ok=True)
-    files = {}
+    levels[name]["modes"] = {}
     for mode in modes:
-        for sdc in mode["sdc"]:
-            files.setdefault(sdc, []).append(mode["name"])
-    for sdc, names in files.items():
-        source = need(ROOT / sdc, f"constraint file of {name}")
-        sourced = re.findall(r"^\s*source\s+(\S+)", source.read_text(), re.M)
-        note = f"read in the {' and '.join(names)} mode{'s' if len(names) > 1 else ''}, in the order that levels.{name}.modes gives"
-        if sourced:
-            note += f"; it sources {', '.join(sourced)}, which is not handed off"
-        add(copy(source, constraint_dir / source.name), name, "sdc", sdc, note, modes=names)
-    levels[name]["modes"] = {mode["name"]: [Path(sdc).name for sdc in mode["sdc"]] for mode in modes}
+        for corner in CORNERS:
+            sdc = need(sdc_dir / f"{name}_{mode['name']}_{corner.lower()}.sdc",
+                       f"hand-off constraints of {name}, {mode['name']} mode at {corner}")
+            text = sdc.read_text()
+            if re.search(r"^\s*source\b", text, re.M) or "-reference_pin" in text:
+                fail(f"{shown(sdc)} still sources a script or counts from a reference pin")
+            machine_path = re.search(r"(?:^|[\s{\[\"])(/[A-Za-z]\S*)", text, re.M)
+            if machine_path:
+                fail(f"{shown(sdc)} names the path {machine_path.group(1)}")
+            note = (f"the {mode['name']} mode at {corner}, resolved from {', '.join(mode['sdc'])} "
+                    "against the clock ports of the routed layout")
+            add(copy(sdc, constraint_dir / sdc.name), name, "sdc", shown(sdc), note,
+                corner=corner, modes=[mode["name"]])
+            levels[name]["modes"].setdefault(mode["name"], {})[corner] = f"constraints/{sdc.name}"
 
 # TILE ABSTRACT
 # Each view was written in a session with one corner loaded, from the tile's
@@ -219,13 +231,16 @@ read_by_top = reports.get("det_node", {}).get("inputs", {})
 signed = {f"det_tile_{corner.lower()}.lib": f"build/det_tile/det_tile_{corner.lower()}.lib" for corner in CORNERS}
 signed["det_tile.lef"] = "build/det_tile/det_tile.lef"
 
+# The constraints that the views were written from source the sign-off
+# command's helper, so they stay out of the hand-off, and the notes name
+# them.
 if not (views / "sdc").is_dir():
     fail(f"no view constraints in {views}/sdc")
-for view_sdc in sorted((views / "sdc").glob("*.sdc")):
+view_sdcs = sorted((views / "sdc").glob("*.sdc"))
+for view_sdc in view_sdcs:
     if re.search(r"^\s*set_driving_cell\b", view_sdc.read_text(), re.M):
         fail(f"{shown(view_sdc)} still sets a driving cell")
-    add(view_sdc, "det_tile", "view_sdc", shown(view_sdc),
-        "constraints that the tile's views were written from, without set_driving_cell")
+shutil.rmtree(views / "sdc")
 
 lef = need(views / "det_tile.lef", "tile LEF")
 for corner in (None,) + CORNERS:
@@ -237,6 +252,8 @@ for corner in (None,) + CORNERS:
             fail(f"{shown(view)} is not the library det_tile_{corner.lower()}")
     recorded = read_by_top.get(signed[view.name])
     note = "written by flow/tile_views.tcl" + (f" in a session with {corner} alone loaded" if corner else "")
+    if corner:
+        note += f", from {' and '.join(f'constraints/{sdc.name}' for sdc in view_sdcs)} without set_driving_cell"
     if recorded is None:
         note += "; no sign-off run of the top has read a view of this name"
     elif recorded == checksum(view):
@@ -247,6 +264,31 @@ for corner in (None,) + CORNERS:
 
 for log in sorted(views.glob("views_*.log")):
     add(log, "det_tile", "log", shown(log), "log of the session that wrote one corner's view")
+
+# NODE ABSTRACT
+# Each Liberty view was written in a session with one corner loaded, from
+# the functional mode's hand-off constraints of that corner without a
+# driving cell on the clock ports.
+node_views = Path(args.node_views)
+node_dir = OUT / "det_node"
+for view_sdc in sorted(node_views.glob("det_node_views_*.sdc")):
+    add(copy(view_sdc, node_dir / view_sdc.name), "det_node", "view_sdc", shown(view_sdc),
+        "constraints that the node's Liberty view of this corner was written from")
+node_source = f"{shown(args.node_view_source)}, the parasitics of each corner"
+lef = need(node_views / "det_node.lef", "node LEF")
+add(copy(lef, node_dir / lef.name), "det_node", "lef", node_source,
+    "written by flow/node_views.tcl: outline, signal pins, VDD and VSS on the M9 mesh, "
+    "obstructions over every layer")
+for corner in CORNERS:
+    view = need(node_views / f"det_node_{corner.lower()}.lib", f"node Liberty at {corner}")
+    library = re.search(r"^library\s*\(\s*(\S+?)\s*\)", view.read_text(), re.M)
+    if library is None or library.group(1) != f"det_node_{corner.lower()}":
+        fail(f"{shown(view)} is not the library det_node_{corner.lower()}")
+    add(copy(view, node_dir / view.name), "det_node", "liberty", node_source,
+        f"written by flow/node_views.tcl in a session with {corner} alone loaded", corner=corner)
+for log in sorted(node_views.glob("views_*.log")):
+    add(copy(log, node_dir / f"node_{log.name}"), "det_node", "log", shown(log),
+        "log of the session that wrote one corner's view of the node")
 
 # MERGED GDS
 # The top's GDS carries the routed tile in place of its abstract. The SRAM

@@ -42,15 +42,8 @@ foreach sdc $::env(LIBERTY_SDC) {
 }
 
 # LIBERTY
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs {}
-foreach vt {LVT SLVT RVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-  }
-  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-lappend libs $lib_dir/fakeram7_64x256.lib
+source [file join [file dirname [info script]] cell_libraries.tcl]
+set libs [cell_libraries $corner]
 if {$side eq "abstract"} {
   lappend libs $::env(LIBERTY_TILE_LIB)
 }
@@ -128,10 +121,8 @@ foreach line [split $annotation \n] {
 }
 
 # CONSTRAINTS
-# Budgets count from the mean clock arrival once the tree is marked as built.
-# In the flat view that mean takes in the tiles' registers too, which moves
-# the few boundary paths that end at a port (the last scan output of each
-# tile) by some ps.
+# The hand-off constraints give every port budget as a number at the clock
+# ports, so that both views time the node's ports alike.
 set ::clock_tree_built 1
 foreach sdc $::env(LIBERTY_SDC) {
   if {[catch {source $sdc} message]} {
