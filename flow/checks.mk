@@ -130,3 +130,23 @@ liberty-check-SS liberty-check-FF: liberty-check-%: liberty-check-abstract-% lib
 	  --optimism-ps $(LIBERTY_OPTIMISM_PS) --pessimism-ps $(LIBERTY_PESSIMISM_PS) \
 	  $(LIBERTY_BUILD)/abstract-$*.tsv $(LIBERTY_BUILD)/flat-$*.tsv >> $(LIBERTY_BUILD)/$*.txt 2>&1; \
 	status=$$?; cat $(LIBERTY_BUILD)/$*.txt; exit $$status
+
+# TILE CLOCK ARRIVAL
+# A report rather than a check: the arrival of core_clk at each tile's clock
+# pin and the mean at the tile's registers, flat, at each corner, beside the
+# mean at the node's own registers.
+TILE_CLOCK_BUILD = $(CHECKS_BUILD)/tile_clock
+TILE_CLOCK_RUNS = $(addprefix tile-clock-,SS TT FF)
+
+.PHONY: tile-clock $(TILE_CLOCK_RUNS)
+
+tile-clock: $(TILE_CLOCK_RUNS)
+
+$(TILE_CLOCK_RUNS): tile-clock-%:
+	@mkdir -p $(TILE_CLOCK_BUILD)
+	@CLOCK_CORNER=$* CLOCK_TOP_NETLIST=$(NODE_ROUTED_NETLIST) CLOCK_TOP_SPEF=$(call node_routed_spef,$*) \
+	  CLOCK_TILE_NETLIST=$(TILE_ROUTED_NETLIST) CLOCK_TILE_SPEF=$(call tile_routed_spef,$*) \
+	  CLOCK_SDC="$(FLAT_SDC_func)" \
+	  $(PNR_EXE) -no_splash -exit -threads 1 $(PROJECT_ROOT)/scripts/tile_clock.tcl > $(TILE_CLOCK_BUILD)/$*.log 2>&1; \
+	status=$$?; grep '^tile_clock' $(TILE_CLOCK_BUILD)/$*.log | grep -v ' u_tile\| g_tiles'; \
+	if [ $$status -ne 0 ]; then grep -v '^\[WARNING' $(TILE_CLOCK_BUILD)/$*.log | tail -3; exit 1; fi
