@@ -91,8 +91,10 @@ tile-sources:
 # SIGN-OFF
 # SIGNOFF_ARGS goes to both levels' runs, for example --record or --release.
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks. Flat timing, the scan shift simulation and
-# the Liberty check come from flow/checks.mk.
+# then the project's own checks and the tile clock report. Flat timing, the
+# scan shift simulation and the tile's Liberty check come from
+# flow/checks.mk, the hand-off constraints and the node's Liberty check from
+# flow/views.mk.
 signoff-node: node-final
 	signoff run signoff/det_node.toml --out build/signoff/det_node $(SIGNOFF_ARGS)
 
@@ -102,4 +104,4 @@ ir-sum:
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
   handoff-sdc-check node-liberty-check
 
-signoff: tile-signoff signoff-node own-checks
+signoff: tile-signoff signoff-node own-checks tile-clock

@@ -27,14 +27,21 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_spef $::env(VIEW_SPEF)
 
-# PROJECT CONSTRAINTS
-# Read as sign-off reads them, so that every budget counts from the register
-# nearest the mean clock arrival of this layout.
-set ::clock_tree_built 1
-foreach sdc_file $::env(VIEW_SDC) {
-  source $sdc_file
+# CONSTRAINTS AS SIGN-OFF READ THEM
+# The sign-off run writes each mode's constraints as it applied them, with
+# the register that each budget counts from. A session of its own may pick
+# another register among those nearest the mean clock arrival, whose early
+# and late arrivals split a little differently, so the budgets start from
+# that record. It is written in ns.
+if {![file readable $::env(VIEW_SDC)]} {
+  fail "no constraints of the sign-off run ($::env(VIEW_SDC))"
 }
-set_propagated_clock [all_clocks]
+set_cmd_units -time ns
+read_sdc $::env(VIEW_SDC)
+set_cmd_units -time ps
+if {![llength [all_clocks]]} {
+  fail "$::env(VIEW_SDC) defines no clock"
+}
 
 set raw_file [file rootname $::env(VIEW_OUT)].raw
 write_sdc -no_timestamp -digits 4 $raw_file

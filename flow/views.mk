@@ -26,10 +26,11 @@ handoff_spef_det_tile = $(call tile_routed_spef,$(1))
 handoff_spef_det_node = $(call node_routed_spef,$(1))
 handoff_libs_det_tile =
 handoff_libs_det_node = $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(TILE_BUILD)/det_tile_$(1).lib
-HANDOFF_SOURCE_det_tile_func = $(addprefix $(PROJECT_ROOT)/constraints/,det_tile_func.sdc det_tile_scan.sdc)
-HANDOFF_SOURCE_det_tile_shift = $(addprefix $(PROJECT_ROOT)/constraints/,det_tile_shift.sdc det_tile_scan.sdc)
-HANDOFF_SOURCE_det_node_func = $(FLAT_SDC_func)
-HANDOFF_SOURCE_det_node_shift = $(FLAT_SDC_shift)
+# $(call handoff_source,LEVEL,MODE,CORNER): the constraints as the level's
+# sign-off run applied them
+HANDOFF_SIGNOFF_det_tile = $(TILE_SIGNOFF)
+HANDOFF_SIGNOFF_det_node = $(NODE_SIGNOFF)
+handoff_source = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(call upper,$(3))/effective.sdc
 
 handoff_level = $(word 1,$(subst -, ,$(1)))
 handoff_mode = $(word 2,$(subst -, ,$(1)))
@@ -49,18 +50,19 @@ $(HANDOFF_SDC_RUNS): handoff-sdc-%:
 	  VIEW_DB=$(HANDOFF_DB_$(call handoff_level,$*)) \
 	  VIEW_SPEF=$(call handoff_spef_$(call handoff_level,$*),$(call upper,$(call handoff_corner,$*))) \
 	  VIEW_LIBS="$(call handoff_libs_$(call handoff_level,$*),$(call handoff_corner,$*))" \
-	  VIEW_SDC="$(HANDOFF_SOURCE_$(call handoff_level,$*)_$(call handoff_mode,$*))" \
+	  VIEW_SDC=$(call handoff_source,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*)) \
 	  VIEW_OUT=$(call handoff_sdc_file,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*)) \
 	  $(PNR_EXE) -exit -no_splash -threads $(VIEW_THREADS) $(PROJECT_ROOT)/flow/handoff_sdc.tcl > $$log 2>&1; \
 	status=$$?; grep '^handoff_sdc: .*written' $$log; \
 	if [ $$status -ne 0 ]; then grep -v '^\[WARNING' $$log | tail -3; echo "$@ failed, see $$log"; exit 1; fi
 
 # HAND-OFF CONSTRAINTS AGAINST THE PROJECT'S
-# The routed level is timed once with the project's constraints and once
-# with the hand-off file, and the worst setup and hold slack at every port
-# must agree within 0.05 ps, the rounding of the written values. Both
-# sessions leave out the credit for clock buffers shared with the reference
-# register, which only the project's constraints can give.
+# The routed level is timed once with the project's constraints as its
+# sign-off run applied them and once with the hand-off file, and the worst
+# setup and hold slack at every port must agree within 0.05 ps, the rounding
+# of the written values. Both sessions leave out the credit for clock
+# buffers shared with the reference register, which only the project's
+# constraints can give.
 HANDOFF_CHECK_RUNS = $(patsubst handoff-sdc-%,handoff-sdc-check-%,$(HANDOFF_SDC_RUNS))
 HANDOFF_CHECK_BUILD = $(CHECKS_BUILD)/handoff_sdc
 HANDOFF_TOLERANCE_PS = 0.05
@@ -79,9 +81,11 @@ port_slacks = PORT_DESIGN=$(strip $(1)) PORT_CORNER=$(strip $(2)) PORT_SDC="$(st
 $(HANDOFF_CHECK_RUNS): handoff-sdc-check-%: handoff-sdc-%
 	@mkdir -p $(HANDOFF_CHECK_BUILD)
 	@$(foreach side,project handoff,$(call port_slacks,$(call handoff_level,$*),$(call upper,$(call handoff_corner,$*)),\
-	  $(if $(filter project,$(side)),$(HANDOFF_SOURCE_$(call handoff_level,$*)_$(call handoff_mode,$*)),\
+	  $(if $(filter project,$(side)),\
+	    $(call handoff_source,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*)),\
 	    $(call handoff_sdc_file,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*))),\
 	  $(HANDOFF_CHECK_BUILD)/$*-$(side).tsv,\
+	  $(if $(filter project,$(side)),PORT_SDC_TIME_UNIT=ns) \
 	  PORT_VIEW=layout PORT_CRPR=0 PORT_NETLIST=$(HANDOFF_NETLIST_$(call handoff_level,$*)) \
 	  PORT_SPEF=$(call handoff_spef_$(call handoff_level,$*),$(call upper,$(call handoff_corner,$*))) \
 	  PORT_TILE_LIB=$(TILE_BUILD)/det_tile_$(call handoff_corner,$*).lib);)

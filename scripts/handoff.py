@@ -217,8 +217,9 @@ for name, build, results, signoff, config in args.level:
             machine_path = re.search(r"(?:^|[\s{\[\"])(/[A-Za-z]\S*)", text, re.M)
             if machine_path:
                 fail(f"{shown(sdc)} names the path {machine_path.group(1)}")
-            note = (f"the {mode['name']} mode at {corner}, resolved from {', '.join(mode['sdc'])} "
-                    "against the clock ports of the routed layout")
+            note = (f"the {mode['name']} mode at {corner}: {', '.join(mode['sdc'])} as the sign-off run "
+                    f"applied them (timing/{mode['name']}/{corner}/effective.sdc), with every port budget "
+                    "resolved against the clock ports of the routed layout")
             add(copy(sdc, constraint_dir / sdc.name), name, "sdc", shown(sdc), note,
                 corner=corner, modes=[mode["name"]])
             levels[name]["modes"].setdefault(mode["name"], {})[corner] = f"constraints/{sdc.name}"

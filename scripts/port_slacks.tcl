@@ -143,13 +143,18 @@ if {$view eq "flat"} {
 
 # CONSTRAINTS
 # The project's constraints measure the clock tree of the layout as sign-off
-# does. The hand-off constraints set their clocks propagated themselves.
+# does. The sign-off run's record of them is written in ns
+# (PORT_SDC_TIME_UNIT).
 set ::clock_tree_built 1
+if {[info exists ::env(PORT_SDC_TIME_UNIT)] && $::env(PORT_SDC_TIME_UNIT) ne ""} {
+  set_cmd_units -time $::env(PORT_SDC_TIME_UNIT)
+}
 foreach sdc $sdc_files {
   if {[catch {source $sdc} message]} {
     fail "cannot read $sdc ($message)"
   }
 }
+set_cmd_units -time ps
 if {![llength [all_clocks]]} {
   fail "the constraints define no clock"
 }
