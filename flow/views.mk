@@ -147,3 +147,25 @@ $(NODE_LIBERTY_RUNS): node-liberty-check-%: node-views
 	@python3 $(PROJECT_ROOT)/scripts/compare_port_slacks.py --name node_liberty --label "$*" \
 	  --optimism-ps $(NODE_LIBERTY_OPTIMISM_PS) --pessimism-ps $(NODE_LIBERTY_PESSIMISM_PS) \
 	  $(NODE_LIBERTY_BUILD)/flat-$*.tsv $(NODE_LIBERTY_BUILD)/liberty-$*.tsv
+
+# CREDIT LEFT OUT OF THE HAND-OFF CONSTRAINTS
+# A report rather than a check: the node's functional mode timed with the
+# credit for shared clock buffers, once from the sign-off run's record and
+# once from the hand-off file. The hand-off file must never read better.
+HANDOFF_CREDIT_RUNS = $(addprefix handoff-sdc-credit-,ss ff)
+
+.PHONY: handoff-sdc-credit $(HANDOFF_CREDIT_RUNS)
+
+handoff-sdc-credit: $(HANDOFF_CREDIT_RUNS)
+
+$(HANDOFF_CREDIT_RUNS): handoff-sdc-credit-%: handoff-sdc-det_node-func-%
+	@mkdir -p $(HANDOFF_CHECK_BUILD)
+	@$(foreach side,project handoff,$(call port_slacks,det_node,$(call upper,$*),\
+	  $(if $(filter project,$(side)),$(call handoff_source,det_node,func,$*),$(call handoff_sdc_file,det_node,func,$*)),\
+	  $(HANDOFF_CHECK_BUILD)/credit-$*-$(side).tsv,\
+	  $(if $(filter project,$(side)),PORT_SDC_TIME_UNIT=ns) PORT_VIEW=layout PORT_CRPR=1 \
+	  PORT_NETLIST=$(NODE_ROUTED_NETLIST) PORT_SPEF=$(call node_routed_spef,$(call upper,$*)) \
+	  PORT_TILE_LIB=$(TILE_BUILD)/det_tile_$*.lib);)
+	@python3 $(PROJECT_ROOT)/scripts/compare_port_slacks.py --name handoff_credit --label "det_node func $(call upper,$*)" \
+	  --optimism-ps $(HANDOFF_TOLERANCE_PS) --pessimism-ps 1000 \
+	  $(HANDOFF_CHECK_BUILD)/credit-$*-project.tsv $(HANDOFF_CHECK_BUILD)/credit-$*-handoff.tsv
