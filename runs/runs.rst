@@ -154,6 +154,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 33,233
      - 5,708.3
+   * - tile, release 1.0.1 run
+     - c9f9a29
+     - det_tile
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +38.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,168
+     - 1,529.4
+   * - top, release 1.0.1 run
+     - c9f9a29
+     - det_node
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,233
+     - 5,708.3
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -161,5 +183,5 @@ sign-off in the record of the first whole sign-off run of the tile, and
 the top's in the record of the first whole sign-off runs of the top. Flat
 timing, the scan shift simulation and the IR sum are in the record of the
 project checks on the routed levels. The closure runs are in the record of
-the closure of both levels, and the release runs in the record of release
-1.0.
+the closure of both levels, the release runs in the record of release 1.0,
+and the release 1.0.1 runs in the record of release 1.0.1.
