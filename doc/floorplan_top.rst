@@ -306,8 +306,9 @@ of its nearest register. That clocks the SRAM slightly ahead of its
 registers, because its inputs need about 50 ps of hold. Joining two buffers
 up made hold worse elsewhere (-88 ps before repair).
 
-Arrivals at the clock pins after routing, with the late derate at SS and the
-early one at FF:
+Arrivals at the clock pins after routing the 738a773 layout, with the late
+derate at SS and the early one at FF (the integration notes, section Clocks,
+give the released layout's, midway between early and late):
 
 ===========================  ====================  ====================
 clock pins of ``core_clk``   SS (ps)               FF (ps)

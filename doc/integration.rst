@@ -10,9 +10,10 @@ the views under ``build/handoff`` with a manifest that gives each file's
 corner or mode, its checksum, its source and the commit it was built from.
 
 Every figure names the run that made it. Unless a row says otherwise it
-comes from the closure run: both levels built from an empty build folder at
-commit 94f8a0d and signed off with ``make signoff SIGNOFF_ARGS=--record``
-(run record of the closure of both levels).
+comes from the release 1.0.1 run: both levels built from an empty build
+folder at commit c9f9a29 and signed off with ``make signoff
+SIGNOFF_ARGS=--record``, with the project's checks and the tile clock report
+(run record of release 1.0.1).
 
 Views
 -----
@@ -20,6 +21,11 @@ Views
 =============================  ==============================================================
 view                           content
 =============================  ==============================================================
+node abstract                  LEF with the outline, the 247 signal pins on their layers and
+                               edges, VDD and VSS on the M9 straps, and obstructions over M1
+                               to M9. Liberty at SS, TT and FF, each written in a session with
+                               one corner loaded, from the functional mode's hand-off
+                               constraints without a driving cell on the clock ports
 GDS of the node                merged with the routed tile, with empty SRAM cells (the
                                platform has no drawn SRAM)
 GDS of the tile                the routed tile
@@ -27,7 +33,8 @@ netlists                       final netlist of each level, the tile's in a file
 parasitics                     SPEF of each level at SS, TT and FF
 tile abstract                  LEF, and Liberty at SS, TT and FF, each written in a session
                                with one corner loaded
-constraints                    the SDC files of the functional and the shift mode
+constraints                    each level's functional and shift mode at SS, TT and FF, with
+                               every port budget resolved to a number at the clock ports
 =============================  ==============================================================
 
 The kit has one set of RC rules. The sign-off run extracts each level once,
@@ -35,10 +42,10 @@ and its SS, TT and FF parasitics are the same file. The manifest says
 so for each. Without a sign-off run on the GDS, the layout's own extraction
 is handed off once, labelled with no corner.
 
-The SDC files source the sign-off command's SDC helper, whose
-``at_mean_arrival`` places each port budget at the mean clock arrival at
-the node's registers. That helper is not part of the hand-off. No LEF
-abstract or Liberty model of the node itself is written yet.
+The hand-off constraints hold SDC commands and numbers only. They source no
+script and name no path, and section Port budgets says what each delay
+counts from. The project's own SDC files, which the sign-off reads, stay in
+the repository.
 
 Outline and pins
 ----------------
@@ -57,16 +64,15 @@ and reach the pins from outside.
 ===========================================  ======  =====  ===============  =====
 pins                                         edge    layer  span (um)        count
 ===========================================  ======  =====  ===============  =====
-ingress link, ``in_*``                       west    M6     y 35.1 to 63.1   68
+ingress link, ``in_*``                       west    M6     y 35.1 to 62.4   68
 egress link, ``out_*``                       east    M4     y 58.7 to 84.4   68
 clocks, resets, register port, scan, test    south   M5     x 86.0 to 135.9  111
 supply, VDD and VSS                          top     M9     the mesh         2
 ===========================================  ======  =====  ===============  =====
 
-The signal pins are read from the final DEF of the df708b8 layout, and the
-closure run places them with the same script. ``core_clk``
-sits in the south group under the spine, where the node's clock trunk
-starts. The ingress pins are on M6 because the Gram and matched-filter SRAMs
+The pins are read from the node's LEF (spans give the pin centres).
+``core_clk`` sits in the south group under the spine, where the node's clock
+trunk starts. The ingress pins are on M6 because the Gram and matched-filter SRAMs
 cover M1 to M4 at the west edge.
 
 The tile is placed 16 times inside the node, mirrored (MY) in the west
@@ -124,26 +130,34 @@ The port budgets count from the mean clock arrival at the node's registers,
 so the chip's clock tree must deliver each clock to the node's pin earlier
 than to the neighbouring registers by the node's insertion delay.
 
-========================  ============  ==========  ==========  ==========
-figure                    clock         SS (ps)     TT (ps)     FF (ps)
-========================  ============  ==========  ==========  ==========
-mean arrival, registers   ``core_clk``  390.3       293.0       237.7
-worst port register       ``core_clk``  18.5        13.6        11.4
-mean arrival, registers   ``cfg_clk``   68.7        50.0        39.1
-worst port register       ``cfg_clk``   0.5         0.5         0.5
-tile's tree, pin to regs  ``core_clk``  175.3       129.0       102.8
-========================  ============  ==========  ==========  ==========
+==============================  ============  ==============  ==============  ==============
+figure                          clock         SS (ps)         TT (ps)         FF (ps)
+==============================  ============  ==============  ==============  ==============
+mean arrival, node registers    ``core_clk``  390.3           293.0           237.7
+worst port register             ``core_clk``  18.5            13.6            11.4
+mean arrival, node registers    ``cfg_clk``   68.7            50.0            39.1
+worst port register             ``cfg_clk``   0.5             0.5             0.5
+arrival at the tile clock pins  ``core_clk``  201.4 to 211.3  155.9 to 161.6  130.0 to 135.4
+tile's tree, pin to registers   ``core_clk``  172.6 to 176.4  127.2 to 130.2  101.7 to 104.1
+mean arrival, tile registers    ``core_clk``  376.3 to 387.5  284.8 to 290.9  232.0 to 237.5
+==============================  ============  ==============  ==============  ==============
 
-The worst port register is ``u_broadcast.root_stream[178]`` at SS, 408.8 ps
-against the mean of 390.3 ps, and a station's ``tile_held[48]`` at TT and
-FF. The arrival at each port group's registers is not reported apart.
-Sign-off gives a skew of 46.7 ps over the node's own registers and a
-clock-pin slew of 31.1 ps at TT. Its figures count neither the tile clock
-pins nor the tiles' registers. The tree reaches each tile clock pin early
-by about the tile's own insertion delay, so that the tiles' registers are
-balanced with the node's. The tile clock pins' arrival was read on an
-earlier layout (220 to 232 ps at SS, 123 to 131 ps at FF, 738a773) and not
-again.
+The first four rows are sign-off's. The worst port register is
+``u_broadcast.root_stream[178]`` at SS, 408.8 ps against the mean of
+390.3 ps, and a station's ``tile_held[48]`` at TT and FF. The arrival at
+each port group's registers is not reported apart. Sign-off gives a skew of
+46.7 ps over the node's own registers and a clock-pin slew of 31.1 ps at TT.
+Its figures count neither the tile clock pins nor the tiles' registers.
+
+The last three rows come from ``make tile-clock``, which times both levels
+flat with their netlists and parasitics and takes each arrival midway
+between early and late, as the port budgets do. The tree reaches each tile
+clock pin early by the tile's own insertion delay, so that the tiles'
+registers are balanced with the node's. Each tile's registers are 2.7 to
+13.9 ps ahead of the node registers' mean at SS, 2.1 to 8.2 ps at TT and
+0.2 to 5.7 ps at FF. An earlier layout (738a773) was read with the late
+arrival at SS and the early one at FF, and its figures are not comparable
+with these.
 
 The register port crosses from ``cfg_clk`` to ``core_clk`` and back. The
 request and the acknowledge each pass a two-stage synchronizer, and the
@@ -173,7 +187,7 @@ input            low for at least                           released
 with either reset, through gates only. A port is usable from the first edge
 after its own synchronizer and the crossing's have released. With
 ``test_mode`` at 1 the resets bypass their synchronizers through a kept
-OR2 cell. The crossings check of the closure run passes on them.
+OR2 cell. The crossings check of the release 1.0.1 run passes on them.
 
 Port budgets
 ------------
@@ -268,6 +282,50 @@ What the neighbours must meet:
 * A driver weaker than ``BUFx2_ASAP7_75t_L`` or a load above 10 fF must be
   timed again against the node's netlist.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off files give the same budgets as delays that count from the
+clock edge at the node's clock pin (``core_clk`` or ``cfg_clk``), with the
+clock propagated inside the node and no latency outside it. ``make
+handoff-sdc`` writes them from the routed layout, one mode and corner at a
+time. It starts from the constraints as the sign-off run applied them,
+where each budget counts from the register nearest the mean clock arrival,
+and adds that register's clock arrival:
+
+* an input's maximum delay adds the register's late arrival, and its
+  minimum the early one,
+* an output's maximum delay takes off the early arrival, against which the
+  outside register's setup is checked, and its minimum the late one,
+* the bounds from the resets to ``in_ready``, ``out_valid`` and ``reg_ack``
+  move with those outputs' maximum delay, since a bound that ends at a port
+  takes the port's delay off.
+
+============  ==================  ==================  ==================  ==================
+corner        ``core_clk`` early  ``core_clk`` late   ``cfg_clk`` early   ``cfg_clk`` late
+============  ==================  ==================  ==================  ==================
+SS            361.6 ps            418.9 ps            63.1 ps             74.3 ps
+TT            272.0 ps            314.1 ps            46.0 ps             53.9 ps
+FF            221.2 ps            254.3 ps            36.2 ps             42.0 ps
+============  ==================  ==================  ==================  ==================
+
+At SS, for example, ``in_data`` carries 868.9 ps (max) and 361.6 ps (min),
+``out_data`` 38.4 ps and -418.9 ps, and the bound from the resets to
+``in_ready`` is 1,088.4 ps. The files are in ps and fF. A session that
+reads the project's SDC files itself measures the mean again and may pick
+another register among those that lie equally close to it. On this layout
+one picked ``row_value[79]`` where sign-off had ``root_held[217]``, whose
+late arrival is 0.5 ps earlier, so the files start from sign-off's record.
+
+``make handoff-sdc-check`` times each level with the sign-off run's record
+and with each hand-off file, and compares the worst setup and hold slack at
+every port. All 12 files agree within 0.05 ps. The comparison leaves out the
+credit for clock buffers that a port path shares with the reference
+register, which the hand-off files cannot give. With that credit (``make
+handoff-sdc-credit``) the hand-off files read the node's output paths up to
+30.2 ps worse at SS and 21.8 ps at FF (``in_ready``) and never better. The
+worst port slacks lie at inputs and do not change.
+
 Test
 ----
 
@@ -308,33 +366,83 @@ by their Liberty views, from the SPEF of the corner and the SDC files of
 the mode, after ``set ::clock_tree_built 1``. The functional mode reads
 ``det_node_func.sdc``, ``det_node_scan.sdc`` and ``det_node_func_case.sdc``,
 the shift mode ``det_node_shift.sdc`` and ``det_node_scan.sdc``. In the
-closure run the functional mode met setup with +34.0 ps at SS and hold
-with +9.2 ps at FF. Flat timing with the tile's netlist and parasitics gave
-+38.7 ps and +8.9 ps.
+release 1.0.1 run the functional mode met setup with +34.0 ps at SS and
+hold with +9.2 ps at FF. Flat timing with the tile's netlist and parasitics
+gave +38.7 ps and +8.9 ps.
+
+The layout tool, which runs the project's checks below, times a few cells
+up to 4 ps slower than sign-off's timer. Setup from ``in_data[41]`` reads
+30.1 ps there against 34.0 ps in sign-off, the whole difference in one
+``AO32x1_ASAP7_75t_SL``. Each check therefore times both of its sides in the
+same tool.
+
+The node's Liberty
+~~~~~~~~~~~~~~~~~~
+
+The node's Liberty gives setup and hold arcs at each input and clock to
+output arcs at each output, against ``core_clk`` or ``cfg_clk``, for the
+functional mode. Its setup and hold arcs carry the node's 5% derates, which
+a timer does not apply to a check arc again. Its clock to output arcs are
+not derated, so the chip's 5% cell derate applies to them as to any cell.
+The views written with and without a driving cell on the clock ports were
+equal byte for byte in one trial at SS, and the hand-off views are written
+without one.
+
+``make node-liberty-check`` times the node's ports in the functional mode
+from the hand-off constraints, once through the Liberty with the usual
+derates and once through the node's netlist with the tiles' netlists and
+every level's parasitics, and compares setup and hold at each of the 245
+ports at SS and FF. A model that reads better than the netlist hides a
+miss, and we allow 10 ps, the hold margin to which the node is repaired. A
+model that reads worse costs the chip margin, and we allow 10 ps there
+too, since its arcs start at the clock pin and leave no tree uncredited.
+
+=====  ===================  ===================  =====================================
+check  model better by      model worse by       largest difference at
+=====  ===================  ===================  =====================================
+SS     3.6 ps at most       5.2 ps at most       ``scan_out[5]`` hold, ``scan_out[12]``
+                                                 setup
+FF     1.6 ps at most       2.6 ps at most       ``scan_out[2]``
+=====  ===================  ===================  =====================================
+
+The inputs agree within 1 ps. The check failed in 427 of 452 port checks
+with the TT view given in place of the SS view.
+
+The tile's Liberty
+~~~~~~~~~~~~~~~~~~
 
 The sign-off does not judge the tile's Liberty against its layout, so
-``make liberty-check`` times the top both ways in the functional mode and
-compares the worst path through each of the 6,480 timed tile pins. On the
-outputs of the closure run's sign-off runs:
+``make liberty-check`` times the node both ways in the functional mode,
+from the node's functional hand-off constraints of the corner, and compares
+the worst path through each of the 6,480 timed tile pins:
 
 =========  ===============================  ===============================  ====================
 check      flat worse than the Liberty      flat better than the Liberty     functional pins
 =========  ===============================  ===============================  ====================
-setup, SS  11.6 ps (``u_tile_00`` last      32.4 ps (a scan join)            -1.6 to +9.6 ps
-           scan output)
-hold, FF   4.1 ps (``u_tile_04`` last       15.3 ps (a scan join)            -3.8 to +0.9 ps
-           scan output)
+setup, SS  1.6 ps (``u_tile_08``            32.4 ps (a scan join)            -1.6 to +9.6 ps
+           ``scan_in[0]``)
+hold, FF   3.8 ps (``u_tile_08``            15.3 ps (a scan join)            -3.8 to +0.9 ps
+           ``res_data[13]``)
 =========  ===============================  ===============================  ====================
 
 The check fails above 10 ps with the flat view worse, the hold margin to
-which the tile is repaired, or 40 ps with it better. It fails at SS: the
-last scan output of ``u_tile_00`` and ``u_tile_04`` (``scan_out[3]``, which
-drives the node's ``scan_out`` port across the south end) reads 11.6 and
-11.5 ps worse flat than through the Liberty. Those paths have 346 and
-367 ps of setup slack, so no miss hides there, but integration should
-time the node flat wherever a tile output drives a long wire. The scan
-joins between a tile's own chains read worse with the Liberty, since the
-model gives no common-path credit for the tile's own tree.
+which the tile is repaired, or 40 ps with it better. The scan joins between
+a tile's own chains read worse with the Liberty, since the model gives no
+common-path credit for the tile's own tree.
+
+Release 1.0 read this check with the project's SDC files in each view, and
+it failed at SS on the last scan output of ``u_tile_00`` and ``u_tile_04``
+(11.6 and 11.5 ps worse flat). Each view then placed the port budgets at
+its own register nearest the mean clock arrival. The flat view's mean takes
+in the tiles' registers, so it picked a register inside ``u_tile_07``,
+whose capture clock shares fewer buffers with the launch. The required
+time at the node's ``scan_out[0]`` thus differed by 15.5 ps between the
+views (6.8 ps in the reference clock's arrival and 8.7 ps of common-path
+credit), while the data arrived 3.8 ps earlier flat. The tile's Liberty
+was not at fault. The
+load on the tile pin (6.4 fF) lies inside its delay table (up to 92.2 fF),
+and the wire behind the pin already has a buffer 2.5 ps from it. The flat
+view reads that buffer's input 3.7 ps earlier than the Liberty does.
 
 Estimates and limits
 --------------------
@@ -349,9 +457,9 @@ Estimated:
 
 Not judged by the sign-off command, as its own help states:
 
-* flat timing across the levels, the tile's Liberty against its layout and
-  whether the levels' budgets match. The project's flat timing and Liberty
-  check cover the first two, and the budgets are not compared,
+* flat timing across the levels, the Liberty views against their layouts
+  and whether the levels' budgets match. The project's flat timing and the
+  two Liberty checks cover the first two, and the budgets are not compared,
 * crossings beyond their structure: Gray coding, pulse width, data
   stability, reconvergence, reset-domain crossings, scan paths and the
   inside of macros, and the shift mode is not searched,
@@ -359,14 +467,13 @@ Not judged by the sign-off command, as its own help states:
   hold ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out`` out,
 * glitch power, and current density in the supply,
 * DRC beyond the flow's deck, which ran on 194 of the node's 968 windows
-  in the closure run and does not judge the 15 rules that stock blocks also
+  in the release 1.0.1 run and does not judge the 15 rules that stock blocks also
   break, and LVS,
   which traces metal to the cell pins with no device extracted and treats
   the tile as its pins. The kit has no antenna rules.
 
-Open after the closure run (README, section Closed and open):
+Open after the release 1.0.1 run (README, section Closed and open):
 
-* the Liberty check's miss at SS described above,
 * one surviving control mutant of the node and three of the tile, which no
   output of the node can show (Testbench notes, Mutants),
 * no test patterns or fault coverage,
