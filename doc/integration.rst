@@ -386,7 +386,9 @@ a timer does not apply to a check arc again. Its clock to output arcs are
 not derated, so the chip's 5% cell derate applies to them as to any cell.
 The views written with and without a driving cell on the clock ports were
 equal byte for byte in one trial at SS, and the hand-off views are written
-without one.
+without one. The view's area (37,765.5 um2) is the sum of the Liberty areas
+of the node's cells, tiles and SRAMs included, as the layout tool writes
+it. The outline is the LEF's.
 
 ``make node-liberty-check`` times the node's ports in the functional mode
 from the hand-off constraints, once through the Liberty with the usual
