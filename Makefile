@@ -24,6 +24,10 @@ help:
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
 	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
+	@echo "make node-views  the node's LEF and Liberty at SS, TT and FF"
+	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
+	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
+	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
 
 # REFERENCE MODEL
 model:
