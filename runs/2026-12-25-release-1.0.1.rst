@@ -32,8 +32,18 @@ pictures`` drew from this run equal the committed ones, byte for byte.
 .. image:: ../doc/images/det_node_routed.png
    :width: 200
 
-No layout changed, so no release run followed (``signoff run --release``
-judged these layouts for release 1.0).
+No layout changed, so the release runs were not needed. We ran them all the
+same at commit c65f51a (documents and tools notes only since c9f9a29), on
+this run's databases with an output folder of their own, one after the
+other::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS det_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS det_node: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's took 10 minutes and the node's 36.
 
 Project checks
 --------------
@@ -197,9 +207,16 @@ databases, wrote 39 files with the manifest, among them the node's LEF and
 Liberty views and the 12 constraint files. It no longer hands off the
 project's SDC files, which source the sign-off command's helper.
 
+CI
+--
+
+A fresh clone at af0e495 ran ``bash .ci/run`` with an empty ``HOME`` and
+passed in 12.3 minutes. The later commits change documents, the tools
+notes and the Makefile's help only.
+
 Not run
 -------
 
-``signoff run --release``, since neither layout changed. The hand-off
-constraints of the tile were compared with the tile's sign-off record
-only, and no chip-level timing of the node's abstract was tried.
+The hand-off constraints of the tile were compared with the tile's
+sign-off record only, and no chip-level timing of the node's abstract was
+tried.

@@ -176,6 +176,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 33,233
      - 5,708.3
+   * - tile, release run of 1.0.1
+     - c65f51a
+     - det_tile
+     - release run on the release 1.0.1 run's databases (PASS)
+     - +38.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,168
+     - 1,529.4
+   * - top, release run of 1.0.1
+     - c65f51a
+     - det_node
+     - release run on the release 1.0.1 run's databases (PASS)
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,233
+     - 5,708.3
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
