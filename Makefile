@@ -6,6 +6,7 @@ include flow/node.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 

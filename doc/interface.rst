@@ -167,7 +167,8 @@ addr     name          access  content
 0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
-0x5      ID            R       ``0x5A0D_00NN``, ``NN`` = NUM_TILES
+0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision, ``NN`` = NUM_TILES
+0x6      ERR_COUNT     R       bits 15:0, discarded frames since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
 
@@ -184,12 +185,23 @@ bit    name               meaning
 5      ``seed_sat``       sticky: a seed reciprocal saturated
 =====  =================  ==========================================================
 
-Writing START with ``busy`` at 0 latches RB_COUNT for the run, clears RB_DONE
-and SAT_COUNT, sets ``busy`` and clears ``done``. The run accepts exactly
+Writing START with ``busy`` at 0 latches RB_COUNT for the run, clears RB_DONE,
+SAT_COUNT and ERR_COUNT, sets ``busy`` and clears ``done``. The run accepts exactly
 that many good frames and ends when as many egress frames have been sent:
 ``busy`` then falls and ``done`` rises. A run with RB_COUNT 0 ends at once.
 CLEAR clears the four sticky bits. START and CLEAR in one write act as
 CLEAR, then START.
+
+The revision field of ID (bits 15:8) is 0x00 in releases 1.0 and 1.0.1 and
+0x01 from release 1.1, the first with ERR_COUNT. In the earlier releases
+address 0x6 reads 0 like any unused address.
+
+ERR_COUNT counts the events that set ``frame_error``: a short frame, a long
+frame or a bad header, as defined under framing errors. Each event adds one
+at the core_clk edge after the ``frame_error`` pulse of the ingress. The count
+stops at ``0xFFFF`` and holds there until the next START that begins a run.
+CLEAR and writes to STATUS leave it unchanged, and a write to ERR_COUNT is
+ignored. Bits 31:16 read 0. A reset of ``core_rst_n`` clears it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -201,6 +213,18 @@ Requests that meet
   of core_clk during the access; the two are not read together.
 * A write of 1 to a STATUS bit at the edge where the same bit is set again
   leaves it set.
+* Two discarded frames are two events, and add two, however close together
+  they come. A frame that a bad header cuts short and the bad header itself
+  are discarded by one beat, which is one event, so they add one (and set
+  ``frame_error`` once).
+* A START that begins a run and a discard event at the same edge give
+  ERR_COUNT 0: START wins and the discard is not counted. Frames are only
+  discarded while a run is active, when START is ignored, so this cannot be
+  reached from the ports. A START that is ignored does not clear the count.
+* A read of ERR_COUNT returns the count at the core_clk edge at which the
+  read is performed. An increment at that edge is not included and shows in
+  the next read. Seen from the port, the value lies between the counts before
+  and after the access.
 * Ingress writes, seed writes, egress reads and the compute schedule share
   the SRAMs by the fixed rule in the specification's SRAM port use; their
   order never changes a result.
