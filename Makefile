@@ -21,7 +21,10 @@ help:
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
-	@echo "make handoff     views of both levels for chip integration, with a manifest"
+	@echo "make handoff     views of release 1.1 for chip integration, with a manifest"
+	@echo "make handoff-1.0.1  the same views of release 1.0.1, the node before the ECO"
+	@echo "make eco-stage   the ECO on the routed node of release 1.0.1 (eco-final: its GDS)"
+	@echo "make signoff-eco sign-off of the ECO'd node; eco-checks, the node's own checks on it"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
 	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
@@ -94,7 +97,7 @@ tile-sources:
 	$(PYTHON) scripts/tile_sources.py --out signoff/det_tile_sources.toml
 
 # SIGN-OFF
-# SIGNOFF_ARGS goes to both levels' runs, for example --record or --release.
+# SIGNOFF_ARGS goes to every sign-off run, for example --record or --release.
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks and the tile clock report. Flat timing, the
 # scan shift simulation and the tile's Liberty check come from
@@ -109,4 +112,6 @@ ir-sum:
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
   handoff-sdc-check node-liberty-check
 
-signoff: tile-signoff signoff-node own-checks tile-clock
+# Release 1.1 then follows as the ECO on the routed node of release 1.0.1
+# (flow/eco.mk): its own sign-off configuration and the node's checks again.
+signoff: tile-signoff signoff-node own-checks tile-clock signoff-eco eco-checks
