@@ -6,21 +6,24 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # routed databases, with a manifest. The target builds no layout: a missing
 # input fails it, and a failed hand-off leaves no folder behind.
 HANDOFF = $(PROJECT_ROOT)/build/handoff
+HANDOFF_RELEASE = 1.0.1
+NODE_SIGNOFF_CONFIG = signoff/det_node.toml
 HANDOFF_INPUTS = $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_BUILD)/final.gds $(NODE_BUILD)/final.gds
 
-.PHONY: handoff
+.PHONY: handoff-views
 
-handoff: handoff-sdc node-views
+handoff-views: handoff-sdc node-views
 	@for input in $(HANDOFF_INPUTS); do \
 	  [ -s $$input ] || { echo "handoff: FAIL, $$input not found"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/det_tile $(HANDOFF)/det_node
 	( $(call write_tile_views,$(HANDOFF)/det_tile) ) || { rm -rf $(HANDOFF); exit 1; }
-	python3 $(PROJECT_ROOT)/scripts/handoff.py --root $(PROJECT_ROOT) --out $(HANDOFF) --views $(HANDOFF)/det_tile \
+	python3 $(PROJECT_ROOT)/scripts/handoff.py --root $(PROJECT_ROOT) --out $(HANDOFF) \
+	  --release $(HANDOFF_RELEASE) --views $(HANDOFF)/det_tile \
 	  --view-source $(TILE_VIEW_SOURCE) --view-spef $(TILE_VIEW_SPEF) \
 	  --level det_tile $(TILE_BUILD) $(TILE_RESULTS) $(TILE_SIGNOFF) signoff/det_tile.toml \
-	  --level det_node $(NODE_BUILD) $(NODE_RESULTS) $(NODE_SIGNOFF) signoff/det_node.toml \
+	  --level det_node $(NODE_BUILD) $(NODE_RESULTS) $(NODE_SIGNOFF) $(NODE_SIGNOFF_CONFIG) \
 	  --sdc-dir det_tile $(HANDOFF_SDC_DIR_det_tile) --sdc-dir det_node $(HANDOFF_SDC_DIR_det_node) \
 	  --node-views $(NODE_VIEWS) --node-view-source $(HANDOFF_DB_det_node) \
 	  || { rm -rf $(HANDOFF); exit 1; }

@@ -102,6 +102,7 @@ def gds_cells(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")
 parser.add_argument("--out", required=True)
+parser.add_argument("--release", required=True)
 parser.add_argument("--views", required=True)
 parser.add_argument("--view-source", required=True)
 parser.add_argument("--view-spef", required=True)
@@ -308,6 +309,7 @@ for entry in VIEWS:
 
 # MANIFEST
 manifest = {
+    "release": args.release,
     "commit": commit,
     "tree_clean": not changed,
     "changed_files": changed,
@@ -322,5 +324,5 @@ for name, level in levels.items():
     print(f"handoff: {name} sign-off {level['signoff_verdict']}, "
           f"{'judged' if level['signoff_judged_this_gds'] else 'not judged'} on this GDS; "
           f"parasitics {', '.join(f'{c} {f}' for c, f in level['spef'].items())}")
-print(f"handoff: {len(VIEWS)} files at commit {commit[:7]}"
+print(f"handoff: release {args.release}, {len(VIEWS)} files at commit {commit[:7]}"
       f"{'' if not changed else f' with {len(changed)} changed files'}, listed in {shown(OUT / 'manifest.json')}")
