@@ -100,10 +100,16 @@ eco-function: eco-source
 # place of release 1.0.1's, each in a build folder of its own. The landing
 # check runs as the ECO's final database is handed on.
 ECO_CHECKS_BUILD = $(PROJECT_ROOT)/build/checks_eco1
-ECO_OVERRIDES = NODE_BUILD=$(ECO_BUILD) NODE_RESULTS=$(ECO_RESULTS) NODE_SIGNOFF=$(ECO_SIGNOFF) \
-  NODE_SIGNOFF_CONFIG=signoff/det_node_eco1.toml CHECKS_BUILD=$(ECO_CHECKS_BUILD)
+ECO_OVERRIDES = NODE_SIGNOFF=$(ECO_SIGNOFF) NODE_SIGNOFF_CONFIG=signoff/det_node_eco1.toml \
+  CHECKS_BUILD=$(ECO_CHECKS_BUILD) NODE_VIEWS=$(ECO_BUILD)/views HANDOFF_SDC_DIR_det_node=$(ECO_BUILD)/handoff_sdc \
+  HANDOFF_DB_det_node=$(ECO_RESULTS)/6_final.odb HANDOFF_NODE_BUILD=$(ECO_BUILD) HANDOFF_NODE_RESULTS=$(ECO_RESULTS)
 
+# The checks fall back on release 1.0.1's layout where a sign-off output is
+# missing, so the ECO's sign-off netlist and parasitics must be there first.
 eco-checks: eco-four-state eco-fanout eco-ir-sum
+	@for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
+	  [ -s $(ECO_SIGNOFF)/$$file ] || { echo "eco-checks: FAIL, $(ECO_SIGNOFF)/$$file not found"; exit 1; }; \
+	done
 	$(MAKE) --no-print-directory flat-timing scan-shift handoff-sdc-check node-liberty-check $(ECO_OVERRIDES)
 
 eco-four-state: eco-source

@@ -8,7 +8,9 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 HANDOFF = $(PROJECT_ROOT)/build/handoff
 HANDOFF_RELEASE = 1.0.1
 NODE_SIGNOFF_CONFIG = signoff/det_node.toml
-HANDOFF_INPUTS = $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_BUILD)/final.gds $(NODE_BUILD)/final.gds
+HANDOFF_NODE_BUILD = $(NODE_BUILD)
+HANDOFF_NODE_RESULTS = $(NODE_RESULTS)
+HANDOFF_INPUTS = $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_BUILD)/final.gds $(HANDOFF_NODE_BUILD)/final.gds
 
 .PHONY: handoff-views
 
@@ -23,7 +25,7 @@ handoff-views: handoff-sdc node-views
 	  --release $(HANDOFF_RELEASE) --views $(HANDOFF)/det_tile \
 	  --view-source $(TILE_VIEW_SOURCE) --view-spef $(TILE_VIEW_SPEF) \
 	  --level det_tile $(TILE_BUILD) $(TILE_RESULTS) $(TILE_SIGNOFF) signoff/det_tile.toml \
-	  --level det_node $(NODE_BUILD) $(NODE_RESULTS) $(NODE_SIGNOFF) $(NODE_SIGNOFF_CONFIG) \
+	  --level det_node $(HANDOFF_NODE_BUILD) $(HANDOFF_NODE_RESULTS) $(NODE_SIGNOFF) $(NODE_SIGNOFF_CONFIG) \
 	  --sdc-dir det_tile $(HANDOFF_SDC_DIR_det_tile) --sdc-dir det_node $(HANDOFF_SDC_DIR_det_node) \
 	  --node-views $(NODE_VIEWS) --node-view-source $(HANDOFF_DB_det_node) \
 	  || { rm -rf $(HANDOFF); exit 1; }

@@ -325,7 +325,7 @@ foreach inst $new_cells {
 }
 report_line "cells added: [llength $new_cells], area [format %.2f $added_area] um2, nets added: [llength $new_nets]"
 report_line "start nets whose pins changed: [llength [lmap net $touched_nets {expr {[lsearch -exact $new_nets $net] < 0 ? $net : [continue]}}]]"
-foreach net [concat $new_nets $touched_nets] {
+foreach net $touched_nets {
   report_line "net [$net getName]"
 }
 foreach inst $new_cells {

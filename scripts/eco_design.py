@@ -3,9 +3,10 @@ import argparse
 import json
 
 # DESIGN DESCRIPTION OF A PATCHED COPY
-# Every path of design.json is rewritten to point into the copy, so that the
-# sign-off command reads the patched RTL, bench, model and specification
-# while it runs from the project's root.
+# The RTL, bench, model and specification paths of design.json are rewritten
+# to point into the copy, so that the sign-off command reads the patched files
+# while it runs from the project's root. The flow's configuration and
+# constraints are not patched and keep their paths.
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("prefix")
@@ -27,8 +28,6 @@ for key in ("files", "inc", "data"):
 for key in ("spec", "model"):
     if design.get(key):
         design[key] = moved(design[key])
-design["flow"]["config"] = moved(design["flow"]["config"])
-design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
 with open(args.output, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -80,7 +80,7 @@ for layer_index in source.layer_indexes():
     shapes = top.begin_shapes_rec(layer_index)
     while not shapes.at_end():
         shape = shapes.shape()
-        net = source.properties(shape.prop_id).get("net") if shape.prop_id else None
+        net = dict(source.properties(shape.prop_id)).get("net") if shape.prop_id else None
         if net is not None and str(net).replace("\\", "") in eco_nets:
             box = shape.dbbox().transformed(shapes.dtrans())
             if box.overlaps(window):

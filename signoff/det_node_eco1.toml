@@ -41,6 +41,14 @@ max = 300
 figure = "cells_removed"
 max = 50
 
+# About 110 new nets, one for each new cell, and about 30 start nets that gain
+# or lose a pin: the 16 read data flop inputs, 8 register outputs read by the
+# decode, the reset, the frame_error pulse, the clock leaf, scan enable and the
+# chain join. The router may shift up to 60 neighbours besides.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["build/det_node_eco1/source/tb/det_sram_trace_pkg.sv", "build/det_node_eco1/source/tb/fakeram7_64x256.sv"]
