@@ -7,6 +7,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_tests.mk
 
 .PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
@@ -32,6 +33,10 @@ help:
 	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
 	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
+	@echo "make eco-model   model tests in the patched copy of release 1.1"
+	@echo "make eco-bench   every testbench run in the patched copy"
+	@echo "make eco-formal  ERR_COUNT proofs on the patched registers"
+	@echo "make eco-faults  every wrong copy in eco/faults against the check that must fail it"
 
 # REFERENCE MODEL
 model:
