@@ -72,10 +72,13 @@ tile-ci: tile-place tile-checks tile-equiv tile-early
 
 node-ci: node-place node-checks node-fanout node-early
 
-test: model function bench12 mutants tile-ci node-ci
+# Release 1.1's patched model, bench and 12-tile bench run in a patched copy.
+test: model function bench12 mutants tile-ci node-ci eco-model eco-function eco-bench12
 
 # PICTURES
-# The layout pictures in doc/images are made by this rule from the placed DEF.
+# The layout pictures in doc/images are made by this rule from the placed and
+# routed DEFs. The ECO's picture shows the window of the node's register block
+# (um) that holds every cell that the ECO added.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -90,6 +93,8 @@ pictures:
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
+	$(PICTURE_PYTHON) scripts/eco_picture.py doc/images/det_node_eco1_region.png 900 \
+	  build/det_node_eco1/final.def $(ECO_REPORTS)/eco_cells.txt 96 12 126 30 $(PICTURE_LEFS)
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.

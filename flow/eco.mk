@@ -85,15 +85,18 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &: $(ECO_RESULTS)/6_final.odb $(TI
 # SIGN-OFF OF THE ECO
 ECO_SIGNOFF = $(PROJECT_ROOT)/build/signoff/det_node_eco1
 
-.PHONY: signoff-eco eco-checks eco-four-state eco-fanout eco-ir-sum eco-function
+.PHONY: signoff-eco eco-checks eco-four-state eco-fanout eco-ir-sum eco-function eco-bench12
 
 signoff-eco: eco-final eco-synth
 	signoff run signoff/det_node_eco1.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS)
 
 # The function checks of the ECO configuration that CI runs: its lock, the
-# patched design and the patched bench.
+# patched design and the patched bench, and the 12-tile bench in the copy.
 eco-function: eco-source
 	signoff run signoff/det_node_eco1.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/eco1_function
+
+eco-bench12: eco-source
+	cd $(ECO_SOURCE) && tools/bench.sh det_node_12_tb
 
 # PROJECT CHECKS ON THE ECO'D NODE
 # The node's own checks, read from the ECO's database and its sign-off run in
