@@ -124,4 +124,11 @@ own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing sc
 
 # Release 1.1 then follows as the ECO on the routed node of release 1.0.1
 # (flow/eco.mk): its own sign-off configuration and the node's checks again.
-signoff: tile-signoff signoff-node own-checks tile-clock signoff-eco eco-checks
+# The project's checks build no layout and run side by side, CHECK_JOBS at
+# a time. The sign-off runs go one after the other.
+CHECK_JOBS = 4
+
+signoff: tile-signoff signoff-node
+	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) own-checks tile-clock
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory eco-checks

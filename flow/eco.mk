@@ -113,7 +113,8 @@ eco-checks: eco-four-state eco-fanout eco-ir-sum
 	@for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
 	  [ -s $(ECO_SIGNOFF)/$$file ] || { echo "eco-checks: FAIL, $(ECO_SIGNOFF)/$$file not found"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory flat-timing scan-shift handoff-sdc-check node-liberty-check $(ECO_OVERRIDES)
+	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) flat-timing scan-shift handoff-sdc-check \
+	  node-liberty-check $(ECO_OVERRIDES)
 
 eco-four-state: eco-source
 	cd $(ECO_SOURCE) && tools/four_state.sh
