@@ -27,15 +27,17 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
      start_random = $test$plusargs("start=random");
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
-@@ -156,6 +157,7 @@
+@@ -156,6 +157,9 @@
    field_model seed_sat_field;
    count_model rb_done_count;
    count_model sat_count;
 +  count_model err_count;
++  longint     err_read_low;              // range of the last ERR_COUNT read
++  longint     err_read_high;
  
    class frame_record;
      beat_t       beats [49];
-@@ -176,6 +178,7 @@
+@@ -176,6 +180,7 @@
      seed_sat_field.reset(0, t_lo, t_hi);
      rb_done_count.clear();
      sat_count.clear();
@@ -43,7 +45,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
    endfunction
  
    // CLOCKS
-@@ -332,6 +335,7 @@
+@@ -332,6 +337,7 @@
    field_change gram_seed_change;
    bit          header_was_bad;
    int          discard_beats;            // beats taken since a bad header
@@ -51,7 +53,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
    frame_record expected_frames [$];
  
    function automatic bit header_bad(beat_t header);
-@@ -350,8 +354,15 @@
+@@ -350,8 +356,15 @@
      return rb;
    endfunction
  
@@ -67,7 +69,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
      if (gram_seed_change != null) begin
        // the seed of a discarded frame may or may not run
        gram_seed_change.add(0);
-@@ -637,6 +648,11 @@
+@@ -637,6 +650,12 @@
          values.push_back(ID_VALUE);
          check_value("ID", data, values);
        end
@@ -75,11 +77,12 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
 +        if (data[31:16] != 0)
 +          fail($sformatf("ERR_COUNT read %h, bits 31:16 set", data));
 +        check_count("ERR_COUNT", data, err_count, a, b);
++        err_count.range(a, b, err_read_low, err_read_high);
 +      end
        default: begin
          values.push_back(0);
          check_value($sformatf("register %h", address), data, values);
-@@ -644,6 +660,11 @@
+@@ -644,6 +663,11 @@
      endcase
    endfunction
  
@@ -91,7 +94,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
    // Decided when the request is raised, since the run may start at any
    // core_clk edge before the acknowledge.
    function automatic void start_requested();
-@@ -656,6 +677,7 @@
+@@ -656,6 +680,7 @@
      run_length = length;
      run_accepted = 0;
      run_sent = 0;
@@ -99,7 +102,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
      run_busy = length != 0;
      accept_open = length != 0;
    endfunction
-@@ -1186,7 +1208,7 @@
+@@ -1186,7 +1211,7 @@
    endtask
  
    task automatic check_registers();
@@ -108,7 +111,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
        read_check(4'(address));
    endtask
  
-@@ -1401,6 +1423,108 @@
+@@ -1401,6 +1426,105 @@
      read_check(STATUS);
      write_reg(STATUS, 32'hFFFF_FFC0);
      read_check(STATUS);
@@ -135,7 +138,6 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
 +  // One kind at a time, each followed by a good frame so that the read comes
 +  // after the discard has been counted.
 +  task automatic discard_counts();
-+    rb_input_t rb;
 +    ingress_gap_percent = 0;
 +    start_run(4);
 +    expect_err_count("START", 0);
@@ -169,8 +171,6 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
 +    bit [31:0] data;
 +    bit [31:0] before_start;
 +    bit [31:0] after_start;
-+    longint low;
-+    longint high;
 +    int reads = 0;
 +    int reads_between = 0;
 +    bit start_written = 1'b0;
@@ -182,9 +182,9 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
 +
 +    while (ingress_queue.size() > 81) begin
 +      read_reg(ERR_COUNT, data);
-+      err_count.range(access_start_ps, now_ps(), low, high);
-+      if (data < low || data > high)
-+        fail($sformatf("ERR_COUNT read %0d during a burst of discards, expected %0d to %0d", data, low, high));
++      if (data < err_read_low || data > err_read_high)
++        fail($sformatf("ERR_COUNT read %0d during a burst of discards, expected %0d to %0d", data, err_read_low,
++                       err_read_high));
 +      reads++;
 +      if (data > 0 && data < 32'hFFFF)
 +        reads_between++;
