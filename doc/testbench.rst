@@ -82,3 +82,183 @@ the row. The tile's ``res_data`` and ``res_sat`` are therefore unchanged in
 every cycle. Only a reset of one edge (which ``test_mode`` at 1 allows) or a
 gap inside a window would show the mutants, and the whole bench list passes
 with each of them.
+
+Discarded frame count
+---------------------
+
+Release 1.1 adds ERR_COUNT at address 0x6 and sets the ID revision to 0x01
+(Interface specification, Registers). The RTL, model and testbench changes of
+the release are patches in ``eco/``, which ``make eco-source`` applies in
+name order to a copy of the project. Every check below runs on that copy, so
+release 1.0.1 keeps its own model, bench and proofs.
+
+Model
+~~~~~
+
+The reference model counts one event for every beat that sets
+``frame_error``. A frame that a bad header cuts short and the header itself
+are discarded by one beat, so they add one, although the model still counts
+them as two discarded frames. The count of a stream stops at 0xFFFF. A step
+function gives the register at one ``core_clk`` edge, from START, ``busy``,
+the ``frame_error`` pulse and a read at that edge. The model tests cover:
+
+* one event after a short frame, a long frame and each kind of bad header,
+* two discards as two events, also when they come on adjacent beats,
+* a short frame cut by a bad header as one event (and two discarded frames),
+* 0xFFFE, 0xFFFF and 0x10005 bad headers, which give 0xFFFE, 0xFFFF and 0xFFFF,
+* the clear by a START that begins a run, also against a discard at the same
+  edge, and an ignored START that keeps the count,
+* a read at the edge of an increment, which returns the old value,
+* ID 0x5A0D_0110 for 16 tiles and 0x5A0D_010C for 12,
+* seven events in the framing case, whose eight discarded frames include one
+  that a bad header cuts short.
+
+Testbench
+~~~~~~~~~
+
+The bench keeps ERR_COUNT as a count of parts, one per beat that discards,
+each landing within 24 ``core_clk`` cycles of its beat. A START that begins
+a run clears the parts when its request is raised, and a core reset clears
+them with the other registers. Every read of ERR_COUNT in every run must lie
+between the parts that had landed when the access started and all parts seen
+by its acknowledge, and must have bits 31:16 at 0. The checks that the
+release adds sit in existing runs:
+
+========================================  =======  ========================================================
+check                                     run      stimulus
+========================================  =======  ========================================================
+ID 0x5A0D_0110, 0x5A0D_010C at 12 tiles   all      every read of ID, in both benches
+bits 31:16 at 0                           all      every read of ERR_COUNT
+write ignored                             regs     0xFFFF_FFFF written to ERR_COUNT, then read back as 0
+clear at START                            framing  read after START, following discards, and after saturation
+short, long and bad-header frame          framing  one kind at a time, each behind a good frame, exact count
+frame cut by a bad header                 framing  a 30-beat frame cut by a bad header adds one
+reads during discards                     framing  931 reads during 65,600 back-to-back bad headers
+START while busy                          framing  written halfway through the burst; the count does not fall
+                                                   and ``start_ignored`` is read as 1
+saturation                                framing  exactly 0xFFFF after the burst of 65,600 events
+========================================  =======  ========================================================
+
+A run of bad headers is taken at full rate and gives one event a beat, so
+the burst costs about 65,600 ``core_clk`` cycles. The ``frame_error`` field
+and the ERR_COUNT parts fold the entries that every later read sees as
+landed, because the bench otherwise spent most of the run in its own
+bookkeeping (8.6 s against 1.7 s). The framing run's watchdog is 200 us.
+
+======================  ========================  ===============================
+run                     release 1.0.1             release 1.1
+======================  ========================  ===============================
+framing                 5,269 cycles, 0.1 s       74,576 cycles, 1.3 s to 2.3 s
+regs                    0.2 s                     0.2 s
+all 12 node runs        4.2 s                     4.7 s to 6.2 s
+======================  ========================  ===============================
+
+The times are wall-clock times from the bench script on a shared machine.
+
+Proofs
+~~~~~~
+
+Two cases cannot be reached or observed from the ports. A discard at the
+edge of a START that begins a run needs a discard while the node is idle,
+and a read at the edge of an increment cannot be told apart from a read one
+edge earlier or later. They are proved on ``det_regs`` alone, with every
+input free, against a reference count written from the interface
+specification (``make eco-formal``, in ``tb/formal/err_count.sh``). The
+condition for a START that begins a run takes ``busy`` from inside
+``det_regs``. The proofs use property-directed reachability and hold at any
+depth.
+
+=====================  ========  ==============================================================
+job                    expected  property
+=====================  ========  ==============================================================
+err_count_start        PASS      after a START that begins a run the count is 0, whatever
+                                 ``frame_error`` was at that edge, and a read at the next edge
+                                 returns 0
+err_count_read         PASS      a read at an edge that increments returns the count that the
+                                 design held before that edge
+err_count_every_read   PASS      every read equals the reference count with bits 31:16 at 0, so
+                                 saturation, an ignored START, CLEAR and writes are covered too
+err_count_cover        PASS      a START that meets a discard on a count above 0, and a read
+                                 that meets an increment, are both reached
+=====================  ========  ==============================================================
+
+Wrong copies
+~~~~~~~~~~~~
+
+Every new check was seen to fail on at least one wrong copy of the change.
+The copies are patches in ``eco/faults``, applied on top of all ECO patches.
+``make eco-faults`` builds a copy for each and fails if the check below does
+not report the error named in its rule. The model copies change only the
+model, and the RTL copies only the RTL.
+
+==========================  ==================================================  ========================================
+wrong copy                  change                                              check that failed
+==========================  ==================================================  ========================================
+model-counts-frames         discarded frames counted instead of events          model, cut by a bad header
+model-headers-only          events counted only at a header beat                model, short frame and long frame
+model-lengths-only          bad headers not counted                             model, bad header
+model-adjacent-merged       events on adjacent beats counted once               model, two discards
+model-count-wraps           the count wraps at 16 bits                          model, saturation
+model-start-keeps-count     START leaves the count                              model, clear at START
+model-discard-wins          a discard wins over START                           model, START against a discard
+model-ignored-start-clears  an ignored START clears                             model, ignored START
+model-read-after-increment  a read returns the new count                        model, read at an increment
+model-revision-zero         revision 0x00                                       model, ID
+rtl-short-uncounted         the count misses a short frame                      framing, short frame
+rtl-long-uncounted          the count misses a long frame                       framing, long frame
+rtl-bad-header-uncounted    the count follows ``frame_drop``                    framing, bad header
+rtl-cut-counted-twice       a cut frame and its bad header add two              framing, frame cut by a bad header
+rtl-count-wraps             the count wraps at 16 bits                          framing, reads during discards and
+                                                                                saturation
+rtl-start-keeps-count       START leaves the count                              framing, clear at START; err_count_start
+rtl-ignored-start-clears    an ignored START clears                             framing, START while busy and reads
+                                                                                during discards
+rtl-upper-bits              the count read in both halves                       regs, bits 31:16
+rtl-write-loads             a write loads the count                             regs, write ignored; err_count_every_read
+rtl-revision-zero           revision 0x00                                       regs and the 12-tile lone run, ID
+rtl-discard-wins            a discard wins over START                           err_count_start, err_count_cover
+rtl-read-after-increment    a read returns the count after the edge             err_count_read
+==========================  ==================================================  ========================================
+
+Some of the errors that the bench reported on the RTL copies::
+
+  ERR_COUNT after a short frame read 0, expected 1
+  ERR_COUNT after a frame cut by a bad header read 5, expected 4
+  ERR_COUNT read 210 during a burst of discards, expected 33185 to 33259
+  ERR_COUNT fell from 32940 to 69 across a START written while busy
+  ERR_COUNT after 65600 bad headers read 64, expected 65535
+  ERR_COUNT read 00010001, bits 31:16 set
+
+The copies that miss one kind of frame add a pulse or a port beside
+``frame_error``, since ``det_regs`` alone cannot tell the kinds apart. The
+two copies behind the proofs pass all 12 runs of the node bench, as the
+ports cannot show them.
+
+Commands
+~~~~~~~~
+
+We ran these from the project's root, with the patched copy and the wrong
+copies in a cache folder outside the tree::
+
+  make eco-source eco-model eco-formal eco-bench ECO_BUILD=/var/cache/zaratite/eco_tb
+  make -k -j2 eco-faults ECO_BUILD=/var/cache/zaratite/eco_tb ECO_FAULT_BUILD=/var/cache/zaratite/eco_tb_faults
+
+The model tests (95), the four proofs, the 12 runs of the node bench and
+the 4 runs of the 12-tile bench passed, and all 22 wrong copies were caught.
+The wrong copies took 19 minutes at two jobs, most of it in building the
+bench for each RTL copy.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The sign-off command's gate-level runs, coverage and mutants were not run
+  on the patched copy, so the cost of the longer framing run there is not
+  measured.
+* The burst of bad headers runs only in the node bench. The 12-tile bench
+  checks ERR_COUNT on its ordinary reads and the ID.
+* The proofs were run only on the two copies that need them and on
+  rtl-start-keeps-count and rtl-write-loads. On rtl-count-wraps the read
+  proof had no result after 100 s, since its counterexample is 65,536 edges
+  deep, so the bench alone catches that copy.
+* The proofs cover ``det_regs`` alone. That the ingress gives one
+  ``frame_error`` pulse per event rests on the bench.
