@@ -127,17 +127,19 @@ release adds sit in existing runs:
 ========================================  =======  ========================================================
 check                                     run      stimulus
 ========================================  =======  ========================================================
-ID 0x5A0D_0110, 0x5A0D_010C at 12 tiles   all      every read of ID, in both benches
-bits 31:16 at 0                           all      every read of ERR_COUNT
+ID 0x5A0D_0110, 0x5A0D_010C at 12 tiles   most     every read of ID, in both benches
+bits 31:16 at 0                           most     every read of ERR_COUNT
 write ignored                             regs     0xFFFF_FFFF written to ERR_COUNT, then read back as 0
 clear at START                            framing  read after START, following discards, and after saturation
 short, long and bad-header frame          framing  one kind at a time, each behind a good frame, exact count
 frame cut by a bad header                 framing  a 30-beat frame cut by a bad header adds one
 reads during discards                     framing  931 reads during 65,600 back-to-back bad headers
-START while busy                          framing  written halfway through the burst; the count does not fall
-                                                   and ``start_ignored`` is read as 1
+START while busy                          framing  written halfway through the burst, after which the count
+                                                   must not fall and ``start_ignored`` must read 1
 saturation                                framing  exactly 0xFFFF after the burst of 65,600 events
 ========================================  =======  ========================================================
+
+Only the xfer_reset run reads neither ID nor ERR_COUNT.
 
 A run of bad headers is taken at full rate and gives one event a beat, so
 the burst costs about 65,600 ``core_clk`` cycles. The ``frame_error`` field
