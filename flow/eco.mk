@@ -79,6 +79,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_ROOT)/flow/nod
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &: $(ECO_RESULTS)/6_final.odb $(TILE_SOURCES)
 	$(call landing_check,$(ECO_RESULTS)/6_final.def)
+	mkdir -p $(ECO_BUILD)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
 
