@@ -14,6 +14,21 @@ det_node,setup_slack_ns,0.033954
 det_node,synth_cells,20480
 det_node,timed_endpoints,49208
 det_node,wire_length_um,797328
+det_node_eco1,bench_pass_latency_cycles,13
+det_node_eco1,bench_rb_interval_cycles,126
+det_node_eco1,cell_area_um2,5724.12
+det_node_eco1,core_area_um2,79330.8
+det_node_eco1,die_area_um2,96132.4
+det_node_eco1,excepted_endpoints,2440
+det_node_eco1,exceptions,22
+det_node_eco1,hold_slack_ns,0.009205
+det_node_eco1,max_delays_ns,8.85
+det_node_eco1,period_ns,1
+det_node_eco1,power_mw,117.066
+det_node_eco1,setup_slack_ns,0.032646
+det_node_eco1,synth_cells,20605
+det_node_eco1,timed_endpoints,49272
+det_node_eco1,wire_length_um,798017
 det_tile,bench_pass_latency_cycles,13
 det_tile,bench_rb_interval_cycles,126
 det_tile,cell_area_um2,1529.38
