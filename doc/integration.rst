@@ -15,6 +15,45 @@ folder at commit c9f9a29 and signed off with ``make signoff
 SIGNOFF_ARGS=--record``, with the project's checks and the tile clock report
 (run record of release 1.0.1).
 
+Release 1.1
+-----------
+
+Release 1.1 hands on the node after a functional ECO, which adds the
+register ERR_COUNT at address 0x6 and the revision 0x01 in ID (Interface
+specification, Registers). ``make handoff`` writes its views from the ECO's
+database and the ECO's sign-off run, and the tile's views from release
+1.0.1, which the ECO leaves untouched. The outline, the pins and their
+order, the power grid, the SRAMs, the tiles and every placed cell of
+release 1.0.1 are unchanged, as the frozen check of the ECO's sign-off
+proves. The figures that differ are listed here, from the release 1.1 run
+(run record of release 1.1). A reference gives the early and late clock
+arrival of the register from which the port budgets count. Every other
+figure in these notes comes from release 1.0.1 and holds for both releases.
+
+===================================  ==================  ===========================
+figure                               release 1.0.1       release 1.1
+===================================  ==================  ===========================
+registers read at 0x5 and 0x6        ID 0x5A0D_0010, 0   ID 0x5A0D_0110, ERR_COUNT
+top scan flops, flops on chain 0     8,902, 2,142        8,918, 2,158
+functional setup at SS, hold at FF   +34.0 ps, +9.2 ps   +32.6 ps, +9.2 ps
+shift setup at SS, hold at FF        +450.5 ps, +9.2 ps  +443.2 ps, +9.2 ps
+flat timing, functional setup, hold  +38.7 ps, +8.9 ps   +38.7 ps, +9.0 ps
+``core_clk`` reference at SS         361.6 ps, 418.9 ps  360.2 ps, 420.2 ps
+``core_clk`` reference at TT         272.0 ps, 314.1 ps  271.9 ps, 314.1 ps
+``cfg_clk`` reference at SS          63.1 ps, 74.3 ps    63.2 ps, 74.4 ps
+``cfg_clk`` reference at TT          46.0 ps, 53.9 ps    46.1 ps, 53.9 ps
+node Liberty against netlist, SS     +3.6 ps, -5.2 ps    +3.6 ps, -5.1 ps
+node Liberty against netlist, FF     +1.6 ps, -2.6 ps    +1.6 ps, -2.6 ps
+power at TT on the workload          117.2 mW            117.1 mW
+IR drop of the top, VDD and VSS      2.313%, 2.246%      2.313%, 2.245%
+===================================  ==================  ===========================
+
+The 16 new flops moved the mean clock arrival at the node's registers from
+390.30 to 390.32 ps at SS, so the port budgets now count from
+``u_broadcast.g_store[0].u_store.g_row[2].row_value[44]`` in place of
+``root_held[217]``, and the hand-off constraints of release 1.1 carry the
+arrivals above. The new flops lie on chain 0, after ``u_regs.acc_rdata[27]``.
+
 Views
 -----
 

@@ -198,6 +198,94 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 33,233
      - 5,708.3
+   * - ECO, first stage and sign-off without function
+     - d373aed, ECO scripts of 1426102 in the working tree
+     - det_node_eco1
+     - GDS; logic, layout, timing and deck groups pass, power and IR fail on the unpatched bench
+     - +32.6
+     - 0
+     - +9.2
+     - n/a (incremental)
+     - 0
+     - 33,345
+     - 5,724.1
+   * - ECO, first whole sign-off run
+     - a54f44d, bench patch of f53a242
+     - det_node_eco1
+     - whole sign-off run, record fails with no recorded row (FAIL)
+     - +32.6
+     - 0
+     - +9.2
+     - n/a (incremental)
+     - 0
+     - 33,345
+     - 5,724.1
+   * - release 1.1 run, first start
+     - ce5ee9f
+     - all
+     - stopped during the 1.0.1 project checks when the bench patch changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.1 run, second start
+     - 90af5c0
+     - all
+     - det_tile and det_node PASS with their checks; the ECO stopped at its final copy, whose folder did not exist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - tile, release 1.1 run
+     - 98d9543
+     - det_tile
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +38.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,168
+     - 1,529.4
+   * - top, release 1.1 run
+     - 98d9543
+     - det_node
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 33,233
+     - 5,708.3
+   * - ECO, release 1.1 run
+     - 98d9543
+     - det_node_eco1
+     - GDS, whole sign-off run from an empty build folder (PASS)
+     - +32.6
+     - 0
+     - +9.2
+     - n/a (incremental)
+     - 0
+     - 33,345
+     - 5,724.1
+   * - ECO, release run of 1.1
+     - 26c3fd5
+     - det_node_eco1
+     - release run on the release 1.1 run's databases (PASS)
+     - +32.6
+     - 0
+     - +9.2
+     - n/a (incremental)
+     - 0
+     - 33,345
+     - 5,724.1
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -206,4 +294,5 @@ the top's in the record of the first whole sign-off runs of the top. Flat
 timing, the scan shift simulation and the IR sum are in the record of the
 project checks on the routed levels. The closure runs are in the record of
 the closure of both levels, the release runs in the record of release 1.0,
-and the release 1.0.1 runs in the record of release 1.0.1.
+the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
+the release 1.1 runs in the record of release 1.1.
