@@ -168,7 +168,7 @@ addr     name          access  content
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
 0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision, ``NN`` = NUM_TILES
-0x6      ERR_COUNT     R       bits 15:0, discarded frames since START, sticks at ``0xFFFF`` (release 1.1 on)
+0x6      ERR_COUNT     R       bits 15:0, frame discard events since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
 
