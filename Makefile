@@ -6,8 +6,6 @@ include flow/node.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_tests.mk
 
 .PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
@@ -22,10 +20,7 @@ help:
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
-	@echo "make handoff     views of release 1.1 for chip integration, with a manifest"
-	@echo "make handoff-1.0.1  the same views of release 1.0.1, the node before the ECO"
-	@echo "make eco-stage   the ECO on the routed node of release 1.0.1 (eco-final: its GDS)"
-	@echo "make signoff-eco sign-off of the ECO'd node; eco-checks, the node's own checks on it"
+	@echo "make handoff     views of release 2.0 for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
 	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
@@ -33,10 +28,6 @@ help:
 	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
 	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
-	@echo "make eco-model   model tests in the patched copy of release 1.1"
-	@echo "make eco-bench   every testbench run in the patched copy"
-	@echo "make eco-formal  ERR_COUNT proofs on the patched registers"
-	@echo "make eco-faults  every wrong copy in eco/faults against the check that must fail it"
 
 # REFERENCE MODEL
 model:
@@ -54,6 +45,7 @@ four-state:
 # Proofs behind the surviving buffer mutant (Testbench notes, Mutants).
 formal:
 	tb/formal/run.sh
+	tb/formal/err_count.sh
 
 # The 12-tile bench overrides NUM_TILES, which the sign-off command's
 # mutation runs cannot follow, so it runs here rather than as an extra bench.
@@ -72,13 +64,11 @@ tile-ci: tile-place tile-checks tile-equiv tile-early
 
 node-ci: node-place node-checks node-fanout node-early
 
-# Release 1.1's patched model, bench and 12-tile bench run in a patched copy.
-test: model function bench12 mutants tile-ci node-ci eco-model eco-function eco-bench12
+test: model function bench12 mutants tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed and
-# routed DEFs. The ECO's picture shows the window of the node's register block
-# (um) that holds every cell that the ECO added.
+# routed DEFs.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -93,8 +83,6 @@ pictures:
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
-	$(PICTURE_PYTHON) scripts/eco_picture.py doc/images/det_node_eco1_region.png 900 \
-	  build/det_node_eco1/final.def $(ECO_REPORTS)/eco_cells.txt 96 12 126 30 $(PICTURE_LEFS)
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.
@@ -105,6 +93,9 @@ bumps: build/det_node/final.def
 # tile, is generated from the grid and floorplan scripts by this rule.
 tile-sources:
 	$(PYTHON) scripts/tile_sources.py --out signoff/det_tile_sources.toml
+
+# HAND-OFF
+handoff: handoff-views
 
 # SIGN-OFF
 # SIGNOFF_ARGS goes to every sign-off run, for example --record or --release.
@@ -122,13 +113,9 @@ ir-sum:
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
   handoff-sdc-check node-liberty-check
 
-# Release 1.1 then follows as the ECO on the routed node of release 1.0.1
-# (flow/eco.mk): its own sign-off configuration and the node's checks again.
 # The project's checks build no layout and run side by side, CHECK_JOBS at
 # a time. The sign-off runs go one after the other.
 CHECK_JOBS = 4
 
 signoff: tile-signoff signoff-node
 	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) own-checks tile-clock
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory eco-checks

@@ -26,6 +26,10 @@ GRAM_FIRST_BEAT = 1
 VECTOR_FIRST_BEAT = 33
 BEATS_PER_WORD = 4
 
+ID_UPPER = 0x5A0D
+ID_REVISION = 0x01
+ERR_COUNT_LIMIT = 0xFFFF
+
 
 # ARITHMETIC
 
@@ -269,6 +273,7 @@ class FrameCheck:
     dispositions: list       # per beat: "good", "bad" or "drop"
     frame_errors: int
     beat_drops: int
+    error_events: int        # beats that set frame_error, one ERR_COUNT step each
 
 
 def check_frames(stream):
@@ -277,6 +282,7 @@ def check_frames(stream):
     frames = []
     frame_errors = 0
     beat_drops = 0
+    event_beats = set()
     current = None
     discarding = False
 
@@ -288,6 +294,7 @@ def check_frames(stream):
         if first and current is not None:
             discard(current)
             frame_errors += 1
+            event_beats.add(index)
             current = None
 
         if current is None:
@@ -310,6 +317,7 @@ def check_frames(stream):
         if bad:
             discard(current)
             frame_errors += 1
+            event_beats.add(index)
             current = None
             discarding = True
         elif position == FRAME_IN_BEATS - 1:
@@ -322,7 +330,7 @@ def check_frames(stream):
     if current is not None:
         for member in current:
             dispositions[member] = "open"
-    return FrameCheck(frames, dispositions, frame_errors, beat_drops)
+    return FrameCheck(frames, dispositions, frame_errors, beat_drops, len(event_beats))
 
 
 @dataclass
@@ -346,10 +354,48 @@ class StreamResult:
     def sat_count(self):
         return min(sum(frame.sat_count for frame in self.frames), (1 << 32) - 1)
 
+    @property
+    def err_count(self):
+        """ERR_COUNT after the stream, in a run begun by START."""
+        return min(self.check.error_events, ERR_COUNT_LIMIT)
+
 
 def run_stream(stream):
     check = check_frames(stream)
     return StreamResult([process_frame(frame) for frame in check.frames], check)
+
+
+# REGISTERS
+
+def id_value(tiles):
+    return (ID_UPPER << 16) | (ID_REVISION << 8) | tiles
+
+
+def err_count_step(count, launch, frame_error):
+    """ERR_COUNT after one core_clk edge; launch is a START that begins a run."""
+    if launch:
+        return 0
+    if frame_error and count < ERR_COUNT_LIMIT:
+        return count + 1
+    return count
+
+
+@dataclass
+class Edge:
+    start: bool = False          # START written
+    busy: bool = False           # STATUS.busy before the edge
+    frame_error: bool = False    # frame_error pulse of the ingress
+    read: bool = False           # ERR_COUNT read performed
+
+
+def err_count_edges(edges, count=0):
+    """Return ERR_COUNT after the edges and the value of each read among them."""
+    reads = []
+    for edge in edges:
+        if edge.read:
+            reads.append(count)
+        count = err_count_step(count, edge.start and not edge.busy, edge.frame_error)
+    return count, reads
 
 
 # HEX FILES
@@ -424,7 +470,8 @@ def main(argv=None):
 
     check = result.check
     print(f"good frames {len(check.frames)}, frame errors {check.frame_errors}, "
-          f"dropped beats {check.beat_drops}, saturated parts {result.sat_count}, "
+          f"dropped beats {check.beat_drops}, discard events {check.error_events}, "
+          f"saturated parts {result.sat_count}, "
           f"status sticky 0x{result.status_sticky:02x}", file=sys.stderr)
     return 0
 

@@ -18,7 +18,7 @@ module det_regs #(
   input  logic         seed_sat
 );
 
-  localparam logic [31:0] ID_VALUE = {det_pkg::ID_UPPER, 8'h00, 8'(NUM_TILES)};
+  localparam logic [31:0] ID_VALUE = {det_pkg::ID_UPPER, det_pkg::ID_REVISION, 8'(NUM_TILES)};
 
   logic write_access;
   logic start;
@@ -39,6 +39,9 @@ module det_regs #(
   logic [4:0] sat_pending;
   logic [32:0] sat_sum;
   logic [31:0] sat_count;
+
+  logic [15:0] err_count;
+  logic err_full;
 
   logic frame_error_flag;
   logic beat_drop_flag;
@@ -116,6 +119,20 @@ module det_regs #(
     end
   end
 
+  // DISCARDED FRAME COUNT
+  // START wins over a discard at the same edge, as it does for SAT_COUNT.
+  assign err_full = err_count == 16'hFFFF;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_count <= 16'h0000;
+    end else if (launch) begin
+      err_count <= 16'h0000;
+    end else if (frame_error && !err_full) begin
+      err_count <= err_count + 16'h0001;
+    end
+  end
+
   // STICKY STATUS
   // A bit that is set at the edge of its clear stays set.
   assign clear_frame_error = clear | (write_access & (acc_addr == det_pkg::REG_STATUS) & acc_wdata[2]);
@@ -145,6 +162,7 @@ module det_regs #(
       det_pkg::REG_SAT_COUNT: read_value = sat_count;
       det_pkg::REG_STATUS:    read_value = {26'h000_0000, seed_sat_flag, start_ignored_flag, beat_drop_flag, frame_error_flag, done, busy};
       det_pkg::REG_ID:        read_value = ID_VALUE;
+      det_pkg::REG_ERR_COUNT: read_value = {16'h0000, err_count};
       default:                read_value = 32'h0000_0000;
     endcase
   end

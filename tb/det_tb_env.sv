@@ -40,7 +40,7 @@ module det_tb_env #(
   localparam int APPLY_PASSES = (12 + ROWS - 1) / ROWS;
   localparam int PAIR_CYCLES = 8 * (12 * PRODUCT_PASSES + 2 * APPLY_PASSES);
   localparam int SEED_CYCLES = 80;
-  localparam bit [31:0] ID_VALUE = 32'h5A0D_0000 | NUM_TILES;
+  localparam bit [31:0] ID_VALUE = 32'h5A0D_0100 | NUM_TILES;
   localparam int SLACK_CYCLES = 24;
   localparam int ERROR_LIMIT = 40;
   localparam int ACCESS_CYCLES = 8;
@@ -57,6 +57,7 @@ module det_tb_env #(
   localparam bit [3:0] SAT_COUNT = 4'h3;
   localparam bit [3:0] STATUS = 4'h4;
   localparam bit [3:0] ID = 4'h5;
+  localparam bit [3:0] ERR_COUNT = 4'h6;
 
   localparam bit [31:0] START = 32'h1;
   localparam bit [31:0] CLEAR = 32'h2;
@@ -81,7 +82,7 @@ module det_tb_env #(
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : 60000.0;
+    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : test_name == "framing" ? 200000.0 : 60000.0;
     start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
@@ -156,6 +157,9 @@ module det_tb_env #(
   field_model seed_sat_field;
   count_model rb_done_count;
   count_model sat_count;
+  count_model err_count;
+  longint     err_read_low;              // range of the last ERR_COUNT read
+  longint     err_read_high;
 
   class frame_record;
     beat_t       beats [49];
@@ -176,6 +180,7 @@ module det_tb_env #(
     seed_sat_field.reset(0, t_lo, t_hi);
     rb_done_count.clear();
     sat_count.clear();
+    err_count.clear();
   endfunction
 
   // CLOCKS
@@ -332,6 +337,7 @@ module det_tb_env #(
   field_change gram_seed_change;
   bit          header_was_bad;
   int          discard_beats;            // beats taken since a bad header
+  longint      error_event_ps;           // beat of the last frame_error event
   frame_record expected_frames [$];
 
   function automatic bit header_bad(beat_t header);
@@ -350,8 +356,15 @@ module det_tb_env #(
     return rb;
   endfunction
 
+  // A frame cut short by a bad header and the header itself are one event.
   function automatic void frame_bad(longint t);
+    frame_error_field.forget(read_horizon(t));
     frame_error_field.set(1, t, t + SLACK_CYCLES * period_ps);
+    if (t != error_event_ps) begin
+      err_count.settle(read_horizon(t));
+      void'(err_count.add(1, t, t + SLACK_CYCLES * period_ps));
+    end
+    error_event_ps = t;
     if (gram_seed_change != null) begin
       // the seed of a discarded frame may or may not run
       gram_seed_change.add(0);
@@ -637,11 +650,22 @@ module det_tb_env #(
         values.push_back(ID_VALUE);
         check_value("ID", data, values);
       end
+      ERR_COUNT: begin
+        if (data[31:16] != 0)
+          fail($sformatf("ERR_COUNT read %h, bits 31:16 set", data));
+        check_count("ERR_COUNT", data, err_count, a, b);
+        err_count.range(a, b, err_read_low, err_read_high);
+      end
       default: begin
         values.push_back(0);
         check_value($sformatf("register %h", address), data, values);
       end
     endcase
+  endfunction
+
+  // The earliest time that a read still to be checked can start from.
+  function automatic longint read_horizon(longint t);
+    return access_state == ACCESS_WAIT_ACK && access_start_ps < t ? access_start_ps : t;
   endfunction
 
   // Decided when the request is raised, since the run may start at any
@@ -656,6 +680,7 @@ module det_tb_env #(
     run_length = length;
     run_accepted = 0;
     run_sent = 0;
+    err_count.clear();
     run_busy = length != 0;
     accept_open = length != 0;
   endfunction
@@ -1186,7 +1211,7 @@ module det_tb_env #(
   endtask
 
   task automatic check_registers();
-    for (int address = 0; address <= 5; address++)
+    for (int address = 0; address <= 6; address++)
       read_check(4'(address));
   endtask
 
@@ -1401,6 +1426,105 @@ module det_tb_env #(
     read_check(STATUS);
     write_reg(STATUS, 32'hFFFF_FFC0);
     read_check(STATUS);
+
+    discard_counts();
+    discard_saturation();
+  endtask
+
+  // ERR_COUNT
+
+  localparam int SATURATING_HEADERS = 65600;
+  localparam beat_t BAD_CODE_HEADER = 64'hC200_0000_0000_0000;
+
+  task automatic expect_err_count(string after, int unsigned expected);
+    bit [31:0] data;
+    if (err_count.total() != expected)
+      fail($sformatf("bench: ERR_COUNT model holds %0d after %s, expected %0d", err_count.total(), after, expected));
+    wait_core(SLACK_CYCLES);
+    read_reg(ERR_COUNT, data);
+    if (data != expected)
+      fail($sformatf("ERR_COUNT after %s read %0d, expected %0d", after, data, expected));
+  endtask
+
+  // One kind at a time, each followed by a good frame so that the read comes
+  // after the discard has been counted.
+  task automatic discard_counts();
+    ingress_gap_percent = 0;
+    start_run(4);
+    expect_err_count("START", 0);
+
+    push_frame(rb_maker::random_rb(8'hD0), 41, 40);
+    send_random(1);
+    wait_accepted(1, 4000);
+    expect_err_count("a short frame", 1);
+
+    push_frame(rb_maker::random_rb(8'hD1), 82, 81);
+    send_random(1);
+    wait_accepted(2, 4000);
+    expect_err_count("a long frame", 2);
+
+    push_frame(rb_maker::random_rb(8'hD2), 81, 80, 64'h0100_0000_0000_0000);
+    send_random(1);
+    wait_accepted(3, 4000);
+    expect_err_count("a bad header", 3);
+
+    push_frame(rb_maker::random_rb(8'hD3), 30, 80);
+    push_frame(rb_maker::random_rb(8'hD4), 81, 80, 64'h0000_0000_0001_0000);
+    send_random(1);
+    wait_run_end(6000);
+    expect_err_count("a frame cut by a bad header", 4);
+  endtask
+
+  // Back-to-back bad headers are one event a beat. ERR_COUNT is read all
+  // through the burst, and START is written once in the middle of it. The
+  // burst goes on for some reads after the count has reached 0xFFFF.
+  task automatic discard_saturation();
+    bit [31:0] data;
+    bit [31:0] before_start;
+    bit [31:0] after_start;
+    int reads = 0;
+    int reads_between = 0;
+    bit start_written = 1'b0;
+    ingress_gap_percent = 0;
+    start_run(1);
+    repeat (SATURATING_HEADERS)
+      push_beat(BAD_CODE_HEADER, 1'b1, 1'b0);
+    send_random(1);
+
+    while (ingress_queue.size() > 81) begin
+      read_reg(ERR_COUNT, data);
+      if (data < err_read_low || data > err_read_high)
+        fail($sformatf("ERR_COUNT read %0d during a burst of discards, expected %0d to %0d", data, err_read_low,
+                       err_read_high));
+      reads++;
+      if (data > 0 && data < 32'hFFFF)
+        reads_between++;
+      if (!start_written && ingress_queue.size() < SATURATING_HEADERS / 2) begin
+        read_reg(ERR_COUNT, before_start);
+        write_reg(CTRL, START);
+        read_reg(ERR_COUNT, after_start);
+        read_check(STATUS);
+        if (after_start < before_start)
+          fail($sformatf("ERR_COUNT fell from %0d to %0d across a START written while busy", before_start,
+                         after_start));
+        if (ingress_queue.size() < 1000)
+          fail("bench: the discards ended before START was written");
+        start_written = 1'b1;
+      end
+    end
+    wait_run_end(4000);
+    expect_err_count($sformatf("%0d bad headers", SATURATING_HEADERS), 32'hFFFF);
+    read_check(STATUS);
+    $display("ERR_COUNT: %0d reads during %0d discards, %0d of them between 0 and 65535", reads, SATURATING_HEADERS,
+             reads_between);
+    if (!start_written || reads_between < 100)
+      fail($sformatf("bench: %0d of %0d reads fell inside the burst of discards", reads_between, reads));
+
+    start_run(1);
+    expect_err_count("START", 0);
+    send_random(1);
+    wait_run_end(4000);
+    check_registers();
   endtask
 
   task automatic test_arith();
@@ -1991,6 +2115,7 @@ module det_tb_env #(
     seed_sat_field = new("seed_sat", 0);
     rb_done_count = new("RB_DONE", 64'hFFFF);
     sat_count = new("SAT_COUNT", 64'hFFFF_FFFF);
+    err_count = new("ERR_COUNT", 64'hFFFF);
     errors = 0;
     checking = 1'b0;
     core_edges = 0;
@@ -2011,6 +2136,7 @@ module det_tb_env #(
     gram_seed_change = null;
     header_was_bad = 1'b0;
     discard_beats = 0;
+    error_event_ps = -1;
     discard_check = 1'b0;
     discard_cycles_checked = 0;
     egress_beat = 0;

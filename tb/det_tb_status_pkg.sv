@@ -88,6 +88,23 @@ package det_tb_status_pkg;
       return entry;
     endfunction
 
+    // Drops the changes that every read from the horizon on sees as landed,
+    // except the last of them, so that a long burst of events stays cheap.
+    // Every later read or change must start at or after the horizon.
+    function void forget(longint horizon);
+      int last_landed = -1;
+      field_change kept[$];
+      foreach (history[i])
+        if (history[i].t_hi <= horizon)
+          last_landed = i;
+      if (last_landed <= 0)
+        return;
+      foreach (history[i])
+        if (i >= last_landed || history[i].t_hi > horizon)
+          kept.push_back(history[i]);
+      history = kept;
+    endfunction
+
     function bit certain(longint now, output int unsigned value);
       int unsigned values[$];
       allowed(now, now, values);
@@ -145,6 +162,29 @@ package det_tb_status_pkg;
         low = limit;
       if (high > limit)
         high = limit;
+    endfunction
+
+    // Folds the parts that every read from the horizon on counts as landed
+    // into one, as forget does for a field.
+    function void settle(longint horizon);
+      count_part landed = null;
+      count_part kept[$];
+      foreach (parts[i])
+        if (parts[i].t_hi <= horizon) begin
+          if (landed == null)
+            landed = new(parts[i].t_lo, parts[i].t_hi, 0);
+          landed.amount += parts[i].amount;
+          if (parts[i].t_lo < landed.t_lo)
+            landed.t_lo = parts[i].t_lo;
+          if (parts[i].t_hi > landed.t_hi)
+            landed.t_hi = parts[i].t_hi;
+        end else begin
+          kept.push_back(parts[i]);
+        end
+      if (landed == null)
+        return;
+      kept.push_front(landed);
+      parts = kept;
     endfunction
 
     function longint total();

@@ -276,6 +276,80 @@ def test_check_fails_on_a_frame_without_last():
     assert check.frames == [] and check.frame_errors == 1
 
 
+# ERR_COUNT
+
+def err_count_of(stream):
+    return model.run_stream(stream).err_count
+
+
+def test_err_count_short_frame():
+    frame = make_frame()
+    assert err_count_of(stream_of(frame[:40]) + stream_of(frame)) == 1
+    assert err_count_of(stream_of(frame[:1]) + stream_of(frame)) == 1
+
+
+def test_err_count_long_frame():
+    frame = make_frame()
+    assert err_count_of(stream_of(frame + [1]) + stream_of(frame)) == 1
+
+
+@pytest.mark.parametrize("header", [0xC200_0000_0000_0000, 0xC300_0000_8000_0000, 0xC300_0000_0000_0080])
+def test_err_count_bad_header(header):
+    frame = make_frame()
+    assert err_count_of(stream_of([header] + frame[1:]) + stream_of(frame)) == 1
+
+
+def test_err_count_two_discards_are_two_events():
+    frame = make_frame()
+    bad = 0xC200_0000_0000_0000
+    assert err_count_of(stream_of(frame[:1]) + stream_of(frame[:1]) + stream_of(frame)) == 2
+    assert err_count_of([(True, False, bad), (True, False, bad)] + stream_of(frame)) == 2
+    assert err_count_of(stream_of(frame[:20]) + stream_of(frame + [1]) + stream_of(frame)) == 2
+
+
+def test_err_count_frame_cut_by_bad_header_is_one_event():
+    frame = make_frame()
+    cut = [(index == 0, False, beat) for index, beat in enumerate(frame[:30])]
+    result = model.run_stream(cut + stream_of([0xC200_0000_0000_0000] + frame[1:]) + stream_of(frame))
+    assert result.check.frame_errors == 2
+    assert result.err_count == 1
+
+
+def test_err_count_saturates():
+    bad = (True, False, 0xC200_0000_0000_0000)
+    assert err_count_of([bad] * 0xFFFE) == 0xFFFE
+    assert err_count_of([bad] * 0xFFFF) == 0xFFFF
+    assert err_count_of([bad] * 0x10005 + stream_of(make_frame())) == 0xFFFF
+    assert model.err_count_step(0xFFFE, False, True) == 0xFFFF
+    assert model.err_count_step(0xFFFF, False, True) == 0xFFFF
+
+
+def test_err_count_cleared_by_start():
+    assert model.err_count_edges([model.Edge(start=True)], count=0xFFFF) == (0, [])
+    assert model.err_count_edges([model.Edge(start=True), model.Edge(frame_error=True)], count=12) == (1, [])
+
+
+def test_err_count_start_wins_over_a_discard():
+    assert model.err_count_edges([model.Edge(start=True, frame_error=True)], count=7) == (0, [])
+    assert model.err_count_edges([model.Edge(start=True, frame_error=True)], count=0xFFFF) == (0, [])
+
+
+def test_err_count_kept_by_an_ignored_start():
+    edges = [model.Edge(start=True, busy=True), model.Edge(start=True, busy=True, frame_error=True)]
+    assert model.err_count_edges(edges, count=7) == (8, [])
+    assert model.err_count_edges(edges[:1], count=0xFFFF) == (0xFFFF, [])
+
+
+def test_err_count_read_at_an_increment():
+    edges = [model.Edge(frame_error=True, read=True), model.Edge(read=True), model.Edge(read=True, frame_error=True)]
+    assert model.err_count_edges(edges, count=3) == (5, [3, 4, 4])
+
+
+@pytest.mark.parametrize("tiles, expected", [(16, 0x5A0D_0110), (12, 0x5A0D_010C)])
+def test_id(tiles, expected):
+    assert model.id_value(tiles) == expected
+
+
 # SCHEDULE
 
 @pytest.mark.parametrize("tiles, windows, cycles, latency", [(16, 30, 120, 13), (12, 44, 176, 12)])
@@ -369,4 +443,5 @@ def test_framing_case_totals():
     assert len(result.frames) == 8
     assert result.check.frame_errors == 8
     assert result.check.beat_drops == 3
+    assert result.check.error_events == 7 and result.err_count == 7
     assert [frame.beats[0] & 0xFF for frame in result.frames][-2:] == [0x81, 0x7F]

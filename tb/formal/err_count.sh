@@ -1,0 +1,31 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")"
+formal=$PWD
+rtl=$formal/../../rtl
+work=$formal/../../build/formal_err_count
+rm -rf "$work"
+mkdir -p "$work"
+cp "$formal"/err_count_*.sv "$formal"/err_count_*.sby "$rtl"/det_pkg.sv "$rtl"/det_regs.sv "$work"/
+
+# JOBS
+# Each job must end as its line says.
+cd "$work"
+failed=0
+while read -r expected job; do
+  log=${job%.sby}.log
+  timeout 600 sby -f "$job" > "$log" 2>&1
+  result=$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' "$log" | tail -1)
+  if [ "$result" = "$expected" ]; then
+    echo "formal: $job $result as expected"
+  else
+    echo "formal: $job ended ${result:-without a result}, expected $expected (see build/formal_err_count/$log)"
+    failed=1
+  fi
+done <<'JOBS'
+PASS err_count_start.sby
+PASS err_count_read.sby
+PASS err_count_every_read.sby
+PASS err_count_cover.sby
+JOBS
+exit $failed
