@@ -21,6 +21,7 @@
     "rtl/det_ingress.sv",
     "rtl/det_egress.sv",
     "rtl/det_seed.sv",
+    "rtl/det_revision.sv",
     "rtl/det_regs.sv",
     "rtl/det_reg_bridge.sv",
     "rtl/det_node.sv"

@@ -6,7 +6,7 @@ NODE_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,det_pkg.sv det_clock_gate.sv det_syn
   det_reset_sync.sv det_sram.sv det_round_sat.sv det_held_row.sv det_mac_lane.sv det_tile.sv \
   det_row_store.sv det_bc_station.sv det_broadcast.sv det_col_station.sv det_collector.sv \
   det_seq_port.sv det_seq_buffers.sv det_sequencer.sv det_ingress.sv det_egress.sv det_seed.sv \
-  det_regs.sv det_reg_bridge.sv det_node.sv)
+  det_revision.sv det_regs.sv det_reg_bridge.sv det_node.sv)
 NODE_SDC = $(addprefix $(PROJECT_ROOT)/constraints/,det_node_func.sdc det_node_scan.sdc)
 NODE_SDC_ALL = $(NODE_SDC) $(PROJECT_ROOT)/constraints/det_node_shift.sdc
 NODE_SCRIPTS = $(NODE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,node_floorplan.tcl node_pdn.tcl \

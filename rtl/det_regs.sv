@@ -18,7 +18,13 @@ module det_regs #(
   input  logic         seed_sat
 );
 
-  localparam logic [31:0] ID_VALUE = {det_pkg::ID_UPPER, det_pkg::ID_REVISION, 8'(NUM_TILES)};
+  logic [7:0] revision;
+
+  det_revision #(
+    .VALUE (det_pkg::ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   logic write_access;
   logic start;
@@ -161,7 +167,7 @@ module det_regs #(
       det_pkg::REG_RB_DONE:   read_value = {16'h0000, frames_sent};
       det_pkg::REG_SAT_COUNT: read_value = sat_count;
       det_pkg::REG_STATUS:    read_value = {26'h000_0000, seed_sat_flag, start_ignored_flag, beat_drop_flag, frame_error_flag, done, busy};
-      det_pkg::REG_ID:        read_value = ID_VALUE;
+      det_pkg::REG_ID:        read_value = {det_pkg::ID_UPPER, revision, 8'(NUM_TILES)};
       det_pkg::REG_ERR_COUNT: read_value = {16'h0000, err_count};
       default:                read_value = 32'h0000_0000;
     endcase
