@@ -7,7 +7,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
 
-.PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -20,6 +20,7 @@ help:
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
+	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
 	@echo "make handoff     views of release 2.0 for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
@@ -83,6 +84,16 @@ pictures:
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
+
+# CELL COUNTS
+# The cells of each final DEF split into function cells (named as in the
+# synthesized netlist), repair cells (clock tree, buffers, hold and tie
+# cells that the layout added), spare cells and physical cells.
+CELL_LEFS = $(PICTURE_LEFS) build/det_tile/det_tile.lef
+
+cells:
+	$(PYTHON) scripts/cell_split.py build/det_tile/final.def build/det_tile/synth.v $(CELL_LEFS)
+	$(PYTHON) scripts/cell_split.py build/det_node/final.def build/det_node/synth.v $(CELL_LEFS)
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.
