@@ -11,6 +11,8 @@ NODE_SDC = $(addprefix $(PROJECT_ROOT)/constraints/,det_node_func.sdc det_node_s
 NODE_SDC_ALL = $(NODE_SDC) $(PROJECT_ROOT)/constraints/det_node_shift.sdc
 NODE_SCRIPTS = $(NODE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,node_floorplan.tcl node_pdn.tcl \
   node_pins.tcl node_scan_swap.tcl node_scan_stitch.tcl)
+NODE_PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,node_route_keepout.tcl node_global_place_post.tcl \
+  node_keep_cells.tcl spares.tcl det_node/spares.txt)
 NODE_NETLIST = $(NODE_BUILD)/synth.v
 
 # TILE ABSTRACT
@@ -68,7 +70,7 @@ $(NODE_RESULTS)/2_floorplan.odb: $(NODE_NETLIST) $(NODE_SCRIPTS)
 # PLACEMENT
 node-place: $(NODE_RESULTS)/3_place.def
 
-$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/node_route_keepout.tcl $(PROJECT_ROOT)/flow/node_keep_cells.tcl $(TOOLS_DIR)/place_settings.tcl
+$(NODE_RESULTS)/3_place.odb: $(NODE_RESULTS)/2_floorplan.odb $(NODE_PLACE_SCRIPTS) $(TOOLS_DIR)/place_settings.tcl
 	rm -f $(NODE_RESULTS)/3_*
 	$(call NODE_LAYOUT,do-place)
 

@@ -24,7 +24,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set name [$inst getName]
   set kind synthesis
-  if {[regexp {^TIE} $master]} {
+  if {[string match spare_* $name]} {
+    set kind spare
+  } elseif {[regexp {^TIE} $master]} {
     set kind tie
   } else {
     foreach {prefix group} $kinds {

@@ -30,12 +30,12 @@ report_clock_skew -hold -scenes fast
 # SIZE
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
-  foreach {kind pattern} {hold hold* clock clkbuf_*} {
+  foreach {kind pattern} {hold hold* clock clkbuf_* spare spare_*} {
     if {[string match $pattern [$inst getName]]} {
       dict incr counts $kind
     }
   }
 }
-puts "hold buffers [dict get $counts hold], clock buffers [dict get $counts clock]"
+puts "hold buffers [dict get $counts hold], clock buffers [dict get $counts clock], spare cells [dict get $counts spare]"
 report_design_area
 report_cell_usage

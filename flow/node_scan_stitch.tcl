@@ -14,7 +14,8 @@ if {$unplaced} {
 
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its clock pin reaches back to,
-# through clock gates, buffers and inverters.
+# through clock gates, buffers and inverters. Spare flops join no chain
+# until they are used.
 proc clock_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -44,7 +45,7 @@ proc clock_source {net} {
 set core_flops {}
 set cfg_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

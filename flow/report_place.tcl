@@ -47,6 +47,14 @@ foreach inst [$block getInsts] {
 }
 
 # SIZE
+# Spare cells are counted apart from the function's.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
+}
+puts "spare cells: $spares"
 report_design_area
 report_cell_usage
 

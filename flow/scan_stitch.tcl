@@ -15,11 +15,12 @@ if {$unplaced} {
 # CHAINS
 # Flops are dealt into equal horizontal bands, south to north, one chain a
 # band. Each band is walked east along its lower half and back west along
-# its upper half, so that a chain starts and ends near the west edge.
+# its upper half, so that a chain starts and ends near the west edge. Spare
+# flops join no chain until they are used.
 set chain_count $::env(SCAN_CHAINS)
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }

@@ -9,7 +9,7 @@ TILE_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,det_pkg.sv det_clock_gate.sv det_rou
   det_held_row.sv det_mac_lane.sv det_tile.sv)
 TILE_SDC = $(addprefix $(PROJECT_ROOT)/constraints/,det_tile_func.sdc det_tile_scan.sdc)
 TILE_SCRIPTS = $(TILE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pdn.tcl \
-  scan_swap.tcl scan_stitch.tcl)
+  scan_swap.tcl scan_stitch.tcl spares.tcl det_tile/spares.txt)
 
 # The platform sets DONT_USE_CELLS and adds to FILL_CELLS itself, so both
 # lists go on the command line. DFFHQx4 has no scan twin. The fill is plain

@@ -47,7 +47,10 @@ export PLACE_DENSITY = 0.55
 # placer leaves the netlist alone, and the repair after placement buffers
 # the long spine wires on the spread layout.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(NODE_ROOT)/flow/node_keep_cells.tcl
+# The reset bypass gates are kept and the spare clusters go in after global
+# placement, ahead of the tree and repair.
+export POST_GLOBAL_PLACE_TCL = $(NODE_ROOT)/flow/node_global_place_post.tcl
+export SPARE_PLAN = $(NODE_ROOT)/flow/det_node/spares.txt
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -31,6 +31,9 @@ export MAX_ROUTING_LAYER = M5
 # SLVT share is left to the core logic.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_ROOT)/flow/scan_stitch.tcl
+# Spare clusters go in after global placement, ahead of the tree and repair.
+export POST_GLOBAL_PLACE_TCL = $(TILE_ROOT)/flow/spares.tcl
+export SPARE_PLAN = $(TILE_ROOT)/flow/det_tile/spares.txt
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 4
 

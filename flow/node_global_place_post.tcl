@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] node_keep_cells.tcl]
+source [file join [file dirname [info script]] spares.tcl]
