@@ -126,3 +126,27 @@ puts [format "node_floorplan: SRAM stacks from y %.3f to %.3f, %.3f um below the
 if {$sram_north > $tile_south} {
   error "node_floorplan: the SRAM stacks reach into the tile columns"
 }
+
+# REVISION TIES
+# Both ties of every revision bit are kept as they are, so that a metal
+# change can move the bit to the other one. The floorplan's tie repair would
+# otherwise replace each loaded tie by new ones beside its loads and drop
+# the unloaded ones.
+set revision_ties {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  foreach level {high low} {
+    set name u_regs.u_revision.u_tie_${level}_$bit
+    set tie [$block findInst $name]
+    if {$tie eq "NULL"} {
+      error "node_floorplan: no revision tie $name"
+    }
+    $tie setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    lappend revision_ties $name
+  }
+}
+puts "node_floorplan: [llength $revision_ties] revision ties kept"

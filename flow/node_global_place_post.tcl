@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] node_keep_cells.tcl]
+source [file join [file dirname [info script]] node_revision.tcl]
 source [file join [file dirname [info script]] spares.tcl]
