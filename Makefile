@@ -28,6 +28,8 @@ help:
 	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
 	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
+	@echo "make spare-check  spare cells and revision ties of both final DEFs against the plans"
+	@echo "make spare-check-fault  the spare check seen to fail on a DEF with one spare input cut"
 
 # REFERENCE MODEL
 model:
@@ -111,7 +113,7 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
-  handoff-sdc-check node-liberty-check
+  handoff-sdc-check node-liberty-check spare-check spare-check-fault
 
 # The project's checks build no layout and run side by side, CHECK_JOBS at
 # a time. The sign-off runs go one after the other.

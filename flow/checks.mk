@@ -150,3 +150,38 @@ $(TILE_CLOCK_RUNS): tile-clock-%:
 	  $(PNR_EXE) -no_splash -exit -threads 1 $(PROJECT_ROOT)/scripts/tile_clock.tcl > $(TILE_CLOCK_BUILD)/$*.log 2>&1; \
 	status=$$?; grep '^tile_clock' $(TILE_CLOCK_BUILD)/$*.log | grep -v ' u_tile\| g_tiles'; \
 	if [ $$status -ne 0 ]; then grep -v '^\[WARNING' $(TILE_CLOCK_BUILD)/$*.log | tail -3; exit 1; fi
+
+# SPARE CELLS
+# Counts, ties and distances of the spares of each final DEF against the
+# level's plan, and the revision ties of the node against their floorplan
+# places. spare-check-fault cuts one spare input in a copy of the tile's DEF
+# and passes only if the check then fails on that input.
+SPARE_BUILD = $(CHECKS_BUILD)/spares
+SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
+SPARE_FAULT_PIN = spare_control_0_nor2_0 A
+
+.PHONY: spare-check spare-check-tile spare-check-node spare-check-fault
+
+spare-check: spare-check-tile spare-check-node
+
+spare-check-tile:
+	mkdir -p $(SPARE_BUILD)
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_tile --def $(PROJECT_ROOT)/build/det_tile/final.def \
+	  --plan $(PROJECT_ROOT)/flow/det_tile/spares.txt --lef $(SPARE_LEFS) --report $(SPARE_BUILD)/det_tile.rst
+
+spare-check-node:
+	mkdir -p $(SPARE_BUILD)
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_node --def $(PROJECT_ROOT)/build/det_node/final.def \
+	  --plan $(PROJECT_ROOT)/flow/det_node/spares.txt \
+	  --lef $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(PROJECT_ROOT)/build/det_tile/det_tile.lef \
+	  --revision-places $(NODE_RESULTS)/revision_ties.txt --report $(SPARE_BUILD)/det_node.rst
+
+spare-check-fault:
+	mkdir -p $(SPARE_BUILD)
+	grep -q '( $(SPARE_FAULT_PIN) )' $(PROJECT_ROOT)/build/det_tile/final.def
+	sed 's/ ( $(SPARE_FAULT_PIN) )//' $(PROJECT_ROOT)/build/det_tile/final.def > $(SPARE_BUILD)/det_tile_cut.def
+	! python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_tile --def $(SPARE_BUILD)/det_tile_cut.def \
+	  --plan $(PROJECT_ROOT)/flow/det_tile/spares.txt --lef $(SPARE_LEFS) --report $(SPARE_BUILD)/det_tile_cut.rst \
+	  > $(SPARE_BUILD)/det_tile_cut.log
+	grep 'FAIL spare spare_control_0_nor2_0: input A on no net' $(SPARE_BUILD)/det_tile_cut.log
