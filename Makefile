@@ -70,20 +70,20 @@ test: model function bench12 mutants tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed and
-# routed DEFs.
+# routed DEFs, with the spare cells (orange) and revision ties (purple) marked.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 pictures:
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_placed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_tile_placed.png 400 \
 	  build/det_tile/results/asap7/det_tile/base/3_place.def $(PICTURE_LEFS)
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_routed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_tile_routed.png 400 \
 	  build/det_tile/final.def $(PICTURE_LEFS)
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_placed.png 300 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_node_placed.png 300 \
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 
 # SUPPLY BUMPS

@@ -4,11 +4,16 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: layout_picture.py OUT.png WIDTH DEF LEF...
-output = sys.argv[1]
-width = int(sys.argv[2])
-def_file = sys.argv[3]
-lef_files = sys.argv[4:]
+# usage: layout_picture.py [--marks] OUT.png WIDTH DEF LEF...
+# --marks draws the spare cells and the revision ties over the rest, each at
+# least a 150th of the die wide so that they show at any size.
+arguments = sys.argv[1:]
+marks = "--marks" in arguments
+arguments = [argument for argument in arguments if argument != "--marks"]
+output = arguments[0]
+width = int(arguments[1])
+def_file = arguments[2]
+lef_files = arguments[3:]
 
 # MACRO SIZES FROM THE LEF TEXT
 sizes = {}
@@ -34,6 +39,8 @@ layers = {
     "cells": picture.layer(2, 0),
     "sram": picture.layer(3, 0),
     "tile": picture.layer(4, 0),
+    "spare": picture.layer(5, 0),
+    "revision": picture.layer(6, 0),
 }
 cell.shapes(layers["die"]).insert(top.bbox())
 
@@ -42,9 +49,18 @@ cell.shapes(layers["die"]).insert(top.bbox())
 # every orientation, so the outline follows from the LEF size alone.
 text = open(def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-pattern = r"-\s+\S+\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
-for master, x, y, orient in re.findall(pattern, text):
+pattern = r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+marker = top.dbbox().width() / 150
+for name, master, x, y, orient in re.findall(pattern, text):
     if master not in sizes:
+        continue
+    if marks and (name.startswith("spare_") or name.startswith("u_regs.u_revision.")):
+        kind = "spare" if name.startswith("spare_") else "revision"
+        centre_x = float(x) / units + sizes[master][0] / 2
+        centre_y = float(y) / units + sizes[master][1] / 2
+        half = max(marker, sizes[master][0]) / 2
+        box = db.DBox(centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+        cell.shapes(layers[kind]).insert(box.to_itype(source.dbu))
         continue
     if master.startswith("det_tile"):
         kind = "tile"
@@ -70,7 +86,7 @@ view.show_layout(picture, False)
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
 view.add_missing_layers()
-colors = {1: 0x000000, 2: 0x8fb3d9, 3: 0xc0504d, 4: 0x4f6228}
+colors = {1: 0x000000, 2: 0x8fb3d9, 3: 0xc0504d, 4: 0x4f6228, 5: 0xf79646, 6: 0x7030a0}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
