@@ -230,3 +230,120 @@ takes 1,100 hold buffers and utilization reaches 68.7% after routing
 (closure run, 94f8a0d). With a minimum input delay of 0 on the broadcast
 inputs it took 1,591, about 1,070 of them on the paths from the input pins,
 and 71.0%.
+
+Spare cells
+-----------
+
+From release 2.0 the tile carries spare cells, so that a change after
+tape-out can be made in metal alone. They are part of the tile macro, so
+every one of the 16 tiles at the top has them. The spares stand in clusters
+beside three regions of the tile's control logic:
+
+=========  ==========================================================  ========  ===========
+region     own cells                                                   clusters  cells found
+=========  ==========================================================  ========  ===========
+control    the s3 to s6 pipeline flags (``s3_valid`` to ``s6_shift``)   2         24
+           and the ten clock gates
+round      the round and saturate logic of ``g_round`` (``u_re``,       2         469
+           ``u_im``)
+result     the result registers ``res_data`` and ``res_sat``            2         68
+=========  ==========================================================  ========  ===========
+
+``det_round_sat`` has no registers, so its cells keep only the names that
+synthesis gives them. The round region is therefore found as the logic that
+feeds the D pins of the result registers, back to the accumulators and
+``s6_shift``.
+
+Every cluster has the same mix of LVT cells:
+
+=====  =====================  ===========
+kind   cell                   per cluster
+=====  =====================  ===========
+sdfh   SDFHx1_ASAP7_75t_L     1
+nor2   NOR2x1_ASAP7_75t_L     3
+or2    OR2x2_ASAP7_75t_L      2
+xnor2  XNOR2x1_ASAP7_75t_L    1
+nand2  NAND2x1_ASAP7_75t_L    1
+and2   AND2x2_ASAP7_75t_L     1
+xor2   XOR2x1_ASAP7_75t_L     1
+and3   AND3x1_ASAP7_75t_L     1
+or3    OR3x1_ASAP7_75t_L      1
+and4   AND4x1_ASAP7_75t_L     1
+or4    OR4x1_ASAP7_75t_L      1
+inv    INVx1_ASAP7_75t_L      2
+buf    BUFx2_ASAP7_75t_L      2
+tie    TIELOx1_ASAP7_75t_L    1
+=====  =====================  ===========
+
+The spare flop is SDFHx1, the scan flop that every flop of the tile becomes
+after the floorplan.
+
+Sizing
+~~~~~~
+
+We sized the clusters from the ECO of release 1.1, which added ERR_COUNT to
+the routed node with 16 scan flops and 96 gates: 35 NOR2, 22 OR2, 16 XNOR2,
+10 OR4, 6 OR3, 3 AND4, an AND3, a NOR3 and two inverters. That is about 12 gates
+for every two flops, and a decode of about six gates on top. We therefore
+plan for a change of 2 flops and 20 gates in any one region, with buffers
+for hold and drive, and give each region two clusters:
+
+* 2 flops, 26 gates of two to four inputs, 4 inverters and 4 BUFx2 in each
+  region, with NOR2 and OR2 the most numerous, as in the ECO,
+* 114 spare cells in the tile, 1.1% of its 10,405 other standard cells
+  after routing (taps and fill not counted),
+* every spare within 20 um of its region's own cells.
+
+Spares are a planned figure, and every cell count in these notes and in the
+run records is given without them.
+
+Insertion
+~~~~~~~~~
+
+The spares are inserted by ``flow/spares.tcl`` after global placement and
+ahead of the clock tree and repair. The script reads the plan in
+``flow/det_tile/spares.txt``, which the spare check reads as well. Each
+region's own cells are split into two equal groups along the region's longer
+side. A cluster is laid in rows of about 2.7 um from the cell nearest the
+centroid of its group, and detailed placement legalizes it.
+
+* Names start with ``spare_``, then region, cluster and kind, for example
+  ``spare_control_0_nor2_1`` and ``spare_control_0_tie``.
+* Every input of a cluster is on its tie, and every output is left open.
+* The gates, the tie and the tie net are dont_touch, so that no repair
+  buffers, resizes or removes them.
+* The spare flops have D, SI, SE and CLK on the tie and no dont_touch,
+  because the tree builder stops on a dont_touch flop (ODB-0370). They join
+  no scan chain and no clock tree. The chains are stitched before the
+  spares exist, and the stitch skips the ``spare_`` prefix as well.
+
+After routing, the spare check (``make spare-check``) counts the spares by
+region and kind against the plan, and checks that each input is still on
+its tie, that no output has a load, that no other cell (a buffer, say)
+sits on a tie net and that each spare lies within the plan's distance of
+its region's own cells, as a Manhattan distance between cell centres. It
+writes its counts to ``build/checks/spares/det_tile.rst``. ``make
+spare-check-fault`` cuts the A input of ``spare_control_0_nor2_0`` in a copy
+of the DEF and passes only if the check then fails on that input.
+
+Timing with spares
+~~~~~~~~~~~~~~~~~~
+
+The spares take sites beside the control logic, so we read the worst paths
+after placement against a build of the same commit without the spare stage,
+and sign-off's slack against release 1.0.1. Both builds ran from an empty
+build folder on 4 threads.
+
+======================================  ==================  ==================
+figure                                  without spares      with spares
+======================================  ==================  ==================
+setup WNS after placement (SS, ideal)   +29.6 ps            +28.9 ps
+hold WNS after placement (FF, ideal)    +1.9 ps             +2.0 ps
+setup at sign-off (SS, func)            +38.7 ps (1.0.1)    +33.5 ps
+hold at sign-off (FF)                   +9.8 ps (1.0.1)     +9.5 ps
+======================================  ==================  ==================
+
+The worst setup path after placement is the same in both builds
+(``g_lane[0].u_lane.ir_low[0]`` to ``sum_im[32]``). The sign-off figures of
+the spare build come from its structure, placement and slack checks alone
+(all passed). The other checks of sign-off were not run on it.

@@ -416,3 +416,139 @@ row store. Routed wire is 781 mm, of which 147 mm is on M7.
 
 Not yet checked: sign-off timing and electrical checks, the supply drop
 against the real bump positions, and the equivalence of the routed netlist.
+
+Spare cells
+-----------
+
+From release 2.0 the top carries spare cells of its own beside the tiles'
+(floorplan notes of the tile, Spare cells), so that a change after tape-out
+can be made in metal alone. They stand in clusters of the tile's mix (one
+SDFHx1, 13 gates of two to four inputs, two inverters, two BUFx2 and a
+TIELO) beside nine regions of the top's control logic:
+
+==========  ==================================================================  ========  ===========
+region      own cells                                                           clusters  cells found
+==========  ==================================================================  ========  ===========
+regs        the register block and its bridge (``u_regs``, ``u_bridge``)         2         257
+ingress     ``u_ingress``                                                       2         695
+egress      ``u_egress``                                                        2         337
+sequencer   the sequencer, the seed unit and the 2I - P copies of the pass      2         590
+            flag (``u_sequencer``, ``u_seed``, ``u_collector.twos_copy``)
+collector   the collector's stations, row and saturation count                  2         661
+station0    broadcast station 0 (``u_broadcast.g_station[0]``)                  2         333
+station1    broadcast station 1                                                 2         333
+station2    broadcast station 2                                                 2         333
+station3    broadcast station 3                                                 2         333
+==========  ==================================================================  ========  ===========
+
+2I - P is computed inside the collector, whose gates have only the names
+that synthesis gives them, so its region is found by the 32 registers of
+the pass flag that select it. The stations run along the spine, and each
+of their two clusters takes one half of the station's length.
+
+The sizing follows the tile's. Each region can take a change of 2 flops and
+20 gates with buffers for hold and drive, as the ECO of release 1.1 needed
+for ERR_COUNT. The nine regions hold 342 spare cells, 1.0% of the top's
+33,583 other standard cells after routing (taps and fill not counted).
+The 16 tiles add 1,824 of their own. The cell counts of the top are always
+given without spares.
+
+The spares are inserted after global placement by the tile's script, here
+after the reset bypass gates are marked dont_touch, with the plan in
+``flow/det_node/spares.txt``. Names, ties and dont_touch follow the tile. The
+spare flops join no chain, because the chains are stitched before the spares
+exist and the stitch skips the ``spare_`` prefix. They join no clock tree,
+because their clock pins are on the tie. No later script that walks flops
+reaches them: the restitch after the tree follows the chain nets and the
+SRAM clock join follows the clock nets.
+
+The spare check reads the routed DEF and the same plan. On the release 2.0
+build every spare input was on its cluster's tie, no output had a load, no
+other cell sat on a tie net, and the spares lay at most 5.9 um from their
+region's own cells (collector) against the plan's 20 um.
+
+Revision ties
+-------------
+
+The revision field of ID is set by eight pairs of tie cells in
+``u_regs.u_revision``, a TIEHI and a TIELO for each bit. For 0x02 the net of
+bit 1 is on ``u_tie_high_1`` and every other bit's net on its
+``u_tie_low_i``. The other tie of each pair is unloaded. A metal change of
+the revision moves each changed bit's net to the other tie of its pair.
+
+The floorplan's tie repair replaces every loaded tie by new ones beside its
+loads. The footprint script therefore sets dont_touch on all 16 ties and
+their nets before that step, and the placement stage stops if any tie is
+missing or any bit has other than one loaded tie.
+
+The ties are fixed (FIXED, on legal sites) in one row, bit 0 at the west end
+and each bit's high tie west of its low one, at the free run of sites
+nearest the centroid of the ID read gates that they feed. This happens
+after global placement, ahead of the spares. Two earlier tries fixed them
+sooner and were dropped, because the register block settled about 20 um
+north of them in the main placement:
+
+===================================================  ==================================
+place of the ties                                    ID read gates from their tie (um)
+===================================================  ==================================
+row 2 um above the register port pins (floorplan)    3.4 to 22.3
+middle of the register block's estimated area        4.3 to 28.2
+centroid of the read gates after first placement     12.1 to 34.9
+centroid of the read gates after global placement    1.3 to 6.9
+===================================================  ==================================
+
+The places of the release 2.0 build, in one row at y 29.430 um (FS):
+
+===================  ============  ==========================
+tie                  x (um)        load for 0x02
+===================  ============  ==========================
+``u_tie_high_0``     102.870       none
+``u_tie_low_0``      103.032       bit 0
+``u_tie_high_1``     103.194       bit 1
+``u_tie_low_1``      103.356       none
+``u_tie_high_2``     103.518       none
+``u_tie_low_2``      103.680       bit 2
+``u_tie_high_3``     103.842       none
+``u_tie_low_3``      104.004       bit 3
+``u_tie_high_4``     104.166       none
+``u_tie_low_4``      104.328       bit 4
+``u_tie_high_5``     104.490       none
+``u_tie_low_5``      104.652       bit 5
+``u_tie_high_6``     104.814       none
+``u_tie_low_6``      104.976       bit 6
+``u_tie_high_7``     105.138       none
+``u_tie_low_7``      105.300       bit 7
+===================  ============  ==========================
+
+The places depend on the placement, so the stage writes them to the results
+folder (``revision_ties.txt``), and the spare check compares the routed DEF
+with that table. It also checks that each bit's net is on the tie that 0x02
+gives, that the other tie is unloaded, and that every read gate lies within
+the plan's 20 um of its tie. The read gates of the release 2.0 build lie 1.3
+to 6.9 um from their ties.
+
+Timing with spares
+------------------
+
+We read the worst paths after placement against a build of the same commit
+without the spare stage (whose revision ties were still replaced by the tie
+repair), and sign-off's slack against release 1.0.1. Placement timing is
+with ideal clocks, as in the results through global placement above.
+
+======================================  ===================================  ===================================
+figure                                  without spares                       with spares
+======================================  ===================================  ===================================
+setup WNS after placement (SS)          -195.0 ps, ``scan_en`` to            -186.6 ps, ``in_data[61]`` to
+                                        ``u_tile_15``                        ``u_ingress.ready_q``
+setup TNS after placement (SS)          -2,889 ps                            -7,396 ps
+hold WNS after placement (FF)           -7.4 ps, ingress to the              -7.5 ps, ingress to the
+                                        matched-filter SRAM                  matched-filter SRAM
+setup at sign-off (SS, func)            +34.0 ps (1.0.1)                     +44.0 ps
+setup at sign-off (SS, shift)           +450.5 ps (1.0.1)                    +482.0 ps
+hold at sign-off (FF)                   +9.2 ps (1.0.1)                      +10.3 ps
+======================================  ===================================  ===================================
+
+The worst placement paths of the spare build are ingress port paths, and
+the repair after the tree closes them. The sign-off figures come from the structure, placement
+and slack checks alone, all of which passed with the tile's partial run as
+its report. The other checks of sign-off were not run on this build.
