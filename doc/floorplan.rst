@@ -275,8 +275,8 @@ buf    BUFx2_ASAP7_75t_L      2
 tie    TIELOx1_ASAP7_75t_L    1
 =====  =====================  ===========
 
-The spare flop is SDFHx1, the scan flop that every flop of the tile becomes
-after the floorplan.
+The spare flop is the LVT SDFHx1, the scan flop that 1,564 of the tile's
+1,596 flops become after the floorplan.
 
 Sizing
 ~~~~~~

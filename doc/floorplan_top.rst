@@ -524,8 +524,8 @@ The places depend on the placement, so the stage writes them to the results
 folder (``revision_ties.txt``), and the spare check compares the routed DEF
 with that table. It also checks that each bit's net is on the tie that 0x02
 gives, that the other tie is unloaded, and that every read gate lies within
-the plan's 20 um of its tie. The read gates of the release 2.0 build lie 1.3
-to 6.9 um from their ties.
+the plan's 20 um of its tie. The read gates of the release 2.0 build lie 1.2
+to 6.8 um from their ties after placement and 1.3 to 6.9 um after routing.
 
 Timing with spares
 ------------------
