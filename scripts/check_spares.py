@@ -213,7 +213,7 @@ def distance(a, b):
 
 
 # CHECKS
-def check(design, plan, places_path, level):
+def check(design, plan, places_path):
     misses = []
     counts = defaultdict(int)
     largest = defaultdict(float)
@@ -390,7 +390,7 @@ def main():
         plan = read_plan(args.plan)
         macros = read_lefs(args.lef)
         design = Design(*read_def(args.def_path), macros)
-        misses, counts, largest, revision_rows = check(design, plan, args.revision_places, args.level)
+        misses, counts, largest, revision_rows = check(design, plan, args.revision_places)
     except CheckError as error:
         print(f"check_spares {args.level}: FAIL {error}")
         return 1
