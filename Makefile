@@ -29,6 +29,8 @@ help:
 	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
 	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
+	@echo "make spare-check  spare cells and revision ties of both final DEFs against the plans"
+	@echo "make spare-check-fault  the spare check seen to fail on a DEF with one spare input cut"
 
 # REFERENCE MODEL
 model:
@@ -69,20 +71,20 @@ test: model function bench12 mutants tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed and
-# routed DEFs.
+# routed DEFs, with the spare cells (orange) and revision ties (purple) marked.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 pictures:
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_placed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_tile_placed.png 400 \
 	  build/det_tile/results/asap7/det_tile/base/3_place.def $(PICTURE_LEFS)
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_tile_routed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_tile_routed.png 400 \
 	  build/det_tile/final.def $(PICTURE_LEFS)
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_placed.png 300 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_node_placed.png 300 \
 	  build/det_node/results/asap7/det_node/base/3_place.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
-	$(PICTURE_PYTHON) scripts/layout_picture.py doc/images/det_node_routed.png 400 \
+	$(PICTURE_PYTHON) scripts/layout_picture.py --marks doc/images/det_node_routed.png 400 \
 	  build/det_node/final.def $(PICTURE_LEFS) build/det_tile/det_tile.lef
 
 # CELL COUNTS
@@ -122,7 +124,7 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
-  handoff-sdc-check node-liberty-check
+  handoff-sdc-check node-liberty-check spare-check spare-check-fault
 
 # The project's checks build no layout and run side by side, CHECK_JOBS at
 # a time. The sign-off runs go one after the other.
