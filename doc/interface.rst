@@ -267,7 +267,7 @@ both together
   clear everything. A port is usable from the first edge after its own
   synchronizer and the crossing synchronizer have released.
 
-Minimum reset lengths, with both clocks running:
+Minimum reset lengths, with both clocks running and ``test_mode`` at 0:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,9 @@ Minimum reset lengths, with both clocks running:
        edge in each domain
 
 The minimum keeps ``in_ready``, ``out_valid`` and ``reg_ack`` low until the
-logic behind them has been cleared.
+logic behind them has been cleared. With ``test_mode`` at 1 the
+synchronizers are bypassed and a pulse of one edge of each clock is enough
+(specification, Clocking and reset).
 
 First access after a reset: the ingress takes a header in the first cycle
 in which ``in_ready`` is 1, and a register request raised in the first

@@ -373,8 +373,63 @@ request synchronizer               core_clk  register request level from cfg_clk
 acknowledge synchronizer           cfg_clk   register acknowledge level from core_clk
 =================================  ========  ===========================================
 
+Resets with test_mode at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 With ``test_mode`` at 1 every reset synchronizer passes its reset input
-straight through, so that scan controls the resets.
+straight through, so that scan controls the resets. Every register then
+takes the reset input itself as its synchronous reset. It is reset at each
+edge of its clock at which the input is low, and runs from the first edge
+after the input rises. The request and acknowledge synchronizers of the
+register crossing are cleared by the input at once. The tiles take the core
+reset through the two station registers, so they are reset at as many
+core_clk edges as the rest of the compute domain, two edges later, and
+leave reset at the third core_clk edge after ``core_rst_n`` rises. A pulse
+that spans a single core_clk edge gives the tiles a reset of a single edge.
+
+Each reset clears what it clears with ``test_mode`` at 0, and the same
+ports fall with it in the same instant through gates only (interface
+specification, Resets): ``in_ready`` and ``out_valid`` with ``core_rst_n``,
+and ``reg_ack`` with either input. The length of a pulse is counted in the
+rising edges of each clock that it spans:
+
+=================  ==========================  ==================================================
+input              low across at least         cleared
+=================  ==========================  ==================================================
+``core_rst_n``     1 core_clk and 1 cfg_clk    the compute domain and the crossing's core half at
+                   edge                        each core_clk edge, the crossing's cfg half at
+                                               each cfg_clk edge, the tiles two core_clk edges
+                                               later
+``cfg_rst_n``      1 cfg_clk and 1 core_clk    the register port and the crossing's cfg half at
+                   edge                        each cfg_clk edge, the crossing's core half at
+                                               each core_clk edge
+both together      each its own minimum        everything
+=================  ==========================  ==================================================
+
+One edge is enough for every register of a domain. In the tiles it is
+enough because the stations clear the tiles' stream valid at the core's
+reset edge, two edges before the tiles' own. The edge of the other clock is
+needed by the register crossing, whose halves are reset on their own
+clocks. A core reset that spans no cfg_clk edge leaves the cfg half holding
+its request or its acknowledge, so that ``reg_ack`` can return at the
+release without an access. A cfg reset that spans no core_clk edge leaves
+the core half's acknowledge or access pulse standing.
+
+After the release ``in_ready`` and ``out_valid`` are 0 at the first two
+core_clk edges, while the tiles are still in reset, and ``reg_ack`` is 0 at
+the first cfg_clk edge. A core reset ends the run, so ``in_ready`` stays 0
+until START has been written. A register request and an ingress header
+raised in the instant of the release are taken as after any other reset.
+
+The reset inputs act as synchronous inputs here, so each must rise and fall
+away from the edges of the clocks that it clears. The functional mode does
+not time these paths.
+
+``test_mode`` is a static input, 0 in functional operation. It may change
+only while both reset inputs are high and every synchronizer has seen three
+edges of its clock since its input last rose. Every synchronizer's output
+is then 1 at either value, so the change resets nothing. With ``scan_en``
+at 0 the node runs normally with ``test_mode`` at 1, apart from the resets.
 
 Test
 ----
