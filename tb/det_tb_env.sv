@@ -51,6 +51,11 @@ module det_tb_env #(
   localparam int CFG_RESET_CYCLES = 4;
   localparam int RELEASE_EDGES = 3;
 
+  // With test_mode at 1 a pulse must span one edge of each clock. The tiles
+  // stay in reset for two core_clk edges after the release, the crossing for none.
+  localparam int TEST_CORE_RELEASE_EDGES = 2;
+  localparam int TEST_PORT_RELEASE_EDGES = 1;
+
   localparam bit [3:0] CTRL = 4'h0;
   localparam bit [3:0] RB_COUNT = 4'h1;
   localparam bit [3:0] RB_DONE = 4'h2;
@@ -82,7 +87,8 @@ module det_tb_env #(
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : test_name == "framing" ? 200000.0 : 60000.0;
+    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : test_name == "framing" ? 200000.0 :
+                  test_name == "core_reset" ? 100000.0 : 60000.0;
     start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
@@ -129,9 +135,16 @@ module det_tb_env #(
   longint released_ps;                   // last release of either reset
   int     core_release_edges;            // core_clk edges since core_rst_n rose
   int     port_release_edges;            // cfg_clk edges since both resets are high
+  int     core_release_limit;            // edges after a release that must keep the ports at 0
+  longint core_release_index;            // core_clk edges before the last core release
+  int     port_release_limit;
+  longint core_fall_edges [2];           // core_clk and cfg_clk edges at the assertion
+  longint cfg_fall_edges [2];
   int     pulses_at_minimum;
   int     pulses_longer;
-  int     ports_checked [3][3];          // by reset kind and port, assertions that met the port at 1
+  int     test_pulses_at_minimum;        // with test_mode at 1
+  int     test_pulses_longer;
+  int     ports_checked [2][3][3];       // by test_mode, reset kind and port, assertions that met the port at 1
 
   // run as the bench sees it
   bit     run_busy;                      // START acted and frames are still to be sent
@@ -545,11 +558,11 @@ module det_tb_env #(
       core_release_edges = 0;
       return;
     end
-    if (core_release_edges < RELEASE_EDGES) begin
+    if (core_release_edges < core_release_limit) begin
       core_release_edges++;
       if (in_ready !== 1'b0 || out_valid !== 1'b0)
-        fail($sformatf("in_ready %b out_valid %b at core_clk edge %0d after core_rst_n rose, with the core still in reset",
-                       in_ready, out_valid, core_release_edges));
+        fail($sformatf("in_ready %b out_valid %b at core_clk edge %0d after core_rst_n rose, with the %s still in reset",
+                       in_ready, out_valid, core_release_edges, core_release_limit == RELEASE_EDGES ? "core" : "tiles"));
     end
     if ($isunknown({in_ready, out_valid, out_first, out_last})) begin
       fail($sformatf("in_ready %b out_valid %b out_first %b out_last %b are unknown after reset", in_ready, out_valid,
@@ -753,7 +766,7 @@ module det_tb_env #(
       port_release_edges = 0;
       return;
     end
-    if (port_release_edges < RELEASE_EDGES) begin
+    if (port_release_edges < port_release_limit) begin
       port_release_edges++;
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack %b at cfg_clk edge %0d after the resets were released, with the crossing still in reset",
@@ -962,16 +975,17 @@ module det_tb_env #(
       else if (!gated[port] && now_levels[port] != levels[port])
         fail($sformatf("%s changed with %s alone", names[port], reset_name));
       else if (levels[port])
-        ports_checked[kind][port]++;
+        ports_checked[test_mode === 1'b1][kind][port]++;
     end
   endtask
 
-  function automatic void require_ports(int kind, bit [2:0] ports);
+  function automatic void require_ports(int kind, bit [2:0] ports, bit in_test_mode = 1'b0);
     string names [3] = '{"in_ready", "out_valid", "reg_ack"};
     string kinds [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
     for (int port = 0; port < 3; port++)
-      if (ports[port] && ports_checked[kind][port] == 0)
-        fail($sformatf("bench: no assertion of %s met %s at 1", kinds[kind], names[port]));
+      if (ports[port] && ports_checked[in_test_mode][kind][port] == 0)
+        fail($sformatf("bench: no assertion of %s%s met %s at 1", kinds[kind], in_test_mode ? " with test_mode at 1" : "",
+                       names[port]));
   endfunction
 
   // ASSERTION
@@ -982,6 +996,7 @@ module det_tb_env #(
     levels = port_levels();
     core_rst_n = 1'b0;
     core_fall_ps = now_ps();
+    core_fall_edges = '{core_edges, cfg_edges};
     core_reset_asserted();
     check_ports(0, levels, 3'b111, "core_rst_n");
   endtask
@@ -992,6 +1007,7 @@ module det_tb_env #(
     levels = port_levels();
     cfg_rst_n = 1'b0;
     cfg_fall_ps = now_ps();
+    cfg_fall_edges = '{core_edges, cfg_edges};
     cfg_reset_asserted(1'b0);
     check_ports(1, levels, 3'b100, "cfg_rst_n");
   endtask
@@ -1004,6 +1020,8 @@ module det_tb_env #(
     cfg_rst_n = 1'b0;
     core_fall_ps = now_ps();
     cfg_fall_ps = core_fall_ps;
+    core_fall_edges = '{core_edges, cfg_edges};
+    cfg_fall_edges = core_fall_edges;
     cfg_reset_asserted(1'b1);
     core_reset_asserted();
     check_ports(2, levels, 3'b111, "both resets");
@@ -1032,11 +1050,31 @@ module det_tb_env #(
       pulses_longer++;
   endfunction
 
+  // With test_mode at 1 a pulse is counted in edges, and one core_clk edge
+  // with one cfg_clk edge is the minimum of either reset.
+  function automatic void count_test_pulse(string name, longint fall_edges [2]);
+    longint core_span = core_edges - fall_edges[0];
+    longint cfg_span = cfg_edges - fall_edges[1];
+    if (core_span < 1 || cfg_span < 1)
+      fail($sformatf("bench: %s low across %0d core_clk and %0d cfg_clk edges with test_mode at 1, below one of each",
+                     name, core_span, cfg_span));
+    else if (core_span == 1 && cfg_span == 1)
+      test_pulses_at_minimum++;
+    else
+      test_pulses_longer++;
+  endfunction
+
   task automatic release_core_reset();
     away_from_edges();
     core_rst_n = 1'b1;
     released_ps = now_ps();
-    count_pulse("core_rst_n", now_ps() - core_fall_ps, core_reset_minimum_ps());
+    core_release_index = core_edges;
+    core_release_limit = test_mode === 1'b1 ? TEST_CORE_RELEASE_EDGES : RELEASE_EDGES;
+    port_release_limit = test_mode === 1'b1 ? TEST_PORT_RELEASE_EDGES : RELEASE_EDGES;
+    if (test_mode === 1'b1)
+      count_test_pulse("core_rst_n", core_fall_edges);
+    else
+      count_pulse("core_rst_n", now_ps() - core_fall_ps, core_reset_minimum_ps());
     det_tb_sram_check_pkg::epoch_start_ps.push_back(now_ps());
     det_tb_sram_check_pkg::epoch_end_ps.push_back(NEVER);
     if (access_state == ACCESS_WAIT_ACK && access_core_reset)
@@ -1047,7 +1085,11 @@ module det_tb_env #(
     away_from_edges();
     cfg_rst_n = 1'b1;
     released_ps = now_ps();
-    count_pulse("cfg_rst_n", now_ps() - cfg_fall_ps, cfg_reset_minimum_ps());
+    port_release_limit = test_mode === 1'b1 ? TEST_PORT_RELEASE_EDGES : RELEASE_EDGES;
+    if (test_mode === 1'b1)
+      count_test_pulse("cfg_rst_n", cfg_fall_edges);
+    else
+      count_pulse("cfg_rst_n", now_ps() - cfg_fall_ps, cfg_reset_minimum_ps());
   endtask
 
   task automatic wait_until_ps(longint t);
@@ -1056,13 +1098,26 @@ module det_tb_env #(
   endtask
 
   // Held for the minimum, one picosecond for rounding, and extra_ps more.
+  // With test_mode at 1 the minimum is an edge of each clock, and the
+  // release comes 100 ps after the later of the two.
+  task automatic hold_test_reset(longint fall_edges [2], longint extra_ps);
+    wait (core_edges > fall_edges[0] && cfg_edges > fall_edges[1]);
+    #((100 + extra_ps) / 1000.0);
+  endtask
+
   task automatic hold_core_reset(longint extra_ps = 0);
-    wait_until_ps(core_fall_ps + core_reset_minimum_ps() + 1 + extra_ps);
+    if (test_mode === 1'b1)
+      hold_test_reset(core_fall_edges, extra_ps);
+    else
+      wait_until_ps(core_fall_ps + core_reset_minimum_ps() + 1 + extra_ps);
     release_core_reset();
   endtask
 
   task automatic hold_cfg_reset(longint extra_ps = 0);
-    wait_until_ps(cfg_fall_ps + cfg_reset_minimum_ps() + 1 + extra_ps);
+    if (test_mode === 1'b1)
+      hold_test_reset(cfg_fall_edges, extra_ps);
+    else
+      wait_until_ps(cfg_fall_ps + cfg_reset_minimum_ps() + 1 + extra_ps);
     release_cfg_reset();
   endtask
 
@@ -1153,6 +1208,99 @@ module det_tb_env #(
              pulses_at_minimum, pulses_longer, slowest_first);
     if (pulses_at_minimum == 0 || pulses_longer == 0)
       fail("bench: the resets were not driven both at their minimum and longer");
+  endfunction
+
+  // TEST MODE
+
+  // The bench changes test_mode only with both resets high and every
+  // synchronizer refilled, three edges of each clock after the last release,
+  // and the change must leave every port as it was. scan_en stays 0.
+  task automatic set_test_mode(bit value);
+    bit [2:0] levels;
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1)
+      fail("bench: test_mode changed while a reset is asserted");
+    wait_until_ps(released_ps + RELEASE_EDGES * cfg_period_ps + 1);
+    away_from_edges();
+    levels = port_levels();
+    test_mode = value;
+    #(0.001);
+    if (port_levels() != levels)
+      fail($sformatf("in_ready, out_valid and reg_ack went from %b to %b as test_mode changed to %b", levels,
+                     port_levels(), value));
+    $display("%0d ps: test_mode %b, scan_en %b, with frames %0d accepted and %0d sent in the run", now_ps(), test_mode,
+             scan_en, run_accepted, run_sent);
+  endtask
+
+  // A pulse with test_mode at 1 across one coming cfg_clk edge and core_count
+  // core_clk edges, from the one nearest to it. A phase of 0 to 7 picks the
+  // first core_clk edge in reset by its place among the eight edges of a
+  // window, counted from the last core release.
+  task automatic test_pulse(int kind, int core_count = 1, int phase = -1);
+    longint cfg_edge = cfg_first_edge_ps + ((now_ps() + 2000 - cfg_first_edge_ps) / cfg_period_ps + 1) * cfg_period_ps;
+    longint core_index;
+    longint core_edge;
+    longint last_core;
+    if (test_mode !== 1'b1)
+      fail("bench: a test_mode reset pulse with test_mode at 0");
+    forever begin
+      longint below = (cfg_edge - first_edge_ps) / period_ps;
+      bit found = 1'b0;
+      if (phase < 0) begin
+        core_index = (cfg_edge - first_edge_ps + period_ps / 2) / period_ps;
+        break;
+      end
+      // either core_clk edge beside the cfg_clk edge, if the pulse still
+      // spans no other
+      for (longint index = below; index <= below + 1; index++) begin
+        longint first = first_edge_ps + index * period_ps;
+        longint apart = first > cfg_edge ? first - cfg_edge : cfg_edge - first - (core_count - 1) * period_ps;
+        if ((index + 1 - core_release_index) % 8 == phase && apart < 800) begin
+          core_index = index;
+          found = 1'b1;
+        end
+      end
+      if (found)
+        break;
+      cfg_edge += cfg_period_ps;
+    end
+    core_edge = first_edge_ps + core_index * period_ps;
+    last_core = core_edge + (core_count - 1) * period_ps;
+    wait_until_ps((core_edge < cfg_edge ? core_edge : cfg_edge) - 100);
+    case (kind)
+      0: assert_core_reset();
+      1: assert_cfg_reset();
+      default: assert_both_resets();
+    endcase
+    wait_until_ps((last_core > cfg_edge ? last_core : cfg_edge) + 100);
+    if (kind != 1)
+      release_core_reset();
+    if (kind != 0)
+      release_cfg_reset();
+  endtask
+
+  // Frames in flight on both links and a read of STATUS waiting for its
+  // reg_ack when the pulse lands. A core reset holds the read and performs it
+  // again, and a cfg reset abandons it.
+  task automatic test_reset_in_traffic(int kind, int core_count);
+    bit [31:0] data;
+    bit completed;
+    wait_links_busy(6000);
+    fork
+      reg_access(1'b0, STATUS, 0, data, completed);
+      begin
+        wait (access_state == ACCESS_WAIT_ACK);
+        test_pulse(kind, core_count);
+      end
+    join
+    if (kind == 0 && !completed)
+      fail("a read held over a core reset with test_mode at 1 was not performed");
+  endtask
+
+  function automatic void test_pulse_summary();
+    $display("test_mode resets: %0d across one edge of each clock, %0d longer", test_pulses_at_minimum,
+             test_pulses_longer);
+    if (test_pulses_at_minimum == 0 || test_pulses_longer == 0)
+      fail("bench: the resets with test_mode at 1 were not driven both at their minimum and longer");
   endfunction
 
   // STIMULUS
@@ -1777,8 +1925,64 @@ module det_tb_env #(
     wait_run_end(4600);
     check_registers();
 
+    // TEST MODE
+    // test_mode rises in mid-traffic with scan_en at 0. Each pulse spans one
+    // edge of each clock or more, and every run after it must be bit-exact.
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    set_test_mode(1'b1);
+    test_reset_in_traffic(0, 1);
+    after_core_reset(2);
+
+    start_run(8);
+    send_random(8);
+    test_reset_in_traffic(0, 3);
+    after_core_reset(1);
+
+    // a header and a register request in the instant of the release
+    start_run(6);
+    send_random(6);
+    wait_links_busy(6000);
+    test_pulse(0);
+    after_core_reset(2, 1'b1);
+
+    // the one core_clk edge in reset at each edge of a window during compute
+    for (int phase = 0; phase < 8; phase++) begin
+      start_run(2);
+      send_random(2);
+      wait (run_accepted == 2);
+      wait_core(30);
+      test_pulse(0, 1, phase);
+      after_core_reset(1, phase % 2 == 0);
+    end
+
+    write_reg(RB_COUNT, 2);
+    reset_on_ack(0, 1'b1, CTRL, START);
+    read_check(STATUS);
+    read_check(RB_DONE);
+    after_core_reset(1);
+
+    // across three cfg_clk edges
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    assert_core_reset();
+    hold_core_reset(25000);
+    after_core_reset(1, 1'b1);
+
+    // test_mode falls again in mid-traffic
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    set_test_mode(1'b0);
+    wait_run_end(8000);
+    check_registers();
+
     require_ports(0, 3'b111);
+    require_ports(0, 3'b111, 1'b1);
     pulse_summary();
+    test_pulse_summary();
   endtask
 
   task automatic test_cfg_reset();
@@ -1839,8 +2043,40 @@ module det_tb_env #(
     wait_run_end(6000);
     check_registers();
 
+    // TEST MODE
+    // cfg_rst_n with test_mode at 1 and scan_en at 0, in a run that must go
+    // on through every pulse and stay bit-exact
+    start_run(10);
+    send_random(10);
+    wait_links_busy(6000);
+    set_test_mode(1'b1);
+    test_reset_in_traffic(1, 1);
+    first_access(1'b0, RB_DONE);
+    test_reset_in_traffic(1, 5);
+    read_check(STATUS);
+    reset_on_ack(1, 1'b0, STATUS, 0);
+    read_check(RB_COUNT);
+
+    // across three cfg_clk edges
+    wait_links_busy(6000);
+    assert_cfg_reset();
+    hold_cfg_reset(25000);
+    first_access(1'b0, STATUS);
+    wait_run_end(20000);
+    check_registers();
+
+    // test_mode falls again in mid-traffic
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    set_test_mode(1'b0);
+    wait_run_end(8000);
+    check_registers();
+
     require_ports(1, 3'b111);
+    require_ports(1, 3'b111, 1'b1);
     pulse_summary();
+    test_pulse_summary();
   endtask
 
   task automatic test_both_reset();
@@ -1891,8 +2127,61 @@ module det_tb_env #(
     join
     after_core_reset(1, 1'b1);
 
+    // TEST MODE
+    // both resets with test_mode at 1 and scan_en at 0, in mid-traffic
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    set_test_mode(1'b1);
+    test_reset_in_traffic(2, 1);
+    after_core_reset(2, 1'b1);
+
+    start_run(8);
+    send_random(8);
+    test_reset_in_traffic(2, 7);
+    after_core_reset(1, 1'b1);
+
+    write_reg(RB_COUNT, 6);
+    reset_on_ack(2, 1'b1, RB_COUNT, 9);
+    first_access(1'b0, RB_COUNT);
+
+    // cfg_rst_n first, core_rst_n a little later, released in the other order
+    start_run(3);
+    send_random(3);
+    wait (run_accepted == 1);
+    wait_cfg_phase(1500);
+    assert_cfg_reset();
+    #(3.3);
+    assert_core_reset();
+    fork
+      hold_core_reset();
+      begin
+        wait (core_rst_n === 1'b1);
+        #(2.3);
+        release_cfg_reset();
+      end
+    join
+    after_core_reset(1, 1'b1);
+
+    // across three cfg_clk edges
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    reset_of_kind(2, 25000);
+    after_core_reset(1, 1'b1);
+
+    // test_mode falls again in mid-traffic
+    start_run(8);
+    send_random(8);
+    wait_links_busy(6000);
+    set_test_mode(1'b0);
+    wait_run_end(8000);
+    check_registers();
+
     require_ports(2, 3'b111);
+    require_ports(2, 3'b111, 1'b1);
     pulse_summary();
+    test_pulse_summary();
   endtask
 
   // A reset lands in every core_clk cycle of one register access, from before
@@ -1903,8 +2192,11 @@ module det_tb_env #(
     string kinds [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
     string stages [5] = '{"before the request", "while reg_req waits", "while reg_req and reg_ack are 1",
                           "while reg_ack waits for reg_req to fall", "after the access"};
+    for (int mode = 0; mode < 2; mode++)
     for (int kind = 0; kind < 3; kind++) begin
       int stages_hit [5] = '{0, 0, 0, 0, 0};
+      if (mode == 1 && kind == 0)
+        set_test_mode(1'b1);
       for (int pass = 0; pass < 2; pass++) begin
         bit write = pass == 0;
         int after_end = 0;
@@ -1917,7 +2209,8 @@ module det_tb_env #(
           longint reset_ps;
           int stage;
           if (step > 160) begin
-            fail($sformatf("bench: the %s sweep did not reach the end of the access", kinds[kind]));
+            fail($sformatf("bench: the %s sweep with test_mode at %0d did not reach the end of the access", kinds[kind],
+                           mode));
             break;
           end
           @(cfg_drive_slot);
@@ -1956,14 +2249,16 @@ module det_tb_env #(
       end
       foreach (stages_hit[stage])
         if (stages_hit[stage] == 0)
-          fail($sformatf("bench: no %s landed %s", kinds[kind], stages[stage]));
+          fail($sformatf("bench: no %s with test_mode at %0d landed %s", kinds[kind], mode, stages[stage]));
       if (verbose)
         $display("%s sweep: %0d, %0d, %0d, %0d and %0d resets by stage", kinds[kind], stages_hit[0], stages_hit[1],
                  stages_hit[2], stages_hit[3], stages_hit[4]);
       run_frames(1);
-      require_ports(kind, 3'b100);
+      require_ports(kind, 3'b100, mode == 1);
     end
+    set_test_mode(1'b0);
     pulse_summary();
+    test_pulse_summary();
   endtask
 
   // From a random start the reset inputs have no falling edge to act on, so
@@ -2158,10 +2453,17 @@ module det_tb_env #(
     released_ps = -1;
     core_release_edges = RELEASE_EDGES;
     port_release_edges = RELEASE_EDGES;
+    core_release_limit = RELEASE_EDGES;
+    port_release_limit = RELEASE_EDGES;
+    core_release_index = 0;
+    core_fall_edges = '{0, 0};
+    cfg_fall_edges = '{0, 0};
     pulses_at_minimum = 0;
     pulses_longer = 0;
-    foreach (ports_checked[kind, port])
-      ports_checked[kind][port] = 0;
+    test_pulses_at_minimum = 0;
+    test_pulses_longer = 0;
+    foreach (ports_checked[mode, kind, port])
+      ports_checked[mode][kind][port] = 0;
     next_tag = 8'h40;
     print_latency = 1'b0;
     reference_active = 1'b0;
