@@ -58,7 +58,10 @@
     "seconds": 40,
     "instance": "dut.u_tile_00",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=xfer_reset"
     ]
   },
   "spec": "doc/specification.rst",
