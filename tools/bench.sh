@@ -10,7 +10,7 @@ THREADS=2
 # always with BENCH_OWN_RUNS=1.
 declare -A DEFAULT_RUNS
 DEFAULT_RUNS[det_node_tb]="+test=workload|+test=traffic +seed=1|+test=traffic +seed=2 +cfg_offset_ps=7711|+test=framing|+test=arith|+test=regs|+test=core_reset|+test=cfg_reset|+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5|+test=xfer_reset|+test=cases|+test=lone"
-DEFAULT_RUNS[det_node_12_tb]="+test=workload|+test=arith|+test=traffic +seed=1|+test=lone"
+DEFAULT_RUNS[det_node_12_tb]="+test=workload|+test=arith|+test=traffic +seed=1|+test=lone|+test=core_reset"
 
 runs_of() {
   python3 - "$1" "${DEFAULT_RUNS[$1]}" <<'EOF'
