@@ -7,12 +7,13 @@ include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
 
-.PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
 	@echo "make model       reference model tests and cycle table"
 	@echo "make bench       every testbench run in the simulator"
+	@echo "make reset-faults  wrong copies that the test_mode reset checks must catch"
 	@echo "make four-state  four-state run: no control output unknown after reset"
 	@echo "make formal      proofs behind the surviving buffer mutant"
 	@echo "make function    sign-off lock, design, bench and coverage checks of the top"
@@ -51,6 +52,11 @@ formal:
 # mutation runs cannot follow, so it runs here rather than as an extra bench.
 bench12:
 	tools/bench.sh det_node_12_tb
+
+# Wrong copies of the RTL and the bench for the test_mode reset checks
+# (Testbench notes, Resets with test_mode at 1).
+reset-faults:
+	tools/reset_faults.sh
 
 # SIGN-OFF, FUNCTION
 function:
