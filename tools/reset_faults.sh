@@ -40,14 +40,9 @@ for i in "${!names[@]}"; do
     missed=$((missed + 1))
     continue
   fi
-  if ! (cd "$copy" && verilator --binary --timing -j "$THREADS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --top-module det_node_tb -f tb/det_node_tb.f -Mdir obj -o det_node_tb > build.log 2>&1); then
-    echo "FAIL $name: build failed, see $copy/build.log"
-    missed=$((missed + 1))
-    continue
-  fi
   # shellcheck disable=SC2086
-  (cd "$copy" && timeout 300 obj/det_node_tb ${runs[$i]} +period_ns=1 > run.log 2>&1)
+  (cd "$copy" && timeout 600 poppy sim -f tb/det_node_tb.f --top det_node_tb --timescale 1ns/1ps --threads "$THREADS" \
+     --build-threads "$THREADS" --seed 1 ${runs[$i]} +period_ns=1 > run.log 2>&1)
   if grep -q "BENCH FAIL" "$copy/run.log" && grep -q "${messages[$i]}" "$copy/run.log"; then
     caught=$((caught + 1))
     echo "CAUGHT $name: $(grep -m 1 "${messages[$i]}" "$copy/run.log")"
