@@ -19,10 +19,11 @@ traffic         runs of 1 to 8 RBs with ingress gaps and egress back-pressure
 framing         stray beats, bad and reserved headers, discarded frames
 arith           arithmetic corners, seed saturation with CLEAR between runs
 regs            every register address, writes that must not land
-core_reset      ``core_rst_n`` alone, idle and in mid-traffic
-cfg_reset       ``cfg_rst_n`` alone, idle and during register accesses
-both_reset      both resets, from a random start state
-xfer_reset      each reset kind in every cycle of a register write and read
+core_reset      ``core_rst_n`` alone, idle and in mid-traffic, then with ``test_mode`` at 1
+cfg_reset       ``cfg_rst_n`` alone, idle and during register accesses, then with ``test_mode`` at 1
+both_reset      both resets, from a random start state, then with ``test_mode`` at 1
+xfer_reset      each reset kind in every cycle of a register write and read, with ``test_mode``
+                at 0 and then at 1
 cases           the reference model's random, corner and framing cases
 lone            one RB alone, so slot B runs idle passes, then every register
 ==============  ==============================================================
@@ -33,8 +34,115 @@ longer in the rest. They check that ``in_ready``, ``out_valid`` and
 is in reset, and that a register access and an ingress header raised in the
 first cycle after release are taken.
 
+Resets with test_mode at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset run ends with a phase at ``test_mode`` 1, since the specification
+allows a change of ``test_mode`` while both resets are high and the
+synchronizers have refilled (specification, Clocking and reset). The bench
+raises ``test_mode`` in mid-traffic, three cfg_clk edges or more after the
+last release, and lowers it again in mid-traffic of the phase's last run.
+``scan_en`` stays 0 throughout. The run prints both changes, and each change
+must leave ``in_ready``, ``out_valid`` and ``reg_ack`` as they were.
+
+A pulse at the minimum spans exactly one core_clk edge and one cfg_clk edge.
+It starts 100 ps before the earlier of a cfg_clk edge and the core_clk edge
+beside it, and ends 100 ps after the later one. The bench counts the edges
+of every pulse and fails on one that misses the edge of either clock.
+
+==========  ================================================================================
+run         pulses with ``test_mode`` at 1
+==========  ================================================================================
+core_reset  frames on both links and a read of STATUS waiting for ``reg_ack``, across 1 and
+            3 core_clk edges; a header and a request raised in the instant of the release;
+            the one core_clk edge in reset at each of the eight edges of a window during
+            compute; a START whose ``reg_ack`` the reset takes; across 3 cfg_clk edges
+cfg_reset   all in one run of 10 RBs, which must go on bit-exact: a read in flight, across 1
+            and 5 core_clk edges; a read whose ``reg_ack`` the reset takes; across 3 cfg_clk
+            edges
+both_reset  as in core_reset, across 1 and 7 core_clk edges; a write whose ``reg_ack`` both
+            resets take; ``cfg_rst_n`` first and released last; across 3 cfg_clk edges
+xfer_reset  the sweep of every core_clk cycle of a write and a read, for each reset kind,
+            with each pulse ending 100 ps after the next cfg_clk edge
+==========  ================================================================================
+
+Beside the checks of the other phases, which all stay on, the phase checks:
+
+* ``in_ready`` and ``out_valid`` at 0 at the first two core_clk edges after
+  the release, while the tiles are still in reset, and ``reg_ack`` at 0 at the
+  first cfg_clk edge,
+* that a read held over a core reset is performed, and a read in flight
+  over a cfg reset is abandoned,
+* the registers at their reset values after a core reset, and every RB of
+  the run after a reset bit-exact against the model,
+* that each reset kind met ``in_ready``, ``out_valid`` and ``reg_ack`` at 1
+  at least once (``reg_ack`` alone in xfer_reset), and that each run drove
+  pulses at the minimum and longer.
+
+No hazard was found. Every port fell with its reset and stayed 0 while the
+logic behind it was in reset, and every RB after a reset was bit-exact.
+From a run of ``tools/bench.sh``:
+
+==========  ========================  =====================  ================  ===============
+run         pulses, test_mode at 1    pulses, test_mode 0    core_clk cycles   time without,
+            (minimum, longer)         (minimum, longer)                        with the phase
+==========  ========================  =====================  ================  ===============
+core_reset  10, 3                     6, 3                   47,776            0.2 s, 1.1 s
+cfg_reset   1, 3                      8, 2                   12,600            0.1 s, 0.3 s
+both_reset  2, 8                      11, 3                  24,837            0.1 s, 0.6 s
+xfer_reset  45, 478                   405, 120               189,207           1.5 s, 7.1 s
+==========  ========================  =====================  ================  ===============
+
+The times are wall-clock times on a shared machine, and the 12 node runs
+took about 13 s together. The 12-tile bench also runs core_reset, which
+passed there with 10 pulses at the minimum and 3 longer. The sign-off
+command's bench check passed all 12 node runs as well.
+
+``make reset-faults`` runs core_reset on three wrong copies, each of which
+must fail with its own message. Each copy changes one file of a copy of the
+project in the build folder:
+
+========================  ==================================================  ==================================
+wrong copy                change                                              message of the failing check
+========================  ==================================================  ==================================
+bypass-missing            the reset synchronizer's output ignores             ``in_ready 1 out_valid 1 at core_clk
+                          ``test_mode``                                       edge 1 after core_rst_n rose, with
+                                                                              the tiles still in reset``
+ready-follows-test-mode   ``in_ready`` gated by ``test_mode``                 ``in_ready, out_valid and reg_ack
+                                                                              went from 011 to 010 as test_mode
+                                                                              changed to 1``
+pulse-without-cfg-edge    the bench places the 3-edge pulse 5 ns early, so    ``bench: core_rst_n low across 3
+                          that it spans no cfg_clk edge                       core_clk and 0 cfg_clk edges with
+                                                                              test_mode at 1, below one of each``
+========================  ==================================================  ==================================
+
+bypass-missing equals the design with ``test_mode`` at 0, so the runs
+without the phase cannot tell them apart. Run by hand, the same copy also
+failed both_reset with the same message and xfer_reset with ``reg_ack 1 at
+cfg_clk edge 1 after the resets were released``. It passed cfg_reset, whose
+master drops ``reg_req`` at the assertion, so that the handshake clears the
+acknowledge by itself.
+
+Not run or not checked:
+
+* the sign-off command's gate-level runs and coverage with the new phases,
+  so whether the netlists pass them is open,
+* resets shorter than the minimum, apart from the bench's own wrong copy,
+* both_reset in Poppy, whose four-state start fails the bench's check of a
+  random start, which needs the Verilator options of that run.
+
 Mutants
 -------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level, and runs the bench list against each. With the
+``test_mode`` phases in the reset runs, the node's draw catches 30 of 30 and
+19 of 20 (984 s at two jobs), and the tile's draw 30 of 30 and 17 of 20
+(398 s at two jobs, 219 s at one job with the workload alone). The
+survivors are the same four as before. The draws were run with::
+
+  signoff run signoff/det_node.toml --only mutants -j 2 --out build/signoff/mutants
+  signoff run signoff/det_tile.toml --only mutants -j 2 --out build/signoff/mutants_tile
 
 One control mutant of the node survives and stays listed. Mutant 91
 (``det_seq_buffers``, the free-on-drop line) leaves buffer 0 filling instead
@@ -64,24 +172,37 @@ mutant.
 
 Three control mutants of the tile's own draw survive and stay listed: 91
 and 94, which drop the reset of ``s5_last`` and of ``s4_valid``, and 95,
-which holds ``s4_valid`` at 1. The broadcast drives every tile in a way
-that hides all three:
+which holds ``s4_valid`` at 1. The tile's bench list runs the workload and
+the core_reset, both_reset and xfer_reset runs, so the three meet tile
+resets of a single edge with ``test_mode`` at 1, and all four runs pass
+with each of them. The broadcast drives every tile in a way that hides
+them:
 
-* the tile reset lasts at least two ``core_clk`` edges, even after a glitch
-  on ``core_rst_n``, because it comes from the synchronizer's output register
-  through the two station registers,
-* a stream window starts at ``k`` 0 and runs without a gap to ``k`` 7, and a
-  window that a core reset cuts short has no last beat.
+* the stations clear the tiles' stream valid at the core's reset edge, two
+  edges before the tile's own, so ``s3_valid`` is already 0 at the tile's
+  first reset edge and ``s4_valid`` takes 0 there with or without its reset
+  (mutant 94), whatever the length of the reset,
+* with ``test_mode`` at 0 the tile reset lasts at least two ``core_clk``
+  edges, even after a glitch on ``core_rst_n``, so ``s5_last`` takes the
+  cleared ``s4_last`` at the second edge,
+* with ``test_mode`` at 1 a one-edge pulse gives the tile a single reset
+  edge. If the reset cuts a window at its last beat, mutant 91 keeps
+  ``s5_last``, sets ``s6_last`` one edge later and loads the result register
+  once more. Every pass loads the result register at its own last beat
+  before the collector takes its row, and the first pass after a reset
+  starts at least a frame later, so no port shows the extra load,
+* a stream window starts at ``k`` 0 and runs without a gap to ``k`` 7. The
+  extra accumulations of mutant 95 in idle cycles are discarded by the clear
+  at the first beat, so ``s6_last`` still captures exactly the eight
+  products of the row. No reset length changes this.
 
-At the second reset edge ``s4_valid`` and ``s5_last`` take the cleared values
-of the stages before them, ``s6_last`` is cleared at both edges, and the one
-extra load of the sum register is replaced before an accumulation reads it.
-The extra accumulations of mutant 95 in idle cycles are discarded by the clear
-at the first beat, so ``s6_last`` still captures exactly the eight products of
-the row. The tile's ``res_data`` and ``res_sat`` are therefore unchanged in
-every cycle. Only a reset of one edge (which ``test_mode`` at 1 allows) or a
-gap inside a window would show the mutants, and the whole bench list passes
-with each of them.
+A monitor in a copy of the tile (not committed) counted, in core_reset, one
+single-edge tile reset that met ``s4_last`` at 1, the case of mutant 91, and
+no tile reset edge in any of the three reset runs that met ``s3_valid`` at 1.
+Mutant 91 therefore differs only at the tile's ``res_data`` for the few
+cycles before the next load, 94 in no cycle of these runs, and 95 only
+inside the accumulator. A gap
+inside a window would show 95, and the sequencer never makes one.
 
 Discarded frame count
 ---------------------
