@@ -128,8 +128,9 @@ Not run or not checked:
 * the sign-off command's gate-level runs and coverage with the new phases,
   so whether the netlists pass them is open,
 * resets shorter than the minimum, apart from the bench's own wrong copy,
-* both_reset in Poppy, whose four-state start fails the bench's check of a
-  random start, which needs the Verilator options of that run.
+* both_reset under ``make reset-faults``, whose simulator starts in four
+  states and so fails the bench's check of a random start. Only the
+  core_reset run is used there.
 
 Mutants
 -------
