@@ -305,6 +305,61 @@ foreach layer $supply_layers {
 }
 puts "check_floorplan_node: supply on [lsort [dict keys $supply_found]]"
 
+# SPARE CELLS
+# The spare stage names every cell it adds spare_, so the leaf name tells them
+# apart. A spare flop joins no chain and no clock tree until a change uses it.
+proc is_spare {name} {
+  string match spare_* [lindex [split $name /] end]
+}
+
+# The only driver of the net is a tie cell.
+proc is_tied {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    }
+  }
+  expr {[llength $drivers] == 1 && [string match TIE* [[lindex $drivers 0] getName]]}
+}
+
+# Pins of a spare flop that are in use: an input that is not tied, or an
+# output with a load.
+proc used_pins {inst} {
+  set used {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend used "$pin open"
+      } elseif {![is_tied $net]} {
+        lappend used "$pin on [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$loads} {
+        lappend used "$pin drives $loads pins"
+      }
+    }
+  }
+  return $used
+}
+
+set spare_cells 0
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]]} {
+    incr spare_cells
+    if {[regexp $register_pattern [[$inst getMaster] getName]]} {
+      dict set spare_flops [$inst getName] $inst
+    }
+  }
+}
+
 # SCAN
 # Chain i runs from scan_in[i] through flops of the top and the chains of
 # tile i in order, and ends at scan_out[i]. The last chain holds cfg_clk
@@ -313,7 +368,7 @@ set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp $register_pattern $master]} {
+  if {![regexp $register_pattern $master] || [dict exists $spare_flops [$inst getName]]} {
     continue
   }
   if {[regexp $scan_pattern $master]} {
@@ -360,6 +415,7 @@ proc scan_sinks {net} {
 }
 
 set lengths {}
+set spares_chained {}
 for {set chain 0} {$chain <= $tile_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -394,12 +450,20 @@ for {set chain 0} {$chain <= $tile_count} {incr chain} {
       }
       continue
     }
-    if {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} {
+    if {[dict exists $spare_flops [$inst getName]]} {
+      if {[dict exists $spares_chained [$inst getName]]} {
+        fail "chain $chain meets the spare flop [$inst getName] a second time"
+        break
+      }
+      dict set spares_chained [$inst getName] $chain
+      fail "chain $chain passes the spare flop [$inst getName]"
+    } elseif {![dict exists $scan_flops [$inst getName]] || [dict get $scan_flops [$inst getName]]} {
       fail "chain $chain meets [$inst getName] a second time or off the list"
       break
+    } else {
+      dict set scan_flops [$inst getName] 1
+      incr length
     }
-    dict set scan_flops [$inst getName] 1
-    incr length
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
       fail "chain $chain stops at [$inst getName], whose QN is open"
@@ -438,6 +502,17 @@ if {$left} {
 }
 if {[$block findBTerm "scan_in\[[expr {$tile_count + 1}]\]"] ne "NULL"} {
   fail "more scan ports than the [expr {$tile_count + 1}] chains"
+}
+
+# SPARE FLOPS
+# A change that puts a spare flop to use must also chain it, so a spare flop
+# in use fails here. The tiles' spares are checked in the tile.
+puts "check_floorplan_node: [dict size $spare_flops] spare flops of the top, $spare_cells spare cells in all"
+dict for {name inst} $spare_flops {
+  set used [used_pins $inst]
+  if {[llength $used]} {
+    fail "spare flop $name is in use ([join $used {, }])"
+  }
 }
 
 if {[llength $failures]} {
