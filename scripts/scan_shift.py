@@ -21,10 +21,17 @@ LIBERTY_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": 
                   "SEQ": "220123"}
 MARGIN = 300
 RESETS = ("0", "1", "2")
+SPARE_PINS = ("CLK", "D", "SE", "SI")
 
 
 class CheckError(Exception):
     pass
+
+
+# The spare stage names every cell it adds spare_, so the leaf name tells them
+# apart. A spare flop joins no chain and no clock tree until a change uses it.
+def is_spare(name):
+    return name.lstrip("\\").rsplit("/", 1)[-1].startswith("spare_")
 
 
 # NETLIST READER
@@ -262,6 +269,29 @@ class Level:
     def tile_pin_net(self, instance, pin):
         return self.driven.get((instance.name, pin))
 
+    def is_tied(self, net):
+        if net.startswith("const_"):
+            return True
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and drivers[0][0].cell.startswith("TIE") and net not in self.module.directions
+
+    # Pins of a spare flop that are in use: an input that is not tied, or an
+    # output with a load.
+    def used_pins(self, instance):
+        used = []
+        for pin in SPARE_PINS:
+            bits = instance.pins.get(pin, [])
+            if len(bits) != 1:
+                used.append(f"{pin} open")
+            elif not self.is_tied(bits[0]):
+                used.append(f"{pin} on {bits[0]}")
+        for pin in OUTPUT_PINS:
+            for net in instance.pins.get(pin, []):
+                loads = len(self.loads.get(net, [])) + (net in self.outputs)
+                if loads:
+                    used.append(f"{pin} drives {loads} pins")
+        return used
+
     # Scan ends reached from net through buffers, inverters and assigns,
     # each with the parity of inversions on the way.
     def successors(self, net):
@@ -366,11 +396,25 @@ def trace_level(level, count, problems):
         if level.chains[chain].end != chain:
             problems.append(f"{level.module.name}: chain {chain} leaves at scan_out[{level.chains[chain].end}]")
     on_chains = {flop.name for chain in level.chains.values() for flop in chain.flops}
-    flops = [instance for instance in level.module.instances if SCAN_FLOP.match(instance.cell)]
+    flops = [instance for instance in level.module.instances
+             if SCAN_FLOP.match(instance.cell) and not is_spare(instance.name)]
     missing = [flop.name for flop in flops if flop.name not in on_chains]
     if missing and len(level.chains) == count:
         problems.append(f"{level.module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
-    return len(flops)
+
+    # A change that puts a spare flop to use must also chain it, so a spare
+    # flop in use fails here.
+    spares = [instance for instance in level.module.instances
+              if SCAN_FLOP.match(instance.cell) and is_spare(instance.name)]
+    for number, chain in sorted(level.chains.items()):
+        for flop in chain.flops:
+            if is_spare(flop.name):
+                problems.append(f"{level.module.name}: chain {number} passes the spare flop {flop.name}")
+    for spare in spares:
+        used = level.used_pins(spare)
+        if used:
+            problems.append(f"{level.module.name}: spare flop {spare.name} is in use ({', '.join(used)})")
+    return len(flops), len(spares)
 
 
 def check_top_chains(level, core_chains, problems):
@@ -584,9 +628,10 @@ def run_level(name, netlist, tile, chain_count, sources, work, threads, problems
     if name not in modules:
         raise CheckError(f"{netlist}: no module {name}")
     level = Level(modules[name], tile)
-    flops = trace_level(level, chain_count, problems)
-    on_chains = sum(len(chain.flops) for chain in level.chains.values())
+    flops, spares = trace_level(level, chain_count, problems)
+    on_chains = sum(1 for chain in level.chains.values() for flop in chain.flops if not is_spare(flop.name))
     print(f"scan_shift: {name} has {flops} scan flops, {on_chains} of them on {len(level.chains)} traced chains")
+    print(f"scan_shift: {name} has {spares} spare flops")
     if name == "det_node":
         check_top_chains(level, chain_count - 1, problems)
     if len(level.chains) != chain_count:
