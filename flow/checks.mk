@@ -37,25 +37,33 @@ flat-timing: $(FLAT_RUNS)
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
+# $(call flat_timing,MODE-CORNER,FOLDER,TOP NETLIST,TOP SPEF,TILE NETLIST,TILE SPEF)
+flat_timing = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_WORK=$(2)/$(1) \
+	  FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TILE_SPEF=$(6) \
+	  FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$(1)))" \
+	  $(STA_EXE) -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(2)/$(1).log 2>&1; \
+	status=$$?; \
+	grep '^flat_timing' $(2)/$(1).log; \
+	if [ $$status -ne 0 ]; then grep -v '^flat_timing' $(2)/$(1).log | tail -3; \
+	  echo "flat-timing-$(1) failed, see $(2)/$(1).log"; exit 1; fi
+
 $(FLAT_RUNS): flat-timing-%:
 	mkdir -p $(FLAT_BUILD)
-	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_WORK=$(FLAT_BUILD)/$* \
-	  FLAT_TOP_NETLIST=$(NODE_ROUTED_NETLIST) FLAT_TOP_SPEF=$(call node_routed_spef,$(call flat_corner,$*)) \
-	  FLAT_TILE_NETLIST=$(TILE_ROUTED_NETLIST) FLAT_TILE_SPEF=$(call tile_routed_spef,$(call flat_corner,$*)) \
-	  FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$*))" \
-	  $(STA_EXE) -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
-	status=$$?; \
-	grep '^flat_timing' $(FLAT_BUILD)/$*.log; \
-	if [ $$status -ne 0 ]; then grep -v '^flat_timing' $(FLAT_BUILD)/$*.log | tail -3; echo "$@ failed, see $(FLAT_BUILD)/$*.log"; exit 1; fi
+	@$(call flat_timing,$*,$(FLAT_BUILD),$(NODE_ROUTED_NETLIST),$(call node_routed_spef,$(call flat_corner,$*)),$(strip \
+	  $(TILE_ROUTED_NETLIST)),$(call tile_routed_spef,$(call flat_corner,$*)))
 
 # SCAN SHIFT
 # Every chain of the routed tile, then every chain of the routed top with the
 # tile netlist linked in.
 SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
 
+# $(call scan_shift,TILE NETLIST,TOP NETLIST,FOLDER), where an empty top
+# netlist shifts the tile alone
+scan_shift = python3 $(PROJECT_ROOT)/scripts/scan_shift.py --tile $(1) $(if $(2),--top $(2)) \
+	  --work $(3) --threads $(CHECK_THREADS)
+
 scan-shift:
-	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --tile $(TILE_ROUTED_NETLIST) \
-	  --top $(NODE_ROUTED_NETLIST) --work $(SCAN_BUILD) --threads $(CHECK_THREADS)
+	$(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(SCAN_BUILD))
 
 # TILE LIBERTY AGAINST FLAT TIMING
 # The top is timed once with the tile's Liberty views, as its sign-off reads

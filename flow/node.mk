@@ -22,9 +22,10 @@ TILE_VIEWS = $(addprefix $(TILE_BUILD)/,det_tile.lef det_tile_ss.lib det_tile_tt
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. Unlike the tile's, it leaves DFFASRHQN free for the synchronizers.
-NODE_LAYOUT = $(call layout,$(NODE_CONFIG),$(NODE_BUILD),\
+node_layout_in = $(call layout,$(NODE_CONFIG),$(1),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*" \
-  SKIP_REPORT_METRICS=1 $(1))
+  SKIP_REPORT_METRICS=1 $(2))
+NODE_LAYOUT = $(call node_layout_in,$(NODE_BUILD),$(1))
 
 .PHONY: tile-views node-synth node-floorplan node-place node-checks node-landing node-fanout node-early \
   node-tile-timing node-cts node-grt node-route node-final node-report node-growth node-picture
@@ -83,11 +84,14 @@ landing_check = LANDING_INPUT=$(1) LANDING_SOURCES=$(TILE_SOURCES) TILE_LEF=$(TI
   $(if $(filter %.odb,$(1)),$(PNR_EXE),openroad) -exit -no_splash -no_init \
   $(PROJECT_ROOT)/scripts/check_landing.tcl
 
+# $(call node_checks,PLACED DEF,PLACED NETLIST)
+node_checks = CHECK_DEF=$(1) CHECK_CONFIG=$(NODE_CONFIG) TILE_LEF=$(TILE_BUILD)/det_tile.lef \
+	  openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/check_floorplan_node.tcl && \
+	$(call landing_check,$(1)) && \
+	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(2)
+
 node-checks: $(NODE_RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_CONFIG=$(NODE_CONFIG) TILE_LEF=$(TILE_BUILD)/det_tile.lef \
-	  openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/check_floorplan_node.tcl
-	$(call landing_check,$<)
-	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(NODE_RESULTS)/3_place.v
+	$(call node_checks,$<,$(NODE_RESULTS)/3_place.v)
 
 # LANDING_INPUT=$(NODE_RESULTS)/2_floorplan.odb gives an answer from the floorplan.
 LANDING_INPUT ?= $(NODE_BUILD)/final.def
@@ -95,9 +99,12 @@ LANDING_INPUT ?= $(NODE_BUILD)/final.def
 node-landing: $(LANDING_INPUT) $(TILE_SOURCES) $(PROJECT_ROOT)/scripts/check_landing.tcl
 	$(call landing_check,$<)
 
-node-fanout: $(NODE_RESULTS)/3_place.def
-	FANOUT_DEF=$< TILE_LEF=$(TILE_BUILD)/det_tile.lef openroad -exit -no_splash -no_init \
+# $(call node_fanout,PLACED DEF)
+node_fanout = FANOUT_DEF=$(1) TILE_LEF=$(TILE_BUILD)/det_tile.lef openroad -exit -no_splash -no_init \
 	  $(PROJECT_ROOT)/scripts/fanout_check.tcl
+
+node-fanout: $(NODE_RESULTS)/3_place.def
+	$(call node_fanout,$<)
 
 node-early: $(NODE_RESULTS)/3_place.def
 	cd $(PROJECT_ROOT) && signoff run signoff/det_node.toml --early $< --out $(NODE_BUILD)/early
@@ -121,9 +128,10 @@ $(TILE_TIMING)/det_tile_%.lib: $(TILE_BUILD)/det_tile_%.lib $(PROJECT_ROOT)/flow
 
 # Plain fillers of both flavours, as in the tile, because decap cells put in
 # after routing can break spacing to the wires beside them.
-NODE_BACK = $(call NODE_LAYOUT,TILE_TIMING=$(TILE_TIMING) \
+node_back_in = $(call node_layout_in,$(1),TILE_TIMING=$(TILE_TIMING) \
   FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
-  ADDITIONAL_GDS="$(wildcard $(TILE_BUILD)/final.gds)" $(1))
+  ADDITIONAL_GDS="$(wildcard $(TILE_BUILD)/final.gds)" $(2))
+NODE_BACK = $(call node_back_in,$(NODE_BUILD),$(1))
 
 # CLOCK TREE
 node-cts: $(NODE_RESULTS)/4_cts.odb

@@ -15,10 +15,11 @@ TILE_SCRIPTS = $(TILE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl pd
 # lists go on the command line. DFFHQx4 has no scan twin. The fill is plain
 # fillers of both flavours, because decap cells put in after routing can
 # break spacing to the wires beside them.
-TILE_LAYOUT = $(call layout,$(TILE_CONFIG),$(TILE_BUILD),\
+tile_layout_in = $(call layout,$(TILE_CONFIG),$(1),\
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*" \
   FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL" \
-  SKIP_REPORT_METRICS=1 $(1))
+  SKIP_REPORT_METRICS=1 $(2))
+TILE_LAYOUT = $(call tile_layout_in,$(TILE_BUILD),$(1))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-early \
   tile-cts tile-grt tile-route tile-final tile-report tile-picture tile-signoff
@@ -99,11 +100,14 @@ tile-signoff: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
 	cd $(PROJECT_ROOT) && signoff run signoff/det_tile.toml -j $(THREADS) --out build/signoff/det_tile $(SIGNOFF_ARGS)
 
 # CHECKS
+# $(call tile_checks,PLACED DEF,PLACED NETLIST)
+tile_checks = CHECK_DEF=$(1) CHECK_CONFIG=$(TILE_CONFIG) openroad -exit -no_splash -no_init \
+	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl && \
+	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(2) && \
+	FANOUT_DEF=$(1) openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/fanout_check.tcl
+
 tile-checks: $(TILE_RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_CONFIG=$(TILE_CONFIG) openroad -exit -no_splash -no_init \
-	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl
-	python3 $(PROJECT_ROOT)/scripts/slvt_share.py $(TILE_RESULTS)/3_place.v
-	FANOUT_DEF=$< openroad -exit -no_splash -no_init $(PROJECT_ROOT)/scripts/fanout_check.tcl
+	$(call tile_checks,$<,$(TILE_RESULTS)/3_place.v)
 
 tile-equiv: $(TILE_RESULTS)/3_place.def
 	$(call prove,det_tile,$(TILE_RESULTS)/3_place.v,$(TILE_BUILD)/synth_stages,$(TILE_BUILD)/equiv,$(TILE_RTL))
