@@ -125,6 +125,29 @@ if {[lsort -integer [lmap number $numbers {scan $number %d}]] ne {0 1 2 3 4 5 6 
 set leaf_cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
 puts "flat_timing: linked det_node with 16 tiles, $leaf_cells leaf cells"
 
+# SPARE CELLS
+# The spare stage names every cell it adds spare_, in the top and in each
+# tile, so the leaf name tells them apart. Their flops are left unclocked.
+proc is_spare_pin {name} {
+  set path [split $name /]
+  expr {[llength $path] > 1 && [string match spare_* [lindex $path end-1]]}
+}
+
+set spare_cells [llength [get_cells -quiet -hierarchical -filter "is_hierarchical == 0" spare_*]]
+set spare_flops 0
+foreach cell [all_registers -cells] {
+  if {[string match spare_* [get_name $cell]]} {
+    incr spare_flops
+  }
+}
+set spare_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[is_spare_pin [get_full_name $pin]]} {
+    lappend spare_clock_pins $pin
+  }
+}
+puts "flat_timing: $spare_flops spare flops, $spare_cells spare cells in all"
+
 # PARASITICS
 # Output of a command, which must not fail, and with strict set must not warn.
 proc quiet_run {command what {strict 1}} {
@@ -208,15 +231,45 @@ foreach sdc $::env(FLAT_SDC) {
 set_propagated_clock [all_clocks]
 
 # CHECKS
-# A register or endpoint left out of timing fails, as a wrong library view or
-# a lost clock would otherwise pass unseen.
-set setup_report [quiet_run {check_setup -no_clock -unconstrained_endpoints} "timing setup check failed" 0]
-foreach what {unclocked unconstrained} {
-  set pattern [format {There (?:is|are) \d+ %s [^\n]*} $what]
-  if {[regexp $pattern $setup_report found]} {
-    fail $found
+# A change that puts a spare flop to use must also chain it, so a spare flop
+# on a clock fails here.
+foreach pin $spare_clock_pins {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks]} {
+    fail "spare flop [file dirname [get_full_name $pin]] is clocked by [lsort -unique [lmap clock $clocks {get_name $clock}]]"
   }
 }
+
+# A register or endpoint left out of timing fails, as a wrong library view or
+# a lost clock would otherwise pass unseen. The pins of spare cells are
+# counted apart.
+set setup_report [quiet_run {check_setup -verbose -no_clock -unconstrained_endpoints} "timing setup check failed" 0]
+set listed {unclocked {} unconstrained {}}
+set counts {unclocked 0 unconstrained 0}
+set what ""
+foreach line [split $setup_report \n] {
+  if {[regexp {There (?:is|are) (\d+) (unclocked|unconstrained) } $line -> count what]} {
+    dict set counts $what $count
+  } elseif {$what ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    dict lappend listed $what $pin
+  } else {
+    set what ""
+  }
+}
+set spare_pins 0
+foreach what {unclocked unconstrained} {
+  set pins [dict get $listed $what]
+  if {[llength $pins] != [dict get $counts $what]} {
+    fail "check_setup counts [dict get $counts $what] $what pins and lists [llength $pins]"
+  }
+  set function_pins [lmap pin $pins {expr {[is_spare_pin $pin] ? [continue] : $pin}}]
+  incr spare_pins [expr {[llength $pins] - [llength $function_pins]}]
+  if {[llength $function_pins]} {
+    set noun [dict get {unclocked "register clock pins" unconstrained "endpoints"} $what]
+    fail "[llength $function_pins] $what $noun outside the spare cells, first [lindex $function_pins 0]"
+  }
+}
+puts "flat_timing: $spare_pins unclocked or unconstrained pins of spare cells left out"
 
 report_checks -path_delay $check -group_path_count $path_count -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1
