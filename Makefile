@@ -4,6 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 include flow/checks.mk
+include flow/check_faults.mk
 include flow/views.mk
 include flow/handoff.mk
 
@@ -28,6 +29,10 @@ help:
 	@echo "make handoff-sdc  hand-off constraints of each level, mode and corner"
 	@echo "make handoff-sdc-credit  report of the credit the hand-off constraints leave out"
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
+	@echo "make spare-checks  floorplan, SLVT, landing and fanout checks on placed copies with spare cells"
+	@echo "make spare-flat-timing  flat timing of routed copies of both levels with spare cells"
+	@echo "make spare-scan-shift  scan shift through routed copies of both levels with spare cells"
+	@echo "make checks-fault-demo  the project's checks failing on damaged copies with spare cells"
 
 # REFERENCE MODEL
 model:
