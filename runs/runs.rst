@@ -296,3 +296,5 @@ project checks on the routed levels. The closure runs are in the record of
 the closure of both levels, the release runs in the record of release 1.0,
 the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
 the release 1.1 runs in the record of release 1.1.
+The project checks' runs on copies of the layouts with spare cells are in
+the record of the project checks with spare cells.
