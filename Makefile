@@ -4,6 +4,7 @@ PYTHON ?= python3
 include flow/tile.mk
 include flow/node.mk
 include flow/checks.mk
+include flow/check_faults.mk
 include flow/views.mk
 include flow/handoff.mk
 
@@ -32,6 +33,10 @@ help:
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
 	@echo "make spare-check  spare cells and revision ties of both final DEFs against the plans"
 	@echo "make spare-check-fault  the spare check seen to fail on a DEF with one spare input cut"
+	@echo "make spare-checks  floorplan, SLVT, landing and fanout checks on placed copies with spare cells"
+	@echo "make spare-flat-timing  flat timing of routed copies of both levels with spare cells"
+	@echo "make spare-scan-shift  scan shift through routed copies of both levels with spare cells"
+	@echo "make checks-fault-demo  the project's checks failing on damaged copies with spare cells"
 
 # REFERENCE MODEL
 model:
