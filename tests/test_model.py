@@ -345,7 +345,7 @@ def test_err_count_read_at_an_increment():
     assert model.err_count_edges(edges, count=3) == (5, [3, 4, 4])
 
 
-@pytest.mark.parametrize("tiles, expected", [(16, 0x5A0D_0110), (12, 0x5A0D_010C)])
+@pytest.mark.parametrize("tiles, expected", [(16, 0x5A0D_0210), (12, 0x5A0D_020C)])
 def test_id(tiles, expected):
     assert model.id_value(tiles) == expected
 
