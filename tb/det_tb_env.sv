@@ -40,7 +40,8 @@ module det_tb_env #(
   localparam int APPLY_PASSES = (12 + ROWS - 1) / ROWS;
   localparam int PAIR_CYCLES = 8 * (12 * PRODUCT_PASSES + 2 * APPLY_PASSES);
   localparam int SEED_CYCLES = 80;
-  localparam bit [31:0] ID_VALUE = 32'h5A0D_0200 | NUM_TILES;
+  localparam bit [7:0] ID_REVISION = 8'h02;
+  localparam bit [31:0] ID_VALUE = {16'h5A0D, ID_REVISION, 8'(NUM_TILES)};
   localparam int SLACK_CYCLES = 24;
   localparam int ERROR_LIMIT = 40;
   localparam int ACCESS_CYCLES = 8;
