@@ -4,9 +4,11 @@ cd "$(dirname "$0")"
 formal=$PWD
 rtl=$formal/../../rtl
 work=$formal/../../build/formal_err_count
+cells=$formal/../cells
 rm -rf "$work"
 mkdir -p "$work"
-cp "$formal"/err_count_*.sv "$formal"/err_count_*.sby "$rtl"/det_pkg.sv "$rtl"/det_regs.sv "$work"/
+cp "$formal"/err_count_*.sv "$formal"/err_count_*.sby "$rtl"/det_pkg.sv "$rtl"/det_revision.sv "$rtl"/det_regs.sv \
+  "$cells"/TIEHIx1_ASAP7_75t_L.sv "$cells"/TIELOx1_ASAP7_75t_L.sv "$work"/
 
 # JOBS
 # Each job must end as its line says.
