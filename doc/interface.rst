@@ -167,7 +167,7 @@ addr     name          access  content
 0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
-0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision, ``NN`` = NUM_TILES
+0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x02 from release 2.0), ``NN`` = NUM_TILES
 0x6      ERR_COUNT     R       bits 15:0, frame discard events since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
@@ -192,9 +192,15 @@ that many good frames and ends when as many egress frames have been sent:
 CLEAR clears the four sticky bits. START and CLEAR in one write act as
 CLEAR, then START.
 
-The revision field of ID (bits 15:8) is 0x00 in releases 1.0 and 1.0.1 and
-0x01 from release 1.1, the first with ERR_COUNT. In the earlier releases
-address 0x6 reads 0 like any unused address.
+The revision field of ID (bits 15:8) is 0x00 in releases 1.0 and 1.0.1,
+0x01 in release 1.1, the first with ERR_COUNT, and 0x02 from release 2.0, so
+ID reads 0x5A0D_0210 with 16 tiles and 0x5A0D_020C with 12. In the releases
+before 1.1 address 0x6 reads 0 like any unused address.
+
+Each revision bit is driven by a tie cell, one of a pair of a high and a low
+tie, and the other cell of the pair is left unconnected. A metal-only change
+can therefore set any revision by moving one connection for each bit that
+changes.
 
 ERR_COUNT counts the events that set ``frame_error``: a short frame, a long
 frame or a bad header, as defined under framing errors. Each event adds one
