@@ -6,6 +6,7 @@ include flow/node.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/handoff.mk
+include flow/faults.mk
 
 .PHONY: test model bench bench12 four-state formal function mutants tile-ci node-ci help pictures bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
@@ -111,7 +112,7 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
-  handoff-sdc-check node-liberty-check
+  handoff-sdc-check node-liberty-check revision-ties
 
 # The project's checks build no layout and run side by side, CHECK_JOBS at
 # a time. The sign-off runs go one after the other.
