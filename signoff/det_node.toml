@@ -93,3 +93,181 @@ output_ns = [0.0, 0.3]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# ERR_COUNT AND ID WRONG COPIES
+# Each copy must fail the model test, bench run or proof named here. The
+# 12-tile bench overrides NUM_TILES, so it runs as a command.
+[[fault]]
+name = "model-counts-frames"
+patch = "tests/faults/err_count/model-counts-frames.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_frame_cut_by_bad_header_is_one_event"
+says = "FAILED tests/test_model.py::test_err_count_frame_cut_by_bad_header_is_one_event"
+
+[[fault]]
+name = "model-headers-only-short"
+patch = "tests/faults/err_count/model-headers-only.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_short_frame"
+says = "FAILED tests/test_model.py::test_err_count_short_frame"
+
+[[fault]]
+name = "model-headers-only-long"
+patch = "tests/faults/err_count/model-headers-only.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_long_frame"
+says = "FAILED tests/test_model.py::test_err_count_long_frame"
+
+[[fault]]
+name = "model-lengths-only"
+patch = "tests/faults/err_count/model-lengths-only.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_bad_header"
+says = "FAILED tests/test_model.py::test_err_count_bad_header"
+
+[[fault]]
+name = "model-adjacent-merged"
+patch = "tests/faults/err_count/model-adjacent-merged.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_two_discards_are_two_events"
+says = "FAILED tests/test_model.py::test_err_count_two_discards_are_two_events"
+
+[[fault]]
+name = "model-count-wraps"
+patch = "tests/faults/err_count/model-count-wraps.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_saturates"
+says = "FAILED tests/test_model.py::test_err_count_saturates"
+
+[[fault]]
+name = "model-start-keeps-count"
+patch = "tests/faults/err_count/model-start-keeps-count.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_cleared_by_start"
+says = "FAILED tests/test_model.py::test_err_count_cleared_by_start"
+
+[[fault]]
+name = "model-discard-wins"
+patch = "tests/faults/err_count/model-discard-wins.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_start_wins_over_a_discard"
+says = "FAILED tests/test_model.py::test_err_count_start_wins_over_a_discard"
+
+[[fault]]
+name = "model-ignored-start-clears"
+patch = "tests/faults/err_count/model-ignored-start-clears.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_kept_by_an_ignored_start"
+says = "FAILED tests/test_model.py::test_err_count_kept_by_an_ignored_start"
+
+[[fault]]
+name = "model-read-after-increment"
+patch = "tests/faults/err_count/model-read-after-increment.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_count_read_at_an_increment"
+says = "FAILED tests/test_model.py::test_err_count_read_at_an_increment"
+
+[[fault]]
+name = "model-revision-zero"
+patch = "tests/faults/err_count/model-revision-zero.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_id"
+says = "FAILED tests/test_model.py::test_id"
+
+[[fault]]
+name = "rtl-start-keeps-count-proof"
+patch = "tests/faults/err_count/rtl-start-keeps-count.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_start.sby ended FAIL"
+
+[[fault]]
+name = "rtl-write-loads-proof"
+patch = "tests/faults/err_count/rtl-write-loads.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_every_read.sby ended FAIL"
+
+[[fault]]
+name = "rtl-discard-wins-proof"
+patch = "tests/faults/err_count/rtl-discard-wins.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_start.sby ended FAIL"
+
+[[fault]]
+name = "rtl-discard-wins-cover"
+patch = "tests/faults/err_count/rtl-discard-wins.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_cover.sby ended FAIL"
+
+[[fault]]
+name = "rtl-read-after-increment-proof"
+patch = "tests/faults/err_count/rtl-read-after-increment.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_read.sby ended FAIL"
+
+[[fault]]
+name = "rtl-short-uncounted"
+patch = "tests/faults/err_count/rtl-short-uncounted.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-long-uncounted"
+patch = "tests/faults/err_count/rtl-long-uncounted.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-bad-header-uncounted"
+patch = "tests/faults/err_count/rtl-bad-header-uncounted.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-cut-counted-twice"
+patch = "tests/faults/err_count/rtl-cut-counted-twice.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-count-wraps"
+patch = "tests/faults/err_count/rtl-count-wraps.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-start-keeps-count"
+patch = "tests/faults/err_count/rtl-start-keeps-count.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-ignored-start-clears"
+patch = "tests/faults/err_count/rtl-ignored-start-clears.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-upper-bits"
+patch = "tests/faults/err_count/rtl-upper-bits.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+name = "rtl-write-loads"
+patch = "tests/faults/err_count/rtl-write-loads.patch"
+fails = "bench:run/test=regs"
+release = true
+
+[[fault]]
+name = "rtl-revision-zero"
+patch = "tests/faults/err_count/rtl-revision-zero.patch"
+fails = "bench:run/test=regs"
+release = true
+
+[[fault]]
+name = "rtl-revision-zero-12"
+patch = "tests/faults/err_count/rtl-revision-zero.patch"
+command = "make bench12"
+says = "ID read 5a0d000c"
+release = true
+
+[[fault]]
+name = "rtl-tie-swapped"
+patch = "tests/faults/err_count/rtl-tie-swapped.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+name = "rtl-tie-swapped-12"
+patch = "tests/faults/err_count/rtl-tie-swapped.patch"
+command = "make bench12"
+says = "ID read 5a0d030c"
+release = true
+
+[[fault]]
+name = "netlist-tie-swapped"
+build = "python3 tests/faults/revision/swap_tie.py build/det_node/synth.v 0"
+command = "python3 scripts/revision_ties.py build/det_node/synth.v"
+says = "bit 0: u_regs.u_revision.u_tie_low_0 has no load"
+needs = ["build/det_node/synth.v"]
