@@ -96,7 +96,9 @@ load_ff = 10
 
 # ERR_COUNT AND ID WRONG COPIES
 # Each copy must fail the model test, bench run or proof named here. The
-# 12-tile bench overrides NUM_TILES, so it runs as a command.
+# 12-tile bench overrides NUM_TILES, so it runs as a command. A bench copy
+# takes about 4 minutes, so those that a proof or another copy also catches
+# run only at a release.
 [[fault]]
 name = "model-counts-frames"
 patch = "tests/faults/err_count/model-counts-frames.patch"
@@ -194,6 +196,18 @@ command = "bash tb/formal/err_count.sh"
 says = "err_count_read.sby ended FAIL"
 
 [[fault]]
+name = "rtl-ignored-start-clears-proof"
+patch = "tests/faults/err_count/rtl-ignored-start-clears.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_every_read.sby ended FAIL"
+
+[[fault]]
+name = "rtl-upper-bits-proof"
+patch = "tests/faults/err_count/rtl-upper-bits.patch"
+command = "bash tb/formal/err_count.sh"
+says = "err_count_every_read.sby ended FAIL"
+
+[[fault]]
 name = "rtl-short-uncounted"
 patch = "tests/faults/err_count/rtl-short-uncounted.patch"
 fails = "bench:run/test=framing"
@@ -228,11 +242,13 @@ release = true
 name = "rtl-ignored-start-clears"
 patch = "tests/faults/err_count/rtl-ignored-start-clears.patch"
 fails = "bench:run/test=framing"
+release = true
 
 [[fault]]
 name = "rtl-upper-bits"
 patch = "tests/faults/err_count/rtl-upper-bits.patch"
 fails = "bench:run/test=regs"
+release = true
 
 [[fault]]
 name = "rtl-write-loads"
