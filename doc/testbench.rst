@@ -86,11 +86,10 @@ with each of them.
 Discarded frame count
 ---------------------
 
-Release 1.1 adds ERR_COUNT at address 0x6 and sets the ID revision to 0x01
-(Interface specification, Registers). The RTL, model and testbench changes of
-the release are patches in ``eco/``, which ``make eco-source`` applies in
-name order to a copy of the project. Every check below runs on that copy, so
-release 1.0.1 keeps its own model, bench and proofs.
+ERR_COUNT at address 0x6 came with release 1.1 as an ECO and is part of
+the RTL from release 2.0, which also sets the ID revision to 0x02 (Interface
+specification, Registers). The model tests, the bench runs and the proofs
+below run on the repository itself.
 
 Model
 ~~~~~
@@ -109,7 +108,7 @@ the ``frame_error`` pulse and a read at that edge. The model tests cover:
 * the clear by a START that begins a run, also against a discard at the same
   edge, and an ignored START that keeps the count,
 * a read at the edge of an increment, which returns the old value,
-* ID 0x5A0D_0110 for 16 tiles and 0x5A0D_010C for 12,
+* ID 0x5A0D_0210 for 16 tiles and 0x5A0D_020C for 12,
 * seven events in the framing case, whose eight discarded frames include one
   that a bad header cuts short.
 
@@ -127,7 +126,7 @@ release adds sit in existing runs:
 ========================================  =======  ========================================================
 check                                     run      stimulus
 ========================================  =======  ========================================================
-ID 0x5A0D_0110, 0x5A0D_010C at 12 tiles   most     every read of ID, in both benches
+ID 0x5A0D_0210, 0x5A0D_020C at 12 tiles   most     every read of ID, in both benches
 bits 31:16 at 0                           most     every read of ERR_COUNT
 write ignored                             regs     0xFFFF_FFFF written to ERR_COUNT, then read back as 0
 clear at START                            framing  read after START, following discards, and after saturation
@@ -139,7 +138,10 @@ START while busy                          framing  written halfway through the b
 saturation                                framing  exactly 0xFFFF after the burst of 65,600 events
 ========================================  =======  ========================================================
 
-Only the xfer_reset run reads neither ID nor ERR_COUNT.
+Only the xfer_reset run reads neither ID nor ERR_COUNT. The bench builds the
+expected ID from its own revision constant and ``NUM_TILES``, and does not
+take the revision from the RTL's package, so a wrong revision in either
+place fails the ID check.
 
 A run of bad headers is taken at full rate and gives one event a beat, so
 the burst costs about 65,600 ``core_clk`` cycles. The ``frame_error`` field
@@ -165,10 +167,11 @@ edge of a START that begins a run needs a discard while the node is idle,
 and a read at the edge of an increment cannot be told apart from a read one
 edge earlier or later. They are proved on ``det_regs`` alone, with every
 input free, against a reference count written from the interface
-specification (``make eco-formal``, in ``tb/formal/err_count.sh``). The
+specification (``make formal``, in ``tb/formal/err_count.sh``). The
 condition for a START that begins a run takes ``busy`` from inside
-``det_regs``. The proofs use property-directed reachability and hold at any
-depth.
+``det_regs``. The proofs read ``det_regs`` with ``det_revision`` and the
+behavioural models of the two tie cells. They use property-directed
+reachability and hold at any depth.
 
 =====================  ========  ==============================================================
 job                    expected  property
@@ -187,80 +190,104 @@ err_count_cover        PASS      a START that meets a discard on a count above 0
 Wrong copies
 ~~~~~~~~~~~~
 
-Every new check was seen to fail on at least one wrong copy of the change.
-The copies are patches in ``eco/faults``, applied on top of all ECO patches.
-``make eco-faults`` builds a copy for each and fails if the check below does
-not report the error named in its rule. The model copies change only the
-model, and the RTL copies only the RTL.
+Every check above was seen to fail on at least one wrong copy of the
+change. The copies are patches in ``tests/faults/err_count``, each applied
+with ``patch -p1`` to the repository's own files, and each is a fault of
+the node's sign-off configuration. The sign-off run plants every copy in a
+copy of the project and requires the named check to go from passing to
+failing. A model copy runs one model test, which must be reported as
+FAILED. A proof copy runs ``tb/formal/err_count.sh``, in which the named job
+must end FAIL. A bench copy runs the sign-off command's own bench, in which
+the named run must fail. The 12-tile bench overrides ``NUM_TILES`` and runs
+as ``make bench12``, which must print the wrong ID. The model copies change
+only the model, and the RTL copies only the RTL.
 
-==========================  ==================================================  ========================================
-wrong copy                  change                                              check that failed
-==========================  ==================================================  ========================================
-model-counts-frames         discarded frames counted instead of events          model, cut by a bad header
-model-headers-only          events counted only at a header beat                model, short frame and long frame
-model-lengths-only          bad headers not counted                             model, bad header
-model-adjacent-merged       events on adjacent beats counted once               model, two discards
-model-count-wraps           the count wraps at 16 bits                          model, saturation
-model-start-keeps-count     START leaves the count                              model, clear at START
-model-discard-wins          a discard wins over START                           model, START against a discard
-model-ignored-start-clears  an ignored START clears                             model, ignored START
-model-read-after-increment  a read returns the new count                        model, read at an increment
-model-revision-zero         revision 0x00                                       model, ID
-rtl-short-uncounted         the count misses a short frame                      framing, short frame
-rtl-long-uncounted          the count misses a long frame                       framing, long frame
-rtl-bad-header-uncounted    the count follows ``frame_drop``                    framing, bad header
-rtl-cut-counted-twice       a cut frame and its bad header add two              framing, frame cut by a bad header
-rtl-count-wraps             the count wraps at 16 bits                          framing, reads during discards and
-                                                                                saturation
-rtl-start-keeps-count       START leaves the count                              framing, clear at START; err_count_start
-rtl-ignored-start-clears    an ignored START clears                             framing, START while busy and reads
-                                                                                during discards
-rtl-upper-bits              the count read in both halves                       regs, bits 31:16
-rtl-write-loads             a write loads the count                             regs, write ignored; err_count_every_read
-rtl-revision-zero           revision 0x00                                       regs and the 12-tile lone run, ID
-rtl-discard-wins            a discard wins over START                           err_count_start, err_count_cover
-rtl-read-after-increment    a read returns the count after the edge             err_count_read
-==========================  ==================================================  ========================================
+A bench copy takes about 4 minutes, nearly all of it in building the
+bench. The bench copies that a proof or another copy also catches are
+therefore planted only at a release (``signoff run --release``), which the
+table marks.
 
-Some of the errors that the bench reported on the RTL copies::
+==========================  ============================================  ====================================================
+wrong copy                  change                                        check that must fail
+==========================  ============================================  ====================================================
+model-counts-frames         discarded frames counted instead of events    ``test_err_count_frame_cut_by_bad_header_is_one_event``
+model-headers-only          events counted only at a header beat          ``test_err_count_short_frame``, ``test_err_count_long_frame``
+model-lengths-only          bad headers not counted                       ``test_err_count_bad_header``
+model-adjacent-merged       events on adjacent beats counted once         ``test_err_count_two_discards_are_two_events``
+model-count-wraps           the count wraps at 16 bits                    ``test_err_count_saturates``
+model-start-keeps-count     START leaves the count                        ``test_err_count_cleared_by_start``
+model-discard-wins          a discard wins over START                     ``test_err_count_start_wins_over_a_discard``
+model-ignored-start-clears  an ignored START clears                       ``test_err_count_kept_by_an_ignored_start``
+model-read-after-increment  a read returns the new count                  ``test_err_count_read_at_an_increment``
+model-revision-zero         revision 0x00                                 ``test_id``
+rtl-short-uncounted         the count misses a short frame                framing
+rtl-long-uncounted          the count misses a long frame                 framing
+rtl-bad-header-uncounted    the count follows ``frame_drop``              framing
+rtl-cut-counted-twice       a cut frame and its bad header add two        framing
+rtl-count-wraps             the count wraps at 16 bits                    framing
+rtl-start-keeps-count       START leaves the count                        err_count_start; framing at a release
+rtl-ignored-start-clears    an ignored START clears                       err_count_every_read; framing at a release
+rtl-upper-bits              the count read in both halves                 err_count_every_read; regs at a release
+rtl-write-loads             a write loads the count                       err_count_every_read; regs at a release
+rtl-revision-zero           revision 0x00 in the package                  regs and the 12-tile bench, both at a release
+rtl-tie-swapped             revision bit 0 on the high tie of its pair    regs; the 12-tile bench at a release
+rtl-discard-wins            a discard wins over START                     err_count_start, err_count_cover
+rtl-read-after-increment    a read returns the count after the edge       err_count_read
+==========================  ============================================  ====================================================
+
+The tie check of the synthesized node (``make revision-ties``) has a fault
+of its own, ``netlist-tie-swapped``. Its build step moves revision bit 0 to
+the high tie of its pair in ``build/det_node/synth.v``, and the check must
+then report that the low tie of bit 0 has no load.
+
+The sign-off bench reported these errors on the RTL copies, among others::
 
   ERR_COUNT after a short frame read 0, expected 1
+  ERR_COUNT after a long frame read 1, expected 2
   ERR_COUNT after a frame cut by a bad header read 5, expected 4
-  ERR_COUNT read 210 during a burst of discards, expected 33185 to 33259
+  ERR_COUNT read 51 during a burst of discards, expected 65535 to 65535
   ERR_COUNT fell from 32940 to 69 across a START written while busy
-  ERR_COUNT after 65600 bad headers read 64, expected 65535
   ERR_COUNT read 00010001, bits 31:16 set
+  ID read 5a0d0310, expected one of 5a0d0210
 
 The copies that miss one kind of frame add a pulse or a port beside
 ``frame_error``, since ``det_regs`` alone cannot tell the kinds apart. The
-two copies behind the proofs pass all 12 runs of the node bench, as the
-ports cannot show them.
+two copies behind the proofs alone pass all 12 runs of the node bench, as
+the ports cannot show them.
 
 Commands
 ~~~~~~~~
 
-We ran these from the project's root, with the patched copy and the wrong
-copies in a cache folder outside the tree::
+We ran these from the project's root, at three cores::
 
-  make eco-source eco-model eco-formal eco-bench ECO_BUILD=/var/cache/zaratite/eco_tb
-  make -k -j2 eco-faults ECO_BUILD=/var/cache/zaratite/eco_tb ECO_FAULT_BUILD=/var/cache/zaratite/eco_tb_faults
+  python3 -m pytest -q tests/test_model.py
+  tools/bench.sh
+  bash tb/formal/err_count.sh
+  signoff run signoff/det_node.toml --only lock,design,bench -j 3 --out build/signoff/function
+  signoff run signoff/det_node.toml --only faults -j 3 --out build/signoff/faults
 
-The model tests (95), the four proofs, the 12 runs of the node bench and
-the 4 runs of the 12-tile bench passed, and all 22 wrong copies were caught.
-The wrong copies took 19 minutes at two jobs, most of it in building the
-bench for each RTL copy.
+The 95 model tests, the four proofs, the 12 runs of the node bench and the
+4 runs of the 12-tile bench passed, and the sign-off bench passed its 16
+items. The faults check passed with all 25 faults of an ordinary run in
+642 s (10.7 minutes), of which the six bench copies took nearly all. The
+seven faults of a release were not run together. Each of their bench
+copies was seen to fail its named run with the errors listed above, and
+``make bench12`` on rtl-tie-swapped printed ``ID read 5a0d030c, expected
+one of 5a0d020c`` in all four runs.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
+* The faults check with ``--release`` was not run, so the release faults
+  have not been judged by the sign-off command as a set. Also,
+  rtl-revision-zero on the 12-tile bench was not run after the copies were
+  refreshed.
 * The sign-off command's gate-level runs, coverage and mutants were not run
-  on the patched copy, so the cost of the longer framing run there is not
-  measured.
+  on release 2.0.
 * The burst of bad headers runs only in the node bench. The 12-tile bench
   checks ERR_COUNT on its ordinary reads and the ID.
-* The proofs were run only on the two copies that need them and on
-  rtl-start-keeps-count and rtl-write-loads. On rtl-count-wraps the read
-  proof had no result after 100 s, since its counterexample is 65,536 edges
-  deep, so the bench alone catches that copy.
+* On rtl-count-wraps the every-read proof had no result within its
+  600 s limit, since its counterexample is 65,536 edges deep, so the bench
+  alone catches that copy.
 * The proofs cover ``det_regs`` alone. That the ingress gives one
   ``frame_error`` pulse per event rests on the bench.
