@@ -272,16 +272,16 @@ items. The faults check passed with all 25 faults of an ordinary run in
 642 s (10.7 minutes), of which the six bench copies took nearly all. The
 seven faults of a release were not run together. Each of their bench
 copies was seen to fail its named run with the errors listed above, and
-``make bench12`` on rtl-tie-swapped printed ``ID read 5a0d030c, expected
-one of 5a0d020c`` in all four runs.
+``make bench12`` failed all four runs with ``ID read 5a0d030c`` on
+rtl-tie-swapped and ``ID read 5a0d000c`` on rtl-revision-zero, against
+0x5A0D_020C.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The faults check with ``--release`` was not run, so the release faults
-  have not been judged by the sign-off command as a set. Also,
-  rtl-revision-zero on the 12-tile bench was not run after the copies were
-  refreshed.
+* The seven faults of a release have not been judged by the sign-off
+  command, since ``--release`` runs every check and a whole run was not
+  started. Their bench copies were run as described above.
 * The sign-off command's gate-level runs, coverage and mutants were not run
   on release 2.0.
 * The burst of bad headers runs only in the node bench. The 12-tile bench
