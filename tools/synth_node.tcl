@@ -51,7 +51,12 @@ foreach sdc_file $sdc_files {
 }
 
 # BUILD
-synthesize -effort high -stages $out_dir/synth_stages
+# At high effort the medium build, which stands where the two rate alike,
+# read each row select of the broadcast stores on two inputs of one OA332
+# (32 sink pins on 147 select registers, over the fanout target). The
+# longer search at max effort rates 0.1% better than both and reads each
+# select once a bit (16 sinks).
+synthesize -effort max -stages $out_dir/synth_stages
 report_results
 report_estimate -path_count 6
 report_cell_usage -flat
