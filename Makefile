@@ -136,7 +136,8 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
 
 own-checks: four-state tile-checks node-checks node-fanout ir-sum flat-timing scan-shift liberty-check \
-  handoff-sdc-check node-liberty-check spare-check spare-check-fault reset-faults revision-ties
+  handoff-sdc-check node-liberty-check spare-check spare-check-fault reset-faults revision-ties \
+  revision-ties-routed
 
 # The project's checks build no layout and run side by side, CHECK_JOBS at
 # a time. The sign-off runs go one after the other.
