@@ -12,6 +12,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The rows beside the west SRAMs start at 36.4 um, just past the strap at
+# 36.18 um, so their ends were fed from the next strap 10.6 um away and held
+# the worst drop of the top. One more pair stands at the row ends.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 35.952 -number_of_straps 1
 # The M6 pitch is a third of the tile pitch in a column, so the M6 straps
 # cross every tile at the same heights, where the tile's own drop analysis
 # is fed (scripts/tile_sources.py).
