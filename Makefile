@@ -79,7 +79,20 @@ tile-ci: tile-place tile-checks tile-equiv tile-early
 
 node-ci: node-place node-checks node-fanout node-early
 
-test: model function bench12 mutants tile-ci node-ci
+# The sign-off command's function checks, its mutants and the rest run as
+# three jobs side by side, each in folders of its own, so that CI stays
+# within its 20 minutes.
+test:
+	$(MAKE) --no-print-directory --output-sync=target -j3 test-function test-mutants test-flow
+
+.PHONY: test-function test-mutants test-flow
+
+test-function: function
+
+test-mutants: mutants
+
+test-flow:
+	$(MAKE) --no-print-directory model bench12 tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed and
