@@ -10,81 +10,109 @@ the views under ``build/handoff`` with a manifest that gives each file's
 corner or mode, its checksum, its source and the commit it was built from.
 
 Every figure names the run that made it. Unless a row says otherwise it
-comes from the release 1.0.1 run: both levels built from an empty build
-folder at commit c9f9a29 and signed off with ``make signoff
-SIGNOFF_ARGS=--record``, with the project's checks and the tile clock report
-(run record of release 1.0.1).
+comes from the release 2.0 run: both levels built from an empty build
+folder at commit 0c72ef2 and signed off with ``make signoff
+SIGNOFF_ARGS=--record`` (run record of release 2.0). In that run the tile
+passed its sign-off and the node failed its static drop check on VSS, so
+``make signoff`` stopped before the project's checks and the tile clock
+report. The figures that only those give are marked as release 1.0.1
+figures or left out.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 hands on the node after a functional ECO, which adds the
-register ERR_COUNT at address 0x6 and the revision 0x01 in ID (Interface
-specification, Registers). ``make handoff`` writes its views from the ECO's
-database and the ECO's sign-off run, and the tile's views from release
-1.0.1, which the ECO leaves untouched. The outline, the pins and their
-order, the power grid, the SRAMs, the tiles and every placed cell of
-release 1.0.1 are unchanged, as the frozen check of the ECO's sign-off
-proves. The figures that differ are listed here, from the release 1.1 run
-(run record of release 1.1). A reference gives the early and late clock
-arrival of the register from which the port budgets count. Every other
-figure in these notes comes from release 1.0.1 and holds for both releases.
+Release 2.0 is a new base-layer spin. Every layer of the node and of the
+tile is new, from synthesis on. The outline, the pins and their order, the
+grid pitch, the SRAMs and the places of the 16 tiles are those of release
+1.1, and the pins and the macro places of the final DEF equal those of
+release 1.0.1 in name, layer, place and orientation. The register map is
+that of release 1.1 with ERR_COUNT at 0x6, and ID reads 0x5A0D_0210
+(Interface specification, Registers). New for integration are the spare
+cells at both levels and the revision ties, which let a later change be
+made in metal alone (sections Spare cells and Revision field).
 
-===================================  ==================  ===========================
-figure                               release 1.0.1       release 1.1
-===================================  ==================  ===========================
-registers read at 0x5 and 0x6        ID 0x5A0D_0010, 0   ID 0x5A0D_0110, ERR_COUNT
-top scan flops, flops on chain 0     8,902, 2,142        8,918, 2,158
-functional setup at SS, hold at FF   +34.0 ps, +9.2 ps   +32.6 ps, +9.2 ps
-shift setup at SS, hold at FF        +450.5 ps, +9.2 ps  +443.2 ps, +9.2 ps
-flat timing, functional setup, hold  +38.7 ps, +8.9 ps   +38.7 ps, +9.0 ps
-``core_clk`` reference at SS         361.6 ps, 418.9 ps  360.2 ps, 420.2 ps
-``core_clk`` reference at TT         272.0 ps, 314.1 ps  271.9 ps, 314.1 ps
-``cfg_clk`` reference at SS          63.1 ps, 74.3 ps    63.2 ps, 74.4 ps
-``cfg_clk`` reference at TT          46.0 ps, 53.9 ps    46.1 ps, 53.9 ps
-node Liberty against netlist, SS     +3.6 ps, -5.2 ps    +3.6 ps, -5.1 ps
-node Liberty against netlist, FF     +1.6 ps, -2.6 ps    +1.6 ps, -2.6 ps
-power at TT on the workload          117.2 mW            117.1 mW
-IR drop of the top, VDD and VSS      2.313%, 2.246%      2.313%, 2.245%
-===================================  ==================  ===========================
+The figures that differ, release 1.1 from these notes and the run record of
+release 1.1, release 2.0 from its run:
 
-The 16 new flops moved the mean clock arrival at the node's registers from
-390.30 to 390.32 ps at SS, so the port budgets now count from
-``u_broadcast.g_store[0].u_store.g_row[2].row_value[44]`` in place of
-``root_held[217]``, and the hand-off constraints of release 1.1 carry the
-arrivals above. The new flops lie on chain 0, after ``u_regs.acc_rdata[27]``.
+=====================================  ===================  ==========================
+figure                                 release 1.1          release 2.0
+=====================================  ===================  ==========================
+registers read at 0x5 and 0x6          ID 0x5A0D_0110,      ID 0x5A0D_0210,
+                                       ERR_COUNT            ERR_COUNT
+spare cells, top and each tile         none                 342, 114
+own cells of the node after routing    33,345               33,374
+flops on chain 0                       2,158                553 top flops and the
+                                                            tile's 1,590
+functional setup at SS, hold at FF     +32.6 ps, +9.2 ps    +35.6 ps, +9.7 ps
+shift setup at SS, hold at FF          +443.2 ps, +9.2 ps   +455.8 ps, +9.7 ps
+``core_clk`` mean arrival at SS        390.32 ps            399.2 ps
+power at TT on the workload            117.1 mW             117.9 mW
+IR drop of the top, VDD and VSS        2.313%, 2.245%       2.288%, 2.551%
+tile power at TT on the workload       4.21 mW              4.119 mW
+tile IR drop, VDD and VSS              0.331%, 0.335%       0.303%, 0.327%
+node sign-off                          SIGNOFF PASS         SIGNOFF FAIL (VSS drop)
+=====================================  ===================  ==========================
+
+The cell counts leave the spare cells out. At SS the port budgets now count
+from ``u_broadcast.g_station[0].u_station.tile_held[77]`` in place of
+``u_broadcast.g_store[0].u_store.g_row[2].row_value[44]``. Flat timing, the
+two Liberty checks, the hand-off constraints with their reference arrivals,
+the scan shift simulation and the tile clock report have no release 2.0
+figure yet.
+
+The VSS drop of the top, 2.551% at ``u_ingress.assembly[164]`` (x 38.0,
+y 57.8 um), is over the top's share of 2.5%, and the node is not signed off
+until a run brings it under.
 
 Views
 -----
 
+``make handoff`` writes the views of release 2.0 under ``build/handoff``,
+with one folder for each level and a manifest. It builds no layout and
+reads the routed databases, the sign-off runs and the outputs of ``make
+handoff-sdc`` and ``make node-views``, which it runs first. A missing input
+fails it, and a failed hand-off leaves no folder behind. The hand-off of
+release 2.0 has not been run yet.
+
 =============================  ==============================================================
 view                           content
 =============================  ==============================================================
-node abstract                  LEF with the outline, the 247 signal pins on their layers and
-                               edges, VDD and VSS on the M9 straps, and obstructions over M1
-                               to M9. Liberty at SS, TT and FF, each written in a session with
-                               one corner loaded, from the functional mode's hand-off
-                               constraints without a driving cell on the clock ports
-GDS of the node                merged with the routed tile, with empty SRAM cells (the
-                               platform has no drawn SRAM)
+GDS of the node                the node's final GDS, merged with the routed tile, with empty
+                               SRAM cells (the platform has no drawn SRAM). The hand-off
+                               fails if its tile cell is not the tile's own GDS
 GDS of the tile                the routed tile
-netlists                       final netlist of each level, the tile's in a file of its own
+netlists                       the final netlist of each level, as the sign-off run wrote it
+                               from the routed database
 parasitics                     SPEF of each level at SS, TT and FF
+node abstract                  LEF with the outline, the signal pins on their layers and
+                               edges, VDD and VSS on the M9 straps, and obstructions over
+                               every layer. Liberty at SS, TT and FF, each written in a
+                               session with one corner loaded, from the functional mode's
+                               hand-off constraints without a driving cell on the clock
+                               ports, and those constraints beside it
 tile abstract                  LEF, and Liberty at SS, TT and FF, each written in a session
-                               with one corner loaded
+                               with one corner loaded, from the tile's constraints without
+                               ``set_driving_cell``
 constraints                    each level's functional and shift mode at SS, TT and FF, with
                                every port budget resolved to a number at the clock ports
+manifest                       each file's level, kind, corner or mode, checksum, size, source
+                               and note, the commit and whether the tree was clean, and each
+                               level's sign-off verdict and whether that run judged the GDS
+                               handed off
 =============================  ==============================================================
 
 The kit has one set of RC rules. The sign-off run extracts each level once,
 and its SS, TT and FF parasitics are the same file. The manifest says
 so for each. Without a sign-off run on the GDS, the layout's own extraction
-is handed off once, labelled with no corner.
+is handed off once, labelled with no corner, together with the layout's own
+netlist, and only if that GDS is the layout's last one.
 
-The hand-off constraints hold SDC commands and numbers only. They source no
-script and name no path, and section Port budgets says what each delay
+The hand-off constraints hold SDC commands and numbers only. The hand-off
+fails on a file that sources a script, counts from a reference pin or names
+a path of the machine, and section Port budgets says what each delay
 counts from. The project's own SDC files, which the sign-off reads, stay in
-the repository.
+the repository. The manifest records the node's sign-off verdict as it
+stands in its report, which for the release 2.0 run is FAIL.
 
 Outline and pins
 ----------------
@@ -109,10 +137,11 @@ clocks, resets, register port, scan, test    south   M5     x 86.0 to 135.9  111
 supply, VDD and VSS                          top     M9     the mesh         2
 ===========================================  ======  =====  ===============  =====
 
-The pins are read from the node's LEF (spans give the pin centres).
-``core_clk`` sits in the south group under the spine, where the node's clock
-trunk starts. The ingress pins are on M6 because the Gram and matched-filter SRAMs
-cover M1 to M4 at the west edge.
+The pins are read from the node's final DEF (spans give the pin centres),
+since the run wrote no LEF of the node. ``core_clk`` sits in the south group
+under the spine, where the node's clock trunk starts. The ingress pins are
+on M6 because the Gram and matched-filter SRAMs cover M1 to M4 at the west
+edge.
 
 The tile is placed 16 times inside the node, mirrored (MY) in the west
 column, and is not placed by integration. Its LEF and Liberty views come
@@ -145,21 +174,22 @@ Static drop at TT on the workload, against the budget of 3% in total
 =======================================  ===============  ===============
 level                                    VDD              VSS
 =======================================  ===============  ===============
-top                                      2.313%           2.246%
-tile, fed at the top's landing points    0.331%           0.335%
-sum (``make ir-sum``)                    2.644%           2.581%
+top                                      2.288%           2.551%
+tile, fed at the top's landing points    0.303%           0.327%
 =======================================  ===============  ===============
 
-The top's worst point is at the Gram SRAM. The tile's drop is taken with its
-sources at the 39 points per rail where the top's M6 straps land on its M5
-straps, and the top's flow checks every one of those landings on the routed
-layout.
+The top's VDD drop is worst at the Gram SRAM, and its VSS drop at
+``u_ingress.assembly[164]``, where it exceeds the top's share and fails the
+node's sign-off. ``make ir-sum``, which adds the two levels against the 3%,
+did not run. The tile's drop is taken with its sources at the 39 points per
+rail where the top's M6 straps land on its M5 straps, and the top's flow
+checked all 1,248 of those landings on the routed layout.
 
-The node takes 117.2 mW at TT on the workload. Of this, 96.9 mW is in the
-macros: 67.4 mW in the 16 tiles at 4.21 mW each and 29.5 mW in the five
-SRAMs, which is what their
-Liberty gives plus 3.0 mW each that the node's limits add. The SRAM share
-is an estimate, and the total and the drop with it.
+The node takes 117.9 mW at TT on the workload. Of this, 95.3 mW is in the
+macros: the 16 tiles, each counted with the 4.119 mW of the tile's own
+sign-off, and the five SRAMs, with what their Liberty gives plus 3.0 mW
+each that the node's limits add. The SRAM share is an estimate, and the
+total and the drop with it.
 
 Clocks
 ------
@@ -169,34 +199,29 @@ The port budgets count from the mean clock arrival at the node's registers,
 so the chip's clock tree must deliver each clock to the node's pin earlier
 than to the neighbouring registers by the node's insertion delay.
 
-==============================  ============  ==============  ==============  ==============
-figure                          clock         SS (ps)         TT (ps)         FF (ps)
-==============================  ============  ==============  ==============  ==============
-mean arrival, node registers    ``core_clk``  390.3           293.0           237.7
-worst port register             ``core_clk``  18.5            13.6            11.4
-mean arrival, node registers    ``cfg_clk``   68.7            50.0            39.1
-worst port register             ``cfg_clk``   0.5             0.5             0.5
-arrival at the tile clock pins  ``core_clk``  201.4 to 211.3  155.9 to 161.6  130.0 to 135.4
-tile's tree, pin to registers   ``core_clk``  172.6 to 176.4  127.2 to 130.2  101.7 to 104.1
-mean arrival, tile registers    ``core_clk``  376.3 to 387.5  284.8 to 290.9  232.0 to 237.5
-==============================  ============  ==============  ==============  ==============
+=================================  ============  ========  ========  ========
+figure                             clock         SS (ps)   TT (ps)   FF (ps)
+=================================  ============  ========  ========  ========
+mean arrival, node registers       ``core_clk``  399.2     301.1     245.0
+worst port register                ``core_clk``  15.4      11.5      9.7
+mean arrival, node registers       ``cfg_clk``   73.5      53.5      41.8
+worst port register                ``cfg_clk``   0.9       0.9       0.9
+mean arrival, tile registers       ``core_clk``  182.5     134.6     107.5
+=================================  ============  ========  ========  ========
 
-The first four rows are sign-off's. The worst port register is
-``u_broadcast.root_stream[178]`` at SS, 408.8 ps against the mean of
-390.3 ps, and a station's ``tile_held[48]`` at TT and FF. The arrival at
-each port group's registers is not reported apart. Sign-off gives a skew of
-46.7 ps over the node's own registers and a clock-pin slew of 31.1 ps at TT.
-Its figures count neither the tile clock pins nor the tiles' registers.
+The first four rows are the node's sign-off. The last is the tile's own
+sign-off, which times the tile alone from its clock pin. The worst port register is ``u_ingress.frame_tag[0]`` at SS, at
+383.8 ps against the mean of 399.2 ps, and ``u_ingress.assembly[61]`` at TT
+and FF, later than the mean. Sign-off gives a skew of 46.8 ps over the
+node's own registers and a clock-pin slew of 28.7 ps at TT. Its figures
+count neither the tile clock pins nor the tiles' registers.
 
-The last three rows come from ``make tile-clock``, which times both levels
-flat with their netlists and parasitics and takes each arrival midway
-between early and late, as the port budgets do. The tree reaches each tile
-clock pin early by the tile's own insertion delay, so that the tiles'
-registers are balanced with the node's. Each tile's registers are 2.7 to
-13.9 ps ahead of the node registers' mean at SS, 2.1 to 8.2 ps at TT and
-0.2 to 5.7 ps at FF. An earlier layout (738a773) was read with the late
-arrival at SS and the early one at FF, and its figures are not comparable
-with these.
+The tree reaches each tile clock pin early by the tile's own insertion
+delay, so that the tiles' registers are balanced with the node's. ``make
+tile-clock``, which times both levels flat and gives the arrival at each
+tile clock pin and at each tile's registers, did not run on release 2.0. In
+release 1.0.1 each tile's registers were 2.7 to 13.9 ps ahead of the node
+registers' mean at SS.
 
 The register port crosses from ``cfg_clk`` to ``core_clk`` and back. The
 request and the acknowledge each pass a two-stage synchronizer, and the
@@ -226,7 +251,7 @@ input            low for at least                           released
 with either reset, through gates only. A port is usable from the first edge
 after its own synchronizer and the crossing's have released. With
 ``test_mode`` at 1 the resets bypass their synchronizers through a kept
-OR2 cell. The crossings check of the release 1.0.1 run passes on them.
+OR2 cell. The crossings check of the release 2.0 run passes on them.
 
 Port budgets
 ------------
@@ -340,30 +365,26 @@ and adds that register's clock arrival:
   move with those outputs' maximum delay, since a bound that ends at a port
   takes the port's delay off.
 
-============  ==================  ==================  ==================  ==================
-corner        ``core_clk`` early  ``core_clk`` late   ``cfg_clk`` early   ``cfg_clk`` late
-============  ==================  ==================  ==================  ==================
-SS            361.6 ps            418.9 ps            63.1 ps             74.3 ps
-TT            272.0 ps            314.1 ps            46.0 ps             53.9 ps
-FF            221.2 ps            254.3 ps            36.2 ps             42.0 ps
-============  ==================  ==================  ==================  ==================
-
-At SS, for example, ``in_data`` carries 868.9 ps (max) and 361.6 ps (min),
-``out_data`` 38.4 ps and -418.9 ps, and the bound from the resets to
-``in_ready`` is 1,088.4 ps. The files are in ps and fF. A session that
-reads the project's SDC files itself measures the mean again and may pick
-another register among those that lie equally close to it. On this layout
-one picked ``row_value[79]`` where sign-off had ``root_held[217]``, whose
-late arrival is 0.5 ps earlier, so the files start from sign-off's record.
+In the release 2.0 sign-off the ``core_clk`` budgets at SS count from
+``u_broadcast.g_station[0].u_station.tile_held[77]``, whose clock arrives at
+399.2 ps, the mean itself, and the ``cfg_clk`` budgets from
+``u_bridge.rdata_q[9]``. Each corner has its own reference register. The
+hand-off files of release 2.0, which carry each reference's early and late
+arrival, have not been written, so no arrival or resolved delay is given
+here. The files are in ps and fF. A session that reads the project's SDC
+files itself measures the mean again and may pick another register among
+those that lie equally close to it, so the files start from sign-off's
+record.
 
 ``make handoff-sdc-check`` times each level with the sign-off run's record
 and with each hand-off file, and compares the worst setup and hold slack at
-every port. All 12 files agree within 0.05 ps. The comparison leaves out the
-credit for clock buffers that a port path shares with the reference
-register, which the hand-off files cannot give. With that credit (``make
-handoff-sdc-credit``) the hand-off files read the node's output paths up to
-30.2 ps worse at SS and 21.8 ps at FF (``in_ready``) and never better. The
-worst port slacks lie at inputs and do not change.
+every port within 0.05 ps. The comparison leaves out the credit for clock
+buffers that a port path shares with the reference register, which the
+hand-off files cannot give. ``make handoff-sdc-credit`` reports the
+difference with that credit. Neither has run on release 2.0. In the release
+1.0.1 run all 12 files agreed, and with the credit the hand-off files read
+the node's output paths up to 30.2 ps worse at SS and 21.8 ps at FF
+(``in_ready``) and never better.
 
 Test
 ----
@@ -379,23 +400,27 @@ shift  1            1              scan shift, resets driven by the tester
 the tiles through the node's own buffer tree. Chain ``i`` (0 to 15) runs
 from ``scan_in[i]`` through a band of top flops and then through the four
 chains of tile ``i``, and ends at ``scan_out[i]``. Chain 16 holds the
-``cfg_clk`` flops. The synchronizer flops are on no chain. Each scan flop
-has only an inverting output, so a chain inverts once for every flop.
+``cfg_clk`` flops. Each scan flop has only an inverting output, so a chain
+inverts once for every flop. The stitch of the release 2.0 run gave:
 
-=================================  ============  ======  ==========
-chains                             clock         flops   inversions
-=================================  ============  ======  ==========
-0, 6, 9                            ``core_clk``  2,142   even
-1 to 5, 7, 8, 10 to 15             ``core_clk``  2,143   odd
-16                                 ``cfg_clk``   57      odd
-=================================  ============  ======  ==========
+=================================  ============  =========  ======================
+chains                             clock         top flops  tile flops
+=================================  ============  =========  ======================
+0, 6, 9                            ``core_clk``  553        1,590 on four chains
+                                                            of 397, 398, 397, 398
+1 to 5, 7, 8, 10 to 15             ``core_clk``  554        as above
+16                                 ``cfg_clk``   57         none
+=================================  ============  =========  ======================
 
-The 8,902 top scan flops and the 1,590 flops of each tile lie on exactly
-one chain, and every chain shifted in simulation. The shift mode is timed
-at 100 MHz on both clocks: setup +450.5 ps at SS and hold +9.2 ps at FF in
-the sign-off run, and +450.5 ps and +8.9 ps in flat timing. No capture mode is timed, since the functional mode holds
-``test_mode`` at 0 and the shift mode holds ``scan_en`` at 1. Test patterns
-and fault coverage have not been produced.
+The node has 8,918 scan flops and 12 synchronizer flops, which stay plain
+and lie on no chain. Every one of the tile's 1,590 flops is a scan flop.
+The spare flops (18 at the top and 6 in each tile) are on no chain. The
+shift mode is timed at 100 MHz on both clocks: setup +455.8 ps at SS and
+hold +9.7 ps at FF in the sign-off run. The scan shift simulation, which
+shifts every chain and reports its inversions, and the flat timing of the
+shift mode did not run on release 2.0. No capture mode is timed, since the
+functional mode holds ``test_mode`` at 0 and the shift mode holds
+``scan_en`` at 1. Test patterns and fault coverage have not been produced.
 
 Timing the node
 ---------------
@@ -405,15 +430,16 @@ by their Liberty views, from the SPEF of the corner and the SDC files of
 the mode, after ``set ::clock_tree_built 1``. The functional mode reads
 ``det_node_func.sdc``, ``det_node_scan.sdc`` and ``det_node_func_case.sdc``,
 the shift mode ``det_node_shift.sdc`` and ``det_node_scan.sdc``. In the
-release 1.0.1 run the functional mode met setup with +34.0 ps at SS and
-hold with +9.2 ps at FF. Flat timing with the tile's netlist and parasitics
-gave +38.7 ps and +8.9 ps.
+release 2.0 run the functional mode met setup with +35.6 ps at SS, from
+``in_data[58]`` to ``u_ingress.ready_q``, and hold with +9.7 ps at FF.
+Flat timing with the tile's netlist and parasitics (``make flat-timing``)
+did not run on release 2.0.
 
 The layout tool, which runs the project's checks below, times a few cells
-up to 4 ps slower than sign-off's timer. Setup from ``in_data[41]`` reads
-30.1 ps there against 34.0 ps in sign-off, the whole difference in one
-``AO32x1_ASAP7_75t_SL``. Each check therefore times both of its sides in the
-same tool.
+up to 4 ps slower than sign-off's timer. In the release 1.0.1 run setup
+from ``in_data[41]`` read 30.1 ps there against 34.0 ps in sign-off, the
+whole difference in one ``AO32x1_ASAP7_75t_SL``. Each check therefore times
+both of its sides in the same tool.
 
 The node's Liberty
 ~~~~~~~~~~~~~~~~~~
@@ -425,9 +451,9 @@ a timer does not apply to a check arc again. Its clock to output arcs are
 not derated, so the chip's 5% cell derate applies to them as to any cell.
 The views written with and without a driving cell on the clock ports were
 equal byte for byte in one trial at SS, and the hand-off views are written
-without one. The view's area (37,765.5 um2) is the sum of the Liberty areas
-of the node's cells, tiles and SRAMs included, as the layout tool writes
-it. The outline is the LEF's.
+without one. The view's area is the sum of the Liberty areas of the node's
+cells, tiles and SRAMs included, as the layout tool writes it. The outline
+is the LEF's.
 
 ``make node-liberty-check`` times the node's ports in the functional mode
 from the hand-off constraints, once through the Liberty with the usual
@@ -438,6 +464,8 @@ miss, and we allow 10 ps, the hold margin to which the node is repaired. A
 model that reads worse costs the chip margin, and we allow 10 ps there
 too, since its arcs start at the clock pin and leave no tree uncredited.
 
+The check has not run on release 2.0. In the release 1.0.1 run it gave:
+
 =====  ===================  ===================  =====================================
 check  model better by      model worse by       largest difference at
 =====  ===================  ===================  =====================================
@@ -446,8 +474,8 @@ SS     3.6 ps at most       5.2 ps at most       ``scan_out[5]`` hold, ``scan_ou
 FF     1.6 ps at most       2.6 ps at most       ``scan_out[2]``
 =====  ===================  ===================  =====================================
 
-The inputs agree within 1 ps. The check failed in 427 of 452 port checks
-with the TT view given in place of the SS view.
+The inputs agreed within 1 ps. In the same release the check failed in 427
+of 452 port checks with the TT view given in place of the SS view.
 
 The tile's Liberty
 ~~~~~~~~~~~~~~~~~~
@@ -455,7 +483,14 @@ The tile's Liberty
 The sign-off does not judge the tile's Liberty against its layout, so
 ``make liberty-check`` times the node both ways in the functional mode,
 from the node's functional hand-off constraints of the corner, and compares
-the worst path through each of the 6,480 timed tile pins:
+the worst path through each timed tile pin. The check fails above 10 ps
+with the flat view worse, the hold margin to which the tile is repaired, or
+40 ps with it better. The scan joins between a tile's own chains read worse
+with the Liberty, since the model gives no common-path credit for the
+tile's own tree.
+
+The check has not run on release 2.0. In the release 1.0.1 run, over 6,480
+timed tile pins, it gave:
 
 =========  ===============================  ===============================  ====================
 check      flat worse than the Liberty      flat better than the Liberty     functional pins
@@ -466,11 +501,6 @@ hold, FF   3.8 ps (``u_tile_08``            15.3 ps (a scan join)            -3.
            ``res_data[13]``)
 =========  ===============================  ===============================  ====================
 
-The check fails above 10 ps with the flat view worse, the hold margin to
-which the tile is repaired, or 40 ps with it better. The scan joins between
-a tile's own chains read worse with the Liberty, since the model gives no
-common-path credit for the tile's own tree.
-
 Release 1.0 read this check with the project's SDC files in each view, and
 it failed at SS on the last scan output of ``u_tile_00`` and ``u_tile_04``
 (11.6 and 11.5 ps worse flat). Each view then placed the port budgets at
@@ -480,10 +510,118 @@ whose capture clock shares fewer buffers with the launch. The required
 time at the node's ``scan_out[0]`` thus differed by 15.5 ps between the
 views (6.8 ps in the reference clock's arrival and 8.7 ps of common-path
 credit), while the data arrived 3.8 ps earlier flat. The tile's Liberty
-was not at fault. The
-load on the tile pin (6.4 fF) lies inside its delay table (up to 92.2 fF),
-and the wire behind the pin already has a buffer 2.5 ps from it. The flat
-view reads that buffer's input 3.7 ps earlier than the Liberty does.
+was not at fault. The load on the tile pin (6.4 fF) lies inside its delay
+table (up to 92.2 fF), and the wire behind the pin already has a buffer
+2.5 ps from it. The flat view reads that buffer's input 3.7 ps earlier
+than the Liberty does.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after tape-out can be made
+in the metal layers alone. The spares stand in clusters of two beside each
+region of control logic, three regions in the tile and nine at the top
+(floorplan notes and top-level floorplan notes, sections Spare cells).
+Chip integration needs to do nothing for them. Each of the 16 tiles carries
+its own 114 spares inside the macro, and note that a metal change of the
+tile changes all 16 copies, because they are one cell.
+
+==========  =========  =============================================  =========  ========
+level       region     own cells near which the spares stand          own cells  spares
+==========  =========  =============================================  =========  ========
+det_tile    control    the s3 to s6 pipeline flags and clock gates    24         38
+det_tile    round      the round and saturate logic                   469        38
+det_tile    result     ``res_data`` and ``res_sat``                   68         38
+det_node    regs       ``u_regs``, ``u_bridge``                       257        38
+det_node    ingress    ``u_ingress``                                  695        38
+det_node    egress     ``u_egress``                                   337        38
+det_node    sequencer  ``u_sequencer``, ``u_seed``, the 2I - P         590        38
+                       copies of the pass flag
+det_node    collector  the collector's stations, row and saturation   661        38
+                       count
+det_node    station0   ``u_broadcast.g_station[0]``                   333        38
+det_node    station1   ``u_broadcast.g_station[1]``                   333        38
+det_node    station2   ``u_broadcast.g_station[2]``                   333        38
+det_node    station3   ``u_broadcast.g_station[3]``                   333        38
+==========  =========  =============================================  =========  ========
+
+Every region holds the same mix of LVT cells, two clusters of:
+
+=====  =======================  ===========  ==========  ==========
+kind   cell                     per cluster  in a tile   at the top
+=====  =======================  ===========  ==========  ==========
+sdfh   ``SDFHx1_ASAP7_75t_L``   1            6           18
+nor2   ``NOR2x1_ASAP7_75t_L``   3            18          54
+or2    ``OR2x2_ASAP7_75t_L``    2            12          36
+xnor2  ``XNOR2x1_ASAP7_75t_L``  1            6           18
+nand2  ``NAND2x1_ASAP7_75t_L``  1            6           18
+and2   ``AND2x2_ASAP7_75t_L``   1            6           18
+xor2   ``XOR2x1_ASAP7_75t_L``   1            6           18
+and3   ``AND3x1_ASAP7_75t_L``   1            6           18
+or3    ``OR3x1_ASAP7_75t_L``    1            6           18
+and4   ``AND4x1_ASAP7_75t_L``   1            6           18
+or4    ``OR4x1_ASAP7_75t_L``    1            6           18
+inv    ``INVx1_ASAP7_75t_L``    2            12          36
+buf    ``BUFx2_ASAP7_75t_L``    2            12          36
+tie    ``TIELOx1_ASAP7_75t_L``  1            6           18
+all                             19           114         342
+=====  =======================  ===========  ==========  ==========
+
+The own cells are those that the insertion stage found for each region in
+the release 2.0 run, and the spares are counted by name in each level's
+final DEF, since the spare check (``make spare-check``) did not run. Each
+spare is named ``spare_`` with its region, cluster and kind, for example
+``spare_regs_0_nor2_1``. Every input of a cluster is on the cluster's tie
+and every output is open. The gates, the tie and the tie net are kept by
+dont_touch.
+
+The spares are counted apart from the function's cells. The cell counts in
+these notes leave them out, and the project's floorplan, SLVT share, scan
+shift and flat timing checks tell them apart by their prefix. Sign-off
+counts them with the rest, and its 33,716 placed cells at the top hold the
+33,374 other standard cells and the 342 spares (10,519, 10,405 and 114 in
+the tile). A spare flop has D, SI, SE and CLK on its tie, so it lies on no
+scan chain and no clock tree until a change connects it. The chains are
+stitched before the spares exist.
+
+Revision field
+--------------
+
+Bits 15:8 of ID come from eight pairs of tie cells in ``u_regs.u_revision``,
+a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` for each bit. Each
+bit's net is on one tie of its pair and the other tie has no load. For 0x02
+the net of bit 1 is on ``u_tie_high_1`` and every other bit's net on its
+``u_tie_low_i``. The ties are fixed in one row at y 25.920 um (orientation
+N), bit 0 at the west end and each bit's high tie west of its low one,
+beside the ID read gates that they feed:
+
+===================  ============  ==========================
+tie                  x (um)        load for 0x02
+===================  ============  ==========================
+``u_tie_high_0``     101.628       none
+``u_tie_low_0``      101.790       bit 0
+``u_tie_high_1``     101.952       bit 1
+``u_tie_low_1``      102.114       none
+``u_tie_high_2``     102.276       none
+``u_tie_low_2``      102.438       bit 2
+``u_tie_high_3``     102.600       none
+``u_tie_low_3``      102.762       bit 3
+``u_tie_high_4``     102.924       none
+``u_tie_low_4``      103.086       bit 4
+``u_tie_high_5``     103.248       none
+``u_tie_low_5``      103.410       bit 5
+``u_tie_high_6``     103.572       none
+``u_tie_low_6``      103.734       bit 6
+``u_tie_high_7``     103.896       none
+``u_tie_low_7``      104.058       bit 7
+===================  ============  ==========================
+
+The places are those that the placement stage wrote (``revision_ties.txt``
+in the results folder) and equal the final DEF's, and the loads are read
+from the final DEF. The spare check, which compares both with the plan, did
+not run on release 2.0. A metal-only change of the revision moves one
+short connection for each bit that changes, from one tie of the pair to
+the other beside it.
 
 Estimates and limits
 --------------------
@@ -508,13 +646,17 @@ Not judged by the sign-off command, as its own help states:
   hold ``scan_en`` and ``test_mode`` at 0 and leave ``scan_out`` out,
 * glitch power, and current density in the supply,
 * DRC beyond the flow's deck, which ran on 194 of the node's 968 windows
-  in the release 1.0.1 run and does not judge the 15 rules that stock blocks also
-  break, and LVS,
-  which traces metal to the cell pins with no device extracted and treats
-  the tile as its pins. The kit has no antenna rules.
+  in the release 2.0 run and does not judge the 15 rules that stock blocks
+  also break, and LVS, which traces metal to the cell pins with no device
+  extracted and treats the tile as its pins. The kit has no antenna rules.
 
-Open after the release 1.0.1 run (README, section Closed and open):
+Open after the release 2.0 run:
 
+* the node's sign-off fails on the top's VSS drop, 2.551% against 2.5%,
+* the project's checks, the tile clock report and the hand-off have not
+  run on release 2.0, so flat timing, the scan shift simulation, both
+  Liberty checks, the hand-off constraints, the IR sum and the spare check
+  have no release 2.0 result,
 * one surviving control mutant of the node and three of the tile, which no
   output of the node can show (Testbench notes, Mutants),
 * no test patterns or fault coverage,
