@@ -210,14 +210,15 @@ mean arrival, tile registers       ``core_clk``  182.5     134.6     107.5
 =================================  ============  ========  ========  ========
 
 The first four rows are the node's sign-off. The last is the tile's own
-sign-off, which times the tile alone from its clock pin. The worst port register is ``u_ingress.frame_tag[0]`` at SS, at
-383.8 ps against the mean of 399.2 ps, and ``u_ingress.assembly[61]`` at TT
-and FF, later than the mean. Sign-off gives a skew of 46.8 ps over the
+sign-off, which times the tile alone from its clock pin. The worst port
+register is ``u_ingress.frame_tag[0]`` at SS, at 383.8 ps against the mean
+of 399.2 ps, and ``u_ingress.assembly[61]`` at TT and FF, later than the
+mean. Sign-off gives a skew of 46.8 ps over the
 node's own registers and a clock-pin slew of 28.7 ps at TT. Its figures
 count neither the tile clock pins nor the tiles' registers.
 
-The tree reaches each tile clock pin early by the tile's own insertion
-delay, so that the tiles' registers are balanced with the node's. ``make
+The tree is built to reach each tile clock pin early by the tile's own
+insertion delay (the last row), so that the tiles' registers are balanced with the node's. ``make
 tile-clock``, which times both levels flat and gives the arrival at each
 tile clock pin and at each tile's registers, did not run on release 2.0. In
 release 1.0.1 each tile's registers were 2.7 to 13.9 ps ahead of the node
