@@ -91,8 +91,9 @@ test-function: function
 
 test-mutants: mutants
 
+# The layout's own make must take its steps one at a time.
 test-flow:
-	$(MAKE) --no-print-directory model bench12 tile-ci node-ci
+	$(MAKE) --no-print-directory -j1 model bench12 tile-ci node-ci
 
 # PICTURES
 # The layout pictures in doc/images are made by this rule from the placed and

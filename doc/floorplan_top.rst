@@ -124,6 +124,16 @@ cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because
 the default arrays break the cut spacing rules. The drop budget of the top
 is 2.5% of the supply.
 
+The rows beside the west SRAM column start at x 36.4 um, just east of the
+M5 pair at 36.18 um, so no M2 rail crosses that pair and the rows' west ends
+were fed only from the pair 10.6 um further east. In the first release 2.0
+run this put the top's worst VSS drop there, 2.551% at
+``u_ingress.assembly[164]`` (38.0, 57.8), over the budget. From release 2.0
+one more M5 pair stands at x 37.03 um over the full height of the SRAM
+column, where the rows begin, and the drop there falls to 2.23% (run record
+of release 2.0). The rows beside the east SRAMs end 6.3 um from their last
+pair and need none.
+
 Bumps
 ~~~~~
 
