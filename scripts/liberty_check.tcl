@@ -131,12 +131,38 @@ foreach sdc $::env(LIBERTY_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-sta::redirect_string_begin
-check_setup -no_clock
-set setup_report [sta::redirect_string_end]
-if {[regexp {There (?:is|are) \d+ unclocked [^\n]*} $setup_report found]} {
-  fail $found
+# UNCLOCKED REGISTERS
+# Spare flops have their clock pin on a tie, so their pins are counted apart
+# by the spare_ prefix of the cell's leaf name. Any other unclocked register
+# fails.
+proc is_spare_pin {name} {
+  set path [split $name /]
+  expr {[llength $path] > 1 && [string match spare_* [lindex $path end-1]]}
 }
+
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set setup_report [sta::redirect_string_end]
+set unclocked {}
+set counted 0
+set listing 0
+foreach line [split $setup_report \n] {
+  if {[regexp {There (?:is|are) (\d+) unclocked } $line -> counted]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    lappend unclocked $pin
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unclocked] != $counted} {
+  fail "check_setup counts $counted unclocked pins and lists [llength $unclocked]"
+}
+set function_pins [lmap pin $unclocked {expr {[is_spare_pin $pin] ? [continue] : $pin}}]
+if {[llength $function_pins]} {
+  fail "[llength $function_pins] unclocked register pins outside the spare cells, first [lindex $function_pins 0]"
+}
+puts "liberty_check: [expr {[llength $unclocked] - [llength $function_pins]}] unclocked pins of spare flops left out"
 
 # BOUNDARY PINS
 # The worst path through each tile pin, which in the abstract ends or starts
