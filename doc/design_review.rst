@@ -126,3 +126,52 @@ These cases were found later by reading the plan and the requirements.
      - The top's M6 pitch is a third of the tile pitch (12.24 um), so every tile has the same 39 landing points per rail. The points are generated from the grid and floorplan scripts into the tile's [power] sources, and the top's flow fails if any point of any tile lacks its M5-M6 via or M6 strap.
      - Tile IR sign-off with those sources, the top's landing check on the routed top, and the project's script that adds both levels' drops for each rail.
      - closed: in the closure run (94f8a0d) the tile's IR sign-off, fed at the 39 landing points per rail, gives 0.331% on VDD and 0.335% on VSS, the landing check passes on the routed top (1,248 landings), and the sum with the top's drop is 2.644% and 2.581% against 3%
+
+Review of the base spin and the metal-only ECO
+----------------------------------------------
+
+The plan of release 2.0 (a new base with release 1.1's function in the RTL,
+spare cells at both levels and a revision field set by tie cells) and of
+release 2.0.1 (a metal-only ECO on it) was checked in the same way, against
+the sign-off command's mechanics and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - U1
+     - The floorplan checks in CI and the scan shift simulation count every scan flop and fail on one off a chain, and flat timing fails on registers whose clock pin is tied. Spare flops are both, in every tile too.
+     - serious
+     - Spare cells carry the fixed prefix ``spare_``. Those checks count them apart by their leaf name and still fail on a function flop off its chain or unclocked, and on a spare flop that is chained or clocked.
+     - CI's floorplan checks and the scan shift and flat timing runs of release 2.0, each seen failing once on a function flop.
+     - closed: in the release 2.0 run (b9ef2c5) the floorplan checks count 6 spare flops in the tile and 18 at the top apart and pass, the scan shift passes through every chain, and flat timing leaves out the pins of the 114 spare flops and passes. Each check failed on a function flop taken off its chain or unclocked in a damaged copy (``make checks-fault-demo``, record of the project checks with spare cells)
+   * - U2
+     - Holding M6 to M9 in the metal-only ECO fails if whole global nets are rerouted. The clock leaf, scan enable and reset nets can span the node with M6 and M7 segments, and the router also moves neighbours and clock trunks.
+     - serious
+     - New loads join local branches on M1 to M5. Other wires are held as special wires while the changed nets route and are spliced back, the two DEFs are compared layer by layer before sign-off, and a net that must change above M5 is listed under the frozen table's exceptions with its reason.
+     - The frozen check of ``det_node_eco2`` and the DEF comparison in the release 2.0.1 run record.
+     - open: release 2.0.1
+   * - U3
+     - The unloaded tie of each revision pair is swept by synthesis, and the floorplan's tie repair deletes each loaded tie and makes new ones beside its loads, so the pair that a metal change needs is gone or far apart.
+     - serious
+     - Both ties are kept in synthesis, set dont_touch before the tie repair and fixed side by side beside the ID read logic. The spare check finds all 16 ties by name and place.
+     - The spare check on release 2.0's final DEF, and the revision tie check on its synthesized and routed netlists.
+     - closed: the spare check of the release 2.0 run finds all 16 ties fixed at their recorded places, bit 1 on its high tie and the others on their low ties, each other tie unloaded; the revision tie check passes on the synthesized and routed netlists and fails on a netlist with one tie swapped (sign-off fault)
+   * - U4
+     - The ECO's design reads a patched copy under ``build``, so a wrong copy written against the patched tree fails to apply to the project's root, and one that applies changes files that the ECO's bench does not read. Neither counts as a catch.
+     - serious
+     - Each wrong copy is a change to the ECO patch that it corrupts, rebuilt by the make step that applies the patches, or the wrong copies run as a project check in ``make signoff``.
+     - The faults check of the ECO's configuration (or that project check) in the release 2.0.1 clean run.
+     - open: release 2.0.1
+   * - U5
+     - ID's low byte is the tile count, so a bench that expects 0x5A0D_0210 fails the 12-tile bench that CI runs, which reads 0x5A0D_020C.
+     - serious
+     - The bench builds the expected ID from its own revision and the tile count.
+     - CI's 12-tile bench on release 2.0.
+     - closed: CI's 12-tile bench reads 0x5A0D_020C and passes (CI trials at 0c72ef2 and e056366); a copy with one tie swapped fails it (release fault of the node)
