@@ -11,12 +11,14 @@ corner or mode, its checksum, its source and the commit it was built from.
 
 Every figure names the run that made it. Unless a row says otherwise it
 comes from the release 2.0 run: both levels built from an empty build
-folder at commit 0c72ef2 and signed off with ``make signoff
-SIGNOFF_ARGS=--record`` (run record of release 2.0). In that run the tile
-passed its sign-off and the node failed its static drop check on VSS, so
-``make signoff`` stopped before the project's checks and the tile clock
-report. The figures that only those give are marked as release 1.0.1
-figures or left out.
+folder at commit b9ef2c5 and signed off with ``make signoff
+SIGNOFF_ARGS=--record`` (run record of release 2.0). Both levels are
+SIGNOFF PASS, the tile on 27 checks and the node on 30 checks with its 25
+faults. Every project check and the tile clock report passed on the same
+build. The tile's Liberty check first stopped on the 18 spare flops of the
+top, whose clock pins are on a tie, and passed once commit 28e2102 counted
+spare flops apart. The few figures that no check of release 2.0 gives are
+marked as release 1.0.1 figures.
 
 Release 2.0
 -----------
@@ -40,29 +42,22 @@ figure                                 release 1.1          release 2.0
 registers read at 0x5 and 0x6          ID 0x5A0D_0110,      ID 0x5A0D_0210,
                                        ERR_COUNT            ERR_COUNT
 spare cells, top and each tile         none                 342, 114
-own cells of the node after routing    33,345               33,374
+own cells of the node after routing    33,345               34,044
 flops on chain 0                       2,158                553 top flops and the
                                                             tile's 1,590
-functional setup at SS, hold at FF     +32.6 ps, +9.2 ps    +35.6 ps, +9.7 ps
-shift setup at SS, hold at FF          +443.2 ps, +9.2 ps   +455.8 ps, +9.7 ps
-``core_clk`` mean arrival at SS        390.32 ps            399.2 ps
-power at TT on the workload            117.1 mW             117.9 mW
-IR drop of the top, VDD and VSS        2.313%, 2.245%       2.288%, 2.551%
+functional setup at SS, hold at FF     +32.6 ps, +9.2 ps    +43.9 ps, +7.3 ps
+shift setup at SS, hold at FF          +443.2 ps, +9.2 ps   +412.8 ps, +7.3 ps
+``core_clk`` mean arrival at SS        390.32 ps            401.6 ps
+power at TT on the workload            117.1 mW             118.3 mW
+IR drop of the top, VDD and VSS        2.313%, 2.245%       2.289%, 2.225%
 tile power at TT on the workload       4.21 mW              4.119 mW
 tile IR drop, VDD and VSS              0.331%, 0.335%       0.303%, 0.327%
-node sign-off                          SIGNOFF PASS         SIGNOFF FAIL (VSS drop)
+node sign-off                          SIGNOFF PASS         SIGNOFF PASS
 =====================================  ===================  ==========================
 
 The cell counts leave the spare cells out. At SS the port budgets now count
-from ``u_broadcast.g_station[0].u_station.tile_held[77]`` in place of
-``u_broadcast.g_store[0].u_store.g_row[2].row_value[44]``. Flat timing, the
-two Liberty checks, the hand-off constraints with their reference arrivals,
-the scan shift simulation and the tile clock report have no release 2.0
-figure yet.
-
-The VSS drop of the top, 2.551% at ``u_ingress.assembly[164]`` (x 38.0,
-y 57.8 um), is over the top's share of 2.5%, and the node is not signed off
-until a run brings it under.
+from ``u_broadcast.g_store[0].u_store.g_row[2].row_value[118]`` in place of
+``u_broadcast.g_store[0].u_store.g_row[2].row_value[44]``.
 
 Views
 -----
@@ -72,7 +67,8 @@ with one folder for each level and a manifest. It builds no layout and
 reads the routed databases, the sign-off runs and the outputs of ``make
 handoff-sdc`` and ``make node-views``, which it runs first. A missing input
 fails it, and a failed hand-off leaves no folder behind. The hand-off of
-release 2.0 has not been run yet.
+release 2.0 ran on the build of the release 2.0 run at commit 28e2102 with
+a clean tree, and its manifest lists 39 files.
 
 =============================  ==============================================================
 view                           content
@@ -111,8 +107,9 @@ The hand-off constraints hold SDC commands and numbers only. The hand-off
 fails on a file that sources a script, counts from a reference pin or names
 a path of the machine, and section Port budgets says what each delay
 counts from. The project's own SDC files, which the sign-off reads, stay in
-the repository. The manifest records the node's sign-off verdict as it
-stands in its report, which for the release 2.0 run is FAIL.
+the repository. The manifest records each level's sign-off verdict as it
+stands in its report. For release 2.0 both are PASS, each judged on the
+GDS handed off.
 
 Outline and pins
 ----------------
@@ -174,18 +171,17 @@ Static drop at TT on the workload, against the budget of 3% in total
 =======================================  ===============  ===============
 level                                    VDD              VSS
 =======================================  ===============  ===============
-top                                      2.288%           2.551%
+top                                      2.289%           2.225%
 tile, fed at the top's landing points    0.303%           0.327%
 =======================================  ===============  ===============
 
-The top's VDD drop is worst at the Gram SRAM, and its VSS drop at
-``u_ingress.assembly[164]``, where it exceeds the top's share and fails the
-node's sign-off. ``make ir-sum``, which adds the two levels against the 3%,
-did not run. The tile's drop is taken with its sources at the 39 points per
-rail where the top's M6 straps land on its M5 straps, and the top's flow
-checked all 1,248 of those landings on the routed layout.
+The top's drop is worst at the Gram SRAM on both rails. ``make ir-sum`` adds
+the two levels against the 3% and gives 2.592% on VDD and 2.552% on VSS.
+The tile's drop is taken with its sources at the 39 points per rail where
+the top's M6 straps land on its M5 straps, and the project's landing check
+found all 1,248 of those landings on the placed layout.
 
-The node takes 117.9 mW at TT on the workload. Of this, 95.3 mW is in the
+The node takes 118.3 mW at TT on the workload. Of this, 95.3 mW is in the
 macros: the 16 tiles, each counted with the 4.119 mW of the tile's own
 sign-off, and the five SRAMs, with what their Liberty gives plus 3.0 mW
 each that the node's limits add. The SRAM share is an estimate, and the
@@ -202,27 +198,37 @@ than to the neighbouring registers by the node's insertion delay.
 =================================  ============  ========  ========  ========
 figure                             clock         SS (ps)   TT (ps)   FF (ps)
 =================================  ============  ========  ========  ========
-mean arrival, node registers       ``core_clk``  399.2     301.1     245.0
-worst port register                ``core_clk``  15.4      11.5      9.7
-mean arrival, node registers       ``cfg_clk``   73.5      53.5      41.8
-worst port register                ``cfg_clk``   0.9       0.9       0.9
+mean arrival, node registers       ``core_clk``  401.6     301.0     243.5
+worst port register                ``core_clk``  26.2      17.0      13.3
+mean arrival, node registers       ``cfg_clk``   74.4      54.0      42.1
+worst port register                ``cfg_clk``   0.8       0.8       0.8
 mean arrival, tile registers       ``core_clk``  182.5     134.6     107.5
 =================================  ============  ========  ========  ========
 
 The first four rows are the node's sign-off. The last is the tile's own
-sign-off, which times the tile alone from its clock pin. The worst port
-register is ``u_ingress.frame_tag[0]`` at SS, at 383.8 ps against the mean
-of 399.2 ps, and ``u_ingress.assembly[61]`` at TT and FF, later than the
-mean. Sign-off gives a skew of 46.8 ps over the
-node's own registers and a clock-pin slew of 28.7 ps at TT. Its figures
+sign-off, which times the tile alone from its clock pin. The worst
+``core_clk`` port register is ``u_ingress.assembly[30]`` at SS and TT, at
+427.8 ps against the mean of 401.6 ps at SS, and ``u_egress.out_data[16]``
+at FF, each later than the mean. Sign-off gives a skew of 75.4 ps over the
+node's own registers and a clock-pin slew of 27.8 ps at TT. Its figures
 count neither the tile clock pins nor the tiles' registers.
 
 The tree is built to reach each tile clock pin early by the tile's own
-insertion delay (the last row), so that the tiles' registers are balanced with the node's. ``make
-tile-clock``, which times both levels flat and gives the arrival at each
-tile clock pin and at each tile's registers, did not run on release 2.0. In
-release 1.0.1 each tile's registers were 2.7 to 13.9 ps ahead of the node
-registers' mean at SS.
+insertion delay (the last row), so that the tiles' registers are balanced
+with the node's. ``make tile-clock`` times both levels flat and gives the
+arrival at each tile clock pin and at each tile's registers. Over the 16
+tiles of the release 2.0 run it gave:
+
+======  ===============  ====================  ====================  ===================
+corner  tile clock pins  insertion to the      mean of each tile's   mean of the node
+        (ps)             tile registers (ps)   registers (ps)        registers (ps)
+======  ===============  ====================  ====================  ===================
+SS      213.0 to 231.7   177.7 to 181.1        391.0 to 412.1        401.5
+TT      164.3 to 175.6   131.6 to 133.7        296.2 to 309.0        301.0
+FF      135.5 to 143.8   105.4 to 106.8        241.9 to 250.2        243.5
+======  ===============  ====================  ====================  ===================
+
+The report takes its node mean over 8,872 registers.
 
 The register port crosses from ``cfg_clk`` to ``core_clk`` and back. The
 request and the acknowledge each pass a two-stage synchronizer, and the
@@ -366,13 +372,23 @@ and adds that register's clock arrival:
   move with those outputs' maximum delay, since a bound that ends at a port
   takes the port's delay off.
 
-In the release 2.0 sign-off the ``core_clk`` budgets at SS count from
-``u_broadcast.g_station[0].u_station.tile_held[77]``, whose clock arrives at
-399.2 ps, the mean itself, and the ``cfg_clk`` budgets from
-``u_bridge.rdata_q[9]``. Each corner has its own reference register. The
-hand-off files of release 2.0, which carry each reference's early and late
-arrival, have not been written, so no arrival or resolved delay is given
-here. The files are in ps and fF. A session that reads the project's SDC
+Each corner has its own reference register, and both modes share it. In
+the release 2.0 run the hand-off files took these arrivals:
+
+======  ================================================  ===============  ==========================  ===============
+corner  ``core_clk`` reference                            early, late      ``cfg_clk`` reference       early, late
+                                                          (ps)                                         (ps)
+======  ================================================  ===============  ==========================  ===============
+SS      ``u_broadcast.g_store[0].u_store.g_row[2]``       372.5, 430.5     ``u_bridge.rdata_q[27]``    68.9, 79.9
+        ``.row_value[118]``
+TT      ``u_broadcast.g_store[0].u_store.g_row[6]``       279.7, 322.2     ``u_bridge.rdata_q[21]``    50.2, 57.9
+        ``.row_value[66]``
+FF      ``u_broadcast.g_store[1].u_store.g_row[7]``       227.2, 259.8     ``u_bridge.rdata_q[23]``    39.2, 45.1
+        ``.row_value[59]``
+======  ================================================  ===============  ==========================  ===============
+
+Each node file resolves 486 port delays and the 3 bounds, and each tile
+file 812 port delays. The files are in ps and fF. A session that reads the project's SDC
 files itself measures the mean again and may pick another register among
 those that lie equally close to it, so the files start from sign-off's
 record.
@@ -381,11 +397,13 @@ record.
 and with each hand-off file, and compares the worst setup and hold slack at
 every port within 0.05 ps. The comparison leaves out the credit for clock
 buffers that a port path shares with the reference register, which the
-hand-off files cannot give. ``make handoff-sdc-credit`` reports the
-difference with that credit. Neither has run on release 2.0. In the release
-1.0.1 run all 12 files agreed, and with the credit the hand-off files read
-the node's output paths up to 30.2 ps worse at SS and 21.8 ps at FF
-(``in_ready``) and never better.
+hand-off files cannot give. In the release 2.0 run all 12 files agreed,
+with no difference above 0.00 ps over the node's 452 port checks and the
+tile's 812 (functional mode) or 810 (shift mode). ``make handoff-sdc-credit``
+reports the difference with that credit. It is not part of ``make signoff``
+and has no release 2.0 figure. In the release 1.0.1 run, with the credit,
+the hand-off files read the node's output paths up to 30.2 ps worse at SS
+and 21.8 ps at FF (``in_ready``) and never better.
 
 Test
 ----
@@ -416,10 +434,13 @@ chains                             clock         top flops  tile flops
 The node has 8,918 scan flops and 12 synchronizer flops, which stay plain
 and lie on no chain. Every one of the tile's 1,590 flops is a scan flop.
 The spare flops (18 at the top and 6 in each tile) are on no chain. The
-shift mode is timed at 100 MHz on both clocks: setup +455.8 ps at SS and
-hold +9.7 ps at FF in the sign-off run. The scan shift simulation, which
-shifts every chain and reports its inversions, and the flat timing of the
-shift mode did not run on release 2.0. No capture mode is timed, since the
+shift mode is timed at 100 MHz on both clocks: setup +412.8 ps at SS and
+hold +7.3 ps at FF in the sign-off run, and the same in the flat timing.
+The scan shift simulation of the release 2.0 run shifted every chain of
+both levels in their final netlists and passed. Chains 0, 6 and 9 hold
+2,143 flops and invert an odd number of times, the other chains of
+``core_clk`` hold 2,144 flops and invert an even number of times, and
+chain 16 holds 57 and inverts an odd number of times. No capture mode is timed, since the
 functional mode holds ``test_mode`` at 0 and the shift mode holds
 ``scan_en`` at 1. Test patterns and fault coverage have not been produced.
 
@@ -431,10 +452,13 @@ by their Liberty views, from the SPEF of the corner and the SDC files of
 the mode, after ``set ::clock_tree_built 1``. The functional mode reads
 ``det_node_func.sdc``, ``det_node_scan.sdc`` and ``det_node_func_case.sdc``,
 the shift mode ``det_node_shift.sdc`` and ``det_node_scan.sdc``. In the
-release 2.0 run the functional mode met setup with +35.6 ps at SS, from
-``in_data[58]`` to ``u_ingress.ready_q``, and hold with +9.7 ps at FF.
-Flat timing with the tile's netlist and parasitics (``make flat-timing``)
-did not run on release 2.0.
+release 2.0 run the functional mode met setup with +43.9 ps at SS, from
+``in_data[44]`` to ``u_ingress.ready_q``, and hold with +7.3 ps at FF, from
+``scan_in[16]`` to ``u_bridge.held_addr[0]``. Flat timing with the tile's
+netlist and parasitics (``make flat-timing``) gave +33.5 ps setup at SS,
+inside the tiles from ``s3_buf[9]`` to ``g_lane[1].u_lane.ii_low[22]``
+(``u_tile_03`` first), as in the tile's own sign-off, and +7.3 ps hold at
+FF on the path above.
 
 The layout tool, which runs the project's checks below, times a few cells
 up to 4 ps slower than sign-off's timer. In the release 1.0.1 run setup
@@ -465,17 +489,17 @@ miss, and we allow 10 ps, the hold margin to which the node is repaired. A
 model that reads worse costs the chip margin, and we allow 10 ps there
 too, since its arcs start at the clock pin and leave no tree uncredited.
 
-The check has not run on release 2.0. In the release 1.0.1 run it gave:
+In the release 2.0 run it compared 452 port checks at each corner (38
+ports have no path in either view) and gave:
 
-=====  ===================  ===================  =====================================
-check  model better by      model worse by       largest difference at
-=====  ===================  ===================  =====================================
-SS     3.6 ps at most       5.2 ps at most       ``scan_out[5]`` hold, ``scan_out[12]``
-                                                 setup
-FF     1.6 ps at most       2.6 ps at most       ``scan_out[2]``
-=====  ===================  ===================  =====================================
+======  ================  =========================  ================  ==========================
+corner  model better by   at                         model worse by    at
+======  ================  =========================  ================  ==========================
+SS      3.01 ps           ``scan_out[7]`` hold       4.65 ps           ``scan_out[12]`` setup
+FF      1.19 ps           ``scan_out[4]`` hold       2.34 ps           ``scan_out[11]`` setup
+======  ================  =========================  ================  ==========================
 
-The inputs agreed within 1 ps. In the same release the check failed in 427
+The inputs agreed within 1 ps. In release 1.0.1 the check failed in 427
 of 452 port checks with the TT view given in place of the SS view.
 
 The tile's Liberty
@@ -490,16 +514,17 @@ with the flat view worse, the hold margin to which the tile is repaired, or
 with the Liberty, since the model gives no common-path credit for the
 tile's own tree.
 
-The check has not run on release 2.0. In the release 1.0.1 run, over 6,480
-timed tile pins, it gave:
+The clock pins of the spare flops are on a tie, so the check leaves them
+out (18 at the top, and 114 in the flat view, the tiles' included). In the
+release 2.0 run, over 6,480 timed tile pins, it gave:
 
 =========  ===============================  ===============================  ====================
 check      flat worse than the Liberty      flat better than the Liberty     functional pins
 =========  ===============================  ===============================  ====================
-setup, SS  1.6 ps (``u_tile_08``            32.4 ps (a scan join)            -1.6 to +9.6 ps
-           ``scan_in[0]``)
-hold, FF   3.8 ps (``u_tile_08``            15.3 ps (a scan join)            -3.8 to +0.9 ps
-           ``res_data[13]``)
+setup, SS  2.2 ps (``u_tile_15``            33.5 ps (a scan join)            -2.2 to +8.2 ps
+           ``bc_held[173]``)
+hold, FF   3.0 ps (``u_tile_04``            16.7 ps (a scan join)            -3.0 to +1.3 ps
+           ``res_data[19]``)
 =========  ===============================  ===============================  ====================
 
 Release 1.0 read this check with the project's SDC files in each view, and
@@ -569,9 +594,10 @@ all                             19           114         342
 =====  =======================  ===========  ==========  ==========
 
 The own cells are those that the insertion stage found for each region in
-the release 2.0 run, and the spares are counted by name in each level's
-final DEF, since the spare check (``make spare-check``) did not run. Each
-spare is named ``spare_`` with its region, cluster and kind, for example
+the release 2.0 run. The spare check (``make spare-check``) of that run
+found every region and kind at its plan in each level's final DEF, with no
+miss. Every spare lies within 8.6 um of its region's own cells in the tile
+and within 4.3 um at the top, against the plan's 20 um. Each spare is named ``spare_`` with its region, cluster and kind, for example
 ``spare_regs_0_nor2_1``. Every input of a cluster is on the cluster's tie
 and every output is open. The gates, the tie and the tie net are kept by
 dont_touch.
@@ -579,8 +605,8 @@ dont_touch.
 The spares are counted apart from the function's cells. The cell counts in
 these notes leave them out, and the project's floorplan, SLVT share, scan
 shift and flat timing checks tell them apart by their prefix. Sign-off
-counts them with the rest, and its 33,716 placed cells at the top hold the
-33,374 other standard cells and the 342 spares (10,519, 10,405 and 114 in
+counts them with the rest, and its 34,386 placed cells at the top hold the
+34,044 other standard cells and the 342 spares (10,519, 10,405 and 114 in
 the tile). A spare flop has D, SI, SE and CLK on its tie, so it lies on no
 scan chain and no clock tree until a change connects it. The chains are
 stitched before the spares exist.
@@ -592,35 +618,36 @@ Bits 15:8 of ID come from eight pairs of tie cells in ``u_regs.u_revision``,
 a ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` for each bit. Each
 bit's net is on one tie of its pair and the other tie has no load. For 0x02
 the net of bit 1 is on ``u_tie_high_1`` and every other bit's net on its
-``u_tie_low_i``. The ties are fixed in one row at y 25.920 um (orientation
-N), bit 0 at the west end and each bit's high tie west of its low one,
+``u_tie_low_i``. The ties are fixed in one row at y 26.190 um (orientation
+FS), bit 0 at the west end and each bit's high tie west of its low one,
 beside the ID read gates that they feed:
 
-===================  ============  ==========================
-tie                  x (um)        load for 0x02
-===================  ============  ==========================
-``u_tie_high_0``     101.628       none
-``u_tie_low_0``      101.790       bit 0
-``u_tie_high_1``     101.952       bit 1
-``u_tie_low_1``      102.114       none
-``u_tie_high_2``     102.276       none
-``u_tie_low_2``      102.438       bit 2
-``u_tie_high_3``     102.600       none
-``u_tie_low_3``      102.762       bit 3
-``u_tie_high_4``     102.924       none
-``u_tie_low_4``      103.086       bit 4
-``u_tie_high_5``     103.248       none
-``u_tie_low_5``      103.410       bit 5
-``u_tie_high_6``     103.572       none
-``u_tie_low_6``      103.734       bit 6
-``u_tie_high_7``     103.896       none
-``u_tie_low_7``      104.058       bit 7
-===================  ============  ==========================
+===================  ============  ==============  ====================
+tie                  x (um)        load for 0x02   farthest load (um)
+===================  ============  ==============  ====================
+``u_tie_high_0``     101.466       none
+``u_tie_low_0``      101.628       bit 0           0.5
+``u_tie_high_1``     101.790       bit 1           4.1
+``u_tie_low_1``      101.952       none
+``u_tie_high_2``     102.114       none
+``u_tie_low_2``      102.276       bit 2           0.5
+``u_tie_high_3``     102.438       none
+``u_tie_low_3``      102.600       bit 3           1.0
+``u_tie_high_4``     102.762       none
+``u_tie_low_4``      102.924       bit 4           0.5
+``u_tie_high_5``     103.086       none
+``u_tie_low_5``      103.248       bit 5           1.5
+``u_tie_high_6``     103.410       none
+``u_tie_low_6``      103.572       bit 6           1.6
+``u_tie_high_7``     103.734       none
+``u_tie_low_7``      103.896       bit 7           3.3
+===================  ============  ==============  ====================
 
-The places are those that the placement stage wrote (``revision_ties.txt``
-in the results folder) and equal the final DEF's, and the loads are read
-from the final DEF. The spare check, which compares both with the plan, did
-not run on release 2.0. A metal-only change of the revision moves one
+The places are those that the placement stage of the release 2.0 run wrote
+(``revision_ties.txt`` in the results folder). The spare check of that run
+found the same places and these loads in the final DEF. The revision tie
+check passed on the synthesized and on the routed netlist, with each bit's
+tie reaching its own ``u_regs.acc_rdata`` register. A metal-only change of the revision moves one
 short connection for each bit that changes, from one tie of the pair to
 the other beside it.
 
@@ -653,11 +680,8 @@ Not judged by the sign-off command, as its own help states:
 
 Open after the release 2.0 run:
 
-* the node's sign-off fails on the top's VSS drop, 2.551% against 2.5%,
-* the project's checks, the tile clock report and the hand-off have not
-  run on release 2.0, so flat timing, the scan shift simulation, both
-  Liberty checks, the hand-off constraints, the IR sum and the spare check
-  have no release 2.0 result,
+* the credit that the hand-off constraints leave out (``make
+  handoff-sdc-credit``) has no release 2.0 figure,
 * one surviving control mutant of the node and three of the tile, which no
   output of the node can show (Testbench notes, Mutants),
 * no test patterns or fault coverage,
