@@ -249,6 +249,7 @@ round      the round and saturate logic of ``g_round`` (``u_re``,       2       
 result     the result registers ``res_data`` and ``res_sat``            2         68
 =========  ==========================================================  ========  ===========
 
+The cells found are those of the insertion stage in the release 2.0 run.
 ``det_round_sat`` has no registers, so its cells keep only the names that
 synthesis gives them. The round region is therefore found as the logic that
 feeds the D pins of the result registers, back to the accumulators and
@@ -275,8 +276,8 @@ buf    BUFx2_ASAP7_75t_L      2
 tie    TIELOx1_ASAP7_75t_L    1
 =====  =====================  ===========
 
-The spare flop is the LVT SDFHx1, the scan flop that 1,564 of the tile's
-1,596 flops become after the floorplan.
+The spare flop is the LVT SDFHx1, the cell of 1,564 of the 1,596 flops in
+the tile's final DEF of the release 2.0 run.
 
 Sizing
 ~~~~~~
@@ -290,8 +291,8 @@ for hold and drive, and give each region two clusters:
 
 * 2 flops, 26 gates of two to four inputs, 4 inverters and 4 BUFx2 in each
   region, with NOR2 and OR2 the most numerous, as in the ECO,
-* 114 spare cells in the tile, 1.1% of its 10,405 other standard cells
-  after routing (taps and fill not counted),
+* 114 spare cells in the tile, 1.10% of the 10,405 other standard cells
+  in the final DEF of the release 2.0 run (taps and fill not counted),
 * every spare within 20 um of its region's own cells.
 
 Spares are a planned figure, and every cell count in these notes and in the
@@ -326,24 +327,30 @@ writes its counts to ``build/checks/spares/det_tile.rst``. ``make
 spare-check-fault`` cuts the A input of ``spare_control_0_nor2_0`` in a copy
 of the DEF and passes only if the check then fails on that input.
 
+In the release 2.0 run the spare check found every region and kind at its
+plan and no miss, with the spares at most 8.6 um (control), 1.5 um (round)
+and 2.0 um (result) from their region's own cells. The fault copy failed on
+the cut input, as it must.
+
 Timing with spares
 ~~~~~~~~~~~~~~~~~~
 
 The spares take sites beside the control logic, so we read the worst paths
-after placement against a build of the same commit without the spare stage,
-and sign-off's slack against release 1.0.1. Both builds ran from an empty
-build folder on 4 threads.
+after placement in a development build with the spare stage against a
+build of the same commit without it, both from an empty build folder on 4
+threads. The sign-off rows compare release 1.0.1, which had no spares, with
+the release 2.0 run.
 
 ======================================  ==================  ==================
 figure                                  without spares      with spares
 ======================================  ==================  ==================
 setup WNS after placement (SS, ideal)   +29.6 ps            +28.9 ps
 hold WNS after placement (FF, ideal)    +1.9 ps             +2.0 ps
-setup at sign-off (SS, func)            +38.7 ps (1.0.1)    +33.5 ps
-hold at sign-off (FF)                   +9.8 ps (1.0.1)     +9.5 ps
+setup at sign-off (SS, func)            +38.7 ps (1.0.1)    +33.5 ps (2.0)
+hold at sign-off (FF)                   +9.8 ps (1.0.1)     +9.5 ps (2.0)
 ======================================  ==================  ==================
 
-The worst setup path after placement is the same in both builds
-(``g_lane[0].u_lane.ir_low[0]`` to ``sum_im[32]``). The sign-off figures of
-the spare build come from its structure, placement and slack checks alone
-(all passed). The other checks of sign-off were not run on it.
+The worst setup path after placement is the same in both development
+builds (``g_lane[0].u_lane.ir_low[0]`` to ``sum_im[32]``). The release 2.0
+run passed every check of the tile's sign-off, and its worst setup path
+runs from ``s3_buf[9]`` to ``g_lane[1].u_lane.ii_low[22]``.
