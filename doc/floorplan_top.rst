@@ -451,6 +451,7 @@ station2    broadcast station 2                                                 
 station3    broadcast station 3                                                 2         333
 ==========  ==================================================================  ========  ===========
 
+The cells found are those of the insertion stage in the release 2.0 run.
 2I - P is computed inside the collector, whose gates have only the names
 that synthesis gives them, so its region is found by the 32 registers of
 the pass flag that select it. The stations run along the spine, and each
@@ -458,8 +459,9 @@ of their two clusters takes one half of the station's length.
 
 The sizing follows the tile's. Each region can take a change of 2 flops and
 20 gates with buffers for hold and drive, as the ECO of release 1.1 needed
-for ERR_COUNT. The nine regions hold 342 spare cells, 1.0% of the top's
-33,583 other standard cells after routing (taps and fill not counted).
+for ERR_COUNT. The nine regions hold 342 spare cells, 1.00% of the top's
+34,044 other standard cells in the final DEF of the release 2.0 run (taps
+and fill not counted).
 The 16 tiles add 1,824 of their own. The cell counts of the top are always
 given without spares.
 
@@ -472,10 +474,11 @@ because their clock pins are on the tie. No later script that walks flops
 reaches them: the restitch after the tree follows the chain nets and the
 SRAM clock join follows the clock nets.
 
-The spare check reads the routed DEF and the same plan. On the release 2.0
-build every spare input was on its cluster's tie, no output had a load, no
-other cell sat on a tie net, and the spares lay at most 5.9 um from their
-region's own cells (collector) against the plan's 20 um.
+The spare check reads the routed DEF and the same plan. In the release 2.0
+run it found every region and kind at its plan and no miss. Every spare
+input was on its cluster's tie, no output had a load, no other cell sat on
+a tie net, and the spares lay at most 4.3 um from their region's own cells
+(station2) against the plan's 20 um.
 
 Revision ties
 -------------
@@ -496,7 +499,7 @@ and each bit's high tie west of its low one, at the free run of sites
 nearest the centroid of the ID read gates that they feed. This happens
 after global placement, ahead of the spares. Two earlier tries fixed them
 sooner and were dropped, because the register block settled about 20 um
-north of them in the main placement:
+north of them in the main placement. The development builds gave:
 
 ===================================================  ==================================
 place of the ties                                    ID read gates from their tie (um)
@@ -507,43 +510,46 @@ centroid of the read gates after first placement     12.1 to 34.9
 centroid of the read gates after global placement    1.3 to 6.9
 ===================================================  ==================================
 
-The places of the release 2.0 build, in one row at y 29.430 um (FS):
+The places of the release 2.0 run, in one row at y 26.190 um (FS), with
+the loads that its spare check found in the final DEF:
 
-===================  ============  ==========================
-tie                  x (um)        load for 0x02
-===================  ============  ==========================
-``u_tie_high_0``     102.870       none
-``u_tie_low_0``      103.032       bit 0
-``u_tie_high_1``     103.194       bit 1
-``u_tie_low_1``      103.356       none
-``u_tie_high_2``     103.518       none
-``u_tie_low_2``      103.680       bit 2
-``u_tie_high_3``     103.842       none
-``u_tie_low_3``      104.004       bit 3
-``u_tie_high_4``     104.166       none
-``u_tie_low_4``      104.328       bit 4
-``u_tie_high_5``     104.490       none
-``u_tie_low_5``      104.652       bit 5
-``u_tie_high_6``     104.814       none
-``u_tie_low_6``      104.976       bit 6
-``u_tie_high_7``     105.138       none
-``u_tie_low_7``      105.300       bit 7
-===================  ============  ==========================
+===================  ============  ==============  ====================
+tie                  x (um)        load for 0x02   farthest load (um)
+===================  ============  ==============  ====================
+``u_tie_high_0``     101.466       none
+``u_tie_low_0``      101.628       bit 0           0.5
+``u_tie_high_1``     101.790       bit 1           4.1
+``u_tie_low_1``      101.952       none
+``u_tie_high_2``     102.114       none
+``u_tie_low_2``      102.276       bit 2           0.5
+``u_tie_high_3``     102.438       none
+``u_tie_low_3``      102.600       bit 3           1.0
+``u_tie_high_4``     102.762       none
+``u_tie_low_4``      102.924       bit 4           0.5
+``u_tie_high_5``     103.086       none
+``u_tie_low_5``      103.248       bit 5           1.5
+``u_tie_high_6``     103.410       none
+``u_tie_low_6``      103.572       bit 6           1.6
+``u_tie_high_7``     103.734       none
+``u_tie_low_7``      103.896       bit 7           3.3
+===================  ============  ==============  ====================
 
 The places depend on the placement, so the stage writes them to the results
 folder (``revision_ties.txt``), and the spare check compares the routed DEF
 with that table. It also checks that each bit's net is on the tie that 0x02
 gives, that the other tie is unloaded, and that every read gate lies within
-the plan's 20 um of its tie. The read gates of the release 2.0 build lie 1.2
-to 6.8 um from their ties after placement and 1.3 to 6.9 um after routing.
+the plan's 20 um of its tie. In the release 2.0 run the check found the
+places of the table equal to those of ``revision_ties.txt``, and the read
+gates 0.5 to 4.1 um from their ties after routing.
 
 Timing with spares
 ------------------
 
-We read the worst paths after placement against a build of the same commit
-without the spare stage (whose revision ties were still replaced by the tie
-repair), and sign-off's slack against release 1.0.1. Placement timing is
-with ideal clocks, as in the results through global placement above.
+We read the worst paths after placement in a development build with the
+spare stage against a build of the same commit without it (whose revision
+ties were still replaced by the tie repair). Placement timing is with ideal
+clocks, as in the results through global placement above. The sign-off
+rows compare release 1.0.1, which had no spares, with the release 2.0 run.
 
 ======================================  ===================================  ===================================
 figure                                  without spares                       with spares
@@ -553,12 +559,14 @@ setup WNS after placement (SS)          -195.0 ps, ``scan_en`` to            -18
 setup TNS after placement (SS)          -2,889 ps                            -7,396 ps
 hold WNS after placement (FF)           -7.4 ps, ingress to the              -7.5 ps, ingress to the
                                         matched-filter SRAM                  matched-filter SRAM
-setup at sign-off (SS, func)            +34.0 ps (1.0.1)                     +44.0 ps
-setup at sign-off (SS, shift)           +450.5 ps (1.0.1)                    +482.0 ps
-hold at sign-off (FF)                   +9.2 ps (1.0.1)                      +10.3 ps
+setup at sign-off (SS, func)            +34.0 ps (1.0.1)                     +43.9 ps (2.0)
+setup at sign-off (SS, shift)           +450.5 ps (1.0.1)                    +412.8 ps (2.0)
+hold at sign-off (FF)                   +9.2 ps (1.0.1)                      +7.3 ps (2.0)
 ======================================  ===================================  ===================================
 
-The worst placement paths of the spare build are ingress port paths, and
-the repair after the tree closes them. The sign-off figures come from the structure, placement
-and slack checks alone, all of which passed with the tile's partial run as
-its report. The other checks of sign-off were not run on this build.
+The worst placement paths of the development build with spares are ingress
+port paths, and the repair after the tree closes them. The release 2.0 run
+passed every check of the node's sign-off. Its worst functional setup path
+runs from ``in_data[44]`` to ``u_ingress.ready_q``, its worst shift setup
+path from ``core_rst_n`` to ``u_egress.out_valid_q``, and its worst hold
+path from ``scan_in[16]`` to ``u_bridge.held_addr[0]``.
