@@ -14,8 +14,8 @@ comes from the release 2.0 run: both levels built from an empty build
 folder at commit b9ef2c5 and signed off with ``make signoff
 SIGNOFF_ARGS=--record`` (run record of release 2.0). Both levels are
 SIGNOFF PASS, the tile on 27 checks and the node on 30 checks with its 25
-faults. Every project check and the tile clock report passed on the same
-build. The tile's Liberty check first stopped on the 18 spare flops of the
+faults. Every project check passed, and the tile clock report ran, on the
+same build. The tile's Liberty check first stopped on the 18 spare flops of the
 top, whose clock pins are on a tie, and passed once commit 28e2102 counted
 spare flops apart. The few figures that no check of release 2.0 gives are
 marked as release 1.0.1 figures.
