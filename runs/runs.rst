@@ -287,6 +287,73 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 33,345
      - 5,724.1
 
+   * - release 2.0, first clean run
+     - 0c72ef2
+     - det_tile
+     - sign-off (PASS)
+     - +33.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,519
+     - 1,560.8
+   * - release 2.0, first clean run
+     - 0c72ef2
+     - det_node
+     - sign-off (FAIL: VSS drop 2.551%)
+     - +35.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 33,716
+     - 6,459.6
+   * - release 2.0, clean run
+     - b9ef2c5
+     - det_tile
+     - sign-off (PASS)
+     - +33.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,519
+     - 1,560.8
+   * - release 2.0, clean run
+     - b9ef2c5
+     - det_node
+     - sign-off (PASS)
+     - +43.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
+   * - release 2.0, release run
+     - 1f6c48d
+     - det_tile
+     - release run on the clean run's databases (PASS)
+     - +33.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,519
+     - 1,560.8
+   * - release 2.0, release run
+     - 28e2102
+     - det_node
+     - release run on the clean run's databases (running)
+     - +43.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
+
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
 sign-off in the record of the first whole sign-off run of the tile, and
@@ -295,6 +362,7 @@ timing, the scan shift simulation and the IR sum are in the record of the
 project checks on the routed levels. The closure runs are in the record of
 the closure of both levels, the release runs in the record of release 1.0,
 the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
-the release 1.1 runs in the record of release 1.1.
+the release 1.1 runs in the record of release 1.1, and the release 2.0 runs
+in the record of release 2.0.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.

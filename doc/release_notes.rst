@@ -1,0 +1,287 @@
+Release notes
+=============
+
+Each release of the node, newest first, with the commit it is built from,
+its sign-off verdicts, what changed and how to build it. Every release
+builds from a checkout of its commit with ``build`` pointing at an empty
+folder: ``make signoff SIGNOFF_ARGS=--record`` rebuilds and signs off every
+level, and ``make handoff`` then writes the views for chip integration.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer spin of the node from the RTL. It carries
+release 1.1's function in the RTL (ERR_COUNT at 0x6, ID revision 0x02, so
+ID reads 0x5A0D_0210), spare cells at both levels and a revision field that
+metal alone can change. Outlines, limits, ports, pins, SRAMs and the tile's
+function are those of release 1.1.
+
+Release 2.0 is built from commit b9ef2c5. Its clean run (``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder) gave:
+
+==============  ========================  ==========================================
+level           verdict                   run
+==============  ========================  ==========================================
+``det_tile``    SIGNOFF PASS, 27 checks   release 2.0 run, 18 minutes
+``det_node``    SIGNOFF PASS, 30 checks   release 2.0 run, 31 minutes, with 25 faults
+``det_tile``    SIGNOFF PASS, 28 checks              release run (``--release``) at 1f6c48d
+``det_node``    not finished (see run record)              release run (``--release``) at 1f6c48d
+==============  ========================  ==========================================
+
+Every project check that ``make signoff`` runs passed (run record of
+release 2.0). What changed from 1.1:
+
+* ERR_COUNT and the revision field are in the RTL, model and testbench, and
+  the ECO stage of release 1.1, its patches and its configuration
+  ``det_node_eco1`` have left the repository,
+* the 22 wrong copies of ERR_COUNT and ID, with one more that swaps a
+  revision tie, are faults of the node's sign-off configuration. 25 entries
+  run in every sign-off run and 7 slow bench copies in the release run, and
+  each must fail its named model test, bench run or proof,
+* each revision bit comes from one of a pair of tie cells in
+  ``u_regs.u_revision``, both kept through synthesis and the floorplan's tie
+  repair and fixed side by side beside the ID read logic. ``make
+  revision-ties`` checks the synthesized and routed netlists,
+* spare clusters stand beside three regions of the tile and nine of the top
+  (114 cells in each tile, 342 at the top, about 1% of each level). The
+  project's checks count them apart, and ``make spare-check`` holds both
+  final DEFs to the plans,
+* the specification gives the resets with ``test_mode`` at 1, and every
+  reset run of the bench drives them in mid-traffic at the one-edge minimum
+  and longer,
+* the top's grid has one more M5 pair at the row ends beside the west
+  SRAMs, and the node is synthesized at max effort (run record of release
+  2.0),
+* ``make handoff`` writes the views of release 2.0.
+
+To build release 2.0, check out commit b9ef2c5 (or any later commit whose
+README gives release 2.0 as current), point ``build`` at an empty folder,
+run ``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ERR_COUNT, a read-only count of discarded ingress frames at
+address 0x6, and the revision 0x01 in bits 15:8 of ID, which reads
+0x5A0D_0110 (Interface specification, Registers). Nothing else changes at
+the ports, in the tile or at the SRAMs. The change is a functional ECO on
+the routed node of release 1.0.1: the RTL, model and testbench changes are
+patches in ``eco/``, applied by make to a copy of the project, and
+``flow/node_eco1.tcl`` adds the gates to the routed database. The rest of
+the repository still builds release 1.0.1, DEF for DEF.
+
+Release 1.1 is built from commit 98d9543. Its clean run (``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder) rebuilt release 1.0.1,
+DEF for DEF, and then the ECO, in 76 minutes:
+
+=================  =========================  ===========================================
+level              verdict                    run
+=================  =========================  ===========================================
+``det_tile``       SIGNOFF PASS, 27 checks    release 1.1 run, 9 minutes
+``det_node``       SIGNOFF PASS, 29 checks    release 1.1 run, 22 minutes (release 1.0.1)
+``det_node_eco1``  SIGNOFF PASS, 30 checks    release 1.1 run, 23 minutes
+``det_node_eco1``  SIGNOFF PASS, 31 checks    release run (``--release``) at 26c3fd5
+=================  =========================  ===========================================
+
+The release run judged the clean run's databases at 26c3fd5, which adds
+only the recorded figures. ``make handoff`` at 26c3fd5 wrote the 39 views
+of release 1.1 from the same build, with the manifest naming that commit.
+Every project check passed on both nodes.
+
+The ECO, from the run record of release 1.1, where both columns come from
+the release 1.1 run:
+
+==============================  ==========================  ==========================
+figure                          release 1.0.1 node          release 1.1 node
+==============================  ==========================  ==========================
+own cells of the node           33,233                      33,345
+cells added, removed, moved     none                        112, 0, 0 (none resized)
+nets rerouted                   none                        143
+registers                       8,914                       8,930
+setup at SS, functional mode    +34.0 ps                    +32.6 ps
+hold at FF                      +9.2 ps                     +9.2 ps
+setup at SS, shift mode         +450.5 ps                   +443.2 ps
+flat timing, setup and hold     +38.7 ps, +8.9 ps           +38.7 ps, +9.0 ps
+standard-cell area              5,708.3 um2                 5,724.1 um2
+wire length                     797,328 um                  798,017 um
+power at TT on the workload     117.2 mW                    117.1 mW
+static IR drop of the top, VDD  2.313%                      2.313%
+==============================  ==========================  ==========================
+
+The ECO adds 16 scan flops, the incrementer with its saturation, the START
+and reset clear and the read select, and moves, removes or resizes no cell
+of the start. The 16 flops hang on one leaf of the register tree and join
+scan chain 0 after ``u_regs.acc_rdata[27]``. Its own sign-off configuration,
+``signoff/det_node_eco1.toml``, includes the locked limits of the node and
+proves the ECO netlist against the synthesis of the patched RTL. Its frozen
+table keeps the ports, pins, pin order, outline, placement and clock tree of
+release 1.0.1, with the 16 new sinks of the clock tree as its one exception,
+and its goals hold the ECO to no cell moved, at most 300 added, at most 50
+removed and at most 200 nets rerouted.
+
+The targets of release 1.1, from its clean run at 98d9543 (the top column
+is the ECO'd node):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - tile
+     - top
+   * - core_clk setup at SS (5% OCV, 30 ps)
+     - slack >= 0
+     - +38.7 ps
+     - +32.6 ps
+   * - hold at FF
+     - slack >= 0
+     - +9.8 ps
+     - +9.2 ps
+   * - flat timing across both levels
+     - slack >= 0
+     - func: setup +38.7 ps at SS, hold +9.0 ps at FF; shift: +443.2 ps and +9.0 ps
+     -
+   * - Liberty views against flat timing
+     - own bound: 10 ps where the view reads better
+     - flat worse by at most 1.6 ps at SS and 3.8 ps at FF (at the 1.0.1 node)
+     - model better by at most 3.6 ps at SS and 1.6 ps at FF
+   * - scan shift at 100 MHz
+     - slack >= 0
+     - setup +9.04 ns, hold +9.8 ps
+     - setup +443.2 ps, hold +9.2 ps
+   * - RB interval
+     - at most 128 cycles
+     - 126 cycles (bench)
+     -
+   * - RB interval at 12 tiles
+     - 176 cycles
+     - 176 cycles, 12-tile bench (CI)
+     -
+   * - pass latency
+     - at most 14 cycles
+     - 13 cycles on every pass (bench)
+     -
+   * - tile utilization
+     - 62%
+     - outline sized at 62% of the first synthesis; 68.7% routed, with hold
+       buffers
+     -
+   * - SLVT share
+     - at most 25% at each level
+     - 22.7% after placement
+     - 8.2% after placement
+   * - broadcast and pass-control fanout
+     - at most 24 sinks per register
+     - 24 after placement
+     - 18 after placement
+   * - channels between tiles
+     - at most 10 um
+     -
+     - 1.62 um
+   * - static IR drop at TT
+     - 3% in total per rail
+     - 0.331% VDD, 0.335% VSS (fed at the top's landing points; share 0.5%)
+     - 2.313% VDD, 2.245% VSS (share 2.5%); sum 2.644% and 2.580%
+   * - scan shift through every chain
+     - every chain
+     - 4 chains
+     - 17 chains
+   * - power at TT on the workload
+     - none given
+     - 4.21 mW
+     - 117.1 mW (estimate: SRAMs at 3 mW each)
+   * - outline
+     - fixed at RTL freeze
+     - 70.20 x 35.10 um (goal 2,464.1 um2)
+     - 219.24 x 438.48 um (goal 96,132.4 um2)
+
+Sizes against the requirements' estimate of about 434,000 cells (26,000 per
+tile and 18,000 for the top) and the specification's planned sizes:
+
+========================  =======  ======================  ======================
+level                     planned  synthesis               placed and routed
+========================  =======  ======================  ======================
+``det_tile``              17,000   8,449                   10,168
+``det_node`` (own cells)  36,000   20,605 (1.0.1: 20,480)  33,345 (1.0.1: 33,233)
+node with 16 tiles        308,000  155,789                 196,033
+========================  =======  ======================  ======================
+
+The tile is a third of the first estimate at full function, and 16 tiles
+is the top of the sizing range, so the node is about half the estimated
+size. Nothing is padded or cut.
+
+To build release 1.1, check out commit 98d9543, point ``build`` at an empty
+folder and run ``make signoff SIGNOFF_ARGS=--record``, which rebuilds
+release 1.0.1 and then the ECO, and then ``make handoff``. ``make
+handoff-1.0.1`` writes the views of the node before the ECO from the same
+build. Release 1.0.1 alone is its own commit c9f9a29.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is built from commit c9f9a29, with no change to the RTL or
+to the layout scripts. Its clean run built both levels from an empty build
+folder and gave the layouts of release 1.0 again, DEF for DEF:
+
+==============  ========================  ====================================
+level           verdict                   run
+==============  ========================  ====================================
+``det_tile``    SIGNOFF PASS, 27 checks   release 1.0.1 run, 11 minutes
+``det_node``    SIGNOFF PASS, 29 checks   release 1.0.1 run, 27 minutes
+==============  ========================  ====================================
+
+What changed from 1.0:
+
+* ``make handoff`` also writes the node's abstract: a LEF with the outline,
+  the signal pins, VDD and VSS on the M9 straps and obstructions over every
+  layer, and a Liberty view at SS, TT and FF, each written with one corner
+  loaded. ``make node-liberty-check`` compares its port arcs with the
+  node's netlist and the tiles' at SS and FF,
+* the hand-off constraints are written for each mode and corner with every
+  port budget resolved to a number at the clock ports, and source no
+  script. ``make handoff-sdc-check`` compares their port slacks with those
+  of the constraints that sign-off applied,
+* the tile's Liberty check passes. Its miss in release 1.0 came from the
+  check's constraints, which placed a port budget at a different register
+  in each view, and not from the Liberty. Both views now read the node's
+  hand-off constraints,
+* the integration notes take every figure from the release 1.0.1 run, with
+  the tile clock pins' arrival and the tiles' insertion delay read again
+  (``make tile-clock``).
+
+Its release runs (``signoff run --release`` at c65f51a on the same
+databases) gave SIGNOFF PASS with 28 checks for the tile and 30 for the
+node, although no layout had changed.
+
+To build a release, check out its commit, point ``build`` at an empty
+folder, and run ``make signoff SIGNOFF_ARGS=--record`` and then ``make
+handoff``. Release 1.0 is the commit 0fd6baa, whose ``make signoff`` ends
+with its Liberty check failing, as its notes list.
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit 94f8a0d. Its release runs (``signoff run
+--release``, tile at d42823d and top at d71207f, which change only
+documents, tools notes and recorded figures) judged the closure run's
+databases:
+
+==============  ========================  ========================
+level           verdict                   run
+==============  ========================  ========================
+``det_tile``    SIGNOFF PASS, 28 checks   release run, 10 minutes
+``det_node``    SIGNOFF PASS, 30 checks   release run, 32 minutes
+==============  ========================  ========================
+
+``make handoff`` writes the views for chip integration under
+``build/handoff`` from the routed databases and the sign-off runs: the
+abstracts of the node and the tile (LEF, and Liberty at SS, TT and FF, each
+written with one corner loaded), the GDS of the tile and of the top (merged
+with the tile and the SRAM views), the final netlists and parasitics of
+both levels, the constraints of each mode at each corner, and a manifest
+with each file's corner or mode, checksum, source and the commit. Release
+1.0 handed off neither the node's abstract nor constraints that stand
+alone. The views are built, never committed. The integration notes say
+what the node expects of the chip and which figures are estimates. What is
+open is listed below.
+
