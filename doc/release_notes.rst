@@ -25,7 +25,7 @@ level           verdict                   run
 ``det_tile``    SIGNOFF PASS, 27 checks   release 2.0 run, 18 minutes
 ``det_node``    SIGNOFF PASS, 30 checks   release 2.0 run, 31 minutes, with 25 faults
 ``det_tile``    SIGNOFF PASS, 28 checks              release run (``--release``) at 1f6c48d
-``det_node``    not finished (see run record)              release run (``--release``) at 1f6c48d
+``det_node``    SIGNOFF PASS, 31 checks, 32 faults              release run (``--release``) at 1f6c48d
 ==============  ========================  ==========================================
 
 Every project check that ``make signoff`` runs passed (run record of

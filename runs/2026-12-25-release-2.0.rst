@@ -99,7 +99,7 @@ Release runs
 ``signoff run --release`` on the clean run's databases, each with its own
 ``--out``: the tile at 1f6c48d (which adds the recorded figures) gave
 ``SIGNOFF PASS det_tile: 28 passed``, and the node at 28e2102 gave
-no verdict yet: it was still planting its faults when this record was written. The node's release run also plants the 7 faults marked
+``SIGNOFF PASS det_node: 31 passed`` in 48 minutes, with ``PASS  faults  32 of 32 items passed, 962 s`` and ``PASS  record  17 of 17 items passed``. The node's release run also plants the 7 faults marked
 for a release.
 
 Release 1.1 against 2.0

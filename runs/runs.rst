@@ -345,7 +345,7 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
    * - release 2.0, release run
      - 28e2102
      - det_node
-     - release run on the clean run's databases (running)
+     - release run on the clean run's databases (PASS)
      - +43.9
      - 0
      - +7.3
