@@ -19,14 +19,14 @@ function are those of release 1.1.
 Release 2.0 is built from commit b9ef2c5. Its clean run (``make signoff
 SIGNOFF_ARGS=--record`` from an empty build folder) gave:
 
-==============  ========================  ==========================================
-level           verdict                   run
-==============  ========================  ==========================================
-``det_tile``    SIGNOFF PASS, 27 checks   release 2.0 run, 18 minutes
-``det_node``    SIGNOFF PASS, 30 checks   release 2.0 run, 31 minutes, with 25 faults
-``det_tile``    SIGNOFF PASS, 28 checks              release run (``--release``) at 1f6c48d
-``det_node``    SIGNOFF PASS, 31 checks, 32 faults              release run (``--release``) at 1f6c48d
-==============  ========================  ==========================================
+==============  ==================================  ============================================
+level           verdict                             run
+==============  ==================================  ============================================
+``det_tile``    SIGNOFF PASS, 27 checks             release 2.0 run, about 21 minutes
+``det_node``    SIGNOFF PASS, 30 checks, 25 faults  release 2.0 run, about 31 minutes
+``det_tile``    SIGNOFF PASS, 28 checks             release run (``--release``) at 1f6c48d
+``det_node``    SIGNOFF PASS, 31 checks, 32 faults  release run (``--release``) at 28e2102, 48 minutes
+==============  ==================================  ============================================
 
 Every project check that ``make signoff`` runs passed (run record of
 release 2.0). What changed from 1.1:
