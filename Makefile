@@ -8,6 +8,7 @@ include flow/check_faults.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/faults.mk
+include flow/eco.mk
 
 .PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 

@@ -167,7 +167,7 @@ addr     name          access  content
 0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
-0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x02 from release 2.0), ``NN`` = NUM_TILES
+0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x03 from 2.0.1), ``NN`` = NUM_TILES
 0x6      ERR_COUNT     R       bits 15:0, frame discard events since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
@@ -183,19 +183,22 @@ bit    name               meaning
 3      ``beat_drop``      sticky: a beat was discarded while waiting for a header
 4      ``start_ignored``  sticky: START was written while busy
 5      ``seed_sat``       sticky: a seed reciprocal saturated
+6      ``err_lost``       sticky: a frame discard event found ERR_COUNT at ``0xFFFF``
+                          and went uncounted (release 2.0.1 on; reads 0 before)
 =====  =================  ==========================================================
 
 Writing START with ``busy`` at 0 latches RB_COUNT for the run, clears RB_DONE,
 SAT_COUNT and ERR_COUNT, sets ``busy`` and clears ``done``. The run accepts exactly
 that many good frames and ends when as many egress frames have been sent:
 ``busy`` then falls and ``done`` rises. A run with RB_COUNT 0 ends at once.
-CLEAR clears the four sticky bits. START and CLEAR in one write act as
-CLEAR, then START.
+CLEAR clears the sticky bits (four before release 2.0.1, five from it). START
+and CLEAR in one write act as CLEAR, then START.
 
 The revision field of ID (bits 15:8) is 0x00 in releases 1.0 and 1.0.1,
-0x01 in release 1.1, the first with ERR_COUNT, and 0x02 from release 2.0, so
-ID reads 0x5A0D_0210 with 16 tiles and 0x5A0D_020C with 12. In the releases
-before 1.1 address 0x6 reads 0 like any unused address.
+0x01 in release 1.1, the first with ERR_COUNT, 0x02 in release 2.0, so that
+ID reads 0x5A0D_0210 with 16 tiles and 0x5A0D_020C with 12, and 0x03 from
+release 2.0.1 (0x5A0D_0310 and 0x5A0D_030C), the first with ``err_lost``. In
+the releases before 1.1 address 0x6 reads 0 like any unused address.
 
 Each revision bit is driven by a tie cell, one of a pair of a high and a low
 tie, and the other cell of the pair is left unconnected. A metal-only change
@@ -209,6 +212,15 @@ stops at ``0xFFFF`` and holds there until the next START that begins a run.
 CLEAR and writes to STATUS leave it unchanged, and a write to ERR_COUNT is
 ignored. Bits 31:16 read 0. A reset of ``core_rst_n`` clears it.
 
+``err_lost`` (STATUS bit 6, from release 2.0.1) tells firmware that ERR_COUNT
+has stopped counting: it is set at the core_clk edge where a frame discard
+event (one that ERR_COUNT counts while below ``0xFFFF``) finds ERR_COUNT at
+``0xFFFF``, so that the event goes uncounted. Reaching ``0xFFFF`` does not set
+it: the event that makes the count ``0xFFFF`` is counted. Like the other sticky
+bits, CLEAR and a write to STATUS with bit 6 at 1 clear it, START leaves it
+unchanged, and a reset of ``core_rst_n`` clears it. In release 2.0 and before
+bit 6 reads 0.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -218,7 +230,12 @@ Requests that meet
 * A read of SAT_COUNT or RB_DONE during a run returns the value at one edge
   of core_clk during the access; the two are not read together.
 * A write of 1 to a STATUS bit at the edge where the same bit is set again
-  leaves it set.
+  leaves it set. For ``err_lost`` the same holds for CLEAR: an uncounted
+  event at the edge of CLEAR or of a write of 1 to bit 6 leaves it set.
+* START, whether it begins a run or is ignored, leaves ``err_lost`` as it
+  is; an uncounted event at the edge of START still sets it.
+* A read of STATUS returns ``err_lost`` as it was before the core_clk edge at
+  which the read is performed; a set at that edge shows in the next read.
 * Two discarded frames are two events, and add two, however close together
   they come. A frame that a bad header cuts short and the bad header itself
   are discarded by one beat, which is one event, so they add one (and set
