@@ -37,3 +37,76 @@ $(ECO_NETLIST): export NODE_TILE_LIB = $(TILE_BUILD)/det_tile_ss.lib
 $(ECO_NETLIST): $(ECO_SOURCE)/.patched $(NODE_SDC_ALL) $(TOOLS_DIR)/synth_node.tcl $(TILE_VIEWS)
 	rm -rf $(ECO_BUILD)/synth_stages
 	$(call synthesize,node,$@,$(ECO_RTL) $(NODE_SDC))
+
+# ECO STAGE
+# A script on the routed node of release 2.0 wires the change from spare
+# cells and moves the revision tie, and strips the wires of every net whose
+# pins changed. Those nets are then routed in a session of their own, in
+# which every other net is a special net, so that no other wire moves, and
+# their wiring is spliced back. The flow's final report and GDS merge run on
+# the result as a variant.
+ECO_VARIANT = eco2
+ECO_RESULTS = $(NODE_BUILD)/results/asap7/det_node/$(ECO_VARIANT)
+ECO_STAGE = $(ECO_BUILD)/stage
+ECO_START_DB = $(NODE_RESULTS)/6_final.odb
+ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+ECO_TECH_LEF = $(ECO_LEF_DIR)/asap7_tech_1x_201209.lef
+ECO_CELL_LEFS = $(ECO_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ECO_LEF_DIR)/fakeram7_64x256.lef $(TILE_BUILD)/det_tile.lef
+
+# $(call eco_session,SCRIPT,LOG,VARIABLES)
+eco_session = $(3) $(PNR_EXE) -exit -no_splash -no_init -threads $(THREADS) $(PROJECT_ROOT)/flow/$(1) \
+  > $(ECO_STAGE)/$(2) 2>&1 || { tail -20 $(ECO_STAGE)/$(2); exit 1; }
+
+.PHONY: eco-stage eco-final
+
+eco-stage: $(ECO_RESULTS)/6_1_fill.odb
+
+# CONNECTIONS
+$(ECO_STAGE)/patched.def $(ECO_STAGE)/nets.txt &: $(ECO_START_DB) $(PROJECT_ROOT)/flow/node_eco2.tcl
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE)
+	$(call eco_session,node_eco2.tcl,connections.log,ECO_START_DB=$(ECO_START_DB) \
+	  ECO_REPORT=$(ECO_STAGE)/connections.txt ECO_NETS=$(ECO_STAGE)/nets.txt ECO_PATCHED_DEF=$(ECO_STAGE)/patched.def)
+
+# ROUTING OF THE CHANGED NETS
+# Changed nets are kept on M2 to M5 (clock nets from M4, as in the flow).
+# The router's own violation report must come out empty.
+$(ECO_STAGE)/routed.def: $(ECO_STAGE)/patched.def $(ECO_STAGE)/nets.txt $(PROJECT_ROOT)/scripts/eco_def.py \
+  $(PROJECT_ROOT)/flow/eco_route.tcl
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_def.py hold $(ECO_STAGE)/patched.def $(ECO_STAGE)/nets.txt \
+	  $(ECO_STAGE)/scratch.def
+	$(call eco_session,eco_route.tcl,route.log,ECO_LEFS="$(ECO_TECH_LEF) $(ECO_CELL_LEFS)" \
+	  ECO_SCRATCH_DEF=$(ECO_STAGE)/scratch.def ECO_THREADS=$(THREADS) ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M5 \
+	  ECO_CLOCK_BOTTOM_LAYER=M4 ECO_GUIDE=$(ECO_STAGE)/route.guide ECO_CONGESTION_REPORT=$(ECO_STAGE)/congestion.rpt \
+	  ECO_DRC_REPORT=$(ECO_STAGE)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_STAGE)/routed.def.partial)
+	@if [ -s $(ECO_STAGE)/route_drc.rpt ]; then echo "eco routing: violations left, see $(ECO_STAGE)/route_drc.rpt"; exit 1; fi
+	rm -f $(ECO_STAGE)/scratch.def
+	mv $@.partial $@
+
+# DATABASE
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAGE)/routed.def $(PROJECT_ROOT)/flow/eco_load.tcl
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_def.py splice $(ECO_STAGE)/patched.def $(ECO_STAGE)/routed.def \
+	  $(ECO_STAGE)/nets.txt $(ECO_STAGE)/spliced.def
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(NODE_RESULTS)/5_route.sdc $(NODE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(call eco_session,eco_load.tcl,load.log,ECO_TECH_LEF=$(ECO_TECH_LEF) ECO_CELL_LEFS="$(ECO_CELL_LEFS)" \
+	  ECO_SPLICED_DEF=$(ECO_STAGE)/spliced.def ECO_OUT_DB=$@.partial)
+	mv $@.partial $@
+
+# FINAL DATABASE, PARASITICS AND GDS
+# The final DEF is compared with release 2.0's layer by layer before it is
+# handed on: a change on V5 to M9 or in the special nets stops it here.
+eco-final: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(PROJECT_ROOT)/flow/node_final_rc.tcl
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(call NODE_BACK,FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds GDS_ALLOW_EMPTY="fakeram.*|det_tile")
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &: $(ECO_RESULTS)/6_final.odb $(NODE_BUILD)/final.def $(TILE_SOURCES)
+	$(call landing_check,$(ECO_RESULTS)/6_final.def)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_def.py compare $(NODE_BUILD)/final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_STAGE)/def_compare.txt
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
