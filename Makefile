@@ -25,7 +25,7 @@ help:
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
-	@echo "make handoff     views of release 2.0 for chip integration, with a manifest"
+	@echo "make handoff     views of release 2.0.1 for chip integration, with a manifest (handoff-2.0: release 2.0)"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
 	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
@@ -134,16 +134,15 @@ bumps: build/det_node/final.def
 tile-sources:
 	$(PYTHON) scripts/tile_sources.py --out signoff/det_tile_sources.toml
 
-# HAND-OFF
-handoff: handoff-views
-
 # SIGN-OFF
 # SIGNOFF_ARGS goes to every sign-off run, for example --record or --release.
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks and the tile clock report. Flat timing, the
 # scan shift simulation and the tile's Liberty check come from
 # flow/checks.mk, the hand-off constraints and the node's Liberty check from
-# flow/views.mk.
+# flow/views.mk. Release 2.0.1 then follows as the metal-only ECO on the
+# routed node of release 2.0 (flow/eco.mk): its own sign-off configuration
+# and the node's checks again on the ECO'd node.
 signoff-node: node-final
 	signoff run signoff/det_node.toml --out build/signoff/det_node $(SIGNOFF_ARGS)
 
@@ -160,3 +159,5 @@ CHECK_JOBS = 4
 
 signoff: tile-signoff signoff-node
 	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) own-checks tile-clock
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory eco-checks

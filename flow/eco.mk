@@ -110,3 +110,60 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds &: $(ECO_RESULTS)/6_final.odb $(NO
 	  $(ECO_STAGE)/def_compare.txt
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+
+# SIGN-OFF OF THE ECO
+ECO_SIGNOFF = $(PROJECT_ROOT)/build/signoff/det_node_eco2
+
+.PHONY: signoff-eco eco-checks eco-four-state eco-fanout eco-ir-sum eco-revision-ties eco-picture
+
+signoff-eco: eco-final eco-synth
+	signoff run signoff/det_node_eco2.toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS)
+
+# PROJECT CHECKS ON THE ECO'D NODE
+# The node's own checks, read from the ECO's database and its sign-off run in
+# place of release 2.0's, each in a build folder of its own. The landing
+# check runs as the ECO's final database is handed on.
+ECO_CHECKS_BUILD = $(PROJECT_ROOT)/build/checks_eco2
+ECO_OVERRIDES = NODE_SIGNOFF=$(ECO_SIGNOFF) NODE_SIGNOFF_CONFIG=signoff/det_node_eco2.toml \
+  CHECKS_BUILD=$(ECO_CHECKS_BUILD) NODE_VIEWS=$(ECO_BUILD)/views HANDOFF_SDC_DIR_det_node=$(ECO_BUILD)/handoff_sdc \
+  HANDOFF_DB_det_node=$(ECO_RESULTS)/6_final.odb HANDOFF_NODE_BUILD=$(ECO_BUILD) HANDOFF_NODE_RESULTS=$(ECO_RESULTS)
+
+# The checks fall back on release 2.0's layout where a sign-off output is
+# missing, so the ECO's sign-off netlist and parasitics must be there first.
+eco-checks: eco-four-state eco-fanout eco-ir-sum eco-revision-ties
+	@for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
+	  [ -s $(ECO_SIGNOFF)/$$file ] || { echo "eco-checks: FAIL, $(ECO_SIGNOFF)/$$file not found"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) flat-timing handoff-sdc-check \
+	  node-liberty-check $(ECO_OVERRIDES)
+
+eco-four-state: eco-source
+	cd $(ECO_SOURCE) && tools/four_state.sh
+
+eco-fanout: $(ECO_BUILD)/final.def
+	$(call node_fanout,$<)
+
+eco-ir-sum:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/ir_sum.py $(ECO_SIGNOFF)/report.json $(TILE_SIGNOFF)/report.json
+
+eco-revision-ties: eco-source
+	$(PYTHON) $(PROJECT_ROOT)/scripts/revision_ties.py --package $(ECO_SOURCE)/rtl/det_pkg.sv $(ECO_NETLIST)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/revision_ties.py --package $(ECO_SOURCE)/rtl/det_pkg.sv $(ECO_RESULTS)/6_final.v
+
+# The picture of the register block's window (um) with the spares that the
+# ECO used and the wires of the nets that it changed.
+eco-picture: $(ECO_BUILD)/final.def
+	$(PICTURE_PYTHON) scripts/eco_picture.py doc/images/det_node_eco2_region.png 900 \
+	  $< $(ECO_STAGE)/connections.txt 88 22 110 38 $(PICTURE_LEFS)
+
+# HAND-OFF
+# Release 2.0.1 hands on the ECO'd node with the tile of release 2.0, which
+# the ECO leaves as it was. handoff-2.0 gives the views of the node before
+# the ECO.
+.PHONY: handoff handoff-2.0
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views $(ECO_OVERRIDES) HANDOFF_RELEASE=2.0.1
+
+handoff-2.0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PROJECT_ROOT)/build/handoff_2.0 HANDOFF_RELEASE=2.0
