@@ -57,13 +57,21 @@ $(FLAT_RUNS): flat-timing-%:
 # tile netlist linked in.
 SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
 
-# $(call scan_shift,TILE NETLIST,TOP NETLIST,FOLDER), where an empty top
-# netlist shifts the tile alone
+# $(call scan_shift,TILE NETLIST,TOP NETLIST,FOLDER,USED SPARES), where an
+# empty top netlist shifts the tile alone, and the ECO's connections report
+# names the top's spare flops that may sit on a chain
 scan_shift = python3 $(PROJECT_ROOT)/scripts/scan_shift.py --tile $(1) $(if $(2),--top $(2)) \
-	  --work $(3) --threads $(CHECK_THREADS)
+	  $(if $(4),--used $(4)) --work $(3) --threads $(CHECK_THREADS)
+
+.PHONY: scan-shift-eco
 
 scan-shift:
 	$(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(SCAN_BUILD))
+
+# The release 2.0.1 node, whose chain of u_regs takes the spare flop that
+# the ECO wired.
+scan-shift-eco:
+	$(call scan_shift,$(TILE_ROUTED_NETLIST),$(ECO_RESULTS)/6_final.v,$(SCAN_BUILD)_eco,$(ECO_STAGE)/connections.txt)
 
 # TILE LIBERTY AGAINST FLAT TIMING
 # The top is timed once with the tile's Liberty views, as its sign-off reads
@@ -167,9 +175,15 @@ $(TILE_CLOCK_RUNS): tile-clock-%:
 SPARE_BUILD = $(CHECKS_BUILD)/spares
 SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
+NODE_SPARE_LEFS = $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_BUILD)/det_tile.lef
 SPARE_FAULT_PIN = spare_control_0_nor2_0 A
 
-.PHONY: spare-check spare-check-tile spare-check-node spare-check-fault
+# $(call node_spare_check,DEF,REPORT,OPTIONS)
+node_spare_check = python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_node --def $(1) \
+	  --plan $(PROJECT_ROOT)/flow/det_node/spares.txt --lef $(NODE_SPARE_LEFS) \
+	  --revision-places $(NODE_RESULTS)/revision_ties.txt --report $(2) $(3)
+
+.PHONY: spare-check spare-check-tile spare-check-node spare-check-eco spare-check-fault
 
 spare-check: spare-check-tile spare-check-node
 
@@ -180,10 +194,15 @@ spare-check-tile:
 
 spare-check-node:
 	mkdir -p $(SPARE_BUILD)
-	python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_node --def $(PROJECT_ROOT)/build/det_node/final.def \
-	  --plan $(PROJECT_ROOT)/flow/det_node/spares.txt \
-	  --lef $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(PROJECT_ROOT)/build/det_tile/det_tile.lef \
-	  --revision-places $(NODE_RESULTS)/revision_ties.txt --report $(SPARE_BUILD)/det_node.rst
+	$(call node_spare_check,$(NODE_BUILD)/final.def,$(SPARE_BUILD)/det_node.rst)
+
+# The release 2.0.1 node: the spares of the ECO's report in use, every other
+# spare intact, and the revision of the patched package on the ties. The
+# metal-only ECO leaves the ties where release 2.0 placed them.
+spare-check-eco:
+	mkdir -p $(SPARE_BUILD)
+	$(call node_spare_check,$(ECO_BUILD)/final.def,$(SPARE_BUILD)/det_node_eco2.rst,$(strip \
+	  --used $(ECO_STAGE)/connections.txt --package $(ECO_SOURCE)/rtl/det_pkg.sv))
 
 spare-check-fault:
 	mkdir -p $(SPARE_BUILD)
