@@ -280,8 +280,7 @@ def check(design, plan, places_path, used):
                 macro = design.macro(inst)
                 pins = design.pins.get(inst, {})
                 if kind != "tie" and used and inst in used:
-                    in_use[region] += 1
-                    check_used(design, inst, used[inst][1], tie_net, misses)
+                    in_use[region] += check_used(design, inst, used[inst][1], tie_net, misses)
                 elif kind != "tie":
                     for pin in sorted(macro["inputs"]):
                         net = pins.get(pin)
@@ -329,6 +328,7 @@ def check_used(design, inst, listed, tie_net, misses):
                 misses.append(f"used spare {inst}: output {pin} drives {net}, which the list leaves out")
     if not working:
         misses.append(f"used spare {inst}: listed as used, but its inputs are on the tie and its outputs free")
+    return working
 
 
 def check_revision(design, plan, places_path, misses):
