@@ -480,6 +480,26 @@ input was on its cluster's tie, no output had a load, no other cell sat on
 a tie net, and the spares lay at most 4.3 um from their region's own cells
 (station2) against the plan's 20 um.
 
+After a metal-only change the check also reads the change's connections
+report (``--used``), which names each used spare with its cell and its
+connections. A listed spare must be of its plan kind, be wired as listed
+and be in use. Inputs that the change leaves out (C and D of an OR4 used
+for two terms, say) must stay on the cluster's tie. Every spare that is
+not listed must still be intact, and the check counts the used and free
+cells of each region. The revision value then comes from the patched
+package (``--package``) or the command line (``--revision``) in place of
+the plan's 0x02. The check fails if the report cannot be read or has a
+spare line that it cannot parse.
+
+For release 2.0.1 (``make spare-check-eco``) the check found the 10 spares
+of the report in use in cluster 1 of ``regs``, wired as listed, with 28 of
+the region's 38 cells free and every other region untouched. Bit 0 was on
+``u_tie_high_0`` and the other bits on their low ties, as 0x03 gives. The
+same check still passes on the final DEF of release 2.0 without the
+report. ``make eco-checks-fault-demo`` shows it failing on the release
+2.0.1 DEF without the report, with an intact spare added to the report and
+with 0x02 expected.
+
 Revision ties
 -------------
 
@@ -536,8 +556,9 @@ tie                  x (um)        load for 0x02   farthest load (um)
 
 The places depend on the placement, so the stage writes them to the results
 folder (``revision_ties.txt``), and the spare check compares the routed DEF
-with that table. It also checks that each bit's net is on the tie that 0x02
-gives, that the other tie is unloaded, and that every read gate lies within
+with that table. It also checks that each bit's net is on the tie that the
+revision value gives (the plan's 0x02 unless another is given), that the
+other tie is unloaded, and that every read gate lies within
 the plan's 20 um of its tie. In the release 2.0 run the check found the
 places of the table equal to those of ``revision_ties.txt``, and the read
 gates 0.5 to 4.1 um from their ties after routing.
