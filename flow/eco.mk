@@ -135,7 +135,7 @@ eco-checks: eco-four-state eco-fanout eco-ir-sum eco-revision-ties
 	  [ -s $(ECO_SIGNOFF)/$$file ] || { echo "eco-checks: FAIL, $(ECO_SIGNOFF)/$$file not found"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) flat-timing handoff-sdc-check \
-	  node-liberty-check $(ECO_OVERRIDES)
+	  node-liberty-check spare-check-eco scan-shift-eco $(ECO_OVERRIDES)
 
 eco-four-state: eco-source
 	cd $(ECO_SOURCE) && tools/four_state.sh
