@@ -165,3 +165,6 @@ eco-checks-fault-demo:
 	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(ECO_RESULTS)/6_final.v,$(ECO_DEMO)/scan_shift_unlisted))
 	@$(call expect_failure,eco-scan-shift-unchained,FAIL det_node: 1 scan flops on no chain.* spare_regs_1_sdfh_0,\
 	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(ECO_DEMO)/scan_shift_unchained,$(ECO_USED)))
+	@$(call expect_failure,eco-flat-timing-unlisted,spare flop spare_regs_1_sdfh_0 is clocked by core_clk,\
+	  $(call flat_timing,func-SS,$(ECO_DEMO),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef,$(strip \
+	  $(TILE_ROUTED_NETLIST)),$(call tile_routed_spef,SS)))

@@ -38,7 +38,11 @@ flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
 # $(call flat_timing,MODE-CORNER,FOLDER,TOP NETLIST,TOP SPEF,TILE NETLIST,TILE SPEF)
+# FLAT_USED_SPARES names an ECO's connections report, whose spares are timed
+# as function cells.
+FLAT_USED_SPARES ?=
 flat_timing = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_WORK=$(2)/$(1) \
+	  FLAT_USED_SPARES=$(FLAT_USED_SPARES) \
 	  FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TILE_SPEF=$(6) \
 	  FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$(1)))" \
 	  $(STA_EXE) -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(2)/$(1).log 2>&1; \

@@ -126,7 +126,8 @@ signoff-eco: eco-final eco-synth
 ECO_CHECKS_BUILD = $(PROJECT_ROOT)/build/checks_eco2
 ECO_OVERRIDES = NODE_SIGNOFF=$(ECO_SIGNOFF) NODE_SIGNOFF_CONFIG=signoff/det_node_eco2.toml \
   CHECKS_BUILD=$(ECO_CHECKS_BUILD) NODE_VIEWS=$(ECO_BUILD)/views HANDOFF_SDC_DIR_det_node=$(ECO_BUILD)/handoff_sdc \
-  HANDOFF_DB_det_node=$(ECO_RESULTS)/6_final.odb HANDOFF_NODE_BUILD=$(ECO_BUILD) HANDOFF_NODE_RESULTS=$(ECO_RESULTS)
+  HANDOFF_DB_det_node=$(ECO_RESULTS)/6_final.odb HANDOFF_NODE_BUILD=$(ECO_BUILD) HANDOFF_NODE_RESULTS=$(ECO_RESULTS) \
+  FLAT_USED_SPARES=$(ECO_STAGE)/connections.txt
 
 # The checks fall back on release 2.0's layout where a sign-off output is
 # missing, so the ECO's sign-off netlist and parasitics must be there first.
