@@ -9,6 +9,7 @@ include flow/views.mk
 include flow/handoff.mk
 include flow/faults.mk
 include flow/eco.mk
+include flow/eco_tests.mk
 
 .PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
