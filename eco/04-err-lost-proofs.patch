@@ -39,7 +39,7 @@ diff -ruN a/tb/formal/err_lost.sh b/tb/formal/err_lost.sh
 diff -ruN a/tb/formal/err_lost_rule.sv b/tb/formal/err_lost_rule.sv
 --- a/tb/formal/err_lost_rule.sv
 +++ b/tb/formal/err_lost_rule.sv
-@@ -0,0 +1,119 @@
+@@ -0,0 +1,115 @@
 +module err_lost_rule #(
 +  parameter int CHECK = 0               // 0 every edge, 1 clear at a set, 2 START, 3 reads, 4 covers
 +) (
@@ -122,14 +122,10 @@ diff -ruN a/tb/formal/err_lost_rule.sv b/tb/formal/err_lost_rule.sv
 +    was_read_bit <= acc_rdata[6];
 +  end
 +
-+  // The covers start from ERR_COUNT at 0xFFFF (tb/formal/err_lost_cover.sby)
-+  // and every other register at its reset value, a state that 0xFFFF
-+  // discards and a CLEAR reach, since a bounded search from reset cannot.
-+  generate
-+    if (CHECK != 4) begin : g_reset_first
-+      always @(posedge clk) if (!started) assume (!rst_n);
-+    end
-+  endgenerate
++  // The jobs start from every register at its reset value but ERR_COUNT,
++  // which starts free (its init is removed in each .sby). N discards and a
++  // CLEAR reach each such state, and a counterexample no longer needs 65,535
++  // edges to fill the count, which the search did not find in 2 minutes.
 +
 +  // CHECKS
 +  // The design's bit is compared with the reference at every edge. The other
@@ -162,7 +158,7 @@ diff -ruN a/tb/formal/err_lost_rule.sv b/tb/formal/err_lost_rule.sv
 diff -ruN a/tb/formal/err_lost_every_edge.sby b/tb/formal/err_lost_every_edge.sby
 --- a/tb/formal/err_lost_every_edge.sby
 +++ b/tb/formal/err_lost_every_edge.sby
-@@ -0,0 +1,20 @@
+@@ -0,0 +1,21 @@
 +[options]
 +mode prove
 +
@@ -175,6 +171,7 @@ diff -ruN a/tb/formal/err_lost_every_edge.sby b/tb/formal/err_lost_every_edge.sb
 +flatten
 +opt_clean
 +setundef -init -zero
++setattr -unset init w:u_regs.err_count
 +
 +[files]
 +det_pkg.sv
@@ -186,7 +183,7 @@ diff -ruN a/tb/formal/err_lost_every_edge.sby b/tb/formal/err_lost_every_edge.sb
 diff -ruN a/tb/formal/err_lost_clear.sby b/tb/formal/err_lost_clear.sby
 --- a/tb/formal/err_lost_clear.sby
 +++ b/tb/formal/err_lost_clear.sby
-@@ -0,0 +1,20 @@
+@@ -0,0 +1,21 @@
 +[options]
 +mode prove
 +
@@ -199,6 +196,7 @@ diff -ruN a/tb/formal/err_lost_clear.sby b/tb/formal/err_lost_clear.sby
 +flatten
 +opt_clean
 +setundef -init -zero
++setattr -unset init w:u_regs.err_count
 +
 +[files]
 +det_pkg.sv
@@ -210,7 +208,7 @@ diff -ruN a/tb/formal/err_lost_clear.sby b/tb/formal/err_lost_clear.sby
 diff -ruN a/tb/formal/err_lost_start.sby b/tb/formal/err_lost_start.sby
 --- a/tb/formal/err_lost_start.sby
 +++ b/tb/formal/err_lost_start.sby
-@@ -0,0 +1,20 @@
+@@ -0,0 +1,21 @@
 +[options]
 +mode prove
 +
@@ -223,6 +221,7 @@ diff -ruN a/tb/formal/err_lost_start.sby b/tb/formal/err_lost_start.sby
 +flatten
 +opt_clean
 +setundef -init -zero
++setattr -unset init w:u_regs.err_count
 +
 +[files]
 +det_pkg.sv
@@ -234,7 +233,7 @@ diff -ruN a/tb/formal/err_lost_start.sby b/tb/formal/err_lost_start.sby
 diff -ruN a/tb/formal/err_lost_read.sby b/tb/formal/err_lost_read.sby
 --- a/tb/formal/err_lost_read.sby
 +++ b/tb/formal/err_lost_read.sby
-@@ -0,0 +1,20 @@
+@@ -0,0 +1,21 @@
 +[options]
 +mode prove
 +
@@ -247,6 +246,7 @@ diff -ruN a/tb/formal/err_lost_read.sby b/tb/formal/err_lost_read.sby
 +flatten
 +opt_clean
 +setundef -init -zero
++setattr -unset init w:u_regs.err_count
 +
 +[files]
 +det_pkg.sv
@@ -271,8 +271,8 @@ diff -ruN a/tb/formal/err_lost_cover.sby b/tb/formal/err_lost_cover.sby
 +prep -top err_lost_rule
 +flatten
 +opt_clean
-+setattr -set init 16'hffff w:u_regs.err_count
 +setundef -init -zero
++setattr -unset init w:u_regs.err_count
 +
 +[files]
 +det_pkg.sv
