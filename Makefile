@@ -40,6 +40,12 @@ help:
 	@echo "make spare-flat-timing  flat timing of routed copies of both levels with spare cells"
 	@echo "make spare-scan-shift  scan shift through routed copies of both levels with spare cells"
 	@echo "make checks-fault-demo  the project's checks failing on damaged copies with spare cells"
+	@echo "make eco-source  release 2.0.1: the project patched by eco/ in build/det_node_eco2/source"
+	@echo "make eco-model   release 2.0.1: model tests in the patched copy (eco-model-k TEST=NAME for one)"
+	@echo "make eco-bench   release 2.0.1: both benches in the patched copy (eco-bench12 for the 12-tile one)"
+	@echo "make eco-formal  release 2.0.1: ERR_COUNT and err_lost proofs in the patched copy"
+	@echo "make eco-function  release 2.0.1: sign-off lock, design and bench checks of det_node_eco2"
+	@echo "make eco-faults  release 2.0.1: every wrong copy in tests/faults/err_lost seen failing its check"
 
 # REFERENCE MODEL
 model:

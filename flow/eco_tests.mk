@@ -20,7 +20,7 @@ eco-formal: $(ECO_SOURCE)/.patched
 	cd $(ECO_SOURCE) && { bash tb/formal/err_count.sh; count=$$?; bash tb/formal/err_lost.sh && exit $$count; }
 
 eco-function: $(ECO_SOURCE)/.patched
-	signoff run signoff/det_node_eco2.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/eco2_function
+	signoff run signoff/det_node_eco2.toml --only lock,design,bench --out $(PROJECT_ROOT)/build/signoff/eco2_function $(SIGNOFF_ARGS)
 
 # WRONG COPIES
 # Each wrong copy in tests/faults/err_lost is a change to one patch in eco/,
