@@ -90,13 +90,17 @@ tile-ci: tile-place tile-checks tile-equiv tile-early
 
 node-ci: node-place node-checks node-fanout node-early
 
-# The sign-off command's function checks, its mutants and the rest run as
-# three jobs side by side, each in folders of its own, so that CI stays
-# within its 20 minutes.
+# The sign-off command's function checks, its mutants, release 2.0.1's
+# patched model, function checks and 12-tile bench, and the rest run as four
+# jobs side by side, each in folders of its own, so that CI stays within its
+# 20 minutes.
 test:
-	$(MAKE) --no-print-directory --output-sync=target -j3 test-function test-mutants test-flow
+	$(MAKE) --no-print-directory --output-sync=target -j4 test-function test-mutants test-eco test-flow
 
-.PHONY: test-function test-mutants test-flow
+.PHONY: test-function test-mutants test-eco test-flow
+
+test-eco:
+	$(MAKE) --no-print-directory -j1 eco-model eco-function eco-bench12
 
 test-function: function
 
