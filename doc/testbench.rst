@@ -413,3 +413,221 @@ Not run or not checked
   alone catches that copy.
 * The proofs cover ``det_regs`` alone. That the ingress gives one
   ``frame_error`` pulse per event rests on the bench.
+
+Lost discard events
+-------------------
+
+Release 2.0.1 adds STATUS bit 6, ``err_lost``, and sets the ID revision to
+0x03 (Interface specification, Registers). Release 2.0 is taped out, so the
+RTL, model, bench and proof changes of the release stand as patches in
+``eco/``, which ``make eco-source`` applies to a copy of the project in
+``build/det_node_eco2/source``. Every check below runs in that copy, and
+the repository's own files still build and check release 2.0.
+
+========================  =====================================================
+patch                     content
+========================  =====================================================
+01-err-lost-rtl           the bit in ``det_regs`` and revision 0x03
+02-err-lost-model         the bit and revision in the reference model, model tests
+03-err-lost-bench         the bit and revision in the bench, checks in framing
+04-err-lost-proofs        proofs and covers on ``det_regs``
+========================  =====================================================
+
+Model
+~~~~~
+
+A stream sets ``err_lost`` in its sticky STATUS bits when it holds more
+discard events than 0xFFFF. A step function gives the bit at one
+``core_clk`` edge from the bit and ERR_COUNT before the edge, the
+``frame_error`` pulse and the clear by CLEAR or by a write of 1 to bit 6.
+An edge list adds START, ``busy``, reads of STATUS and a core reset. The
+model tests cover:
+
+* 0xFFFF events, which leave the bit at 0, and 0x10000, which set it,
+* the bit kept over edges with no clear, also over an ignored START,
+* the clear by CLEAR and by a write of 1 to bit 6, and no clear by writes
+  of other bits,
+* an uncounted event at the edge of CLEAR or of a write of 1, which leaves
+  the bit set,
+* START that begins a run or is ignored, which keeps the bit, and an
+  uncounted event at the edge of START, which sets it,
+* the clear by a core reset,
+* a read at the edge of a set, which returns 0, and the next read, which
+  returns 1,
+* ID 0x5A0D_0310 for 16 tiles and 0x5A0D_030C for 12.
+
+Testbench
+~~~~~~~~~
+
+The bench keeps ``err_lost`` as a field like the other sticky bits. A
+discard event that finds the bench's ERR_COUNT at 0xFFFF sets it within 24
+cycles. While a START that clears a full count may still land, the event
+may set it or not. CLEAR, a write of 1 to bit 6 and a core reset clear it.
+Every read of STATUS in every run checks bit 6 and bits 31:7 at 0, and the
+reference cases compare bits 6 to 2 with the model.
+
+The burst of bad headers in the framing run now stops where ERR_COUNT
+reaches 0xFFFF. Single bad headers then set the bit between the clears, and
+the rest of the 65,600 events follow, so one saturation serves every check:
+
+======================================  =====================================================
+check                                   stimulus, then a read of STATUS 24 cycles later
+======================================  =====================================================
+reaching 0xFFFF                         65,535 bad headers, bit 6 at 0 and ERR_COUNT 0xFFFF
+first uncounted event                   one bad header more, bit 6 at 1
+CLEAR                                   CLEAR, bit 6 at 0
+write of other bits                     0xFFFF_FFBF to STATUS after another event, bit 6 at 1
+write of 1                              0x40 to STATUS, bit 6 at 0
+START while busy                        after the last 63 headers, START ignored, bit 6 at 1
+START that begins a run                 ERR_COUNT read 0, bit 6 at 1
+core reset                              ``core_rst_n`` pulse at its minimum, bit 6 at 0
+ID 0x5A0D_0310, 0x5A0D_030C             every read of ID, in both benches
+======================================  =====================================================
+
+The expected ID is built from the bench's own revision constant and
+``NUM_TILES``, as before. The framing run took 2.1 s on the patched copy,
+against 2.2 s for release 2.0's bench, and 76,612 ``core_clk`` cycles.
+
+Proofs
+~~~~~~
+
+The cases that the ports cannot reach at a known edge are proved on
+``det_regs`` with every input free (``tb/formal/err_lost.sh``, run by
+``make eco-formal`` beside the ERR_COUNT proofs). The reference bit follows
+the interface specification and takes ERR_COUNT from the design, which the
+ERR_COUNT proofs hold to the specification. We tried a reference count of
+the rule's own first, and the search had no result after 10 minutes.
+
+Each job starts from every register at its reset value except ERR_COUNT,
+whose start value is free. N discards and a CLEAR reach each such state,
+and the jobs then find a counterexample of a wrong copy in a few edges.
+From a reset alone it would need 65,535 edges, and no job on a wrong copy
+finished within its 2 minute limit that way.
+
+====================  ========  ==================================================================
+job                   expected  property
+====================  ========  ==================================================================
+err_lost_every_edge   PASS      the bit equals the reference at every edge, is set by an
+                                uncounted event, not by a counted one, and is 0 after a reset
+err_lost_clear        PASS      CLEAR or a write of 1 to bit 6 clears the bit, except at the
+                                edge of an uncounted event, which leaves it set
+err_lost_start        PASS      START, begun or ignored, keeps the bit, and an uncounted event
+                                at its edge sets it
+err_lost_read         PASS      a read of STATUS returns bit 6 as it was before the edge, equal
+                                to the reference, with bits 31:7 at 0
+err_lost_cover        PASS      a set at the edge of CLEAR, of a write of 1 and of a START that
+                                begins a run, and a read at a set that returns 0 followed by one
+                                that returns 1, are all reached
+====================  ========  ==================================================================
+
+Wrong copies
+~~~~~~~~~~~~
+
+The ECO's sign-off configuration reads the patched copy, so each wrong copy
+is a change to the patch in ``eco/`` that carries the file, and
+``make eco-source`` builds the wrong copy from it.
+``scripts/eco_fault_patches.py`` makes the copies in ``tests/faults/err_lost``
+from ``copies.toml``, where each is one text replaced in one file of the
+patched copy. The script rebuilds every patch in ``eco/`` from the trees
+before and after it and stops unless it comes out as committed. It then
+writes the difference between the committed patch and the wrong one, and
+checks that the series still applies and gives the wrong file.
+
+``eco/faults.toml.txt`` holds the 36 fault entries for the ECO's sign-off
+configuration, 8 of them only at a release. These are bench copies that a
+proof or another entry also catches, since a bench copy took about six
+minutes, nearly all of it in building the bench. ``make eco-faults`` plants
+every copy in a copy of the project, runs ``make eco-source`` there, and
+looks for the failure that its rule names. A bench copy runs only the named
+run of the node bench.
+
+=======================  ================================================  ==================================================
+wrong copy               change                                            checks that must fail
+=======================  ================================================  ==================================================
+rtl-never-set            the bit is never set                              err_lost_every_edge, framing
+rtl-set-at-limit         set by the event that makes the count 0xFFFF      err_lost_every_edge; framing at a release
+rtl-clear-ignored        CLEAR leaves the bit                              err_lost_clear; framing at a release
+rtl-write-ignored        a write of 1 leaves the bit                       err_lost_clear; framing at a release
+rtl-write-bit-5          cleared by a write of 1 to bit 5                  err_lost_every_edge; framing at a release
+rtl-clear-wins           a clear wins over a set at its edge               err_lost_clear, err_lost_cover
+rtl-start-clears         START clears the bit                              err_lost_start; framing at a release
+rtl-reset-keeps          a core reset leaves the bit                       err_lost_every_edge; framing at a release
+rtl-read-after-set       a read at a set returns 1                         err_lost_read, err_lost_cover
+rtl-wrong-bit            the bit read at STATUS bit 7                      err_lost_read; framing at a release
+rtl-revision-two         revision left at 0x02                             regs; the 12-tile bench at a release
+model-never-set          the step never sets the bit                       ``test_err_lost_set_by_the_first_uncounted_event``
+model-set-at-limit       the step sets it when the count reaches 0xFFFF    ``test_err_lost_not_set_by_reaching_the_limit``
+model-stream-at-limit    a stream of 0xFFFF events sets it                 ``test_err_lost_not_set_by_reaching_the_limit``
+model-not-sticky         the bit falls at the next edge                    ``test_err_lost_sticks``
+model-clear-ignored      CLEAR leaves the bit                              ``test_err_lost_cleared_by_clear``
+model-write-ignored      a write of 1 leaves the bit                       ``test_err_lost_cleared_by_a_write_of_one``
+model-any-write-clears   any write to STATUS clears it                     ``test_err_lost_kept_by_writes_of_other_bits``
+model-clear-wins         a clear wins over a set at its edge               ``test_err_lost_set_wins_over_a_clear``
+model-start-clears       START clears the bit                              ``test_err_lost_kept_by_start``
+model-start-hides-set    no set at the edge of START                       ``test_err_lost_set_at_the_edge_of_start``
+model-reset-keeps        a core reset leaves the bit                       ``test_err_lost_cleared_by_reset``
+model-read-after-set     a read returns the bit after the edge             ``test_err_lost_read_at_a_set``
+model-wrong-bit          the bit at STATUS bit 7                           ``test_err_lost_cleared_by_a_write_of_one``
+model-revision-two       revision left at 0x02                             ``test_id``
+=======================  ================================================  ==================================================
+
+The bench printed these errors on the RTL copies, among others::
+
+  STATUS.err_lost after the first uncounted event read 0, expected 1
+  STATUS.err_lost after ERR_COUNT reached 0xFFFF read 1, expected 0
+  STATUS.err_lost after CLEAR read 1, expected 0
+  STATUS.err_lost after a write of 1 to bit 6 read 1, expected 0
+  STATUS.err_lost after a write of STATUS with bit 6 at 0 read 0, expected 1
+  STATUS.err_lost after a START written while busy read 0, expected 1
+  STATUS.err_lost after a core reset read 1, expected 0
+  STATUS read 00000095, bits 31:7 set
+  ID read 5a0d0210, expected one of 5a0d0310
+  ID read 5a0d020c, expected one of 5a0d030c
+
+Commands and results
+~~~~~~~~~~~~~~~~~~~~
+
+We ran these from the project's root, at four cores or fewer::
+
+  make eco-source eco-model eco-formal eco-bench
+  make eco-function SIGNOFF_ARGS="-j 2"
+  make eco-faults
+  make model bench
+
+==============================  ========================================================
+command                         result
+==============================  ========================================================
+``make eco-model``              106 model tests passed, 11 of them new
+``make eco-formal``             the four ERR_COUNT jobs and the five err_lost jobs as
+                                expected, in 5 s
+``make eco-bench``              12 node runs and 5 runs of the 12-tile bench passed, in
+                                12 minutes, nearly all of it in building the two benches
+``make eco-function``           lock not applicable (no lock file), design 14 of 14 and
+                                bench 16 of 16 items passed in 415 s, SIGNOFF PARTIAL
+``make eco-faults``             all 25 copies failed their named checks, the 9 bench
+                                copies in two lanes of about 29 minutes each
+``make model bench``            release 2.0 unchanged, 95 model tests and 17 runs passed
+==============================  ========================================================
+
+In the sign-off bench the framing run took 1.7 s and all twelve runs 10 s
+together, against 2.1 s and 13 s in ``tools/bench.sh``.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The 36 fault entries have not been judged by the sign-off command, since
+  they are not yet in the ECO's configuration. ``make eco-faults`` ran each
+  wrong copy against the same checks, with the bench cut to the named run.
+* A write of 1 or CLEAR at the edge of a set, a read of STATUS at a set and
+  START at a set are proved on ``det_regs`` only. The bench allows either
+  value for a read whose access meets a set, and never makes these meet on
+  purpose.
+* The 12-tile bench has no framing run. It checks ``err_lost`` at 0 on its
+  ordinary STATUS reads and the new ID.
+* No reference case sets ``err_lost``, so the comparison of STATUS bits 6 to
+  2 in the cases run was not seen to fail on a wrong copy.
+* The proofs cover ``det_regs`` alone and take ERR_COUNT from the design.
+  That the ingress gives one ``frame_error`` pulse per event rests on the
+  bench, as for ERR_COUNT.
+* Gate-level runs, coverage and mutants of the sign-off command were not
+  run on the patched copy.
