@@ -71,6 +71,7 @@ for name in patches:
 
 # TREES BEFORE AND AFTER EACH PATCH
 work = os.path.abspath(args.work)
+shutil.rmtree(work, ignore_errors=True)
 trees = {}
 previous = os.path.join(work, "root")
 copy_project(previous)
