@@ -609,6 +609,13 @@ command                         result
 ``make model bench``            release 2.0 unchanged, 95 model tests and 17 runs passed
 ==============================  ========================================================
 
+To see a bench fault as the sign-off command plants it, we also ran the
+sign-off bench alone in the copy of rtl-never-set that ``make eco-faults``
+had built, with
+``signoff run signoff/det_node_eco2.toml --only bench -j 4``. It failed
+with 15 of 16 items passed, the framing run failing on
+``STATUS.err_lost read 0, expected 1``, in 398 s.
+
 In the sign-off bench the framing run took 1.7 s and all twelve runs 10 s
 together, against 2.1 s and 13 s in ``tools/bench.sh``.
 
@@ -617,7 +624,8 @@ Not run or not checked
 
 * The 36 fault entries have not been judged by the sign-off command, since
   they are not yet in the ECO's configuration. ``make eco-faults`` ran each
-  wrong copy against the same checks, with the bench cut to the named run.
+  wrong copy against the same checks, with the bench cut to the named run,
+  and the sign-off bench ran on rtl-never-set alone.
 * A write of 1 or CLEAR at the edge of a set, a read of STATUS at a set and
   START at a set are proved on ``det_regs`` only. The bench allows either
   value for a read whose access meets a set, and never makes these meet on
