@@ -477,6 +477,7 @@ reaching 0xFFFF                         65,535 bad headers, bit 6 at 0 and ERR_C
 first uncounted event                   one bad header more, bit 6 at 1
 CLEAR                                   CLEAR, bit 6 at 0
 write of other bits                     0xFFFF_FFBF to STATUS after another event, bit 6 at 1
+write of another register               0x40 to RB_COUNT, bit 6 at 1 on two reads
 write of 1                              0x40 to STATUS, bit 6 at 0
 START while busy                        after the last 63 headers, START ignored, bit 6 at 1
 START that begins a run                 ERR_COUNT read 0, bit 6 at 1

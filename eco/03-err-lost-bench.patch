@@ -145,7 +145,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
          read_reg(ERR_COUNT, before_start);
          write_reg(CTRL, START);
          read_reg(ERR_COUNT, after_start);
-@@ -1661,19 +1681,64 @@
+@@ -1661,19 +1681,68 @@
          start_written = 1'b1;
        end
      end
@@ -169,6 +169,10 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
 +    expect_err_lost("an uncounted event after CLEAR", 1'b1);
 +    write_reg(STATUS, 32'hFFFF_FFBF);
 +    expect_err_lost("a write of STATUS with bit 6 at 0", 1'b1);
++    write_reg(RB_COUNT, 32'h40);
++    expect_err_lost("a write of 0x40 to RB_COUNT", 1'b1);
++    expect_err_lost("a write of 0x40 to RB_COUNT and a read", 1'b1);
++    write_reg(RB_COUNT, 1);
 +    write_reg(STATUS, 32'h40);
 +    expect_err_lost("a write of 1 to bit 6", 1'b0);
 +
@@ -214,7 +218,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
    endtask
  
    task automatic test_arith();
-@@ -2349,7 +2414,7 @@
+@@ -2349,7 +2418,7 @@
      check_registers();
      read_reg(STATUS, status);
      read_reg(SAT_COUNT, saturated);
@@ -223,7 +227,7 @@ diff -ruN a/tb/det_tb_env.sv b/tb/det_tb_env.sv
        fail($sformatf("case %s: STATUS %h and SAT_COUNT %0d after the run, reference model %h and %0d", name, status,
                       saturated, case_info[2], case_info[3]));
      if (reference_frame != reference_count)
-@@ -2409,6 +2474,8 @@
+@@ -2409,6 +2478,8 @@
      beat_drop_field = new("beat_drop", 0);
      start_ignored_field = new("start_ignored", 0);
      seed_sat_field = new("seed_sat", 0);
