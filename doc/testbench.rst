@@ -485,6 +485,14 @@ core reset                              ``core_rst_n`` pulse at its minimum, bit
 ID 0x5A0D_0310, 0x5A0D_030C             every read of ID, in both benches
 ======================================  =====================================================
 
+RB_COUNT is written back to 1 after the two reads, so the run is unchanged.
+The bridge holds the last written data on the core side until the next
+access, so a design that clears the bit on data bit 6 without decoding the
+STATUS write reads 0 here. The sign-off mutants run on the patched copy
+left such a mutant, which this check now catches (rtl-any-access-clears
+below). On that copy the framing run passed without the RB_COUNT write and
+failed with it, and the patched copy passed all 17 runs of both benches.
+
 The expected ID is built from the bench's own revision constant and
 ``NUM_TILES``, as before. The framing run took 2.1 s on the patched copy,
 against 2.2 s for release 2.0's bench, and 76,612 ``core_clk`` cycles.
@@ -534,13 +542,13 @@ before and after it and stops unless it comes out as committed. It then
 writes the difference between the committed patch and the wrong one, and
 checks that the series still applies and gives the wrong file.
 
-``eco/faults.toml.txt`` holds the 36 fault entries for the ECO's sign-off
-configuration, 8 of them only at a release. These are bench copies that a
-proof or another entry also catches, since a bench copy took about six
-minutes, nearly all of it in building the bench. ``make eco-faults`` plants
-every copy in a copy of the project, runs ``make eco-source`` there, and
-looks for the failure that its rule names. A bench copy runs only the named
-run of the node bench.
+The ECO's sign-off configuration holds 36 fault entries, 8 of them only at
+a release. These are bench copies that a proof or another entry also
+catches, since a bench copy took about six minutes, nearly all of it in
+building the bench. rtl-any-access-clears is not yet among the entries.
+``make eco-faults`` plants every copy in a copy of the project, runs
+``make eco-source`` there, and looks for the failure that its rule names. A
+bench copy runs only the named run of the node bench.
 
 =======================  ================================================  ==================================================
 wrong copy               change                                            checks that must fail
@@ -550,6 +558,7 @@ rtl-set-at-limit         set by the event that makes the count 0xFFFF      err_l
 rtl-clear-ignored        CLEAR leaves the bit                              err_lost_clear; framing at a release
 rtl-write-ignored        a write of 1 leaves the bit                       err_lost_clear; framing at a release
 rtl-write-bit-5          cleared by a write of 1 to bit 5                  err_lost_every_edge; framing at a release
+rtl-any-access-clears    cleared by any access with data bit 6 at 1        framing
 rtl-clear-wins           a clear wins over a set at its edge               err_lost_clear, err_lost_cover
 rtl-start-clears         START clears the bit                              err_lost_start; framing at a release
 rtl-reset-keeps          a core reset leaves the bit                       err_lost_every_edge; framing at a release
@@ -579,6 +588,7 @@ The bench printed these errors on the RTL copies, among others::
   STATUS.err_lost after CLEAR read 1, expected 0
   STATUS.err_lost after a write of 1 to bit 6 read 1, expected 0
   STATUS.err_lost after a write of STATUS with bit 6 at 0 read 0, expected 1
+  STATUS.err_lost after a write of 0x40 to RB_COUNT read 0, expected 1
   STATUS.err_lost after a START written while busy read 0, expected 1
   STATUS.err_lost after a core reset read 1, expected 0
   STATUS read 00000095, bits 31:7 set
@@ -638,5 +648,5 @@ Not run or not checked
 * The proofs cover ``det_regs`` alone and take ERR_COUNT from the design.
   That the ingress gives one ``frame_error`` pulse per event rests on the
   bench, as for ERR_COUNT.
-* Gate-level runs, coverage and mutants of the sign-off command were not
-  run on the patched copy.
+* Gate-level runs and coverage of the sign-off command were not run on the
+  patched copy.

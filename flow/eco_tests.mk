@@ -101,6 +101,10 @@ eco-fault-rtl-write-bit-5:
 	$(call eco_fault_formal,rtl-write-bit-5,err_lost_every_edge.sby)
 	$(call eco_fault_bench,rtl-write-bit-5,framing,STATUS.err_lost after a write of STATUS with bit 6 at 0 read 0)
 
+eco-fault-rtl-any-access-clears:
+	$(call eco_fault_copy,rtl-any-access-clears)
+	$(call eco_fault_bench,rtl-any-access-clears,framing,STATUS.err_lost after a write of 0x40 to RB_COUNT read 0)
+
 eco-fault-rtl-clear-wins:
 	$(call eco_fault_copy,rtl-clear-wins)
 	$(call eco_fault_formal,rtl-clear-wins,err_lost_clear.sby)
