@@ -231,6 +231,12 @@ build = "make eco-source"
 fails = "bench:run/test=framing"
 
 [[fault]]
+name = "rtl-any-access-clears"
+patch = "tests/faults/err_lost/rtl-any-access-clears.patch"
+build = "make eco-source"
+fails = "bench:run/test=framing"
+
+[[fault]]
 name = "rtl-revision-two"
 patch = "tests/faults/err_lost/rtl-revision-two.patch"
 build = "make eco-source"
