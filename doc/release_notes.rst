@@ -7,6 +7,38 @@ builds from a checkout of its commit with ``build`` pointing at an empty
 folder: ``make signoff SIGNOFF_ARGS=--record`` rebuilds and signs off every
 level, and ``make handoff`` then writes the views for chip integration.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is a metal-only change of release 2.0, whose base layers are
+taped out. STATUS bit 6, ``err_lost``, is set when a frame discard event
+finds ERR_COUNT at 0xFFFF, so that firmware knows when the count has stopped
+counting, and the ID revision is 0x03 (ID 0x5A0D_0310), so that firmware can
+tell the parts apart. Ports, pins, the tile, the SRAMs, the outlines and
+every other register are those of release 2.0.
+
+The change is wired from ten spare cells of the register block's region and
+one move of a revision tie pin, on the routed node of release 2.0
+(``make eco-final``). Its RTL, model, bench and proof changes are the
+patches in ``eco/``, applied to a copy of the project under ``build``, so
+the repository's own files still build release 2.0.
+
+@@VERDICTS@@
+
+ECO figures (run record of release 2.0.1):
+
+@@FIGURES@@
+
+To build release 2.0.1, check out @@COMMIT@@ (or a later commit whose
+README gives release 2.0.1 as current), point ``build`` at an empty folder
+and run ``make signoff SIGNOFF_ARGS=--record``. It rebuilds release 2.0,
+signs off ``det_tile`` and ``det_node``, runs the ECO on the routed node,
+signs off ``det_node_eco2`` and runs the node's project checks on the
+ECO'd node. ``make handoff`` then writes the views of release 2.0.1, and
+``make handoff-2.0`` those of release 2.0 from the same build. To build
+release 2.0 alone, the same checkout serves: ``make tile-signoff
+signoff-node`` and ``make handoff-2.0``.
+
 Release 2.0
 -----------
 

@@ -27,9 +27,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ECO TARGETS
-# The plan: one spare flop and 12 spare gates of the register block's region
-# (the sticky bit, its set, clear and reset terms and the STATUS read term),
-# and one revision bit moved to the high tie of its pair.
+# The plan: one spare flop and nine spare gates of the register block's
+# region (the sticky bit, its set, clear and reset terms and the STATUS read
+# term), and one revision bit moved to the high tie of its pair.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,10 +46,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# About 13 new nets between spare cells, 17 start nets that gain or lose a
-# pin (the 9 nets that the new terms read, the read data flop's input, the
-# clock leaf, the scan enable branch, the chain join, the two tie nets of the
-# region's clusters and the two revision nets of bit 0). Nothing else is
+# Ten new nets, one on each used spare's output, and 16 start nets that gain
+# or lose a pin (the 9 nets that the new terms read, the read data flop's old
+# input, the clock leaf, the scan enable branch, the chain join, the
+# cluster's tie net and the two revision nets of bit 0). Nothing else is
 # rerouted, since every other wire is held while these route.
 [[goal]]
 figure = "nets_rerouted"
