@@ -165,6 +165,10 @@ eco-checks-fault-demo:
 	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(ECO_RESULTS)/6_final.v,$(ECO_DEMO)/scan_shift_unlisted))
 	@$(call expect_failure,eco-scan-shift-unchained,FAIL det_node: 1 scan flops on no chain.* spare_regs_1_sdfh_0,\
 	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(ECO_DEMO)/scan_shift_unchained,$(ECO_USED)))
+	@sed '0,/^      NEW M6 ( \([0-9]*\) /s//      NEW M6 ( 1\1 /' $(ECO_BUILD)/final.def > $(ECO_DEMO)/m6_moved.def
+	@$(call expect_failure,eco-def-compare-m6,frozen layers .*: CHANGED M6,\
+	  $(PYTHON) $(PROJECT_ROOT)/scripts/eco_def.py compare $(NODE_BUILD)/final.def $(ECO_DEMO)/m6_moved.def \
+	  $(ECO_DEMO)/m6_moved.txt)
 	@$(call expect_failure,eco-flat-timing-unlisted,spare flop spare_regs_1_sdfh_0 is clocked by core_clk,\
 	  $(call flat_timing,func-SS,$(ECO_DEMO),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef,$(strip \
 	  $(TILE_ROUTED_NETLIST)),$(call tile_routed_spef,SS)))
