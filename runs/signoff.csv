@@ -29,6 +29,21 @@ det_node_eco1,setup_slack_ns,0.032646
 det_node_eco1,synth_cells,20605
 det_node_eco1,timed_endpoints,49272
 det_node_eco1,wire_length_um,798017
+det_node_eco2,bench_pass_latency_cycles,13
+det_node_eco2,bench_rb_interval_cycles,126
+det_node_eco2,cell_area_um2,6536.86
+det_node_eco2,core_area_um2,79330.8
+det_node_eco2,die_area_um2,96132.4
+det_node_eco2,excepted_endpoints,2454
+det_node_eco2,exceptions,22
+det_node_eco2,hold_slack_ns,0.007317
+det_node_eco2,max_delays_ns,8.85
+det_node_eco2,period_ns,1
+det_node_eco2,power_mw,118.306
+det_node_eco2,setup_slack_ns,0.045152
+det_node_eco2,synth_cells,20570
+det_node_eco2,timed_endpoints,49282
+det_node_eco2,wire_length_um,799767
 det_tile,bench_pass_latency_cycles,13
 det_tile,bench_rb_interval_cycles,126
 det_tile,cell_area_um2,1560.85
