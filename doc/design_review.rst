@@ -156,7 +156,7 @@ the sign-off command's mechanics and the project's own checks.
      - serious
      - New loads join local branches on M1 to M5. Other wires are held as special wires while the changed nets route and are spliced back, the two DEFs are compared layer by layer before sign-off, and a net that must change above M5 is listed under the frozen table's exceptions with its reason.
      - The frozen check of ``det_node_eco2`` and the DEF comparison in the release 2.0.1 run record.
-     - open: release 2.0.1
+     - closed: every start net that the change joins lay on M1 to M5 in release 2.0 (the buffered ``frame_error`` net, which reaches M7, was not used). The 26 changed nets routed on M2 to M5 with 36,665 other nets held as special wires, the DEF comparison of the release 2.0.1 run finds shapes changed on V1 to M5 alone and V5 to M9 and the supply nets unchanged, and the frozen check of that run passes 14 of 14 with no exception
    * - U3
      - The unloaded tie of each revision pair is swept by synthesis, and the floorplan's tie repair deletes each loaded tie and makes new ones beside its loads, so the pair that a metal change needs is gone or far apart.
      - serious
@@ -168,7 +168,7 @@ the sign-off command's mechanics and the project's own checks.
      - serious
      - Each wrong copy is a change to the ECO patch that it corrupts, rebuilt by the make step that applies the patches, or the wrong copies run as a project check in ``make signoff``.
      - The faults check of the ECO's configuration (or that project check) in the release 2.0.1 clean run.
-     - open: release 2.0.1
+     - closed: each of the 26 wrong copies is a change to one patch in ``eco/`` (``tests/faults/err_lost``, made by ``scripts/eco_fault_patches.py``), rebuilt by ``make eco-source``. The faults check of ``det_node_eco2`` in the release 2.0.1 clean run passed 29 of 29, each wrong copy failing the proof, bench run or model test named for it, and its release run at f623f01 passed all 37, the 8 release faults among them
    * - U5
      - ID's low byte is the tile count, so a bench that expects 0x5A0D_0210 fails the 12-tile bench that CI runs, which reads 0x5A0D_020C.
      - serious

@@ -20,6 +20,41 @@ top, whose clock pins are on a tie, and passed once commit 28e2102 counted
 spare flops apart. The few figures that no check of release 2.0 gives are
 marked as release 1.0.1 figures.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is a metal-only change of release 2.0 (run record of release
+2.0.1). STATUS bit 6, ``err_lost``, is new and ID reads 0x5A0D_0310
+(Interface specification, Registers). Every cell, the fill, the pins, the
+outline and every wire and via on V5 to M9 are those of release 2.0, so the
+node's LEF and its place in the chip do not change, and the tile is
+release 2.0's. The change uses ten spare cells of the register block's
+region (``spare_regs_1``), moves one revision tie pin and reroutes 26 nets
+on M1 to M5. The register block's region keeps 28 free spares, 19 in
+``spare_regs_0`` and nine in ``spare_regs_1``. Every other region keeps
+its 38.
+
+For integration the figures that differ are these, from the release 2.0.1
+run (``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at
+commit 01fb021):
+
+=====================================  ===================  ==========================
+figure                                 release 2.0          release 2.0.1
+=====================================  ===================  ==========================
+STATUS bit 6, ID                       0, 0x5A0D_0210       ``err_lost``, 0x5A0D_0310
+spare cells in use                     0                    10 of the register block's 38
+flops on chain 0                       2,143                2,144
+functional setup at SS, hold at FF     +43.9 ps, +7.3 ps    +45.2 ps, +7.3 ps
+shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +412.8 ps, +7.3 ps
+node Liberty against its netlist, SS   +3.01, -4.65 ps      +3.02, -4.65 ps
+power at TT on the workload            118.30 mW            118.31 mW
+IR drop of the top, VDD and VSS        2.289%, 2.225%       2.289%, 2.225%
+node sign-off                          SIGNOFF PASS         SIGNOFF PASS (``det_node_eco2``)
+=====================================  ===================  ==========================
+
+``make handoff`` writes the views of release 2.0.1 from the ECO's database
+and sign-off run, and ``make handoff-2.0`` those of release 2.0.
+
 Release 2.0
 -----------
 

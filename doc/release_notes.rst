@@ -23,13 +23,51 @@ one move of a revision tie pin, on the routed node of release 2.0
 patches in ``eco/``, applied to a copy of the project under ``build``, so
 the repository's own files still build release 2.0.
 
-@@VERDICTS@@
+Release 2.0.1 is built from commit 01fb021, at which its clean run
+(``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, 2 h 7
+min) rebuilt release 2.0, whose final DEFs equal release 2.0's, and gave:
+
+=================  ==================================  =============================================
+level              verdict                             run
+=================  ==================================  =============================================
+``det_tile``       SIGNOFF PASS, 27 checks             release 2.0.1 clean run
+``det_node``       SIGNOFF PASS, 30 checks, 25 faults  release 2.0.1 clean run
+``det_node_eco2``  SIGNOFF PASS, 31 checks, 29 faults  release 2.0.1 clean run
+``det_node_eco2``  SIGNOFF PASS, 32 checks, 37 faults  release run (``--release``) at f623f01, 44 minutes
+=================  ==================================  =============================================
+
+Every project check that ``make signoff`` runs passed, on release 2.0 and
+on the ECO'd node (run record of release 2.0.1). ``make handoff`` at
+f623f01 wrote the 39 views of release 2.0.1 from the ECO's database, with a
+manifest that names the commit.
 
 ECO figures (run record of release 2.0.1):
 
-@@FIGURES@@
+* spares used: 10 of the register block's 38 (``spare_regs_1``): 1
+  SDFHx1, 2 INVx1, 2 OR2x2, 1 AND2x2, 1 AND3x1, 1 AND4x1, 1 OR3x1, 1
+  OR4x1, and one input pin moved from a low to a high revision tie,
+* cells added, removed, moved and resized: 0, 0, 0 and 0, fill unchanged,
+* nets rerouted: 26 (10 new, 16 that gained or lost a pin), 181 um of new
+  wire and 457 vias on M2 to M5,
+* layers changed: V1, M2, V2, M3, V3, M4, V4 and M5. V5 to M9 and the
+  supply nets are unchanged, by the DEF comparison and the frozen check,
+* setup at SS: +43.9 ps before, +45.2 ps after. Hold at FF: +7.3 ps before
+  and after. Shift: +412.8 ps and +7.3 ps before and after.
 
-To build release 2.0.1, check out @@COMMIT@@ (or a later commit whose
+What changed from 2.0:
+
+* the register block reads STATUS bit 6 and revision 0x03, from the ECO
+  stage's wiring (``flow/node_eco2.tcl``, ``flow/eco_route.tcl``,
+  ``flow/eco_load.tcl``, ``scripts/eco_def.py``),
+* the RTL, model, bench and proof changes are the patches in ``eco/``, and
+  26 wrong copies of them, as changes to those patches, are 37 faults of
+  ``det_node_eco2`` (29 in every run, 8 at a release),
+* the spare check, the scan shift and flat timing read the ECO's report of
+  the spares it used,
+* the interface specification gives the bit and the revision from release
+  2.0.1 on.
+
+To build release 2.0.1, check out commit 01fb021 (or a later commit whose
 README gives release 2.0.1 as current), point ``build`` at an empty folder
 and run ``make signoff SIGNOFF_ARGS=--record``. It rebuilds release 2.0,
 signs off ``det_tile`` and ``det_node``, runs the ECO on the routed node,

@@ -542,10 +542,11 @@ before and after it and stops unless it comes out as committed. It then
 writes the difference between the committed patch and the wrong one, and
 checks that the series still applies and gives the wrong file.
 
-The ECO's sign-off configuration holds 36 fault entries, 8 of them only at
+The ECO's sign-off configuration holds 37 fault entries, 8 of them only at
 a release. These are bench copies that a proof or another entry also
 catches, since a bench copy took about six minutes, nearly all of it in
-building the bench. rtl-any-access-clears is not yet among the entries.
+building the bench. In the release 2.0.1 clean run the faults check passed
+29 of 29, and in the release run 37 of 37 (run record of release 2.0.1).
 ``make eco-faults`` plants every copy in a copy of the project, runs
 ``make eco-source`` there, and looks for the failure that its rule names. A
 bench copy runs only the named run of the node bench.
@@ -633,10 +634,6 @@ together, against 2.1 s and 13 s in ``tools/bench.sh``.
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The 36 fault entries have not been judged by the sign-off command, since
-  they are not yet in the ECO's configuration. ``make eco-faults`` ran each
-  wrong copy against the same checks, with the bench cut to the named run,
-  and the sign-off bench ran on rtl-never-set alone.
 * A write of 1 or CLEAR at the edge of a set, a read of STATUS at a set and
   START at a set are proved on ``det_regs`` only. The bench allows either
   value for a read whose access meets a set, and never makes these meet on

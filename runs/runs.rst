@@ -353,6 +353,61 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 34,386
      - 6,536.9
+   * - release 2.0.1, ECO stage and partial sign-off
+     - d46382d
+     - det_node_eco2
+     - structure, equiv, frozen, slack, routing (all PASS)
+     - +45.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
+   * - release 2.0.1, clean run
+     - 01fb021
+     - det_tile
+     - sign-off (PASS)
+     - +33.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,519
+     - 1,560.8
+   * - release 2.0.1, clean run
+     - 01fb021
+     - det_node
+     - sign-off (PASS)
+     - +43.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
+   * - release 2.0.1, clean run
+     - 01fb021
+     - det_node_eco2
+     - ECO stage and sign-off (PASS)
+     - +45.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
+   * - release 2.0.1, release run
+     - f623f01
+     - det_node_eco2
+     - release run on the clean run's databases (PASS)
+     - +45.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 34,386
+     - 6,536.9
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -362,7 +417,8 @@ timing, the scan shift simulation and the IR sum are in the record of the
 project checks on the routed levels. The closure runs are in the record of
 the closure of both levels, the release runs in the record of release 1.0,
 the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
-the release 1.1 runs in the record of release 1.1, and the release 2.0 runs
-in the record of release 2.0.
+the release 1.1 runs in the record of release 1.1, the release 2.0 runs
+in the record of release 2.0, and the release 2.0.1 runs in the record of
+release 2.0.1.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
