@@ -8,8 +8,6 @@ include flow/check_faults.mk
 include flow/views.mk
 include flow/handoff.mk
 include flow/faults.mk
-include flow/eco.mk
-include flow/eco_tests.mk
 
 .PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
@@ -26,7 +24,7 @@ help:
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
-	@echo "make handoff     views of release 2.0.1 for chip integration, with a manifest (handoff-2.0: release 2.0)"
+	@echo "make handoff     views for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
 	@echo "make node-liberty-check  the node's Liberty against its netlist at the ports"
@@ -36,19 +34,10 @@ help:
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
 	@echo "make spare-check  spare cells and revision ties of both final DEFs against the plans"
 	@echo "make spare-check-fault  the spare check seen to fail on a DEF with one spare input cut"
-	@echo "make spare-check-eco  spare cells and revision ties of the release 2.0.1 node, with the ECO's used spares"
-	@echo "make scan-shift-eco  scan shift through the release 2.0.1 node, the ECO's spare flop on its chain"
-	@echo "make eco-checks-fault-demo  both checks failing without the ECO's report, on a wrong one and on 0x02"
 	@echo "make spare-checks  floorplan, SLVT, landing and fanout checks on placed copies with spare cells"
 	@echo "make spare-flat-timing  flat timing of routed copies of both levels with spare cells"
 	@echo "make spare-scan-shift  scan shift through routed copies of both levels with spare cells"
 	@echo "make checks-fault-demo  the project's checks failing on damaged copies with spare cells"
-	@echo "make eco-source  release 2.0.1: the project patched by eco/ in build/det_node_eco2/source"
-	@echo "make eco-model   release 2.0.1: model tests in the patched copy (eco-model-k TEST=NAME for one)"
-	@echo "make eco-bench   release 2.0.1: both benches in the patched copy (eco-bench12 for the 12-tile one)"
-	@echo "make eco-formal  release 2.0.1: ERR_COUNT and err_lost proofs in the patched copy"
-	@echo "make eco-function  release 2.0.1: sign-off lock, design and bench checks of det_node_eco2"
-	@echo "make eco-faults  release 2.0.1: every wrong copy in tests/faults/err_lost seen failing its check"
 
 # REFERENCE MODEL
 model:
@@ -67,6 +56,7 @@ four-state:
 formal:
 	tb/formal/run.sh
 	tb/formal/err_count.sh
+	tb/formal/err_lost.sh
 
 # The 12-tile bench overrides NUM_TILES, which the sign-off command's
 # mutation runs cannot follow, so it runs here rather than as an extra bench.
@@ -90,17 +80,13 @@ tile-ci: tile-place tile-checks tile-equiv tile-early
 
 node-ci: node-place node-checks node-fanout node-early
 
-# The sign-off command's function checks, its mutants, release 2.0.1's
-# patched model, function checks and 12-tile bench, and the rest run as four
-# jobs side by side, each in folders of its own, so that CI stays within its
-# 20 minutes.
+# The sign-off command's function checks, its mutants and the rest run as
+# three jobs side by side, each in folders of its own, so that CI stays
+# within its 20 minutes.
 test:
-	$(MAKE) --no-print-directory --output-sync=target -j4 test-function test-mutants test-eco test-flow
+	$(MAKE) --no-print-directory --output-sync=target -j3 test-function test-mutants test-flow
 
-.PHONY: test-function test-mutants test-eco test-flow
-
-test-eco:
-	$(MAKE) --no-print-directory -j1 eco-model eco-function eco-bench12
+.PHONY: test-function test-mutants test-flow
 
 test-function: function
 
@@ -154,9 +140,7 @@ tile-sources:
 # then the project's own checks and the tile clock report. Flat timing, the
 # scan shift simulation and the tile's Liberty check come from
 # flow/checks.mk, the hand-off constraints and the node's Liberty check from
-# flow/views.mk. Release 2.0.1 then follows as the metal-only ECO on the
-# routed node of release 2.0 (flow/eco.mk): its own sign-off configuration
-# and the node's checks again on the ECO'd node.
+# flow/views.mk.
 signoff-node: node-final
 	signoff run signoff/det_node.toml --out build/signoff/det_node $(SIGNOFF_ARGS)
 
@@ -173,5 +157,3 @@ CHECK_JOBS = 4
 
 signoff: tile-signoff signoff-node
 	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) own-checks tile-clock
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory eco-checks

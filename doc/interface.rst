@@ -167,7 +167,7 @@ addr     name          access  content
 0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
-0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x03 from 2.0.1), ``NN`` = NUM_TILES
+0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x04 from 3.0), ``NN`` = NUM_TILES
 0x6      ERR_COUNT     R       bits 15:0, frame discard events since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
@@ -197,8 +197,10 @@ and CLEAR in one write act as CLEAR, then START.
 The revision field of ID (bits 15:8) is 0x00 in releases 1.0 and 1.0.1,
 0x01 in release 1.1, the first with ERR_COUNT, 0x02 in release 2.0, so that
 ID reads 0x5A0D_0210 with 16 tiles and 0x5A0D_020C with 12, and 0x03 from
-release 2.0.1 (0x5A0D_0310 and 0x5A0D_030C), the first with ``err_lost``. In
-the releases before 1.1 address 0x6 reads 0 like any unused address.
+release 2.0.1 (0x5A0D_0310 and 0x5A0D_030C), the first with ``err_lost``.
+Release 3.0, the third base, reads 0x04 (0x5A0D_0410 and 0x5A0D_040C) with
+the function of release 2.0.1. In the releases before 1.1 address 0x6 reads
+0 like any unused address.
 
 Each revision bit is driven by a tie cell, one of a pair of a high and a low
 tie, and the other cell of the pair is left unconnected. A metal-only change

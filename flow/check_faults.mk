@@ -138,37 +138,3 @@ slvt-fault-demo: $(TILE_SPARE_RESULTS)/3_place.def
 	@$(call expect_failure,slvt-tile-spares,slvt_share: FAIL,\
 	  python3 $(PROJECT_ROOT)/scripts/slvt_share.py --max-percent 20 $(TILE_SPARE_RESULTS)/3_place.v)
 
-# ECO CHECKS
-# The spare check and the scan shift learn the spares that the release 2.0.1
-# ECO used from its connections report. Each must still fail when the report
-# is left out, names a spare that the layout leaves intact, or meets the
-# wrong revision. The scan shift runs are as long as scan-shift-eco.
-ECO_DEMO = $(FAULT_BUILD)/demo/eco
-ECO_USED = $(ECO_STAGE)/connections.txt
-ECO_PACKAGE = $(ECO_SOURCE)/rtl/det_pkg.sv
-ECO_INTACT_SPARE = spare_regs_0_and2_0 AND2x2_ASAP7_75t_L A=spare_regs_0_tie_net B=spare_regs_0_tie_net
-
-.PHONY: eco-checks-fault-demo
-
-eco-checks-fault-demo:
-	@mkdir -p $(ECO_DEMO)
-	@$(call expect_failure,eco-spares-unlisted,FAIL spare spare_regs_1_sdfh_0: input SI on,\
-	  $(call node_spare_check,$(ECO_BUILD)/final.def,$(ECO_DEMO)/unlisted.rst,--package $(ECO_PACKAGE)))
-	@awk '/^spares used: / { print "spare $(ECO_INTACT_SPARE)"; $$3 = $$3 + 1 } { print }' $(ECO_USED) \
-	  > $(ECO_DEMO)/intact_listed.txt
-	@$(call expect_failure,eco-spares-intact-listed,FAIL used spare $(word 1,$(ECO_INTACT_SPARE)): listed as used,\
-	  $(call node_spare_check,$(ECO_BUILD)/final.def,$(ECO_DEMO)/intact_listed.rst,$(strip \
-	  --used $(ECO_DEMO)/intact_listed.txt --package $(ECO_PACKAGE))))
-	@$(call expect_failure,eco-spares-revision-0x02,FAIL revision: bit 0 \(0x02\) should be on,\
-	  $(call node_spare_check,$(ECO_BUILD)/final.def,$(ECO_DEMO)/revision.rst,--used $(ECO_USED) --revision 0x02))
-	@$(call expect_failure,eco-scan-shift-unlisted,FAIL det_node: chain [0-9]+ passes the spare flop spare_regs_1_sdfh_0,\
-	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(ECO_RESULTS)/6_final.v,$(ECO_DEMO)/scan_shift_unlisted))
-	@$(call expect_failure,eco-scan-shift-unchained,FAIL det_node: 1 scan flops on no chain.* spare_regs_1_sdfh_0,\
-	  $(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(ECO_DEMO)/scan_shift_unchained,$(ECO_USED)))
-	@sed '0,/^      NEW M6 ( \([0-9]*\) /s//      NEW M6 ( 1\1 /' $(ECO_BUILD)/final.def > $(ECO_DEMO)/m6_moved.def
-	@$(call expect_failure,eco-def-compare-m6,frozen layers .*: CHANGED M6,\
-	  $(PYTHON) $(PROJECT_ROOT)/scripts/eco_def.py compare $(NODE_BUILD)/final.def $(ECO_DEMO)/m6_moved.def \
-	  $(ECO_DEMO)/m6_moved.txt)
-	@$(call expect_failure,eco-flat-timing-unlisted,spare flop spare_regs_1_sdfh_0 is clocked by core_clk,\
-	  $(call flat_timing,func-SS,$(ECO_DEMO),$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef,$(strip \
-	  $(TILE_ROUTED_NETLIST)),$(call tile_routed_spef,SS)))

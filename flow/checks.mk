@@ -38,11 +38,7 @@ flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
 # $(call flat_timing,MODE-CORNER,FOLDER,TOP NETLIST,TOP SPEF,TILE NETLIST,TILE SPEF)
-# FLAT_USED_SPARES names an ECO's connections report, whose spares are timed
-# as function cells.
-FLAT_USED_SPARES ?=
 flat_timing = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_WORK=$(2)/$(1) \
-	  FLAT_USED_SPARES=$(FLAT_USED_SPARES) \
 	  FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_TILE_NETLIST=$(5) FLAT_TILE_SPEF=$(6) \
 	  FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$(1)))" \
 	  $(STA_EXE) -no_splash -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(2)/$(1).log 2>&1; \
@@ -61,21 +57,13 @@ $(FLAT_RUNS): flat-timing-%:
 # tile netlist linked in.
 SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
 
-# $(call scan_shift,TILE NETLIST,TOP NETLIST,FOLDER,USED SPARES), where an
-# empty top netlist shifts the tile alone, and the ECO's connections report
-# names the top's spare flops that may sit on a chain
+# $(call scan_shift,TILE NETLIST,TOP NETLIST,FOLDER), where an empty top
+# netlist shifts the tile alone
 scan_shift = python3 $(PROJECT_ROOT)/scripts/scan_shift.py --tile $(1) $(if $(2),--top $(2)) \
-	  $(if $(4),--used $(4)) --work $(3) --threads $(CHECK_THREADS)
-
-.PHONY: scan-shift-eco
+	  --work $(3) --threads $(CHECK_THREADS)
 
 scan-shift:
 	$(call scan_shift,$(TILE_ROUTED_NETLIST),$(NODE_ROUTED_NETLIST),$(SCAN_BUILD))
-
-# The release 2.0.1 node, whose chain of u_regs takes the spare flop that
-# the ECO wired.
-scan-shift-eco:
-	$(call scan_shift,$(TILE_ROUTED_NETLIST),$(ECO_RESULTS)/6_final.v,$(SCAN_BUILD)_eco,$(ECO_STAGE)/connections.txt)
 
 # TILE LIBERTY AGAINST FLAT TIMING
 # The top is timed once with the tile's Liberty views, as its sign-off reads
@@ -187,7 +175,7 @@ node_spare_check = python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_n
 	  --plan $(PROJECT_ROOT)/flow/det_node/spares.txt --lef $(NODE_SPARE_LEFS) \
 	  --revision-places $(NODE_RESULTS)/revision_ties.txt --report $(2) $(3)
 
-.PHONY: spare-check spare-check-tile spare-check-node spare-check-eco spare-check-fault
+.PHONY: spare-check spare-check-tile spare-check-node spare-check-fault
 
 spare-check: spare-check-tile spare-check-node
 
@@ -199,14 +187,6 @@ spare-check-tile:
 spare-check-node:
 	mkdir -p $(SPARE_BUILD)
 	$(call node_spare_check,$(NODE_BUILD)/final.def,$(SPARE_BUILD)/det_node.rst)
-
-# The release 2.0.1 node: the spares of the ECO's report in use, every other
-# spare intact, and the revision of the patched package on the ties. The
-# metal-only ECO leaves the ties where release 2.0 placed them.
-spare-check-eco:
-	mkdir -p $(SPARE_BUILD)
-	$(call node_spare_check,$(ECO_BUILD)/final.def,$(SPARE_BUILD)/det_node_eco2.rst,$(strip \
-	  --used $(ECO_STAGE)/connections.txt --package $(ECO_SOURCE)/rtl/det_pkg.sv))
 
 spare-check-fault:
 	mkdir -p $(SPARE_BUILD)

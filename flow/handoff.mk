@@ -6,13 +6,15 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # routed databases, with a manifest. The target builds no layout: a missing
 # input fails it, and a failed hand-off leaves no folder behind.
 HANDOFF = $(PROJECT_ROOT)/build/handoff
-HANDOFF_RELEASE = 2.0
+HANDOFF_RELEASE = 3.0
 NODE_SIGNOFF_CONFIG = signoff/det_node.toml
 HANDOFF_NODE_BUILD = $(NODE_BUILD)
 HANDOFF_NODE_RESULTS = $(NODE_RESULTS)
 HANDOFF_INPUTS = $(TILE_VIEW_SOURCE) $(TILE_VIEW_SPEF) $(TILE_BUILD)/final.gds $(HANDOFF_NODE_BUILD)/final.gds
 
-.PHONY: handoff-views
+.PHONY: handoff handoff-views
+
+handoff: handoff-views
 
 handoff-views: handoff-sdc node-views
 	@for input in $(HANDOFF_INPUTS); do \

@@ -27,8 +27,9 @@ VECTOR_FIRST_BEAT = 33
 BEATS_PER_WORD = 4
 
 ID_UPPER = 0x5A0D
-ID_REVISION = 0x02
+ID_REVISION = 0x04
 ERR_COUNT_LIMIT = 0xFFFF
+ERR_LOST_BIT = 6
 
 
 # ARITHMETIC
@@ -340,7 +341,7 @@ class StreamResult:
 
     @property
     def status_sticky(self):
-        """STATUS bits frame_error (2), beat_drop (3) and seed_sat (5) after the stream."""
+        """STATUS bits frame_error (2), beat_drop (3), seed_sat (5) and err_lost (6) after the stream."""
         status = 0
         if self.check.frame_errors:
             status |= 1 << 2
@@ -348,6 +349,8 @@ class StreamResult:
             status |= 1 << 3
         if any(frame.seed_sat for frame in self.frames):
             status |= 1 << 5
+        if self.check.error_events > ERR_COUNT_LIMIT:
+            status |= 1 << ERR_LOST_BIT
         return status
 
     @property
@@ -380,12 +383,23 @@ def err_count_step(count, launch, frame_error):
     return count
 
 
+def err_lost_step(lost, count, frame_error, clear):
+    """STATUS.err_lost after one core_clk edge; count is ERR_COUNT before the edge."""
+    if frame_error and count == ERR_COUNT_LIMIT:
+        return True
+    return lost and not clear
+
+
 @dataclass
 class Edge:
     start: bool = False          # START written
     busy: bool = False           # STATUS.busy before the edge
     frame_error: bool = False    # frame_error pulse of the ingress
     read: bool = False           # ERR_COUNT read performed
+    clear: bool = False          # CLEAR written
+    status_write: int = 0        # value written to STATUS, whose ones clear
+    status_read: bool = False    # STATUS read performed
+    reset: bool = False          # core_rst_n asserted
 
 
 def err_count_edges(edges, count=0):
@@ -396,6 +410,21 @@ def err_count_edges(edges, count=0):
             reads.append(count)
         count = err_count_step(count, edge.start and not edge.busy, edge.frame_error)
     return count, reads
+
+
+def err_lost_edges(edges, count=0, lost=False):
+    """Return ERR_COUNT and err_lost after the edges and the err_lost value of each STATUS read."""
+    reads = []
+    for edge in edges:
+        if edge.status_read:
+            reads.append(lost)
+        if edge.reset:
+            count, lost = 0, False
+            continue
+        clear = edge.clear or bool(edge.status_write >> ERR_LOST_BIT & 1)
+        lost = err_lost_step(lost, count, edge.frame_error, clear)
+        count = err_count_step(count, edge.start and not edge.busy, edge.frame_error)
+    return count, lost, reads
 
 
 # HEX FILES

@@ -34,6 +34,7 @@ module det_regs #(
   logic clear_beat_drop;
   logic clear_start_ignored;
   logic clear_seed_sat;
+  logic clear_err_lost;
 
   logic [15:0] rb_count;
   logic [15:0] run_count;               // RB_COUNT latched by START
@@ -53,6 +54,7 @@ module det_regs #(
   logic beat_drop_flag;
   logic start_ignored_flag;
   logic seed_sat_flag;
+  logic err_lost_flag;
   logic [31:0] read_value;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -145,6 +147,7 @@ module det_regs #(
   assign clear_beat_drop = clear | (write_access & (acc_addr == det_pkg::REG_STATUS) & acc_wdata[3]);
   assign clear_start_ignored = clear | (write_access & (acc_addr == det_pkg::REG_STATUS) & acc_wdata[4]);
   assign clear_seed_sat = clear | (write_access & (acc_addr == det_pkg::REG_STATUS) & acc_wdata[5]);
+  assign clear_err_lost = clear | (write_access & (acc_addr == det_pkg::REG_STATUS) & acc_wdata[6]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,11 +155,14 @@ module det_regs #(
       beat_drop_flag <= 1'b0;
       start_ignored_flag <= 1'b0;
       seed_sat_flag <= 1'b0;
+      err_lost_flag <= 1'b0;
     end else begin
       frame_error_flag <= (frame_error_flag & !clear_frame_error) | frame_error;
       beat_drop_flag <= (beat_drop_flag & !clear_beat_drop) | beat_drop;
       start_ignored_flag <= (start_ignored_flag & !clear_start_ignored) | (start & busy);
       seed_sat_flag <= (seed_sat_flag & !clear_seed_sat) | seed_sat;
+      // A discard event that finds ERR_COUNT at 0xFFFF goes uncounted.
+      err_lost_flag <= (err_lost_flag & !clear_err_lost) | (frame_error & err_full);
     end
   end
 
@@ -166,7 +172,7 @@ module det_regs #(
       det_pkg::REG_RB_COUNT:  read_value = {16'h0000, rb_count};
       det_pkg::REG_RB_DONE:   read_value = {16'h0000, frames_sent};
       det_pkg::REG_SAT_COUNT: read_value = sat_count;
-      det_pkg::REG_STATUS:    read_value = {26'h000_0000, seed_sat_flag, start_ignored_flag, beat_drop_flag, frame_error_flag, done, busy};
+      det_pkg::REG_STATUS:    read_value = {25'h000_0000, err_lost_flag, seed_sat_flag, start_ignored_flag, beat_drop_flag, frame_error_flag, done, busy};
       det_pkg::REG_ID:        read_value = {det_pkg::ID_UPPER, revision, 8'(NUM_TILES)};
       det_pkg::REG_ERR_COUNT: read_value = {16'h0000, err_count};
       default:                read_value = 32'h0000_0000;

@@ -128,37 +128,15 @@ puts "flat_timing: linked det_node with 16 tiles, $leaf_cells leaf cells"
 # SPARE CELLS
 # The spare stage names every cell it adds spare_, in the top and in each
 # tile, so the leaf name tells them apart. Their flops are left unclocked.
-# The spares that a metal-only change put to use are listed in its
-# connections report (FLAT_USED_SPARES) and are timed as function cells.
-set used_spares {}
-if {[info exists ::env(FLAT_USED_SPARES)] && $::env(FLAT_USED_SPARES) ne ""} {
-  if {[catch {open $::env(FLAT_USED_SPARES)} handle]} {
-    fail "used spares: $handle"
-  }
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^spare (\S+) } $line -> name]} {
-      lappend used_spares $name
-    }
-  }
-  close $handle
-  if {![llength $used_spares]} {
-    fail "used spares: $::env(FLAT_USED_SPARES) lists none"
-  }
-}
-
-proc is_spare_name {name} {
-  expr {[string match spare_* $name] && [lsearch -exact $::used_spares $name] < 0}
-}
-
 proc is_spare_pin {name} {
   set path [split $name /]
-  expr {[llength $path] > 1 && [is_spare_name [lindex $path end-1]]}
+  expr {[llength $path] > 1 && [string match spare_* [lindex $path end-1]]}
 }
 
 set spare_cells [llength [get_cells -quiet -hierarchical -filter "is_hierarchical == 0" spare_*]]
 set spare_flops 0
 foreach cell [all_registers -cells] {
-  if {[is_spare_name [get_name $cell]]} {
+  if {[string match spare_* [get_name $cell]]} {
     incr spare_flops
   }
 }
@@ -168,7 +146,7 @@ foreach pin [all_registers -clock_pins] {
     lappend spare_clock_pins $pin
   }
 }
-puts "flat_timing: $spare_flops spare flops, $spare_cells spare cells in all, [llength $used_spares] of them in use"
+puts "flat_timing: $spare_flops spare flops, $spare_cells spare cells in all"
 
 # PARASITICS
 # Output of a command, which must not fail, and with strict set must not warn.

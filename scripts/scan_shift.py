@@ -10,8 +10,6 @@ import sys
 import time
 from pathlib import Path
 
-from used_spares import UsedListError, read_used
-
 PROJECT = Path(__file__).resolve().parent.parent
 SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|HB)")
@@ -34,11 +32,6 @@ class CheckError(Exception):
 # apart. A spare flop joins no chain and no clock tree until a change uses it.
 def is_spare(name):
     return name.lstrip("\\").rsplit("/", 1)[-1].startswith("spare_")
-
-
-# A spare flop that a change lists as used counts as a function flop.
-def is_free_spare(name, used):
-    return is_spare(name) and name.lstrip("\\") not in used
 
 
 # NETLIST READER
@@ -392,7 +385,7 @@ class Chain:
         self.segments = segments
 
 
-def trace_level(level, count, problems, used):
+def trace_level(level, count, problems):
     level.chains = {}
     for chain in range(count):
         try:
@@ -404,36 +397,24 @@ def trace_level(level, count, problems, used):
             problems.append(f"{level.module.name}: chain {chain} leaves at scan_out[{level.chains[chain].end}]")
     on_chains = {flop.name for chain in level.chains.values() for flop in chain.flops}
     flops = [instance for instance in level.module.instances
-             if SCAN_FLOP.match(instance.cell) and not is_free_spare(instance.name, used)]
+             if SCAN_FLOP.match(instance.cell) and not is_spare(instance.name)]
     missing = [flop.name for flop in flops if flop.name not in on_chains]
     if missing and len(level.chains) == count:
         problems.append(f"{level.module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
 
-    # A change that puts a spare flop to use must list it and chain it, so an
-    # unlisted spare flop on a chain or in use fails here.
+    # A change that puts a spare flop to use must also chain it, so a spare
+    # flop in use fails here.
     spares = [instance for instance in level.module.instances
               if SCAN_FLOP.match(instance.cell) and is_spare(instance.name)]
     for number, chain in sorted(level.chains.items()):
         for flop in chain.flops:
-            if is_free_spare(flop.name, used):
+            if is_spare(flop.name):
                 problems.append(f"{level.module.name}: chain {number} passes the spare flop {flop.name}")
     for spare in spares:
-        if not is_free_spare(spare.name, used):
-            continue
-        in_use = level.used_pins(spare)
-        if in_use:
-            problems.append(f"{level.module.name}: spare flop {spare.name} is in use ({', '.join(in_use)})")
+        used = level.used_pins(spare)
+        if used:
+            problems.append(f"{level.module.name}: spare flop {spare.name} is in use ({', '.join(used)})")
     return len(flops), len(spares)
-
-
-# Every listed spare must be a cell of the level, of the listed master.
-def check_listed(level, used, problems):
-    cells = {instance.name.lstrip("\\"): instance.cell for instance in level.module.instances}
-    for name, (master, _) in sorted(used.items()):
-        if name not in cells:
-            problems.append(f"{level.module.name}: listed spare {name} is not in the netlist")
-        elif cells[name] != master:
-            problems.append(f"{level.module.name}: listed spare {name} is {cells[name]}, listed as {master}")
 
 
 def check_top_chains(level, core_chains, problems):
@@ -642,26 +623,15 @@ def check_responses(name, chains, patterns, responses, cycles):
 
 
 # LEVELS
-def run_level(name, netlist, tile, chain_count, sources, work, threads, problems, used=None):
+def run_level(name, netlist, tile, chain_count, sources, work, threads, problems):
     modules = read_netlist(netlist)
     if name not in modules:
         raise CheckError(f"{netlist}: no module {name}")
     level = Level(modules[name], tile)
-    if used is not None:
-        check_listed(level, used, problems)
-    used = used or {}
-    flops, spares = trace_level(level, chain_count, problems, used)
-    on_chains = sum(1 for chain in level.chains.values() for flop in chain.flops
-                    if not is_free_spare(flop.name, used))
+    flops, spares = trace_level(level, chain_count, problems)
+    on_chains = sum(1 for chain in level.chains.values() for flop in chain.flops if not is_spare(flop.name))
     print(f"scan_shift: {name} has {flops} scan flops, {on_chains} of them on {len(level.chains)} traced chains")
-    listed = [instance.name for instance in level.module.instances
-              if SCAN_FLOP.match(instance.cell) and is_spare(instance.name) and not is_free_spare(instance.name, used)]
-    print(f"scan_shift: {name} has {spares} spare flops" +
-          (f", {len(listed)} of them used by the change and counted above" if listed else ""))
-    for number, chain in sorted(level.chains.items()):
-        for flop in chain.flops:
-            if flop.name in listed:
-                print(f"scan_shift: {name} chain {number} takes the used spare flop {flop.name}")
+    print(f"scan_shift: {name} has {spares} spare flops")
     if name == "det_node":
         check_top_chains(level, chain_count - 1, problems)
     if len(level.chains) != chain_count:
@@ -682,8 +652,6 @@ def main():
     parser.add_argument("--top", help="routed top netlist, simulated with the tile netlist linked in")
     parser.add_argument("--tile-chains", type=int, default=4)
     parser.add_argument("--top-chains", type=int, default=17)
-    parser.add_argument("--used", help="connections report of an ECO stage on the top, whose listed "
-                        "spare flops may sit on a chain")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -697,11 +665,6 @@ def main():
         for path in [args.tile] + ([args.top] if args.top else []):
             if not Path(path).is_file():
                 raise CheckError(f"no netlist {path}")
-        used = None
-        if args.used is not None:
-            if not args.top:
-                raise CheckError("a list of used spares is given, but no top netlist")
-            used = read_used(args.used)
         tile_netlist = Path(args.tile).resolve()
         tile, tile_failures = run_level("det_tile", tile_netlist, None, args.tile_chains, [tile_netlist],
                                         work, args.threads, problems)
@@ -711,11 +674,11 @@ def main():
                 raise CheckError("the tile chains cannot be traced, so the top is not simulated")
             top_netlist = Path(args.top).resolve()
             _, top_failures = run_level("det_node", top_netlist, tile, args.top_chains,
-                                        [tile_netlist, top_netlist], work, args.threads, problems, used)
+                                        [tile_netlist, top_netlist], work, args.threads, problems)
             failures += top_failures or 0
             if top_failures is None:
                 problems.append("det_node: not simulated, since a chain cannot be traced")
-    except (CheckError, UsedListError, OSError, subprocess.SubprocessError) as error:
+    except (CheckError, OSError, subprocess.SubprocessError) as error:
         problems.append(str(error))
 
     for problem in problems:

@@ -278,7 +278,7 @@ fails = "bench:run/test=regs"
 name = "rtl-tie-swapped-12"
 patch = "tests/faults/err_count/rtl-tie-swapped.patch"
 command = "make bench12"
-says = "ID read 5a0d030c"
+says = "ID read 5a0d050c"
 release = true
 
 [[fault]]
@@ -287,3 +287,228 @@ build = "python3 tests/faults/revision/swap_tie.py build/det_node/synth.v 0"
 command = "python3 scripts/revision_ties.py build/det_node/synth.v"
 says = "bit 0: u_regs.u_revision.u_tie_low_0 has no load"
 needs = ["build/det_node/synth.v"]
+
+# ERR_LOST WRONG COPIES
+# Made by scripts/fault_patches.py from tests/faults/err_lost/copies.toml.
+# Each must fail the proof, bench run or model test named here. Bench copies
+# that a proof also catches, and the 12-tile bench copy, run only at a
+# release.
+[[fault]]
+name = "rtl-never-set-proof"
+patch = "tests/faults/err_lost/rtl-never-set.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_every_edge.sby ended FAIL"
+
+[[fault]]
+name = "rtl-set-at-limit-proof"
+patch = "tests/faults/err_lost/rtl-set-at-limit.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_every_edge.sby ended FAIL"
+
+[[fault]]
+name = "rtl-clear-ignored-proof"
+patch = "tests/faults/err_lost/rtl-clear-ignored.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_clear.sby ended FAIL"
+
+[[fault]]
+name = "rtl-write-ignored-proof"
+patch = "tests/faults/err_lost/rtl-write-ignored.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_clear.sby ended FAIL"
+
+[[fault]]
+name = "rtl-write-bit-5-proof"
+patch = "tests/faults/err_lost/rtl-write-bit-5.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_every_edge.sby ended FAIL"
+
+[[fault]]
+name = "rtl-clear-wins-proof"
+patch = "tests/faults/err_lost/rtl-clear-wins.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_clear.sby ended FAIL"
+
+[[fault]]
+name = "rtl-start-clears-proof"
+patch = "tests/faults/err_lost/rtl-start-clears.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_start.sby ended FAIL"
+
+[[fault]]
+name = "rtl-reset-keeps-proof"
+patch = "tests/faults/err_lost/rtl-reset-keeps.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_every_edge.sby ended FAIL"
+
+[[fault]]
+name = "rtl-read-after-set-proof"
+patch = "tests/faults/err_lost/rtl-read-after-set.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_read.sby ended FAIL"
+
+[[fault]]
+name = "rtl-wrong-bit-proof"
+patch = "tests/faults/err_lost/rtl-wrong-bit.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_read.sby ended FAIL"
+
+[[fault]]
+name = "rtl-clear-wins-cover"
+patch = "tests/faults/err_lost/rtl-clear-wins.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_cover.sby ended FAIL"
+
+[[fault]]
+name = "rtl-read-after-set-cover"
+patch = "tests/faults/err_lost/rtl-read-after-set.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_cover.sby ended FAIL"
+
+[[fault]]
+name = "rtl-never-set"
+patch = "tests/faults/err_lost/rtl-never-set.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-any-access-clears"
+patch = "tests/faults/err_lost/rtl-any-access-clears.patch"
+fails = "bench:run/test=framing"
+
+[[fault]]
+name = "rtl-revision-three"
+patch = "tests/faults/err_lost/rtl-revision-three.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+name = "rtl-set-at-limit"
+patch = "tests/faults/err_lost/rtl-set-at-limit.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-clear-ignored"
+patch = "tests/faults/err_lost/rtl-clear-ignored.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-write-ignored"
+patch = "tests/faults/err_lost/rtl-write-ignored.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-write-bit-5"
+patch = "tests/faults/err_lost/rtl-write-bit-5.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-start-clears"
+patch = "tests/faults/err_lost/rtl-start-clears.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-reset-keeps"
+patch = "tests/faults/err_lost/rtl-reset-keeps.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-wrong-bit"
+patch = "tests/faults/err_lost/rtl-wrong-bit.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-revision-three-12"
+patch = "tests/faults/err_lost/rtl-revision-three.patch"
+command = "make bench12"
+says = "ID read 5a0d030c"
+release = true
+
+[[fault]]
+name = "model-never-set"
+patch = "tests/faults/err_lost/model-never-set.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_set_by_the_first_uncounted_event"
+says = "FAILED tests/test_model.py::test_err_lost_set_by_the_first_uncounted_event"
+
+[[fault]]
+name = "model-set-at-limit"
+patch = "tests/faults/err_lost/model-set-at-limit.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_not_set_by_reaching_the_limit"
+says = "FAILED tests/test_model.py::test_err_lost_not_set_by_reaching_the_limit"
+
+[[fault]]
+name = "model-stream-at-limit"
+patch = "tests/faults/err_lost/model-stream-at-limit.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_not_set_by_reaching_the_limit"
+says = "FAILED tests/test_model.py::test_err_lost_not_set_by_reaching_the_limit"
+
+[[fault]]
+name = "model-not-sticky"
+patch = "tests/faults/err_lost/model-not-sticky.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_sticks"
+says = "FAILED tests/test_model.py::test_err_lost_sticks"
+
+[[fault]]
+name = "model-clear-ignored"
+patch = "tests/faults/err_lost/model-clear-ignored.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_cleared_by_clear"
+says = "FAILED tests/test_model.py::test_err_lost_cleared_by_clear"
+
+[[fault]]
+name = "model-write-ignored"
+patch = "tests/faults/err_lost/model-write-ignored.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_cleared_by_a_write_of_one"
+says = "FAILED tests/test_model.py::test_err_lost_cleared_by_a_write_of_one"
+
+[[fault]]
+name = "model-any-write-clears"
+patch = "tests/faults/err_lost/model-any-write-clears.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_kept_by_writes_of_other_bits"
+says = "FAILED tests/test_model.py::test_err_lost_kept_by_writes_of_other_bits"
+
+[[fault]]
+name = "model-clear-wins"
+patch = "tests/faults/err_lost/model-clear-wins.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_set_wins_over_a_clear"
+says = "FAILED tests/test_model.py::test_err_lost_set_wins_over_a_clear"
+
+[[fault]]
+name = "model-start-clears"
+patch = "tests/faults/err_lost/model-start-clears.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_kept_by_start"
+says = "FAILED tests/test_model.py::test_err_lost_kept_by_start"
+
+[[fault]]
+name = "model-start-hides-set"
+patch = "tests/faults/err_lost/model-start-hides-set.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_set_at_the_edge_of_start"
+says = "FAILED tests/test_model.py::test_err_lost_set_at_the_edge_of_start"
+
+[[fault]]
+name = "model-reset-keeps"
+patch = "tests/faults/err_lost/model-reset-keeps.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_cleared_by_reset"
+says = "FAILED tests/test_model.py::test_err_lost_cleared_by_reset"
+
+[[fault]]
+name = "model-read-after-set"
+patch = "tests/faults/err_lost/model-read-after-set.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_read_at_a_set"
+says = "FAILED tests/test_model.py::test_err_lost_read_at_a_set"
+
+[[fault]]
+name = "model-wrong-bit"
+patch = "tests/faults/err_lost/model-wrong-bit.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_err_lost_cleared_by_a_write_of_one"
+says = "FAILED tests/test_model.py::test_err_lost_cleared_by_a_write_of_one"
+
+[[fault]]
+name = "model-revision-three"
+patch = "tests/faults/err_lost/model-revision-three.patch"
+command = "python3 -m pytest -q -p no:cacheprovider tests/test_model.py -k test_id"
+says = "FAILED tests/test_model.py::test_id"

@@ -345,7 +345,83 @@ def test_err_count_read_at_an_increment():
     assert model.err_count_edges(edges, count=3) == (5, [3, 4, 4])
 
 
-@pytest.mark.parametrize("tiles, expected", [(16, 0x5A0D_0210), (12, 0x5A0D_020C)])
+# ERR_LOST
+
+LOST = 1 << 6
+FULL = 0xFFFF
+
+
+def test_err_lost_not_set_by_reaching_the_limit():
+    bad = (True, False, 0xC200_0000_0000_0000)
+    result = model.run_stream([bad] * FULL + stream_of(make_frame()))
+    assert result.err_count == FULL
+    assert result.status_sticky & LOST == 0
+    assert model.err_lost_step(False, FULL - 1, True, False) is False
+    assert model.err_lost_edges([model.Edge(frame_error=True)], count=FULL - 1) == (FULL, False, [])
+
+
+def test_err_lost_set_by_the_first_uncounted_event():
+    bad = (True, False, 0xC200_0000_0000_0000)
+    result = model.run_stream([bad] * (FULL + 1) + stream_of(make_frame()))
+    assert result.err_count == FULL
+    assert result.status_sticky == LOST | 1 << 2
+    assert model.run_stream([bad] * 0x10005).status_sticky & LOST == LOST
+    edges = [model.Edge(frame_error=True), model.Edge(frame_error=True)]
+    assert model.err_lost_edges(edges, count=FULL - 1) == (FULL, True, [])
+
+
+def test_err_lost_sticks():
+    edges = [model.Edge(), model.Edge(frame_error=True), model.Edge(start=True, busy=True)]
+    assert model.err_lost_edges(edges, count=FULL, lost=True) == (FULL, True, [])
+
+
+def test_err_lost_cleared_by_clear():
+    assert model.err_lost_edges([model.Edge(clear=True)], count=FULL, lost=True) == (FULL, False, [])
+    assert model.err_lost_edges([model.Edge(clear=True, start=True)], count=FULL, lost=True) == (0, False, [])
+
+
+def test_err_lost_cleared_by_a_write_of_one():
+    assert model.err_lost_edges([model.Edge(status_write=LOST)], count=FULL, lost=True) == (FULL, False, [])
+    assert model.err_lost_edges([model.Edge(status_write=0xFFFF_FFFF)], count=FULL, lost=True) == (FULL, False, [])
+
+
+def test_err_lost_kept_by_writes_of_other_bits():
+    for value in (0x3F, 0x80, 0xFFFF_FFBF):
+        assert model.err_lost_edges([model.Edge(status_write=value)], count=FULL, lost=True) == (FULL, True, [])
+
+
+def test_err_lost_set_wins_over_a_clear():
+    assert model.err_lost_edges([model.Edge(clear=True, frame_error=True)], count=FULL, lost=True) == (FULL, True, [])
+    edges = [model.Edge(status_write=LOST, frame_error=True)]
+    assert model.err_lost_edges(edges, count=FULL, lost=True) == (FULL, True, [])
+    assert model.err_lost_edges(edges, count=FULL, lost=False) == (FULL, True, [])
+
+
+def test_err_lost_kept_by_start():
+    assert model.err_lost_edges([model.Edge(start=True)], count=FULL, lost=True) == (0, True, [])
+    assert model.err_lost_edges([model.Edge(start=True, busy=True)], count=FULL, lost=True) == (FULL, True, [])
+    assert model.err_lost_edges([model.Edge(start=True)], count=12, lost=False) == (0, False, [])
+
+
+def test_err_lost_set_at_the_edge_of_start():
+    edges = [model.Edge(start=True, frame_error=True)]
+    assert model.err_lost_edges(edges, count=FULL) == (0, True, [])
+    assert model.err_lost_edges(edges, count=FULL - 1) == (0, False, [])
+
+
+def test_err_lost_cleared_by_reset():
+    edges = [model.Edge(reset=True, frame_error=True), model.Edge(status_read=True)]
+    assert model.err_lost_edges(edges, count=FULL, lost=True) == (0, False, [False])
+
+
+def test_err_lost_read_at_a_set():
+    edges = [model.Edge(frame_error=True, status_read=True), model.Edge(status_read=True)]
+    assert model.err_lost_edges(edges, count=FULL) == (FULL, True, [False, True])
+    edges = [model.Edge(clear=True, status_read=True), model.Edge(status_read=True)]
+    assert model.err_lost_edges(edges, count=FULL, lost=True) == (FULL, False, [True, False])
+
+
+@pytest.mark.parametrize("tiles, expected", [(16, 0x5A0D_0410), (12, 0x5A0D_040C)])
 def test_id(tiles, expected):
     assert model.id_value(tiles) == expected
 
