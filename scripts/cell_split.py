@@ -61,23 +61,28 @@ def kind_of(name, master, function):
     return "repair"
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("def_file")
-parser.add_argument("netlist")
-parser.add_argument("lefs", nargs="+")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("netlist")
+    parser.add_argument("lefs", nargs="+")
+    args = parser.parse_args()
 
-sizes = lef_sizes(args.lefs)
-function = netlist_instances(args.netlist)
-if not function:
-    fail(f"no instance read from {args.netlist}")
-counts = {}
-areas = {}
-for name, master in def_components(args.def_file):
-    if master not in sizes:
-        fail(f"no LEF size for {master}")
-    kind = "macro" if sizes[master] > 100.0 else kind_of(name, master, function)
-    counts[kind] = counts.get(kind, 0) + 1
-    areas[kind] = areas.get(kind, 0.0) + sizes[master]
-for kind in ("function", "repair", "spare", "physical", "macro"):
-    print(f"cell_split {kind:9s} {counts.get(kind, 0):8d} cells {areas.get(kind, 0.0):12.2f} um2")
+    sizes = lef_sizes(args.lefs)
+    function = netlist_instances(args.netlist)
+    if not function:
+        fail(f"no instance read from {args.netlist}")
+    counts = {}
+    areas = {}
+    for name, master in def_components(args.def_file):
+        if master not in sizes:
+            fail(f"no LEF size for {master}")
+        kind = "macro" if sizes[master] > 100.0 else kind_of(name, master, function)
+        counts[kind] = counts.get(kind, 0) + 1
+        areas[kind] = areas.get(kind, 0.0) + sizes[master]
+    for kind in ("function", "repair", "spare", "physical", "macro"):
+        print(f"cell_split {kind:9s} {counts.get(kind, 0):8d} cells {areas.get(kind, 0.0):12.2f} um2")
+
+
+if __name__ == "__main__":
+    main()
