@@ -19,6 +19,11 @@ synthesize = mkdir -p $(dir $(2)) && \
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/place_settings.tcl $(3)
 
+# LAYOUT SESSION
+# $(call layout_session,SCRIPT,THREADS): one script in the layout tool, which
+# exits when the script ends.
+layout_session = $(PNR_EXE) -no_splash -exit -threads $(2) $(1)
+
 # EQUIVALENCE
 # $(call prove,TOP,NETLIST,STAGES,OUT_DIR,RTL)
 prove = THREADS=$(THREADS) EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) \
