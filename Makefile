@@ -10,6 +10,7 @@ include flow/handoff.mk
 include flow/faults.mk
 include flow/eco.mk
 include flow/eco_tests.mk
+include flow/census.mk
 
 .PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
@@ -26,6 +27,7 @@ help:
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
+	@echo "make census      area and power census of both final databases in build/census (CENSUS_BUILD=DIR for another build)"
 	@echo "make handoff     views of release 2.0.1 for chip integration, with a manifest (handoff-2.0: release 2.0)"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
