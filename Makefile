@@ -28,6 +28,7 @@ help:
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
 	@echo "make census      area and power census of both final databases in build/census (CENSUS_BUILD=DIR for another build)"
+	@echo "make census-fault  the tile's census seen to stop on damaged copies of its inputs"
 	@echo "make handoff     views of release 2.0.1 for chip integration, with a manifest (handoff-2.0: release 2.0)"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"

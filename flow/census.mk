@@ -10,7 +10,7 @@ CENSUS_THREADS ?= 4
 census_results = $(CENSUS_BUILD)/$(1)/results/asap7/$(1)/base
 CENSUS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/scripts/,census.tcl census.py cell_split.py cell_libraries.tcl)
 
-.PHONY: census
+.PHONY: census census-dumps
 
 census: $(CENSUS_OUT)/det_tile.rst $(CENSUS_OUT)/det_node.rst
 
@@ -23,17 +23,19 @@ census_dump = mkdir -p $(CENSUS_OUT) && \
   { grep -v '^\[WARNING' $(CENSUS_OUT)/$(1)_$(2).log | tail -3; exit 1; }; \
   grep '^census' $(CENSUS_OUT)/$(1)_$(2).log
 
-$(CENSUS_OUT)/det_tile_%.tsv: $(call census_results,det_tile)/6_final.odb $(CENSUS_SCRIPTS)
+# The dumps are made again on every call, since CENSUS_BUILD may name another
+# build than the one that the last call read.
+$(CENSUS_OUT)/det_tile_%.tsv: census-dumps $(call census_results,det_tile)/6_final.odb $(CENSUS_SCRIPTS)
 	@$(call census_dump,det_tile,$*,)
 
-$(CENSUS_OUT)/det_node_SS.tsv: $(call census_results,det_node)/6_final.odb $(CENSUS_SCRIPTS)
+$(CENSUS_OUT)/det_node_SS.tsv: census-dumps $(call census_results,det_node)/6_final.odb $(CENSUS_SCRIPTS)
 	@$(call census_dump,det_node,SS,$(CENSUS_BUILD)/det_tile/det_tile_ss.lib)
 
 # $(call census_tables,TOP,SIGN-OFF FOLDER)
 census_tables = $(PYTHON) $(PROJECT_ROOT)/scripts/census.py --top $(1) \
   --setup-dump $(CENSUS_OUT)/$(1)_SS.tsv --synth $(CENSUS_BUILD)/$(1)/synth.v \
   --placed-def $(call census_results,$(1))/3_place.def --logs $(CENSUS_BUILD)/$(1)/logs/asap7/$(1)/base \
-  --power $(2)/power/instances.tsv --report $(2)/report.json \
+  --power $(2)/power/instances.tsv --report $(2)/report.json --activity $(2)/activity \
   --project $(PROJECT_ROOT) --flow-home $(FLOW_HOME) --out $@
 
 $(CENSUS_OUT)/det_tile.rst: $(CENSUS_OUT)/det_tile_SS.tsv $(CENSUS_OUT)/det_tile_FF.tsv
@@ -43,3 +45,37 @@ $(CENSUS_OUT)/det_node.rst: $(CENSUS_OUT)/det_node_SS.tsv
 	$(call census_tables,det_node,$(CENSUS_BUILD)/signoff/det_node) \
 	  --tile-power $(CENSUS_BUILD)/signoff/det_tile/power/instances.tsv \
 	  --tile-report $(CENSUS_BUILD)/signoff/det_tile/report.json
+
+# CENSUS FAULTS
+# The tile's census is run on damaged copies of its inputs, one fault at a
+# time, and each run must stop on its own message: a missing power table, a
+# register missing from the netlist (so no rule classifies it), one register
+# drawing 1 mW more than the report, and a clock tree count changed in the
+# logs.
+CENSUS_FAULT = $(CENSUS_OUT)/fault
+TILE_SIGNOFF_IN = $(CENSUS_BUILD)/signoff/det_tile
+TILE_LOGS_IN = $(CENSUS_BUILD)/det_tile/logs/asap7/det_tile/base
+
+.PHONY: census-fault
+
+# $(call census_fault,NAME,MESSAGE,NETLIST,LOGS,POWER)
+census_fault = $(PYTHON) $(PROJECT_ROOT)/scripts/census.py --top det_tile \
+  --setup-dump $(CENSUS_OUT)/det_tile_SS.tsv --hold-dump $(CENSUS_OUT)/det_tile_FF.tsv --synth $(3) \
+  --placed-def $(call census_results,det_tile)/3_place.def --logs $(4) --power $(5) \
+  --report $(TILE_SIGNOFF_IN)/report.json --activity $(TILE_SIGNOFF_IN)/activity --project $(PROJECT_ROOT) --flow-home $(FLOW_HOME) \
+  --out $(CENSUS_FAULT)/$(1).rst > $(CENSUS_FAULT)/$(1).txt 2>&1 && \
+  { echo "census-fault: $(1) passed, the census must fail on it"; exit 1; }; \
+  grep -q "$(2)" $(CENSUS_FAULT)/$(1).txt || { cat $(CENSUS_FAULT)/$(1).txt; exit 1; }; \
+  echo "census-fault: $(1) stops it: $$(cat $(CENSUS_FAULT)/$(1).txt)"
+
+census-fault: $(CENSUS_OUT)/det_tile_SS.tsv $(CENSUS_OUT)/det_tile_FF.tsv
+	@rm -rf $(CENSUS_FAULT) && mkdir -p $(CENSUS_FAULT)/logs
+	@sed '0,/\$$_DFF_P_ *(/{/\$$_DFF_P_ *(/d}' $(CENSUS_BUILD)/det_tile/synth.v > $(CENSUS_FAULT)/synth.v
+	@awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^(DFF|SDF)/ {$$6 += 0.001; done = 1} 1' \
+	  $(TILE_SIGNOFF_IN)/power/instances.tsv > $(CENSUS_FAULT)/instances.tsv
+	@cp $(TILE_LOGS_IN)/*.log $(CENSUS_FAULT)/logs
+	@sed -i -E 's/(CTS-0018\]\s+Created )([0-9]+)/\11\2/' $(CENSUS_FAULT)/logs/4_1_cts.log
+	@$(call census_fault,missing,not found,$(CENSUS_BUILD)/det_tile/synth.v,$(TILE_LOGS_IN),$(CENSUS_FAULT)/none.tsv)
+	@$(call census_fault,unclassified,no rule classifies,$(CENSUS_FAULT)/synth.v,$(TILE_LOGS_IN),$(TILE_SIGNOFF_IN)/power/instances.tsv)
+	@$(call census_fault,power,power adds up to,$(CENSUS_BUILD)/det_tile/synth.v,$(TILE_LOGS_IN),$(CENSUS_FAULT)/instances.tsv)
+	@$(call census_fault,logs,the logs give,$(CENSUS_BUILD)/det_tile/synth.v,$(CENSUS_FAULT)/logs,$(TILE_SIGNOFF_IN)/power/instances.tsv)

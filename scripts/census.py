@@ -355,8 +355,8 @@ def locked_macro_mw(path, master):
     return float(match.group(1))
 
 
-def activity_text(power_path):
-    folder = Path(power_path).parent.parent / "activity"
+def activity_text(folder):
+    folder = Path(folder)
     command = need(folder / "run.log.cmd").read_text()
     run = need(folder / "run.log").read_text()
     plusargs = re.findall(r"\+(test=\S+|verilator\+seed\+\d+|period_ns=\S+)", command)
@@ -453,6 +453,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--power", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--activity", required=True)
     parser.add_argument("--tile-power")
     parser.add_argument("--tile-report")
     parser.add_argument("--project", required=True)
@@ -582,7 +583,7 @@ def main():
         text.append(f"The tiles' split is their own run's, times 16. The SRAM total holds {estimate:g} mW "
                     f"estimated in the locked limits ({sram_mw:g} mW each) beside Liberty's own, "
                     f"and report.json adds both to the total alone, not to the split.\n")
-    text.append(f"The activity is that of the sign-off command's gate-level run {activity_text(args.power)}, "
+    text.append(f"The activity is that of the sign-off command's gate-level run {activity_text(args.activity)}, "
                 "counted over the whole run, without glitches.\n")
     text.append(rst_table(["Vt class", "leakage (mW)"], [[name, f"{value:.5f}"] for name, value in sorted(vt.items())]))
 
@@ -599,7 +600,8 @@ def main():
             paths[path][1] += layout.cells[name][1]
             paths[path][2].append(hold_layout.slacks[name][1])
         margin = read_setting(Path(args.project, f"flow/{args.top}/config.mk"), r"^export HOLD_SLACK_MARGIN\s*=\s*(.*)$")
-        rows = [[path, count, f"{area:.2f}", margin, slack_text(slacks)] for path, (count, area, slacks) in sorted(paths.items())]
+        rows = [[path, paths[path][0], f"{paths[path][1]:.2f}", margin, slack_text(paths[path][2])]
+                for path in ("function data", "scan", "clock gating", "others")]
         text.append(rst_table(["path", "cells", "area", "HOLD_SLACK_MARGIN (ps)", "worst hold slack at FF (ps)"], rows))
         text.append(HOLD_NOTES)
 
