@@ -7,9 +7,13 @@ EQUIV_EXE ?= eqcheck
 THREADS ?= 8
 
 # SYNTHESIS
+# The top's effort is no prerequisite of its netlist, so a build at another
+# effort must start without build/det_node/synth.v.
+NODE_SYNTH_EFFORT ?= max
+
 # $(call synthesize,TOP,NETLIST,RTL and SDC files)
 synthesize = mkdir -p $(dir $(2)) && \
-  NUM_CORES=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth_$(1).tcl $(2) $(3) > $(basename $(2)).log 2>&1 || \
+  NUM_CORES=$(THREADS) NODE_SYNTH_EFFORT=$(NODE_SYNTH_EFFORT) $(SYNTH_EXE) $(TOOLS_DIR)/synth_$(1).tcl $(2) $(3) > $(basename $(2)).log 2>&1 || \
   { tail -40 $(basename $(2)).log; exit 1; }
 
 # LAYOUT

@@ -55,8 +55,10 @@ foreach sdc_file $sdc_files {
 # read each row select of the broadcast stores on two inputs of one OA332
 # (32 sink pins on 147 select registers, over the fanout target). The
 # longer search at max effort rates 0.1% better than both and reads each
-# select once a bit (16 sinks).
-synthesize -effort max -stages $out_dir/synth_stages
+# select once a bit (16 sinks). NODE_SYNTH_EFFORT=high gives release 1.1's
+# setting for a trial.
+set effort [expr {[info exists ::env(NODE_SYNTH_EFFORT)] ? $::env(NODE_SYNTH_EFFORT) : "max"}]
+synthesize -effort $effort -stages $out_dir/synth_stages
 report_results
 report_estimate -path_count 6
 report_cell_usage -flat
