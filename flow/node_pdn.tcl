@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 # The rows beside the west SRAMs start at 36.4 um, just past the strap at
 # 36.18 um, so their ends were fed from the next strap 10.6 um away and held
 # the worst drop of the top. One more pair stands at the row ends.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 35.952 -number_of_straps 1
+# NODE_WEST_PAIR=0 leaves it out, as in release 1.1, for a trial.
+if {![info exists ::env(NODE_WEST_PAIR)] || $::env(NODE_WEST_PAIR)} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 35.952 -number_of_straps 1
+}
 # The M6 pitch is a third of the tile pitch in a column, so the M6 straps
 # cross every tile at the same heights, where the tile's own drop analysis
 # is fed (scripts/tile_sources.py).
