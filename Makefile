@@ -11,7 +11,7 @@ include flow/faults.mk
 include flow/eco.mk
 include flow/eco_tests.mk
 
-.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -26,6 +26,7 @@ help:
 	@echo "make node-ci     top through global placement, its checks, early sign-off"
 	@echo "make pictures    layout pictures in doc/images"
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
+	@echo "make repair-cells  the top's repair cells at global route by origin and master, with the slack at its buffers"
 	@echo "make handoff     views of release 2.0.1 for chip integration, with a manifest (handoff-2.0: release 2.0)"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
@@ -137,6 +138,25 @@ CELL_LEFS = $(PICTURE_LEFS) build/det_tile/det_tile.lef
 cells:
 	$(PYTHON) scripts/cell_split.py build/det_tile/final.def build/det_tile/synth.v $(CELL_LEFS)
 	$(PYTHON) scripts/cell_split.py build/det_node/final.def build/det_node/synth.v $(CELL_LEFS)
+
+# The top's repair cells at one stage, by the origin in their names and by
+# master, and the setup slack at the buffers among them. The variables can
+# name another build's files, which are only read.
+REPAIR_ODB ?= build/det_node/results/asap7/det_node/base/5_1_grt.odb
+REPAIR_SDC ?= $(basename $(REPAIR_ODB)).sdc
+REPAIR_NETLIST ?= build/det_node/synth.v
+REPAIR_TILE_LIB ?= build/det_node/tile_timing/det_tile_ss.lib
+REPAIR_DEF ?= build/det_node/repair/$(basename $(notdir $(REPAIR_ODB))).def
+
+repair-cells:
+	mkdir -p $(dir $(REPAIR_DEF))
+	STAGE_ODB=$(REPAIR_ODB) STAGE_DEF=$(REPAIR_DEF) $(PNR_EXE) -exit -no_splash -no_init scripts/stage_def.tcl \
+	  > $(basename $(REPAIR_DEF)).log 2>&1 || { tail -20 $(basename $(REPAIR_DEF)).log; exit 1; }
+	$(PYTHON) scripts/cell_split.py --origins $(REPAIR_DEF) $(REPAIR_NETLIST) $(CELL_LEFS)
+	STAGE_ODB=$(REPAIR_ODB) STAGE_SDC=$(REPAIR_SDC) TILE_LIB=$(REPAIR_TILE_LIB) \
+	  $(PNR_EXE) -exit -no_splash -no_init scripts/repair_slack.tcl > $(basename $(REPAIR_DEF))_slack.log 2>&1 || \
+	  { tail -20 $(basename $(REPAIR_DEF))_slack.log; exit 1; }
+	grep -E '^(worst slack max|repair_slack)' $(basename $(REPAIR_DEF))_slack.log
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.

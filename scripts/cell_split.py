@@ -51,6 +51,15 @@ def def_components(path):
     fail(f"{path} has no COMPONENTS section")
 
 
+def origin_of(name, master):
+    # The layout names each repair cell by the step that added it (load_slew,
+    # rebuffer, hold, clkbuf_leaf) and a tie cell after the pin that it feeds.
+    if master.startswith(("TIEHI", "TIELO")):
+        return "tie"
+    match = re.match(r"([a-z]+(?:_[a-z]+)*?)_?\d", name)
+    return match.group(1) if match else "other"
+
+
 def kind_of(name, master, function):
     if master.startswith(("FILLER", "TAPCELL", "DECAP")):
         return "physical"
@@ -65,6 +74,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("netlist")
 parser.add_argument("lefs", nargs="+")
+parser.add_argument("--origins", action="store_true", help="also split repair cells by origin and master")
 args = parser.parse_args()
 
 sizes = lef_sizes(args.lefs)
@@ -73,11 +83,27 @@ if not function:
     fail(f"no instance read from {args.netlist}")
 counts = {}
 areas = {}
+repair = {}
 for name, master in def_components(args.def_file):
     if master not in sizes:
         fail(f"no LEF size for {master}")
     kind = "macro" if sizes[master] > 100.0 else kind_of(name, master, function)
     counts[kind] = counts.get(kind, 0) + 1
     areas[kind] = areas.get(kind, 0.0) + sizes[master]
+    if kind == "repair":
+        key = (origin_of(name, master), master)
+        count, area = repair.get(key, (0, 0.0))
+        repair[key] = (count + 1, area + sizes[master])
 for kind in ("function", "repair", "spare", "physical", "macro"):
     print(f"cell_split {kind:9s} {counts.get(kind, 0):8d} cells {areas.get(kind, 0.0):12.2f} um2")
+
+# REPAIR CELLS BY ORIGIN AND MASTER
+if args.origins:
+    origins = {}
+    for (origin, master), (count, area) in repair.items():
+        total_count, total_area = origins.get(origin, (0, 0.0))
+        origins[origin] = (total_count + count, total_area + area)
+    for origin, (count, area) in sorted(origins.items(), key=lambda item: -item[1][1]):
+        print(f"cell_split origin {origin:12s} {count:8d} cells {area:12.2f} um2")
+    for (origin, master), (count, area) in sorted(repair.items(), key=lambda item: (item[0][0], -item[1][1])):
+        print(f"cell_split master {origin:12s} {master:24s} {count:8d} cells {area:12.2f} um2")
