@@ -408,6 +408,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 34,386
      - 6,536.9
+   * - repair-area trial, top synthesis at high effort
+     - 9156621
+     - det_node
+     - global route
+     - -189.2 at placement, +21.3 after global route
+     - 0 after global route
+     - +11.0
+     - 2
+     - not run
+     - 35,221
+     - 5,941.9
+   * - repair-area trial, no M5 pair at the west row ends
+     - 116ac84
+     - det_node
+     - global route
+     - -185.3 at placement, +10.7 after global route
+     - 0 after global route
+     - +10.2
+     - 4
+     - not run
+     - 33,716
+     - 6,459.6
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -418,7 +440,8 @@ project checks on the routed levels. The closure runs are in the record of
 the closure of both levels, the release runs in the record of release 1.0,
 the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
 the release 1.1 runs in the record of release 1.1, the release 2.0 runs
-in the record of release 2.0, and the release 2.0.1 runs in the record of
-release 2.0.1.
+in the record of release 2.0, the release 2.0.1 runs in the record of
+release 2.0.1, and the two trials of the top's repair area in the record
+of the repair-area trial.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
