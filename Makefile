@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/faults.mk
 include flow/census.mk
 
-.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -27,6 +27,7 @@ help:
 	@echo "make cells       cells of each final DEF: function, repair, spare, physical"
 	@echo "make census      area and power census of both final databases in build/census (CENSUS_BUILD=DIR for another build)"
 	@echo "make census-fault  the tile's census seen to stop on damaged copies of its inputs"
+	@echo "make repair-cells  the top's repair cells at global route by origin and master, with the slack at its buffers"
 	@echo "make handoff     views for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
@@ -126,6 +127,25 @@ CELL_LEFS = $(PICTURE_LEFS) build/det_tile/det_tile.lef
 cells:
 	$(PYTHON) scripts/cell_split.py build/det_tile/final.def build/det_tile/synth.v $(CELL_LEFS)
 	$(PYTHON) scripts/cell_split.py build/det_node/final.def build/det_node/synth.v $(CELL_LEFS)
+
+# The top's repair cells at one stage, by the origin in their names and by
+# master, and the setup slack at the buffers among them. The variables can
+# name another build's files, which are only read.
+REPAIR_ODB ?= build/det_node/results/asap7/det_node/base/5_1_grt.odb
+REPAIR_SDC ?= $(basename $(REPAIR_ODB)).sdc
+REPAIR_NETLIST ?= build/det_node/synth.v
+REPAIR_TILE_LIB ?= build/det_node/tile_timing/det_tile_ss.lib
+REPAIR_DEF ?= build/det_node/repair/$(basename $(notdir $(REPAIR_ODB))).def
+
+repair-cells:
+	mkdir -p $(dir $(REPAIR_DEF))
+	STAGE_ODB=$(REPAIR_ODB) STAGE_DEF=$(REPAIR_DEF) $(PNR_EXE) -exit -no_splash -no_init scripts/stage_def.tcl \
+	  > $(basename $(REPAIR_DEF)).log 2>&1 || { tail -20 $(basename $(REPAIR_DEF)).log; exit 1; }
+	$(PYTHON) scripts/cell_split.py --origins $(REPAIR_DEF) $(REPAIR_NETLIST) $(CELL_LEFS)
+	STAGE_ODB=$(REPAIR_ODB) STAGE_SDC=$(REPAIR_SDC) TILE_LIB=$(REPAIR_TILE_LIB) \
+	  $(PNR_EXE) -exit -no_splash -no_init scripts/repair_slack.tcl > $(basename $(REPAIR_DEF))_slack.log 2>&1 || \
+	  { tail -20 $(basename $(REPAIR_DEF))_slack.log; exit 1; }
+	grep -E '^(worst slack max|repair_slack)' $(basename $(REPAIR_DEF))_slack.log
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.
