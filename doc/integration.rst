@@ -52,8 +52,9 @@ IR drop of the top, VDD and VSS        2.289%, 2.225%       2.289%, 2.225%
 node sign-off                          SIGNOFF PASS         SIGNOFF PASS (``det_node_eco2``)
 =====================================  ===================  ==========================
 
-``make handoff`` writes the views of release 2.0.1 from the ECO's database
-and sign-off run, and ``make handoff-2.0`` those of release 2.0.
+At the release 2.0.1 commit ``make handoff`` writes the views of release
+2.0.1 from the ECO's database and sign-off run, and ``make handoff-2.0``
+those of release 2.0.
 
 Release 2.0
 -----------
@@ -477,14 +478,12 @@ both levels in their final netlists and passed. Chains 0, 6 and 9 hold
 ``core_clk`` hold 2,144 flops and invert an even number of times, and
 chain 16 holds 57 and inverts an odd number of times.
 
-The ECO of release 2.0.1 puts the spare flop ``spare_regs_1_sdfh_0`` on
-chain 0 between ``u_regs.rb_count[7]`` and ``u_regs.frames_to_accept[3]``.
-For that netlist the simulation reads the ECO's connections report
-(``make scan-shift-eco``) and counts each listed spare flop as a chain
-flop. Any other spare flop on a chain or in use still fails it. On the
-ECO's final netlist every chain passed, and chain 0 held 2,144 flops with
-an even number of inversions, one flop and one inversion more than in
-release 2.0. Without the report the same netlist fails on the spare flop.
+In release 2.0.1 the ECO put the spare flop ``spare_regs_1_sdfh_0`` on
+chain 0 between ``u_regs.rb_count[7]`` and ``u_regs.frames_to_accept[3]``,
+and chain 0 held 2,144 flops with an even number of inversions, one flop
+and one inversion more than in release 2.0 (``make scan-shift-eco`` at the
+release 2.0.1 commit). From release 3.0 the flop of ``err_lost`` is an
+ordinary scan flop of the register block.
 
 No capture mode is timed, since the functional mode holds ``test_mode`` at
 0 and the shift mode holds ``scan_en`` at 1. Test patterns and fault coverage have not been produced.

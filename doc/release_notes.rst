@@ -67,14 +67,15 @@ What changed from 2.0:
 * the interface specification gives the bit and the revision from release
   2.0.1 on.
 
-To build release 2.0.1, check out commit 01fb021 (or a later commit whose
-README gives release 2.0.1 as current), point ``build`` at an empty folder
-and run ``make signoff SIGNOFF_ARGS=--record``. It rebuilds release 2.0,
-signs off ``det_tile`` and ``det_node``, runs the ECO on the routed node,
-signs off ``det_node_eco2`` and runs the node's project checks on the
-ECO'd node. ``make handoff`` then writes the views of release 2.0.1, and
-``make handoff-2.0`` those of release 2.0 from the same build. To build
-release 2.0 alone, the same checkout serves: ``make tile-signoff
+To build release 2.0.1, check out commit 01fb021 (or a later commit up to
+38dd83f, the last whose README gives release 2.0.1 as current: later
+commits carry the change in the RTL and hold no ECO stage), point ``build``
+at an empty folder and run ``make signoff SIGNOFF_ARGS=--record``. It
+rebuilds release 2.0, signs off ``det_tile`` and ``det_node``, runs the ECO
+on the routed node, signs off ``det_node_eco2`` and runs the node's project
+checks on the ECO'd node. ``make handoff`` then writes the views of release
+2.0.1, and ``make handoff-2.0`` those of release 2.0 from the same build.
+To build release 2.0 alone, the same checkout serves: ``make tile-signoff
 signoff-node`` and ``make handoff-2.0``.
 
 Release 2.0
