@@ -133,24 +133,58 @@ proc anchors {cells count} {
   return $result
 }
 
+# KINDS
+# Every kind must name a cell with exactly one output, under a name that the
+# spare check can read back from spare_REGION_CLUSTER_KIND_INDEX.
+set masters [dict create]
+foreach kind $kinds {
+  lassign $kind kind_name master_name per_cluster
+  if {![regexp {^[a-z0-9]+$} $kind_name] || [dict exists $masters $kind_name]} {
+    error "spares: kind name $kind_name is not a new lowercase word in $plan_file"
+  }
+  if {![string is integer -strict $per_cluster] || $per_cluster < 1} {
+    error "spares: kind $kind_name has a count of $per_cluster in $plan_file"
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no cell $master_name"
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+      default { error "spares: $master_name has the pin [$mterm getName] of type [$mterm getIoType]" }
+    }
+  }
+  if {$outputs != 1} {
+    error "spares: $master_name has $outputs outputs"
+  }
+  if {$kind_name eq "tie"} {
+    if {$inputs != 0 || $per_cluster != 1} {
+      error "spares: the tie kind must be one cell without inputs"
+    }
+  } elseif {$inputs == 0} {
+    error "spares: $master_name of kind $kind_name has no input to tie"
+  }
+  dict set masters $kind_name $master
+}
+if {![dict exists $masters tie]} {
+  error "spares: $plan_file has no tie kind"
+}
+
 # CLUSTERS
 # A cluster's cells are laid in rows of about 2.7 um from its anchor and
 # legalized by detailed placement. The tie drives every spare input of the
-# cluster on one net. Gates, the tie and its net are dont_touch, so that
-# repair neither buffers, resizes nor removes them. The flops stay free,
-# because the tree builder stops on a dont_touch flop (ODB-0370).
+# cluster on one net, and every output is left unconnected. Gates, the tie
+# and its net are dont_touch, so that repair neither buffers, resizes nor
+# removes them. The flops stay free, because the tree builder stops on a
+# dont_touch flop (ODB-0370).
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set row_width [expr {round(2.7 * $dbu)}]
-set tie_kind ""
-foreach kind $kinds {
-  if {[lindex $kind 0] eq "tie"} {
-    set tie_kind $kind
-  }
-}
-if {$tie_kind eq ""} {
-  error "spares: $plan_file has no tie kind"
-}
 
 set created 0
 foreach region $regions {
@@ -165,8 +199,7 @@ foreach region $regions {
   foreach anchor [anchors $cells $cluster_count] {
     lassign $anchor anchor_x anchor_y
     set prefix spare_${region_name}_$cluster
-    set tie_master [$db findMaster [lindex $tie_kind 1]]
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+    set tie [odb::dbInst_create $block [dict get $masters tie] ${prefix}_tie]
     set tie_net [odb::dbNet_create $block ${prefix}_tie_net]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -177,10 +210,7 @@ foreach region $regions {
     foreach kind $kinds {
       lassign $kind kind_name master_name per_cluster
       if {$kind_name eq "tie"} continue
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "spares: no cell $master_name"
-      }
+      set master [dict get $masters $kind_name]
       for {set index 0} {$index < $per_cluster} {incr index} {
         set inst [odb::dbInst_create $block $master ${prefix}_${kind_name}_$index]
         foreach iterm [$inst getITerms] {
