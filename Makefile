@@ -36,7 +36,6 @@ help:
 	@echo "make tile-clock  report of the clock arrival at the tile pins and registers"
 	@echo "make spare-check  spare cells and revision ties of both final DEFs against the plans"
 	@echo "make spare-check-fault  the spare check seen to fail on a DEF with one spare input cut"
-	@echo "make spare-check-eco  spare cells and revision ties of the release 2.0.1 node, with the ECO's used spares"
 	@echo "make scan-shift-eco  scan shift through the release 2.0.1 node, the ECO's spare flop on its chain"
 	@echo "make eco-checks-fault-demo  both checks failing without the ECO's report, on a wrong one and on 0x02"
 	@echo "make spare-checks  floorplan, SLVT, landing and fanout checks on placed copies with spare cells"

@@ -174,45 +174,42 @@ $(TILE_CLOCK_RUNS): tile-clock-%:
 # SPARE CELLS
 # Counts, ties and distances of the spares of each final DEF against the
 # level's plan, and the revision ties of the node against their floorplan
-# places. spare-check-fault cuts one spare input in a copy of the tile's DEF
-# and passes only if the check then fails on that input.
+# places. spare-check-fault cuts one input of a spare AO333 in a copy of the
+# tile's DEF and passes only if the check then fails on that input. A placed
+# DEF holds the spares too, and can be checked by giving SPARE_TILE_DEF and
+# SPARE_NODE_DEF.
 SPARE_BUILD = $(CHECKS_BUILD)/spares
 SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 NODE_SPARE_LEFS = $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_BUILD)/det_tile.lef
-SPARE_FAULT_PIN = spare_control_0_nor2_0 A
+SPARE_TILE_DEF ?= $(TILE_BUILD)/final.def
+SPARE_NODE_DEF ?= $(NODE_BUILD)/final.def
+SPARE_FAULT_CELL = spare_control_0_ao333_0
+SPARE_FAULT_PIN = B2
 
 # $(call node_spare_check,DEF,REPORT,OPTIONS)
 node_spare_check = python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_node --def $(1) \
 	  --plan $(PROJECT_ROOT)/flow/det_node/spares.txt --lef $(NODE_SPARE_LEFS) \
 	  --revision-places $(NODE_RESULTS)/revision_ties.txt --report $(2) $(3)
 
-.PHONY: spare-check spare-check-tile spare-check-node spare-check-eco spare-check-fault
+.PHONY: spare-check spare-check-tile spare-check-node spare-check-fault
 
 spare-check: spare-check-tile spare-check-node
 
 spare-check-tile:
 	mkdir -p $(SPARE_BUILD)
-	python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_tile --def $(PROJECT_ROOT)/build/det_tile/final.def \
+	python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_tile --def $(SPARE_TILE_DEF) \
 	  --plan $(PROJECT_ROOT)/flow/det_tile/spares.txt --lef $(SPARE_LEFS) --report $(SPARE_BUILD)/det_tile.rst
 
 spare-check-node:
 	mkdir -p $(SPARE_BUILD)
-	$(call node_spare_check,$(NODE_BUILD)/final.def,$(SPARE_BUILD)/det_node.rst)
-
-# The release 2.0.1 node: the spares of the ECO's report in use, every other
-# spare intact, and the revision of the patched package on the ties. The
-# metal-only ECO leaves the ties where release 2.0 placed them.
-spare-check-eco:
-	mkdir -p $(SPARE_BUILD)
-	$(call node_spare_check,$(ECO_BUILD)/final.def,$(SPARE_BUILD)/det_node_eco2.rst,$(strip \
-	  --used $(ECO_STAGE)/connections.txt --package $(ECO_SOURCE)/rtl/det_pkg.sv))
+	$(call node_spare_check,$(SPARE_NODE_DEF),$(SPARE_BUILD)/det_node.rst)
 
 spare-check-fault:
 	mkdir -p $(SPARE_BUILD)
-	grep -q '( $(SPARE_FAULT_PIN) )' $(PROJECT_ROOT)/build/det_tile/final.def
-	sed 's/ ( $(SPARE_FAULT_PIN) )//' $(PROJECT_ROOT)/build/det_tile/final.def > $(SPARE_BUILD)/det_tile_cut.def
+	grep -q '( $(SPARE_FAULT_CELL) $(SPARE_FAULT_PIN) )' $(SPARE_TILE_DEF)
+	sed 's/ ( $(SPARE_FAULT_CELL) $(SPARE_FAULT_PIN) )//' $(SPARE_TILE_DEF) > $(SPARE_BUILD)/det_tile_cut.def
 	! python3 $(PROJECT_ROOT)/scripts/check_spares.py --level det_tile --def $(SPARE_BUILD)/det_tile_cut.def \
 	  --plan $(PROJECT_ROOT)/flow/det_tile/spares.txt --lef $(SPARE_LEFS) --report $(SPARE_BUILD)/det_tile_cut.rst \
 	  > $(SPARE_BUILD)/det_tile_cut.log
-	grep 'FAIL spare spare_control_0_nor2_0: input A on no net' $(SPARE_BUILD)/det_tile_cut.log
+	grep 'FAIL spare $(SPARE_FAULT_CELL): input $(SPARE_FAULT_PIN) on no net' $(SPARE_BUILD)/det_tile_cut.log

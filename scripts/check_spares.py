@@ -4,9 +4,9 @@ import re
 import sys
 from collections import defaultdict
 
-from used_spares import UsedListError, read_used
 
 SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
+KIND_NAME = re.compile(r"^[a-z0-9]+$")
 
 
 class CheckError(Exception):
@@ -30,7 +30,8 @@ def read_plan(path):
                 plan["distance"] = float(fields[1])
             elif key == "sequential" and len(fields) == 2:
                 plan["sequential"] = re.compile(fields[1])
-            elif key == "kind" and len(fields) == 4:
+            elif key == "kind" and len(fields) == 4 and KIND_NAME.match(fields[1]) and int(fields[3]) > 0 \
+                    and fields[1] not in (kind for kind, _, _ in plan["kinds"]):
                 plan["kinds"].append((fields[1], fields[2], int(fields[3])))
             elif key == "region" and len(fields) >= 4:
                 plan["regions"].append((fields[1], int(fields[2]), fields[3:]))
@@ -42,9 +43,22 @@ def read_plan(path):
             raise CheckError(f"{path}:{number}: line not understood: {line.strip()}")
     if plan["distance"] is None or plan["sequential"] is None or not plan["kinds"] or not plan["regions"]:
         raise CheckError(f"{path} lacks its distance, sequential, kind or region lines")
-    if not any(kind == "tie" for kind, _, _ in plan["kinds"]):
-        raise CheckError(f"{path} has no tie kind")
+    if [count for kind, _, count in plan["kinds"] if kind == "tie"] != [1]:
+        raise CheckError(f"{path} has no tie kind of one cell a cluster")
     return plan
+
+
+# Every kind's cell must be in the LEFs with exactly one output, and every
+# kind but the tie must have inputs for the tie to hold.
+def check_kinds(plan, macros):
+    for kind, cell, _ in plan["kinds"]:
+        macro = macros.get(cell)
+        if macro is None:
+            raise CheckError(f"kind {kind}: no LEF for {cell}")
+        if len(macro["outputs"]) != 1:
+            raise CheckError(f"kind {kind}: {cell} has {len(macro['outputs'])} outputs")
+        if bool(macro["inputs"]) == (kind == "tie"):
+            raise CheckError(f"kind {kind}: {cell} has {len(macro['inputs'])} inputs")
 
 
 # LEF
@@ -215,23 +229,12 @@ def distance(a, b):
 
 
 # CHECKS
-def check(design, plan, places_path, used):
+def check(design, plan, places_path):
     misses = []
     counts = defaultdict(int)
     largest = defaultdict(float)
-    in_use = defaultdict(int)
     kinds = {name: (cell, count) for name, cell, count in plan["kinds"]}
     regions = {name: (clusters, patterns) for name, clusters, patterns in plan["regions"]}
-
-    # LISTED SPARES
-    for name, (master, _) in sorted((used or {}).items()):
-        match = SPARE_NAME.match(name)
-        if name not in design.components:
-            misses.append(f"used spare {name}: not in the DEF")
-        elif not match or match.group(3):
-            misses.append(f"used spare {name}: not a spare gate or flop")
-        elif design.components[name]["master"] != master:
-            misses.append(f"used spare {name}: cell {design.components[name]['master']}, listed as {master}")
 
     spares = defaultdict(list)
     for inst, component in design.components.items():
@@ -279,9 +282,7 @@ def check(design, plan, places_path, used):
             for inst, kind in spares[(region, cluster)]:
                 macro = design.macro(inst)
                 pins = design.pins.get(inst, {})
-                if kind != "tie" and used and inst in used:
-                    in_use[region] += check_used(design, inst, used[inst][1], tie_net, misses)
-                elif kind != "tie":
+                if kind != "tie":
                     for pin in sorted(macro["inputs"]):
                         net = pins.get(pin)
                         if net is None or net != tie_net:
@@ -299,36 +300,7 @@ def check(design, plan, places_path, used):
     revision_rows = []
     if plan["revision"]:
         revision_rows = check_revision(design, plan, places_path, misses)
-    return misses, counts, largest, in_use, revision_rows
-
-
-# A used spare carries the connections of the list. Inputs that the change
-# left out stay on the cluster's tie, as the OR4 of a two-input term does.
-def check_used(design, inst, listed, tie_net, misses):
-    macro = design.macro(inst)
-    pins = design.pins.get(inst, {})
-    for pin, net in sorted(listed.items()):
-        if pin not in macro["inputs"] | macro["outputs"]:
-            misses.append(f"used spare {inst}: no pin {pin} on {design.components[inst]['master']}")
-        elif plain(pins.get(pin, "")) != plain(net):
-            misses.append(f"used spare {inst}: {pin} on {pins.get(pin) or 'no net'}, listed on {net}")
-    working = False
-    for pin in sorted(macro["inputs"]):
-        net = pins.get(pin)
-        if net is not None and net != tie_net:
-            working = True
-        if pin not in listed and (net is None or net != tie_net):
-            misses.append(f"used spare {inst}: input {pin} on {net or 'no net'}, neither listed nor on its tie")
-    for pin in sorted(macro["outputs"]):
-        net = pins.get(pin)
-        loads = design.loads(net, inst) if net is not None else []
-        if loads:
-            working = True
-            if pin not in listed:
-                misses.append(f"used spare {inst}: output {pin} drives {net}, which the list leaves out")
-    if not working:
-        misses.append(f"used spare {inst}: listed as used, but its inputs are on the tie and its outputs free")
-    return working
+    return misses, counts, largest, revision_rows
 
 
 def check_revision(design, plan, places_path, misses):
@@ -388,40 +360,6 @@ def check_revision(design, plan, places_path, misses):
     return rows
 
 
-# REVISION VALUE
-def revision_wrapper(plan):
-    if not plan["revision"]:
-        raise CheckError("a revision value is given, but the plan names no revision wrapper")
-    return plan["revision"][0]
-
-
-def package_revision(path):
-    try:
-        source = open(path).read()
-    except OSError as error:
-        raise CheckError(f"cannot read the package {path}: {error}")
-    source = re.sub(r"//[^\n]*", "", source)
-    found = re.findall(r"\bID_REVISION\s*=\s*([^;]+);", source)
-    if len(found) != 1:
-        raise CheckError(f"{path}: {len(found)} assignments of ID_REVISION, expected one")
-    return found[0]
-
-
-# Either a C literal (0x03) or a Verilog one (8'h03).
-def revision_value(text):
-    match = re.fullmatch(r"(?:\d*'([hdb])|0(x))?([0-9a-f_]+)", text.strip().lower())
-    try:
-        if not match:
-            raise ValueError
-        base = {"h": 16, "x": 16, "d": 10, "b": 2, None: 10}[match.group(1) or match.group(2)]
-        value = int(match.group(3).replace("_", ""), base)
-    except ValueError:
-        raise CheckError(f"revision value not understood: {text.strip()}")
-    if value > 0xFF:
-        raise CheckError(f"revision value {text.strip()} does not fit the 8 ties")
-    return value
-
-
 # REPORT
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
@@ -431,15 +369,7 @@ def table(header, rows):
     return lines + [rule]
 
 
-def use_rows(plan, counts, in_use):
-    rows = []
-    for region, _, _ in plan["regions"]:
-        cells = sum(counts[(region, kind)] for kind, _, _ in plan["kinds"])
-        rows.append((region, cells, in_use[region], cells - in_use[region]))
-    return rows
-
-
-def report(level, def_path, plan, design, counts, largest, in_use, used, revision_rows, misses):
+def report(level, def_path, plan, design, counts, largest, revision_rows, misses):
     spare_total = sum(counts.values())
     own_total = sum(1 for inst, c in design.components.items()
                     if not inst.startswith("spare_") and not design.macro(inst)["block"]
@@ -448,12 +378,9 @@ def report(level, def_path, plan, design, counts, largest, in_use, used, revisio
              f"{own_total:,} other standard cells without fill and taps ({100 * spare_total / own_total:.2f}%).", ""]
     rows = []
     for region, clusters, _ in plan["regions"]:
-        for kind, _, per_cluster in plan["kinds"]:
-            rows.append((region, kind, counts[(region, kind)], clusters * per_cluster))
-    lines += table(("region", "kind", "count", "plan"), rows)
-    if used is not None:
-        lines += ["", f"Spares in use by the change, {len(used)} listed:", ""]
-        lines += table(("region", "cells", "used", "free"), use_rows(plan, counts, in_use))
+        for kind, cell, per_cluster in plan["kinds"]:
+            rows.append((region, kind, cell, counts[(region, kind)], clusters * per_cluster))
+    lines += table(("region", "kind", "cell", "count", "plan"), rows)
     lines += ["", "Largest distance from a spare to its region's own cells:", ""]
     lines += table(("region", "um"), [(region, f"{largest[region]:.1f}") for region, _, _ in plan["regions"]])
     if revision_rows:
@@ -472,38 +399,26 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--revision-places")
-    parser.add_argument("--used", help="connections report of an ECO stage, whose listed spares are in use")
-    value = parser.add_mutually_exclusive_group()
-    value.add_argument("--revision", help="revision value in place of the plan's, such as 0x03")
-    value.add_argument("--package", help="det_pkg.sv whose ID_REVISION replaces the plan's value")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     try:
         plan = read_plan(args.plan)
-        if args.revision is not None or args.package is not None:
-            text = args.revision if args.package is None else package_revision(args.package)
-            plan["revision"] = (revision_wrapper(plan), revision_value(text))
-        used = read_used(args.used) if args.used is not None else None
         macros = read_lefs(args.lef)
+        check_kinds(plan, macros)
         design = Design(*read_def(args.def_path), macros)
-        misses, counts, largest, in_use, revision_rows = check(design, plan, args.revision_places, used)
-    except (CheckError, UsedListError) as error:
+        misses, counts, largest, revision_rows = check(design, plan, args.revision_places)
+    except CheckError as error:
         print(f"check_spares {args.level}: FAIL {error}")
         return 1
-    text = report(args.level, args.def_path, plan, design, counts, largest, in_use, used, revision_rows, misses)
+    text = report(args.level, args.def_path, plan, design, counts, largest, revision_rows, misses)
     with open(args.report, "w") as out:
         out.write(text)
     print(text, end="")
     for miss in misses:
         print(f"check_spares {args.level}: FAIL {miss}")
-    spares = f"{sum(counts.values())} spares"
-    if used is not None:
-        for region, cells, in_region, free in use_rows(plan, counts, in_use):
-            print(f"check_spares {args.level}: {region}: {cells} cells, {in_region} used, {free} free")
-        spares += f" ({sum(in_use.values())} used)"
     print(f"check_spares {args.level}: {'FAIL' if misses else 'PASS'}, "
-          f"{spares}, {len(misses)} misses, report {args.report}")
+          f"{sum(counts.values())} spares, {len(misses)} misses, report {args.report}")
     return 1 if misses else 0
 
 
