@@ -255,44 +255,141 @@ synthesis gives them. The round region is therefore found as the logic that
 feeds the D pins of the result registers, back to the accumulators and
 ``s6_shift``.
 
-Every cluster has the same mix of LVT cells:
+Every cluster has the same mix of LVT cells. Areas are those of the kit's
+L-Vt Liberty and the cell height is 0.27 um:
 
-=====  =====================  ===========
-kind   cell                   per cluster
-=====  =====================  ===========
-sdfh   SDFHx1_ASAP7_75t_L     1
-nor2   NOR2x1_ASAP7_75t_L     3
-or2    OR2x2_ASAP7_75t_L      2
-xnor2  XNOR2x1_ASAP7_75t_L    1
-nand2  NAND2x1_ASAP7_75t_L    1
-and2   AND2x2_ASAP7_75t_L     1
-xor2   XOR2x1_ASAP7_75t_L     1
-and3   AND3x1_ASAP7_75t_L     1
-or3    OR3x1_ASAP7_75t_L      1
-and4   AND4x1_ASAP7_75t_L     1
-or4    OR4x1_ASAP7_75t_L      1
-inv    INVx1_ASAP7_75t_L      2
-buf    BUFx2_ASAP7_75t_L      2
-tie    TIELOx1_ASAP7_75t_L    1
-=====  =====================  ===========
+=====  =====================  ======  ===========  ===========
+kind   cell                   inputs  area (um2)   per cluster
+=====  =====================  ======  ===========  ===========
+sdfh   SDFHx1_ASAP7_75t_L     4       0.3645       1
+buf    BUFx2_ASAP7_75t_L      1       0.0729       2
+inv    INVx1_ASAP7_75t_L      1       0.0437       2
+nand2  NAND2x1_ASAP7_75t_L    2       0.0875       1
+nor2   NOR2x1_ASAP7_75t_L     2       0.0875       2
+and2   AND2x2_ASAP7_75t_L     2       0.0875       1
+or2    OR2x2_ASAP7_75t_L      2       0.0875       1
+xor2   XOR2x1_ASAP7_75t_L     2       0.1750       1
+ao21   AO21x1_ASAP7_75t_L     3       0.0875       1
+ao22   AO22x1_ASAP7_75t_L     4       0.1312       1
+ao333  AO333x1_ASAP7_75t_L    9       0.1750       1
+oa21   OA21x2_ASAP7_75t_L     3       0.1021       1
+oa211  OA211x2_ASAP7_75t_L    4       0.1166       1
+oa31   OA31x2_ASAP7_75t_L     4       0.2187       1
+oai21  OAI21x1_ASAP7_75t_L    3       0.1166       1
+tie    TIELOx1_ASAP7_75t_L    0       0.0437       1
+all                           50      2.2016       19
+=====  =====================  ======  ===========  ===========
 
 The spare flop is the LVT SDFHx1, the cell of 1,564 of the 1,596 flops in
-the tile's final DEF of the release 2.0 run.
+the tile's final DEF of the release 2.0 run. The complex kinds are taken
+in the sizes that the layout may use, never the xp sizes that synthesis
+and repair leave out. The kit's OAI31 comes only in xp sizes, so the mix
+has OA31 and OAI21 instead.
+
+Release 2.0 and 2.0.1 carry the earlier mix of the same 19 cells: the
+SDFHx1, three NOR2, two OR2, an XNOR2, NAND2, AND2, XOR2, AND3, OR3, AND4
+and OR4, two inverters, two BUFx2 and the tie (1.983 um2 a cluster). The
+present mix is built from the next base-layer spin on, because spares are
+base-layer cells.
 
 Sizing
 ~~~~~~
 
-We sized the clusters from the ECO of release 1.1, which added ERR_COUNT to
-the routed node with 16 scan flops and 96 gates: 35 NOR2, 22 OR2, 16 XNOR2,
-10 OR4, 6 OR3, 3 AND4, an AND3, a NOR3 and two inverters. That is about 12 gates
-for every two flops, and a decode of about six gates on top. We therefore
-plan for a change of 2 flops and 20 gates in any one region, with buffers
-for hold and drive, and give each region two clusters:
+We first sized the clusters from the ECO of release 1.1, which added
+ERR_COUNT to the routed node with 16 scan flops and 96 gates: 35 NOR2, 22
+OR2, 16 XNOR2, 10 OR4, 6 OR3, 3 AND4, an AND3, a NOR3 and two inverters.
+That is about 12 gates for every two flops, and a decode of about six gates
+on top. Each region therefore takes a change of 2 flops and 20 gates, with
+buffers for hold and drive, in two clusters.
 
-* 2 flops, 26 gates of two to four inputs, 4 inverters and 4 BUFx2 in each
-  region, with NOR2 and OR2 the most numerous, as in the ECO,
-* 114 spare cells in the tile, 1.10% of the 10,405 other standard cells
-  in the final DEF of the release 2.0 run (taps and fill not counted),
+Release 2.0.1 then used ten spares of that mix for one sticky bit, STATUS
+bit 6 ``err_lost`` (run record of release 2.0.1, Spares used and start
+cells changed). Synthesis of the patched RTL builds its next state as one
+AO32, and release 2.0 builds ``frame_error_flag`` from an OA211 (the kept
+term) and an OA21 (set or kept, gated by reset). A mix of simple gates
+spends one gate on every AND and every OR of such a function. The mix
+therefore trades seven simple gates for complex ones of the kinds that
+synthesis uses:
+
+* ``sdfh``, ``buf``, ``inv``: a new register bit on a scan chain, its hold
+  buffers, and Q from the SDFH's QN. The second inverter gives a select its
+  complement.
+* ``nand2``, ``nor2``, ``and2``, ``or2``: decodes and the reset gating of a
+  next state. NOR2 was the most numerous gate of the release 1.1 ECO and
+  keeps two.
+* ``xor2``: compares and parity. An XNOR is the XOR and an inverter.
+* ``ao21``: a term ORed into an enable or a next state, as the ERR_COUNT
+  increment (AO21 ``_25239_``) does.
+* ``ao22``: the 2:1 multiplexer. The kit's 7.5-track library has no MUX2
+  cell in any threshold, so an AO22 with one of the inverters on the
+  select makes one.
+* ``ao333``: a sticky bit's set and kept terms in one cell, the kept term
+  once for each condition that lets it stay (nine inputs). It also stands
+  for an AND3, or with joined inputs for an OR3.
+* ``oa21``, ``oa211``: the OR-AND pair of release 2.0's sticky bits
+  (``_34037_`` and ``_25077_`` for ``frame_error_flag``).
+* ``oa31``: a term into a read data bit. Bit 6 of ``acc_rdata`` is an
+  OA331 and an inverter in release 2.0, and an OA31 on one AND input of
+  the OA331 ORs a new read term into the bit without touching the flop.
+* ``oai21``: an OR-AND whose output is wanted inverted, without a
+  separate inverter.
+
+XNOR2, AND3, OR3, AND4 and OR4 and one each of NOR2 and OR2 left the mix.
+An AND4 or an OR4 now takes two cells.
+
+Release 2.0.1 on the present mix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change of release 2.0.1 maps onto five cells of one cluster, from the
+same start nets of release 2.0 as the run record traces, against the ten
+that it used. The spares are named below without the cluster's prefix
+(``spare_regs_1_`` in release 2.0.1), and the cluster keeps 14 free cells
+in place of nine:
+
+==============  ========  ======================================================================
+spare           cell      connections
+==============  ========  ======================================================================
+``sdfh_0``      SDFHx1    ``err_lost`` flop: D from ``and2_0``, QN ``eco2_err_lost_n``, and CLK,
+                          SE and SI as release 2.0.1 wired them
+``inv_0``       INVx1     ``err_lost`` from QN
+``ao333_0``     AO333x1   set or kept: A1 to A3 ``_14062_`` (``frame_error`` pulse), ``_13919_``
+                          and ``_13920_`` (ERR_COUNT at 0xFFFF). B1 to B3 ``err_lost``,
+                          ``_13750_`` (no CLEAR) and ``_13747_`` (no STATUS write). C1 to C3
+                          ``err_lost``, ``_13750_`` and ``_00151_`` (``acc_wdata[6]`` low)
+``and2_0``      AND2x2    next state: the AO333 and ``net108066`` (reset released)
+``oa31_0``      OA31x2    STATUS read term: A1 to A3 ``_13745_`` (not STATUS address),
+                          ``_13727_`` (no access or in reset) and ``eco2_err_lost_n``. B1
+                          ``_13789_``, and Y to C1 of ``_25119_``
+==============  ========  ======================================================================
+
+The two kept terms of the AO333 are the flag, no CLEAR, and either no
+STATUS write or bit 6 of the write data low, which is the flag not cleared
+by ``clear_err_lost``. The read data bit ``acc_rdata[6]`` takes the
+inverse of OA331 ``_25119_`` through INV ``_25120_``. Its C1 net
+``_13789_`` has no other load in release 2.0, so the OA31 in its path
+gives ``_25119_`` the term (``_13789_`` and no STATUS read of a set flag).
+The bit's next state becomes the old one ORed with a STATUS read of the
+flag, and ``u_regs.acc_rdata[6]`` keeps its D net.
+
+Against release 2.0.1 the change needs five new nets in place of ten, and
+21 nets change their pins in place of 26: the five, the nine start nets of
+the run record, ``_13789_``, the clock leaf, the scan enable branch, the
+chain net, the cluster's tie net and both nets of revision bit 0.
+``_13794_`` keeps its pins. The mapping is derived here on paper. It has
+not been built by the ECO stage nor proved by the equivalence checker,
+because the routed node of release 2.0 holds the earlier mix.
+
+Totals
+~~~~~~
+
+The cluster keeps its 19 cells, so the totals stay as in release 2.0:
+
+* 114 spare cells in the tile, 1.10% of the 10,405 other standard cells in
+  the final DEF of the release 2.0 run (taps and fill not counted),
+* 342 at the top, 1.00% of its 34,044 (top-level floorplan, Spare cells),
+* 2.202 um2 a cluster against 1.983 um2 (11% more), 13.2 um2 in the tile,
+  and 8.15 um of row a cluster against 7.34 um,
+* 50 inputs on each cluster's tie against 40,
 * every spare within 20 um of its region's own cells.
 
 Spares are a planned figure, and every cell count in these notes and in the
@@ -303,10 +400,13 @@ Insertion
 
 The spares are inserted by ``flow/spares.tcl`` after global placement and
 ahead of the clock tree and repair. The script reads the plan in
-``flow/det_tile/spares.txt``, which the spare check reads as well. Each
-region's own cells are split into two equal groups along the region's longer
-side. A cluster is laid in rows of about 2.7 um from the cell nearest the
-centroid of its group, and detailed placement legalizes it.
+``flow/det_tile/spares.txt``, which the spare check reads as well. It stops
+before it adds a cell if a kind's cell is missing, has other than one
+output or no input (the tie apart), or if a kind's name or count cannot be
+read back by the check. Each region's own cells are split into two equal
+groups along the region's longer side. A cluster is laid in rows of about
+2.7 um from the cell nearest the centroid of its group, and detailed
+placement legalizes it.
 
 * Names start with ``spare_``, then region, cluster and kind, for example
   ``spare_control_0_nor2_1`` and ``spare_control_0_tie``.
@@ -323,14 +423,17 @@ region and kind against the plan, and checks that each input is still on
 its tie, that no output has a load, that no other cell (a buffer, say)
 sits on a tie net and that each spare lies within the plan's distance of
 its region's own cells, as a Manhattan distance between cell centres. It
-writes its counts to ``build/checks/spares/det_tile.rst``. ``make
-spare-check-fault`` cuts the A input of ``spare_control_0_nor2_0`` in a copy
-of the DEF and passes only if the check then fails on that input.
+fails if a kind's cell is not in the LEFs, has other than one output or,
+but for the tie, no input. It writes its counts to
+``build/checks/spares/det_tile.rst``. ``make spare-check-fault`` cuts input
+B2 of ``spare_control_0_ao333_0`` in a copy of the DEF and passes only if
+the check then fails on that input. A placed DEF holds the spares as well,
+and ``SPARE_TILE_DEF`` and ``SPARE_NODE_DEF`` point the check at one.
 
-In the release 2.0 run the spare check found every region and kind at its
-plan and no miss, with the spares at most 8.6 um (control), 1.5 um (round)
-and 2.0 um (result) from their region's own cells. The fault copy failed on
-the cut input, as it must.
+In the release 2.0 run, with the earlier mix, the spare check found every
+region and kind at its plan and no miss, with the spares at most 8.6 um
+(control), 1.5 um (round) and 2.0 um (result) from their region's own
+cells. The fault copy failed on the cut input, as it must.
 
 Timing with spares
 ~~~~~~~~~~~~~~~~~~
@@ -354,3 +457,45 @@ The worst setup path after placement is the same in both development
 builds (``g_lane[0].u_lane.ir_low[0]`` to ``sum_im[32]``). The release 2.0
 run passed every check of the tile's sign-off, and its worst setup path
 runs from ``s3_buf[9]`` to ``g_lane[1].u_lane.ii_low[22]``.
+
+Trial of the present mix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built the present mix in a development build from an empty build folder
+on 4 threads, both levels through routing, the top on the tile views of the
+release 2.0.1 run. The layouts are those of the plan and insertion stage
+of 27bfe60, and the checks those of e810307:
+
+=========================  ==========  ==========
+step                       tile        top
+=========================  ==========  ==========
+synthesis                  5 s         17 s
+floorplan and placement    14 s        32 s
+clock tree to final DEF    22 s        96 s
+=========================  ==========  ==========
+
+The project's checks on the placed layouts passed::
+
+    check_floorplan: 6 spare flops, 114 spare cells in all
+    check_floorplan: PASS
+    slvt_share: 114 spare cells left out, 0 of them SLVT
+    fanout_check: PASS
+    check_floorplan_node: 18 spare flops of the top, 342 spare cells in all
+    check_floorplan_node: PASS
+    check_landing: 16 tiles x 78 points (VDD 39, VSS 39), 1248 M5-M6 landings checked
+    slvt_share: 342 spare cells left out, 0 of them SLVT
+    fanout_check: det_node, 7223 registers (limit 24 sinks)
+
+The spare check found every region and kind at its plan with no miss, on
+the placed and on the final DEFs, and the fault copy failed::
+
+    check_spares det_tile: PASS, 114 spares, 0 misses     (placed, 8,961 other cells, 1.27%)
+    check_spares det_node: PASS, 342 spares, 0 misses     (placed, 30,529 other cells, 1.12%)
+    check_spares det_tile: PASS, 114 spares, 0 misses     (final, 10,454 other cells, 1.09%)
+    check_spares det_node: PASS, 342 spares, 0 misses     (final, 33,829 other cells, 1.01%)
+    check_spares det_tile: FAIL spare spare_control_0_ao333_0: input B2 on no net, not on its tie
+
+In the final DEFs the spares lie at most 8.6 um (control), 1.6 um (round)
+and 1.8 um (result) from their region's own cells in the tile, and at most
+4.4 um (collector) at the top. The router ended with no violation at either
+level. Timing and sign-off of the present mix were not run.

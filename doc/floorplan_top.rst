@@ -433,8 +433,9 @@ Spare cells
 From release 2.0 the top carries spare cells of its own beside the tiles'
 (floorplan notes of the tile, Spare cells), so that a change after tape-out
 can be made in metal alone. They stand in clusters of the tile's mix (one
-SDFHx1, 13 gates of two to four inputs, two inverters, two BUFx2 and a
-TIELO) beside nine regions of the top's control logic:
+SDFHx1, 13 gates of two to nine inputs, seven of them AND-OR and OR-AND
+kinds, two inverters, two BUFx2 and a TIELO) beside nine regions of the
+top's control logic:
 
 ==========  ==================================================================  ========  ===========
 region      own cells                                                           clusters  cells found
@@ -457,11 +458,14 @@ that synthesis gives them, so its region is found by the 32 registers of
 the pass flag that select it. The stations run along the spine, and each
 of their two clusters takes one half of the station's length.
 
-The sizing follows the tile's. Each region can take a change of 2 flops and
-20 gates with buffers for hold and drive, as the ECO of release 1.1 needed
-for ERR_COUNT. The nine regions hold 342 spare cells, 1.00% of the top's
-34,044 other standard cells in the final DEF of the release 2.0 run (taps
-and fill not counted).
+The sizing follows the tile's (floorplan notes, Spare cells). Each region
+can take a change of 2 flops and 20 gates with buffers for hold and drive,
+as the ECO of release 1.1 needed for ERR_COUNT, and the change of release
+2.0.1 takes five cells of one cluster of the register block's region in
+place of ten (floorplan notes, Release 2.0.1 on the present mix). Release
+2.0 and 2.0.1 carry the earlier mix of simple gates. The nine regions hold
+342 spare cells, 1.00% of the top's 34,044 other standard cells in the
+final DEF of the release 2.0 run (taps and fill not counted).
 The 16 tiles add 1,824 of their own. The cell counts of the top are always
 given without spares.
 
@@ -480,25 +484,15 @@ input was on its cluster's tie, no output had a load, no other cell sat on
 a tie net, and the spares lay at most 4.3 um from their region's own cells
 (station2) against the plan's 20 um.
 
-After a metal-only change the check also reads the change's connections
-report (``--used``), which names each used spare with its cell and its
-connections. A listed spare must be of its plan kind, be wired as listed
-and be in use. Inputs that the change leaves out (C and D of an OR4 used
-for two terms, say) must stay on the cluster's tie. Every spare that is
-not listed must still be intact, and the check counts the used and free
-cells of each region. The revision value then comes from the patched
-package (``--package``) or the command line (``--revision``) in place of
-the plan's 0x02. The check fails if the report cannot be read or has a
-spare line that it cannot parse.
+The check of release 2.0.1 also read the ECO's connections report and the
+patched package, and found the ten used spares wired as listed and 0x03 on
+the ties (run record of release 2.0.1, Sign-off). Those options left the
+check with the ECO stage, so it now takes every spare as intact.
 
-For release 2.0.1 (``make spare-check-eco``) the check found the 10 spares
-of the report in use in cluster 1 of ``regs``, wired as listed, with 28 of
-the region's 38 cells free and every other region untouched. Bit 0 was on
-``u_tie_high_0`` and the other bits on their low ties, as 0x03 gives. The
-same check still passes on the final DEF of release 2.0 without the
-report. ``make eco-checks-fault-demo`` shows it failing on the release
-2.0.1 DEF without the report, with an intact spare added to the report and
-with 0x02 expected.
+With the present mix, a development build of both levels through routing
+found every region and kind at its plan with no miss, in the placed and
+in the final DEF of the top, with the spares at most 4.4 um (collector)
+from their region's own cells (floorplan notes, Trial of the present mix).
 
 Revision ties
 -------------

@@ -616,27 +616,37 @@ det_node    station2   ``u_broadcast.g_station[2]``                   333       
 det_node    station3   ``u_broadcast.g_station[3]``                   333        38
 ==========  =========  =============================================  =========  ========
 
-Every region holds the same mix of LVT cells, two clusters of:
+Every region holds the same mix of LVT cells, two clusters of the cells
+below. The mix of release 2.0 and 2.0.1 was of simple gates alone, and the
+present one replaces seven of them by AND-OR and OR-AND kinds from the next
+base-layer spin on (floorplan notes, Spare cells):
 
-=====  =======================  ===========  ==========  ==========
-kind   cell                     per cluster  in a tile   at the top
-=====  =======================  ===========  ==========  ==========
-sdfh   ``SDFHx1_ASAP7_75t_L``   1            6           18
-nor2   ``NOR2x1_ASAP7_75t_L``   3            18          54
-or2    ``OR2x2_ASAP7_75t_L``    2            12          36
-xnor2  ``XNOR2x1_ASAP7_75t_L``  1            6           18
-nand2  ``NAND2x1_ASAP7_75t_L``  1            6           18
-and2   ``AND2x2_ASAP7_75t_L``   1            6           18
-xor2   ``XOR2x1_ASAP7_75t_L``   1            6           18
-and3   ``AND3x1_ASAP7_75t_L``   1            6           18
-or3    ``OR3x1_ASAP7_75t_L``    1            6           18
-and4   ``AND4x1_ASAP7_75t_L``   1            6           18
-or4    ``OR4x1_ASAP7_75t_L``    1            6           18
-inv    ``INVx1_ASAP7_75t_L``    2            12          36
-buf    ``BUFx2_ASAP7_75t_L``    2            12          36
-tie    ``TIELOx1_ASAP7_75t_L``  1            6           18
-all                             19           114         342
-=====  =======================  ===========  ==========  ==========
+=====  ========================  ===========  ==========  ==========  ==================
+kind   cell                      per cluster  in a tile   at the top  release 2.0, 2.0.1
+=====  ========================  ===========  ==========  ==========  ==================
+sdfh   ``SDFHx1_ASAP7_75t_L``    1            6           18          1
+buf    ``BUFx2_ASAP7_75t_L``     2            12          36          2
+inv    ``INVx1_ASAP7_75t_L``     2            12          36          2
+nand2  ``NAND2x1_ASAP7_75t_L``   1            6           18          1
+nor2   ``NOR2x1_ASAP7_75t_L``    2            12          36          3
+and2   ``AND2x2_ASAP7_75t_L``    1            6           18          1
+or2    ``OR2x2_ASAP7_75t_L``     1            6           18          2
+xor2   ``XOR2x1_ASAP7_75t_L``    1            6           18          1
+ao21   ``AO21x1_ASAP7_75t_L``    1            6           18          0
+ao22   ``AO22x1_ASAP7_75t_L``    1            6           18          0
+ao333  ``AO333x1_ASAP7_75t_L``   1            6           18          0
+oa21   ``OA21x2_ASAP7_75t_L``    1            6           18          0
+oa211  ``OA211x2_ASAP7_75t_L``   1            6           18          0
+oa31   ``OA31x2_ASAP7_75t_L``    1            6           18          0
+oai21  ``OAI21x1_ASAP7_75t_L``   1            6           18          0
+xnor2  ``XNOR2x1_ASAP7_75t_L``   0            0           0           1
+and3   ``AND3x1_ASAP7_75t_L``    0            0           0           1
+or3    ``OR3x1_ASAP7_75t_L``     0            0           0           1
+and4   ``AND4x1_ASAP7_75t_L``    0            0           0           1
+or4    ``OR4x1_ASAP7_75t_L``     0            0           0           1
+tie    ``TIELOx1_ASAP7_75t_L``   1            6           18          1
+all                              19           114         342         19
+=====  ========================  ===========  ==========  ==========  ==================
 
 The own cells are those that the insertion stage found for each region in
 the release 2.0 run. The spare check (``make spare-check``) of that run
@@ -646,6 +656,17 @@ and within 4.3 um at the top, against the plan's 20 um. Each spare is named ``sp
 ``spare_regs_0_nor2_1``. Every input of a cluster is on the cluster's tie
 and every output is open. The gates, the tie and the tie net are kept by
 dont_touch.
+
+A change in metal connects the inputs that it needs and leaves the rest on
+the cluster's tie, which is low. That is right for an input of an OR group
+and for a whole AND term of an AND-OR cell that the change does not use.
+An unused input inside a used AND term, or a whole unused OR group of an
+OR-AND cell, must instead be joined to another input of the same term (an
+AO333 used for two terms of two inputs has A3 on A2's net, B3 on B2's net
+and C1 to C3 on the tie). The 2:1 multiplexer is an AO22 with one of the
+cluster's inverters on the select. On the present mix the change of
+release 2.0.1 would take five cells of one cluster, where it took ten
+(floorplan notes, Release 2.0.1 on the present mix).
 
 The spares are counted apart from the function's cells. The cell counts in
 these notes leave them out, and the project's floorplan, SLVT share, scan
