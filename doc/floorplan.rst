@@ -498,4 +498,21 @@ the placed and on the final DEFs, and the fault copy failed::
 In the final DEFs the spares lie at most 8.6 um (control), 1.6 um (round)
 and 1.8 um (result) from their region's own cells in the tile, and at most
 4.4 um (collector) at the top. The router ended with no violation at either
-level. Timing and sign-off of the present mix were not run.
+level.
+
+The sign-off command's slack and electrical checks (``signoff run ...
+--only slack,electrical``, each level in its own folder) passed on both
+final DEFs, the top again on the release 2.0.1 tile views:
+
+=====  ======================================  ===================  =======
+level  checks                                  worst setup, hold    time
+=====  ======================================  ===================  =======
+tile   slack 30 of 30, electrical 13 of 13     +52.9 ps, +9.7 ps    49 s
+top    slack 45 of 45, electrical 13 of 13     +42.5 ps, +6.9 ps    407 s
+=====  ======================================  ===================  =======
+
+The rest of sign-off, the equivalence of the routed netlists and the scan
+shift were not run on the present mix. The placed tile's netlist was proved
+equal to the RTL (``make tile-equiv``), and the early sign-off of each
+placed level (``make tile-early``, ``make node-early``) passed its four
+checks.
