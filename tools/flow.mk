@@ -16,6 +16,15 @@ synthesize = mkdir -p $(dir $(2)) && \
   NUM_CORES=$(THREADS) NODE_SYNTH_EFFORT=$(NODE_SYNTH_EFFORT) $(SYNTH_EXE) $(TOOLS_DIR)/synth_$(1).tcl $(2) $(3) > $(basename $(2)).log 2>&1 || \
   { tail -40 $(basename $(2)).log; exit 1; }
 
+# TIMING REPAIR AFTER THE TOP'S TREE
+# For a trial, NODE_CTS_REPAIR=few limits that repair to the cells of failing
+# paths, and short stops it after its first three passes. full is release
+# 2.0's repair.
+NODE_CTS_REPAIR ?= full
+NODE_CTS_REPAIR_ARGS_few = -few_cells
+NODE_CTS_REPAIR_ARGS_short = -max_passes 3
+export NODE_CTS_REPAIR_ARGS = $(NODE_CTS_REPAIR_ARGS_$(NODE_CTS_REPAIR))
+
 # LAYOUT
 # $(call layout,CONFIG,WORK_HOME,TARGETS)
 # The settings hook runs ahead of global placement, so it is stored in the
