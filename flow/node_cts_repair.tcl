@@ -73,7 +73,7 @@ report_worst_slack -min
 report_tns -max
 
 # REPAIR
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(NODE_CTS_REPAIR_ARGS)] ? $::env(NODE_CTS_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,6 +8,13 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_route -start_incremental
 repair_timing_helper
+
+# POWER RECOVERY
+# NODE_RECOVER_POWER above 0 gives the slack left after the repair to power
+# and area, on that share of the paths in percent. The default of 0 skips it.
+if {$::env(NODE_RECOVER_POWER) > 0} {
+  repair_timing -recover_power $::env(NODE_RECOVER_POWER) -verbose
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
