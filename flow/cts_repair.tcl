@@ -1,3 +1,10 @@
+# SCAN CHAINS BY CLOCK LEAF
+# TILE_SCAN_RESTITCH=1 threads each chain again along the built tree, as at
+# the top, for a trial. The default of 0 keeps the chains of the placement.
+if {[info exists ::env(TILE_SCAN_RESTITCH)] && $::env(TILE_SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] node_cts_restitch.tcl]
+}
+
 # PORT BUDGETS AGAINST THE TREE
 # The SDC places its port delays at the mean clock arrival once the tree is
 # marked as built, so it is read again before any timing repair.

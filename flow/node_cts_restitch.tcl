@@ -1,8 +1,9 @@
 # SCAN CHAINS BY CLOCK LEAF
 # A shift hop from QN to SI has no logic, so any skew between two flops on
-# different clock leaves misses hold and takes hold buffers. Each chain of the
-# top keeps its flops and its two ends, and its inner flops are threaded again
-# one leaf net after another.
+# different clock leaves misses hold and takes hold buffers. Each chain keeps
+# its flops and its two ends, and its inner flops are threaded again one leaf
+# net after another. A chain of the top ends at a tile, one of the tile at its
+# scan_out port.
 proc scan_next {net} {
   set nets [list $net]
   set found {}
@@ -24,6 +25,26 @@ proc scan_next {net} {
     }
   }
   return $found
+}
+
+proc scan_port_end {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
 }
 
 proc drop_buffers {net} {
@@ -118,12 +139,14 @@ proc leaf_order {flops} {
 set block [ord::get_db_block]
 set hops_before 0
 set hops_after 0
-for {set chain 0} {$chain < 16} {incr chain} {
+set chain_count [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 16}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   set regular 1
   while 1 {
     set next [scan_next $net]
+    if {[llength $next] == 0 && [llength $flops] > 0 && [scan_port_end $net]} break
     if {[llength $next] != 1} {
       set regular 0
       break
