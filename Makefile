@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/faults.mk
 include flow/census.mk
 
-.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells stage-power bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -28,6 +28,7 @@ help:
 	@echo "make census      area and power census of both final databases in build/census (CENSUS_BUILD=DIR for another build)"
 	@echo "make census-fault  the tile's census seen to stop on damaged copies of its inputs"
 	@echo "make repair-cells  the top's repair cells at global route by origin and master, with the slack at its buffers"
+	@echo "make stage-power  power at TT of the top's global route (POWER_ODB, POWER_SIGNOFF for another)"
 	@echo "make handoff     views for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
@@ -146,6 +147,22 @@ repair-cells:
 	  $(PNR_EXE) -exit -no_splash -no_init scripts/repair_slack.tcl > $(basename $(REPAIR_DEF))_slack.log 2>&1 || \
 	  { tail -20 $(basename $(REPAIR_DEF))_slack.log; exit 1; }
 	grep -E '^(worst slack max|repair_slack)' $(basename $(REPAIR_DEF))_slack.log
+
+# Power at TT of one stage of the top, with the activity of a sign-off run's
+# workload on the cells named in the synthesized netlist and parasitics
+# estimated from the global routes (or read from POWER_SPEF).
+POWER_ODB ?= build/det_node/results/asap7/det_node/base/5_1_grt.odb
+POWER_NETLIST ?= build/det_node/synth.v
+POWER_SIGNOFF ?= build/signoff/det_node
+POWER_TILE_LIB ?= build/det_tile/det_tile_tt.lib
+POWER_SPEF ?=
+POWER_LOG ?= $(basename $(POWER_ODB))_power.log
+
+stage-power:
+	STAGE_ODB=$(POWER_ODB) POWER_NETLIST=$(POWER_NETLIST) POWER_SIGNOFF=$(POWER_SIGNOFF) \
+	  TILE_LIB=$(POWER_TILE_LIB) POWER_SPEF=$(POWER_SPEF) \
+	  $(call layout_session,scripts/stage_power.tcl,4) > $(POWER_LOG) 2>&1 || { tail -20 $(POWER_LOG); exit 1; }
+	grep '^stage_power' $(POWER_LOG)
 
 # SUPPLY BUMPS
 # signoff/det_node_bumps.toml is generated from the routed top by this rule.
