@@ -430,6 +430,61 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - not run
      - 33,716
      - 6,459.6
+   * - recovery trials, repair after the tree on failing paths only
+     - 9d7dcb0
+     - det_node
+     - global route, release 2.0's netlist
+     - +28.4 after global route
+     - 0 after global route
+     - +10.4
+     - not recorded
+     - not run
+     - 35,877
+     - 6,133.1
+   * - recovery trials, repair after the tree in three rounds
+     - 9d7dcb0
+     - det_node
+     - global route, release 2.0's netlist
+     - +26.3 after global route
+     - 0 after global route
+     - +10.0
+     - not recorded
+     - not run
+     - 34,876
+     - 6,404.5
+   * - recovery trials, power recovery after the repair on global routes
+     - 9d7dcb0
+     - det_node
+     - global route, release 2.0's netlist (every step taken back)
+     - +24.7 after global route
+     - 0 after global route
+     - +10.1
+     - not recorded
+     - not run
+     - 34,386
+     - 6,536.9
+   * - recovery trials, release 3.0 RTL at max effort
+     - 88cc8e8
+     - det_node
+     - global route
+     - -192.7 at placement, +38.6 after global route
+     - 0 after global route
+     - +10.3
+     - not recorded
+     - not run
+     - 34,042
+     - 5,804.4
+   * - recovery trials, tile chains threaded by clock leaf
+     - 2b5c327
+     - det_tile
+     - global route (no chain threaded, same as release 2.0)
+     - +12.7 after global route
+     - 0 after global route
+     - +10.4
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -441,7 +496,8 @@ the closure of both levels, the release runs in the record of release 1.0,
 the release 1.0.1 runs in the record of release 1.0.1, and the ECO runs and
 the release 1.1 runs in the record of release 1.1, the release 2.0 runs
 in the record of release 2.0, the release 2.0.1 runs in the record of
-release 2.0.1, and the two trials of the top's repair area in the record
-of the repair-area trial.
+release 2.0.1, the two trials of the top's repair area in the record
+of the repair-area trial, and the recovery trials in the record of the first
+area and power recovery trials.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
