@@ -175,3 +175,100 @@ the sign-off command's mechanics and the project's own checks.
      - The bench builds the expected ID from its own revision and the tile count.
      - CI's 12-tile bench on release 2.0.
      - closed: CI's 12-tile bench reads 0x5A0D_020C and passes (CI trials at 0c72ef2 and e056366); a copy with one tie swapped fails it (release fault of the node)
+
+Review of the release 3.0 plan
+------------------------------
+
+The release 3.0 plan (top-level floorplan notes, Release 3.0 plan) was
+reviewed before any of its RTL changes was built, against the requirements
+and the plan alone. The plan was then fixed as the rows say. Rows that
+stay open are carried by the plan into the build of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - N1 mends one of the 16 endpoints that the repair after the tree left short in release 2.0. If another stays short, the buffering pass upsizes about 4,500 buffers again, and the 735 um2 and 2.36 mW return, which alone breaks the top's area target. N2 changes the netlist, so the absence of the pass in release 3.0's netlist is chance.
+     - serious
+     - Every build of the recovery reads the endpoints that the repair leaves after its first passes and mends each at its cause. The census gives the BUFx12f count and the repair area of each build, so a new upsizing pass shows.
+     - The census and the repair rows of each recovery build.
+     - open: in the plan; release 3.0's own repair left two tile scan_en pins after its first passes and ran no upsizing pass (run record of release 3.0)
+   * - V2
+     - N1 gives no timing budget after the change, and its two candidates depend on in_valid and the reset as well as on registered state.
+     - minor
+     - The plan budgets the path at SS with 5% OCV (about 500 ps after the 450 ps input, the uncertainty and the setup) and names every input of the candidates. The equivalence proof of the ingress includes the reset.
+     - Equivalence of det_ingress before and after, and the placed timing of the build.
+     - open: in the plan, to be run with N1
+   * - V3
+     - No scan flop has a reset pin, so a gated register whose enable is low keeps its value through a core reset of minimum length, and a random start state survives the reset.
+     - serious
+     - Each enable is the group's load condition ORed with its domain's synchronized reset. The reset runs reset each group while it holds and make an access in the first cycle after the reset.
+     - The bench's reset runs and the four-state run on the gated RTL.
+     - open: in the plan
+   * - V4
+     - A gated synchronizer misses a request of the other clock and the register handshake stalls, and an enable derived from the request puts an asynchronous signal into the gate's latch. The plan's bridge row also priced cfg_clk flops at the core_clk rate.
+     - serious
+     - Synchronizers and the register bridge are not gated. Only registers loaded on a synchronized request may be, and each row is split by clock.
+     - The crossings check of the sign-off command and the bench's cfg_reset and xfer_reset runs on the gated RTL.
+     - open: in the plan; the bridge row is removed
+   * - V5
+     - A gate's enable is checked at the gate, ahead of its flops by the gated branch's delay. An ingress enable from in_valid loses that delay, one from header_good or state_next starts from a 133 ps miss, and one held-row valid driving 40 to 80 gates breaks the 24-sink limit.
+     - serious
+     - Enables are built from registered state and the ports' valid alone, never from header_good or state_next. Each station takes its own clone of the held-row valid. The gate's setup and the branch's delay are budgeted at SS before the build.
+     - The fanout check and the placed timing of the N2 build.
+     - open: in the plan
+   * - V6
+     - With the gates forced open in capture, a stuck enable is never exercised and cannot be found by a test pattern.
+     - minor
+     - The gates use the clock gate wrapper with scan_en as test enable, as the tile's do, so capture runs the functional enable.
+     - The wrapper's connection in the N2 build (fanout and scan shift checks).
+     - open: in the plan
+   * - V7
+     - Twice the toggle share is the load share only for random data. A counter loaded in every cycle toggles in a quarter of the cycles per bit on average, so the estimate says half and the true share is 1. The groups priced so carry 1.4 of the 3.8 mW.
+     - minor
+     - Those shares are marked as upper bounds, and each is replaced by the measured duty of its load condition before N2 is built.
+     - The estimate with the measured duties.
+     - open: in the plan
+   * - V8
+     - The egress share of 27% is that of the whole workload run, not of the rated rate of one RB in 128 cycles (37.5%), and the gates' own power was not subtracted.
+     - minor
+     - The figures count the whole workload run, as the sign-off figure does. The plan gives the saving at the rated rate too (about 3.3 mW), subtracts about 0.4 mW for 250 gates, and counts 3.0 mW.
+     - The plan's N2 estimate.
+     - closed: the plan's figures were redone
+   * - V9
+     - The tile's listed savings (N5 0.03 mW, N6 0.006 mW) cannot reach the tile power target of 0.05 mW.
+     - serious
+     - The tile target is no increase, and 0.03 mW lower once N5 is confirmed.
+     - The plan's targets.
+     - closed: the target was reset
+   * - V10
+     - The node target of 5 mW exceeds the listed 4.98 mW, N3 and N4 are untried, and N4's saving was N2's drop on the gated branches, counted nowhere.
+     - minor
+     - The clock-branch drop is booked under N2, N4 counts nothing until a trial, and the node target is 3.5 mW (N2 3.0, N3 0.5).
+     - The plan's targets.
+     - closed: the targets were reset
+   * - V11
+     - The top's 1,421 um2 is a global-route figure set against a final one, and the 1,250 um2 target rested on the untried N3 with 29 um2 of margin. The tile target rested on N5's unconfirmed half with no margin.
+     - minor
+     - Figures compare at one stage (release 2.0's repair is the same at global route and in the final DEF). Area targets are set against the release 3.0 run: top 150 um2 lower and never above 1,450 um2, tile 15 um2 lower.
+     - The plan's targets and the census of each build.
+     - closed: the targets were reset
+   * - V12
+     - The recovery trial's power recovery took every step back, which shows no Vt headroom, yet N6 counted half of the SLVT leakage.
+     - minor
+     - N6 counts nothing until a trial lists the SLVT cells whose paths keep the setup margin, and the leakage target is no increase until then.
+     - The N6 trial.
+     - closed: the saving and target were reset
+   * - V13
+     - The SRAM figure adds the locked 3 mW per SRAM, given for the drop analysis, to the macros' Liberty power, so SRAM power is counted twice in the node total.
+     - minor
+     - The plan and the census mark the SRAM figure as an estimate that counts both, and the targets leave the SRAMs out. The locked setting is used as it stands.
+     - The census notes and the plan.
+     - closed: stated in the plan and the census notes

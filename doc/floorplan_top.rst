@@ -585,3 +585,221 @@ passed every check of the node's sign-off. Its worst functional setup path
 runs from ``in_data[44]`` to ``u_ingress.ready_q``, its worst shift setup
 path from ``core_rst_n`` to ``u_egress.out_valid_q``, and its worst hold
 path from ``scan_in[16]`` to ``u_bridge.held_addr[0]``.
+
+Release 3.0 plan
+----------------
+
+Release 3.0 is an area and power spin for the four nodes of the chip. It
+keeps the function of release 2.0.1 (STATUS bit 6 ``err_lost``), the
+outlines, pins, ports, clocks and every limit of the specification, reads
+ID revision 0x04, and lowers the power on the workload and the repair area
+at both levels. The plan starts from the census of the release 3.0 run
+(run record of release 3.0, Census). Where that run is not yet read, the
+figures come from the census of release 2.0's final databases (``make
+census`` on the clean run of release 2.0.1 at 01fb021, which rebuilt
+release 2.0) and from the trial builds at global route (run records of the
+repair-area trial and of the recovery trials). Power is at TT on the
+bench's sustained workload, with the sign-off command's gate-level
+activity of the workload run over the whole run (3,583 cycles of
+``core_clk`` at 1 ns).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's node, from its census:
+
+=====================================  ===========  ============================================
+part                                   power (mW)   note
+=====================================  ===========  ============================================
+16 tiles                               65.90        4.12 mW each, from the tile's own run
+5 SRAMs                                29.44        estimate: 14.44 from Liberty and 15.0 added
+top registers                          7.53         4,771 flops clocked in every cycle
+top slew buffers                       6.94         3,534 of 5,488 are BUFx12f
+top clock network                      3.46         730 buffers, 406 of them BUFx8
+top setup repair buffers               2.02         2,832 buffers, 1,050 of them BUFx12f
+top combinational function cells       1.67
+top wire-length, hold and port         1.32
+buffers
+node total                             118.30       leakage 1.09 (SRAMs 0.64, tiles 0.35)
+=====================================  ===========  ============================================
+
+The SRAM row holds the Liberty's power of the five macros and the 3 mW
+for each that the locked limits add for the drop analysis, so it counts
+SRAM power twice and rests on a model. We keep the SRAMs out of the
+targets.
+
+Inside a tile, registers take 1.54 mW, combinational function cells 1.48,
+the clock network 0.58 and repair cells 0.52 (port buffers 0.17, hold 0.12,
+placement buffering 0.11, rebuilt logic 0.08, setup repair 0.05). Only 11
+of the tile's 1,596 flops are clocked in every cycle: the pipeline and the
+held rows are already gated.
+
+Repair area: 2,156 um2 at the top (13,549 cells) and 211 um2 in each tile
+(2,382 cells). Release 2.0's top carries the same repair at global route
+and in the final DEF (repair-area trial), so figures of the two stages
+compare.
+
+Changes
+~~~~~~~
+
+Each change is made at its cause and placed by a trial at placement or
+global route before it is built into the release. No change rests on
+relaxing a limit, a margin, an uncertainty or a constraint of the
+specification.
+
+N1, ingress header decode (RTL). The next value of ``u_ingress.ready_q``
+depends on ``state_next`` and so on ``header_good``, a 40-bit zero test of
+``in_data[55:16]`` behind the input budget of 450 ps. At placement the
+path misses by 133 ps. In release 2.0 the repair after the clock tree left
+it and 15 other endpoints short after its first passes, and its next
+buffering pass upsized about 3,500 slew buffers and 1,000 rebuffers to
+BUFx12f on bus paths with about 600 ps of slack (repair-area trial). The
+change computes the next value of ``ready_q`` for a good and for a bad
+header and selects between them with ``header_good`` last. Both
+candidates depend on the registered frame state, ``in_valid``,
+``in_first``, ``in_last``, ``run_accept``, the buffer state and the reset,
+so the cycle behaviour is unchanged. Equivalence of ``det_ingress`` before
+and after is proved with the reset included, and the path is budgeted at
+SS with 5% OCV: 1,000 ps less 450 ps input, 30 ps uncertainty and the
+flop's setup leaves about 500 ps, of which the select and its buffer must
+take at most 133 ps less than the present chain.
+
+The build of each later change reads the endpoints that the repair after
+the tree leaves after its first passes (the repair's own rows) and mends
+each at its cause. In release 3.0's netlist those were two tile
+``scan_en`` pins, and the pass did not run. The census gives the BUFx12f
+count and the repair area of every build, so a new upsizing pass shows.
+Saving: the trial built from release 3.0's RTL, where the pass did not
+run, kept 1,421 um2 of repair at the top against 2,156 um2 (-735 um2) and
+2.36 mW less in the top's standard cells at global route. N1 makes that
+hold for every later netlist; it saves nothing against the release 3.0
+run.
+
+N2, clock gates on the top's registers that hold (RTL). Of the top's
+flops, 4,771 are clocked in every cycle, at 1.2 to 1.8 uW each, against
+0.1 uW for an idle flop behind a gate. The groups below load in few
+cycles. Each share is the duty of the group's load condition in the
+workload activity where that condition is a net of its own (a), and
+otherwise stands as an upper bound from the outputs' toggles (b: twice the
+share of cycles in which a bit toggles, which holds for random data only).
+Before N2 is built, every (b) share is replaced by the measured duty of
+its load condition.
+
+===========================================  =====  ==========  ==========  =========
+register group                               flops  power (mW)  load share  save (mW)
+===========================================  =====  ==========  ==========  =========
+broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0
+broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25
+broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30
+broadcast root and stations, stream          512    0.91        0.67 (a)    0.28
+ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60
+egress ``word``                              256    0.31        0.07 (a)    0.27
+collector stations ``data``, ``row``         512    0.93        0.3 (b)     0.58
+seed ``waiting_diag``                        128    0.16        0.01 (b)    0.16
+sequencer buffers, register block            300    0.35        0.01 (b)    0.30
+===========================================  =====  ==========  ==========  =========
+
+The held-row valid is high in 33% of the cycles (four groups of 8.4%), the
+stream valid in 67%, a slot of the assembly loads once in four beats, and
+the egress word once in four beats of ``out_valid`` (27% over the run).
+The saving is the group's internal power times the share of cycles without
+a load, 3.7 mW in all (``scripts/gating_estimate.py`` gives the table of
+every group). The figures count the whole workload run, as the sign-off
+figure does. At the rated rate of one RB in 128 cycles the stream and
+egress shares are higher and the saving is about 3.3 mW. About 250 gates
+at about 1.5 uW each take 0.4 mW of it. The clock network's leaf buffers
+that feed the gated flops (about 3,400 of the top's 8,948 flops, 0.9 mW of
+the 2.39 mW of BUFx8 leaves) then toggle in a third of the cycles or
+fewer, which saves about 0.5 mW more. We count 3.0 mW for N2 in all.
+
+Each gate goes through the clock gate wrapper, whose test enable is
+``scan_en`` as in the tile, so a capture cycle runs the functional
+enable. Each enable is the group's load condition ORed with its domain's
+synchronized reset, since no scan flop has a reset pin and a gated
+register must still take its reset value. The synchronizers and the
+register bridge are not gated: a gated synchronizer can miss a request of
+the other clock. The broadcast keeps its latency and its cloned registers.
+The enables are built from registered state and the ports' valid alone,
+never from ``header_good`` or ``state_next``; each station takes a clone
+of the held-row valid of its own, so that no enable register drives more
+than 24 sinks. The gate's setup and the gated branch's delay are budgeted
+at SS before the build. The bench's recovery checks (testbench notes,
+Checks for area and power recovery) cover a stale value reaching a port,
+and the reset runs reset each group while it holds, with an access in the
+first cycle after the reset.
+
+N3, slew and wire-length buffers on the broadcast and SRAM buses
+(synthesis and the placement repair). Without the BUFx12f pass, the trial
+from release 3.0's RTL kept 5,922 slew buffers (693 um2) and 1,641
+wire-length buffers (136 um2). Every station input and each of the tiles'
+5,248 ``bc_*`` pins hangs on an INVx1 net of four loads, and the
+placement repair buffers these long nets for the Liberty's 320 ps
+transition limit, with no wire-length limit of the flow's own. The change
+makes synthesis drive these buses with cells sized for their loads, so
+that the placement repair meets fewer long INVx1 nets. Saving: not yet
+placed by a trial. We count 150 um2 and 0.5 mW of the 829 um2 and about
+3.5 mW that these buffers take.
+
+N4, the top's clock tree (clock tree settings). The 406 BUFx8 leaf buffers
+take 2.39 mW of the network's 3.46 mW. N2's saving on the gated branches is
+booked under N2. A smaller leaf buffer saves only the buffers' own share
+on the branches that still toggle in every cycle, under 0.15 mW, and
+lengthens N2's gated branches. We count nothing for N4 until a trial after
+the tree shows a figure.
+
+N5, hold cells in the tile (scan stitch and clock tree). Each tile holds
+1,002 hold cells (78.7 um2): 420 on function data and 581 on scan inputs,
+which the 10 ps hold margin of the tile's flow meets with 11.7 and 13.0
+ps. The hold paths have not yet been read one by one, so the shares of
+clock skew, wire and the scan pin's hold time are not known. A restitch
+of the chains by clock leaf, as the top does, threaded no chain in the
+trial, because the placement repair had put inverter pairs into the shift
+hops. The change first reads the scan hold paths, then stitches by leaf
+where skew is the cause, allowing for those inverter pairs. Saving:
+counted as half of the scan hold cells, 290 cells and 21 um2 a tile (340
+um2 at the node) and 0.03 mW a tile, to be confirmed by the path reading.
+
+N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
+and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's
+95.5 uW at TT. ``repair_timing -recover_power`` took every step back in the
+recovery trials, so no headroom has been shown. The change lists the SLVT
+cells whose paths keep the setup margin at SS as LVT, by a script of the
+flow after routing, and swaps them. Saving: counted only once a trial gives
+that list.
+
+Considered and not planned:
+
+* The SRAMs' Liberty charges 1.345 pJ at every clock edge, whether or not
+  the memory is enabled (CE is high in 13 to 31% of the cycles). A clock
+  gate before each SRAM would lower that figure by about 10 mW, but the
+  figure is an estimate of a model, and a real macro gates its own clock.
+  We leave the SRAM clocks as they are.
+* The tile's input port buffers (0.17 mW a tile) isolate the pins that the
+  top's timing reads from the tile's Liberty view. We keep them.
+* Lower hold or setup margins, a lower clock uncertainty or wider port
+  budgets are not used.
+
+Targets
+~~~~~~~
+
+Against the release 3.0 run that these notes start from, on the same
+workload, corner and stage:
+
+* node power on the workload at TT: at least 3.5 mW lower (N2 3.0, N3
+  0.5; N5 adds 0.5 over 16 tiles once confirmed),
+* tile power on its workload at TT: not higher, and 0.03 mW lower once N5
+  is confirmed,
+* leakage at TT: not higher at either level while N2 adds its gates, and
+  lower by N6's listed cells once its trial gives them,
+* repair area: top at most the release 3.0 run's figure less 150 um2, and
+  never above 1,450 um2; tile at most the release 3.0 run's figure less
+  15 um2.
+
+Review
+~~~~~~
+
+N1 and N2 change the RTL, so they were reviewed before any build, by a
+reviewer who had no part in the plan and read only the requirements and
+the plan. The findings and what the plan now does about each stand in the
+design review, release 3.0 rows. N1 and N2 are built only after those
+rows are closed or carried into the build's own checks.
