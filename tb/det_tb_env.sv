@@ -1703,6 +1703,7 @@ module det_tb_env #(
     write_reg(RB_COUNT, 1);
     write_reg(STATUS, 32'h40);
     expect_err_lost("a write of 1 to bit 6", 1'b0);
+    lost_event_sweeps();
 
     // the rest of the burst, then START while busy
     repeat (SATURATING_HEADERS - ERR_COUNT_FULL - 2)
@@ -1732,6 +1733,108 @@ module det_tb_env #(
   task automatic lost_event();
     push_beat(BAD_CODE_HEADER, 1'b1, 1'b0);
     wait (ingress_queue.size() == 0);
+  endtask
+
+  // ERR_LOST AT THE EDGE OF AN ACCESS
+
+  localparam int SWEEP_OFFSETS = 24;
+
+  // The access and one uncounted event, offered after the given number of
+  // core_clk edges. The edges are counted from a whole number of core_clk
+  // periods before the cfg_clk edge that samples the request, because the
+  // access lands at a fixed core_clk edge after that sample, whatever the
+  // phase between the clocks.
+  task automatic event_beside_access(bit write, bit [3:0] address, bit [31:0] data, int offset,
+                                     output bit [31:0] rdata);
+    longint lead_ps = (cfg_period_ps - 200) % period_ps;  // the request is raised 200 ps after a cfg_clk edge
+    rdata = '0;
+    fork
+      begin
+        if (write)
+          write_reg(address, data);
+        else
+          read_reg(address, rdata);
+      end
+      begin
+        @(cfg_drive_slot);
+        #(lead_ps / 1000.0);
+        repeat (offset + 1)
+          @(posedge core_clk);
+        @(core_drive_slot);
+        push_beat(BAD_CODE_HEADER, 1'b1, 1'b0);
+      end
+    join
+    wait (ingress_queue.size() == 0);
+    wait_core(SLACK_CYCLES);
+  endtask
+
+  function automatic void check_sweep(string name, int ones, int zeros);
+    $display("err_lost sweep of %s: %0d offsets read 1, %0d read 0", name, ones, zeros);
+    if (ones == 0 || zeros == 0)
+      fail($sformatf("bench: the sweep of %s never moved the event across the access", name));
+  endfunction
+
+  // ERR_COUNT stays at 0xFFFF, so every event sets frame_error and err_lost
+  // at the same edge, and 0x44 or CLEAR clears both at the same edge. Bit 6
+  // must therefore equal bit 2 in every read, wherever the access lands.
+  task automatic sweep_clear(string name, bit [3:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    int ones = 0;
+    int zeros = 0;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      event_beside_access(1'b1, address, data, offset, rdata);
+      read_reg(STATUS, rdata);
+      if (rdata[6] != rdata[2])
+        fail($sformatf("STATUS read %h after %s met an uncounted event at offset %0d, bits 6 and 2 differ",
+                       rdata, name, offset));
+      if (rdata[2])
+        ones++;
+      else
+        zeros++;
+    end
+    check_sweep(name, ones, zeros);
+  endtask
+
+  task automatic sweep_read();
+    bit [31:0] rdata;
+    int ones = 0;
+    int zeros = 0;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      write_reg(STATUS, 32'h44);
+      wait_core(SLACK_CYCLES);
+      event_beside_access(1'b0, STATUS, 0, offset, rdata);
+      if (rdata[6] != rdata[2])
+        fail($sformatf("STATUS read %h met an uncounted event at offset %0d, bits 6 and 2 differ", rdata,
+                       offset));
+      if (rdata[2])
+        ones++;
+      else
+        zeros++;
+    end
+    check_sweep("a read of STATUS", ones, zeros);
+  endtask
+
+  // START while busy leaves err_lost, so the event must set it at every offset.
+  task automatic sweep_ignored_start();
+    bit [31:0] rdata;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      write_reg(STATUS, 32'h40);
+      wait_core(SLACK_CYCLES);
+      event_beside_access(1'b1, CTRL, START, offset, rdata);
+      read_reg(STATUS, rdata);
+      if (!rdata[6])
+        fail($sformatf("STATUS.err_lost read 0 after a START written while busy met an uncounted event at offset %0d",
+                       offset));
+    end
+  endtask
+
+  task automatic lost_event_sweeps();
+    sweep_clear("a write of 0x44 to STATUS", STATUS, 32'h44);
+    sweep_clear("CLEAR", CTRL, CLEAR);
+    sweep_read();
+    sweep_ignored_start();
+    write_reg(STATUS, 32'h54);
+    expect_err_lost("the sweeps", 1'b0);
   endtask
 
   task automatic expect_err_lost(string after, bit expected);
