@@ -290,9 +290,11 @@ needs = ["build/det_node/synth.v"]
 
 # ERR_LOST WRONG COPIES
 # Made by scripts/fault_patches.py from tests/faults/err_lost/copies.toml.
-# Each must fail the proof, bench run or model test named here. Bench copies
-# that a proof also catches, and the 12-tile bench copy, run only at a
-# release.
+# Each must fail the proof, bench run or model test named here. A bench copy
+# costs a build of the bench, several minutes, in every sign-off run. Bench
+# copies that a proof also catches, among them the three behind the framing
+# run's sweeps at the edge of an access, and the 12-tile bench copy, run only
+# at a release.
 [[fault]]
 name = "rtl-never-set-proof"
 patch = "tests/faults/err_lost/rtl-never-set.patch"
@@ -366,6 +368,12 @@ command = "bash tb/formal/err_lost.sh"
 says = "err_lost_cover.sby ended FAIL"
 
 [[fault]]
+name = "rtl-start-hides-set-proof"
+patch = "tests/faults/err_lost/rtl-start-hides-set.patch"
+command = "bash tb/formal/err_lost.sh"
+says = "err_lost_start.sby ended FAIL"
+
+[[fault]]
 name = "rtl-never-set"
 patch = "tests/faults/err_lost/rtl-never-set.patch"
 fails = "bench:run/test=framing"
@@ -419,6 +427,24 @@ release = true
 [[fault]]
 name = "rtl-wrong-bit"
 patch = "tests/faults/err_lost/rtl-wrong-bit.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-clear-wins"
+patch = "tests/faults/err_lost/rtl-clear-wins.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-read-after-set"
+patch = "tests/faults/err_lost/rtl-read-after-set.patch"
+fails = "bench:run/test=framing"
+release = true
+
+[[fault]]
+name = "rtl-start-hides-set"
+patch = "tests/faults/err_lost/rtl-start-hides-set.patch"
 fails = "bench:run/test=framing"
 release = true
 
