@@ -417,21 +417,12 @@ Not run or not checked
 Lost discard events
 -------------------
 
-Release 2.0.1 adds STATUS bit 6, ``err_lost``, and sets the ID revision to
-0x03 (Interface specification, Registers). Release 2.0 is taped out, so the
-RTL, model, bench and proof changes of the release stand as patches in
-``eco/``, which ``make eco-source`` applies to a copy of the project in
-``build/det_node_eco2/source``. Every check below runs in that copy, and
-the repository's own files still build and check release 2.0.
-
-========================  =====================================================
-patch                     content
-========================  =====================================================
-01-err-lost-rtl           the bit in ``det_regs`` and revision 0x03
-02-err-lost-model         the bit and revision in the reference model, model tests
-03-err-lost-bench         the bit and revision in the bench, checks in framing
-04-err-lost-proofs        proofs and covers on ``det_regs``
-========================  =====================================================
+STATUS bit 6, ``err_lost``, came with release 2.0.1 as a metal-only ECO,
+whose RTL, model, bench and proof changes were patches to a taped-out
+release. From release 3.0 the bit is part of the RTL, the reference model,
+the bench and the proofs in the repository, and the ID revision is 0x04
+(0x5A0D_0410 with 16 tiles, 0x5A0D_040C with 12, Interface specification,
+Registers). Every check below runs on the repository's own files.
 
 Model
 ~~~~~
@@ -454,7 +445,7 @@ model tests cover:
 * the clear by a core reset,
 * a read at the edge of a set, which returns 0, and the next read, which
   returns 1,
-* ID 0x5A0D_0310 for 16 tiles and 0x5A0D_030C for 12.
+* ID 0x5A0D_0410 for 16 tiles and 0x5A0D_040C for 12.
 
 Testbench
 ~~~~~~~~~
@@ -466,9 +457,9 @@ may set it or not. CLEAR, a write of 1 to bit 6 and a core reset clear it.
 Every read of STATUS in every run checks bit 6 and bits 31:7 at 0, and the
 reference cases compare bits 6 to 2 with the model.
 
-The burst of bad headers in the framing run now stops where ERR_COUNT
-reaches 0xFFFF. Single bad headers then set the bit between the clears, and
-the rest of the 65,600 events follow, so one saturation serves every check:
+The burst of bad headers in the framing run stops where ERR_COUNT reaches
+0xFFFF. Single bad headers then set the bit between the clears, and the
+rest of the events follow, so one saturation serves every check:
 
 ======================================  =====================================================
 check                                   stimulus, then a read of STATUS 24 cycles later
@@ -479,33 +470,87 @@ CLEAR                                   CLEAR, bit 6 at 0
 write of other bits                     0xFFFF_FFBF to STATUS after another event, bit 6 at 1
 write of another register               0x40 to RB_COUNT, bit 6 at 1 on two reads
 write of 1                              0x40 to STATUS, bit 6 at 0
+event at the edge of an access          the four sweeps below
 START while busy                        after the last 63 headers, START ignored, bit 6 at 1
 START that begins a run                 ERR_COUNT read 0, bit 6 at 1
 core reset                              ``core_rst_n`` pulse at its minimum, bit 6 at 0
-ID 0x5A0D_0310, 0x5A0D_030C             every read of ID, in both benches
+ID 0x5A0D_0410, 0x5A0D_040C             every read of ID, in both benches
 ======================================  =====================================================
 
 RB_COUNT is written back to 1 after the two reads, so the run is unchanged.
 The bridge holds the last written data on the core side until the next
 access, so a design that clears the bit on data bit 6 without decoding the
-STATUS write reads 0 here. The sign-off mutants run on the patched copy
-left such a mutant, which this check now catches (rtl-any-access-clears
-below). On that copy the framing run passed without the RB_COUNT write and
-failed with it, and the patched copy passed all 17 runs of both benches.
+STATUS write reads 0 there (rtl-any-access-clears below). The expected ID
+is built from the bench's own revision constant and ``NUM_TILES``.
 
-The expected ID is built from the bench's own revision constant and
-``NUM_TILES``, as before. The framing run took 2.1 s on the patched copy,
-against 2.2 s for release 2.0's bench, and 76,612 ``core_clk`` cycles.
+Events at the edge of an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see at which ``core_clk`` edge a register access lands,
+so it moves one uncounted event across the access instead. ERR_COUNT stays
+at 0xFFFF, and the run of one RB is still open, so ``in_ready`` is 1 and
+START is ignored. In each step of a sweep the access is raised and one bad
+header is offered after a count of ``core_clk`` edges, 0 to 23. The count
+starts nine ``core_clk`` periods before the ``cfg_clk`` edge that samples the
+request, because the access lands at a fixed ``core_clk`` edge after that
+sample. The offset of the edge that meets the access is then the same at
+every phase between the clocks. Counted from the raise of the request
+instead, it moved by one with the phase, and a sweep of 32 offsets missed
+the edge of the ignored START.
+
+With ERR_COUNT at 0xFFFF every event sets ``frame_error`` (bit 2) and
+``err_lost`` (bit 6) at the same edge, and a write of 0x44 or CLEAR clears
+both at the same edge. The two bits must therefore read alike wherever the
+access lands, and ``frame_error`` serves as the reference:
+
+==================  ==========================================  ==============================================
+sweep               each step                                   check
+==================  ==========================================  ==============================================
+write of 1          0x44 to STATUS beside the event             bit 6 equals bit 2 in the next read
+CLEAR               CLEAR beside the event                      bit 6 equals bit 2 in the next read
+read                0x44 to STATUS, then a read beside the      bit 6 equals bit 2 in that read
+                    event
+ignored START       0x40 to STATUS, then START beside the       bit 6 reads 1 in the next read
+                    event
+==================  ==========================================  ==============================================
+
+The bench fails unless each of the first three sweeps reads both values,
+so that the event was seen on both sides of the access. In the framing run
+both clear sweeps read 1 at 15 offsets and 0 at 9, and the read sweep 1 at
+9 and 0 at 15. A monitor bound to ``det_regs`` in a copy of the bench
+(not committed) counted the uncounted events at the edge of each access in
+one framing run: one at a CLEAR, one at a write of 1 to bit 6, one at a read
+of STATUS and one at an ignored START, also with ``+cfg_offset_ps=7711``.
+
+==============================  ==============  ===========
+figure                          before          with sweeps
+==============================  ==============  ===========
+framing, ``core_clk`` cycles    76,963          96,612
+framing, wall clock             2.3 s           2.6 s
+12 node runs, wall clock        13.1 s          14.1 s
+==============================  ==============  ===========
+
+Both columns come from ``tools/bench.sh`` on a shared machine, before and
+after the sweeps were added, and the cycles from the run's last line. The
+xfer_reset run, which did not change, moved from 6.7 s to 7.0 s between the
+two, so most of the difference in the total is noise. The sign-off
+command's mutation runs repeat the bench list once a mutant, and each pays
+the framing run's 0.3 s again.
+
+A START that begins a run cannot meet an event at the ports. Frames are
+discarded only while a run is active, when START is ignored (Interface
+specification, Requests that meet), and the monitor counted no such edge.
+That case rests on the proofs.
 
 Proofs
 ~~~~~~
 
 The cases that the ports cannot reach at a known edge are proved on
 ``det_regs`` with every input free (``tb/formal/err_lost.sh``, run by
-``make eco-formal`` beside the ERR_COUNT proofs). The reference bit follows
+``make formal`` beside the ERR_COUNT proofs). The reference bit follows
 the interface specification and takes ERR_COUNT from the design, which the
-ERR_COUNT proofs hold to the specification. We tried a reference count of
-the rule's own first, and the search had no result after 10 minutes.
+ERR_COUNT proofs hold to the specification. A reference count of the
+rule's own gave no result within 10 minutes.
 
 Each job starts from every register at its reset value except ERR_COUNT,
 whose start value is free. N discards and a CLEAR reach each such state,
@@ -532,24 +577,15 @@ err_lost_cover        PASS      a set at the edge of CLEAR, of a write of 1 and 
 Wrong copies
 ~~~~~~~~~~~~
 
-The ECO's sign-off configuration reads the patched copy, so each wrong copy
-is a change to the patch in ``eco/`` that carries the file, and
-``make eco-source`` builds the wrong copy from it.
-``scripts/eco_fault_patches.py`` makes the copies in ``tests/faults/err_lost``
-from ``copies.toml``, where each is one text replaced in one file of the
-patched copy. The script rebuilds every patch in ``eco/`` from the trees
-before and after it and stops unless it comes out as committed. It then
-writes the difference between the committed patch and the wrong one, and
-checks that the series still applies and gives the wrong file.
-
-The ECO's sign-off configuration holds 37 fault entries, 8 of them only at
-a release. These are bench copies that a proof or another entry also
-catches, since a bench copy took about six minutes, nearly all of it in
-building the bench. In the release 2.0.1 clean run the faults check passed
-29 of 29, and in the release run 37 of 37 (run record of release 2.0.1).
-``make eco-faults`` plants every copy in a copy of the project, runs
-``make eco-source`` there, and looks for the failure that its rule names. A
-bench copy runs only the named run of the node bench.
+``scripts/fault_patches.py`` makes the patches in ``tests/faults/err_lost``
+from ``copies.toml``, where each copy is one text replaced in one file of
+the repository. With ``--check`` it writes nothing and fails if a committed
+patch differs from what it would write. The node's sign-off configuration
+holds 41 fault entries on them, 11 of them only at a release. A bench copy costs a build of the bench, about six minutes, in
+every sign-off run, so the bench entries that a proof also catches wait for
+a release. The three copies behind the sweeps are among them, because the
+proofs catch each of them, and so is the 12-tile copy, since the node
+bench's regs run catches the same revision.
 
 =======================  ================================================  ==================================================
 wrong copy               change                                            checks that must fail
@@ -560,12 +596,15 @@ rtl-clear-ignored        CLEAR leaves the bit                              err_l
 rtl-write-ignored        a write of 1 leaves the bit                       err_lost_clear; framing at a release
 rtl-write-bit-5          cleared by a write of 1 to bit 5                  err_lost_every_edge; framing at a release
 rtl-any-access-clears    cleared by any access with data bit 6 at 1        framing
-rtl-clear-wins           a clear wins over a set at its edge               err_lost_clear, err_lost_cover
+rtl-clear-wins           a clear wins over a set at its edge               err_lost_clear, err_lost_cover; framing at a
+                                                                           release
 rtl-start-clears         START clears the bit                              err_lost_start; framing at a release
+rtl-start-hides-set      no set at the edge of START                       err_lost_start; framing at a release
 rtl-reset-keeps          a core reset leaves the bit                       err_lost_every_edge; framing at a release
-rtl-read-after-set       a read at a set returns 1                         err_lost_read, err_lost_cover
+rtl-read-after-set       a read at a set returns 1                         err_lost_read, err_lost_cover; framing at a
+                                                                           release
 rtl-wrong-bit            the bit read at STATUS bit 7                      err_lost_read; framing at a release
-rtl-revision-two         revision left at 0x02                             regs; the 12-tile bench at a release
+rtl-revision-three       revision left at 0x03                             regs; the 12-tile bench at a release
 model-never-set          the step never sets the bit                       ``test_err_lost_set_by_the_first_uncounted_event``
 model-set-at-limit       the step sets it when the count reaches 0xFFFF    ``test_err_lost_not_set_by_reaching_the_limit``
 model-stream-at-limit    a stream of 0xFFFF events sets it                 ``test_err_lost_not_set_by_reaching_the_limit``
@@ -579,71 +618,113 @@ model-start-hides-set    no set at the edge of START                       ``tes
 model-reset-keeps        a core reset leaves the bit                       ``test_err_lost_cleared_by_reset``
 model-read-after-set     a read returns the bit after the edge             ``test_err_lost_read_at_a_set``
 model-wrong-bit          the bit at STATUS bit 7                           ``test_err_lost_cleared_by_a_write_of_one``
-model-revision-two       revision left at 0x02                             ``test_id``
+model-revision-three     revision left at 0x03                             ``test_id``
 =======================  ================================================  ==================================================
 
-The bench printed these errors on the RTL copies, among others::
+The bench printed these errors on the copies behind the sweeps::
 
-  STATUS.err_lost after the first uncounted event read 0, expected 1
-  STATUS.err_lost after ERR_COUNT reached 0xFFFF read 1, expected 0
-  STATUS.err_lost after CLEAR read 1, expected 0
-  STATUS.err_lost after a write of 1 to bit 6 read 1, expected 0
-  STATUS.err_lost after a write of STATUS with bit 6 at 0 read 0, expected 1
-  STATUS.err_lost after a write of 0x40 to RB_COUNT read 0, expected 1
-  STATUS.err_lost after a START written while busy read 0, expected 1
-  STATUS.err_lost after a core reset read 1, expected 0
-  STATUS read 00000095, bits 31:7 set
-  ID read 5a0d0210, expected one of 5a0d0310
-  ID read 5a0d020c, expected one of 5a0d030c
+  STATUS read 00000005 after a write of 0x44 to STATUS met an uncounted event at offset 9, bits 6 and 2 differ
+  STATUS read 00000005 after CLEAR met an uncounted event at offset 9, bits 6 and 2 differ
+  STATUS read 00000041 met an uncounted event at offset 9, bits 6 and 2 differ
+  STATUS.err_lost read 0 after a START written while busy met an uncounted event at offset 9
+
+The first two come from rtl-clear-wins, the third from rtl-read-after-set
+and the last from rtl-start-hides-set, each at the one offset of its sweep
+that meets the access. rtl-start-clears also fails the START sweep, at
+every offset where the event lands before START. Each of the three passed
+the framing run of the bench before the sweeps, built with its patch.
 
 Commands and results
 ~~~~~~~~~~~~~~~~~~~~
 
 We ran these from the project's root, at four cores or fewer::
 
-  make eco-source eco-model eco-formal eco-bench
-  make eco-function SIGNOFF_ARGS="-j 2"
-  make eco-faults
-  make model bench
+  python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+  bash tb/formal/err_count.sh
+  bash tb/formal/err_lost.sh
+  python3 scripts/fault_patches.py --check
+  tools/bench.sh det_node_tb
+  make bench12
+  make node-synth THREADS=4
+  python3 scripts/revision_ties.py build/det_node/synth.v
 
-==============================  ========================================================
-command                         result
-==============================  ========================================================
-``make eco-model``              106 model tests passed, 11 of them new
-``make eco-formal``             the four ERR_COUNT jobs and the five err_lost jobs as
-                                expected, in 5 s
-``make eco-bench``              12 node runs and 5 runs of the 12-tile bench passed, in
-                                12 minutes, nearly all of it in building the two benches
-``make eco-function``           lock not applicable (no lock file), design 14 of 14 and
-                                bench 16 of 16 items passed in 415 s, SIGNOFF PARTIAL
-``make eco-faults``             all 25 copies failed their named checks, the 9 bench
-                                copies in two lanes of about 29 minutes each
-``make model bench``            release 2.0 unchanged, 95 model tests and 17 runs passed
-==============================  ========================================================
+The node synthesis read the tile's LEF and Liberty views of the release
+2.0.1 run, copied into the build folder, and ``make -n`` showed that the
+tile would not be rebuilt.
 
-To see a bench fault as the sign-off command plants it, we also ran the
-sign-off bench alone in the copy of rtl-never-set that ``make eco-faults``
-had built, with
-``signoff run signoff/det_node_eco2.toml --only bench -j 4``. It failed
-with 15 of 16 items passed, the framing run failing on
-``STATUS.err_lost read 0, expected 1``, in 398 s.
+=================================  ========================================================
+command                            result
+=================================  ========================================================
+model tests                        106 passed
+``err_count.sh``, ``err_lost.sh``  all nine jobs PASS as expected
+``fault_patches.py --check``       every patch current, with rtl-start-hides-set added
+``tools/bench.sh det_node_tb``     12 of 12 runs passed, framing in 2.6 s
+``make bench12``                   5 of 5 runs passed
+``make node-synth``                synthesis in 17 s, ``revision_ties`` PASS at revision 0x04
+=================================  ========================================================
 
-In the sign-off bench the framing run took 1.7 s and all twelve runs 10 s
-together, against 2.1 s and 13 s in ``tools/bench.sh``.
+Every fault entry of the ERR_COUNT and ERR_LOST sections was then planted
+by hand in a copy of the repository, not by the sign-off command's faults
+check. A model or proof entry ran its own command, and every one printed
+the line that its entry names. A bench entry built the node bench with the
+simulator options of ``tools/bench.sh`` and ran the named run. Where the
+generated C++ of a file and of every file it includes came out the same as
+in a build of the unchanged bench, its object was taken from that build,
+which cut a build from about six minutes to half a minute. Two copies
+without a patch, built that way, passed framing and regs. The 12-tile
+entries ran ``make bench12`` in full. All 73 entries failed as required:
+
+========================  =============  ================================================================================================================
+entry                     run            first error
+========================  =============  ================================================================================================================
+rtl-short-uncounted       framing        ``ERR_COUNT read 11, expected 14 to 14``
+rtl-long-uncounted        framing        ``ERR_COUNT read 13, expected 14 to 14``
+rtl-bad-header-uncounted  framing        ``ERR_COUNT read 7, expected 14 to 14``
+rtl-cut-counted-twice     framing        ``ERR_COUNT read 5, expected 4 to 4``
+rtl-count-wraps           framing        ``ERR_COUNT read 0, expected 65535 to 65535``
+rtl-start-keeps-count     framing        ``ERR_COUNT read 14, expected 0 to 0``
+rtl-ignored-start-clears  framing        ``ERR_COUNT read 69, expected 32904 to 32978``
+rtl-upper-bits            regs           ``ERR_COUNT read 00010001, bits 31:16 set``
+rtl-write-loads           regs           ``ERR_COUNT read 65535, expected 0 to 0``
+rtl-revision-zero         regs           ``ID read 5a0d0010, expected one of 5a0d0410``
+rtl-revision-zero-12      12-tile bench  ``ID read 5a0d000c, expected one of 5a0d040c``
+rtl-tie-swapped           regs           ``ID read 5a0d0510, expected one of 5a0d0410``
+rtl-tie-swapped-12        12-tile bench  ``ID read 5a0d050c, expected one of 5a0d040c``
+rtl-never-set             framing        ``STATUS.err_lost read 0, expected 1``
+rtl-any-access-clears     framing        ``STATUS.err_lost read 0, expected 1``
+rtl-revision-three        regs           ``ID read 5a0d0310, expected one of 5a0d0410``
+rtl-set-at-limit          framing        ``STATUS.err_lost read 1, expected 0``
+rtl-clear-ignored         framing        ``STATUS.err_lost read 1, expected 0``
+rtl-write-ignored         framing        ``STATUS.err_lost read 1, expected 0``
+rtl-write-bit-5           framing        ``STATUS.err_lost read 0, expected 1``
+rtl-start-clears          framing        ``STATUS.err_lost read 0, expected 1``
+rtl-reset-keeps           framing        ``STATUS.err_lost read 1, expected 0``
+rtl-wrong-bit             framing        ``STATUS read 00000095, bits 31:7 set``
+rtl-clear-wins            framing        ``STATUS read 00000005 after a write of 0x44 to STATUS met an uncounted event at offset 9, bits 6 and 2 differ``
+rtl-read-after-set        framing        ``STATUS read 00000041 met an uncounted event at offset 9, bits 6 and 2 differ``
+rtl-start-hides-set       framing        ``STATUS.err_lost read 0, expected 1``
+rtl-revision-three-12     12-tile bench  ``ID read 5a0d030c, expected one of 5a0d040c``
+========================  =============  ================================================================================================================
+
+The 25 model entries each printed the ``FAILED tests/test_model.py::`` line
+that they name, the 20 proof entries the job that ``ended FAIL``, and
+netlist-tie-swapped ``bit 0: u_regs.u_revision.u_tie_low_0 has no load``.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* A write of 1 or CLEAR at the edge of a set, a read of STATUS at a set and
-  START at a set are proved on ``det_regs`` only. The bench allows either
-  value for a read whose access meets a set, and never makes these meet on
-  purpose.
-* The 12-tile bench has no framing run. It checks ``err_lost`` at 0 on its
-  ordinary STATUS reads and the new ID.
-* No reference case sets ``err_lost``, so the comparison of STATUS bits 6 to
-  2 in the cases run was not seen to fail on a wrong copy.
+* A START that begins a run at the edge of an uncounted event cannot be
+  driven from the ports, so it is proved on ``det_regs`` only
+  (err_lost_start, err_lost_cover).
+* The sweeps take ``frame_error`` as the reference for the edge of the set.
+  A design that set the two bits at different edges would fail them, and
+  one that moved both bits alike would pass.
+* The 12-tile bench has no framing run, so the sweeps run in the node bench
+  only. It checks ``err_lost`` at 0 on its ordinary STATUS reads and the ID.
+* No reference case sets ``err_lost``, so the comparison of STATUS bits 6
+  to 2 in the cases run was not seen to fail on a wrong copy.
 * The proofs cover ``det_regs`` alone and take ERR_COUNT from the design.
   That the ingress gives one ``frame_error`` pulse per event rests on the
   bench, as for ERR_COUNT.
-* Gate-level runs and coverage of the sign-off command were not run on the
-  patched copy.
+* The sign-off command's faults check, gate-level runs, coverage and
+  mutants were not run on these changes.
