@@ -647,6 +647,7 @@ We ran these from the project's root, at four cores or fewer::
   make bench12
   make node-synth THREADS=4
   python3 scripts/revision_ties.py build/det_node/synth.v
+  signoff run signoff/det_node.toml --only bench -j 3 --out build/signoff/bench
 
 The node synthesis read the tile's LEF and Liberty views of the release
 2.0.1 run, copied into the build folder, and ``make -n`` showed that the
@@ -661,6 +662,7 @@ model tests                        106 passed
 ``tools/bench.sh det_node_tb``     12 of 12 runs passed, framing in 2.6 s
 ``make bench12``                   5 of 5 runs passed
 ``make node-synth``                synthesis in 17 s, ``revision_ties`` PASS at revision 0x04
+sign-off bench                     16 of 16 items passed, framing among them, in 439 s
 =================================  ========================================================
 
 Every fault entry of the ERR_COUNT and ERR_LOST sections was then planted
