@@ -12,17 +12,32 @@ module fakeram7_64x256 (
   logic [255:0] memory [64];
 
   // Read data is only defined in the cycle after a read, as on the macro.
+  // A two-state simulator turns X into 0, which hides a design that takes
+  // the data bus in another cycle, so it gets a changing pattern instead.
+  logic         unknown_probe;
+  bit           four_state;
+  bit   [63:0]  filler = 64'h9E37_79B9_7F4A_7C15;
+  logic [255:0] undefined;
+
+  initial begin
+    #0;
+    four_state = $isunknown(unknown_probe);
+  end
+
+  always_comb undefined = four_state ? 'x : {filler, ~filler, {filler[31:0], filler[63:32]}, filler ^ 64'h5555_AAAA_3333_CCCC};
+
   always @(posedge clk) begin
+    filler <= {filler[62:0], filler[63] ^ filler[62] ^ filler[60] ^ filler[59]};
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
-        rd_out <= 'x;
+        rd_out <= undefined;
       end else begin
         rd_out <= memory[addr_in];
       end
       det_sram_trace_pkg::record(longint'($realtime * 1000.0), $sformatf("%m"), we_in, int'(addr_in), wd_in);
     end else begin
-      rd_out <= 'x;
+      rd_out <= undefined;
     end
   end
 
