@@ -1383,6 +1383,49 @@ module det_tb_env #(
       read_check(4'(address));
   endtask
 
+  // IDLE GAPS
+
+  // Each pair of RBs is held back from the pair before by a delay that grows
+  // in steps of 2 cycles, so that the next pair starts after 0 to
+  // GAP_WINDOWS idle windows, most at several phases. The SRAM trace gives
+  // the gaps that were run, and finish_run fails on one that is missing.
+  // No delay of the sweep gives a gap from GAP_HOLE_FIRST to GAP_HOLE_LAST
+  // windows, so those are not asked for.
+  localparam int GAP_HOLE_FIRST = NUM_TILES == 16 ? 1 : 3;
+  localparam int GAP_HOLE_LAST = NUM_TILES == 16 ? 2 : 7;
+  localparam int GAP_WINDOWS = NUM_TILES == 16 ? 8 : 11;
+  localparam int GAP_STEPS = 50;
+
+  bit gap_sweep_run;
+
+  task automatic gap_sweep();
+    start_run(2 * GAP_STEPS + 1);
+    for (int step = 0; step < GAP_STEPS; step++) begin
+      send_random(2);
+      wait_accepted(2 * step + 2, 2 * PAIR_CYCLES + 400);
+      wait_core(PAIR_CYCLES - 176 + 2 * step);
+    end
+    send_random(1);
+    wait_run_end(2 * PAIR_CYCLES + 1000);
+    check_registers();
+    gap_sweep_run = 1'b1;
+  endtask
+
+  function automatic void check_gaps();
+    string seen = "";
+    foreach (det_tb_sram_check_pkg::idle_gaps[gap])
+      seen = {seen, $sformatf(" %0d:%0d", gap, det_tb_sram_check_pkg::idle_gaps[gap])};
+    $display("idle windows before a pair (windows:pairs)%s, %0d pairs with slot B idle", seen,
+             det_tb_sram_check_pkg::lone_pairs);
+    if (!gap_sweep_run)
+      return;
+    for (int gap = 0; gap <= GAP_WINDOWS; gap++)
+      if ((gap < GAP_HOLE_FIRST || gap > GAP_HOLE_LAST) && !det_tb_sram_check_pkg::idle_gaps.exists(gap))
+        fail($sformatf("bench: no pair started after exactly %0d idle windows", gap));
+    if (det_tb_sram_check_pkg::lone_pairs == 0)
+      fail("bench: no pair ran with slot B idle");
+  endfunction
+
   // TESTS
 
   task automatic test_workload();
@@ -1402,6 +1445,7 @@ module det_tb_env #(
     if (interval > RB_INTERVAL_LIMIT)
       fail($sformatf("RB interval %0.2f cycles is above %0d", interval, RB_INTERVAL_LIMIT));
     print_latency = 1'b1;
+    gap_sweep();
   endtask
 
   bit background_reads;
@@ -2451,6 +2495,7 @@ module det_tb_env #(
              det_tb_sram_check_pkg::pairs_seen, det_tb_sram_check_pkg::max_latency);
     if (frames_seen > 0 && det_tb_sram_check_pkg::passes_seen == 0)
       fail("frames were processed but the SRAM trace holds no pass");
+    check_gaps();
     if (det_tb_sram_check_pkg::passes_seen > 0 && det_tb_sram_check_pkg::max_latency != LATENCY_EXPECTED)
       fail($sformatf("largest pass latency %0d, expected %0d", det_tb_sram_check_pkg::max_latency, LATENCY_EXPECTED));
     if (print_latency) begin
@@ -2541,6 +2586,7 @@ module det_tb_env #(
     reference_active = 1'b0;
     background_reads = 1'b0;
     background_done = 1'b0;
+    gap_sweep_run = 1'b0;
     ingress_flush();
     det_tb_sram_check_pkg::epoch_start_ps.delete();
     det_tb_sram_check_pkg::epoch_end_ps.delete();

@@ -56,6 +56,8 @@ package det_tb_sram_check_pkg;
   int passes_seen;
   int pairs_seen;
   int max_latency;
+  int idle_gaps [int];                   // pairs by idle windows since the pair before, in one reset epoch
+  int lone_pairs;                        // pairs with slot B idle
   string role_names [5];
 
   function automatic void add_word(word_t word, bit [5:0] kind);
@@ -191,6 +193,8 @@ package det_tb_sram_check_pkg;
     passes_seen = 0;
     pairs_seen = 0;
     max_latency = 0;
+    idle_gaps.delete();
+    lone_pairs = 0;
     if (!find_roles(instance_role, by_role))
       return;
     foreach (by_role[role]) begin
@@ -428,6 +432,12 @@ package det_tb_sram_check_pkg;
         previous_parity = parity;
         slot_b_busy = passes.exists(window + product_passes);
         pairs_seen++;
+        if (!slot_b_busy)
+          lone_pairs++;
+        if (next_free_window > -1000000) begin
+          int gap = int'(window - next_free_window);
+          idle_gaps[gap] = idle_gaps.exists(gap) ? idle_gaps[gap] + 1 : 1;
+        end
         foreach (pair_order[offset]) begin
           longint at = window + offset;
           slot_pass_t expected = pair_order[offset];
