@@ -16,7 +16,7 @@ help:
 	@echo "make model       reference model tests and cycle table"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make reset-faults  wrong copies that the test_mode reset checks must catch"
-	@echo "make four-state  four-state run: no control output unknown after reset"
+	@echo "make four-state  four-state lone and workload runs: no control output unknown after reset, no data unknown with its valid"
 	@echo "make formal      proofs behind the surviving buffer mutant"
 	@echo "make function    sign-off lock, design, bench and coverage checks of the top"
 	@echo "make mutants     sign-off mutation check of the testbench"
@@ -50,7 +50,8 @@ bench:
 	tools/bench.sh
 
 four-state:
-	tools/four_state.sh
+	tools/four_state.sh +test=lone
+	tools/four_state.sh +test=workload
 
 # Proofs behind the surviving buffer mutant (Testbench notes, Mutants).
 formal:
