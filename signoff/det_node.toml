@@ -94,6 +94,29 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# RECOVERY WRONG COPIES
+# Changes of the kinds that an area and power recovery makes, each of which
+# the named run must fail. The Gram copy shows only with the SRAM model's
+# changing pattern between reads, and the reset copy only from a start state
+# that is not all zeros, so both run in every sign-off. The egress word
+# copy fails the plain result check of every run, which the other copies
+# and the mutants already exercise, so it runs only at a release.
+[[fault]]
+name = "rtl-gram-ungated"
+patch = "tests/faults/recovery/rtl-gram-ungated.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "rtl-word-valid-unreset"
+patch = "tests/faults/recovery/rtl-word-valid-unreset.patch"
+fails = "bench:run/test=both_reset,start=random,verilator+rand+reset+2,verilator+seed+5"
+
+[[fault]]
+name = "rtl-word-enable-open"
+patch = "tests/faults/recovery/rtl-word-enable-open.patch"
+fails = "bench:run/test=workload"
+release = true
+
 # ERR_COUNT AND ID WRONG COPIES
 # Each copy must fail the model test, bench run or proof named here. The
 # 12-tile bench overrides NUM_TILES, so it runs as a command. A bench copy

@@ -52,3 +52,20 @@ output_ns = [0.0, 0.4]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.5]
+
+# RECOVERY WRONG COPIES
+# Tile changes of the kinds that an area and power recovery makes. The
+# buffer toggle behind the input gate shows only after an odd number of
+# idle windows, which the workload's gap sweep runs, so it runs in every
+# sign-off. The late gate fails the first result of every run, so it runs
+# only at a release.
+[[fault]]
+name = "rtl-tile-side-gated"
+patch = "tests/faults/recovery/rtl-tile-side-gated.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "rtl-tile-gate-late"
+patch = "tests/faults/recovery/rtl-tile-gate-late.patch"
+fails = "bench:run/test=workload"
+release = true
