@@ -96,11 +96,11 @@ load_ff = 10
 
 # RECOVERY WRONG COPIES
 # Changes of the kinds that an area and power recovery makes, each of which
-# the named run must fail. The Gram copy shows only with the SRAM model's
-# changing pattern between reads, and the reset copy only from a start state
-# that is not all zeros, so both run in every sign-off. The egress word
-# copy fails the plain result check of every run, which the other copies
-# and the mutants already exercise, so it runs only at a release.
+# the named run must fail. In two states the Gram copy shows only through
+# the SRAM model's changing pattern between reads, and the reset copy only
+# from a random start or a core reset in mid-traffic, so both run in every
+# sign-off. The egress word copy fails the first result of every run, as
+# many mutants do, so it runs only at a release.
 [[fault]]
 name = "rtl-gram-ungated"
 patch = "tests/faults/recovery/rtl-gram-ungated.patch"
