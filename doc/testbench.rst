@@ -14,7 +14,8 @@ Runs
 ==============  ==============================================================
 run             what it drives
 ==============  ==============================================================
-workload        20 random RBs back to back, with the interval and latency
+workload        20 random RBs back to back, with the interval and latency, then 50 pairs
+                after swept idle gaps
 traffic         runs of 1 to 8 RBs with ingress gaps and egress back-pressure
 framing         stray beats, bad and reserved headers, discarded frames
 arith           arithmetic corners, seed saturation with CLEAR between runs
@@ -204,6 +205,197 @@ Mutant 91 therefore differs only at the tile's ``res_data`` for the few
 cycles before the next load, 94 in no cycle of these runs, and 95 only
 inside the accumulator. A gap
 inside a window would show 95, and the sequencer never makes one.
+
+Area and power recovery
+-----------------------
+
+An area and power recovery keeps the function, the ports and the limits,
+and changes how registers are clocked, reset and enabled. Such a change
+that is wrong shows at the ports as an unknown value, a stale value or a
+result that is one beat or one row off. The bench holds every result word
+bit-exactly against the model, so most of these fail the result check at
+the first RB. The checks below cover what that check alone could miss: a
+value that the simulator's two-state start hides, a gap between rows that
+no run drives, and unknown values at the ports.
+
+What the interface defines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification defines ``out_data``, ``out_first`` and
+``out_last`` while ``out_valid`` is 1, and holds them unchanged until the
+beat is taken. It defines ``reg_rdata`` while ``reg_ack`` is 1 after a
+read. It says nothing of ``out_data`` while ``out_valid`` is 0, of
+``reg_rdata`` after a write or while ``reg_ack`` is 0, or of ``scan_out``
+with ``scan_en`` at 0, so the bench asks for no value there, neither a
+known one nor 0. The existing checks on defined values were kept:
+
+* ``out_data``, ``out_first`` and ``out_last`` known while ``out_valid`` is
+  1, and unchanged until taken,
+* ``reg_rdata`` known when ``reg_ack`` rises after a read, and unchanged
+  while it stays 1,
+* ``in_ready``, ``out_valid`` and ``reg_ack`` known at every edge once reset
+  has acted.
+
+Note that the core sample also fails on ``out_first`` or ``out_last``
+unknown at any ``core_clk`` edge after reset, whatever ``out_valid`` is.
+The interface does not ask for this, and a recovery that takes the reset
+off those two flops would fail the four-state run with ``in_ready ...
+are unknown after reset``. We left the check as it is.
+
+Checks
+~~~~~~
+
+==============================  ====================================================  ==================  =======================
+kind of change                  check                                                 runs                wrong copy
+==============================  ====================================================  ==================  =======================
+clock gate one cycle late       every RB bit-exact from the first after reset, and    all                 rtl-tile-gate-late
+                                no egress beat unknown in four states
+gate that stops a register      pairs after 0 and 3 to 8 idle windows (0 to 2 and     workload            rtl-tile-side-gated
+that still had to move          8 to 11 at 12 tiles), each bit-exact
+operand bus gate removed        the SRAM model drives a changing pattern between      all two-state runs  rtl-gram-ungated
+                                reads (X in four states)
+data register without enable    the same pattern, and the result check                all                 rtl-word-enable-open
+register without reset whose    random start, core reset in mid-traffic, four-state   both_reset,         rtl-word-valid-unreset
+value reaches a port            start                                                 core_reset,
+                                                                                      four-state runs
+unknown value at a port         data with its valid, read data with ``reg_ack``,      four-state lone
+                                control outputs after reset                           and workload
+==============================  ====================================================  ==================  =======================
+
+The SRAM model gives read data only in the cycle after a read, as the
+macro does. It used to drive X in the other cycles, which a two-state
+simulator turns into 0, so a root register that took a bus without its
+read select still saw 0 and passed. The model now drives a 256-bit
+pattern from a 64-bit LFSR that changes every cycle in two-state runs, and
+X in four-state runs. This reaches every two-state run of the sign-off
+command: the bench, the mutants and the gate-level runs, in which the model
+stands for the macro.
+
+The workload ends with a gap sweep. After the 20 RBs of the interval
+figure it sends 50 pairs, each held back from the acceptance of the pair
+before by 64 to 162 cycles in steps of 2 (176 to 274 at 12 tiles), and
+one RB alone. The SRAM check counts the idle windows before each pair,
+and the run fails if a gap that it asks for was not run. The sweep gave at
+16 tiles (workload, commit 4c8fa2a)::
+
+  idle windows before a pair (windows:pairs) 0:5 3:8 4:3 5:4 6:5 7:18 8:2 12:4 13:4 14:4 15:2 127:1, 1 pairs with slot B idle
+
+and at 12 tiles::
+
+  idle windows before a pair (windows:pairs) 0:10 1:5 2:2 8:4 9:4 10:3 11:25 12:1 126:1, 1 pairs with slot B idle
+
+No delay gave 1 or 2 idle windows at 16 tiles, nor 3 to 7 at 12 tiles. Two
+earlier forms of the sweep (steps of 5 cycles from the acceptance, and the
+slot A header held at ``in_ready``) never gave 1 idle window at 16 tiles
+either, and the first never gave 2. The run stops
+with ``bench: no pair started after exactly 1 idle windows`` when a gap is
+missing. We have not worked out why the holes fall where they do, and the
+sweep asks only for the gaps outside them.
+
+Wrong copies
+~~~~~~~~~~~~
+
+Each copy is a patch in ``tests/faults/recovery`` and a fault entry of the
+sign-off configuration of its level (RECOVERY WRONG COPIES). We applied
+each to a copy of the project in the build folder, built the node bench
+and ran the runs below:
+
+======================  ================================  ============================================================
+wrong copy              change                            first error
+======================  ================================  ============================================================
+rtl-gram-ungated        Gram read data enters the root    workload: ``egress frame 0 beat 1: out_data 515c800080007fff,
+                        stream register without its       expected f22534dcfbb6a484``, and the same in lone; four-state
+                        select                            lone and workload: ``egress beat 1 is unknown while out_valid
+                                                          is 1``
+rtl-word-enable-open    the egress word register loads    workload: ``egress frame 0 beat 2: out_data b722ed55432e3dbb,
+                        while it holds a word             expected f8c903ea058d30e2``, and the same in lone
+rtl-word-valid-unreset  the egress word valid flag has    both_reset: ``out_valid is 1 while no accepted frame is
+                        no reset                          outstanding`` at 38 ns; core_reset: the same at 7,564 ns;
+                                                          four-state lone: ``run did not end within 3600 cycles``
+rtl-tile-gate-late      the tile's input register gate    workload: ``egress frame 0 beat 1: out_data ee8c320c0806e00f,
+                        takes the registered valid        expected f22534dcfbb6a484``; core_reset at frame 1
+rtl-tile-side-gated     the held buffer that a beat       workload: ``egress frame 4 beat 1: out_data
+                        reads comes from a toggle behind  7fff7fff7fff7fff, expected 1efb3a611f36ebe8``; core_reset,
+                        the tile's input gate             both_reset and xfer_reset; four-state lone and workload
+======================  ================================  ============================================================
+
+With the bench before these changes rtl-gram-ungated passed workload,
+lone, cases and traffic, and rtl-tile-side-gated failed workload at frame 4
+as it does now. rtl-word-valid-unreset passes workload and lone in two
+states, because the simulator starts the flag at 0.
+
+The sweep's result check was not seen failing on a copy of its own. The
+one copy we made that depends on the length of an idle gap,
+rtl-tile-side-gated, already fails the first part of the workload at frame
+4, before the sweep starts. The sweep's gap check was seen failing on the
+two earlier forms of the sweep and, at 12 tiles, on the final form while
+it still asked for 3 to 7 idle windows.
+
+The fault entries of rtl-gram-ungated, rtl-word-valid-unreset and
+rtl-tile-side-gated run in every sign-off, since each is caught by only one
+of the new checks in two states. rtl-word-enable-open and
+rtl-tile-gate-late fail the first result of every run, as many mutants do,
+so they run only at a release. The sign-off faults check itself was not
+run on them.
+
+Changes that leave the netlist's function alone (buffers resized or
+removed, cells of another threshold voltage) are left to the equivalence
+check and the gate-level runs of the sign-off command.
+
+Mutants and times
+~~~~~~~~~~~~~~~~~
+
+We ran both draws again with the new bench, side by side at two jobs each::
+
+  signoff run signoff/det_node.toml --only mutants -j 2 --out build/signoff/mutants
+  signoff run signoff/det_tile.toml --only mutants -j 2 --out build/signoff/mutants_tile
+
+=========  ==========================  ==========================  =================
+draw       all modules                 control logic               time, two jobs
+=========  ==========================  ==========================  =================
+det_node   30 of 30 (3 equivalent)     19 of 20                    1,080 s (984 s)
+det_tile   30 of 30 (1 equivalent)     17 of 20                    514 s (398 s)
+=========  ==========================  ==========================  =================
+
+The times in parentheses are those recorded under Mutants before these
+changes. The two draws here ran side by side on a shared machine. The survivors are the same: node mutant 91 and tile mutants
+91, 94 and 95. The new checks do not reach them. The gap sweep adds idle
+windows, but every window still starts at ``k`` 0 and runs its eight beats
+without a gap, so the extra accumulations of mutant 95 are still cleared
+at the first beat. The SRAM pattern reaches only the registers that take
+SRAM read data (the broadcast root, the row stores and the egress), and
+mutants 91 and 94 of the tile and 91 of the node stay hidden for the
+reasons given under Mutants.
+
+Wall-clock times of the node runs, before (``tools/bench.sh`` at 2f7dd58)
+and after (the same binary's runs at 4c8fa2a):
+
+==============  ==============  =============  =====================
+run             before          after          core_clk cycles after
+==============  ==============  =============  =====================
+workload        below 0.1 s     0.55 s         19,983
+lone            0.8 s           0.86 s         36,713
+both_reset      0.5 s           0.58 s         24,837
+all 12 runs     12.6 s          13.6 s
+==============  ==============  =============  =====================
+
+The other runs changed by 0.1 s or less. The 12-tile bench passed its five
+runs, its workload in 0.7 s. The four-state lone and workload runs
+(``make four-state``) passed in 2 s and 1 s each, build included.
+
+Not checked
+~~~~~~~~~~~
+
+* Gaps of 1 and 2 idle windows between pairs at 16 tiles, and 3 to 7 at 12
+  tiles, which the sweep never reached.
+* Values while a valid is 0, which the interface leaves open.
+* Gate-level runs with the new SRAM model. The netlists were not in this
+  build folder, so the sign-off command's gatesim check was not run.
+* The sign-off faults check on the five new entries. Each copy was run by
+  hand as above.
+* A register without reset that is loaded at every edge, so that a core
+  reset of at least the minimum clears it anyway. Such a change is not an
+  error and no port shows it.
 
 Discarded frame count
 ---------------------
