@@ -287,9 +287,8 @@ and at 12 tiles::
 No delay gave 1 or 2 idle windows at 16 tiles, nor 3 to 7 at 12 tiles. Two
 earlier forms of the sweep (steps of 5 cycles from the acceptance, and the
 slot A header held at ``in_ready``) never gave 1 idle window at 16 tiles
-either, and the first never gave 2. The run stops
-with ``bench: no pair started after exactly 1 idle windows`` when a gap is
-missing. We have not worked out why the holes fall where they do, and the
+either, and the first never gave 2. The run fails with ``bench: no pair
+started after exactly 1 idle windows`` when a gap is missing. We have not worked out why the holes fall where they do, and the
 sweep asks only for the gaps outside them.
 
 Wrong copies
@@ -308,21 +307,26 @@ rtl-gram-ungated        Gram read data enters the root    workload: ``egress fra
                         select                            lone and workload: ``egress beat 1 is unknown while out_valid
                                                           is 1``
 rtl-word-enable-open    the egress word register loads    workload: ``egress frame 0 beat 2: out_data b722ed55432e3dbb,
-                        while it holds a word             expected f8c903ea058d30e2``, and the same in lone
+                        while it holds a word             expected f8c903ea058d30e2``, and the same in lone; four-state
+                                                          lone and workload: ``egress beat 2 is unknown while out_valid
+                                                          is 1``
 rtl-word-valid-unreset  the egress word valid flag has    both_reset: ``out_valid is 1 while no accepted frame is
                         no reset                          outstanding`` at 38 ns; core_reset: the same at 7,564 ns;
                                                           four-state lone: ``run did not end within 3600 cycles``
 rtl-tile-gate-late      the tile's input register gate    workload: ``egress frame 0 beat 1: out_data ee8c320c0806e00f,
-                        takes the registered valid        expected f22534dcfbb6a484``; core_reset at frame 1
+                        takes the registered valid        expected f22534dcfbb6a484``; core_reset at frame 1; four-state
+                                                          lone and workload at beat 1
 rtl-tile-side-gated     the held buffer that a beat       workload: ``egress frame 4 beat 1: out_data
                         reads comes from a toggle behind  7fff7fff7fff7fff, expected 1efb3a611f36ebe8``; core_reset,
                         the tile's input gate             both_reset and xfer_reset; four-state lone and workload
 ======================  ================================  ============================================================
 
 With the bench before these changes rtl-gram-ungated passed workload,
-lone, cases and traffic, and rtl-tile-side-gated failed workload at frame 4
-as it does now. rtl-word-valid-unreset passes workload and lone in two
-states, because the simulator starts the flag at 0.
+lone, cases and traffic in two states. In four states the model drove X
+between reads before as it does now, and the four-state lone run fails the
+copy now. The old bench also failed rtl-tile-side-gated in workload at
+frame 4, as the new one does. rtl-word-valid-unreset passes workload and
+lone in two states, because the simulator starts the flag at 0.
 
 The sweep's result check was not seen failing on a copy of its own. The
 one copy we made that depends on the length of an idle gap,
@@ -335,15 +339,18 @@ The fault entries of rtl-gram-ungated, rtl-word-valid-unreset and
 rtl-tile-side-gated run in every sign-off, since each is caught by only one
 of the new checks in two states. rtl-word-enable-open and
 rtl-tile-gate-late fail the first result of every run, as many mutants do,
-so they run only at a release. The sign-off faults check itself was not
-run on them.
+so they run only at a release. We ran the sign-off faults check on the
+entries outside a release, from copies of the two configurations that held
+only the new entries. It passed 2 of 2 at the node and 1 of 1 at the tile,
+in about 1,080 s each at two jobs and one job, side by side. The two
+release entries were not run through it.
 
 Changes that leave the netlist's function alone (buffers resized or
 removed, cells of another threshold voltage) are left to the equivalence
 check and the gate-level runs of the sign-off command.
 
-Mutants and times
-~~~~~~~~~~~~~~~~~
+Mutants, coverage and times
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran both draws again with the new bench, side by side at two jobs each::
 
@@ -358,7 +365,10 @@ det_tile   30 of 30 (1 equivalent)     17 of 20                    514 s (398 s)
 =========  ==========================  ==========================  =================
 
 The times in parentheses are those recorded under Mutants before these
-changes. The two draws here ran side by side on a shared machine. The survivors are the same: node mutant 91 and tile mutants
+changes. The two draws here ran side by side on a shared machine. The runs
+of the bench list take about 1 s more together (table below), so a mutant
+that goes through the whole list costs about 1 s more, and we take the rest
+of the rise to be the load of the machine. The survivors are the same: node mutant 91 and tile mutants
 91, 94 and 95. The new checks do not reach them. The gap sweep adds idle
 windows, but every window still starts at ``k`` 0 and runs its eight beats
 without a gap, so the extra accumulations of mutant 95 are still cleared
@@ -366,6 +376,15 @@ at the first beat. The SRAM pattern reaches only the registers that take
 SRAM read data (the broadcast root, the row stores and the egress), and
 mutants 91 and 94 of the tile and 91 of the node stay hidden for the
 reasons given under Mutants.
+
+The coverage check passed with the new bench, with lock not applicable
+(no lock folder), design 14 of 14 and bench 16 of 16 items passed, in 745 s
+at four jobs::
+
+  signoff run signoff/det_node.toml --only lock,design,bench,coverage -j 4 --out build/signoff/function
+
+Lines reached 99.7 % (791 of 793) and branches 99.7 % (338 of 339). Only
+the saturation of SAT_COUNT at 0xFFFF_FFFF in ``det_regs`` was not reached.
 
 Wall-clock times of the node runs, before (``tools/bench.sh`` at 2f7dd58)
 and after (the same binary's runs at 4c8fa2a):
@@ -391,8 +410,9 @@ Not checked
 * Values while a valid is 0, which the interface leaves open.
 * Gate-level runs with the new SRAM model. The netlists were not in this
   build folder, so the sign-off command's gatesim check was not run.
-* The sign-off faults check on the five new entries. Each copy was run by
-  hand as above.
+* The sign-off faults check on rtl-word-enable-open and
+  rtl-tile-gate-late, which run only at a release. Both were run by hand as
+  above.
 * A register without reset that is loaded at every edge, so that a core
   reset of at least the minimum clears it anyway. Such a change is not an
   error and no port shows it.
