@@ -1445,13 +1445,13 @@ module det_tb_env #(
     if (interval > RB_INTERVAL_LIMIT)
       fail($sformatf("RB interval %0.2f cycles is above %0d", interval, RB_INTERVAL_LIMIT));
     print_latency = 1'b1;
-    gap_sweep();
   endtask
 
   bit background_reads;
   bit background_done;
 
-  // One RB alone, so slot B runs idle passes, then every register.
+  // One RB alone, so slot B runs idle passes, then every register, then the
+  // gap sweep.
   task automatic test_lone();
     int short_lasts [2] = '{12, 40};
     int limit;
@@ -1499,6 +1499,8 @@ module det_tb_env #(
     end
     wait_run_end(2000);
     check_registers();
+
+    gap_sweep();
   endtask
 
   task automatic test_traffic();
