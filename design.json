@@ -70,17 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=traffic +seed=1",
-      "+test=traffic +seed=2 +cfg_offset_ps=7711",
-      "+test=framing",
-      "+test=arith",
-      "+test=regs",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=xfer_reset",
-      "+test=cases",
-      "+test=lone"
+      "+test=traffic +seed=1 +sram_undefined=pattern",
+      "+test=traffic +seed=2 +cfg_offset_ps=7711 +sram_undefined=pattern",
+      "+test=framing +sram_undefined=pattern",
+      "+test=arith +sram_undefined=pattern",
+      "+test=regs +sram_undefined=pattern",
+      "+test=core_reset +sram_undefined=pattern",
+      "+test=cfg_reset +sram_undefined=pattern",
+      "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5 +sram_undefined=pattern",
+      "+test=xfer_reset +sram_undefined=pattern",
+      "+test=cases +sram_undefined=pattern",
+      "+test=lone +sram_undefined=pattern"
     ]
   },
   "spec": "doc/specification.rst",

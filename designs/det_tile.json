@@ -61,7 +61,8 @@
       "+test=workload",
       "+test=core_reset",
       "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=xfer_reset"
+      "+test=xfer_reset",
+      "+test=lone +sram_undefined=pattern"
     ]
   },
   "spec": "doc/specification.rst",

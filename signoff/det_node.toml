@@ -97,19 +97,19 @@ load_ff = 10
 # RECOVERY WRONG COPIES
 # Changes of the kinds that an area and power recovery makes, each of which
 # the named run must fail. In two states the Gram copy shows only through
-# the SRAM model's changing pattern between reads, and the reset copy only
-# from a random start or a core reset in mid-traffic, so both run in every
-# sign-off. The egress word copy fails the first result of every run, as
+# the SRAM model's changing pattern between reads, which every run but the
+# workload asks for, and the reset copy only from a random start or a core
+# reset in mid-traffic, so both run in every sign-off. The egress word copy fails the first result of every run, as
 # many mutants do, so it runs only at a release.
 [[fault]]
 name = "rtl-gram-ungated"
 patch = "tests/faults/recovery/rtl-gram-ungated.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=lone,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-word-valid-unreset"
 patch = "tests/faults/recovery/rtl-word-valid-unreset.patch"
-fails = "bench:run/test=both_reset,start=random,verilator+rand+reset+2,verilator+seed+5"
+fails = "bench:run/test=both_reset,start=random,verilator+rand+reset+2,verilator+seed+5,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-word-enable-open"
@@ -233,56 +233,56 @@ says = "err_count_every_read.sby ended FAIL"
 [[fault]]
 name = "rtl-short-uncounted"
 patch = "tests/faults/err_count/rtl-short-uncounted.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-long-uncounted"
 patch = "tests/faults/err_count/rtl-long-uncounted.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-bad-header-uncounted"
 patch = "tests/faults/err_count/rtl-bad-header-uncounted.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-cut-counted-twice"
 patch = "tests/faults/err_count/rtl-cut-counted-twice.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-count-wraps"
 patch = "tests/faults/err_count/rtl-count-wraps.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-start-keeps-count"
 patch = "tests/faults/err_count/rtl-start-keeps-count.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-ignored-start-clears"
 patch = "tests/faults/err_count/rtl-ignored-start-clears.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-upper-bits"
 patch = "tests/faults/err_count/rtl-upper-bits.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-write-loads"
 patch = "tests/faults/err_count/rtl-write-loads.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-revision-zero"
 patch = "tests/faults/err_count/rtl-revision-zero.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 release = true
 
 [[fault]]
@@ -295,7 +295,7 @@ release = true
 [[fault]]
 name = "rtl-tie-swapped"
 patch = "tests/faults/err_count/rtl-tie-swapped.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-tie-swapped-12"
@@ -399,76 +399,76 @@ says = "err_lost_start.sby ended FAIL"
 [[fault]]
 name = "rtl-never-set"
 patch = "tests/faults/err_lost/rtl-never-set.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-any-access-clears"
 patch = "tests/faults/err_lost/rtl-any-access-clears.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-revision-three"
 patch = "tests/faults/err_lost/rtl-revision-three.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-set-at-limit"
 patch = "tests/faults/err_lost/rtl-set-at-limit.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-clear-ignored"
 patch = "tests/faults/err_lost/rtl-clear-ignored.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-write-ignored"
 patch = "tests/faults/err_lost/rtl-write-ignored.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-write-bit-5"
 patch = "tests/faults/err_lost/rtl-write-bit-5.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-start-clears"
 patch = "tests/faults/err_lost/rtl-start-clears.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-reset-keeps"
 patch = "tests/faults/err_lost/rtl-reset-keeps.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-wrong-bit"
 patch = "tests/faults/err_lost/rtl-wrong-bit.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-clear-wins"
 patch = "tests/faults/err_lost/rtl-clear-wins.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-read-after-set"
 patch = "tests/faults/err_lost/rtl-read-after-set.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]
 name = "rtl-start-hides-set"
 patch = "tests/faults/err_lost/rtl-start-hides-set.patch"
-fails = "bench:run/test=framing"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 release = true
 
 [[fault]]

@@ -12,22 +12,30 @@ module fakeram7_64x256 (
   logic [255:0] memory [64];
 
   // Read data is only defined in the cycle after a read, as on the macro.
-  // A two-state simulator turns X into 0, which hides a design that takes
-  // the data bus in another cycle, so it gets a changing pattern instead.
+  // The model drives X in the other cycles, which a two-state simulator
+  // turns into 0 and so hides a design that takes the data bus without its
+  // read. Runs given +sram_undefined=pattern get a changing pattern there
+  // instead. The workload run goes without it, because the pattern would
+  // toggle every read data net in the idle cycles of the gate-level run
+  // whose activity gives the power figure, which a macro does not do.
   logic         unknown_probe;
   bit           four_state;
+  bit           pattern;
+  string        undefined_mode;
   bit   [63:0]  filler = 64'h9E37_79B9_7F4A_7C15;
   logic [255:0] undefined;
 
   initial begin
     #0;
     four_state = $isunknown(unknown_probe);
+    pattern = $value$plusargs("sram_undefined=%s", undefined_mode) && undefined_mode == "pattern";
   end
 
-  always_comb undefined = four_state ? 'x : {filler, ~filler, {filler[31:0], filler[63:32]}, filler ^ 64'h5555_AAAA_3333_CCCC};
+  always_comb undefined = four_state || !pattern ? 'x : {filler, ~filler, {filler[31:0], filler[63:32]}, filler ^ 64'h5555_AAAA_3333_CCCC};
 
   always @(posedge clk) begin
-    filler <= {filler[62:0], filler[63] ^ filler[62] ^ filler[60] ^ filler[59]};
+    if (pattern)
+      filler <= {filler[62:0], filler[63] ^ filler[62] ^ filler[60] ^ filler[59]};
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
