@@ -56,9 +56,9 @@ input_ns = [0.0, 0.5]
 # RECOVERY WRONG COPIES
 # Tile changes of the kinds that an area and power recovery makes. The
 # buffer toggle behind the input gate shows only after an odd number of
-# idle windows, which the workload's gap sweep runs, so it runs in every
-# sign-off. The late gate fails the first result of every run, so it runs
-# only at a release.
+# idle windows, which the workload first meets at frame 4 and the lone run's
+# gap sweep runs again and again, so it runs in every sign-off. The late
+# gate fails the first result of every run, so it runs only at a release.
 [[fault]]
 name = "rtl-tile-side-gated"
 patch = "tests/faults/recovery/rtl-tile-side-gated.patch"
