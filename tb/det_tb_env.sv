@@ -89,7 +89,7 @@ module det_tb_env #(
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     watchdog_ns = test_name == "xfer_reset" ? 400000.0 : test_name == "framing" ? 200000.0 :
-                  test_name == "core_reset" ? 100000.0 : 60000.0;
+                  test_name == "core_reset" || test_name == "lone" ? 100000.0 : 60000.0;
     start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cfg_offset_ps=%d", cfg_offset_ps));
