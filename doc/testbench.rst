@@ -14,8 +14,7 @@ Runs
 ==============  ==============================================================
 run             what it drives
 ==============  ==============================================================
-workload        20 random RBs back to back, with the interval and latency, then 50 pairs
-                after swept idle gaps
+workload        20 random RBs back to back, with the interval and latency
 traffic         runs of 1 to 8 RBs with ingress gaps and egress back-pressure
 framing         stray beats, bad and reserved headers, discarded frames
 arith           arithmetic corners, seed saturation with CLEAR between runs
@@ -26,8 +25,15 @@ both_reset      both resets, from a random start state, then with ``test_mode`` 
 xfer_reset      each reset kind in every cycle of a register write and read, with ``test_mode``
                 at 0 and then at 1
 cases           the reference model's random, corner and framing cases
-lone            one RB alone, so slot B runs idle passes, then every register
+lone            one RB alone, so slot B runs idle passes, then every register, then 50
+                pairs after swept idle gaps
 ==============  ==============================================================
+
+Every run but the workload is given ``+sram_undefined=pattern``, so that
+the SRAM model drives a changing pattern between reads (Area and power
+recovery). The workload run is the one whose gate-level activity gives the
+sign-off power figure, so it stays the sustained part alone, without the
+pattern.
 
 The reset runs hold each reset for exactly its minimum in most cases and
 longer in the rest. They check that ``in_ready``, ``out_valid`` and
@@ -174,11 +180,11 @@ mutant.
 
 Three control mutants of the tile's own draw survive and stay listed: 91
 and 94, which drop the reset of ``s5_last`` and of ``s4_valid``, and 95,
-which holds ``s4_valid`` at 1. The tile's bench list runs the workload and
-the core_reset, both_reset and xfer_reset runs, so the three meet tile
-resets of a single edge with ``test_mode`` at 1, and all four runs pass
-with each of them. The broadcast drives every tile in a way that hides
-them:
+which holds ``s4_valid`` at 1. The tile's bench list runs the workload,
+the core_reset, both_reset and xfer_reset runs and the lone run with its
+gap sweep, so the three meet tile resets of a single edge with
+``test_mode`` at 1, and all five runs pass with each of them. The
+broadcast drives every tile in a way that hides them:
 
 * the stations clear the tiles' stream valid at the core's reset edge, two
   edges before the tile's own, so ``s3_valid`` is already 0 at the tile's
@@ -250,10 +256,10 @@ kind of change                  check                                           
 ==============================  ====================================================  ==================  =======================
 clock gate one cycle late       every RB bit-exact from the first after reset, and    all                 rtl-tile-gate-late
                                 no egress beat unknown in four states
-gate that stops a register      pairs after 0 and 3 to 8 idle windows (0 to 2 and     workload            rtl-tile-side-gated
+gate that stops a register      pairs after 0 and 3 to 8 idle windows (0 to 2 and     lone                rtl-tile-side-gated
 that still had to move          8 to 11 at 12 tiles), each bit-exact
-operand bus gate removed        the SRAM model drives a changing pattern between      all two-state runs  rtl-gram-ungated
-                                reads (X in four states)
+operand bus gate removed        the SRAM model drives a changing pattern between      two-state runs but  rtl-gram-ungated
+                                reads (X in four states)                              the workload
 data register without enable    the same pattern, and the result check                all                 rtl-word-enable-open
 register without reset whose    random start, core reset in mid-traffic, four-state   both_reset,         rtl-word-valid-unreset
 value reaches a port            start                                                 core_reset,
@@ -263,33 +269,45 @@ unknown value at a port         data with its valid, read data with ``reg_ack``,
 ==============================  ====================================================  ==================  =======================
 
 The SRAM model gives read data only in the cycle after a read, as the
-macro does. It used to drive X in the other cycles, which a two-state
-simulator turns into 0, so a root register that took a bus without its
-read select still saw 0 and passed. The model now drives a 256-bit
-pattern from a 64-bit LFSR that changes every cycle in two-state runs, and
-X in four-state runs. This reaches every two-state run of the sign-off
-command: the bench, the mutants and the gate-level runs, in which the model
-stands for the macro.
+macro does, and drives X in the other cycles. A two-state simulator turns
+that X into 0, so a root register that took a bus without its read select
+still saw 0 and passed. A run given ``+sram_undefined=pattern`` gets a
+256-bit pattern there instead, from a 64-bit LFSR that changes every
+cycle. Four-state runs keep X with or without the plusarg. Every run of the
+node's bench list but the workload takes the plusarg, and so does the lone
+run of the tile's list, so the pattern reaches the bench, the mutants and
+the gate-level runs of those lists, in which the model stands for the
+macro.
 
-The workload ends with a gap sweep. After the 20 RBs of the interval
-figure it sends 50 pairs, each held back from the acceptance of the pair
-before by 64 to 162 cycles in steps of 2 (176 to 274 at 12 tiles), and
-one RB alone. The SRAM check counts the idle windows before each pair,
-and the run fails if a gap that it asks for was not run. The sweep gave at
-16 tiles (workload, commit 4c8fa2a)::
+The workload keeps the model's X and no sweep, because its gate-level run
+on the final netlist gives the activity behind the sign-off power figure,
+which must be that of the sustained workload. The pattern toggled the 1,280
+read data nets of the five SRAMs in every cycle without a read, which the
+macro does not do, and the sweep made the run 19,983 core_clk cycles long
+(commit 4c8fa2a), most of them idle. The workload is again the 20 RBs back
+to back and nothing else, as at commit 2f7dd58.
 
-  idle windows before a pair (windows:pairs) 0:5 3:8 4:3 5:4 6:5 7:18 8:2 12:4 13:4 14:4 15:2 127:1, 1 pairs with slot B idle
+The lone run ends with the gap sweep. After its other parts it sends 50
+pairs, each held back from the acceptance of the pair before by 64 to 162
+cycles in steps of 2 (176 to 274 at 12 tiles), and one RB alone. The SRAM
+check counts the idle windows before each pair over the whole run, and
+the run fails if a gap that it asks for was not run. The other parts of
+the lone run give no gap of 3 to 8 windows at 16 tiles, so the check still
+rests on the sweep there. The lone run gave at 16 tiles::
+
+  idle windows before a pair (windows:pairs) 0:18 3:4 4:3 5:4 6:5 7:18 8:2 12:4 13:4 14:4 15:2 24:17 33:3 38:2 44:6 45:9 46:8 47:5 48:1 51:1 53:1 56:1 117:1 191:1, 45 pairs with slot B idle
 
 and at 12 tiles::
 
-  idle windows before a pair (windows:pairs) 0:10 1:5 2:2 8:4 9:4 10:3 11:25 12:1 126:1, 1 pairs with slot B idle
+  idle windows before a pair (windows:pairs) 0:24 1:5 2:2 8:4 9:4 10:3 11:25 12:1 23:16 32:4 37:3 43:6 44:8 45:8 46:6 50:1 52:1 54:1 116:1 189:1, 45 pairs with slot B idle
 
-No delay gave 1 or 2 idle windows at 16 tiles, nor 3 to 7 at 12 tiles. Two
-earlier forms of the sweep (steps of 5 cycles from the acceptance, and the
-slot A header held at ``in_ready``) never gave 1 idle window at 16 tiles
-either, and the first never gave 2. The run fails with ``bench: no pair
-started after exactly 1 idle windows`` when a gap is missing. We have not worked out why the holes fall where they do, and the
-sweep asks only for the gaps outside them.
+Neither the sweep nor the rest of the lone run gave 1 or 2 idle windows
+at 16 tiles, nor 3 to 7 at 12 tiles. Two earlier forms of the sweep (steps
+of 5 cycles from the acceptance, and the slot A header held at
+``in_ready``) never gave 1 idle window at 16 tiles either, and the first
+never gave 2. The run fails with ``bench: no pair started after exactly 1
+idle windows`` when a gap is missing. We have not worked out why the holes
+fall where they do, and the sweep asks only for the gaps outside them.
 
 Wrong copies
 ~~~~~~~~~~~~
@@ -297,53 +315,67 @@ Wrong copies
 Each copy is a patch in ``tests/faults/recovery`` and a fault entry of the
 sign-off configuration of its level (RECOVERY WRONG COPIES). We applied
 each to a copy of the project in the build folder, built the node bench
-and ran the runs below:
+with the options of ``tools/bench.sh`` and ran the runs below. The named
+run of each entry comes first, and lone and both_reset stand here for the
+runs with ``+sram_undefined=pattern``:
 
 ======================  ================================  ============================================================
 wrong copy              change                            first error
 ======================  ================================  ============================================================
-rtl-gram-ungated        Gram read data enters the root    workload: ``egress frame 0 beat 1: out_data 515c800080007fff,
-                        stream register without its       expected f22534dcfbb6a484``, and the same in lone; four-state
-                        select                            lone and workload: ``egress beat 1 is unknown while out_valid
-                                                          is 1``
-rtl-word-enable-open    the egress word register loads    workload: ``egress frame 0 beat 2: out_data b722ed55432e3dbb,
-                        while it holds a word             expected f8c903ea058d30e2``, and the same in lone; four-state
-                                                          lone and workload: ``egress beat 2 is unknown while out_valid
-                                                          is 1``
+rtl-gram-ungated        Gram read data enters the root    lone: ``egress frame 0 beat 1: out_data 7fff80008000f732,
+                        stream register without its       expected f22534dcfbb6a484``, and the same beat in traffic
+                        select                            (seed 1); passes workload; four-state lone and workload:
+                                                          ``egress beat 1 is unknown while out_valid is 1``
+rtl-word-enable-open    the egress word register loads    workload: ``egress frame 0 beat 2: out_data 0000000000000000,
+                        while it holds a word             expected f8c903ea058d30e2``; lone at the same beat with
+                                                          ``a98cf34571ef6623``; four-state lone and workload: ``egress
+                                                          beat 2 is unknown while out_valid is 1``
 rtl-word-valid-unreset  the egress word valid flag has    both_reset: ``out_valid is 1 while no accepted frame is
                         no reset                          outstanding`` at 38 ns; core_reset: the same at 7,564 ns;
-                                                          four-state lone: ``run did not end within 3600 cycles``
+                                                          passes workload; four-state lone: ``run did not end within
+                                                          3600 cycles``
 rtl-tile-gate-late      the tile's input register gate    workload: ``egress frame 0 beat 1: out_data ee8c320c0806e00f,
-                        takes the registered valid        expected f22534dcfbb6a484``; core_reset at frame 1; four-state
-                                                          lone and workload at beat 1
+                        takes the registered valid        expected f22534dcfbb6a484``; lone at frame 0; core_reset at
+                                                          frame 1; four-state lone and workload at beat 1
 rtl-tile-side-gated     the held buffer that a beat       workload: ``egress frame 4 beat 1: out_data
-                        reads comes from a toggle behind  7fff7fff7fff7fff, expected 1efb3a611f36ebe8``; core_reset,
-                        the tile's input gate             both_reset and xfer_reset; four-state lone and workload
+                        reads comes from a toggle behind  7fff7fff7fff7fff, expected 1efb3a611f36ebe8``; lone at frame
+                        the tile's input gate             0; core_reset, both_reset and xfer_reset; four-state lone and
+                                                          workload
 ======================  ================================  ============================================================
 
-With the bench before these changes rtl-gram-ungated passed workload,
-lone, cases and traffic in two states. In four states the model drove X
-between reads before as it does now, and the four-state lone run fails the
-copy now. The old bench also failed rtl-tile-side-gated in workload at
-frame 4, as the new one does. rtl-word-valid-unreset passes workload and
-lone in two states, because the simulator starts the flag at 0.
+The two-state workload and lone results above are from this bench. The
+core_reset results of rtl-tile-gate-late and rtl-tile-side-gated, the
+both_reset and xfer_reset results of rtl-tile-side-gated and every
+four-state result are from the bench before the sweep moved (commit
+72291ad) and were not run again. Those runs fail before the part that
+changed, apart from the four-state lone run, which now ends with the sweep.
+
+rtl-gram-ungated passes the workload, which runs without the pattern, so
+its entry names the lone run. With the bench before the pattern it passed
+workload, lone, cases and traffic in two states. rtl-word-enable-open
+still fails the workload, whose 0 between reads is not the word it held.
+rtl-word-valid-unreset passes workload and lone in two states, because the
+simulator starts the flag at 0. The tile copies fail the workload as
+before, so their entries keep it.
 
 The sweep's result check was not seen failing on a copy of its own. The
 one copy we made that depends on the length of an idle gap,
-rtl-tile-side-gated, already fails the first part of the workload at frame
-4, before the sweep starts. The sweep's gap check was seen failing on the
-two earlier forms of the sweep and, at 12 tiles, on the final form while
-it still asked for 3 to 7 idle windows.
+rtl-tile-side-gated, already fails the workload at frame 4 and the lone
+run at frame 0, before the sweep starts. The sweep's gap check was seen
+failing on the two earlier forms of the sweep and, at 12 tiles, on the
+final form while it still asked for 3 to 7 idle windows, all within the
+workload. It was not made to fail again in the lone run.
 
 The fault entries of rtl-gram-ungated, rtl-word-valid-unreset and
 rtl-tile-side-gated run in every sign-off, since each is caught by only one
 of the new checks in two states. rtl-word-enable-open and
 rtl-tile-gate-late fail the first result of every run, as many mutants do,
 so they run only at a release. We ran the sign-off faults check on the
-entries outside a release, from copies of the two configurations that held
-only the new entries. It passed 2 of 2 at the node and 1 of 1 at the tile,
-in about 1,080 s each at two jobs and one job, side by side. The two
-release entries were not run through it.
+three entries outside a release, from copies of the two configurations
+that held only those entries (not committed). It passed 2 of 2 at the
+node in 1,029 s at two jobs and 1 of 1 at the tile in 1,026 s at one job,
+side by side on a shared machine. The two release entries were not run
+through it.
 
 Changes that leave the netlist's function alone (buffers resized or
 removed, cells of another threshold voltage) are left to the equivalence
@@ -352,55 +384,74 @@ check and the gate-level runs of the sign-off command.
 Mutants, coverage and times
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran both draws again with the new bench, side by side at two jobs each::
+We ran both draws again after the sweep moved to the lone run and the
+tile's list gained that run, side by side at two jobs each::
 
   signoff run signoff/det_node.toml --only mutants -j 2 --out build/signoff/mutants
   signoff run signoff/det_tile.toml --only mutants -j 2 --out build/signoff/mutants_tile
 
-=========  ==========================  ==========================  =================
-draw       all modules                 control logic               time, two jobs
-=========  ==========================  ==========================  =================
-det_node   30 of 30 (3 equivalent)     19 of 20                    1,080 s (984 s)
-det_tile   30 of 30 (1 equivalent)     17 of 20                    514 s (398 s)
-=========  ==========================  ==========================  =================
+=========  ==========================  ==========================  ===============  ===============
+draw       all modules                 control logic               time, two jobs   sweep in the
+                                                                                    workload
+=========  ==========================  ==========================  ===============  ===============
+det_node   30 of 30 (3 equivalent)     19 of 20 (1 equivalent)     1,111 s          1,080 s
+det_tile   30 of 30 (1 equivalent)     17 of 20                    535 s            514 s
+=========  ==========================  ==========================  ===============  ===============
 
-The times in parentheses are those recorded under Mutants before these
-changes. The two draws here ran side by side on a shared machine. The runs
-of the bench list take about 1 s more together (table below), so a mutant
-that goes through the whole list costs about 1 s more, and we take the rest
-of the rise to be the load of the machine. The survivors are the same: node mutant 91 and tile mutants
-91, 94 and 95. The new checks do not reach them. The gap sweep adds idle
-windows, but every window still starts at ``k`` 0 and runs its eight beats
-without a gap, so the extra accumulations of mutant 95 are still cleared
-at the first beat. The SRAM pattern reaches only the registers that take
-SRAM read data (the broadcast root, the row stores and the egress), and
+The last column gives the draws with the sweep at the end of the workload
+(commit 72291ad), and the times under Mutants before the sweep were 984 s
+and 398 s. The tile's list now holds five runs, and its lone run takes
+about 1.6 s, so a tile mutant that goes through the whole list costs about
+that much more. The two draws ran side by side on a shared machine. The
+survivors are the same: node mutant 91 and tile mutants 91, 94 and 95.
+The new checks do not reach them. The gap sweep adds idle windows, but
+every window still starts at ``k`` 0 and runs its eight beats without a
+gap, so the extra accumulations of mutant 95 are still cleared at the
+first beat. The SRAM pattern reaches only the registers that take SRAM
+read data (the broadcast root, the row stores and the egress), and
 mutants 91 and 94 of the tile and 91 of the node stay hidden for the
 reasons given under Mutants.
 
-The coverage check passed with the new bench, with lock not applicable
-(no lock folder), design 14 of 14 and bench 16 of 16 items passed, in 745 s
-at four jobs::
+The function checks passed after the move, with lock not applicable (no
+lock folder), design 14 of 14 and bench 16 of 16 items passed, the
+workload and lone runs among them, in 750 s at three jobs, beside the
+12-tile bench on the fourth::
 
-  signoff run signoff/det_node.toml --only lock,design,bench,coverage -j 4 --out build/signoff/function
+  signoff run signoff/det_node.toml --only lock,design,bench,coverage -j 3 --out build/signoff/function
 
-Lines reached 99.7 % (791 of 793) and branches 99.7 % (338 of 339). Only
-the saturation of SAT_COUNT at 0xFFFF_FFFF in ``det_regs`` was not reached.
+With the sweep in the workload the same checks took 745 s at four jobs.
+Lines reached 99.7 % (791 of 793) and branches 99.7 % (338 of 339), as
+before. Only the saturation of SAT_COUNT at 0xFFFF_FFFF in ``det_regs`` was
+not reached. The figures were ``bench_rb_interval_cycles=126`` and
+``bench_pass_latency_cycles=13``.
 
-Wall-clock times of the node runs, before (``tools/bench.sh`` at 2f7dd58)
-and after (the same binary's runs at 4c8fa2a):
+Wall-clock times and lengths of the node runs from ``tools/bench.sh``,
+with the sweep in the workload (commit 4c8fa2a) and in the lone run:
 
-==============  ==============  =============  =====================
-run             before          after          core_clk cycles after
-==============  ==============  =============  =====================
-workload        below 0.1 s     0.55 s         19,983
-lone            0.8 s           0.86 s         36,713
-both_reset      0.5 s           0.58 s         24,837
-all 12 runs     12.6 s          13.6 s
-==============  ==============  =============  =====================
+==============  ======================  ======================  ======================
+run             sweep in the workload   sweep in the lone run   core_clk cycles now
+==============  ======================  ======================  ======================
+workload        0.55 s                  0.1 s                   3,584 (19,983)
+lone            0.86 s                  1.6 s                   53,112 (36,713)
+all 12 runs     13.6 s                  15.4 s
+==============  ======================  ======================  ======================
 
-The other runs changed by 0.1 s or less. The 12-tile bench passed its five
-runs, its workload in 0.7 s. The four-state lone and workload runs
-(``make four-state``) passed in 2 s and 1 s each, build included.
+The lengths in parentheses are those with the sweep in the workload. The
+workload gave ``FIGURE rb_interval_cycles 126`` and ``FIGURE
+pass_latency_cycles 13``. The bench of commit 2f7dd58, built with the same
+options, gave the same two figures and the same 3,584 cycles. The other
+runs kept their lengths. The build of the bench took 413 s of the
+script's 430 s, on a machine shared with other jobs.
+
+``make bench12`` passed its five runs in 379 s, build included, with
+``FIGURE rb_interval_cycles 176`` and ``FIGURE pass_latency_cycles 12``.
+Its workload ran 2,841 cycles and its lone run 66,582, which first ran
+into the 60 us watchdog, so the lone run now has the 100 us watchdog of
+core_reset.
+
+The four-state lone and workload runs (``make four-state``) passed in
+1.3 s together. The four-state lone run met the same idle windows as the
+two-state one.
 
 Not checked
 ~~~~~~~~~~~
@@ -408,11 +459,21 @@ Not checked
 * Gaps of 1 and 2 idle windows between pairs at 16 tiles, and 3 to 7 at 12
   tiles, which the sweep never reached.
 * Values while a valid is 0, which the interface leaves open.
-* Gate-level runs with the new SRAM model. The netlists were not in this
-  build folder, so the sign-off command's gatesim check was not run.
+* Gate-level runs with the new SRAM model and the power figure of the
+  workload without the pattern and the sweep. The netlists were not in this
+  build folder, so the sign-off command's gatesim and power checks were not
+  run.
 * The sign-off faults check on rtl-word-enable-open and
   rtl-tile-gate-late, which run only at a release. Both were run by hand as
   above.
+* The mutant draws with the lone run's 100 us watchdog. Both draws ran
+  before the watchdog was raised from 60 us, which the 16-tile lone run
+  (53,112 cycles) stays under.
+* The 24 ERR_COUNT, ID and ERR_LOST entries of the node that name the
+  framing or regs run. Their run names gained ``sram_undefined=pattern``,
+  and the entries were renamed to match without running them again. With
+  the plusarg each of those runs drives the model as every two-state run
+  did before, so it is the same simulation as the run of the old name.
 * A register without reset that is loaded at every edge, so that a core
   reset of at least the minimum clears it anyway. Such a change is not an
   error and no port shows it.
