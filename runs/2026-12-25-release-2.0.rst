@@ -132,7 +132,9 @@ The top's repair area grew by 765 um2 for 3% more repair cells. The slew
 buffers (``load_slew``) are fewer (5,488 against 5,862) but larger (1,117
 against 674 um2), and the rebuffered paths take 442 against 263 um2. The
 synthesis at max effort and the new grid pair both change what repair
-meets, and we did not trace which drives it. Every limit holds.
+meets, and we did not trace which drives it. Every limit holds. (The run
+record of the repair-area trial later traced it to the synthesis at max
+effort.)
 
 Spare cells
 -----------
