@@ -593,51 +593,53 @@ Release 3.0 is an area and power spin for the four nodes of the chip. It
 keeps the function of release 2.0.1 (STATUS bit 6 ``err_lost``), the
 outlines, pins, ports, clocks and every limit of the specification, reads
 ID revision 0x04, and lowers the power on the workload and the repair area
-at both levels. The plan starts from the census of the release 3.0 run
-(run record of release 3.0, Census). Where that run is not yet read, the
-figures come from the census of release 2.0's final databases (``make
-census`` on the clean run of release 2.0.1 at 01fb021, which rebuilt
-release 2.0) and from the trial builds at global route (run records of the
-repair-area trial and of the recovery trials). Power is at TT on the
-bench's sustained workload, with the sign-off command's gate-level
-activity of the workload run over the whole run (3,583 cycles of
-``core_clk`` at 1 ns).
+at both levels. The plan starts from the census of the release 3.0 run at
+cecd31a (run record of release 3.0, Census; tables in ``runs/census``),
+beside the census of release 2.0's final databases (``make census`` on the
+clean run of release 2.0.1 at 01fb021, which rebuilt release 2.0), from
+which the plan was first drawn, and the trial builds at global route (run
+records of the repair-area trial and of the recovery trials). Power is at
+TT on the bench's sustained workload, with the sign-off command's
+gate-level activity of the workload run over the whole run (3,583 cycles
+of ``core_clk`` at 1 ns).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's node, from its census:
+Release 2.0's node and the release 3.0 run, from their censuses:
 
-=====================================  ===========  ============================================
-part                                   power (mW)   note
-=====================================  ===========  ============================================
-16 tiles                               65.90        4.12 mW each, from the tile's own run
-5 SRAMs                                29.44        estimate: 14.44 from Liberty and 15.0 added
-top registers                          7.53         4,771 flops clocked in every cycle
-top slew buffers                       6.94         3,534 of 5,488 are BUFx12f
-top clock network                      3.46         730 buffers, 406 of them BUFx8
-top setup repair buffers               2.02         2,832 buffers, 1,050 of them BUFx12f
-top combinational function cells       1.67
-top wire-length, hold and port         1.32
+=====================================  ===========  ===========  ==========================================
+part                                   2.0 (mW)     3.0 (mW)     note on release 3.0
+=====================================  ===========  ===========  ==========================================
+16 tiles                               65.90        66.83        4.18 mW each, from the tile's own run
+5 SRAMs                                29.44        29.32        estimate: 14.32 from Liberty, 15.0 added
+top registers                          7.53         7.42         4,772 flops clocked in every cycle
+top slew buffers                       6.94         5.48         5,787 buffers, 686 um2
+top clock network                      3.46         3.26         535 buffers
+top setup repair buffers               2.02         1.30         2,771 buffers, 263 um2
+top combinational function cells       1.67         1.56
+top wire-length, hold and port         1.32         1.21         1,811, 2,431 and 225 buffers
 buffers
-node total                             118.30       leakage 1.09 (SRAMs 0.64, tiles 0.35)
-=====================================  ===========  ============================================
+node total                             118.30       116.39       leakage 1.08 (SRAMs 0.64, tiles 0.36)
+=====================================  ===========  ===========  ==========================================
 
 The SRAM row holds the Liberty's power of the five macros and the 3 mW
 for each that the locked limits add for the drop analysis, so it counts
 SRAM power twice and rests on a model. We keep the SRAMs out of the
 targets.
 
-Inside a tile, registers take 1.54 mW, combinational function cells 1.48,
-the clock network 0.58 and repair cells 0.52 (port buffers 0.17, hold 0.12,
-placement buffering 0.11, rebuilt logic 0.08, setup repair 0.05). Only 11
-of the tile's 1,596 flops are clocked in every cycle: the pipeline and the
-held rows are already gated.
+Inside a tile of the release 3.0 run, registers take 1.54 mW,
+combinational function cells 1.49, the clock network 0.61 and repair cells
+0.54 (port buffers 0.17, hold 0.12, placement buffering 0.11, rebuilt logic
+0.09, setup repair 0.06), against 1.54, 1.48, 0.58 and 0.52 in release 2.0.
+Only 11 of the tile's 1,596 flops are clocked in every cycle: the pipeline
+and the held rows are already gated.
 
-Repair area: 2,156 um2 at the top (13,549 cells) and 211 um2 in each tile
-(2,382 cells). Release 2.0's top carries the same repair at global route
-and in the final DEF (repair-area trial), so figures of the two stages
-compare.
+Repair area: 1,441 um2 at the top (13,702 cells) and 223 um2 in each tile
+(2,498 cells) in the release 3.0 run, against 2,156 um2 (13,549) and 211
+um2 (2,382) in release 2.0. Release 2.0's top carries the same repair at
+global route and in the final DEF (repair-area trial), so figures of the
+two stages compare.
 
 Changes
 ~~~~~~~
@@ -785,21 +787,23 @@ Targets
 Against the release 3.0 run that these notes start from, on the same
 workload, corner and stage:
 
-* node power on the workload at TT: at least 3.5 mW lower (N2 3.0, N3
-  0.5; N5 adds 0.5 over 16 tiles once confirmed),
-* tile power on its workload at TT: not higher, and 0.03 mW lower once N5
-  is confirmed,
-* leakage at TT: not higher at either level while N2 adds its gates, and
-  lower by N6's listed cells once its trial gives them,
-* repair area: top at most the release 3.0 run's figure less 150 um2, and
-  never above 1,450 um2; tile at most the release 3.0 run's figure less
-  15 um2.
+* node power on the workload at TT: at least 3.5 mW lower, at most 112.9
+  mW against the run's 116.39 mW (N2 3.0, N3 0.5; N5 adds 0.5 over 16
+  tiles once confirmed),
+* tile power on its workload at TT: not higher than the run's 4.177 mW,
+  and 0.03 mW lower once N5 is confirmed,
+* leakage at TT: not higher at either level while N2 adds its gates (the
+  run's 0.719 mW at the node and 22.3 uW in the tile), and lower by N6's
+  listed cells once its trial gives them,
+* repair area: top at most the release 3.0 run's figure less 150 um2
+  (1,291 um2), and never above 1,450 um2; tile at most the release 3.0
+  run's figure less 15 um2 (208 um2).
 
 Review
 ~~~~~~
 
-N1 and N2 change the RTL, so they were reviewed before any build, by a
-reviewer who had no part in the plan and read only the requirements and
-the plan. The findings and what the plan now does about each stand in the
-design review, release 3.0 rows. N1 and N2 are built only after those
+N1 and N2 change the RTL, so the plan was reviewed before any build,
+independently of its drafting and against the requirements and the plan
+alone. The findings and what the plan now does about each stand in the
+design review (Review of the release 3.0 plan, rows V1 to V13). N1 and N2 are built only after those
 rows are closed or carried into the build's own checks.

@@ -20,6 +20,39 @@ top, whose clock pins are on a tie, and passed once commit 28e2102 counted
 spare flops apart. The few figures that no check of release 2.0 gives are
 marked as release 1.0.1 figures.
 
+Release 3.0 (in progress)
+-------------------------
+
+Main holds release 3.0, a new base-layer spin that is not yet a release,
+so the views for integration are still those of release 2.0.1. What will
+differ for integration, as the release 3.0 run at cecd31a stands (run
+record of release 3.0):
+
+* ID reads 0x5A0D_0410 (revision 0x04), and STATUS bit 6 ``err_lost`` is
+  an ordinary register bit with a scan flop of its own in the register
+  block (Interface specification, Registers),
+* the spare clusters hold the mix of section Spare cells, with AND-OR and
+  OR-AND kinds, 342 spares at the top and 114 in each tile as before,
+* the revision ties stand in one row at y 32.670 um, x 102.384 to 104.814
+  um, with bit 2 on ``u_tie_high_2`` and every other bit on its low tie
+  (spare check of that run),
+* the outline, pins, pin order, grid, tile places and SRAM places are
+  unchanged.
+
+The recovery that release 3.0 is for has not been built yet (top-level
+floorplan notes, Release 3.0 plan). The figures of the run that differ:
+
+=====================================  ===================  ==========================
+figure                                 release 2.0.1        release 3.0 run
+=====================================  ===================  ==========================
+functional setup at SS, hold at FF     +45.2 ps, +7.3 ps    +22.7 ps, +9.5 ps
+shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +462.9 ps, +9.5 ps
+node Liberty against its netlist, SS   +3.02, -4.65 ps      +3.00, -4.22 ps
+power at TT on the workload            118.31 mW            116.39 mW
+IR drop of the top, VDD and VSS        2.289%, 2.225%       2.294%, 2.230%
+flops on chain 0                       2,144                2,143
+=====================================  ===================  ==========================
+
 Release 2.0.1
 -------------
 

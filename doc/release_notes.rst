@@ -7,6 +7,48 @@ builds from a checkout of its commit with ``build`` pointing at an empty
 folder: ``make signoff SIGNOFF_ARGS=--record`` rebuilds and signs off every
 level, and ``make handoff`` then writes the views for chip integration.
 
+Release 3.0 (in progress)
+-------------------------
+
+Main holds release 3.0, an area and power spin of the base layers for the
+four nodes of the chip. It is not a release yet: the recovery that it is
+for has not been built. So far it carries:
+
+* release 2.0.1's function in the RTL, model, bench and proofs: STATUS bit
+  6 ``err_lost`` is an ordinary register bit, and the ECO stage of release
+  2.0.1, its patches and ``det_node_eco2`` have left main,
+* ID revision 0x04 (0x5A0D_0410 at 16 tiles, 0x5A0D_040C at 12), from the
+  same tie pairs,
+* the wrong copies of ``err_lost`` and ID as faults of ``det_node``, and
+  bench checks at the ports for a write of 1 or CLEAR at the edge of a set,
+  a read at a set and an ignored START at a set,
+* bench checks for the kinds of change that an area and power recovery
+  makes, with their wrong copies as faults of both levels,
+* a spare mix with AND-OR and OR-AND kinds, on which release 2.0.1's change
+  maps onto five cells in place of ten,
+* the census of the release 3.0 run and the recovery plan (top-level
+  floorplan notes, Release 3.0 plan).
+
+The RTL has not changed since commit 2f7dd58, and the bench is as at
+cecd31a, from which the recovery holds it fixed. The clean run at cecd31a
+(``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, 1 h 46
+min) gave:
+
+=================  ==================================  ==========================
+level              verdict                             run
+=================  ==================================  ==========================
+``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 run
+``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 run
+=================  ==================================  ==========================
+
+Every project check that ``make signoff`` runs passed (run record of
+release 3.0). The top's setup slack at SS is +22.7 ps (+45.2 ps in release
+2.0.1), hold at FF +9.5 ps, the node's power on the workload 116.39 mW and
+its repair area 1,441 um2 (2,156 um2 in release 2.0). To build it, check out
+cecd31a or a later commit whose README gives release 3.0 as in progress,
+point ``build`` at an empty folder and run ``make signoff
+SIGNOFF_ARGS=--record``, then ``make census``.
+
 Release 2.0.1
 -------------
 

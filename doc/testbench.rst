@@ -6,7 +6,11 @@ result word bit-exactly against the reference model. Its model of the
 SRAM records each access, so the bench also checks the SRAM port schedule
 and measures the pass latency and the RB interval. The sign-off command
 runs the twelve runs of the bench list in the simulator, measures coverage
-and draws mutants against it.
+and draws mutants against it. For the area and power recovery of release
+3.0 the bench is held fixed as it stands at commit cecd31a (``tb/``, the
+bench lists in ``design.json`` and ``designs/det_tile.json``), on which
+the release 3.0 run passed every bench, coverage, mutants and faults check
+of both levels.
 
 Runs
 ----

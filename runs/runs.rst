@@ -485,6 +485,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - not run
      - not recorded
      - not recorded
+   * - release 3.0 run
+     - cecd31a
+     - det_tile
+     - sign-off (SIGNOFF PASS, 28 checks, 1 fault)
+     - +52.9
+     - 0
+     - +9.7
+     - 0 (router)
+     - 0
+     - 10,568
+     - 1,570.5
+   * - release 3.0 run
+     - cecd31a
+     - det_node
+     - sign-off (SIGNOFF PASS, 30 checks, 57 faults)
+     - +22.7
+     - 0
+     - +9.5
+     - 0 (router)
+     - 0
+     - 34,576
+     - 5,839.6
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -498,6 +520,7 @@ the release 1.1 runs in the record of release 1.1, the release 2.0 runs
 in the record of release 2.0, the release 2.0.1 runs in the record of
 release 2.0.1, the two trials of the top's repair area in the record
 of the repair-area trial, and the recovery trials in the record of the first
-area and power recovery trials.
+area and power recovery trials, and the release 3.0 runs in the record of
+the release 3.0 run.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
