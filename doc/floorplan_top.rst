@@ -551,11 +551,14 @@ tie                  x (um)        load for 0x02   farthest load (um)
 The places depend on the placement, so the stage writes them to the results
 folder (``revision_ties.txt``), and the spare check compares the routed DEF
 with that table. It also checks that each bit's net is on the tie that the
-revision value gives (the plan's 0x02 unless another is given), that the
-other tie is unloaded, and that every read gate lies within
+revision value of the plan gives (0x02 in release 2.0, 0x04 from release
+3.0), that the other tie is unloaded, and that every read gate lies within
 the plan's 20 um of its tie. In the release 2.0 run the check found the
 places of the table equal to those of ``revision_ties.txt``, and the read
-gates 0.5 to 4.1 um from their ties after routing.
+gates 0.5 to 4.1 um from their ties after routing. In the release 3.0 run
+the ties stand in one row at y 32.670 um from x 102.384 to 104.814 um,
+bit 2 on ``u_tie_high_2`` and every other bit on its low tie, with the
+read gates 0.6 to 2.9 um from their ties.
 
 Timing with spares
 ------------------
