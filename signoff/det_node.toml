@@ -94,6 +94,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# POWER TARGET
+# Release 3.0 plan target at TT on the workload, 3.5 mW below the 116.39 mW of the release 3.0 run at cecd31a.
+[[goal]]
+figure = "power_mw"
+max = 112.9
+
 # RECOVERY WRONG COPIES
 # Changes of the kinds that an area and power recovery makes, each of which
 # the named run must fail. In two states the Gram copy shows only through

@@ -53,6 +53,12 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# POWER TARGET
+# Release 3.0 plan target at TT on the workload, no higher than the 4.177 mW of the release 3.0 run at cecd31a.
+[[goal]]
+figure = "power_mw"
+max = 4.177
+
 # RECOVERY WRONG COPIES
 # Tile changes of the kinds that an area and power recovery makes. The
 # buffer toggle behind the input gate shows only after an odd number of
