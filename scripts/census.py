@@ -4,6 +4,7 @@ import gzip
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from cell_split import def_components, kind_of, netlist_instances
@@ -376,7 +377,8 @@ def read_setting(path, pattern, gz=False):
 
 def shown(path, args):
     text = str(path)
-    for prefix, name in ((args.project, ""), (args.flow_home, "$FLOW_HOME/")):
+    prefixes = [(args.build, "build/")] if args.build else []
+    for prefix, name in prefixes + [(args.project, ""), (args.flow_home, "$FLOW_HOME/")]:
         if text.startswith(str(prefix).rstrip("/") + "/"):
             return name + text[len(str(prefix).rstrip("/")) + 1:]
     return text
@@ -424,6 +426,327 @@ def settings_rows(args):
     return rows
 
 
+# TARGETS
+# key in the target file, figure it bounds, name, whether every level has it
+TARGET_FIGURES = [
+    ("leakage_uw", "leakage_uw", "leakage at TT (uW)", True),
+    ("repair_area_um2", "repair_area_um2", "repair area (um2)", True),
+    ("repair_area_ceiling_um2", "repair_area_um2", "repair area, ceiling (um2)", False),
+]
+
+
+def read_targets(path, top):
+    try:
+        table = tomllib.loads(need(path).read_text())
+    except (tomllib.TOMLDecodeError, UnicodeDecodeError) as error:
+        fail(f"{path} cannot be read: {error}")
+    level = table.get(top)
+    if not isinstance(level, dict):
+        fail(f"{path} has no table [{top}]")
+    unknown = set(level) - {key for key, _, _, _ in TARGET_FIGURES}
+    if unknown:
+        fail(f"{path} gives {top}.{sorted(unknown)[0]}, which the census does not check")
+    targets = []
+    for key, figure, name, required in TARGET_FIGURES:
+        if key not in level and not required:
+            continue
+        value = level.get(key)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            fail(f"{path} gives no number {top}.{key}")
+        targets.append((figure, name, float(value)))
+    return targets
+
+
+def check_targets(targets, measured):
+    rows, misses = [], []
+    for figure, name, bound in targets:
+        value = measured[figure]
+        met = value <= bound
+        rows.append([name, f"{bound:g}", f"{value:.2f}", "met" if met else "missed"])
+        if not met:
+            misses.append(f"{name} {value:.2f} above {bound:g}")
+    return rows, misses
+
+
+# REPAIR AFTER THE CLOCK TREE
+# The setup repair prints one row a pass. The first two passes after row 0
+# are its first passes, and the endpoints still short after them are what
+# the later passes work on.
+REPAIR_HEADER = re.compile(r"^\s*Iter\s*\|\s*Removed\s*\|\s*Resized\s*\|\s*Inserted\s*\|")
+REPAIR_ROW = re.compile(
+    r"^\s*(\d+[a-z?]*|final)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|"
+    r"\s*([+-][0-9.]+)%\s*\|\s*(-?[0-9.]+)\s*\|\s*(-?[0-9.]+)\s*\|\s*(\d+)\s*\|\s*(\S+)\s*$")
+FIRST_PASSES = 2
+
+
+def repair_rows(log):
+    lines = need(log).read_text(errors="replace").splitlines()
+    starts = [number for number, line in enumerate(lines) if REPAIR_HEADER.match(line)]
+    if len(starts) != 1:
+        fail(f"{log} holds {len(starts)} setup repair tables, not one")
+    rows = []
+    number = starts[0] + 1
+    while number < len(lines) and not lines[number].startswith("---"):
+        number += 1
+    number += 1
+    while number < len(lines) and not lines[number].startswith("---"):
+        match = REPAIR_ROW.match(lines[number])
+        if not match:
+            fail(f"{log} line {number + 1} of the setup repair is not understood: {lines[number][:80]}")
+        label, *counts = match.groups()
+        rows.append({"label": label, "removed": int(counts[0]), "resized": int(counts[1]),
+                     "inserted": int(counts[2]), "cloned": int(counts[3]), "area": float(counts[5]),
+                     "wns": float(counts[6]), "tns": float(counts[7]), "short": int(counts[8]),
+                     "worst": counts[9].replace("\\", "")})
+        number += 1
+    if number >= len(lines) or not rows or rows[0]["label"] != "0" or rows[-1]["label"] != "final":
+        fail(f"{log}: the setup repair table has no row 0, no row final or no closing rule")
+    numbered = [row for row in rows[1:-1] if row["label"][0].isdigit()]
+    if len(numbered) < FIRST_PASSES:
+        fail(f"{log}: the setup repair has fewer than {FIRST_PASSES} passes before its row final")
+    return rows, numbered[FIRST_PASSES - 1]
+
+
+def repair_text(log, args):
+    rows, after = repair_rows(log)
+    table = [[row["label"], row["removed"], row["resized"], row["inserted"], f"{row['area']:+.1f}%",
+              f"{row['wns']:.1f}", f"{row['tns']:.1f}", row["short"], row["worst"]] for row in rows]
+    later = rows[rows.index(after):-1]
+    named = list(dict.fromkeys(row["worst"] for row in later if row["short"]))
+    final = rows[-1]
+    text = [rst_table(["row", "removed", "resized", "inserted", "area", "WNS (ps)", "TNS (ps)",
+                       "short endpoints", "worst endpoint"], table)]
+    text.append(f"The rows are those of the setup repair after the clock tree in ``{shown(log, args)}``. "
+                f"After its first passes (rows 1 to {FIRST_PASSES}, up to row {after['label']}) the repair leaves "
+                f"{after['short']} endpoints short, with a TNS of {after['tns']:.1f} ps.")
+    if after["short"]:
+        text.append(f" The log names only the worst endpoint of each row, and from row {after['label']} on "
+                    f"it names {len(named)} of them: {', '.join(f'``{name}``' for name in named)}.")
+    text.append(f" The passes after row {after['label']} removed {final['removed'] - after['removed']} "
+                f"buffers, inserted {final['inserted'] - after['inserted']}, resized "
+                f"{final['resized'] - after['resized']} instances and changed the area by "
+                f"{final['area'] - after['area']:+.1f}%.\n")
+    return "".join(text), after
+
+
+# CLOCK BRANCHES
+# Each clock port's net is followed through buffers and inverters to its
+# sinks. A clock gate starts a branch of its own at its GCLK pin.
+def clock_branches(layout, classes, clock_ports):
+    branch_of = {}
+    sinks = collections.defaultdict(list)
+    for port in clock_ports:
+        net = next((net for net, driver in layout.driver.items() if driver == (None, port)), None)
+        if net is None:
+            fail(f"no net on the clock port {port}")
+        stack = [(net, f"{port}, not gated")]
+        while stack:
+            net, branch = stack.pop()
+            for name, pin in layout.loads[net]:
+                if name is None:
+                    continue
+                master = layout.cells[name][0]
+                if CLOCK_GATE.match(master) and pin == "CLK":
+                    branch_of[name] = branch
+                    stack.append((dict(layout.outputs[name])["GCLK"], name))
+                elif BUFFER.match(master) and classes.get(name) in ORIGINS:
+                    branch_of[name] = branch
+                    stack += [(output, branch) for _, output in layout.outputs[name]]
+                else:
+                    sinks[branch].append(name)
+                    branch_of.setdefault(name, branch)
+    return branch_of, sinks
+
+
+def read_activity(folder):
+    path = need(Path(folder) / "activity.tcl")
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    activity = {}
+    for line in path.read_text().splitlines():
+        if line.startswith('set "::so::activity('):
+            match = pattern.match(line)
+            if not match:
+                fail(f"{path}: line not understood: {line[:80]}")
+            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
+        fail(f"{path} gives no activity")
+    return activity
+
+
+def gate_duty(activity, gate):
+    key = f"{gate}.ENA"
+    if key not in activity:
+        fail(f"the activity gives no enable duty for {gate}")
+    return activity[key][1]
+
+
+# TILE UNITS
+TILE_REGISTER_UNITS = [
+    (r"g_lane\[(\d)\]\.u_lane\.(rr|ri|ii|ir)_(high|low)\[", "lane {0} partial products"),
+    (r"g_lane\[(\d)\]\.u_lane\.sum_(re|im)\[", "lane {0} complex sums"),
+    (r"g_lane\[(\d)\]\.u_lane\.acc_(re|im)\[", "lane {0} accumulators"),
+    (r"u_held\.g_buf\[\d\]\.row\[", "held row"),
+    (r"s3_stream\[", "stream stage"),
+    (r"res_(data|sat)\[", "round and saturation"),
+    (r"(s[3-6]_(valid|first|last|shift)\$|s3_k\[|s3_buf\[)", "control"),
+]
+TILE_PORT_UNITS = [
+    (r"bc_held\[", "held row"), (r"bc_stream\[", "stream stage"), (r"res_(data|sat)\[", "result port"),
+    (r"scan_", "scan"), (r"(bc_|core_rst_n)", "control"),
+]
+# A cell whose logic reaches several units belongs to the first of its
+# sources in this order (the element select, from the held row to both
+# lanes, is the usual case).
+TILE_UNIT_ORDER = ["held row", "stream stage", "lane 0 partial products", "lane 0 complex sums",
+                   "lane 0 accumulators", "lane 1 partial products", "lane 1 complex sums",
+                   "lane 1 accumulators", "round and saturation", "result port", "control", "scan"]
+TILE_UNIT_NOTES = """\
+Registers are given their unit by name, as ``rtl/det_tile.sv`` and its
+submodules name them: the partial products of E+4, the complex sums of E+5
+and the accumulators of E+6 in each ``g_lane[N].u_lane``, the held row
+buffers ``u_held.g_buf[N].row``, the stream stage ``s3_stream``, the round
+and saturation registers ``res_data`` and ``res_sat``, and the control
+flags and select copies of E+3 to E+6. Every other cell, added or not,
+belongs to the units of the register pins, clock gate enables and ports
+that its output reaches through combinational cells, data pins of
+registers counting for the register's unit, scan inputs and scan enables
+for scan, clock gate enables for control, and the result ports for the
+result port. A cell that reaches more than one unit belongs to the first
+unit among its sources (registers and ports upstream) in the order {order}.
+The clock network holds the clock tree cells and the clock gates. The duty
+is the share of time that the enable of the unit's clock branch is high in
+the workload run, weighted by the unit's flops, and 1 for a flop on an
+ungated branch.
+"""
+
+
+def tile_register_unit(name):
+    for pattern, unit in TILE_REGISTER_UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return unit.format(*match.groups())
+    fail(f"no unit rule for the register {name}")
+
+
+def tile_port_unit(port):
+    for pattern, unit in TILE_PORT_UNITS:
+        if re.match(pattern, port):
+            return unit
+    fail(f"no unit rule for the port {port}")
+
+
+def tile_units(layout, classes):
+    fixed = {}
+    for name, kind in classes.items():
+        master = layout.cells[name][0]
+        if kind in ("clock tree", "clock gate"):
+            fixed[name] = "clock network"
+        elif kind in ("spare", "revision tie"):
+            fixed[name] = "spares"
+        elif kind == "register":
+            fixed[name] = tile_register_unit(name)
+        elif SEQUENTIAL.match(master):
+            fail(f"the register {name} is {kind}, not a function register")
+
+    def load_unit(name, pin):
+        if name is None:
+            return tile_port_unit(pin)
+        if pin in ("SI", "SE"):
+            return "scan"
+        if CLOCK_GATE.match(layout.cells[name][0]):
+            return "control" if pin == "ENA" else "scan"
+        return fixed.get(name)
+
+    forward, backward = {}, {}
+
+    def reached(name):
+        if name in forward:
+            return forward[name]
+        stack = [(name, iter([load for _, net in layout.outputs[name] for load in layout.loads[net]]))]
+        forward[name] = set()
+        while stack:
+            current, loads = stack[-1]
+            load = next(loads, None)
+            if load is None:
+                stack.pop()
+                if stack:
+                    forward[stack[-1][0]] |= forward[current]
+                continue
+            unit = load_unit(*load)
+            if unit is not None:
+                forward[current].add(unit)
+            elif load[0] in forward:
+                forward[current] |= forward[load[0]]
+            else:
+                forward[load[0]] = set()
+                stack.append((load[0], iter([item for _, net in layout.outputs[load[0]]
+                                             for item in layout.loads[net]])))
+        return forward[name]
+
+    def sources(name):
+        if name in backward:
+            return backward[name]
+        found, seen, stack = set(), {name}, [name]
+        while stack:
+            current = stack.pop()
+            for _, net in layout.inputs[current]:
+                driver = layout.driver.get(net)
+                if driver is None:
+                    continue
+                if driver[0] is None:
+                    found.add(tile_port_unit(driver[1]))
+                elif driver[0] in fixed:
+                    found.add(fixed[driver[0]])
+                elif driver[0] not in seen:
+                    seen.add(driver[0])
+                    stack.append(driver[0])
+        backward[name] = found
+        return found
+
+    units = dict(fixed)
+    for name in classes:
+        if name in units:
+            continue
+        reach = reached(name) - {"clock network", "spares"}
+        if len(reach) == 1:
+            units[name] = reach.pop()
+            continue
+        found = [unit for unit in TILE_UNIT_ORDER if unit in sources(name)]
+        if not found:
+            fail(f"no unit for {name} ({layout.cells[name][0]}): it reaches {sorted(reach) or 'nothing'}")
+        units[name] = found[0]
+    return units
+
+
+# RATED INTERVAL
+# The sign-off activity counts the whole workload run. Every cell power that
+# comes with each clock edge (leakage, the ungated clock branches and the
+# internal power of what they clock, the SRAMs' clock charge) is taken as
+# the same in every cycle, and the rest as the work of the RBs, which at the
+# rated interval is done once in each interval.
+def workload_run(folder, report):
+    run = need(Path(folder) / "run.log").read_text()
+    frames = re.findall(r"^(\d+) frames checked", run, re.M)
+    cycles = re.findall(r"^SIGNOFF clock core_clk [0-9.]+ (\d+)$", run, re.M)
+    interval = json.loads(need(report).read_text()).get("figures", {}).get("bench_rb_interval_cycles")
+    if len(frames) != 1 or not cycles or len(set(cycles)) != 1 or not interval:
+        fail(f"no frame count, core_clk cycle count or RB interval in {folder}/run.log and {report}")
+    return int(frames[0]), int(cycles[0]), float(interval)
+
+
+def every_cycle_mw(name, kind, master, values, branch_of, gated):
+    internal, switching, leakage = values
+    if kind == "macro" and master == "det_tile":
+        return 0.0
+    if kind == "macro":
+        return internal + leakage
+    if kind in ORIGINS + ["clock gate"] and name in branch_of and branch_of[name] not in gated:
+        return internal + (switching if kind != "clock gate" else 0.0) + leakage
+    if kind == "register" and branch_of.get(name) not in gated:
+        return internal + leakage
+    return leakage
+
+
 # TABLES
 def rst_table(headers, rows):
     cells = [[str(value) for value in row] for row in [headers] + rows]
@@ -456,13 +779,20 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--tile-power")
     parser.add_argument("--tile-report")
+    parser.add_argument("--tile-figures")
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--build")
+    parser.add_argument("--label")
     parser.add_argument("--project", required=True)
     parser.add_argument("--flow-home", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     node = args.top == "det_node"
-    if node and not (args.tile_power and args.tile_report):
-        fail("the node needs the tile's power table and report")
+    if node and not (args.tile_power and args.tile_report and args.tile_figures):
+        fail("the node needs the tile's power table, report and census figures")
+    targets = read_targets(args.targets, args.top)
+    if args.build:
+        args.build = str(Path(args.build).resolve())
 
     # CELLS
     layout = Layout(args.setup_dump)
@@ -480,8 +810,11 @@ def main():
     for name, kind in classes.items():
         areas[kind] += layout.cells[name][1]
     text = [heading(f"Area and power census of {args.top}", "=")]
-    text.append(f"Generated by ``scripts/census.py`` from ``{layout.database}``, ``{args.power}`` "
-                f"and ``{args.report}``. Areas are in um2, leakage and power at TT.\n")
+    label = f" for {args.label}" if args.label else ""
+    text.append(f"Generated by ``make census`` (``scripts/census.py``){label} from ``{shown(layout.database, args)}``, "
+                f"``{shown(args.power, args)}`` and ``{shown(args.report, args)}``. "
+                "Areas are in um2, leakage and power at TT.\n")
+    verdict = len(text)
 
     # TABLE 1
     text.append(heading("Cells added by the layout", "-"))
@@ -507,6 +840,27 @@ def main():
     text.append(ORIGIN_NOTES)
     text.append("Counts against the stage logs:\n")
     text.append(rst_table(["origin", "log message", "logged", "final", "rule"], log_figures(args.logs, counts, areas)))
+
+    # BUFX12F AND REPAIR AREA
+    text.append(heading("BUFx12f cells and repair area", "-"))
+    repair_area = sum(areas[origin] for origin in ORIGINS)
+    wide = collections.defaultdict(lambda: [0, 0.0])
+    for name, kind in classes.items():
+        if kind in ORIGINS and layout.cells[name][0].startswith("BUFx12f_"):
+            wide[kind][0] += 1
+            wide[kind][1] += layout.cells[name][1]
+    rows = [[origin, wide[origin][0], f"{wide[origin][1]:.2f}", counts[origin], f"{areas[origin]:.2f}"]
+            for origin in ORIGINS if counts[origin]]
+    rows.append(["all", sum(value[0] for value in wide.values()), f"{sum(value[1] for value in wide.values()):.2f}",
+                 added, f"{repair_area:.2f}"])
+    text.append(rst_table(["origin", "BUFx12f", "BUFx12f area", "cells added", "repair area"], rows))
+    text.append("The repair area is that of every cell that the layout added, the clock tree, ties and port "
+                "buffers included, and spares and revision ties left out. BUFx12f counts both Vt classes.\n")
+
+    # REPAIR AFTER THE CLOCK TREE
+    text.append(heading("Setup repair after the clock tree", "-"))
+    repair, after = repair_text(Path(args.logs, "4_1_cts.log"), args)
+    text.append(repair)
 
     # TABLE 2
     text.append(heading("Buffers for slew, capacitance and wire length", "-"))
@@ -587,6 +941,102 @@ def main():
                 "counted over the whole run, without glitches.\n")
     text.append(rst_table(["Vt class", "leakage (mW)"], [[name, f"{value:.5f}"] for name, value in sorted(vt.items())]))
 
+    # CLOCK BRANCHES
+    text.append(heading("Clock branches", "-"))
+    activity = read_activity(args.activity)
+    clock_ports = sorted({name for name, _, _ in
+                          re.findall(r"^SIGNOFF clock (\S+) ([0-9.]+) (\d+)$",
+                                     need(Path(args.activity) / "run.log").read_text(), re.M)})
+    branch_of, branch_sinks = clock_branches(layout, classes, clock_ports)
+    gated = {name for name, kind in classes.items() if kind == "clock gate"}
+    unreached = sorted(gated - set(branch_of))
+    if unreached:
+        fail(f"the clock gate {unreached[0]} is on no clock branch")
+    rows = []
+    for branch in sorted(branch_sinks, key=lambda branch: (branch in gated, branch)):
+        buffers = [name for name, value in branch_of.items() if value == branch and classes.get(name) in ORIGINS]
+        flops = [name for name in branch_sinks[branch] if classes.get(name) in ("register", "spare")
+                 and SEQUENTIAL.match(layout.cells[name][0])]
+        others = len(branch_sinks[branch]) - len(flops)
+        gate_mw = power[branch][4] * 1e3 if branch in gated else 0.0
+        rows.append([branch, f"{gate_duty(activity, branch):.3f}" if branch in gated else "1",
+                     len(buffers), f"{sum(layout.cells[name][1] for name in buffers):.2f}",
+                     f"{sum(power[name][4] for name in buffers) * 1e3:.4f}", f"{gate_mw:.4f}" if branch in gated else "",
+                     len(flops), others])
+    text.append(rst_table(["branch", "enable duty", "buffers", "buffer area", "buffers (mW)", "gate (mW)",
+                           "flops", "other sinks"], rows))
+    text.append("A branch starts at a clock port or at the GCLK pin of a clock gate and holds the buffers and "
+                "inverters down to its sinks. The enable duty is the share of the workload run in which the gate's "
+                "enable is high. Other sinks are clock gates, macros and pins of other cells.\n")
+
+    # UNITS OF THE TILE
+    if not node:
+        text.append(heading("Power by unit", "-"))
+        units = tile_units(layout, classes)
+        table = collections.defaultdict(lambda: [0, 0.0, [0.0] * 4, 0, 0.0])
+        for name, unit in units.items():
+            row = table[unit]
+            row[0] += 1
+            row[1] += layout.cells[name][1]
+            for index in range(4):
+                row[2][index] += power[name][index + 1] * 1e3
+            if classes[name] == "register":
+                branch = branch_of.get(name)
+                row[3] += 1
+                row[4] += gate_duty(activity, branch) if branch in gated else 1.0
+        order = [unit for unit in TILE_UNIT_ORDER if unit in table] + \
+            sorted(unit for unit in table if unit not in TILE_UNIT_ORDER)
+        rows = [[unit, table[unit][0], f"{table[unit][1]:.2f}"] + [f"{value:.4f}" for value in table[unit][2]]
+                + [table[unit][3], f"{table[unit][4] / table[unit][3]:.3f}" if table[unit][3] else ""]
+                for unit in order]
+        rows.append(["total", sum(row[0] for row in table.values()), f"{sum(row[1] for row in table.values()):.2f}"]
+                    + [f"{sum(row[2][index] for row in table.values()):.4f}" for index in range(4)] + ["", ""])
+        text.append(rst_table(["unit", "cells", "area", "internal (mW)", "switching (mW)", "leakage (mW)",
+                               "total (mW)", "flops", "duty"], rows))
+        text.append(TILE_UNIT_NOTES.format(order=", ".join(TILE_UNIT_ORDER)))
+
+    # RATED INTERVAL
+    text.append(heading("Power at the rated interval", "-"))
+    frames, cycles, interval = workload_run(args.activity, args.report)
+    rated_cycles = frames * interval
+    share = rated_cycles / cycles
+    floor = sum(every_cycle_mw(name, kind, layout.cells[name][0], [value * 1e3 for value in power[name][1:4]], branch_of, gated)
+                for name, kind in classes.items())
+    over = [name for name in gated if gate_duty(activity, name) * cycles > rated_cycles]
+    rows = []
+    if node:
+        tile_figures = json.loads(need(args.tile_figures).read_text())
+        tiles_mw = [tile_figures[key] * 16 for key in ("power_mw", "every_cycle_mw", "rated_mw")]
+        own_mw = report["power_mw"] - tiles_mw[0]
+        floor += estimate
+        own_rated = floor + (own_mw - floor) / share
+        rows.append(["top cells and SRAMs", f"{own_mw:.3f}", f"{floor:.3f}", f"{own_rated:.3f}"])
+        rows.append(["16 tiles (tile census)", *[f"{value:.3f}" for value in tiles_mw]])
+        whole, floor, rated = report["power_mw"], floor + tiles_mw[1], own_rated + tiles_mw[2]
+    else:
+        whole = report["power_mw"]
+        rated = floor + (whole - floor) / share
+    rows.append(["total", f"{whole:.3f}", f"{floor:.3f}", f"{rated:.3f}"])
+    text.append(f"The workload run checks {frames} RBs, and its sign-off figure is the RB interval of "
+                f"{interval:g} cycles, so the RBs at the rated rate take {rated_cycles:g} of the run's {cycles} "
+                f"core_clk cycles ({share:.1%}). The rest is reset, register set-up, the fill before the first "
+                "pass and the drain after the last. The sign-off command counts its activity over the whole run "
+                "and makes none over a part of it, so the figure at the rated interval is an estimate scaled "
+                "from the whole run, not a sign-off figure.\n")
+    text.append(rst_table(["part", "whole run (mW)", "every cycle (mW)", "at the rated interval (mW)"], rows))
+    sram_part = (", the SRAMs' internal power, which their Liberty charges at every clock edge, and the locked "
+                 "limits' SRAM estimate") if node else ""
+    text.append(f"Every cycle counts the leakage, the cells on the ungated clock branches with the internal power "
+                f"of the flops that they clock, and the clock gates' internal power{sram_part}. "
+                f"The rest is taken as the work of the RBs, done once in each interval, so it scales by "
+                f"{cycles} / {rated_cycles:g} = {1 / share:.3f} at the rated interval. The estimate holds where "
+                "the ungated flops and the logic behind them are idle between RBs, and it counts no change of data "
+                "rate at the rated interval.")
+    if over:
+        text.append(f" The gate {over[0]} is enabled in more cycles than the RBs at the rated rate take, so the "
+                    "scaling does not hold for its branch.")
+    text.append("\n")
+
     # TABLE 5
     if not node and args.hold_dump:
         text.append(heading("Hold cells by path", "-"))
@@ -605,10 +1055,23 @@ def main():
         text.append(rst_table(["path", "cells", "area", "HOLD_SLACK_MARGIN (ps)", "worst hold slack at FF (ps)"], rows))
         text.append(HOLD_NOTES)
 
+    # TARGETS
+    measured = {"leakage_uw": report["leakage_power_mw"] * 1e3, "repair_area_um2": repair_area}
+    rows, misses = check_targets(targets, measured)
+    text[verdict:verdict] = [heading("Targets", "-"), rst_table(["figure", "target", "measured", "result"], rows),
+                             f"The targets are read from ``{shown(args.targets, args)}``. The leakage is "
+                             "report.json's, of the level's own cells and macros at TT.\n"]
+
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(text))
+    figures = {"power_mw": report["power_mw"], "every_cycle_mw": floor, "rated_mw": rated, "share": share,
+               "repair_area_um2": repair_area, "leakage_uw": measured["leakage_uw"],
+               "short_after_first_passes": after["short"]}
+    Path(args.out).with_suffix(".json").write_text(json.dumps(figures, indent=1) + "\n")
     print(f"census: {args.top}, {len(classes)} cells, {added} added by the layout, "
           f"{total[3]:.3f} mW, written to {args.out}")
+    if misses:
+        fail(f"{args.top} misses its targets: {', '.join(misses)}")
 
 
 if __name__ == "__main__":
