@@ -515,7 +515,7 @@ def repair_text(log, args):
     named = list(dict.fromkeys(row["worst"] for row in later if row["short"]))
     final = rows[-1]
     text = [rst_table(["row", "removed", "resized", "inserted", "area", "WNS (ps)", "TNS (ps)",
-                       "short endpoints", "worst endpoint"], table)]
+                       "short endpoints", "worst endpoint"], table), "\n"]
     text.append(f"The rows are those of the setup repair after the clock tree in ``{shown(log, args)}``. "
                 f"After its first passes (rows 1 to {FIRST_PASSES}, up to row {after['label']}) the repair leaves "
                 f"{after['short']} endpoints short, with a TNS of {after['tns']:.1f} ps.")
