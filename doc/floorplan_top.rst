@@ -638,6 +638,38 @@ combinational function cells 1.49, the clock network 0.61 and repair cells
 Only 11 of the tile's 1,596 flops are clocked in every cycle: the pipeline
 and the held rows are already gated.
 
+The census also splits the tile by unit, each unit taking the cells that
+feed its registers. In the release 3.0 run the lanes take most of it:
+
+==========================================  ==========  ============
+unit                                        power (mW)  clock duty
+==========================================  ==========  ============
+partial products, lanes 0 and 1 (E+4)       0.79, 0.81  0.670
+complex sums and accumulators, both lanes   0.72        0.670
+held row with its element select            0.45        0.042
+stream stage (E+3)                          0.47        0.670
+control                                     0.22        0.716
+round and saturation, result port           0.08        0.084
+scan                                        0.04
+clock network                               0.61
+==========================================  ==========  ============
+
+The clock duty is the enable duty of the unit's clock gates in the workload
+run. Of the clock network, the ungated root takes 0.13 mW, the stream
+stage's branch 0.15 mW and each lane's E+4 branch 0.08 mW.
+
+The figures above count the whole workload run, as the sign-off figure
+does, and so they understate the rated rate. The run's 20 RBs take 2,520
+of its 3,583 cycles at the measured interval of 126 cycles (70.3%), and
+the rest is reset, register set-up, fill and drain. The sign-off command
+makes no activity over a part of a run, so the census scales the figure.
+It keeps the power spent in every cycle (leakage, the ungated clock
+branches with their flops, the clock gates, the SRAMs' clock charge and
+the locked SRAM estimate) and takes the rest as the RBs' work, done once
+an interval. That gives about 5.87 mW a tile and 147.9 mW at the node at
+one RB in 126 cycles in the release 3.0 run. Both are estimates that
+assume the logic idles between RBs. The targets stay on the whole run.
+
 Repair area: 1,441 um2 at the top (13,702 cells) and 223 um2 in each tile
 (2,498 cells) in the release 3.0 run, against 2,156 um2 (13,549) and 211
 um2 (2,382) in release 2.0. Release 2.0's top carries the same repair at
@@ -674,6 +706,11 @@ the tree leaves after its first passes (the repair's own rows) and mends
 each at its cause. In release 3.0's netlist those were two tile
 ``scan_en`` pins, and the pass did not run. The census gives the BUFx12f
 count and the repair area of every build, so a new upsizing pass shows.
+It also lists the repair's rows, the endpoints still short after its first
+two passes and what the later passes added. The log names only the worst
+endpoint of each row, so for the release 3.0 run the census names one of
+the two (``g_tiles_16.u_tile_15/scan_en``), and the later passes there add
+3 buffers and no area.
 Saving: the trial built from release 3.0's RTL, where the pass did not
 run, kept 1,421 um2 of repair at the top against 2,156 um2 (-735 um2) and
 2.36 mW less in the top's standard cells at global route. N1 makes that
@@ -801,6 +838,13 @@ workload, corner and stage:
 * repair area: top at most the release 3.0 run's figure less 150 um2
   (1,291 um2), and never above 1,450 um2; tile at most the release 3.0
   run's figure less 15 um2 (208 um2).
+
+The power targets are checked by the sign-off command as goals. The census
+checks the leakage and repair area targets of both levels, which it reads
+from ``flow/census_targets.toml``, and fails on a miss once its tables are
+written. The release 3.0 run meets both leakage targets (22.27 uW and
+718.98 uW) and the 1,450 um2 ceiling, and misses both repair area targets,
+which are set below it.
 
 Review
 ~~~~~~

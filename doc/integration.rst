@@ -53,6 +53,14 @@ IR drop of the top, VDD and VSS        2.289%, 2.225%       2.294%, 2.230%
 flops on chain 0                       2,144                2,143
 =====================================  ===================  ==========================
 
+Power is given over the whole workload run, as the sign-off command
+counts it. The 20 RBs of that run take 2,520 of its 3,583 cycles at the
+interval of 126 cycles (70.3%). At one RB in 126 cycles the census puts
+the release 3.0 run's node at about 148 mW (147.9 mW) and a tile at 5.87
+mW (top-level floorplan notes, Where the power goes). These are estimates
+scaled from the whole run, not sign-off figures, and a supply budget
+should allow for them.
+
 Release 2.0.1
 -------------
 
