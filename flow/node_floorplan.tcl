@@ -1,3 +1,10 @@
+# CELL CHOICE
+# The floorplan's timing repair runs before any later stage reads the flow's
+# list of cells not to use. Without the list it sized 4,471 inverters of the
+# bus nets down to INVxp33 and INVxp67, and the placement repair then
+# buffered their long nets for slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # GRID
 # Macros sit on a grid that keeps their pins on the routing tracks: rows are
 # 0.27 um high and M4 tracks 0.048 um apart, so a tile, whose pins are on M2
