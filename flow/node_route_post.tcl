@@ -1,12 +1,14 @@
-# TIMING REPAIR ON GLOBAL ROUTES
+# REPAIR ON GLOBAL ROUTES
 # The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
-# because its design repair buffered about 12,000 nets into and over the
-# tiles for sharper edges that no slew or load limit asks for. Timing alone
-# is repaired here.
+# and both repairs run here. The global routes are longer than the
+# placement's estimate, so some buffers that the repair after the tree put
+# on the long SRAM write data nets break the transition limit on them, and
+# the design repair mends these first.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper
 
 # POWER RECOVERY
