@@ -58,8 +58,14 @@ export TNS_END_PERCENT = 100
 # after it. Timing repair waits for the post-tree script, which reads the port
 # budgets again against the built tree.
 export PRE_CTS_TCL = $(NODE_ROOT)/flow/node_cts_pre.tcl
+# NODE_CTS_MAX_SLEW (ps) sets the slew that the leaves aim at on the
+# register clock pins, in place of the tree builder's own aim from the
+# libraries (32.6 ps at the top). Sign-off allows 60 ps at TT. Empty keeps the
+# builder's aim.
+NODE_CTS_MAX_SLEW ?=
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  $(if $(NODE_CTS_MAX_SLEW),-max_slew $(NODE_CTS_MAX_SLEW))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NODE_ROOT)/flow/node_cts_repair.tcl
 export NODE_SDC_FILES = $(NODE_ROOT)/constraints/det_node_func.sdc $(NODE_ROOT)/constraints/det_node_scan.sdc
