@@ -378,10 +378,15 @@ room that they never use. A soft placement blockage 5.4 um deep along each
 tile pin edge also keeps the cells out of the first microns of spine, where
 the wires turn onto the pins.
 
-The flow's design repair at this stage buffered about 12,000 nets into and
-over the tiles (13,364 buffers) for sharper edges than any slew or load
-limit asks for, so it is skipped. No net breaks a slew, capacitance or
-fanout limit on the global routes, and timing alone is repaired there.
+The flow's design repair at this stage once buffered about 12,000 nets into
+and over the tiles (13,364 buffers) for sharper edges than any slew or load
+limit asks for. Those edges came from the layout tool's crosstalk cures,
+which the top has turned off since the N3 trials (run record of the N3 and
+N4 trials). The flow's own repair stays skipped, and the post-route script
+runs the design repair and then the timing repair. In the first build with
+the cures off, 64 pins of the long SRAM write data nets broke the transition
+limit on the global routes, and the design repair mended them with 97
+buffers.
 
 ================================================  =====================
 global route                                      gcell edges over
@@ -741,16 +746,35 @@ wire-length buffers (136 um2). Every station input and each of the tiles'
 placement repair buffers these long nets for the Liberty's 320 ps
 transition limit, with no wire-length limit of the flow's own. The change
 makes synthesis drive these buses with cells sized for their loads, so
-that the placement repair meets fewer long INVx1 nets. Saving: not yet
-placed by a trial. We count 150 um2 and 0.5 mW of the 829 um2 and about
-3.5 mW that these buffers take.
+that the placement repair meets fewer long INVx1 nets.
+
+The trials (run record of the N3 and N4 trials) found other causes. The
+floorplan's timing repair had sized 4,471 of synthesis's INVx1 down to
+INVxp33 and INVxp67, cells of the flow's dont_use list, before any stage
+applied that list. The layout tool's crosstalk cures put a repeater every
+21 um on the SRAM read data, which meet every limit by far, and asked for
+sharper edges into the tiles than their limit does. Drivers sized for their
+wires only moved the buffers into the setup repair. The flow now applies its
+list in the floorplan, turns the cures off at the top and runs the design
+repair on global routes. Saving, measured at global route against a copy of
+the release 3.0 run: 759.9 um2 of repair cells (681.1 against 1,441.0 um2),
+1.79 mW in the top's standard cells (19.20 against 20.99 mW) and 564 fewer
+BUFx12f (365 against 929). We count 750 um2 and 1.7 mW.
 
 N4, the top's clock tree (clock tree settings). The 406 BUFx8 leaf buffers
 take 2.39 mW of the network's 3.46 mW. N2's saving on the gated branches is
 booked under N2. A smaller leaf buffer saves only the buffers' own share
 on the branches that still toggle in every cycle, under 0.15 mW, and
-lengthens N2's gated branches. We count nothing for N4 until a trial after
-the tree shows a figure.
+lengthens N2's gated branches.
+
+The tree's leaves aim at a slew of 32.6 ps at the registers, a figure that
+the tree builder takes from the libraries, against the 60 ps at TT that
+sign-off allows. In the trial (run record of the N3 and N4 trials) an aim of
+48 ps gave smaller leaves and 0.37 mW less in the clock network at global
+route, but the repair after the tree then kept a buffering pass that left
+1,431 BUFx12f (against 365) and 0.65 mW more in the top's standard cells.
+The aim is a setting of the flow (``NODE_CTS_MAX_SLEW``), off by default, to
+be tried again with N2's gates. We count nothing for N4.
 
 N5, hold cells in the tile (scan stitch and clock tree). Each tile holds
 1,002 hold cells (78.7 um2): 420 on function data and 581 on scan inputs,
@@ -790,16 +814,16 @@ Targets
 Against the release 3.0 run that these notes start from, on the same
 workload, corner and stage:
 
-* node power on the workload at TT: at least 3.5 mW lower, at most 112.9
-  mW against the run's 116.39 mW (N2 3.0, N3 0.5; N5 adds 0.5 over 16
+* node power on the workload at TT: at least 4.7 mW lower, at most 111.7
+  mW against the run's 116.39 mW (N2 3.0, N3 1.7; N5 adds 0.5 over 16
   tiles once confirmed),
 * tile power on its workload at TT: not higher than the run's 4.177 mW,
   and 0.03 mW lower once N5 is confirmed,
 * leakage at TT: not higher at either level while N2 adds its gates (the
   run's 0.719 mW at the node and 22.3 uW in the tile), and lower by N6's
   listed cells once its trial gives them,
-* repair area: top at most the release 3.0 run's figure less 150 um2
-  (1,291 um2), and never above 1,450 um2; tile at most the release 3.0
+* repair area: top at most the release 3.0 run's figure less 750 um2
+  (691 um2, N3), and never above 1,450 um2; tile at most the release 3.0
   run's figure less 15 um2 (208 um2).
 
 Review

@@ -507,6 +507,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 34,576
      - 5,839.6
+   * - N3 trials, best build: dont_use in the floorplan, cures off, design repair on global routes
+     - d6f0d7d
+     - det_node
+     - final DEF; sign-off slack and electrical only (both PASS)
+     - +23.9 after global route, +37.6 at sign-off
+     - 0
+     - +9.5
+     - 6 gcell edges by one track, with free tracks
+     - 0 (router)
+     - 27,990
+     - 5,074.6
+   * - N4 trial, tree aiming at 48 ps at the registers
+     - c10e213 (``NODE_CTS_MAX_SLEW=48``)
+     - det_node
+     - global route
+     - +31.0 after global route
+     - 0 after global route
+     - +10.0
+     - 4 gcell edges by one track, with free tracks
+     - not run
+     - 28,276
+     - 5,284.2
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -521,6 +543,7 @@ in the record of release 2.0, the release 2.0.1 runs in the record of
 release 2.0.1, the two trials of the top's repair area in the record
 of the repair-area trial, and the recovery trials in the record of the first
 area and power recovery trials, and the release 3.0 runs in the record of
-the release 3.0 run.
+the release 3.0 run, and the trials of the top's bus buffers and clock
+tree in the record of the N3 and N4 trials.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
