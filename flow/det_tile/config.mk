@@ -45,6 +45,9 @@ export SCAN_CHAINS = 4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+# The post-tree script threads the scan chains again by clock leaf ahead of
+# the repair (Floorplan notes, Scan).
+export TILE_SCAN_RESTITCH ?= 1
 export POST_CTS_TCL = $(TILE_ROOT)/flow/cts_repair.tcl
 export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
   $(TILE_ROOT)/constraints/det_tile_scan.sdc
