@@ -54,8 +54,8 @@ if {$::env(TILE_SCAN_RESTITCH)} {
     return [list [$leaf getName] $parent]
   }
 
-  # Hop cost in um of wire: a change of leaf adds 2 and one of parent 20,
-  # about the wire that a hold buffer is worth.
+  # Hop cost in um of wire. A change of leaf adds 2 and one of parent 20, so
+  # a walk takes up to about 20 um more wire to stay under one parent.
   proc hop_cost {a b} {
     global flop_x flop_y flop_leaf flop_parent
     set cost [expr {abs($flop_x($a) - $flop_x($b)) + abs($flop_y($a) - $flop_y($b))}]
