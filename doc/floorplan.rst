@@ -186,6 +186,44 @@ cells and their buffers and connects each port to the last flop of its
 chain. The four chains hold 397 or 398 flops each. SDFH has only a QN output, so
 each chain inverts at every flop.
 
+A shift hop has no logic, so its hold slack is the flop's clock to QN less
+the SI hold time, the 8 ps of hold uncertainty, the 10 ps repair margin and
+the clock skew between the two flops after reconvergence pessimism. In the
+release 3.0 run at FF, clock to QN is about 33 ps and the SI hold time
+about 6 ps (run record of the N5 trial). Two flops on one leaf see 0.4 ps of
+that skew and two on sibling leaves 3.6 ps on average, which the hop meets
+without help. Two flops under different parents of their leaves share
+only the top of the tree, and their 7 to 17 ps of skew takes a hold buffer.
+Stitched by location, 742 of the 1,586 hops are of that kind.
+
+Once the tree is built, and before any timing repair, the post-tree script
+threads the inner flops of every chain again. Each chain keeps its flops
+and its two end flops. The inner flops are walked from the first flop to
+the nearest parent, the nearest leaf in it and the nearest flop, and then
+stretches of the walk are reversed wherever that lowers the summed hop
+cost. A hop costs its Manhattan length, plus 2 um for a change of leaf and
+20 um for a change of parent, so the walk takes up to about 20 um more wire
+to stay under one parent. The placement repair has put inverter pairs and buffers into some
+hops, so the chain is traced through both. Each flop's new successor is
+connected to the net that fed its old one, its QN net or one behind such a
+pair, so that the chain's inversions and the repair's load isolation on
+QN stay as they were. ``TILE_SCAN_RESTITCH=0`` keeps the chains of the
+placement. The trace stops the run if a net reaches other than one scan
+end.
+
+=========================================  ==============  ===============
+shift hops (cecd31a placement)             as stitched     threaded again
+=========================================  ==============  ===============
+hops between leaves                        889             140
+hops between parents of leaves             742             43
+summed hop length, flop to flop            4,042 um        2,729 um
+hold cells on SI pins after routing        574             41
+=========================================  ==============  ===============
+
+The hold cells that remain on SI pins sit on 28 of the 43 hops between
+parents and on the four hops from ``scan_in`` (13 cells), whose input delay
+counts from the mean arrival.
+
 Threshold voltages
 ------------------
 
