@@ -752,17 +752,40 @@ on the branches that still toggle in every cycle, under 0.15 mW, and
 lengthens N2's gated branches. We count nothing for N4 until a trial after
 the tree shows a figure.
 
-N5, hold cells in the tile (scan stitch and clock tree). Each tile holds
-1,002 hold cells (78.7 um2): 420 on function data and 581 on scan inputs,
-which the 10 ps hold margin of the tile's flow meets with 11.7 and 13.0
-ps. The hold paths have not yet been read one by one, so the shares of
-clock skew, wire and the scan pin's hold time are not known. A restitch
-of the chains by clock leaf, as the top does, threaded no chain in the
-trial, because the placement repair had put inverter pairs into the shift
-hops. The change first reads the scan hold paths, then stitches by leaf
-where skew is the cause, allowing for those inverter pairs. Saving:
-counted as half of the scan hold cells, 290 cells and 21 um2 a tile (340
-um2 at the node) and 0.03 mW a tile, to be confirmed by the path reading.
+N5, hold cells in the tile (scan stitch and clock tree). The tile of the
+release 3.0 run holds 1,085 hold cells (82.5 um2): 511 on function data and
+574 on scan inputs, which the 10 ps hold margin of the tile's flow meets
+with 10.5 and 11.4 ps. Read hop by hop, every one of the 562 repaired flop
+hops joins flops under different parents of their clock leaves, with 12.8
+ps of skew on average after reconvergence pessimism, and none of them
+would need a hold cell at zero skew. The other 12 cells sit on the four
+hops from ``scan_in``. The change threads the chains again by clock leaf
+after the tree and before the repair, following the inverter pairs that
+the placement repair put into the hops (floorplan notes, Scan; run record
+of the N5 trial). Saving, counted as half of the scan hold cells: 290
+cells and 21 um2 a tile (340 um2 at the node) and 0.03 mW a tile.
+Measured at af4cb33 against the release 3.0 run, from the tile's own
+sign-off power and census:
+
+==============================  ==================  ==========================
+figure, one tile                plan                measured
+==============================  ==================  ==========================
+scan hold cells                 -290                -533 (574 to 41)
+scan hold cell area             -21 um2             -39.3 um2
+all hold cells                  not counted         -474, -35.0 um2
+hold cell power at TT           -0.03 mW            -0.028 mW
+tile power at TT                -0.03 mW            -0.079 mW (4.098 mW)
+repair area                     -15 um2 (target)    -89.3 um2 (133.7 um2)
+leakage at TT                   not higher          +3.9 uW (26.2 uW)
+==============================  ==================  ==========================
+
+N5 is confirmed for the hold cells: more of them go than the plan counted,
+and their power falls by about the estimate. The rest of the tile's saving
+comes from the repair after the tree, which rebuilt fewer cones of logic
+on the restitched netlist and kept more SLVT cells. That share is not
+counted for N5, and its leakage rise misses the leakage target until N6
+lists cells to swap. The node figure (0.5 mW over 16 tiles) has not been
+measured, because the top has not been rebuilt on the new tile.
 
 N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
 and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's

@@ -507,6 +507,17 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 0
      - 34,576
      - 5,839.6
+   * - N5 trial, tile chains threaded by clock leaf after the tree
+     - af4cb33
+     - det_tile
+     - final DEF (sign-off timing and logic groups, power check)
+     - +35.8
+     - 0
+     - +10.5
+     - not recorded
+     - not run (0 router violations)
+     - 9,807
+     - 1,502.0
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -521,6 +532,7 @@ in the record of release 2.0, the release 2.0.1 runs in the record of
 release 2.0.1, the two trials of the top's repair area in the record
 of the repair-area trial, and the recovery trials in the record of the first
 area and power recovery trials, and the release 3.0 runs in the record of
-the release 3.0 run.
+the release 3.0 run, and the N5 trial in the record of the trial of
+release 3.0's plan item N5.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
