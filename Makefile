@@ -151,17 +151,19 @@ repair-cells:
 
 # Power at TT of one stage of the top, with the activity of a sign-off run's
 # workload on the cells named in the synthesized netlist and parasitics
-# estimated from the global routes (or read from POWER_SPEF).
+# estimated from the global routes (or read from POWER_SPEF). A placed
+# database of either level takes POWER_ESTIMATE=placement.
 POWER_ODB ?= build/det_node/results/asap7/det_node/base/5_1_grt.odb
 POWER_NETLIST ?= build/det_node/synth.v
 POWER_SIGNOFF ?= build/signoff/det_node
 POWER_TILE_LIB ?= build/det_tile/det_tile_tt.lib
 POWER_SPEF ?=
+POWER_ESTIMATE ?= global_routing
 POWER_LOG ?= $(basename $(POWER_ODB))_power.log
 
 stage-power:
 	STAGE_ODB=$(POWER_ODB) POWER_NETLIST=$(POWER_NETLIST) POWER_SIGNOFF=$(POWER_SIGNOFF) \
-	  TILE_LIB=$(POWER_TILE_LIB) POWER_SPEF=$(POWER_SPEF) \
+	  TILE_LIB=$(POWER_TILE_LIB) POWER_SPEF=$(POWER_SPEF) POWER_ESTIMATE=$(POWER_ESTIMATE) \
 	  $(call layout_session,scripts/stage_power.tcl,4) > $(POWER_LOG) 2>&1 || { tail -20 $(POWER_LOG); exit 1; }
 	grep '^stage_power' $(POWER_LOG)
 

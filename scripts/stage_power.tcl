@@ -11,8 +11,12 @@ if {$::env(TILE_LIB) ne ""} {
 }
 read_db $::env(STAGE_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# A placed database has no routes yet, so its wires are estimated from the
+# placement.
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+} elseif {$::env(POWER_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
 }
