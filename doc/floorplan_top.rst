@@ -681,6 +681,84 @@ um2 (2,382) in release 2.0. Release 2.0's top carries the same repair at
 global route and in the final DEF (repair-area trial), so figures of the
 two stages compare.
 
+The tile by unit
+~~~~~~~~~~~~~~~~
+
+We split the tile's 4.177 mW of the release 3.0 run by unit. Every cell of
+the sign-off netlist is charged to the unit whose registers its output
+reaches, with the cell power of the sign-off power table and the workload
+activity of the same run. Registers are placed in units by name. Port,
+hold and repair buffers go with the unit they feed. A lane's multipliers
+are its eight 8x16 multiplies with the E+4 partial-product registers, its
+complex sums the E+5 adders and registers, and its accumulators the E+6
+adders and registers. The duty is the share of cycles in which the unit's
+clock gate is open, and power is in mW.
+
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+unit                                   flops  cells   registers   logic  repair  total  duty
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+lane 0 stream copies (``s3_stream``)   128    32      0.198              0.040   0.239  0.67
+lane 0 multipliers                     192    2,079   0.262       0.494  0.033   0.789  0.67
+lane 0 complex sums                    66     447     0.095       0.073  0.020   0.188  0.67
+lane 0 accumulators                    80     356     0.097       0.067  0.002   0.166  0.67
+lane 1 stream copies                   128    32      0.195              0.038   0.233  0.67
+lane 1 multipliers                     192    2,096   0.265       0.496  0.044   0.806  0.67
+lane 1 complex sums                    66     434     0.098       0.073  0.019   0.191  0.67
+lane 1 accumulators                    80     351     0.101       0.070  0.004   0.175  0.67
+held row buffers                       512    760     0.092              0.142   0.234  0.042
+held row select (``s3_k``, mux)        64     791     0.103       0.168  0.118   0.390  0.67
+round and saturate                            526                 0.038  0.012   0.050  0.084
+result register and port               68     136     0.018       0.001  0.009   0.028  0.084
+control (valid, first, last, shift)    14     22      0.018       0.002          0.020  1
+scan path hold buffers                        586                        0.042   0.042
+other (shared logic, spares)           6      205                 0.004  0.017   0.021
+clock network                                 119                                0.610
+tile                                   1,596  8,972   1.543       1.485  0.539   4.177
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+
+The clock network splits by gated branch as follows. A branch holds the buffers after its gate, and its sinks are registers.
+
+=============================  ===================  =====  =======  =====  ==========
+branch                         gate enable          duty   buffers  sinks  power (mW)
+=============================  ===================  =====  =======  =====  ==========
+trunk, ungated                 none                 1      25       21     0.125
+stream and select (E+3)        ``bc_stream_valid``  0.67   15       323    0.149
+lane 0 and lane 1, E+4         ``s3_valid``         0.67   11, 11   192    0.076, 0.076
+lane 0 and lane 1, E+5         ``s4_valid``         0.67   7, 6     66     0.039, 0.042
+lane 0 and lane 1, E+6         ``s5_valid``         0.67   4, 6     80     0.037, 0.038
+held buffers 0 and 1           ``bc_held_load``     0.042  12, 8    256    0.006, 0.006
+result                         ``s6_last``          0.084  4        68     0.003
+the ten gates                                                               0.012
+=============================  ===================  =====  =======  =====  ==========
+
+The trunk's 21 sinks are the 11 ungated control flops and the ten gates.
+What we read from the split:
+
+* The lanes take 2.79 mW. Every gate of the datapath opens with the
+  stream valid and no earlier, and each of its registers loads a new value
+  whenever its gate is open. The partial products, sums and accumulators
+  toggle 0.28 to 0.39 times a bit in each valid beat, as random data do.
+  No register of a lane is clocked in a cycle in which it does not load.
+* The stream copies and the 16 select copies exist for the limit of 24
+  sinks per register. A stream register now drives 17 sinks on average and
+  24 at most, so two copies instead of four would break the limit.
+* The held row's registers load in 4.2% of the cycles each, but their D
+  pins, their 256 port buffers and their 504 hold buffers toggle 0.18 times
+  a cycle, because ``bc_held`` carries the rows of all four row groups of
+  the quadrant. The hold buffers stand between the pins and the port
+  buffers, so an AND with ``bc_held_load`` behind each port buffer would
+  quieten only the D pins. Our estimate from cells of like activity in
+  this split is about 0.15 uW for each AND against about 0.11 uW saved at
+  the two D pins of a bit, so we do not plan it.
+* The round and saturate logic took the accumulators directly, so it
+  switched on every valid beat while the result register takes one beat in
+  eight. The result register's D pins toggled 0.186 times a cycle against
+  0.042 at their outputs. This is N7.
+* The trunk takes 0.125 mW for 21 sinks. Nine of the ten gates sit behind
+  a leaf buffer of their own, five of them BUFx12f. The trunk's delay is part of the tile's
+  fixed insertion delay of 180 ps, against which the top's tree is
+  balanced, so a smaller trunk would change the top's balance. We leave it.
+
 Changes
 ~~~~~~~
 
@@ -856,6 +934,30 @@ cells whose paths keep the setup margin at SS as LVT, by a script of the
 flow after routing, and swaps them. Saving: counted only once a trial gives
 that list.
 
+N7, isolation of the tile's rounding (RTL). The round and saturate logic
+took the accumulators directly and switched on every valid beat, while the
+result register loads only with ``s6_last``, one beat in eight. Each
+accumulator part now reaches ``det_round_sat`` through an AND with
+``s6_last``. The results, latency and ports are unchanged. We built the
+tile to its final database and priced it with the sign-off command's power
+step on its own netlist (run record of the release 3.0 tile trials):
+
+==========================================  ===========  ===========
+figure                                      3.0 run      N7 trial
+==========================================  ===========  ===========
+result register D toggles a cycle           0.186        0.080
+rounding and result register (mW)           0.067        0.051
+stage power at placement (mW)               6.511        6.495
+tile power, sign-off power step (mW)        4.177        4.041
+==========================================  ===========  ===========
+
+The rounding row holds the round and saturate cells, the result register
+and the three buffers that the repair put on ``s6_last`` for the
+isolation. Of the 0.137 mW by which the trial's tile is lower, 0.017 mW
+is that row and 0.016 mW shows at placement. The rest lies in the clock
+tree (0.065 mW) and in the other repair cells (0.064 mW) of another layout,
+which no unit of the change explains, so we count 0.016 mW for N7.
+
 Considered and not planned:
 
 * The SRAMs' Liberty charges 1.345 pJ at every clock edge, whether or not
@@ -901,3 +1003,6 @@ independently of its drafting and against the requirements and the plan
 alone. The findings and what the plan now does about each stand in the
 design review (Review of the release 3.0 plan, rows V1 to V13). N1 and N2 are built only after those
 rows are closed or carried into the build's own checks.
+N7 changes the tile's RTL as well. It has been built only as a trial, and
+it goes into the release only after a review of the change against the
+requirements.
