@@ -272,3 +272,95 @@ stay open are carried by the plan into the build of the change.
      - The plan and the census mark the SRAM figure as an estimate that counts both, and the targets leave the SRAMs out. The locked setting is used as it stands.
      - The census notes and the plan.
      - closed: stated in the plan and the census notes
+
+Review of the tile's rounding isolation
+---------------------------------------
+
+The tile change N7 of the release 3.0 plan (top-level floorplan notes,
+Release 3.0 plan) isolates the round and saturate logic behind ``s6_last``.
+It was reviewed before its build against the requirements and the change
+alone. The change was then left out of release 3.0, so the rows that ask
+for a fix close with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - The isolation changes the results at the ports in some mode.
+     - none
+     - None needed. In the s6_last cycle the rounding sees the accumulators as before, and in every other cycle the result register does not load (shift takes SI on the netlist).
+     - The tile and node function runs of the trial (bench and coverage passed).
+     - closed: no failing case found
+   * - T2
+     - s6_last goes from one load to about 160 at the head of the round stage, which cannot be pipelined, so the round paths start behind a clone or buffer tree.
+     - serious
+     - Clones of s6_last of at most 24 sinks each, and the round stage's worst slack at SS no worse than the release 3.0 run's.
+     - Placed timing of the trial (158 sinks on s6_last after synthesis folded the AND into the rounding).
+     - closed: the change is not built
+   * - T3
+     - The clones and 160 AND cells take room in the fixed outline that the accumulator repair needs.
+     - minor
+     - Clone as for the broadcast registers and record the utilization.
+     - Fanout report of the trial.
+     - closed: the change is not built
+   * - T4
+     - The result gate's enable shares its net with the 160 loads, so its gating setup can shrink.
+     - minor
+     - Keep the original s6_last for the gate and feed the ANDs from copies.
+     - Gating setup at u_cg_result at SS.
+     - closed: the change is not built
+   * - T5
+     - New short paths from s6_last to res_* need hold repair.
+     - minor
+     - Hold repair.
+     - Hold at FF of the trial (+8.4 ps against +9.7).
+     - closed: the change is not built
+   * - T6
+     - The saving is not shown: each D bit can toggle twice a load, and the ANDs and the s6_last tree add their own power.
+     - minor
+     - Measure old against new with the same workload activity and drop the change if the saving is not clear.
+     - The trial's power: 0.016 mW a tile from the change.
+     - closed: the change is not built
+   * - T7
+     - At the end of the s6_last cycle the new partial sum passes the ANDs until s6_last falls, a third evaluation a pass.
+     - minor
+     - Short local clones reduce it.
+     - Part of the T6 figure.
+     - closed: the change is not built
+   * - T8
+     - Stuck-at faults on the ANDs' s6_last inputs are untestable in capture.
+     - minor
+     - Feed the ANDs from scanned clones, or record the loss.
+     - No ATPG is run (open list).
+     - closed: the change is not built
+   * - T9
+     - The isolation is redundant at the ports, so its mutants survive every test.
+     - minor
+     - Record them as equivalent, or drop the change.
+     - The mutant runs.
+     - closed: the change is not built
+   * - T10
+     - A proof of old against new RTL needs the gate modelled as an enable.
+     - minor
+     - State the proof's constraints.
+     - Not run.
+     - closed: the change is not built
+   * - T11
+     - With scan_en high the RTL (without scan muxes) differs from the old RTL, so the claim of no change holds on the scanned netlist only.
+     - minor
+     - Correct the wording.
+     - Not run.
+     - closed: the change is not built
+   * - T12
+     - The process for an RTL change after a release run.
+     - none
+     - Release 3.0's RTL is not yet frozen, so the change would be an RTL change, not an ECO.
+     - Not applicable.
+     - closed

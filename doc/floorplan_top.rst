@@ -958,6 +958,18 @@ is that row and 0.016 mW shows at placement. The rest lies in the clock
 tree (0.065 mW) and in the other repair cells (0.064 mW) of another layout,
 which no unit of the change explains, so we count 0.016 mW for N7.
 
+N7 is not built into release 3.0. The change was reviewed against the
+requirements before its build (design review, Review of the tile's
+rounding isolation, rows T1 to T12). The review found the results
+unchanged at the ports in every mode, but the isolation turns ``s6_last``
+from a register with one load into one with about 160 (158 in the trial)
+at the head of the round stage, which costs a clone tree or a longer path,
+and it makes the isolation's own faults and mutants invisible at the
+ports. The trial's final setup slack fell from +52.9 to +34.0 ps and its
+hold from +9.7 to +8.4 ps, though neither worst path runs through the
+change. Against 0.016 mW a tile (0.26 mW at the node) we keep the tile's
+RTL as it is. The tile's saving in release 3.0 is N5's.
+
 Considered and not planned:
 
 * The SRAMs' Liberty charges 1.345 pJ at every clock edge, whether or not
@@ -1003,6 +1015,5 @@ independently of its drafting and against the requirements and the plan
 alone. The findings and what the plan now does about each stand in the
 design review (Review of the release 3.0 plan, rows V1 to V13). N1 and N2 are built only after those
 rows are closed or carried into the build's own checks.
-N7 changes the tile's RTL as well. It has been built only as a trial, and
-it goes into the release only after a review of the change against the
-requirements.
+N7 changed the tile's RTL as well. It was built only as a trial, reviewed
+against the requirements, and left out of the release (N7 above).
