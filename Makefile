@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/faults.mk
 include flow/census.mk
 
-.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells stage-power bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal unit-equiv unit-equiv-fault function mutants tile-ci node-ci help pictures cells repair-cells stage-power bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -19,6 +19,8 @@ help:
 	@echo "make reset-faults  wrong copies that the test_mode reset checks must catch"
 	@echo "make four-state  four-state lone and workload runs: no control output unknown after reset, no data unknown with its valid"
 	@echo "make formal      proofs behind the surviving buffer mutant"
+	@echo "make unit-equiv  changed units proved equal to their release 3.0 run version (cecd31a), reset included"
+	@echo "make unit-equiv-fault  the unit proof seen to fail on a wrong copy of the ingress"
 	@echo "make function    sign-off lock, design, bench and coverage checks of the top"
 	@echo "make mutants     sign-off mutation check of the testbench"
 	@echo "make tile-ci     tile through global placement, its checks, equivalence, early sign-off"
@@ -63,6 +65,41 @@ formal:
 	tb/formal/run.sh
 	tb/formal/err_count.sh
 	tb/formal/err_lost.sh
+
+# EQUIVALENCE OF CHANGED UNITS
+# Each unit is synthesized from the working tree and proved against the RTL
+# of the release 3.0 run and against its own RTL. The reset is a free input
+# of both, so reset cycles are compared as well.
+UNIT_BASE = cecd31a
+UNIT_EQUIV = build/unit_equiv
+UNITS = det_ingress
+UNIT_FILES_det_ingress = det_pkg.sv det_ingress.sv
+
+# $(call unit_base,UNIT,FOLDER): the unit's files at UNIT_BASE
+unit_base = mkdir -p $(2) && $(foreach file,$(UNIT_FILES_$(1)),git show $(UNIT_BASE):rtl/$(file) > $(2)/$(file) &&) true
+
+# $(call unit_proof,UNIT,OUT,BASE FOLDER,FILES OF THE VERSION TO CHECK)
+unit_proof = tools/prove_unit.sh $(1) $(2) $(addprefix $(3)/,$(UNIT_FILES_$(1))) -- $(4)
+
+unit-equiv:
+	$(foreach unit,$(UNITS),$(call unit_base,$(unit),$(UNIT_EQUIV)/$(unit)/base) && \
+	  $(call unit_proof,$(unit),$(UNIT_EQUIV)/$(unit),$(UNIT_EQUIV)/$(unit)/base,$(addprefix rtl/,$(UNIT_FILES_$(unit)))) &&) true
+
+# The wrong copy takes the good-header candidate of ready_q for both
+# headers, so a bad header leaves the port ready in the wrong state.
+UNIT_FAULT = build/unit_equiv_fault
+
+unit-equiv-fault:
+	rm -rf $(UNIT_FAULT) && mkdir -p $(UNIT_FAULT)/wrong
+	$(call unit_base,det_ingress,$(UNIT_FAULT)/base)
+	cp rtl/det_pkg.sv $(UNIT_FAULT)/wrong/
+	sed 's/header_good ? ready_if_good : ready_if_bad/header_good ? ready_if_good : ready_if_good/' \
+	  rtl/det_ingress.sv > $(UNIT_FAULT)/wrong/det_ingress.sv
+	! cmp -s rtl/det_ingress.sv $(UNIT_FAULT)/wrong/det_ingress.sv
+	$(call unit_proof,det_ingress,$(UNIT_FAULT)/proof,$(UNIT_FAULT)/base,$(addprefix $(UNIT_FAULT)/wrong/,$(UNIT_FILES_det_ingress))) \
+	  && { echo "unit-equiv-fault: the wrong copy passed, the proof must fail on it"; exit 1; } || true
+	grep -q NOT-EQUIVALENT $(UNIT_FAULT)/proof/reference/eqcheck.log
+	@echo "unit-equiv-fault: the proof against the base fails on the wrong copy, as it must"
 
 # The 12-tile bench overrides NUM_TILES, which the sign-off command's
 # mutation runs cannot follow, so it runs here rather than as an extra bench.

@@ -63,6 +63,13 @@ module det_ingress (
   logic buffer_valid_next;
   logic assembly_full_next;
   logic diag_valid_next;
+  logic ready_idle;
+  logic ready_inside;
+  logic header_transfer;
+  state_t state_if_good;
+  state_t state_if_bad;
+  logic ready_if_good;
+  logic ready_if_bad;
 
   // BEAT CLASSIFICATION
   logic header_good;
@@ -73,6 +80,7 @@ module det_ingress (
   logic word_complete;
   logic gram_complete;
   logic last_granted;
+  logic last_word_done;
 
   // The pin gates the port without a clock edge. The logic behind it takes
   // only the synchronized reset, so at the first edge of a reset it can still
@@ -93,36 +101,40 @@ module det_ingress (
   assign last_granted = buffer_valid & wr_grant & buffer_last;
 
   // FRAME STATE
-  always_comb begin
-    state_next = state;
-    case (state)
+  function automatic state_t frame_step(state_t current, logic start, logic bad, logic drop,
+                                        logic last_word, logic last_write);
+    frame_step = current;
+    case (current)
       WAITING,
       DISCARDING: begin
-        if (start_frame) begin
-          state_next = INSIDE;
-        end else if (bad_header) begin
-          state_next = DISCARDING;
+        if (start) begin
+          frame_step = INSIDE;
+        end else if (bad) begin
+          frame_step = DISCARDING;
         end
       end
       INSIDE: begin
-        if (start_frame) begin
-          state_next = INSIDE;
-        end else if (drop_frame) begin
-          state_next = DISCARDING;
-        end else if (word_complete && word_index == LAST_WORD) begin
-          state_next = FINISHING;
+        if (start) begin
+          frame_step = INSIDE;
+        end else if (drop) begin
+          frame_step = DISCARDING;
+        end else if (last_word) begin
+          frame_step = FINISHING;
         end
       end
       FINISHING: begin
-        if (last_granted) begin
-          state_next = WAITING;
+        if (last_write) begin
+          frame_step = WAITING;
         end
       end
       default: begin
-        state_next = WAITING;
+        frame_step = WAITING;
       end
     endcase
-  end
+  endfunction
+
+  assign last_word_done = word_complete & (word_index == LAST_WORD);
+  assign state_next = frame_step(state, start_frame, bad_header, drop_frame, last_word_done, last_granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,16 +152,31 @@ module det_ingress (
   assign assembly_full_next = !drop_frame & (word_complete | (assembly_full & !move_word));
   assign diag_valid_next = gram_complete | (diag_valid & !diag_take);
 
+  // header_good is a late input, so the next value is formed for a good and
+  // for a bad header from the other inputs alone and selected by it last.
+  assign ready_idle = run_accept & fill_free & !last_granted & !frame_done;
+  assign ready_inside = !(assembly_full_next & buffer_valid_next) & !diag_valid_next;
+
+  function automatic logic ready_after(state_t target, logic idle_ready, logic inside_ready);
+    case (target)
+      WAITING,
+      DISCARDING: ready_after = idle_ready;
+      INSIDE:     ready_after = inside_ready;
+      default:    ready_after = 1'b0;
+    endcase
+  endfunction
+
+  assign header_transfer = transfer & in_first;
+  assign state_if_good = frame_step(state, header_transfer, 1'b0, drop_frame, last_word_done, last_granted);
+  assign state_if_bad = frame_step(state, 1'b0, header_transfer, drop_frame, last_word_done, last_granted);
+  assign ready_if_good = ready_after(state_if_good, ready_idle, ready_inside);
+  assign ready_if_bad = ready_after(state_if_bad, ready_idle, ready_inside);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      case (state_next)
-        WAITING,
-        DISCARDING: ready_q <= run_accept & fill_free & !last_granted & !frame_done;
-        INSIDE:     ready_q <= !(assembly_full_next & buffer_valid_next) & !diag_valid_next;
-        default:    ready_q <= 1'b0;
-      endcase
+      ready_q <= header_good ? ready_if_good : ready_if_bad;
     end
   end
 
