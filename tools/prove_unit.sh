@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # ARGUMENTS
 # Top module, output folder, the reference RTL files, --, the RTL files of
-# the version to check. UNIT_CONSTANTS holds inputs of that version that
-# are held, as a job map (for example "{scan_en: 0}").
+# the version to check. UNIT_TIE_LOW names inputs of that version that the
+# reference lacks: the reference proof ties them to 0 in a copy of the
+# netlist, and the proof against the unit's own RTL holds them at 0.
 set -euo pipefail
 top=$1 out=$2
 shift 2
@@ -37,7 +38,25 @@ prove() {
   shift
   mkdir -p "$dir/in"
   cp -r "$out/synth/stages" "$dir/in/stages"
-  cp "$out/synth/net.v" "$dir/in/net.v"
+  if [ "$name" = reference ] && [ -n "${UNIT_TIE_LOW:-}" ]; then
+    python3 - "$out/synth/net.v" "$dir/in/net.v" $UNIT_TIE_LOW <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+for port in sys.argv[3:]:
+    head = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+    ports = [p.strip() for p in head.group(1).split(",")]
+    if port not in ports:
+        sys.exit(f"prove_unit: {port} is no port of the netlist")
+    ports.remove(port)
+    text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+    text, count = re.subn(rf"^(\s*)input\s+{port}\s*;", rf"\1wire {port} = 1'b0;", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"prove_unit: no one-bit input {port} in the netlist")
+open(sys.argv[2], "w").write(text)
+PY
+  else
+    cp "$out/synth/net.v" "$dir/in/net.v"
+  fi
   ${SYNTH_EXE:-gatesyn} ref --top "$top" $lib_args -o "$dir/in/ref.v" --findings "$dir/ref.findings" "$@" \
     > "$dir/ref.log" 2>&1 || { tail -20 "$dir/ref.log"; return 5; }
   {
@@ -55,7 +74,9 @@ prove() {
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
-    [ -n "${UNIT_CONSTANTS:-}" ] && echo "constants: $UNIT_CONSTANTS"
+    if [ "$name" = own ] && [ -n "${UNIT_TIE_LOW:-}" ]; then
+      echo "constants: {$(for port in $UNIT_TIE_LOW; do printf '%s: 0, ' "$port"; done | sed 's/, $//')}"
+    fi
     echo "hints: ['in/stages']"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: 1800"
