@@ -18,7 +18,8 @@ module det_egress (
   output logic [5:0]   rd_addr,         // 16b + j
   input  logic         rd_grant,        // the SRAM takes the address at the end of this cycle
   input  logic [255:0] rd_data,         // valid in the cycle after a grant
-  output logic         frame_sent       // pulse: out_last transferred
+  output logic         frame_sent,      // pulse: out_last transferred
+  input  logic         scan_en
 );
 
   localparam logic [3:0] WORDS = 4'd12;
@@ -82,10 +83,17 @@ module det_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      word <= rd_data;
-    end
+  logic word_clk;
+
+  det_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (reading),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= rd_data;
   end
 
   // BEAT OUTPUT
@@ -111,21 +119,38 @@ module det_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+    end else if (drain_take || load_beat) begin
+      out_valid_q <= 1'b1;
+    end else if (taken) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  // The beat registers load only at a header or while a word is held. The
+  // enable leaves out_ready out, so that it takes registered state alone,
+  // and the reset is in it because these registers have a reset value.
+  logic beat_clk;
+
+  det_clock_gate u_cg_beat (
+    .clk         (clk),
+    .enable      (drain_take || word_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!rst_n) begin
       out_data <= 64'h0;
       out_first <= 1'b0;
       out_last <= 1'b0;
     end else if (drain_take) begin
-      out_valid_q <= 1'b1;
       out_data <= {det_pkg::HEADER_CODE_OUT, 40'h00_0000_0000, drain_tag, out_exponent};
       out_first <= 1'b1;
       out_last <= 1'b0;
     end else if (load_beat) begin
-      out_valid_q <= 1'b1;
       out_data <= word[64*beat_index +: 64];
       out_first <= 1'b0;
       out_last <= word_last & (beat_index == 2'd3);
-    end else if (taken) begin
-      out_valid_q <= 1'b0;
     end
   end
 

@@ -170,7 +170,8 @@ module det_node #(
     .diag_valid  (diag_valid),
     .diag        (diag),
     .diag_take   (diag_take),
-    .seed_cancel (seed_cancel)
+    .seed_cancel (seed_cancel),
+    .scan_en     (scan_en)
   );
 
   assign in_wr_grant = gram_grant | mf_grant;
@@ -200,7 +201,8 @@ module det_node #(
     .wr_grant   (seed_grant),
     .done       (seed_done),
     .done_buf   (seed_done_buf),
-    .sat        (seed_sat)
+    .sat        (seed_sat),
+    .scan_en    (scan_en)
   );
 
   // EGRESS
@@ -234,7 +236,8 @@ module det_node #(
     .rd_addr     (out_rd_addr),
     .rd_grant    (out_rd_grant),
     .rd_data     (out_rdata),
-    .frame_sent  (frame_sent)
+    .frame_sent  (frame_sent),
+    .scan_en     (scan_en)
   );
 
   // SEQUENCER

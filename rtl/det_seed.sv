@@ -14,7 +14,8 @@ module det_seed (
   input  logic         wr_grant,
   output logic         done,            // pulse: all eight words of done_buf written
   output logic [1:0]   done_buf,
-  output logic         sat              // pulse: STATUS.seed_sat
+  output logic         sat,             // pulse: STATUS.seed_sat
+  input  logic         scan_en
 );
 
   // The divider forms q = floor(2^28 / |g|) two bits per cycle from a
@@ -102,10 +103,19 @@ module det_seed (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic waiting_clk;
+
+  det_clock_gate u_cg_waiting (
+    .clk         (clk),
+    .enable      (diag_take || prepare),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     if (diag_take) begin
       waiting_diag <= diag;
-    end else if (prepare) begin
+    end else begin
       waiting_diag <= {16'h0000, waiting_diag[127:16]};
     end
   end
@@ -128,18 +138,25 @@ module det_seed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prepare) begin
-      prepared_divisor <= next_ones + {15'h0000, next_negative};
-      prepared_triple <= {1'b0, next_ones} + {next_ones, 1'b0} + {15'h0000, next_negative, next_negative};
-      prepared_negative <= next_negative;
-      if (next_negative) begin
-        prepared_special <= next_g[14:12] == 3'b111;
-      end else begin
-        prepared_special <= (next_g[14:13] == 2'b00) & (!next_g[12] | (next_g[11:0] == 12'h000));
-      end
-      prepared_exact <= next_g == 16'hF000;
+  logic prepare_clk;
+
+  det_clock_gate u_cg_prepare (
+    .clk         (clk),
+    .enable      (prepare),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    prepared_divisor <= next_ones + {15'h0000, next_negative};
+    prepared_triple <= {1'b0, next_ones} + {next_ones, 1'b0} + {15'h0000, next_negative, next_negative};
+    prepared_negative <= next_negative;
+    if (next_negative) begin
+      prepared_special <= next_g[14:12] == 3'b111;
+    end else begin
+      prepared_special <= (next_g[14:13] == 2'b00) & (!next_g[12] | (next_g[11:0] == 12'h000));
     end
+    prepared_exact <= next_g == 16'hF000;
   end
 
   // DIVIDER CONTROL
@@ -178,14 +195,21 @@ module det_seed (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_divide) begin
-      divisor <= prepared_divisor;
-      triple <= prepared_triple;
-      negative <= prepared_negative;
-      special <= prepared_special;
-      exact <= prepared_exact;
-    end
+  logic divide_clk;
+
+  det_clock_gate u_cg_divide (
+    .clk         (clk),
+    .enable      (start_divide),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    divisor <= prepared_divisor;
+    triple <= prepared_triple;
+    negative <= prepared_negative;
+    special <= prepared_special;
+    exact <= prepared_exact;
   end
 
   // RADIX-4 STEP
@@ -210,13 +234,35 @@ module det_seed (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // start_divide is never high while dividing, so the quotient's gate takes
+  // dividing alone.
+  logic remainder_clk;
+  logic quotient_clk;
+
+  det_clock_gate u_cg_remainder (
+    .clk         (clk),
+    .enable      (start_divide || dividing),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  det_clock_gate u_cg_quotient (
+    .clk         (clk),
+    .enable      (dividing),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
     if (start_divide) begin
       remainder <= START_REMAINDER;
-    end else if (dividing) begin
+    end else begin
       remainder <= remainder_next;
-      quotient <= {quotient[13:0], digit};
     end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[13:0], digit};
   end
 
   // ROUND, SIGN AND CLAMP
