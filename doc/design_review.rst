@@ -205,7 +205,7 @@ stay open are carried by the plan into the build of the change.
      - minor
      - The plan budgets the path at SS with 5% OCV (about 500 ps after the 450 ps input, the uncertainty and the setup) and names every input of the candidates. The equivalence proof of the ingress includes the reset.
      - Equivalence of det_ingress before and after, and the placed timing of the build.
-     - open: in the plan, to be run with N1
+     - closed: det_ingress proved equivalent to cecd31a with the reset free (make unit-equiv); placed slack in the run record of the N2 trial of the link and seed groups
    * - V3
      - No scan flop has a reset pin, so a gated register whose enable is low keeps its value through a core reset of minimum length, and a random start state survives the reset.
      - serious
@@ -272,3 +272,15 @@ stay open are carried by the plan into the build of the change.
      - The plan and the census mark the SRAM figure as an estimate that counts both, and the targets leave the SRAMs out. The locked setting is used as it stands.
      - The census notes and the plan.
      - closed: stated in the plan and the census notes
+   * - V14
+     - The formal jobs run on a single clock and refuse a clock derived from a gate. The drop-rule jobs behind mutant 91 read det_ingress, the buffer jobs read det_seq_buffers, and the ERR_COUNT and err_lost jobs read det_regs, on which 20 fault entries rest. A gate in any of these units ends its jobs in ERROR, and the job options are part of the locked testbench.
+     - serious
+     - The sequencer buffers and the register block stay ungated, so the buffer, ERR_COUNT and err_lost jobs run as before. The gated ingress stops the three drop-rule jobs, whose file lists now hold the clock gate wrapper and its cell model.
+     - make formal (the drop-rule jobs end in ERROR).
+     - open: the drop-rule proofs need a multi-clock flow or an ungated view of the ingress
+   * - V15
+     - A gated register loads its data with no hold multiplexer in front of it, so a flop fed by a port with a zero minimum input delay, or by a flop behind another gate, needs hold repair instead. In the trial of the link and seed gates the hold repair grew by 1,091 cells (101 um2, 0.42 mW at TT) and the top's repair area at global route reached 1,515 um2, over the targets' 1,450 um2, while the function cells fell by 146 um2.
+     - serious
+     - Not yet fixed. The repair area target counts the hold cells and not the multiplexers they replace. The causes are the ports' zero hold budget and the 5% derate on the two gated branches beyond their common clock path (20.9 ps of reconvergence credit on a 287.8 ps capture latency at FF).
+     - The repair area of each N2 build (census and make repair-cells).
+     - open: found in the trial of the link and seed gates

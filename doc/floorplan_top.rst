@@ -690,19 +690,21 @@ share of cycles in which a bit toggles, which holds for random data only).
 Before N2 is built, every (b) share is replaced by the measured duty of
 its load condition.
 
-===========================================  =====  ==========  ==========  =========
-register group                               flops  power (mW)  load share  save (mW)
-===========================================  =====  ==========  ==========  =========
+===========================================  =====  ==========  ==========  =========  ===================  ==========
+register group                               flops  power (mW)  load share  save (mW)  measured duty        trial (mW)
+===========================================  =====  ==========  ==========  =========  ===================  ==========
 broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0
 broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25
 broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30
 broadcast root and stations, stream          512    0.91        0.67 (a)    0.28
-ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60
-egress ``word``                              256    0.31        0.07 (a)    0.27
+ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60       0.112, 0.112, 0.006  0.59
+egress ``word``                              256    0.31        0.07 (a)    0.27       0.067                0.27
 collector stations ``data``, ``row``         512    0.93        0.3 (b)     0.58
-seed ``waiting_diag``                        128    0.16        0.01 (b)    0.16
-sequencer buffers, register block            300    0.35        0.01 (b)    0.30
-===========================================  =====  ==========  ==========  =========
+seed ``waiting_diag``                        128    0.16        0.01 (b)    0.16       0.050                0.14
+sequencer buffers, register block            300    0.35        0.01 (b)    0.30       0.001 to 0.016       not gated
+egress ``out_data`` and beat flags           66     0.10                               0.273                0.05
+seed divider registers                       103    0.14                               0.045 to 0.402       0.10
+===========================================  =====  ==========  ==========  =========  ===================  ==========
 
 The held-row valid is high in 33% of the cycles (four groups of 8.4%), the
 stream valid in 67%, a slot of the assembly loads once in four beats, and
@@ -732,6 +734,57 @@ at SS before the build. The bench's recovery checks (testbench notes,
 Checks for area and power recovery) cover a stale value reaching a port,
 and the reset runs reset each group while it holds, with an access in the
 first cycle after the reset.
+
+The ingress, egress and seed groups were built first. The measured duty
+is the share of the 3,584 ``core_clk`` cycles of the bench's workload run
+in which the group's load condition is true, counted on the RTL by
+``scripts/hold_duty`` (the simulator, with the bench's own file list). For
+the ingress it gives 0.112 for each assembly slot and for ``wr_data``, and
+0.006 for each Gram diagonal, so the (a) share of 0.2 was high. The
+sequencer buffers load in 0.1% of the cycles and the register block in 0.03
+to 1.6%. The trial column is the drop of the group's flop power at TT at
+global route of the trial build (run record of the release 3.0 N2 trial of
+the link and seed groups), with the measured duty of each gate's enable on
+its clock pins.
+
+* 20 gates: one for each of the four assembly slots (the word's address
+  and flags share slot 3's, since a word completes only there), one for
+  ``wr_data``, one for each Gram diagonal, the egress ``word`` and beat
+  registers, and five in the seed (``waiting_diag``, the prepared divisor,
+  the divisor, the remainder and the quotient). Each gate costs 0.7 uW at
+  TT in the trial.
+* Registers with no reset value load their data behind a gate whose
+  enable is exactly their load condition, so the enable does not take the
+  reset. The egress beat registers have a reset value, and their enable
+  holds the reset. Every enable takes registered state and ``in_valid``
+  alone, and the egress beat enable leaves ``out_ready`` out.
+* Each unit was proved equivalent to its RTL at cecd31a, register by
+  register with the reset free and ``scan_en`` at 0 (``make unit-equiv``).
+* The sequencer buffers and the register block are not gated. The formal
+  jobs behind mutant 91 and the ERR_COUNT and err_lost proofs read
+  ``det_seq_buffers`` and ``det_regs`` in a single-clock flow that refuses
+  a gated clock, and 20 fault entries of the sign-off configuration rest
+  on the latter. The gated ``det_ingress`` already stops the three
+  drop-rule jobs in the same way (design review, V14).
+
+The enable is checked at the gate, whose clock arrives earlier than the
+flops' by the gated branch's delay. At SS with 5% OCV we budgeted an
+enable from ``in_valid`` as 1,000 ps less the 450 ps input budget, 30 ps
+of uncertainty, about 50 ps of gate setup and about 100 ps of branch,
+which leaves about 370 ps for the port buffer and the decode, and an
+enable from a register about 800 ps after its clock-to-output delay. The
+trial used 310 ps of the first (41 ps of slack at global route, a Gram
+diagonal gate, behind two hold buffers on the shared decode) and left at
+least 299 ps on the register enables. Its gated branches took 50 to 105
+ps from the gate to the flops.
+
+The trial also shows the cost of the gates' direct data paths. With the
+hold multiplexers gone, ``in_data`` reaches the assembly and diagonal
+flops through the port buffer alone, and ``wr_data`` and ``waiting_diag``
+take flops of another gated branch, so the hold repair added 1,091 cells
+(101 um2, 0.42 mW) against the release 3.0 run at global route. The top's
+repair area there rose to 1,515 um2, over the 1,450 um2 bound of the
+targets, while its function cells fell by 146 um2 (design review, V15).
 
 N3, slew and wire-length buffers on the broadcast and SRAM buses
 (synthesis and the placement repair). Without the BUFx12f pass, the trial
