@@ -95,14 +95,13 @@ UNIT_FAULT = build/unit_equiv_fault
 unit-equiv-fault:
 	rm -rf $(UNIT_FAULT) && mkdir -p $(UNIT_FAULT)/wrong
 	$(call unit_base,det_ingress,$(UNIT_FAULT)/base)
-	cp rtl/det_pkg.sv $(UNIT_FAULT)/wrong/
+	cp rtl/det_pkg.sv rtl/det_clock_gate.sv $(UNIT_FAULT)/wrong/
 	sed 's/header_good ? ready_if_good : ready_if_bad/header_good ? ready_if_good : ready_if_good/' \
 	  rtl/det_ingress.sv > $(UNIT_FAULT)/wrong/det_ingress.sv
 	! cmp -s rtl/det_ingress.sv $(UNIT_FAULT)/wrong/det_ingress.sv
-	$(call unit_proof,det_ingress,$(UNIT_FAULT)/proof,$(UNIT_FAULT)/base,$(addprefix $(UNIT_FAULT)/wrong/,$(UNIT_FILES_det_ingress))) \
-	  && { echo "unit-equiv-fault: the wrong copy passed, the proof must fail on it"; exit 1; } || true
-	grep -q NOT-EQUIVALENT $(UNIT_FAULT)/proof/reference/eqcheck.log
-	@echo "unit-equiv-fault: the proof against the base fails on the wrong copy, as it must"
+	$(call unit_proof,det_ingress,$(UNIT_FAULT)/proof,$(UNIT_FAULT)/base,$(addprefix $(UNIT_FAULT)/wrong/,$(UNIT_FILES_det_ingress))); \
+	  status=$$?; [ $$status -eq 1 ] || { echo "unit-equiv-fault: the proof ended with exit $$status, not 1 (a difference found)"; exit 1; }
+	@echo "unit-equiv-fault: the proof against the base finds the wrong copy different, as it must"
 
 # The 12-tile bench overrides NUM_TILES, which the sign-off command's
 # mutation runs cannot follow, so it runs here rather than as an extra bench.
