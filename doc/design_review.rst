@@ -284,3 +284,9 @@ stay open are carried by the plan into the build of the change.
      - Not yet fixed. The repair area target counts the hold cells and not the multiplexers they replace. The causes are the ports' zero hold budget and the 5% derate on the two gated branches beyond their common clock path (20.9 ps of reconvergence credit on a 287.8 ps capture latency at FF).
      - The repair area of each N2 build (census and make repair-cells).
      - open: found in the trial of the link and seed gates
+   * - V16
+     - The four-state run starts with every register unknown, so a gate's enable is unknown at the first reset edge and the simulator takes the gated clock's step from 0 to unknown as a rising edge. A gated register then takes its reset value even when the enable leaves the reset out: a copy of the egress beat gate without it passed the four-state lone run, and the two-state runs do not read out_first and out_last while out_valid is 0.
+     - minor
+     - The reset term of each enable is covered by the equivalence proof of the unit against cecd31a with the reset free, which failed on a copy gated without it.
+     - make unit-equiv.
+     - open: found in the trial of the link and seed gates; the bench is locked

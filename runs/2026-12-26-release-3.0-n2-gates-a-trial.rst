@@ -163,6 +163,20 @@ standard cells                  20.992           19.950
 The gated flops take 1.16 mW less and the gates 0.014 mW. The hold cells
 take 0.42 mW of it back, and the standard cells fall by 1.04 mW in all.
 
+Reset term of the beat gate
+---------------------------
+
+A copy of the RTL whose egress beat gate leaves the reset out of its
+enable passed the four-state lone run (the simulator with the bench's
+options, 205 frames, ``BENCH PASS``). At the start the enable is unknown,
+and the model's gated clock goes from 0 to unknown at the first edge,
+which the simulator takes as a rising edge, so the registers take their
+reset value anyway. The two-state runs do not read ``out_first`` or
+``out_last`` while ``out_valid`` is 0. The proof against cecd31a does fail
+on a missing reset term (a copy of the register block gated without it
+ended NOT-EQUIVALENT), so ``make unit-equiv`` is the check that covers the
+reset in the enables of these units (design review, V16).
+
 Not run
 -------
 
