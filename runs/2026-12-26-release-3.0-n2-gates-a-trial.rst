@@ -163,6 +163,30 @@ standard cells                  20.992           19.950
 The gated flops take 1.16 mW less and the gates 0.014 mW. The hold cells
 take 0.42 mW of it back, and the standard cells fall by 1.04 mW in all.
 
+Checks of the RTL
+-----------------
+
+On the RTL of the trial (commit 950dd31, and 61aaeae for the documents):
+
+* ``make function``: design 14 of 14, bench 16 of 16, coverage 3 of 3.
+  The lock check was not applicable, since this checkout has no
+  ``../shared/lock``.
+* ``make four-state`` (lone and workload), ``make reset-faults`` (3 caught),
+  ``make bench12`` (5 passed) and ``make model`` (106 tests, both cycle
+  tables) passed.
+* ``make mutants``: 30 of 30 caught over all modules (3 proved equivalent)
+  and 19 of 20 in control logic (1 proved equivalent). The one survivor is
+  91 in ``det_seq_buffers``, as at cecd31a.
+* The sign-off faults check passed 57 of 57 entries. The 19 release-only
+  entries were not planted, among them ``rtl-word-enable-open`` at its new
+  site. That copy, applied by hand, failed the workload run at the same
+  beat as before: ``egress frame 0 beat 2: out_data 0000000000000000,
+  expected f8c903ea058d30e2``.
+* ``make formal``: the buffer jobs ended as expected and the three
+  drop-rule jobs in ERROR (design review, V14). The ERR_COUNT and err_lost
+  scripts, which ``make formal`` does not reach after that failure, ended
+  as expected when run alone (4 and 5 jobs).
+
 Reset term of the beat gate
 ---------------------------
 
