@@ -69,20 +69,22 @@ formal:
 # EQUIVALENCE OF CHANGED UNITS
 # Each unit is synthesized from the working tree and proved against the RTL
 # of the release 3.0 run and against its own RTL. The reset is a free input
-# of both, so reset cycles are compared as well. The base has no scan_en,
-# which the version to check holds at 0.
+# of both, so reset cycles are compared as well. The egress and seed gained
+# scan_en, which the version to check holds at 0 against a base without it.
 UNIT_BASE = cecd31a
 UNIT_EQUIV = build/unit_equiv
 UNITS = det_ingress det_egress det_seed
-UNIT_FILES_det_ingress = det_pkg.sv det_clock_gate.sv det_ingress.sv
+UNIT_FILES_det_ingress = det_pkg.sv det_ingress.sv
 UNIT_FILES_det_egress = det_pkg.sv det_clock_gate.sv det_egress.sv
 UNIT_FILES_det_seed = det_pkg.sv det_clock_gate.sv det_seed.sv
+UNIT_TIE_LOW_det_egress = scan_en
+UNIT_TIE_LOW_det_seed = scan_en
 
 # $(call unit_base,UNIT,FOLDER): the unit's files at UNIT_BASE
 unit_base = mkdir -p $(2) && $(foreach file,$(UNIT_FILES_$(1)),git show $(UNIT_BASE):rtl/$(file) > $(2)/$(file) &&) true
 
 # $(call unit_proof,UNIT,OUT,BASE FOLDER,FILES OF THE VERSION TO CHECK)
-unit_proof = UNIT_TIE_LOW=scan_en tools/prove_unit.sh $(1) $(2) $(addprefix $(3)/,$(UNIT_FILES_$(1))) -- $(4)
+unit_proof = UNIT_TIE_LOW="$(UNIT_TIE_LOW_$(1))" tools/prove_unit.sh $(1) $(2) $(addprefix $(3)/,$(UNIT_FILES_$(1))) -- $(4)
 
 unit-equiv:
 	$(foreach unit,$(UNITS),$(call unit_base,$(unit),$(UNIT_EQUIV)/$(unit)/base) && \
@@ -95,7 +97,7 @@ UNIT_FAULT = build/unit_equiv_fault
 unit-equiv-fault:
 	rm -rf $(UNIT_FAULT) && mkdir -p $(UNIT_FAULT)/wrong
 	$(call unit_base,det_ingress,$(UNIT_FAULT)/base)
-	cp rtl/det_pkg.sv rtl/det_clock_gate.sv $(UNIT_FAULT)/wrong/
+	cp rtl/det_pkg.sv $(UNIT_FAULT)/wrong/
 	sed 's/header_good ? ready_if_good : ready_if_bad/header_good ? ready_if_good : ready_if_good/' \
 	  rtl/det_ingress.sv > $(UNIT_FAULT)/wrong/det_ingress.sv
 	! cmp -s rtl/det_ingress.sv $(UNIT_FAULT)/wrong/det_ingress.sv

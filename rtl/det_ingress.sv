@@ -26,8 +26,7 @@ module det_ingress (
   output logic         diag_valid,      // the eight Gram diagonals of fill_buf are ready
   output logic [127:0] diag,            // diagonal i in bits [16i+15:16i] (real parts)
   input  logic         diag_take,       // the seed takes them at the end of this cycle
-  output logic         seed_cancel,     // pulse: the frame the seed works on was discarded
-  input  logic         scan_en
+  output logic         seed_cancel      // pulse: the frame the seed works on was discarded
 );
 
   typedef enum logic [1:0] {
@@ -218,20 +217,11 @@ module det_ingress (
   // WORD ASSEMBLY
   // Beats are written without regard to the frame checks; a dropped frame
   // only clears the flags, and a header beat that lands here is overwritten.
-  // Each slot has a clock gate of its own. The enables take in_valid, the
-  // frame state and the beat counter alone, never the header decode.
-  logic [3:0] slot_clk;
-
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    det_clock_gate u_cg (
-      .clk         (clk),
-      .enable      (transfer && state == INSIDE && beat_index == 2'(slot)),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk[slot])
-    );
-
-    always_ff @(posedge slot_clk[slot]) begin
-      assembly[64*slot +: 64] <= in_data;
+    always_ff @(posedge clk) begin
+      if (transfer && state == INSIDE && beat_index == 2'(slot)) begin
+        assembly[64*slot +: 64] <= in_data;
+      end
     end
   end
 
@@ -245,8 +235,7 @@ module det_ingress (
     end
   end
 
-  // A word completes only on a beat into slot 3, so its flags share that gate.
-  always_ff @(posedge slot_clk[3]) begin
+  always_ff @(posedge clk) begin
     if (word_complete) begin
       assembly_mf <= word_index >= FIRST_MF_WORD;
       assembly_last <= word_index == LAST_WORD;
@@ -275,17 +264,10 @@ module det_ingress (
     end
   end
 
-  logic write_clk;
-
-  det_clock_gate u_cg_write (
-    .clk         (clk),
-    .enable      (move_word),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    wr_data <= assembly;
+  always_ff @(posedge clk) begin
+    if (move_word) begin
+      wr_data <= assembly;
+    end
   end
 
   assign wr_req = buffer_valid;
@@ -293,17 +275,10 @@ module det_ingress (
   // DIAGONALS
   // Element i of Gram word i sits in beat i/2, at bit 32 for odd i.
   for (genvar i = 0; i < 8; i++) begin : g_diag
-    logic diag_clk;
-
-    det_clock_gate u_cg (
-      .clk         (clk),
-      .enable      (transfer && state == INSIDE && word_index == 5'(i) && beat_index == 2'(i / 2)),
-      .test_enable (scan_en),
-      .gated_clk   (diag_clk)
-    );
-
-    always_ff @(posedge diag_clk) begin
-      diag[16*i +: 16] <= in_data[32*(i % 2) +: 16];
+    always_ff @(posedge clk) begin
+      if (transfer && state == INSIDE && word_index == 5'(i) && beat_index == 2'(i / 2)) begin
+        diag[16*i +: 16] <= in_data[32*(i % 2) +: 16];
+      end
     end
   end
 

@@ -170,8 +170,7 @@ module det_node #(
     .diag_valid  (diag_valid),
     .diag        (diag),
     .diag_take   (diag_take),
-    .seed_cancel (seed_cancel),
-    .scan_en     (scan_en)
+    .seed_cancel (seed_cancel)
   );
 
   assign in_wr_grant = gram_grant | mf_grant;

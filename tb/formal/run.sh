@@ -10,7 +10,7 @@ work=$formal/../../build/formal
 rm -rf "$work"
 mkdir -p "$work"
 cp "$formal"/*.sv "$formal"/*.sby "$rtl"/det_pkg.sv "$rtl"/det_ingress.sv "$rtl"/det_seq_buffers.sv \
-  "$rtl"/det_sequencer.sv "$rtl"/det_clock_gate.sv "$formal"/../cells/ICGx1_ASAP7_75t_L.sv "$work"/
+  "$rtl"/det_sequencer.sv "$work"/
 
 # MUTANTS
 # $1 suffix, $2 the buffer that a drop no longer frees
