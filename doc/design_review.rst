@@ -275,9 +275,9 @@ stay open are carried by the plan into the build of the change.
    * - V14
      - The formal jobs run on a single clock and refuse a clock derived from a gate. The drop-rule jobs behind mutant 91 read det_ingress, the buffer jobs read det_seq_buffers, and the ERR_COUNT and err_lost jobs read det_regs, on which 20 fault entries rest. A gate in any of these units ends its jobs in ERROR, and the job options are part of the locked testbench.
      - serious
-     - The sequencer buffers and the register block stay ungated, so the buffer, ERR_COUNT and err_lost jobs run as before. The gated ingress stops the three drop-rule jobs, whose file lists now hold the clock gate wrapper and its cell model.
-     - make formal (the drop-rule jobs end in ERROR).
-     - open: the drop-rule proofs need a multi-clock flow or an ungated view of the ingress
+     - The ingress, the sequencer buffers and the register block stay ungated, so every formal job runs as at cecd31a with its file lists unchanged. The ingress's holding registers (assembly slots, wr_data, Gram diagonals) keep their hold multiplexers, and their saving is not taken in release 3.0.
+     - make formal (every job ends as expected).
+     - closed: the units that the proofs read are not gated
    * - V15
      - A gated register loads its data with no hold multiplexer in front of it, so a flop fed by a port with a zero minimum input delay, or by a flop behind another gate, needs hold repair instead. In the trial of the link and seed gates the hold repair grew by 1,091 cells (101 um2, 0.42 mW at TT) and the top's repair area at global route reached 1,515 um2, over the targets' 1,450 um2, while the function cells fell by 146 um2.
      - serious

@@ -697,7 +697,7 @@ broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0
 broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25
 broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30
 broadcast root and stations, stream          512    0.91        0.67 (a)    0.28
-ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60       0.112, 0.112, 0.006  0.59
+ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60       0.112, 0.112, 0.006  not gated
 egress ``word``                              256    0.31        0.07 (a)    0.27       0.067                0.27
 collector stations ``data``, ``row``         512    0.93        0.3 (b)     0.58
 seed ``waiting_diag``                        128    0.16        0.01 (b)    0.16       0.050                0.14
@@ -760,12 +760,14 @@ its clock pins.
   alone, and the egress beat enable leaves ``out_ready`` out.
 * Each unit was proved equivalent to its RTL at cecd31a, register by
   register with the reset free and ``scan_en`` at 0 (``make unit-equiv``).
-* The sequencer buffers and the register block are not gated. The formal
-  jobs behind mutant 91 and the ERR_COUNT and err_lost proofs read
-  ``det_seq_buffers`` and ``det_regs`` in a single-clock flow that refuses
-  a gated clock, and 20 fault entries of the sign-off configuration rest
-  on the latter. The gated ``det_ingress`` already stops the three
-  drop-rule jobs in the same way (design review, V14).
+* The ingress, the sequencer buffers and the register block are not
+  gated. The formal jobs behind mutant 91 and the ERR_COUNT and err_lost
+  proofs read ``det_ingress``, ``det_seq_buffers`` and ``det_regs`` in a
+  single-clock flow that refuses a gated clock, and 20 fault entries of
+  the sign-off configuration rest on the last. The first trial gated the
+  ingress (13 of its 20 gates, 0.59 mW at global route) and stopped the
+  three drop-rule jobs, so the ingress gates were taken out again and
+  only the egress and seed keep theirs, 7 gates (design review, V14).
 
 The enable is checked at the gate, whose clock arrives earlier than the
 flops' by the gated branch's delay. At SS with 5% OCV we budgeted an
