@@ -690,19 +690,21 @@ share of cycles in which a bit toggles, which holds for random data only).
 Before N2 is built, every (b) share is replaced by the measured duty of
 its load condition.
 
-===========================================  =====  ==========  ==========  =========
-register group                               flops  power (mW)  load share  save (mW)
-===========================================  =====  ==========  ==========  =========
-broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0
-broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25
-broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30
-broadcast root and stations, stream          512    0.91        0.67 (a)    0.28
+===========================================  =====  ==========  ==========  =========  ============  ==========
+register group                               flops  power (mW)  load share  save (mW)  measured      save,
+                                                                                       duty          measured
+                                                                                                     (mW)
+===========================================  =====  ==========  ==========  =========  ============  ==========
+broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0        0.348         0.96
+broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25       0.348         0.24
+broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30       0.226         0.26
+broadcast root and stations, stream          512    0.91        0.67 (a)    0.28       0.683         0.25
 ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60
 egress ``word``                              256    0.31        0.07 (a)    0.27
-collector stations ``data``, ``row``         512    0.93        0.3 (b)     0.58
+collector stations ``data``, ``row``         512    0.93        0.3 (b)     0.58       0.507, 0.348  0.46
 seed ``waiting_diag``                        128    0.16        0.01 (b)    0.16
 sequencer buffers, register block            300    0.35        0.01 (b)    0.30
-===========================================  =====  ==========  ==========  =========
+===========================================  =====  ==========  ==========  =========  ============  ==========
 
 The held-row valid is high in 33% of the cycles (four groups of 8.4%), the
 stream valid in 67%, a slot of the assembly loads once in four beats, and
@@ -716,6 +718,34 @@ at about 1.5 uW each take 0.4 mW of it. The clock network's leaf buffers
 that feed the gated flops (about 3,400 of the top's 8,948 flops, 0.9 mW of
 the 2.39 mW of BUFx8 leaves) then toggle in a third of the cycles or
 fewer, which saves about 0.5 mW more. We count 3.0 mW for N2 in all.
+
+The measured duties of the broadcast and collector groups come from
+``scripts/load_duty.py``, which runs the bench's workload run on the
+release 3.0 RTL in the simulator (3,584 cycles of ``core_clk``) with a
+probe of its own beside the bench, counts the cycles in which each load
+condition is high, and prices the rest of the cycles with the internal
+power of the group's flops in the release 3.0 run, less 1.5 uW for each
+gate. Each condition includes the 49 cycles of core reset, since the
+enables will. The conditions are:
+
+* held rows: the held-row valid one stage ahead of the register (0.348 at
+  the root and at each station),
+* stream: the stream valid one stage ahead (0.683 at the root and at each
+  station),
+* store read selects: a row selected at this read edge or at the last one
+  (0.226 in each store),
+* collector station data: a row group taken in this window beat, which
+  holds in four of the eight beats of every window, busy or idle (0.507),
+* collector row: ``count``, the valid slot and present row group (0.348).
+
+The bounds of the read selects (0.05) and of the collector (0.3) were too
+low, because neither group loads random data. A read select copy holds a
+one-hot row for every beat of a streamed window of its slot and toggles
+only two of its eight bits at a beat, and the station data loads in every
+window, busy or idle. With the measured duties the six
+groups save 2.16 mW before the clock network's share, against 2.41 mW
+estimated, and each saves at least 0.19 mW against its gates' 6 to 24 uW,
+so every group is gated.
 
 Each gate goes through the clock gate wrapper, whose test enable is
 ``scan_en`` as in the tile, so a capture cycle runs the functional
@@ -732,6 +762,21 @@ at SS before the build. The bench's recovery checks (testbench notes,
 Checks for area and power recovery) cover a stale value reaching a port,
 and the reset runs reset each group while it holds, with an access in the
 first cycle after the reset.
+
+The broadcast and collector gates were budgeted at SS as follows. A gate
+samples its enable at its own clock pin, which the tree reaches ahead of
+the gated flops by the gate's delay and the buffers below it. With 64
+flops to a gate we allow 150 ps for that branch (40 to 60 ps in the gate
+and two buffer levels). The 1,000 ps period less 30 ps of uncertainty,
+85 ps of enable setup (the largest in the gate's SS Liberty), the branch's
+150 ps and about 40 ps of OCV at 5% on the clock and enable paths leaves
+about 695 ps from the launching edge to the enable pin. Each enable
+starts at a register (a held-row valid copy, a stream valid, ``count`` or
+a station's select copy) and passes one OR with the reset, about 100 ps
+with the clock-to-output. The store's enable also passes the 8-input OR of
+the sequencer's read row, about 150 ps in all. That leaves more than 500
+ps for the wires, where a net across the root region takes about 50 ps,
+so the trial must show only that no branch is much longer than allowed.
 
 N3, slew and wire-length buffers on the broadcast and SRAM buses
 (synthesis and the placement repair). Without the BUFx12f pass, the trial
