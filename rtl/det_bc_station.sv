@@ -4,13 +4,14 @@ module det_bc_station #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [63:0]                  stream,
   input  logic                         stream_valid,
   input  logic [2:0]                   stream_k,
   input  logic                         stream_buf,
   input  logic                         stream_shift,
   input  logic [255:0]                 held,
-  input  logic                         held_valid,
+  input  logic                         held_valid,      // this station's own copy
   input  logic [1:0]                   held_group,
   input  logic                         held_buf,
   output logic [63:0]                  tile_stream,
@@ -24,12 +25,48 @@ module det_bc_station #(
   output logic                         tile_rst_n
 );
 
+  localparam int HELD_GATES = 4;         // one per 64 bits of the held row
+
   logic reset_stage;
 
   // DATA
-  always_ff @(posedge clk) begin
+  // The data registers load only with their valid. Each enable also stays
+  // high through the core reset, so that the registers follow their inputs
+  // there as they did without the gates.
+  logic stream_enable;
+  logic held_enable;
+  logic stream_clk;
+
+  assign stream_enable = stream_valid || !rst_n;
+  assign held_enable = held_valid || !rst_n;
+
+  det_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     tile_stream <= stream;
-    tile_held <= held;
+  end
+
+  for (genvar gate = 0; gate < HELD_GATES; gate++) begin : g_held
+    logic held_clk;
+
+    det_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (held_enable),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      tile_held[64 * gate +: 64] <= held[64 * gate +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     tile_stream_k <= stream_k;
     tile_stream_buf <= stream_buf;
     tile_shift <= stream_shift;

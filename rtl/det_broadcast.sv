@@ -44,6 +44,7 @@ module det_broadcast #(
   localparam int PARTS = 16;            // 16-bit parts of a row
   localparam int HELD_COPIES = 32;      // one per byte
   localparam int RESULT_COPIES = 64;    // one per 4 bits
+  localparam int ROOT_GATES = 4;        // one per 64 bits of each root row
 
   // READ EDGE
   // The source selects are held in equal copies, so that no register bit
@@ -150,35 +151,72 @@ module det_broadcast #(
   end
 
   // ROOT
+  // Each station reads its own copy of the held-row valid, which drives its
+  // clock gates and load flags. The keep attribute holds the copies apart.
   logic [255:0] root_stream;
   logic [255:0] root_held;
   logic         root_valid;
   logic [2:0]   root_k;
   logic         root_buf;
   logic         root_shift;
-  logic         root_held_valid;
+  (* keep *) logic root_held_valid [4];
   logic [1:0]   root_held_group;
   logic         root_held_buf;
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_root_stream
-    always_ff @(posedge clk) begin
-      root_stream[16 * part +: 16] <= (gram_rdata[16 * part +: 16] & {16{gram_select[part]}}) | store_rdata[0][16 * part +: 16] | store_rdata[1][16 * part +: 16];
-    end
-  end
+  // The root rows load only at the edge after their read edge, and during
+  // the core reset, in which they follow their inputs as they did ungated.
+  logic stream_enable;
+  logic held_enable;
 
-  for (genvar copy = 0; copy < HELD_COPIES; copy++) begin : g_root_held
-    always_ff @(posedge clk) begin
-      root_held[8 * copy +: 8] <= (iter_rdata[8 * copy +: 8] & {8{held_select[copy][0]}}) | (prod_rdata[8 * copy +: 8] & {8{held_select[copy][1]}}) | (mf_rdata[8 * copy +: 8] & {8{held_select[copy][2]}});
+  assign stream_enable = read_valid || !rst_n;
+  assign held_enable = read_held_valid || !rst_n;
+
+  for (genvar gate = 0; gate < ROOT_GATES; gate++) begin : g_root_gate
+    logic stream_clk;
+    logic held_clk;
+
+    det_clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      (stream_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stream_clk)
+    );
+
+    det_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_enable),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    for (genvar part = 4 * gate; part < 4 * gate + 4; part++) begin : g_root_stream
+      always_ff @(posedge stream_clk) begin
+        root_stream[16 * part +: 16] <= (gram_rdata[16 * part +: 16] & {16{gram_select[part]}}) | store_rdata[0][16 * part +: 16] | store_rdata[1][16 * part +: 16];
+      end
+    end
+
+    for (genvar copy = 8 * gate; copy < 8 * gate + 8; copy++) begin : g_root_held
+      always_ff @(posedge held_clk) begin
+        root_held[8 * copy +: 8] <= (iter_rdata[8 * copy +: 8] & {8{held_select[copy][0]}}) | (prod_rdata[8 * copy +: 8] & {8{held_select[copy][1]}}) | (mf_rdata[8 * copy +: 8] & {8{held_select[copy][2]}});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_valid <= 1'b0;
-      root_held_valid <= 1'b0;
     end else begin
       root_valid <= read_valid;
-      root_held_valid <= read_held_valid;
+    end
+  end
+
+  for (genvar column = 0; column < 4; column++) begin : g_root_held_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        root_held_valid[column] <= 1'b0;
+      end else begin
+        root_held_valid[column] <= read_held_valid;
+      end
     end
   end
 
@@ -209,13 +247,14 @@ module det_broadcast #(
     ) u_station (
       .clk               (clk),
       .rst_n             (rst_n),
+      .scan_en           (scan_en),
       .stream            (root_stream[64 * column +: 64]),
       .stream_valid      (root_valid),
       .stream_k          (root_k),
       .stream_buf        (root_buf),
       .stream_shift      (root_shift),
       .held              (root_held),
-      .held_valid        (root_held_valid),
+      .held_valid        (root_held_valid[column]),
       .held_group        (root_held_group),
       .held_buf          (root_held_buf),
       .tile_stream       (station_stream),

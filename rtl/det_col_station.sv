@@ -4,6 +4,7 @@ module det_col_station #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [2:0]               window_beat,
   input  logic [GROUPS-1:0][63:0]  res_data,
   input  logic [GROUPS-1:0][3:0]   res_sat,
@@ -39,6 +40,22 @@ module det_col_station #(
     end
   end
 
+  // DATA GATE
+  // The data register loads in the window beats that take a row group, when
+  // its select is one-hot, and during the core reset. The collector root
+  // reads it only in the beat after each of those.
+  logic data_enable;
+  logic data_clk;
+
+  assign data_enable = |select[0] || !rst_n;
+
+  det_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // GROUP MUX
   // The low byte of a part and its flag use one copy, the high byte the other.
   for (genvar part = 0; part < PARTS; part++) begin : g_part
@@ -55,8 +72,11 @@ module det_col_station #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       data[16 * part +: 16] <= part_data;
+    end
+
+    always_ff @(posedge clk) begin
       sat[part] <= part_sat;
     end
   end

@@ -4,6 +4,7 @@ module det_collector #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [2:0]                  window_beat,
   input  logic [NUM_TILES-1:0][63:0]  res_data,
   input  logic [NUM_TILES-1:0][3:0]   res_sat,
@@ -16,6 +17,7 @@ module det_collector #(
 
   localparam int GROUPS = NUM_TILES / 4;
   localparam int TWOS_COPIES = 32;       // one per byte of the row
+  localparam int ROW_GATES = 4;          // one per 64 bits of the row
 
   logic [3:0][63:0] station_data;
   logic [3:0][3:0]  station_sat;
@@ -27,6 +29,7 @@ module det_collector #(
     ) u_station (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .window_beat (window_beat),
       .res_data    (res_data[column * GROUPS +: GROUPS]),
       .res_sat     (res_sat[column * GROUPS +: GROUPS]),
@@ -44,6 +47,23 @@ module det_collector #(
     always_ff @(posedge clk) begin
       twos_copy[copy] <= twos;
     end
+  end
+
+  // ROW GATES
+  // The row loads only when it will be written, in the cycle of count, and
+  // during the core reset.
+  logic                 row_enable;
+  logic [ROW_GATES-1:0] row_clk;
+
+  assign row_enable = count || !rst_n;
+
+  for (genvar gate = 0; gate < ROW_GATES; gate++) begin : g_row_gate
+    det_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk[gate])
+    );
   end
 
   // 2I - P
@@ -81,7 +101,7 @@ module det_collector #(
     assign result[part][15:8] = twos_copy[2 * part + 1] ? twos_value[15:8] : parts[part][15:8];
     assign flagged[part] = station_sat[part / 4][part % 4] || (twos_copy[2 * part] && twos_flag);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk[part / 4]) begin
       row[16 * part +: 16] <= result[part];
     end
   end

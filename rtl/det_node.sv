@@ -511,6 +511,7 @@ module det_node #(
   ) u_collector (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .window_beat (window_beat),
     .res_data    (res_data),
     .res_sat     (res_sat),

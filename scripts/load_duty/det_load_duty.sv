@@ -16,19 +16,18 @@ module det_load_duty;
   assign rst_n = bench.dut.rst_n;
 
   // LOAD CONDITIONS
-  // Each is the cycle before the edge at which the group must take a new
-  // value, ORed with the core reset, as its clock gate's enable.
+  // The enables of the groups' clock gates, each with the core reset, and
+  // then the reference figures.
   always_comb begin
-    condition[0] = bench.dut.u_broadcast.root_held_valid;
-    condition[1] = bench.dut.u_broadcast.read_held_valid;
-    condition[2] = |bench.dut.u_broadcast.stream_store[0] || |bench.dut.u_broadcast.g_store[0].u_store.read_select[0];
-    condition[3] = |bench.dut.u_broadcast.stream_store[1] || |bench.dut.u_broadcast.g_store[1].u_store.read_select[0];
-    condition[4] = bench.dut.u_broadcast.read_valid;
-    condition[5] = bench.dut.u_broadcast.root_valid;
-    condition[6] = |bench.dut.u_collector.g_station[0].u_station.select[0];
-    condition[7] = bench.dut.u_collector.count;
-    // reference figures, not enables
-    condition[8] = |bench.dut.u_broadcast.root_held_valid && bench.dut.u_broadcast.root_held_group == 2'd0;
+    condition[0] = bench.dut.u_broadcast.g_station[0].u_station.held_enable;
+    condition[1] = bench.dut.u_broadcast.held_enable;
+    condition[2] = bench.dut.u_broadcast.g_store[0].u_store.select_enable;
+    condition[3] = bench.dut.u_broadcast.g_store[1].u_store.select_enable;
+    condition[4] = bench.dut.u_broadcast.stream_enable;
+    condition[5] = bench.dut.u_broadcast.g_station[0].u_station.stream_enable;
+    condition[6] = bench.dut.u_collector.g_station[0].u_station.data_enable;
+    condition[7] = bench.dut.u_collector.row_enable;
+    condition[8] = bench.dut.u_broadcast.root_held_valid[0] && bench.dut.u_broadcast.root_held_group == 2'd0;
     condition[9] = bench.dut.u_broadcast.stream_valid;
     condition[10] = |bench.dut.u_broadcast.stream_store[0];
     condition[11] = |bench.dut.u_broadcast.stream_store[1];
@@ -44,7 +43,7 @@ module det_load_duty;
   always @(posedge clk) begin
     cycles <= cycles + 1;
     for (int index = 0; index < CONDITIONS; index++)
-      if (condition[index] || (index < 8 && !rst_n))
+      if (condition[index])
         high[index] <= high[index] + 1;
   end
 
