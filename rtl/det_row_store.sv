@@ -11,7 +11,6 @@ module det_row_store (
 );
 
   localparam int PARTS = 16;             // read select copies, one per 16-bit part
-  localparam int SELECT_GATES = 2;       // one per 8 copies
 
   logic [7:0]   row_enable;
   logic [7:0]   row_clk;
@@ -38,39 +37,12 @@ module det_row_store (
     assign rows[row] = row_value;
   end
 
-  // READ SELECT
-  // The select copies load at a read edge that selects a row, at the next
-  // edge, which clears them, and during the core reset. In every other cycle
-  // they already hold the 0 that they would load.
-  logic read_active;                     // a row was selected at the last read edge
-  logic select_enable;
-  logic [SELECT_GATES-1:0] select_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_active <= 1'b0;
-    end else begin
-      read_active <= |read_rows;
-    end
-  end
-
-  assign select_enable = |read_rows || read_active || !rst_n;
-
-  for (genvar gate = 0; gate < SELECT_GATES; gate++) begin : g_select_gate
-    det_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (select_enable),
-      .test_enable (scan_en),
-      .gated_clk   (select_clk[gate])
-    );
-  end
-
   // READ PORT
   // The row select is cloned per 16-bit part to keep its fanout low.
   for (genvar part = 0; part < PARTS; part++) begin : g_part
     logic [15:0] part_data;
 
-    always_ff @(posedge select_clk[part / (PARTS / SELECT_GATES)]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_select[part] <= 8'd0;
       end else begin

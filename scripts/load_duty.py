@@ -18,12 +18,13 @@ def fail(message):
 
 # REGISTER GROUPS
 # Each group lists its registers, by name in the power report, with the
-# probe's condition that loads each of them, and the clock gates it takes.
+# probe's condition that loads each of them, and the clock gates it takes
+# (none for a group that is measured but not gated).
 GROUPS = [
     ("broadcast stations, tile_held", [(r"u_broadcast\.g_station\[\d\]\.u_station\.tile_held\[", 0)], 16),
     ("broadcast root, root_held", [(r"u_broadcast\.root_held\[", 1)], 4),
     ("broadcast stores, read_select", [(r"u_broadcast\.g_store\[0\]\.u_store\.read_select\[", 2),
-                                       (r"u_broadcast\.g_store\[1\]\.u_store\.read_select\[", 3)], 4),
+                                       (r"u_broadcast\.g_store\[1\]\.u_store\.read_select\[", 3)], 0),
     ("broadcast root and stations, stream", [(r"u_broadcast\.root_stream\[", 4),
                                              (r"u_broadcast\.g_station\[\d\]\.u_station\.tile_stream\[", 5)], 8),
     ("collector stations, data", [(r"u_collector\.g_station\[\d\]\.u_station\.data\[", 6)], 4),
@@ -96,7 +97,7 @@ def main():
         if not count:
             fail(f"no flops of {name} in the power report")
         share = 1 - idle_internal / group_internal
-        saved = idle_internal - gates * GATE_POWER_MW
+        saved = idle_internal - gates * GATE_POWER_MW if gates else 0.0
         saved_total += saved
         rows.append((name, count, group_internal, share, gates, saved))
 

@@ -17,12 +17,13 @@ module det_load_duty;
 
   // LOAD CONDITIONS
   // The enables of the groups' clock gates, each with the core reset, and
-  // then the reference figures.
+  // then the reference figures. The store read selects stay ungated, so
+  // their condition is built here as a gate would have it.
   always_comb begin
     condition[0] = bench.dut.u_broadcast.g_station[0].u_station.held_enable;
     condition[1] = bench.dut.u_broadcast.held_enable;
-    condition[2] = bench.dut.u_broadcast.g_store[0].u_store.select_enable;
-    condition[3] = bench.dut.u_broadcast.g_store[1].u_store.select_enable;
+    condition[2] = |bench.dut.u_broadcast.stream_store[0] || |bench.dut.u_broadcast.g_store[0].u_store.read_select[0] || !rst_n;
+    condition[3] = |bench.dut.u_broadcast.stream_store[1] || |bench.dut.u_broadcast.g_store[1].u_store.read_select[0] || !rst_n;
     condition[4] = bench.dut.u_broadcast.stream_enable;
     condition[5] = bench.dut.u_broadcast.g_station[0].u_station.stream_enable;
     condition[6] = bench.dut.u_collector.g_station[0].u_station.data_enable;
