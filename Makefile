@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/faults.mk
 include flow/census.mk
 
-.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells stage-power bumps tile-sources signoff signoff-node ir-sum own-checks handoff
+.PHONY: test model bench bench12 reset-faults four-state formal function mutants tile-ci node-ci help pictures cells repair-cells stage-power gate-timing bumps tile-sources signoff signoff-node ir-sum own-checks handoff
 
 help:
 	@echo "make test        checks run on every landing (CI)"
@@ -29,6 +29,7 @@ help:
 	@echo "make census-fault  the tile's census seen to stop on damaged copies of its inputs"
 	@echo "make repair-cells  the top's repair cells at global route by origin and master, with the slack at its buffers"
 	@echo "make stage-power  power at TT of the top's global route (POWER_ODB, POWER_SIGNOFF for another)"
+	@echo "make gate-timing  the top's clock gates at SS at global route: enable slack, gated branches (GATE_ODB for another)"
 	@echo "make handoff     views for chip integration, with a manifest"
 	@echo "make liberty-check  the tile's Liberty against flat timing at the top (make -j4)"
 	@echo "make handoff-sdc-check  hand-off constraints against the project's, at every port"
@@ -148,6 +149,20 @@ repair-cells:
 	  $(PNR_EXE) -exit -no_splash -no_init scripts/repair_slack.tcl > $(basename $(REPAIR_DEF))_slack.log 2>&1 || \
 	  { tail -20 $(basename $(REPAIR_DEF))_slack.log; exit 1; }
 	grep -E '^(worst slack max|repair_slack)' $(basename $(REPAIR_DEF))_slack.log
+
+# The top's clock gates at SS on one stage's database: the enable slack, the
+# delay of each gated branch and the clock arrival at the gated and the free
+# flops. The variables can name another build's files, which are only read.
+GATE_ODB ?= build/det_node/results/asap7/det_node/base/5_1_grt.odb
+GATE_SDC ?= $(basename $(GATE_ODB)).sdc
+GATE_TILE_LIB ?= build/det_node/tile_timing/det_tile_ss.lib
+GATE_LOG ?= build/gate_timing/$(basename $(notdir $(GATE_ODB))).log
+
+gate-timing:
+	mkdir -p $(dir $(GATE_LOG))
+	STAGE_ODB=$(GATE_ODB) STAGE_SDC=$(GATE_SDC) TILE_LIB=$(GATE_TILE_LIB) \
+	  $(call layout_session,scripts/gate_timing.tcl,4) > $(GATE_LOG) 2>&1 || { tail -20 $(GATE_LOG); exit 1; }
+	grep -E '^(worst slack|gate_timing)' $(GATE_LOG)
 
 # Power at TT of one stage of the top, with the activity of a sign-off run's
 # workload on the cells named in the synthesized netlist and parasitics
