@@ -25,8 +25,6 @@ module det_bc_station #(
   output logic                         tile_rst_n
 );
 
-  localparam int HELD_GATES = 4;         // one per 64 bits of the held row
-
   logic reset_stage;
 
   // DATA
@@ -36,6 +34,7 @@ module det_bc_station #(
   logic stream_enable;
   logic held_enable;
   logic stream_clk;
+  logic held_clk;
 
   assign stream_enable = stream_valid || !rst_n;
   assign held_enable = held_valid || !rst_n;
@@ -51,19 +50,15 @@ module det_bc_station #(
     tile_stream <= stream;
   end
 
-  for (genvar gate = 0; gate < HELD_GATES; gate++) begin : g_held
-    logic held_clk;
+  det_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
 
-    det_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (held_enable),
-      .test_enable (scan_en),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      tile_held[64 * gate +: 64] <= held[64 * gate +: 64];
-    end
+  always_ff @(posedge held_clk) begin
+    tile_held <= held;
   end
 
   always_ff @(posedge clk) begin

@@ -44,7 +44,6 @@ module det_broadcast #(
   localparam int PARTS = 16;            // 16-bit parts of a row
   localparam int HELD_COPIES = 32;      // one per byte
   localparam int RESULT_COPIES = 64;    // one per 4 bits
-  localparam int ROOT_GATES = 4;        // one per 64 bits of each root row
 
   // READ EDGE
   // The source selects are held in equal copies, so that no register bit
@@ -167,38 +166,35 @@ module det_broadcast #(
   // the core reset, in which they follow their inputs as they did ungated.
   logic stream_enable;
   logic held_enable;
+  logic stream_clk;
+  logic held_clk;
 
   assign stream_enable = read_valid || !rst_n;
   assign held_enable = read_held_valid || !rst_n;
 
-  for (genvar gate = 0; gate < ROOT_GATES; gate++) begin : g_root_gate
-    logic stream_clk;
-    logic held_clk;
+  det_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
 
-    det_clock_gate u_stream_gate (
-      .clk         (clk),
-      .enable      (stream_enable),
-      .test_enable (scan_en),
-      .gated_clk   (stream_clk)
-    );
+  det_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
 
-    det_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (held_enable),
-      .test_enable (scan_en),
-      .gated_clk   (held_clk)
-    );
-
-    for (genvar part = 4 * gate; part < 4 * gate + 4; part++) begin : g_root_stream
-      always_ff @(posedge stream_clk) begin
-        root_stream[16 * part +: 16] <= (gram_rdata[16 * part +: 16] & {16{gram_select[part]}}) | store_rdata[0][16 * part +: 16] | store_rdata[1][16 * part +: 16];
-      end
+  for (genvar part = 0; part < PARTS; part++) begin : g_root_stream
+    always_ff @(posedge stream_clk) begin
+      root_stream[16 * part +: 16] <= (gram_rdata[16 * part +: 16] & {16{gram_select[part]}}) | store_rdata[0][16 * part +: 16] | store_rdata[1][16 * part +: 16];
     end
+  end
 
-    for (genvar copy = 8 * gate; copy < 8 * gate + 8; copy++) begin : g_root_held
-      always_ff @(posedge held_clk) begin
-        root_held[8 * copy +: 8] <= (iter_rdata[8 * copy +: 8] & {8{held_select[copy][0]}}) | (prod_rdata[8 * copy +: 8] & {8{held_select[copy][1]}}) | (mf_rdata[8 * copy +: 8] & {8{held_select[copy][2]}});
-      end
+  for (genvar copy = 0; copy < HELD_COPIES; copy++) begin : g_root_held
+    always_ff @(posedge held_clk) begin
+      root_held[8 * copy +: 8] <= (iter_rdata[8 * copy +: 8] & {8{held_select[copy][0]}}) | (prod_rdata[8 * copy +: 8] & {8{held_select[copy][1]}}) | (mf_rdata[8 * copy +: 8] & {8{held_select[copy][2]}});
     end
   end
 

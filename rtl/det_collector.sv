@@ -17,7 +17,6 @@ module det_collector #(
 
   localparam int GROUPS = NUM_TILES / 4;
   localparam int TWOS_COPIES = 32;       // one per byte of the row
-  localparam int ROW_GATES = 4;          // one per 64 bits of the row
 
   logic [3:0][63:0] station_data;
   logic [3:0][3:0]  station_sat;
@@ -49,22 +48,20 @@ module det_collector #(
     end
   end
 
-  // ROW GATES
+  // ROW GATE
   // The row loads only when it will be written, in the cycle of count, and
   // during the core reset.
-  logic                 row_enable;
-  logic [ROW_GATES-1:0] row_clk;
+  logic row_enable;
+  logic row_clk;
 
   assign row_enable = count || !rst_n;
 
-  for (genvar gate = 0; gate < ROW_GATES; gate++) begin : g_row_gate
-    det_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (row_enable),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk[gate])
-    );
-  end
+  det_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
 
   // 2I - P
   // Element e sits in station e / 2, lane e % 2. The diagonal real part
@@ -101,7 +98,7 @@ module det_collector #(
     assign result[part][15:8] = twos_copy[2 * part + 1] ? twos_value[15:8] : parts[part][15:8];
     assign flagged[part] = station_sat[part / 4][part % 4] || (twos_copy[2 * part] && twos_flag);
 
-    always_ff @(posedge row_clk[part / 4]) begin
+    always_ff @(posedge row_clk) begin
       row[16 * part +: 16] <= result[part];
     end
   end

@@ -21,14 +21,14 @@ def fail(message):
 # probe's condition that loads each of them, and the clock gates it takes
 # (none for a group that is measured but not gated).
 GROUPS = [
-    ("broadcast stations, tile_held", [(r"u_broadcast\.g_station\[\d\]\.u_station\.tile_held\[", 0)], 16),
-    ("broadcast root, root_held", [(r"u_broadcast\.root_held\[", 1)], 4),
+    ("broadcast stations, tile_held", [(r"u_broadcast\.g_station\[\d\]\.u_station\.tile_held\[", 0)], 4),
+    ("broadcast root, root_held", [(r"u_broadcast\.root_held\[", 1)], 1),
     ("broadcast stores, read_select", [(r"u_broadcast\.g_store\[0\]\.u_store\.read_select\[", 2),
                                        (r"u_broadcast\.g_store\[1\]\.u_store\.read_select\[", 3)], 0),
     ("broadcast root and stations, stream", [(r"u_broadcast\.root_stream\[", 4),
-                                             (r"u_broadcast\.g_station\[\d\]\.u_station\.tile_stream\[", 5)], 8),
+                                             (r"u_broadcast\.g_station\[\d\]\.u_station\.tile_stream\[", 5)], 5),
     ("collector stations, data", [(r"u_collector\.g_station\[\d\]\.u_station\.data\[", 6)], 4),
-    ("collector, row", [(r"u_collector\.row\[", 7)], 4),
+    ("collector, row", [(r"u_collector\.row\[", 7)], 1),
 ]
 REFERENCES = [
     (8, "held-row valid of row group 0"),
