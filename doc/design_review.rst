@@ -272,3 +272,15 @@ stay open are carried by the plan into the build of the change.
      - The plan and the census mark the SRAM figure as an estimate that counts both, and the targets leave the SRAMs out. The locked setting is used as it stands.
      - The census notes and the plan.
      - closed: stated in the plan and the census notes
+   * - V14
+     - With the store read select copies behind clock gates, synthesis reads each copy on two tied pins of an OA332 cell, so 145 of the 256 copies drive 30 to 32 sink pins and the fanout check of the placed top fails. A copy per byte would give the sequencer's stream_store 32 loads, over its own limit.
+     - serious
+     - The read selects stay ungated, and their 0.26 mW stays in the plan as not gated.
+     - The fanout check of the N2 trial on the broadcast and collector.
+     - open: the selects are ungated and the check passes with at most 17 sinks in the broadcast; a gated form that synthesis reads on single pins is not found
+   * - V15
+     - Gates of 64 flops split each bus into slices whose flops lie side by side in one column, so the tree builder clocks each slice from leaves of 6 to 16 flops and the tree doubles (1,006 buffers against 528), which costs 62 um2 of repair area.
+     - serious
+     - One gate for each group at the root and at each station (15 gates in place of 36).
+     - The clock tree and repair cells of the N2 trial on the broadcast and collector.
+     - closed for the tree: 577 buffers and 418 leaves against 528 and 397 in the release 3.0 run. The repair area at global route stays 33 um2 over the run's and above the plan's bound of 1,450 um2, an open point of the trial

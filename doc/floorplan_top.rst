@@ -695,9 +695,9 @@ register group                               flops  power (mW)  load share  save
                                                                                        duty          measured
                                                                                                      (mW)
 ===========================================  =====  ==========  ==========  =========  ============  ==========
-broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0        0.348         0.96
+broadcast stations, ``tile_held``            1,024  1.60        0.33 (a)    1.0        0.348         0.97
 broadcast root, ``root_held``                256    0.40        0.33 (a)    0.25       0.348         0.24
-broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30       0.226         0.26
+broadcast stores, ``read_select``            256    0.34        0.05 (b)    0.30       0.226         not gated
 broadcast root and stations, stream          512    0.91        0.67 (a)    0.28       0.683         0.25
 ingress ``assembly``, ``wr_data``, ``diag``  640    0.80        0.2 (a)     0.60
 egress ``word``                              256    0.31        0.07 (a)    0.27
@@ -742,10 +742,29 @@ The bounds of the read selects (0.05) and of the collector (0.3) were too
 low, because neither group loads random data. A read select copy holds a
 one-hot row for every beat of a streamed window of its slot and toggles
 only two of its eight bits at a beat, and the station data loads in every
-window, busy or idle. With the measured duties the six
-groups save 2.16 mW before the clock network's share, against 2.41 mW
-estimated, and each saves at least 0.19 mW against its gates' 6 to 24 uW,
-so every group is gated.
+window, busy or idle. With the measured duties and the gates as built,
+the five gated groups save 1.93 mW before the clock network's share,
+against 2.11 mW estimated for them, and each at least 0.19 mW against its
+gates' 1.5 to 7.5 uW. The read selects would save 0.26 mW.
+
+The read selects stay ungated. Behind gates of their own they made
+synthesis read each select copy on two tied pins of an OA332 cell, so that
+145 of the 256 copies drove 30 to 32 sink pins and the fanout check of the
+placed top failed. A copy per byte would keep each under 24 sinks but would
+give the sequencer's ``stream_store`` 32 copies to drive, over its own
+limit. The other five groups are gated, with one gate for each group at the
+root and at each station (15 gates). Gates of 64 flops (36 gates) split
+each bus into slices whose flops lie side by side, and the tree builder
+then clocked them from leaf buffers of 6 to 16 flops, which doubled the
+tree (run record of the N2 trial on the broadcast and collector).
+
+That trial measured the saving on the workload at TT, with the sign-off
+command's power group on its final layout: 113.00 mW at the node against
+the release 3.0 run's 116.39 mW (-3.40 mW), of which sequential cells
+-1.67 mW, combinational cells -1.51 mW (mostly the slew buffers behind the
+held-row and stream buses, which no longer toggle between loads) and the
+clock network -0.21 mW. That is more than the 1.93 mW estimated for the
+five groups, because the estimate counted the flops alone.
 
 Each gate goes through the clock gate wrapper, whose test enable is
 ``scan_en`` as in the tile, so a capture cycle runs the functional
@@ -766,7 +785,7 @@ first cycle after the reset.
 The broadcast and collector gates were budgeted at SS as follows. A gate
 samples its enable at its own clock pin, which the tree reaches ahead of
 the gated flops by the gate's delay and the buffers below it. With 64
-flops to a gate we allow 150 ps for that branch (40 to 60 ps in the gate
+flops to a gate we allowed 150 ps for that branch (40 to 60 ps in the gate
 and two buffer levels). The 1,000 ps period less 30 ps of uncertainty,
 85 ps of enable setup (the largest in the gate's SS Liberty), the branch's
 150 ps and about 40 ps of OCV at 5% on the clock and enable paths leaves
@@ -777,6 +796,12 @@ with the clock-to-output. The store's enable also passes the 8-input OR of
 the sequencer's read row, about 150 ps in all. That leaves more than 500
 ps for the wires, where a net across the root region takes about 50 ps,
 so the trial must show only that no branch is much longer than allowed.
+At global route the branches read 81 to 169 ps with one gate to a group.
+The worst enable paths start at the reset, whose buffered net took about
+400 ps from its register to the gates, and not at the load condition.
+They leave 254 ps of slack from the reset register and 118 ps from the
+``test_mode`` port through the reset bypass, under that port's maximum
+delay.
 
 N3, slew and wire-length buffers on the broadcast and SRAM buses
 (synthesis and the placement repair). Without the BUFx12f pass, the trial
