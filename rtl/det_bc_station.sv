@@ -4,13 +4,14 @@ module det_bc_station #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [63:0]                  stream,
   input  logic                         stream_valid,
   input  logic [2:0]                   stream_k,
   input  logic                         stream_buf,
   input  logic                         stream_shift,
   input  logic [255:0]                 held,
-  input  logic                         held_valid,
+  input  logic                         held_valid,      // this station's own copy
   input  logic [1:0]                   held_group,
   input  logic                         held_buf,
   output logic [63:0]                  tile_stream,
@@ -27,9 +28,40 @@ module det_bc_station #(
   logic reset_stage;
 
   // DATA
-  always_ff @(posedge clk) begin
+  // The data registers load only with their valid. Each enable also stays
+  // high through the core reset, so that the registers follow their inputs
+  // there as they did without the gates.
+  logic stream_enable;
+  logic held_enable;
+  logic stream_clk;
+  logic held_clk;
+
+  assign stream_enable = stream_valid || !rst_n;
+  assign held_enable = held_valid || !rst_n;
+
+  det_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     tile_stream <= stream;
+  end
+
+  det_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     tile_held <= held;
+  end
+
+  always_ff @(posedge clk) begin
     tile_stream_k <= stream_k;
     tile_stream_buf <= stream_buf;
     tile_shift <= stream_shift;

@@ -4,6 +4,7 @@ module det_collector #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [2:0]                  window_beat,
   input  logic [NUM_TILES-1:0][63:0]  res_data,
   input  logic [NUM_TILES-1:0][3:0]   res_sat,
@@ -27,6 +28,7 @@ module det_collector #(
     ) u_station (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .window_beat (window_beat),
       .res_data    (res_data[column * GROUPS +: GROUPS]),
       .res_sat     (res_sat[column * GROUPS +: GROUPS]),
@@ -45,6 +47,21 @@ module det_collector #(
       twos_copy[copy] <= twos;
     end
   end
+
+  // ROW GATE
+  // The row loads only when it will be written, in the cycle of count, and
+  // during the core reset.
+  logic row_enable;
+  logic row_clk;
+
+  assign row_enable = count || !rst_n;
+
+  det_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
 
   // 2I - P
   // Element e sits in station e / 2, lane e % 2. The diagonal real part
@@ -81,7 +98,7 @@ module det_collector #(
     assign result[part][15:8] = twos_copy[2 * part + 1] ? twos_value[15:8] : parts[part][15:8];
     assign flagged[part] = station_sat[part / 4][part % 4] || (twos_copy[2 * part] && twos_flag);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       row[16 * part +: 16] <= result[part];
     end
   end
