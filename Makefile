@@ -256,3 +256,4 @@ CHECK_JOBS = 4
 
 signoff: tile-signoff signoff-node
 	$(MAKE) --no-print-directory --output-sync=target -j$(CHECK_JOBS) own-checks tile-clock
+	$(MAKE) --no-print-directory census
