@@ -102,6 +102,21 @@ runs through the reset bypass under that port's maximum delay of 1,000 ps.
 The collector row's branch (168.5 ps) is longer than the 150 ps of the
 plan's budget, with 483 ps of enable slack left.
 
+Checks of the RTL
+-----------------
+
+On the RTL of the second build the sign-off command's lock, design, bench
+and coverage checks pass (bench 16 of 16, RB interval 126, pass latency
+13), and so do the 12-tile bench, the four-state lone and workload runs,
+the reset wrong copies, the proofs and the model tests. Its mutants check
+passes with 30 of 30 and 19 of 20 caught. The one survivor is drawn as 92
+and is the release 3.0 run's survivor 91 (``det_seq_buffers.sv:92``,
+``fill_buf == 2'(b)`` stuck at 0). Two mutants were set aside by rule,
+both the reset term of a station's held-row enable inverted, which holds
+that gate open and which no port can show. The faults check passes 57 of
+57, with ``rtl-gram-ungated`` failing the lone run at frame 0, beat 1, as
+before.
+
 Open points
 -----------
 
