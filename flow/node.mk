@@ -30,7 +30,7 @@ node_layout_in = $(call layout,$(NODE_CONFIG),$(1),\
 NODE_LAYOUT = $(call node_layout_in,$(NODE_BUILD),$(1))
 
 .PHONY: tile-views node-synth node-floorplan node-place node-checks node-landing node-fanout node-early \
-  node-tile-timing node-cts node-grt node-route node-final node-report node-growth node-picture
+  node-tile-timing node-cts node-grt node-route node-vt-swap node-final node-report node-growth node-picture
 
 tile-views: $(TILE_VIEWS)
 
@@ -158,13 +158,26 @@ $(NODE_RESULTS)/5_route.odb: $(NODE_RESULTS)/5_1_grt.odb
 	rm -f $(NODE_RESULTS)/5_2_* $(NODE_RESULTS)/5_3_* $(NODE_RESULTS)/5_route.* $(NODE_RESULTS)/6_*
 	$(call NODE_BACK,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# THRESHOLD VOLTAGE SWAP
+# As in the tile, on the top's own cells. The tiles are timed by the views
+# that the flow reads from the tree on.
+node-vt-swap: $(NODE_RESULTS)/6_1_vt_swap.odb
+
+$(NODE_RESULTS)/6_1_vt_swap.odb: $(NODE_RESULTS)/5_route.odb $(VT_SWAP_SCRIPT) $(NODE_SDC)
+	rm -f $(NODE_RESULTS)/6_*
+	$(call NODE_BACK,do-6_1_fill do-6_1_fill.sdc)
+	$(call NODE_BACK,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(NODE_SDC)")
+
 # FINAL DATABASE, PARASITICS AND GDS
-# Without a routed tile GDS the tile stays an empty cell in the top's GDS.
+# The swapped database takes the place of the filled one, as in the tile.
+# The top has no metal fill either. Without a routed tile GDS the tile stays
+# an empty cell in the top's GDS.
 node-final: $(NODE_BUILD)/final.def $(NODE_BUILD)/final.gds
 
-$(NODE_RESULTS)/6_final.odb: $(NODE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/node_final_rc.tcl
-	rm -f $(NODE_RESULTS)/6_*
-	$(call NODE_BACK,do-finish do-gds GDS_ALLOW_EMPTY="fakeram.*|det_tile")
+$(NODE_RESULTS)/6_final.odb: $(NODE_RESULTS)/6_1_vt_swap.odb $(PROJECT_ROOT)/flow/node_final_rc.tcl
+	rm -f $(NODE_RESULTS)/6_final.* $(NODE_RESULTS)/6_1_merged.gds
+	cp $< $(NODE_RESULTS)/6_1_fill.odb
+	$(call NODE_BACK,do-6_final.sdc do-6_report elapsed do-gds GDS_ALLOW_EMPTY="fakeram.*|det_tile")
 
 # The routed top is handed on only if every tile landing point of its grid
 # has its via down to the tile's strap.

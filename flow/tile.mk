@@ -4,6 +4,7 @@ include $(PROJECT_ROOT)/tools/flow.mk
 TILE_BUILD = $(PROJECT_ROOT)/build/det_tile
 TILE_CONFIG = $(PROJECT_ROOT)/flow/det_tile/config.mk
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/det_tile/base
+VT_SWAP_SCRIPT = $(PROJECT_ROOT)/flow/vt_swap.tcl
 
 TILE_RTL = $(addprefix $(PROJECT_ROOT)/rtl/,det_pkg.sv det_clock_gate.sv det_round_sat.sv \
   det_held_row.sv det_mac_lane.sv det_tile.sv)
@@ -22,7 +23,7 @@ tile_layout_in = $(call layout,$(TILE_CONFIG),$(1),\
 TILE_LAYOUT = $(call tile_layout_in,$(TILE_BUILD),$(1))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-early \
-  tile-cts tile-grt tile-route tile-final tile-report tile-picture tile-signoff
+  tile-cts tile-grt tile-route tile-vt-swap tile-final tile-report tile-picture tile-signoff
 
 # SYNTHESIS
 tile-synth: $(TILE_BUILD)/synth.v
@@ -75,13 +76,27 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
 	$(call TILE_LAYOUT,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# THRESHOLD VOLTAGE SWAP
+# SLVT cells of the routed and filled tile go to their LVT twins wherever
+# the margins at every corner allow. The list of moved cells and a summary
+# are written to the reports.
+tile-vt-swap: $(TILE_RESULTS)/6_1_vt_swap.odb
+
+$(TILE_RESULTS)/6_1_vt_swap.odb: $(TILE_RESULTS)/5_route.odb $(VT_SWAP_SCRIPT) $(TILE_SDC)
+	rm -f $(TILE_RESULTS)/6_*
+	$(call TILE_LAYOUT,do-6_1_fill do-6_1_fill.sdc)
+	$(call TILE_LAYOUT,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(TILE_SDC)")
+
 # FINAL DATABASE, PARASITICS AND GDS
-# Sign-off reads the DEF and GDS at the tile's build folder.
+# The final report and the GDS read the filled database by name, so the
+# swapped one takes its place. The tile has no metal fill, and the database
+# before the swap is 5_route.odb.
 tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
 
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
-	rm -f $(TILE_RESULTS)/6_*
-	$(call TILE_LAYOUT,do-finish do-gds)
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_1_vt_swap.odb
+	rm -f $(TILE_RESULTS)/6_final.* $(TILE_RESULTS)/6_1_merged.gds
+	cp $< $(TILE_RESULTS)/6_1_fill.odb
+	$(call TILE_LAYOUT,do-6_final.sdc do-6_report elapsed do-gds)
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds &: $(TILE_RESULTS)/6_final.odb
 	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def

@@ -1,0 +1,164 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+# CONSTRAINTS
+# The committed SDC files are read again with the tree marked as built, so
+# the port budgets count from the mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
+foreach sdc_file $::env(VT_SWAP_SDC) {
+  source $sdc_file
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The extraction of the final report, read once for each corner. A swap
+# changes no wire, so these hold for the whole stage.
+set stem $::env(RESULTS_DIR)/6_1_vt_swap
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stem.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+
+# MARGINS
+# Setup keeps the flow's setup margin at every corner (slack against the
+# SDC's uncertainty and derates), hold the flow's hold margin. An end that
+# starts below a margin may not get worse.
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+
+proc electrical_faults {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}
+}
+
+proc leakage {scene} {
+  lindex [sta::design_power [sta::find_scene $scene]] 2
+}
+
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+set setup_ss_before [worst_slack -max -scene slow]
+set hold_ff_before [worst_slack -min -scene fast]
+set faults_before [electrical_faults]
+set leakage_before [leakage slow]
+set setup_floor [expr {min($setup_margin, $setup_before)}]
+set hold_floor [expr {min($hold_margin, $hold_before)}]
+puts "vt_swap: setup WNS $setup_before, hold WNS $hold_before, electrical faults $faults_before"
+
+proc margins_met {} {
+  expr {[worst_slack -max] >= $::setup_floor && [worst_slack -min] >= $::hold_floor \
+    && [electrical_faults] <= $::faults_before}
+}
+
+# CANDIDATES
+# Every SLVT function cell with an LVT twin of the same footprint. Spares,
+# untouchable cells and cells on a clock net keep their flavour.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set candidates {}
+set skipped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_L]
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  if {$twin eq "NULL" || $on_clock || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    incr skipped
+    continue
+  }
+  set slack 1e30
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  lappend candidates [list $inst $master $twin $slack]
+}
+set candidates [lsort -real -decreasing -index 3 $candidates]
+puts "vt_swap: [llength $candidates] SLVT cells to try, $skipped kept"
+
+# SWAP
+# Cells go to LVT in batches in order of slack, widest first. A batch that
+# breaks a margin is undone and tried again in halves, down to single cells,
+# each of which is then kept SLVT.
+set moved {}
+set kept 0
+set checks 0
+
+proc try_batch {batch} {
+  foreach row $batch {
+    [lindex $row 0] swapMaster [lindex $row 2]
+  }
+  incr ::checks
+  if {[margins_met]} {
+    foreach row $batch {
+      lappend ::moved $row
+    }
+    return
+  }
+  foreach row $batch {
+    [lindex $row 0] swapMaster [lindex $row 1]
+  }
+  if {[llength $batch] == 1} {
+    incr ::kept
+    return
+  }
+  set half [expr {[llength $batch] / 2}]
+  try_batch [lrange $batch 0 $half-1]
+  try_batch [lrange $batch $half end]
+}
+
+set batch_size [expr {[info exists ::env(VT_SWAP_BATCH)] ? $::env(VT_SWAP_BATCH) : 64}]
+for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+  try_batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
+}
+
+# RESULT
+# The parasitics are read again, so the figures below come from a full
+# timing update rather than from the incremental one that judged the swaps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+set setup_after [worst_slack -max]
+set hold_after [worst_slack -min]
+set setup_ss_after [worst_slack -max -scene slow]
+set hold_ff_after [worst_slack -min -scene fast]
+set faults_after [electrical_faults]
+set leakage_after [leakage slow]
+if {$setup_after < $setup_floor || $hold_after < $hold_floor || $faults_after > $faults_before} {
+  error "vt_swap: margins broken after the swap (setup $setup_after, hold $hold_after, electrical faults $faults_after)"
+}
+
+set list_file [open $::env(REPORTS_DIR)/6_1_vt_swap.csv w]
+puts $list_file "instance,old_master,new_master"
+foreach row [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $moved] {
+  puts $list_file "[[lindex $row 0] getName],[[lindex $row 1] getName],[[lindex $row 2] getName]"
+}
+close $list_file
+
+set summary [open $::env(REPORTS_DIR)/6_1_vt_swap.rpt w]
+puts $summary "moved to LVT          [llength $moved]"
+puts $summary "kept SLVT by margin   $kept"
+puts $summary "kept SLVT by rule     $skipped"
+puts $summary "timing checks         $checks"
+puts $summary [format "setup WNS at SS (ps)  %.2f -> %.2f" $setup_ss_before $setup_ss_after]
+puts $summary [format "hold WNS at FF (ps)   %.2f -> %.2f" $hold_ff_before $hold_ff_after]
+puts $summary [format "setup WNS, all (ps)   %.2f -> %.2f" $setup_before $setup_after]
+puts $summary [format "hold WNS, all (ps)    %.2f -> %.2f" $hold_before $hold_after]
+puts $summary "electrical faults     $faults_before -> $faults_after"
+puts $summary [format "leakage at SS (uW)    %.2f -> %.2f" [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}]]
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/6_1_vt_swap.rpt]
+
+orfs_write_db $stem.odb
