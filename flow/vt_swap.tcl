@@ -1,15 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-# CONSTRAINTS
-# The committed SDC files are read again with the tree marked as built, so
-# the port budgets count from the mean clock arrival, as in sign-off.
-set ::clock_tree_built 1
-foreach sdc_file $::env(VT_SWAP_SDC) {
-  source $sdc_file
-}
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # The extraction of the final report, read once for each corner. A swap
 # changes no wire, so these hold for the whole stage.
@@ -20,6 +11,16 @@ write_spef $stem.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $stem.spef
 }
+
+# CONSTRAINTS
+# The committed SDC files are read again with the tree marked as built and
+# the parasitics in place, so the port budgets count from the mean clock
+# arrival, as in sign-off.
+set ::clock_tree_built 1
+foreach sdc_file $::env(VT_SWAP_SDC) {
+  source $sdc_file
+}
+set_propagated_clock [all_clocks]
 
 # MARGINS
 # Setup keeps the flow's setup margin at every corner (slack against the
@@ -54,7 +55,10 @@ proc margins_met {} {
 
 # CANDIDATES
 # Every SLVT function cell with an LVT twin of the same footprint. Spares,
-# untouchable cells and cells on a clock net keep their flavour.
+# untouchable cells and cells on a clock net keep their flavour. A register
+# is kept too, because its clock pin load moves the tree's arrivals and with
+# them the register at the mean arrival, from which the SDC counts the port
+# budgets: ten swapped registers moved the tile's port hold by 0.4 ps.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set candidates {}
@@ -125,8 +129,13 @@ for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
 }
 
 # RESULT
-# The parasitics are read again, so the figures below come from a full
-# timing update rather than from the incremental one that judged the swaps.
+# The constraints and parasitics are read again, so the figures below come
+# from a full timing update and port budgets placed anew, rather than from
+# the incremental update that judged the swaps.
+foreach sdc_file $::env(VT_SWAP_SDC) {
+  source $sdc_file
+}
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $stem.spef
 }
