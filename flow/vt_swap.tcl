@@ -145,7 +145,11 @@ set setup_ss_after [worst_slack -max -scene slow]
 set hold_ff_after [worst_slack -min -scene fast]
 set faults_after [electrical_faults]
 set leakage_after [leakage slow]
-if {$setup_after < $setup_floor || $hold_after < $hold_floor || $faults_after > $faults_before} {
+# The full update differs from the incremental one in the last digits (a
+# few 1e-6 ps), so the floors get 0.01 ps of tolerance here.
+set tolerance 0.01
+if {$setup_after < $setup_floor - $tolerance || $hold_after < $hold_floor - $tolerance
+    || $faults_after > $faults_before} {
   error "vt_swap: margins broken after the swap (setup $setup_after, hold $hold_after, electrical faults $faults_after)"
 }
 
