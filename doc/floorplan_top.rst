@@ -769,8 +769,18 @@ and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's
 95.5 uW at TT. ``repair_timing -recover_power`` took every step back in the
 recovery trials, so no headroom has been shown. The change lists the SLVT
 cells whose paths keep the setup margin at SS as LVT, by a script of the
-flow after routing, and swaps them. Saving: counted only once a trial gives
-that list.
+flow after routing, and swaps them. Saving, measured on the release 3.0
+run's databases (run record of the N6 trial): 965 of the tile's 1,311
+routed SLVT cells and 2,210 of the top's 2,257 go to LVT, the tile's
+leakage at TT falls from 22.3 to 15.3 uW and its power from 4.177 to
+4.137 mW, and the top's own cells leak 15.8 uW less and take 0.05 mW less.
+That is 0.128 mW of leakage and 0.69 mW of power at the node. Setup at SS
+in sign-off falls to +6.1 ps in the tile and +1.7 ps at the top, and hold
+is unchanged. The top rebuilt against the swapped tile's views, as the
+default flow does, took 2.1 mW more in its standard cells than the run's
+top, because its placement repair and tree came out differently. N6 stays
+in the flow, but the node's figure counts it only once that rebuild is
+mended.
 
 Considered and not planned:
 
@@ -797,7 +807,9 @@ workload, corner and stage:
   and 0.03 mW lower once N5 is confirmed,
 * leakage at TT: not higher at either level while N2 adds its gates (the
   run's 0.719 mW at the node and 22.3 uW in the tile), and lower by N6's
-  listed cells once its trial gives them,
+  listed cells, which reach 0.703 mW at the node on the run's top and
+  15.3 uW in the tile (0.721 mW at the node on the top rebuilt against the
+  swapped tile's views),
 * repair area: top at most the release 3.0 run's figure less 150 um2
   (1,291 um2), and never above 1,450 um2; tile at most the release 3.0
   run's figure less 15 um2 (208 um2).
