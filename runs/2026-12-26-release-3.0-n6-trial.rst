@@ -140,15 +140,23 @@ DRC and GDS
 
 The swap changes masters only. No wire, via or placement moved, and the
 final DEF and GDS of both levels were written again from the swapped
-database by the flow's own GDS step. The landing check of the top's
-grid passed on the new final DEF.
+database by the flow's own GDS step. The landing check of the top's grid
+passed on the new final DEF. Sign-off's placement, routing and lvs checks
+passed on the swapped tile (``build/signoff/tlayout``) and on the top of
+the default flow (``build/signoff/nlayout``)::
+
+    PASS  placement    4 of 4 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 270 s
+    PASS  routing      6 of 6 items passed, 384 s
 
 Not run
 -------
 
-* The sign-off DRC and LVS of either level on the swapped GDS, and the
-  whole sign-off of either level. Only the timing groups and the tile's
-  power group ran.
+* The sign-off DRC deck on the swapped GDS of either level, and the whole
+  sign-off of either level. Only the timing groups, the placement, routing
+  and lvs checks and the tile's power group ran. The swap puts LVT cells
+  beside SLVT ones where the run had other neighbours, so the implant rules
+  of the DRC deck are the ones left unchecked.
 * The node's power group. The top's figures above come from
   ``make stage-power``, not from sign-off.
 * The census, the shift-mode flat timing, the scan shift, the Liberty
