@@ -378,10 +378,15 @@ room that they never use. A soft placement blockage 5.4 um deep along each
 tile pin edge also keeps the cells out of the first microns of spine, where
 the wires turn onto the pins.
 
-The flow's design repair at this stage buffered about 12,000 nets into and
-over the tiles (13,364 buffers) for sharper edges than any slew or load
-limit asks for, so it is skipped. No net breaks a slew, capacitance or
-fanout limit on the global routes, and timing alone is repaired there.
+The flow's design repair at this stage once buffered about 12,000 nets into
+and over the tiles (13,364 buffers) for sharper edges than any slew or load
+limit asks for. Those edges came from the layout tool's crosstalk cures,
+which the top has turned off since the N3 trials (run record of the N3 and
+N4 trials). The flow's own repair stays skipped, and the post-route script
+runs the design repair and then the timing repair. In the first build with
+the cures off, 64 pins of the long SRAM write data nets broke the transition
+limit on the global routes, and the design repair mended them with 97
+buffers.
 
 ================================================  =====================
 global route                                      gcell edges over
@@ -638,11 +643,121 @@ combinational function cells 1.49, the clock network 0.61 and repair cells
 Only 11 of the tile's 1,596 flops are clocked in every cycle: the pipeline
 and the held rows are already gated.
 
+The census also splits the tile by unit, each unit taking the cells that
+feed its registers. In the release 3.0 run the lanes take most of it:
+
+==========================================  ==========  ============
+unit                                        power (mW)  clock duty
+==========================================  ==========  ============
+partial products, lanes 0 and 1 (E+4)       0.79, 0.81  0.670
+complex sums and accumulators, both lanes   0.72        0.670
+held row with its element select            0.45        0.042
+stream stage (E+3)                          0.47        0.670
+control                                     0.22        0.716
+round and saturation, result port           0.08        0.084
+scan                                        0.04
+clock network                               0.61
+==========================================  ==========  ============
+
+The clock duty is the enable duty of the unit's clock gates in the workload
+run. Of the clock network, the ungated root takes 0.13 mW, the stream
+stage's branch 0.15 mW and each lane's E+4 branch 0.08 mW.
+
+The figures above count the whole workload run, as the sign-off figure
+does, and so they understate the rated rate. The run's 20 RBs take 2,520
+of its 3,583 cycles at the measured interval of 126 cycles (70.3%), and
+the rest is reset, register set-up, fill and drain. The sign-off command
+makes no activity over a part of a run, so the census scales the figure.
+It keeps the power spent in every cycle (leakage, the ungated clock
+branches with their flops, the clock gates, the SRAMs' clock charge and
+the locked SRAM estimate) and takes the rest as the RBs' work, done once
+an interval. That gives about 5.87 mW a tile and 147.9 mW at the node at
+one RB in 126 cycles in the release 3.0 run. Both are estimates that
+assume the logic idles between RBs. The targets stay on the whole run.
+
 Repair area: 1,441 um2 at the top (13,702 cells) and 223 um2 in each tile
 (2,498 cells) in the release 3.0 run, against 2,156 um2 (13,549) and 211
 um2 (2,382) in release 2.0. Release 2.0's top carries the same repair at
 global route and in the final DEF (repair-area trial), so figures of the
 two stages compare.
+
+The tile by unit
+~~~~~~~~~~~~~~~~
+
+We split the tile's 4.177 mW of the release 3.0 run by unit. Every cell of
+the sign-off netlist is charged to the unit whose registers its output
+reaches, with the cell power of the sign-off power table and the workload
+activity of the same run. Registers are placed in units by name. Port,
+hold and repair buffers go with the unit they feed. A lane's multipliers
+are its eight 8x16 multiplies with the E+4 partial-product registers, its
+complex sums the E+5 adders and registers, and its accumulators the E+6
+adders and registers. The duty is the share of cycles in which the unit's
+clock gate is open, and power is in mW.
+
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+unit                                   flops  cells   registers   logic  repair  total  duty
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+lane 0 stream copies (``s3_stream``)   128    32      0.198              0.040   0.239  0.67
+lane 0 multipliers                     192    2,079   0.262       0.494  0.033   0.789  0.67
+lane 0 complex sums                    66     447     0.095       0.073  0.020   0.188  0.67
+lane 0 accumulators                    80     356     0.097       0.067  0.002   0.166  0.67
+lane 1 stream copies                   128    32      0.195              0.038   0.233  0.67
+lane 1 multipliers                     192    2,096   0.265       0.496  0.044   0.806  0.67
+lane 1 complex sums                    66     434     0.098       0.073  0.019   0.191  0.67
+lane 1 accumulators                    80     351     0.101       0.070  0.004   0.175  0.67
+held row buffers                       512    760     0.092              0.142   0.234  0.042
+held row select (``s3_k``, mux)        64     791     0.103       0.168  0.118   0.390  0.67
+round and saturate                            526                 0.038  0.012   0.050  0.084
+result register and port               68     136     0.018       0.001  0.009   0.028  0.084
+control (valid, first, last, shift)    14     22      0.018       0.002          0.020  1
+scan path hold buffers                        586                        0.042   0.042
+other (shared logic, spares)           6      205                 0.004  0.017   0.021
+clock network                                 119                                0.610
+tile                                   1,596  8,972   1.543       1.485  0.539   4.177
+=====================================  =====  ======  ==========  =====  ======  =====  =====
+
+The clock network splits by gated branch as follows. A branch holds the buffers after its gate, and its sinks are registers.
+
+=============================  ===================  =====  =======  =====  ==========
+branch                         gate enable          duty   buffers  sinks  power (mW)
+=============================  ===================  =====  =======  =====  ==========
+trunk, ungated                 none                 1      25       21     0.125
+stream and select (E+3)        ``bc_stream_valid``  0.67   15       323    0.149
+lane 0 and lane 1, E+4         ``s3_valid``         0.67   11, 11   192    0.076, 0.076
+lane 0 and lane 1, E+5         ``s4_valid``         0.67   7, 6     66     0.039, 0.042
+lane 0 and lane 1, E+6         ``s5_valid``         0.67   4, 6     80     0.037, 0.038
+held buffers 0 and 1           ``bc_held_load``     0.042  12, 8    256    0.006, 0.006
+result                         ``s6_last``          0.084  4        68     0.003
+the ten gates                                                               0.012
+=============================  ===================  =====  =======  =====  ==========
+
+The trunk's 21 sinks are the 11 ungated control flops and the ten gates.
+What we read from the split:
+
+* The lanes take 2.79 mW. Every gate of the datapath opens with the
+  stream valid and no earlier, and each of its registers loads a new value
+  whenever its gate is open. The partial products, sums and accumulators
+  toggle 0.28 to 0.39 times a bit in each valid beat, as random data do.
+  No register of a lane is clocked in a cycle in which it does not load.
+* The stream copies and the 16 select copies exist for the limit of 24
+  sinks per register. A stream register now drives 17 sinks on average and
+  24 at most, so two copies instead of four would break the limit.
+* The held row's registers load in 4.2% of the cycles each, but their D
+  pins, their 256 port buffers and their 504 hold buffers toggle 0.18 times
+  a cycle, because ``bc_held`` carries the rows of all four row groups of
+  the quadrant. The hold buffers stand between the pins and the port
+  buffers, so an AND with ``bc_held_load`` behind each port buffer would
+  quieten only the D pins. Our estimate from cells of like activity in
+  this split is about 0.15 uW for each AND against about 0.11 uW saved at
+  the two D pins of a bit, so we do not plan it.
+* The round and saturate logic took the accumulators directly, so it
+  switched on every valid beat while the result register takes one beat in
+  eight. The result register's D pins toggled 0.186 times a cycle against
+  0.042 at their outputs. This is N7.
+* The trunk takes 0.125 mW for 21 sinks. Nine of the ten gates sit behind
+  a leaf buffer of their own, five of them BUFx12f. The trunk's delay is part of the tile's
+  fixed insertion delay of 180 ps, against which the top's tree is
+  balanced, so a smaller trunk would change the top's balance. We leave it.
 
 Changes
 ~~~~~~~
@@ -674,6 +789,11 @@ the tree leaves after its first passes (the repair's own rows) and mends
 each at its cause. In release 3.0's netlist those were two tile
 ``scan_en`` pins, and the pass did not run. The census gives the BUFx12f
 count and the repair area of every build, so a new upsizing pass shows.
+It also lists the repair's rows, the endpoints still short after its first
+two passes and what the later passes added. The log names only the worst
+endpoint of each row, so for the release 3.0 run the census names one of
+the two (``g_tiles_16.u_tile_15/scan_en``), and the later passes there add
+3 buffers and no area.
 Saving: the trial built from release 3.0's RTL, where the pass did not
 run, kept 1,421 um2 of repair at the top against 2,156 um2 (-735 um2) and
 2.36 mW less in the top's standard cells at global route. N1 makes that
@@ -741,28 +861,70 @@ wire-length buffers (136 um2). Every station input and each of the tiles'
 placement repair buffers these long nets for the Liberty's 320 ps
 transition limit, with no wire-length limit of the flow's own. The change
 makes synthesis drive these buses with cells sized for their loads, so
-that the placement repair meets fewer long INVx1 nets. Saving: not yet
-placed by a trial. We count 150 um2 and 0.5 mW of the 829 um2 and about
-3.5 mW that these buffers take.
+that the placement repair meets fewer long INVx1 nets.
+
+The trials (run record of the N3 and N4 trials) found other causes. The
+floorplan's timing repair had sized 4,471 of synthesis's INVx1 down to
+INVxp33 and INVxp67, cells of the flow's dont_use list, before any stage
+applied that list. The layout tool's crosstalk cures put a repeater every
+21 um on the SRAM read data, which meet every limit by far, and asked for
+sharper edges into the tiles than their limit does. Drivers sized for their
+wires only moved the buffers into the setup repair. The flow now applies its
+list in the floorplan, turns the cures off at the top and runs the design
+repair on global routes. Saving, measured at global route against a copy of
+the release 3.0 run: 759.9 um2 of repair cells (681.1 against 1,441.0 um2),
+1.79 mW in the top's standard cells (19.20 against 20.99 mW) and 564 fewer
+BUFx12f (365 against 929). We count 750 um2 and 1.7 mW.
 
 N4, the top's clock tree (clock tree settings). The 406 BUFx8 leaf buffers
 take 2.39 mW of the network's 3.46 mW. N2's saving on the gated branches is
 booked under N2. A smaller leaf buffer saves only the buffers' own share
 on the branches that still toggle in every cycle, under 0.15 mW, and
-lengthens N2's gated branches. We count nothing for N4 until a trial after
-the tree shows a figure.
+lengthens N2's gated branches.
 
-N5, hold cells in the tile (scan stitch and clock tree). Each tile holds
-1,002 hold cells (78.7 um2): 420 on function data and 581 on scan inputs,
-which the 10 ps hold margin of the tile's flow meets with 11.7 and 13.0
-ps. The hold paths have not yet been read one by one, so the shares of
-clock skew, wire and the scan pin's hold time are not known. A restitch
-of the chains by clock leaf, as the top does, threaded no chain in the
-trial, because the placement repair had put inverter pairs into the shift
-hops. The change first reads the scan hold paths, then stitches by leaf
-where skew is the cause, allowing for those inverter pairs. Saving:
-counted as half of the scan hold cells, 290 cells and 21 um2 a tile (340
-um2 at the node) and 0.03 mW a tile, to be confirmed by the path reading.
+The tree's leaves aim at a slew of 32.6 ps at the registers, a figure that
+the tree builder takes from the libraries, against the 60 ps at TT that
+sign-off allows. In the trial (run record of the N3 and N4 trials) an aim of
+48 ps gave smaller leaves and 0.37 mW less in the clock network at global
+route, but the repair after the tree then kept a buffering pass that left
+1,431 BUFx12f (against 365) and 0.65 mW more in the top's standard cells.
+The aim is a setting of the flow (``NODE_CTS_MAX_SLEW``), off by default, to
+be tried again with N2's gates. We count nothing for N4.
+
+N5, hold cells in the tile (scan stitch and clock tree). The tile of the
+release 3.0 run holds 1,085 hold cells (82.5 um2): 511 on function data and
+574 on scan inputs, which the 10 ps hold margin of the tile's flow meets
+with 10.5 and 11.4 ps. Read hop by hop, every one of the 562 repaired flop
+hops joins flops under different parents of their clock leaves, with 12.8
+ps of skew on average after reconvergence pessimism, and none of them
+would need a hold cell at zero skew. The other 12 cells sit on the four
+hops from ``scan_in``. The change threads the chains again by clock leaf
+after the tree and before the repair, following the inverter pairs that
+the placement repair put into the hops (floorplan notes, Scan; run record
+of the N5 trial). Saving, counted as half of the scan hold cells: 290
+cells and 21 um2 a tile (340 um2 at the node) and 0.03 mW a tile.
+Measured at af4cb33 against the release 3.0 run, from the tile's own
+sign-off power and census:
+
+==============================  ==================  ==========================
+figure, one tile                plan                measured
+==============================  ==================  ==========================
+scan hold cells                 -290                -533 (574 to 41)
+scan hold cell area             -21 um2             -39.3 um2
+all hold cells                  not counted         -474, -35.0 um2
+hold cell power at TT           -0.03 mW            -0.028 mW
+tile power at TT                -0.03 mW            -0.079 mW (4.098 mW)
+repair area                     -15 um2 (target)    -89.3 um2 (133.7 um2)
+leakage at TT                   not higher          +3.9 uW (26.2 uW)
+==============================  ==================  ==========================
+
+N5 is confirmed for the hold cells: more of them go than the plan counted,
+and their power falls by about the estimate. The rest of the tile's saving
+comes from the repair after the tree, which rebuilt fewer cones of logic
+on the restitched netlist and kept more SLVT cells. That share is not
+counted for N5, and its leakage rise misses the leakage target until N6
+lists cells to swap. The node figure (0.5 mW over 16 tiles) has not been
+measured, because the top has not been rebuilt on the new tile.
 
 N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
 and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's
@@ -782,6 +944,42 @@ top, because its placement repair and tree came out differently. N6 stays
 in the flow, but the node's figure counts it only once that rebuild is
 mended.
 
+N7, isolation of the tile's rounding (RTL). The round and saturate logic
+took the accumulators directly and switched on every valid beat, while the
+result register loads only with ``s6_last``, one beat in eight. Each
+accumulator part now reaches ``det_round_sat`` through an AND with
+``s6_last``. The results, latency and ports are unchanged. We built the
+tile to its final database and priced it with the sign-off command's power
+step on its own netlist (run record of the release 3.0 tile trials):
+
+==========================================  ===========  ===========
+figure                                      3.0 run      N7 trial
+==========================================  ===========  ===========
+result register D toggles a cycle           0.186        0.080
+rounding and result register (mW)           0.067        0.051
+stage power at placement (mW)               6.511        6.495
+tile power, sign-off power step (mW)        4.177        4.041
+==========================================  ===========  ===========
+
+The rounding row holds the round and saturate cells, the result register
+and the three buffers that the repair put on ``s6_last`` for the
+isolation. Of the 0.137 mW by which the trial's tile is lower, 0.017 mW
+is that row and 0.016 mW shows at placement. The rest lies in the clock
+tree (0.065 mW) and in the other repair cells (0.064 mW) of another layout,
+which no unit of the change explains, so we count 0.016 mW for N7.
+
+N7 is not built into release 3.0. The change was reviewed against the
+requirements before its build (design review, Review of the tile's
+rounding isolation, rows T1 to T12). The review found the results
+unchanged at the ports in every mode, but the isolation turns ``s6_last``
+from a register with one load into one with about 160 (158 in the trial)
+at the head of the round stage, which costs a clone tree or a longer path,
+and it makes the isolation's own faults and mutants invisible at the
+ports. The trial's final setup slack fell from +52.9 to +34.0 ps and its
+hold from +9.7 to +8.4 ps, though neither worst path runs through the
+change. Against 0.016 mW a tile (0.26 mW at the node) we keep the tile's
+RTL as it is. The tile's saving in release 3.0 is N5's.
+
 Considered and not planned:
 
 * The SRAMs' Liberty charges 1.345 pJ at every clock edge, whether or not
@@ -800,8 +998,8 @@ Targets
 Against the release 3.0 run that these notes start from, on the same
 workload, corner and stage:
 
-* node power on the workload at TT: at least 3.5 mW lower, at most 112.9
-  mW against the run's 116.39 mW (N2 3.0, N3 0.5; N5 adds 0.5 over 16
+* node power on the workload at TT: at least 4.7 mW lower, at most 111.7
+  mW against the run's 116.39 mW (N2 3.0, N3 1.7; N5 adds 0.5 over 16
   tiles once confirmed),
 * tile power on its workload at TT: not higher than the run's 4.177 mW,
   and 0.03 mW lower once N5 is confirmed,
@@ -810,9 +1008,16 @@ workload, corner and stage:
   listed cells, which reach 0.703 mW at the node on the run's top and
   15.3 uW in the tile (0.721 mW at the node on the top rebuilt against the
   swapped tile's views),
-* repair area: top at most the release 3.0 run's figure less 150 um2
-  (1,291 um2), and never above 1,450 um2; tile at most the release 3.0
+* repair area: top at most the release 3.0 run's figure less 750 um2
+  (691 um2, N3), and never above 1,450 um2; tile at most the release 3.0
   run's figure less 15 um2 (208 um2).
+
+The power targets are checked by the sign-off command as goals. The census
+checks the leakage and repair area targets of both levels, which it reads
+from ``flow/census_targets.toml``, and fails on a miss once its tables are
+written. The release 3.0 run meets both leakage targets (22.27 uW and
+718.98 uW) and the 1,450 um2 ceiling, and misses both repair area targets,
+which are set below it.
 
 Review
 ~~~~~~
@@ -822,3 +1027,5 @@ independently of its drafting and against the requirements and the plan
 alone. The findings and what the plan now does about each stand in the
 design review (Review of the release 3.0 plan, rows V1 to V13). N1 and N2 are built only after those
 rows are closed or carried into the build's own checks.
+N7 changed the tile's RTL as well. It was built only as a trial, reviewed
+against the requirements, and left out of the release (N7 above).
