@@ -79,13 +79,18 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 # THRESHOLD VOLTAGE SWAP
 # SLVT cells of the routed and filled tile go to their LVT twins wherever
 # the margins at every corner allow. The list of moved cells and a summary
-# are written to the reports.
+# are written to the reports. Cells of the port paths keep their flavour, so
+# that the tile's views, and with them the top, do not change. The setup
+# floor (ps) is derived in the top-level floorplan notes, N6.
+TILE_VT_SWAP_SETUP_FLOOR = 16
+
 tile-vt-swap: $(TILE_RESULTS)/6_1_vt_swap.odb
 
 $(TILE_RESULTS)/6_1_vt_swap.odb: $(TILE_RESULTS)/5_route.odb $(VT_SWAP_SCRIPT) $(TILE_SDC)
 	rm -f $(TILE_RESULTS)/6_*
 	$(call TILE_LAYOUT,do-6_1_fill do-6_1_fill.sdc)
-	$(call TILE_LAYOUT,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(TILE_SDC)")
+	$(call TILE_LAYOUT,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(TILE_SDC)" \
+	  VT_SWAP_KEEP_PORT_PATHS=1 VT_SWAP_SETUP_FLOOR=$(TILE_VT_SWAP_SETUP_FLOOR))
 
 # FINAL DATABASE, PARASITICS AND GDS
 # The final report and the GDS read the filled database by name, so the

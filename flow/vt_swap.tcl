@@ -23,10 +23,12 @@ foreach sdc_file $::env(VT_SWAP_SDC) {
 set_propagated_clock [all_clocks]
 
 # MARGINS
-# Setup keeps the flow's setup margin at every corner (slack against the
-# SDC's uncertainty and derates), hold the flow's hold margin. An end that
-# starts below a margin may not get worse.
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+# Setup keeps the stage's own floor at every corner (slack against the SDC's
+# uncertainty and derates), hold the flow's hold margin. The setup floor is
+# above the flow's margin, because sign-off and flat timing read the same
+# paths a few ps apart from this session (Top-level floorplan notes, N6).
+# A design that starts below a floor may not get worse.
+set setup_margin [expr {[info exists ::env(VT_SWAP_SETUP_FLOOR)] ? $::env(VT_SWAP_SETUP_FLOOR) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 
 proc electrical_faults {} {
@@ -61,8 +63,97 @@ proc margins_met {} {
 # budgets: ten swapped registers moved the tile's port hold by 0.4 ps.
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# PORT PATHS
+# With VT_SWAP_KEEP_PORT_PATHS set, every cell on a path from an input port
+# or to an output port keeps its flavour, and so does every load on a net of
+# the output cone, whose pin capacitance counts into the port's arcs. The
+# block's Liberty and abstract carry only those arcs, so the swap leaves
+# them as they were, and the level above sees the same views.
+set port_cells [dict create]
+
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_signal {net} {
+  expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}}
+}
+
+if {[info exists ::env(VT_SWAP_KEEP_PORT_PATHS)] && $::env(VT_SWAP_KEEP_PORT_PATHS)} {
+  # Input cone, forward from the ports to the first register
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [is_signal [$bterm getNet]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [dict exists $port_cells [$inst getName]]} {
+        continue
+      }
+      dict set port_cells [$inst getName] 1
+      if {[is_register $inst]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [is_signal [$out getNet]]} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+
+  # Output cone, backward from the ports to the last register, with every
+  # load on its nets
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [is_signal [$bterm getNet]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set port_cells [$inst getName] 1
+      if {[$iterm getIoType] ne "OUTPUT" || [is_register $inst]} {
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in getIoType] eq "INPUT" && [is_signal [$in getNet]]} {
+          lappend nets [$in getNet]
+        }
+      }
+    }
+  }
+  puts "vt_swap: [dict size $port_cells] cells on port paths or loading them"
+}
+
 set candidates {}
 set skipped 0
+set port_kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
@@ -80,6 +171,10 @@ foreach inst [$block getInsts] {
     incr skipped
     continue
   }
+  if {[dict exists $port_cells [$inst getName]]} {
+    incr port_kept
+    continue
+  }
   set slack 1e30
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     set pin_slack [get_property $pin slack_max]
@@ -90,7 +185,7 @@ foreach inst [$block getInsts] {
   lappend candidates [list $inst $master $twin $slack]
 }
 set candidates [lsort -real -decreasing -index 3 $candidates]
-puts "vt_swap: [llength $candidates] SLVT cells to try, $skipped kept"
+puts "vt_swap: [llength $candidates] SLVT cells to try, $skipped kept by rule, $port_kept on port paths"
 
 # SWAP
 # Cells go to LVT in batches in order of slack, widest first. A batch that
@@ -164,6 +259,9 @@ set summary [open $::env(REPORTS_DIR)/6_1_vt_swap.rpt w]
 puts $summary "moved to LVT          [llength $moved]"
 puts $summary "kept SLVT by margin   $kept"
 puts $summary "kept SLVT by rule     $skipped"
+puts $summary "kept SLVT, port paths $port_kept"
+puts $summary [format "setup floor (ps)      %.2f" $setup_floor]
+puts $summary [format "hold floor (ps)       %.2f" $hold_floor]
 puts $summary "timing checks         $checks"
 puts $summary [format "setup WNS at SS (ps)  %.2f -> %.2f" $setup_ss_before $setup_ss_after]
 puts $summary [format "hold WNS at FF (ps)   %.2f -> %.2f" $hold_ff_before $hold_ff_after]
