@@ -34,9 +34,10 @@ NODE_LAYOUT = $(call node_layout_in,$(NODE_BUILD),$(1))
 
 tile-views: $(TILE_VIEWS)
 
-# $(call write_tile_views,DIR): the LEF and the three Liberty views in DIR
+# $(call write_tile_views,DIR[,DATABASE]): the LEF and the three Liberty
+# views in DIR
 write_tile_views = for corner in ss tt ff; do \
-	  VIEW_DB=$(TILE_VIEW_SOURCE) VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_CORNER=$$corner \
+	  VIEW_DB=$(or $(2),$(TILE_VIEW_SOURCE)) VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_CORNER=$$corner \
 	  VIEW_SDC="$(TILE_SDC)" VIEW_DIR=$(1) \
 	  VIEW_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
 	  $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(PROJECT_ROOT)/flow/tile_views.tcl \
@@ -45,6 +46,23 @@ write_tile_views = for corner in ss tt ff; do \
 
 $(TILE_VIEWS) &: $(TILE_VIEW_SOURCE) $(PROJECT_ROOT)/flow/tile_views.tcl $(TILE_SDC)
 	$(call write_tile_views,$(TILE_BUILD))
+
+# VIEWS BEFORE AND AFTER THE SWAP
+# The views are written again from the routed tile before its threshold
+# voltage swap, with the final parasitics, and must equal the flow's own.
+# Only the minimum period of the tile's clock may differ, since it is the
+# tile's worst register-to-register path. VIEWS_CHECK_DB=FILE compares
+# another database.
+VIEWS_CHECK_DB ?= $(TILE_RESULTS)/5_route.odb
+VIEWS_CHECK_DIR = $(TILE_BUILD)/views_unswapped
+
+.PHONY: tile-views-check
+
+tile-views-check: $(TILE_VIEWS) $(VIEWS_CHECK_DB) $(PROJECT_ROOT)/scripts/compare_tile_views.py
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call write_tile_views,$(VIEWS_CHECK_DIR),$(VIEWS_CHECK_DB))
+	python3 $(PROJECT_ROOT)/scripts/compare_tile_views.py $(TILE_BUILD) $(VIEWS_CHECK_DIR) $(notdir $(TILE_VIEWS))
 
 # SYNTHESIS
 # The tile and the SRAM stay black boxes, timed by their Liberty views.
@@ -159,14 +177,18 @@ $(NODE_RESULTS)/5_route.odb: $(NODE_RESULTS)/5_1_grt.odb
 	$(call NODE_BACK,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # THRESHOLD VOLTAGE SWAP
-# As in the tile, on the top's own cells. The tiles are timed by the views
-# that the flow reads from the tree on.
+# As in the tile, on the top's own cells, port paths included. The tiles are
+# timed by the views that the flow reads from the tree on. The setup floor
+# (ps) is derived in the top-level floorplan notes, N6.
+NODE_VT_SWAP_SETUP_FLOOR = 16
+
 node-vt-swap: $(NODE_RESULTS)/6_1_vt_swap.odb
 
 $(NODE_RESULTS)/6_1_vt_swap.odb: $(NODE_RESULTS)/5_route.odb $(VT_SWAP_SCRIPT) $(NODE_SDC)
 	rm -f $(NODE_RESULTS)/6_*
 	$(call NODE_BACK,do-6_1_fill do-6_1_fill.sdc)
-	$(call NODE_BACK,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(NODE_SDC)")
+	$(call NODE_BACK,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(NODE_SDC)" \
+	  VT_SWAP_SETUP_FLOOR=$(NODE_VT_SWAP_SETUP_FLOOR))
 
 # FINAL DATABASE, PARASITICS AND GDS
 # The swapped database takes the place of the filled one, as in the tile.
