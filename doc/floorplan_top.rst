@@ -928,21 +928,52 @@ measured, because the top has not been rebuilt on the new tile.
 
 N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
 and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's
-95.5 uW at TT. ``repair_timing -recover_power`` took every step back in the
-recovery trials, so no headroom has been shown. The change lists the SLVT
-cells whose paths keep the setup margin at SS as LVT, by a script of the
-flow after routing, and swaps them. Saving, measured on the release 3.0
-run's databases (run record of the N6 trial): 965 of the tile's 1,311
-routed SLVT cells and 2,210 of the top's 2,257 go to LVT, the tile's
-leakage at TT falls from 22.3 to 15.3 uW and its power from 4.177 to
-4.137 mW, and the top's own cells leak 15.8 uW less and take 0.05 mW less.
-That is 0.128 mW of leakage and 0.69 mW of power at the node. Setup at SS
-in sign-off falls to +6.1 ps in the tile and +1.7 ps at the top, and hold
-is unchanged. The top rebuilt against the swapped tile's views, as the
-default flow does, took 2.1 mW more in its standard cells than the run's
-top, because its placement repair and tree came out differently. N6 stays
-in the flow, but the node's figure counts it only once that rebuild is
-mended.
+95.5 uW at TT. ``repair_timing -recover_power`` took every step back in
+the recovery trials, so no headroom has been shown. The change swaps SLVT
+cells to their LVT twins by a stage of the flow after routing at both
+levels, wherever the stage's floors at every corner still hold. In the
+tile only register-to-register cells move: cells on a path from an input
+port or to an output port keep their flavour, as do the loads on the
+output cone's nets, so that the tile's Liberty and abstract keep their
+port arcs and the top is built from the same views. The one arc that moves
+is the minimum period of the tile clock, which is the tile's worst
+register-to-register path (984.0 against 969.6 ps at SS).
+
+The stage's setup floor is 16 ps at both levels. Sign-off and flat timing
+must keep 10 ps of setup, and the stage times the same paths a few ps
+apart from them. On the first trial (run record of the N6 trial) the stage
+read the tile 4.6 to 6.0 ps worse than sign-off and the top 0.9 to 5.7 ps
+worse, and flat timing read the tile's worst path 0.3 ps better than the
+stage. We add the largest of these, 6 ps, to the 10 ps, since the sign can
+change from one path to the next. It did at the top of this branch, whose
+sign-off reads 0.7 ps below the stage. Hold keeps the flow's 10 ps margin,
+or its starting value where that is lower (9.6 ps at the top).
+
+Measured on this branch's integrated build (run record of the N6 trial,
+second build), against the same build before its swap:
+
+==================================  ==================  ==================
+figure                              tile                top's own cells
+==================================  ==================  ==================
+SLVT cells, routed netlist          1,866 -> 791        2,323 -> 32
+moved to LVT                        1,075               2,291
+kept by the floor / on port paths   734 / 25            31 / 0
+setup at SS, stage                  +30.4 -> +16.1 ps   +53.5 -> +16.1 ps
+setup at SS, sign-off               +20.3 ps            +15.4 ps
+hold at FF, sign-off                +10.4 ps            +10.0 ps
+==================================  ==================  ==================
+
+Flat timing of the node keeps +16.1 ps of setup at SS (on a path inside a
+tile) and +10.6 ps of hold at FF in the functional mode. The top built
+against the swapped tile's views is the same, byte for byte, as the top
+built against the views of the tile before its swap, from the synthesized
+netlist to the routed database. The tile takes 4.059 mW on its workload at
+TT and leaks 18.42 uW, against 4.098 mW and 26.2 uW for the N5 tile
+without the swap, and the node's leakage without the tiles is 0.696 mW
+against the run's 0.719 mW. The node's power on the workload was not
+measured, because its power step left the tiles out of this build's total.
+N6 stays in the flow at both levels, since sign-off and flat timing keep
+their margins.
 
 N7, isolation of the tile's rounding (RTL). The round and saturate logic
 took the accumulators directly and switched on every valid beat, while the
@@ -1005,9 +1036,8 @@ workload, corner and stage:
   and 0.03 mW lower once N5 is confirmed,
 * leakage at TT: not higher at either level while N2 adds its gates (the
   run's 0.719 mW at the node and 22.3 uW in the tile), and lower by N6's
-  listed cells, which reach 0.703 mW at the node on the run's top and
-  15.3 uW in the tile (0.721 mW at the node on the top rebuilt against the
-  swapped tile's views),
+  swap, which reaches 0.696 mW at the node and 18.4 uW in the tile on
+  the integrated build,
 * repair area: top at most the release 3.0 run's figure less 750 um2
   (691 um2, N3), and never above 1,450 um2; tile at most the release 3.0
   run's figure less 15 um2 (208 um2).

@@ -56,6 +56,11 @@ All builds ran in the build folder of this branch with ``THREADS=4``.
   closing check, where hold read 8.681484 ps after the full update against
   a floor of 8.681488 ps. The tolerance was added and the stage run again.
 
+Before the second build below, the first trial's ``build/det_tile`` and
+``build/det_node`` were moved to ``build/det_tile_trial`` and
+``build/det_node_trial``, and its sign-off folders into
+``build/signoff/trial1``.
+
 Each run of the stage took under 20 s. The tile needed 1,092 timing
 updates, the top alone 208 and the top of the default flow 142.
 
@@ -149,18 +154,184 @@ the default flow (``build/signoff/nlayout``)::
     PASS  lvs          7 of 7 items passed, 270 s
     PASS  routing      6 of 6 items passed, 384 s
 
+Second build: port paths kept, 16 ps floor
+------------------------------------------
+
+The first trial left two faults. The top rebuilt against the swapped
+tile's views came out as another layout, and the stage's 0 ps floor left
++0.4 ps of setup in flat timing. The stage now keeps the tile's port paths
+SLVT (``VT_SWAP_KEEP_PORT_PATHS``), and its setup floor is 16 ps at both
+levels (``VT_SWAP_SETUP_FLOOR``), as derived in the top-level floorplan
+notes (Release 3.0 plan, N6). The port paths are found on the database
+from the tile's ports: forward from every input port that carries no
+clock up to the first register, and backward from every output port to
+the last register, with every load on a net of the backward cone, since
+its pin capacitance counts into the port's arcs.
+
+We built the branch from synthesis at both levels in this branch's build
+folder (``make tile-route``, ``make tile-final``, ``make node-final``, all
+with ``THREADS=4``). The tile took about 3 minutes to its final database
+and the top 2 minutes 18 seconds. The build's earlier folders were kept
+as ``build/det_tile_trial`` and ``build/det_node_trial``.
+
+Stage
+~~~~~
+
+From ``reports/asap7/LEVEL/base/6_1_vt_swap.rpt`` of each level::
+
+    tile                                  top
+    moved to LVT          1075            moved to LVT          2291
+    kept SLVT by margin   734             kept SLVT by margin   31
+    kept SLVT by rule     32              kept SLVT by rule     1
+    kept SLVT, port paths 25              kept SLVT, port paths 0
+    setup floor (ps)      16.00           setup floor (ps)      16.00
+    hold floor (ps)       10.00           hold floor (ps)       9.60
+    setup WNS at SS (ps)  30.42 -> 16.06  setup WNS at SS (ps)  53.49 -> 16.08
+    hold WNS at FF (ps)   10.55 -> 10.55  hold WNS at FF (ps)   9.60 -> 9.60
+
+The tile's port paths hold 2,749 cells and their loads, of which only 25
+were SLVT. The tile needed 2,125 timing updates and the top 143. The top's
+hold starts below the flow's margin, so its floor is its starting value.
+
+Views and the top
+~~~~~~~~~~~~~~~~~
+
+``make tile-views-check`` writes the tile's LEF and Liberty views again
+from ``5_route.odb``, the tile before its swap, with the same parasitics,
+and compares them with the views that the top reads::
+
+    compare_tile_views: det_tile.lef equal
+    compare_tile_views: det_tile_ss.lib equal but for minimum_period on core_clk, 969.59119 -> 983.95056 ps
+    compare_tile_views: det_tile_tt.lib equal but for minimum_period on core_clk, 706.00543 -> 716.64905 ps
+    compare_tile_views: det_tile_ff.lib equal but for minimum_period on core_clk, 565.67743 -> 573.77002 ps
+    compare_tile_views: 4 views agree
+
+The minimum period is the tile's worst register-to-register path, which
+the swap spends. The top's sign-off checks it on every tile clock pin
+(``min_period/func/SS``, +16.0 ps). The check failed, as it must, on a
+copy of the unswapped tile with its ``scan_en`` input buffer moved to LVT
+(``build/checks/views_fault``): 78 lines of the FF view differ, among them
+the pin capacitance of ``scan_en``.
+
+A control top (``build/det_node_ctrl2``) was built to detailed route from
+synthesis against the views written before the swap, in a copy of the
+tile folder that held them. Its synthesized netlist and each database
+(``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
+``5_route.odb``) are the same, byte for byte, as those of the top built
+against the swapped tile's views. The netlist, the placement repair
+(3,012 buffers), the tree (530 clock buffers) and the repair after it
+(2,137 buffers and 1,328 hold buffers) are therefore those of a top
+without the tile's swap. The
+minimum period arc does not steer synthesis or layout.
+
+Timing
+~~~~~~
+
+Sign-off timing of the tile (``build/signoff/ttiming``) and the top
+(``build/signoff/ntiming``), and the project's flat timing in both modes
+(``make -j4 flat-timing``, ``build/checks/flat_timing``). Every sign-off
+timing group passed (electrical, slack, clocks, sdc, constrained,
+exceptions, corners, parasitics), and every flat run passed.
+
+==============================  ==================  ==================  ==================
+figure                          tile                top                 flat, node
+==============================  ==================  ==================  ==================
+setup at SS, stage              +16.1 ps            +16.1 ps
+setup at SS, sign-off or flat   +20.3 ps            +15.4 ps            +16.1 ps
+setup at TT / FF, sign-off      +230.1 / +283.3     +173.2 / +254.8
+hold at FF, sign-off or flat    +10.4 ps            +10.0 ps            +10.6 ps
+shift setup at SS               +9,020.3 ps         +349.0 ps           +351.8 ps
+shift hold at FF                +10.4 ps            +10.0 ps            +10.6 ps
+==============================  ==================  ==================  ==================
+
+The worst flat setup path lies inside a tile::
+
+    flat_timing: path 16.1 ps from u_tile_01/s3_k[40]$_DFF_P_/QN to u_tile_01/g_lane[1].u_lane.ii_high[22]$_DFF_P_/D
+    flat_timing func SS setup 16.1
+
+Flat timing reads the tile 4.2 ps worse than the tile's sign-off and
+0.0 ps away from the stage. At the top the stage read 0.7 ps better than
+sign-off, the first difference of that sign that we have seen, and well
+inside the floor's 6 ps.
+
+Power
+~~~~~
+
+The tile's sign-off power step on its own workload at TT
+(``build/signoff/tpower``) gives::
+
+    total 4.059 mW on the run test=workload, mode func, corner TT
+
+=============================  ================  ================  ================
+figure, one tile               run 3.0           N5, af4cb33       this build
+=============================  ================  ================  ================
+power at TT                    4.177 mW          4.098 mW          4.059 mW
+leakage at TT                  22.27 uW          26.2 uW           18.42 uW
+internal / switching           2.410 / 1.745     not read          2.351 / 1.690
+clock network                  0.610 mW          not read          0.607 mW
+=============================  ================  ================  ================
+
+The N5 column is the tile without the swap, as the top-level floorplan
+notes give it (Release 3.0 plan, N5). The tile of this build before its
+swap was not priced with the power step, so the swap's own share is read
+from the stage at SS (187.1 to 144.5 uW of leakage). Against the N5
+figures the tile leaks 7.8 uW less and takes 0.039 mW less.
+
+The node's power step reads the tile's sign-off report from
+``build/signoff/det_tile``, so the tile's power step was run again there
+(4.059 mW, as in ``tpower``), after a first node run into
+``build/signoff/npower`` had stopped for want of it. The node's power
+step (``build/signoff/det_node``) then passed::
+
+    total 49.3 mW on the run test=workload, mode func, corner TT
+    figures: leakage_power_mw=0.6957 macro_power_mw=29.5743
+
+=============================  ================  ================
+figure, node at TT             run 3.0           this build
+=============================  ================  ================
+leakage, without the tiles     0.719 mW          0.696 mW
+macro power                    96.16 mW          29.57 mW
+total                          116.39 mW         49.3 mW
+=============================  ================  ================
+
+The total is not comparable with the run's. The run's macro power holds
+the SRAMs and 16 tiles at 4.177 mW, while this one holds about the SRAMs
+alone: the 16 tiles' 64.95 mW are missing from it, although the tile's
+report gave its figure. The census found the same (below). We did not
+find why the power step left the tiles out, and the node's power on the
+workload is therefore not measured. Its cells and SRAMs add up to 114.25
+mW with the tiles by the census's own sum, which is an estimate and not
+a sign-off figure.
+
+Census
+~~~~~~
+
+``make census`` wrote its cell dumps of both levels and stopped before
+its tables::
+
+    census: FAIL, no frame count, core_clk cycle count or RB interval in .../signoff/det_tile/activity/run.log and .../signoff/det_tile/report.json
+    census: FAIL, power adds up to 114.2516 mW, report.json gives 49.3000 mW
+
+The tile's census needs the bench figures of a full sign-off run, which a
+power run alone does not write, and the node's census stops on the
+missing tile power. Neither census table was written, so the leakage and
+repair area targets were not checked by it. The leakage figures above
+meet both leakage targets (22.3 uW and 0.719 mW).
+
 Not run
 -------
 
 * The sign-off DRC deck on the swapped GDS of either level, and the whole
-  sign-off of either level. Only the timing groups, the placement, routing
-  and lvs checks and the tile's power group ran. The swap puts LVT cells
-  beside SLVT ones where the run had other neighbours, so the implant rules
-  of the DRC deck are the ones left unchecked.
-* The node's power group. The top's figures above come from
-  ``make stage-power``, not from sign-off.
-* The census, the shift-mode flat timing, the scan shift, the Liberty
-  check and the other project checks on the swapped layouts.
-* A trial with a setup floor above the flow's margin, which flat timing
-  would favour, and a tile trial that leaves the cells of port paths SLVT
-  so that the tile's views keep their port timing.
+  sign-off of either level. The swap puts LVT cells beside SLVT ones
+  where the layout had other neighbours, so the implant rules of the DRC
+  deck are the ones left unchecked.
+* On the second build: sign-off's placement, routing and lvs checks, which
+  ran only on the first trial's layouts, and the scan shift, the Liberty
+  check, the hand-off constraints and the node's Liberty check.
+* The census tables of both levels and the node's power on the workload
+  with its tiles (Power and Census above). Both are misses of this build.
+* The tile of the second build before its swap was not priced with the
+  power step, and the top before its swap not at all, so the swap's own
+  saving at both levels is the stage's leakage reading at SS.
+* A top built against the views of a tile whose port paths do move, which
+  would show how far the top's layout follows the port arcs alone.
