@@ -1155,27 +1155,30 @@ Targets
 ~~~~~~~
 
 Against the release 3.0 run that these notes start from, on the same
-workload, corner and stage:
+workload, corner and stage. Each change counts its estimate, or the saving
+that its own trial measured against the run where that is larger, and a
+saving that two changes share is counted once. N2's trial on the broadcast
+and collector saved 3.40 mW against 1.93 mW priced from its duties, the
+rest being the slew buffers of the gated buses that N3 removes as well, so
+N2 keeps its estimate of 3.0 mW and the buffers count under N3. N5 counts
+its hold cells alone (0.03 mW and 39.3 um2 a tile), not the rest of its
+trial's different repair. The targets are:
 
-* node power on the workload at TT: at least 4.7 mW lower, at most 111.7
-  mW against the run's 116.39 mW (N2 3.0, N3 1.7; N5 adds 0.5 over 16
-  tiles once confirmed),
-* tile power on its workload at TT: not higher than the run's 4.177 mW,
-  and 0.03 mW lower once N5 is confirmed,
-* leakage at TT: not higher at either level while N2 adds its gates (the
-  run's 0.719 mW at the node and 22.3 uW in the tile), and lower by N6's
-  swap, which reaches 0.696 mW at the node and 18.4 uW in the tile on
-  the integrated build,
-* repair area: top at most the release 3.0 run's figure less 750 um2
-  (691 um2, N3), and never above 1,450 um2; tile at most the release 3.0
-  run's figure less 15 um2 (208 um2).
+* node power on the workload at TT at most 110.5 mW, 5.89 mW below the
+  run's 116.39 mW (N2 3.0, N3 1.7, N5 0.5 over 16 tiles, N6 0.69 from its
+  trial on the run's databases),
+* tile power on its workload at TT at most 4.107 mW (N5 0.03, N6 0.04),
+* leakage at TT at most 703 uW at the node without the tiles and 15.3 uW in
+  the tile, the run's 719 uW and 22.3 uW less the swap's saving in its
+  trial on the run's databases (15.8 uW and 7.0 uW),
+* repair area at most 691 um2 at the top (N3's trial at global route) and
+  never above 1,450 um2, and at most 183.6 um2 in the tile (N5's hold cells).
 
 The power targets are checked by the sign-off command as goals. The census
 checks the leakage and repair area targets of both levels, which it reads
 from ``flow/census_targets.toml``, and fails on a miss once its tables are
-written. The release 3.0 run meets both leakage targets (22.27 uW and
-718.98 uW) and the 1,450 um2 ceiling, and misses both repair area targets,
-which are set below it.
+written. A target that a build misses stands in the sign-off command's
+pending list under a key of the project's own (``census:LEVEL:FIGURE``).
 
 Review
 ~~~~~~

@@ -95,10 +95,11 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # POWER TARGET
-# Release 3.0 plan target at TT on the workload, 3.5 mW below the 116.39 mW of the release 3.0 run at cecd31a.
+# Release 3.0 plan target at TT on the workload, 5.89 mW below the 116.39 mW
+# of the release 3.0 run at cecd31a (N2 3.0, N3 1.7, N5 0.5, N6 0.69).
 [[goal]]
 figure = "power_mw"
-max = 112.9
+max = 110.5
 
 # RECOVERY WRONG COPIES
 # Changes of the kinds that an area and power recovery makes, each of which

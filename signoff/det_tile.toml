@@ -54,10 +54,11 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 
 # POWER TARGET
-# Release 3.0 plan target at TT on the workload, no higher than the 4.177 mW of the release 3.0 run at cecd31a.
+# Release 3.0 plan target at TT on the workload, 0.07 mW below the 4.177 mW
+# of the release 3.0 run at cecd31a (N5 0.03, N6 0.04).
 [[goal]]
 figure = "power_mw"
-max = 4.177
+max = 4.107
 
 # RECOVERY WRONG COPIES
 # Tile changes of the kinds that an area and power recovery makes. The
