@@ -1016,8 +1016,11 @@ sign-off allows. In the trial (run record of the N3 and N4 trials) an aim of
 48 ps gave smaller leaves and 0.37 mW less in the clock network at global
 route, but the repair after the tree then kept a buffering pass that left
 1,431 BUFx12f (against 365) and 0.65 mW more in the top's standard cells.
-The aim is a setting of the flow (``NODE_CTS_MAX_SLEW``), off by default, to
-be tried again with N2's gates. We count nothing for N4.
+The aim is a setting of the flow (``NODE_CTS_MAX_SLEW``), off by default.
+Tried again with N2's gates (run record of N4 with the clock gates), it
+saved 0.41 mW and about 2,100 hold cells at global route, but left hold at
+FF at +1.7 ps in sign-off, against the flow's 10 ps. We count nothing for
+N4.
 
 N5, hold cells in the tile (scan stitch and clock tree). The tile of the
 release 3.0 run holds 1,085 hold cells (82.5 um2): 511 on function data and
