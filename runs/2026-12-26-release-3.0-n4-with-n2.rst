@@ -6,7 +6,7 @@ aims the top's clock tree leaves at a slew of 48 ps in place of the 32.6 ps
 that the tree builder takes from the libraries (``NODE_CTS_MAX_SLEW=48``).
 Its first trial, on the RTL of cecd31a, started the repair's buffering pass
 after the tree and was left off. With N2's gates in, the trial was run
-again on the integrated recovery (N1, N2, N3, N5) at commit 7dcd61d, with
+again on the integrated recovery (N1, N2, N3, N5) at commit 6a692bd, with
 ``THREADS=4``, and set against the integrated build at the same commit
 (``THREADS=8``), whose tile it shares.
 
@@ -28,7 +28,7 @@ top standard cells (mW)           16.17            15.76
 clock buffers, leaves (mW)        0.80, 2.14       0.67, 2.04
 hold cells at global route        4,234            2,135
 hold cells (mW)                   0.68             0.46
-setup at SS, sign-off (ps)        +20.6            +47.3
+setup at SS, sign-off (ps)        +61.6            +47.3
 hold at FF, sign-off (ps)         +9.1             +1.7
 clocks group                      pass             pass
 ================================  ===============  ===============
