@@ -1,7 +1,20 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the tree that its old net now drives, beside the
-# leaf of its nearest register.
+# An SRAM clock pin loads a net with 25 fF, which slowed every register under
+# the net that it joined. Each SRAM now hangs on a buffer of its own, tapped
+# so that the SRAM is clocked NODE_SRAM_CLOCK_LEAD ps (at FF) ahead of the
+# median register, since its inputs need about 50 ps of hold. Its read data
+# have 218 ps from the clock, so a larger lead moves hold to the read side.
 set block [ord::get_db_block]
+set sram_clock_lead [expr {[info exists ::env(NODE_SRAM_CLOCK_LEAD)] ? $::env(NODE_SRAM_CLOCK_LEAD) : 60}]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc early_arrival {iterm} {
+  set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_min_rise]
+}
+
 foreach sram_pin $::sram_clock_pins {
   lassign $sram_pin inst_name root_name
   set sram_iterm [[$block findInst $inst_name] findITerm clk]
@@ -9,9 +22,12 @@ foreach sram_pin $::sram_clock_pins {
   set sram_x [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]
   set sram_y [expr {([$sram_box yMin] + [$sram_box yMax]) / 2}]
 
-  set nets [list [$block findNet $root_name]]
+  set root [$block findNet $root_name]
+  set nets [list $root]
+  set parent [dict create [$root getName] ""]
   set best_net ""
   set best_distance inf
+  set register_arrivals {}
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -23,9 +39,11 @@ foreach sram_pin $::sram_clock_pins {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
+            dict set parent [[$output getNet] getName] [$net getName]
           }
         }
       } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
+        lappend register_arrivals [early_arrival $iterm]
         set box [$iterm getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sram_x) +
                             abs(([$box yMin] + [$box yMax]) / 2 - $sram_y)}]
@@ -40,16 +58,56 @@ foreach sram_pin $::sram_clock_pins {
     error "no register tree found under $root_name for $inst_name"
   }
 
-  # The SRAM inputs need about 50 ps of hold, so the pin joins the net one
-  # buffer above that leaf and is clocked a little ahead of its registers.
-  foreach iterm [$best_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set best_net [[[$iterm getInst] findITerm A] getNet]
+  set register_arrivals [lsort -real $register_arrivals]
+  set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+  set target [expr {$median - $sram_clock_lead}]
+
+  set buffer_name "[string map {. _} $inst_name]_clkbuf"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  set sram_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $sram_iterm connect $sram_net
+
+  # The way from a net of the tree to the SRAM can take far more than the
+  # buffer's own delay. Every net from the nearest register's leaf up to the
+  # root is tried, with the buffer at the SRAM and at the net's driver, and
+  # the tap nearest the aim is kept.
+  set sram_pin_name [get_pins $inst_name/clk]
+  set candidates {}
+  set name [$best_net getName]
+  while {$name ne ""} {
+    set tap_net [$block findNet $name]
+    [$buffer findITerm A] connect $tap_net
+    set places [list [list [$sram_box xMin] [$sram_box yMin]]]
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [[$iterm getInst] getBBox]
+        lappend places [list [$driver_box xMin] [$driver_box yMin]]
+      }
     }
+    foreach place $places {
+      $buffer setLocation {*}$place
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set sram_arrival [get_property $sram_pin_name arrival_min_rise]
+      lappend candidates [list [expr {abs($sram_arrival - $target)}] $name $sram_arrival $place]
+    }
+    [$buffer findITerm A] disconnect
+    set name [dict get $parent $name]
   }
-  $sram_iterm connect $best_net
-  puts [format "%s/clk joins %s, %.1f um from its nearest register" $inst_name \
-    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  lassign [lindex [lsort -real -index 0 $candidates] 0] gap name sram_arrival location
+  [$buffer findITerm A] connect [$block findNet $name]
+  $buffer setLocation {*}$location
+  puts [format "%s/clk on its own buffer from %s: %.1f ps at FF against the registers' median of %.1f ps, %.1f um from its nearest register" \
+    $inst_name $name $sram_arrival $median [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach sram_pin $::sram_clock_pins {
+  set pin [get_pins [lindex $sram_pin 0]/clk]
+  puts [format "%s/clk arrival %.1f ps at FF, %.1f ps at SS" [lindex $sram_pin 0] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
 source [file join [file dirname [info script]] node_cts_restitch.tcl]
