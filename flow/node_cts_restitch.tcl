@@ -136,6 +136,43 @@ proc leaf_order {flops} {
   return $order
 }
 
+# A hop between two clock gates' branches, or between a gated and a free
+# flop, sees the gate and the buffers below it on one side only, and the
+# derates on them take about 20 ps of hold at FF. The flops of each gate
+# therefore stay together, and the groups follow one another along the
+# serpentine.
+proc gate_of {inst} {
+  set net [leaf_net $inst]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return free
+}
+
+proc branch_order {flops} {
+  set gates {}
+  foreach inst [cluster_order $flops gate_of] {
+    dict lappend gates [gate_of $inst] $inst
+  }
+  set order {}
+  dict for {gate members} $gates {
+    lappend order {*}[leaf_order $members]
+  }
+  return $order
+}
+
 set block [ord::get_db_block]
 set hops_before 0
 set hops_after 0
@@ -168,7 +205,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  set inner [leaf_order [lrange $flops 1 end-1]]
+  set inner [branch_order [lrange $flops 1 end-1]]
   set order [list [lindex $flops 0] {*}$inner [lindex $flops end]]
   for {set index 1} {$index < [llength $order]} {incr index} {
     set si [[lindex $order $index] findITerm SI]
