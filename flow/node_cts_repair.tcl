@@ -102,6 +102,7 @@ foreach sram_pin $::sram_clock_pins {
   puts [format "%s/clk on its own buffer from %s: %.1f ps at FF against the registers' median of %.1f ps, %.1f um from its nearest register" \
     $inst_name $name $sram_arrival $median [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach sram_pin $::sram_clock_pins {
