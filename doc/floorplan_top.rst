@@ -311,10 +311,16 @@ clock tree path, and says so in the log.
 
 The five SRAM clock pins are taken off the clock net before the tree is
 built, since the tree builder would otherwise put them on a macro tree of
-their own. Once the tree stands, each joins the net one buffer above the leaf
-of its nearest register. That clocks the SRAM slightly ahead of its
-registers, because its inputs need about 50 ps of hold. Joining two buffers
-up made hold worse elsewhere (-88 ps before repair).
+their own. Once the tree stands, each gets a BUFx12f of its own on a net of
+the tree, so that its 25 fF slows no register. Every net from the leaf of
+its nearest register up to the root is tried, with the buffer at the SRAM
+and at the net's driver, and the tap that clocks the SRAM nearest 60 ps
+ahead of the median register at FF is kept (``NODE_SRAM_CLOCK_LEAD``). The
+SRAM inputs need about 50 ps of hold. A larger lead moves the hold misses to
+the read data, which leave the SRAM 218 ps after its clock. Joining the pin
+straight to a net one buffer above a leaf, as before, made every register
+under that net 10 to 60 ps late (run record of the release 3.0 repair
+trials).
 
 Arrivals at the clock pins after routing the 738a773 layout, with the late
 derate at SS and the early one at FF (the integration notes, section Clocks,
@@ -339,7 +345,8 @@ between two flops on different leaves misses hold and takes hold buffers.
 The chains are stitched by location after placement, which puts most hops
 between leaves. After the tree is built, the inner flops of each of the 16
 ``core_clk`` chains are threaded again, one leaf after another, with the
-leaves of one parent buffer kept together. Each chain keeps its flops, its
+leaves of one parent buffer kept together and the flops of one clock gate
+ahead of the next gate's. Each chain keeps its flops, its
 length and both ends. The ``cfg_clk`` chain is left as stitched.
 
 =========================================  ===================  ============
