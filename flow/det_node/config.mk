@@ -67,6 +67,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   $(if $(NODE_CTS_MAX_SLEW),-max_slew $(NODE_CTS_MAX_SLEW))
 export SKIP_CTS_REPAIR_TIMING = 1
+# Lead (ps at FF) of each SRAM clock pin over the median register, set by
+# the tap of its own clock buffer in the post-tree script.
+export NODE_SRAM_CLOCK_LEAD ?= 60
 export POST_CTS_TCL = $(NODE_ROOT)/flow/node_cts_repair.tcl
 export NODE_SDC_FILES = $(NODE_ROOT)/constraints/det_node_func.sdc $(NODE_ROOT)/constraints/det_node_scan.sdc
 export HOLD_SLACK_MARGIN = 10
