@@ -182,3 +182,15 @@ What was not solved or not run
   and estimated global-route parasitics.
 * Each setting was built once, and the probes that stopped the flow before
   its repair are not in the repository.
+
+Final layout of the last commit
+-------------------------------
+
+The branch's last state (72f57da) was built again from synthesis to the
+final databases at both levels with ``THREADS=4``, and the sign-off
+command's slack, clocks and electrical groups ran on the top. All three
+passed, with setup at SS +22.7 ps and hold at FF +9.1 ps. The final DEF
+holds 7,581 repair cells of 946.2 um2 (``make cells``) and 1,689 BUFx12f.
+Its power group stopped, since no whole sign-off run of the tile was in
+the build folder. Flat timing, the scan shift and the project's other
+checks were not run on it, and it has had no whole sign-off run.
