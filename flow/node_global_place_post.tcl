@@ -1,3 +1,6 @@
 source [file join [file dirname [info script]] node_keep_cells.tcl]
 source [file join [file dirname [info script]] node_revision.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+if {$::env(NODE_SCAN_EN_SPINE)} {
+  source [file join [file dirname [info script]] node_scan_enable.tcl]
+}

@@ -50,6 +50,15 @@ export GPL_KEEP_OVERFLOW = 0
 # The reset bypass gates are kept and the spare clusters go in after global
 # placement, ahead of the tree and repair.
 export POST_GLOBAL_PLACE_TCL = $(NODE_ROOT)/flow/node_global_place_post.tcl
+# NODE_SCAN_EN_SPINE=1 gives the tiles' scan_en pins a repeater spine of
+# their own after global placement, ahead of the placement repair. Its
+# stages stand NODE_SCAN_EN_SPINE_ROWS tile rows apart. SLVT cells, because
+# LVT stages left the far tiles short after the tree.
+export NODE_SCAN_EN_SPINE ?= 1
+export NODE_SCAN_EN_SPINE_CELL ?= BUFx12f_ASAP7_75t_SL
+export NODE_SCAN_EN_SPINE_ROWS ?= 2
+export NODE_SCAN_EN_BRANCH_CELL ?= BUFx4f_ASAP7_75t_SL
+export NODE_SCAN_EN_BRANCH_INVERTER ?= INVx4_ASAP7_75t_SL
 export SPARE_PLAN = $(NODE_ROOT)/flow/det_node/spares.txt
 export TNS_END_PERCENT = 100
 
