@@ -10,7 +10,7 @@
 # SI in the first stitch, whether its QN net or one behind such a pair or
 # buffer, and that net feeds its new successor. The chain's inversions and
 # the repair's load isolation on QN thus stay as they were.
-if {$::env(TILE_SCAN_RESTITCH)} {
+proc restitch_scan_chains {} {
   set block [ord::get_db_block]
 
   # Scan ends that a net reaches through buffers and inverters, each with
@@ -211,6 +211,11 @@ if {$::env(TILE_SCAN_RESTITCH)} {
   puts [format "scan hop length, flop to flop: %.0f um before, %.0f um after" $totals(wire_before) $totals(wire_after)]
 }
 
+set restitch $::env(TILE_SCAN_RESTITCH)
+if {$restitch && !$::env(TILE_SCAN_RESTITCH_AFTER_SETUP)} {
+  restitch_scan_chains
+}
+
 # PORT BUDGETS AGAINST THE TREE
 # The SDC places its port delays at the mean clock arrival once the tree is
 # marked as built, so it is read again before any timing repair.
@@ -222,7 +227,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# With TILE_SCAN_RESTITCH_AFTER_SETUP=1 the setup repair runs on the chains
+# of the placement, and the chains are threaded again ahead of the hold
+# repair alone. The setup repair then takes the course of the placement's
+# netlist and not that of the restitched one.
+if {$restitch && $::env(TILE_SCAN_RESTITCH_AFTER_SETUP)} {
+  repair_timing_helper -setup
+  restitch_scan_chains
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

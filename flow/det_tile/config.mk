@@ -48,6 +48,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The post-tree script threads the scan chains again by clock leaf ahead of
 # the repair (Floorplan notes, Scan).
 export TILE_SCAN_RESTITCH ?= 1
+export TILE_SCAN_RESTITCH_AFTER_SETUP ?= 0
 export POST_CTS_TCL = $(TILE_ROOT)/flow/cts_repair.tcl
 export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
   $(TILE_ROOT)/constraints/det_tile_scan.sdc
