@@ -211,6 +211,12 @@ QN stay as they were. ``TILE_SCAN_RESTITCH=0`` keeps the chains of the
 placement. The trace stops the run if a net reaches other than one scan
 end.
 
+The setup repair after the tree runs on the restitched chains by default.
+``TILE_SCAN_RESTITCH_AFTER_SETUP=1`` runs it on the chains of the
+placement and threads them again ahead of the hold repair. The tile then
+leaks less but takes more power and repair area (run record of the tile
+leakage trials), so the setting is off.
+
 =========================================  ==============  ===============
 shift hops (cecd31a placement)             as stitched     threaded again
 =========================================  ==============  ===============

@@ -1064,6 +1064,15 @@ counted for N5, and its leakage rise misses the leakage target until N6
 lists cells to swap. The node figure (0.5 mW over 16 tiles) has not been
 measured, because the top has not been rebuilt on the new tile.
 
+The repair prices no leakage, and the restitch changes the timing that it
+starts from, so it took another course and left 651 SLVT cells with slack
+in hand that the run's repair had moved to LVT. Its multiplier paths end a
+little above the swap's floor, which then keeps their SLVT cells. Running
+the setup repair before the restitch brings back the run's course and
+lowers the tile's leakage from 18.19 to 16.48 uW, but raises its power by
+0.064 mW and its repair area to 189.1 um2 (run record of the tile leakage
+trials), so that order stays off and the tile still misses 15.3 uW.
+
 N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
 and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's
 95.5 uW at TT. ``repair_timing -recover_power`` took every step back in
