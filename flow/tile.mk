@@ -65,7 +65,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/cts_
 # GLOBAL ROUTE
 tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/tile_route_pre.tcl
 	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
 	$(call TILE_LAYOUT,do-5_1_grt)
 

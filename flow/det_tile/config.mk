@@ -55,5 +55,8 @@ export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The setup margin of the repair on global routes (ps), set by the hook
+export TILE_GRT_SETUP_MARGIN ?= 16
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_ROOT)/flow/tile_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
