@@ -237,6 +237,13 @@ LVT is the default flavour, and the flops, taps, ties and port buffers are
 LVT. Synthesis may use SLVT cells on late paths. The share of SLVT cells is
 22.7% after global placement, against a limit of 25% at each level.
 
+The repairs size for slack and area and give leakage no price. The repair
+on global routes therefore aims at 16 ps of setup slack, the floor of the
+threshold voltage swap after routing, so that the swap can move the SLVT
+cells of the multiplier paths to LVT. The floorplan and post-tree repairs
+aim at 0 ps. ``TILE_GRT_SETUP_MARGIN`` sets the margin (run record of the
+tile leakage trials).
+
 Clock tree
 ----------
 

@@ -1071,7 +1071,10 @@ little above the swap's floor, which then keeps their SLVT cells. Running
 the setup repair before the restitch brings back the run's course and
 lowers the tile's leakage from 18.19 to 16.48 uW, but raises its power by
 0.064 mW and its repair area to 189.1 um2 (run record of the tile leakage
-trials), so that order stays off and the tile still misses 15.3 uW.
+trials), so that order stays off. The repair on global routes now aims at
+the swap's 16 ps floor, which lets the swap move 1,404 cells in place of
+1,075. The tile then leaks 17.72 uW and takes 4.020 mW, and still misses
+15.3 uW.
 
 N6, threshold voltage (layout). The tile is 22.7% SLVT and the top 8.2%,
 and their SLVT cells leak 11.0 of the tile's 21.7 uW and 21.6 of the top's

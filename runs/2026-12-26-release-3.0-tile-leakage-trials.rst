@@ -6,8 +6,12 @@ the plan's 15.3 uW (top-level floorplan notes, Release 3.0 plan, Targets).
 Before the threshold voltage swap its routed netlist is 19.3% SLVT, where
 the release 3.0 run at cecd31a was 12.5%, and the swap keeps 734 SLVT
 cells at its 16 ps setup floor. We traced the extra SLVT cells to the
-timing repair after the tree, tried two fixes there and kept one of them
-as a setting that is off by default.
+timing repair after the tree and to the repair on global routes, which
+leaves the multiplier paths just above the swap's floor. Of four trials,
+the setup repair ahead of the restitch stays as a setting that is off by
+default, and a setup margin of 16 ps for the repair on global routes alone
+is the flow's default from 7683ddb. The tile then leaks 17.72 uW, still
+over the target.
 
 Builds
 ------
@@ -26,12 +30,18 @@ base    ``build/det_tile_base``      none (138aeff)                           th
 T1      ``build/det_tile_t1``        ``TILE_SCAN_RESTITCH_AFTER_SETUP=1``     ``build/signoff/t1``
 T2      ``build/det_tile_t2``        power recovery after the setup repair    not run
                                      (not committed)
+T3      ``build/det_tile_t3``        ``SETUP_SLACK_MARGIN=16``, after the     ``build/signoff/t3``
+                                     tree and on global routes
+T4      ``build/det_tile_t4``        16 ps margin on global routes alone      ``build/signoff/t4``
+                                     (``TILE_GRT_SETUP_MARGIN``, 7683ddb)
 ======  ===========================  =======================================  ==========================
 
 The base build gave the same ``final.def`` and ``6_final.v``, byte for
 byte, as the integrated build at 9b0887f that was built with THREADS=8,
-so its sign-off figures are those of that build's own power run. The default flow at 79b75ba gave
-the same files again.
+so its sign-off figures are those of that build's own power run. The flow
+at 79b75ba and at 7683ddb with ``TILE_GRT_SETUP_MARGIN=0`` gave the same
+files again, and the flow's default at 7683ddb gave T4's. T3 and T4 ran
+from the tree stage on, with the floorplan's repair at 0 ps as before.
 
 SLVT counts by stage come from the databases (instances of SLVT masters,
 physical and spare cells left out). The slack tables come from the layout
@@ -145,44 +155,91 @@ tree stage left 1,866 SLVT cells as before, and the swap kept 721 by
 margin (144.09 uW at SS after it, against 144.51). T2 was dropped, and its
 build was not priced by sign-off.
 
+T3 and T4 act on the second half of the cause. The repair on global routes
+stops at 0 ps, while the swap needs slack above 16 ps to move a cell, so
+both trials give that repair the swap's floor as its setup margin. This
+tightens a margin and relaxes none. T3 sets ``SETUP_SLACK_MARGIN=16`` for
+the flow, which reaches the repair after the tree as well. That repair
+then takes a heavier course again::
+
+    [INFO RSZ-0051] Resized 3598 instances: 453 up, 0 up match, 294 down, 2851 VT
+    [INFO RSZ-9903] Rebuilt 316 cones of logic
+
+T4 keeps the repair after the tree at 0 ps, so its course is the base
+build's (1,866 SLVT cells), and a hook ahead of global routing sets the
+margin for the repair on global routes alone. That repair resized 2,134
+cells (1,655 of them in threshold voltage), rebuilt 21 cones and inserted
+52 hold buffers in place of 83. It adds SLVT cells (2,151 after routing),
+but lifts the routed setup slack from +30.4 to +48.6 ps, and the swap then
+moves far more::
+
+    moved to LVT          1404
+    kept SLVT by margin   690
+    setup WNS at SS (ps)  48.55 -> 16.01
+    leakage at SS (uW)    198.50 -> 141.77
+
 Results
 -------
 
-==========================================  ==================  ==================
-figure                                      base                T1
-==========================================  ==================  ==================
-SLVT before the swap                        1,866 (19.3%)       1,288 (12.9%)
-SLVT in the final netlist                   791 (8.2%)          507 (5.1%)
-SLVT kept by the swap's margin              734                 466
-leakage at TT (uW)                          18.19               16.48
-power at TT (mW)                            4.023               4.087
-internal / switching (mW)                   2.325 / 1.679       2.348 / 1.722
-function cells                              8,167, 1,355.09     7,971, 1,336.21
-repair cells (um2)                          1,526, 133.65       2,042, 189.10
-hold cells, function / scan                 570 / 41            616 / 44
-setup at SS, sign-off                       +20.3 ps            +21.1 ps
-setup at TT, sign-off                       +230.1 ps           +208.9 ps
-hold at FF, sign-off                        +10.4 ps            +10.7 ps
-==========================================  ==================  ==================
+==================================  ===============  ===============  ===============  ===============
+figure                              base             T1               T3               T4
+==================================  ===============  ===============  ===============  ===============
+SLVT after the tree                 1,866            1,069            1,750            1,866
+SLVT before the swap                1,866 (19.3%)    1,288 (12.9%)    1,749            2,151
+SLVT in the final netlist           791 (8.2%)       507 (5.1%)       599 (6.0%)       747 (7.7%)
+SLVT kept by the swap's margin      734              466              557              690
+leakage at SS, after the swap (uW)  144.51           137.24           139.40           141.77
+leakage at TT (uW)                  18.19            16.48            16.90            17.72
+power at TT (mW)                    4.023            4.087            4.081            4.020
+internal / switching (mW)           2.325 / 1.679    2.348 / 1.722    2.347 / 1.716    2.324 / 1.678
+function cells (um2)                8,167, 1,355.09  7,971, 1,336.21  7,977, 1,334.06  8,135, 1,351.77
+repair cells (um2)                  1,526, 133.65    2,042, 189.10    2,000, 184.71    1,523, 135.36
+hold cells, function / scan         570 / 41         616 / 44         591 / 41         541 / 39
+setup at SS, sign-off               +20.3 ps         +21.1 ps         +19.6 ps         +17.5 ps
+setup at TT, sign-off               +230.1 ps        +208.9 ps        +186.0 ps        +230.7 ps
+hold at FF, sign-off                +10.4 ps         +10.7 ps         +10.4 ps         +9.7 ps
+==================================  ===============  ===============  ===============  ===============
 
-T1 leaks 1.71 uW less, but takes 0.064 mW more. Its setup repair is the
-release 3.0 run's, with 310 rebuilt cones, and the final layout holds 516
-more repair cells, whose switching outweighs the leakage saved.
-Its repair area (189.10 um2) misses the plan's 183.6 um2, which the base
-build meets. The scan hold cells stay at 44 against the run's 574. On the
-T1 layout the sign-off slack, clocks and electrical groups passed
-(``build/signoff/t1_timing``), so the setting is safe to use, but it lowers
-leakage and raises power, so it stays off in the flow.
+T1 and T3 lower leakage most, but both take a heavier setup repair after
+the tree (310 and 316 rebuilt cones), hold about 500 more repair cells
+and take 0.058 to 0.064 mW more, because the switching of those cells
+outweighs the leakage saved. Both miss the plan's 183.6 um2 of repair area
+(189.10 and 184.71 um2), which the base build meets. T1 stays as a setting
+that is off, and T3 was not kept.
+
+T4 lowers leakage by 0.47 uW and power by 0.003 mW, with 1.7 um2 more
+repair area and 31 fewer hold cells. The scan hold cells stay at 39
+against the run's 574. On the T4 layout the sign-off slack, clocks and
+electrical groups passed (``build/signoff/t4_timing``)::
+
+    PASS  slack        30 of 30 items passed, 52 s
+    PASS  electrical   13 of 13 items passed, 52 s
+    PASS  clocks       10 of 10 items passed, 108 s
+
+T4 is therefore the flow's default. ``make tile-views tile-views-check``
+wrote the tile's views from it and found them equal to the views of its
+routed database before the swap, but for the minimum period (983.99976 ps
+at SS). On the T1 layout the same three groups passed as well
+(``build/signoff/t1_timing``).
 
 Misses and weaknesses
 ---------------------
 
-* Neither build meets the plan's 15.3 uW of leakage (18.19 and 16.48 uW).
+* No build meets the plan's 15.3 uW of leakage. The default now leaks
+  17.72 uW.
+* T4's saving in power (0.003 mW) is far below anything the workload run
+  could be trusted to tell apart, and only its leakage saving is clear.
+* T4's hold at FF is +9.7 ps in sign-off, 0.7 ps lower than the base
+  build's and below the flow's 10 ps repair margin. Sign-off's slack group
+  passes it.
+* T4's setup at SS is +17.5 ps in sign-off, 2.8 ps lower than the base
+  build's. Flat timing has read the tile 4.2 ps worse than its sign-off
+  (top-level floorplan notes, N6), which would leave about 13 ps flat.
 * T1 raises the tile's power by 0.064 mW and misses the tile's repair area
-  target by 5.5 um2.
-* The setup repair does not price leakage in either order, so the SLVT
-  share after the tree follows its course and can move again with any
-  change of the netlist before it.
+  target by 5.5 um2. T3 raises power by 0.058 mW and misses it by 1.1 um2.
+* The repairs do not price leakage, so the SLVT share after the tree
+  follows the repair's course and can move again with any change of the
+  netlist before it.
 * In T1 the setup call of the repair puts 42 hold buffers in before the
   chains are threaded again, and 3 more hold cells stand on SI pins.
 * The base figures come from the integrated build's power run, made with
@@ -191,11 +248,12 @@ Misses and weaknesses
 Not run
 -------
 
-* The whole tile sign-off, and the logic, layout and decks groups, on T1.
-  Only the power, slack, clocks and electrical groups ran on it.
-* The scan shift simulation on T1. Its chains are threaded by the same
-  script as the default flow's.
-* The top on T1's tile. T1 is another routed layout, so its views differ
-  from the base build's, and they were neither written nor read by a top.
-* A repair margin on global routes at the swap's floor, which would lift
-  the short multiplier paths before the swap at the price of more sizing.
+* The whole tile sign-off, and the logic, layout and decks groups, on T4
+  and T1. Only the power, slack, clocks and electrical groups ran on them,
+  and only power and slack on T3.
+* The scan shift simulation and the equivalence check on T4. T4 changes
+  no scan connection, but its repair on global routes rebuilt 21 cones of
+  logic.
+* The top on T4's tile. The views changed with the layout, so the top,
+  flat timing and the node's power were not rebuilt or run on it, and the
+  census was not run.

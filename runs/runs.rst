@@ -551,6 +551,17 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - not run
      - 10,127
      - 1,538.5
+   * - tile leakage trial T4, repair on global routes at 16 ps
+     - 7683ddb
+     - det_tile
+     - final DEF (sign-off slack, clocks, electrical and power)
+     - +17.5
+     - 0
+     - +9.7
+     - not recorded
+     - not run
+     - 9,772
+     - 1,500.3
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -567,7 +578,7 @@ of the repair-area trial, and the recovery trials in the record of the first
 area and power recovery trials, and the release 3.0 runs in the record of
 the release 3.0 run, the trials of the top's bus buffers and clock
 tree in the record of the N3 and N4 trials, and the N5 trial in the record
-of the trial of release 3.0's plan item N5, and the tile leakage trial in
+of the trial of release 3.0's plan item N5, and the tile leakage trials in
 the record of the tile leakage trials.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
