@@ -222,6 +222,14 @@ routed database before the swap, but for the minimum period (983.99976 ps
 at SS). On the T1 layout the same three groups passed as well
 (``build/signoff/t1_timing``).
 
+The scan shift simulation passed every chain of T4's routed netlist
+(``python3 scripts/scan_shift.py --tile build/signoff/t4/layout/final.v
+--work build/checks/scan_shift_t4 --threads 4``)::
+
+    scan_shift: PASS det_tile chain 0: 397 flops, odd inversions, 301 bits out as shifted in
+    scan_shift: PASS det_tile chain 3: 398 flops, even inversions, 300 bits out as shifted in
+    scan_shift: PASS
+
 Misses and weaknesses
 ---------------------
 
@@ -251,9 +259,8 @@ Not run
 * The whole tile sign-off, and the logic, layout and decks groups, on T4
   and T1. Only the power, slack, clocks and electrical groups ran on them,
   and only power and slack on T3.
-* The scan shift simulation and the equivalence check on T4. T4 changes
-  no scan connection, but its repair on global routes rebuilt 21 cones of
-  logic.
+* An equivalence check of T4's routed netlist, whose repair on global
+  routes rebuilt 21 cones of logic.
 * The top on T4's tile. The views changed with the layout, so the top,
   flat timing and the node's power were not rebuilt or run on it, and the
   census was not run.
