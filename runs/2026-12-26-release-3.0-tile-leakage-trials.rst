@@ -16,8 +16,9 @@ over the target.
 Builds
 ------
 
-Every build ran ``make tile-final THREADS=4`` from the tile's placement,
-with the setting in the table, and was copied to the folder named there
+Every build ran ``make tile-final THREADS=4`` with the setting in the
+table, the base from synthesis and the trials from the tree stage on over
+the base's placement, and was copied to the folder named there
 (not in the repository). Leakage and power are the sign-off power group at
 TT on the tile's workload, timing the sign-off slack group::
 
@@ -40,8 +41,8 @@ The base build gave the same ``final.def`` and ``6_final.v``, byte for
 byte, as the integrated build at 9b0887f that was built with THREADS=8,
 so its sign-off figures are those of that build's own power run. The flow
 at 79b75ba and at 7683ddb with ``TILE_GRT_SETUP_MARGIN=0`` gave the same
-files again, and the flow's default at 7683ddb gave T4's. T3 and T4 ran
-from the tree stage on, with the floorplan's repair at 0 ps as before.
+files again, and the flow's default at 7683ddb gave T4's. The floorplan's
+repair stayed at 0 ps in every build.
 
 SLVT counts by stage come from the databases (instances of SLVT masters,
 physical and spare cells left out). The slack tables come from the layout
