@@ -211,6 +211,12 @@ QN stay as they were. ``TILE_SCAN_RESTITCH=0`` keeps the chains of the
 placement. The trace stops the run if a net reaches other than one scan
 end.
 
+The setup repair after the tree runs on the restitched chains by default.
+``TILE_SCAN_RESTITCH_AFTER_SETUP=1`` runs it on the chains of the
+placement and threads them again ahead of the hold repair. The tile then
+leaks less but takes more power and repair area (run record of the tile
+leakage trials), so the setting is off.
+
 =========================================  ==============  ===============
 shift hops (cecd31a placement)             as stitched     threaded again
 =========================================  ==============  ===============
@@ -230,6 +236,13 @@ Threshold voltages
 LVT is the default flavour, and the flops, taps, ties and port buffers are
 LVT. Synthesis may use SLVT cells on late paths. The share of SLVT cells is
 22.7% after global placement, against a limit of 25% at each level.
+
+The repairs size for slack and area and give leakage no price. The repair
+on global routes therefore aims at 16 ps of setup slack, the floor of the
+threshold voltage swap after routing, so that the swap can move the SLVT
+cells of the multiplier paths to LVT. The floorplan and post-tree repairs
+aim at 0 ps. ``TILE_GRT_SETUP_MARGIN`` sets the margin (run record of the
+tile leakage trials).
 
 Clock tree
 ----------

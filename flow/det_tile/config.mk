@@ -48,11 +48,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The post-tree script threads the scan chains again by clock leaf ahead of
 # the repair (Floorplan notes, Scan).
 export TILE_SCAN_RESTITCH ?= 1
+export TILE_SCAN_RESTITCH_AFTER_SETUP ?= 0
 export POST_CTS_TCL = $(TILE_ROOT)/flow/cts_repair.tcl
 export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
   $(TILE_ROOT)/constraints/det_tile_scan.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The setup margin of the repair on global routes (ps), set by the hook
+export TILE_GRT_SETUP_MARGIN ?= 16
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_ROOT)/flow/tile_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
