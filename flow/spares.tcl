@@ -195,8 +195,17 @@ foreach region $regions {
     error "spares: region $region_name has [llength $cells] cells for $cluster_count clusters"
   }
 
+  # The tree builder moves clock gates after this stage, so a cluster
+  # anchored at one can end far from its region's logic.
+  set anchor_cells {}
+  foreach inst $cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend anchor_cells $inst
+    }
+  }
+
   set cluster 0
-  foreach anchor [anchors $cells $cluster_count] {
+  foreach anchor [anchors $anchor_cells $cluster_count] {
     lassign $anchor anchor_x anchor_y
     set prefix spare_${region_name}_$cluster
     set tie [odb::dbInst_create $block [dict get $masters tie] ${prefix}_tie]
