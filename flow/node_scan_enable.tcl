@@ -124,6 +124,7 @@ foreach y [linsert $stage_heights 0 $port_y] {
   }
   incr index
 }
+global_connect
 puts [format "scan_en spine: %d stages of %s at x %.2f um, pitch %.2f um, %d branches of %s" \
   $index [$spine_master getName] [expr {$spine_x / double($units)}] [expr {$pitch / double($units)}] \
   $branch_count [$branch_master getName]]
