@@ -562,6 +562,28 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - not run
      - 9,772
      - 1,500.3
+   * - release 3.0 recovery run
+     - 9b0887f
+     - det_tile
+     - sign-off (SIGNOFF PASS, 28 checks, 1 fault)
+     - +20.3
+     - 0
+     - +10.4
+     - 0 (router)
+     - 0
+     - 9,807
+     - 1,502.0
+   * - release 3.0 recovery run
+     - 9b0887f
+     - det_node
+     - sign-off (SIGNOFF PASS, 30 checks, 57 faults); spare check failed, mended in ade1f06
+     - +20.6
+     - 0
+     - +9.1
+     - 0 (router)
+     - 0
+     - 29,358
+     - 5,454.2
 
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
@@ -579,6 +601,7 @@ area and power recovery trials, and the release 3.0 runs in the record of
 the release 3.0 run, the trials of the top's bus buffers and clock
 tree in the record of the N3 and N4 trials, and the N5 trial in the record
 of the trial of release 3.0's plan item N5, and the tile leakage trials in
-the record of the tile leakage trials.
+the record of the tile leakage trials, and the recovery run in the record
+of the release 3.0 recovery run.
 The project checks' runs on copies of the layouts with spare cells are in
 the record of the project checks with spare cells.
