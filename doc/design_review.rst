@@ -199,43 +199,43 @@ stay open are carried by the plan into the build of the change.
      - serious
      - Every build of the recovery reads the endpoints that the repair leaves after its first passes and mends each at its cause. The census gives the BUFx12f count and the repair area of each build, so a new upsizing pass shows.
      - The census and the repair rows of each recovery build.
-     - open: in the plan; release 3.0's own repair left two tile scan_en pins after its first passes and ran no upsizing pass (run record of release 3.0)
+     - open: in the recovery run at 9b0887f the repair after the tree left 13 endpoints after its first passes (the far tile's scan_en at -108 ps) and ran its buffering pass (1,835 BUFx12f); the scan_en spine on main leaves 2 (run record of the repair trials, second part), not yet signed off
    * - V2
      - N1 gives no timing budget after the change, and its two candidates depend on in_valid and the reset as well as on registered state.
      - minor
      - The plan budgets the path at SS with 5% OCV (about 500 ps after the 450 ps input, the uncertainty and the setup) and names every input of the candidates. The equivalence proof of the ingress includes the reset.
      - Equivalence of det_ingress before and after, and the placed timing of the build.
-     - closed: det_ingress proved equivalent to cecd31a with the reset free (make unit-equiv); placed slack in the run record of the N2 trial of the link and seed groups
+     - closed: det_ingress proved equivalent to cecd31a's with the reset free (make unit-equiv), the wrong copy found different (make unit-equiv-fault), and ready_q met at placement in the trials (run record of the N2 trial of the link and seed groups)
    * - V3
      - No scan flop has a reset pin, so a gated register whose enable is low keeps its value through a core reset of minimum length, and a random start state survives the reset.
      - serious
      - Each enable is the group's load condition ORed with its domain's synchronized reset. The reset runs reset each group while it holds and make an access in the first cycle after the reset.
      - The bench's reset runs and the four-state run on the gated RTL.
-     - open: in the plan
+     - closed: the bench's reset runs and the four-state runs passed on the gated RTL in the recovery run at 9b0887f; the reset term of each enable rests on the units' equivalence proofs (V16)
    * - V4
      - A gated synchronizer misses a request of the other clock and the register handshake stalls, and an enable derived from the request puts an asynchronous signal into the gate's latch. The plan's bridge row also priced cfg_clk flops at the core_clk rate.
      - serious
      - Synchronizers and the register bridge are not gated. Only registers loaded on a synchronized request may be, and each row is split by clock.
      - The crossings check of the sign-off command and the bench's cfg_reset and xfer_reset runs on the gated RTL.
-     - open: in the plan; the bridge row is removed
+     - closed: no synchronizer or bridge register is gated, and the crossings check and the cfg_reset and xfer_reset runs passed in the recovery run at 9b0887f
    * - V5
      - A gate's enable is checked at the gate, ahead of its flops by the gated branch's delay. An ingress enable from in_valid loses that delay, one from header_good or state_next starts from a 133 ps miss, and one held-row valid driving 40 to 80 gates breaks the 24-sink limit.
      - serious
      - Enables are built from registered state and the ports' valid alone, never from header_good or state_next. Each station takes its own clone of the held-row valid. The gate's setup and the branch's delay are budgeted at SS before the build.
      - The fanout check and the placed timing of the N2 build.
-     - open: in the plan
+     - closed: every enable comes from a register or in_valid, each station has its own held-row valid copy, the fanout check passed (most sinks 17 in the broadcast) and every enable met setup at SS in the recovery run at 9b0887f
    * - V6
      - With the gates forced open in capture, a stuck enable is never exercised and cannot be found by a test pattern.
      - minor
      - The gates use the clock gate wrapper with scan_en as test enable, as the tile's do, so capture runs the functional enable.
      - The wrapper's connection in the N2 build (fanout and scan shift checks).
-     - open: in the plan
+     - closed: every gate uses the clock gate wrapper with scan_en as test enable, and the scan shift passed through every chain in the recovery run at 9b0887f
    * - V7
      - Twice the toggle share is the load share only for random data. A counter loaded in every cycle toggles in a quarter of the cycles per bit on average, so the estimate says half and the true share is 1. The groups priced so carry 1.4 of the 3.8 mW.
      - minor
      - Those shares are marked as upper bounds, and each is replaced by the measured duty of its load condition before N2 is built.
      - The estimate with the measured duties.
-     - open: in the plan
+     - closed: each share was replaced by the measured duty of its load condition before the build (N2 table of the plan)
    * - V8
      - The egress share of 27% is that of the whole workload run, not of the rated rate of one RB in 128 cycles (37.5%), and the gates' own power was not subtracted.
      - minor
