@@ -25,39 +25,45 @@ Release 3.0 (in progress)
 
 Main holds release 3.0, a new base-layer spin that is not yet a release,
 so the views for integration are still those of release 2.0.1. What will
-differ for integration, as the release 3.0 run at cecd31a stands (run
-record of release 3.0):
+differ for integration, as the recovery run at 9b0887f stands (run record
+of the release 3.0 recovery run):
 
 * ID reads 0x5A0D_0410 (revision 0x04), and STATUS bit 6 ``err_lost`` is
   an ordinary register bit with a scan flop of its own in the register
   block (Interface specification, Registers),
+* 22 new clock gates (ICGx1 behind the clock gate wrapper) sit inside the
+  node on ``core_clk``: two at the broadcast root and two in each of its
+  four stations (held and stream rows), one in each of the collector's
+  four stations and one for its row, two in the egress and five in the
+  seed, beside the broadcast stores' 16 of earlier releases. Each takes
+  ``scan_en`` as its test enable, so every gate is open in shift mode and
+  runs its functional enable in capture, and each enable holds the core
+  reset. No gate is on ``cfg_clk``, a synchronizer or the register bridge,
+  and nothing changes at the ports,
 * the spare clusters hold the mix of section Spare cells, with AND-OR and
   OR-AND kinds, 342 spares at the top and 114 in each tile as before,
-* the revision ties stand in one row at y 32.670 um, x 102.384 to 104.814
-  um, with bit 2 on ``u_tie_high_2`` and every other bit on its low tie
-  (spare check of that run),
 * the outline, pins, pin order, grid, tile places and SRAM places are
-  unchanged.
+  unchanged, and the interface specification is unchanged.
 
-The recovery that release 3.0 is for has not been built yet (top-level
-floorplan notes, Release 3.0 plan). The figures of the run that differ:
+The figures of the run that differ:
 
 =====================================  ===================  ==========================
-figure                                 release 2.0.1        release 3.0 run
+figure                                 release 2.0.1        recovery run
 =====================================  ===================  ==========================
-functional setup at SS, hold at FF     +45.2 ps, +7.3 ps    +22.7 ps, +9.5 ps
-shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +462.9 ps, +9.5 ps
-node Liberty against its netlist, SS   +3.02, -4.65 ps      +3.00, -4.22 ps
-power at TT on the workload            118.31 mW            116.39 mW
-IR drop of the top, VDD and VSS        2.289%, 2.225%       2.294%, 2.230%
-flops on chain 0                       2,144                2,143
+functional setup at SS, hold at FF     +45.2 ps, +7.3 ps    +20.6 ps, +9.1 ps
+shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +409.3 ps, +9.1 ps
+node Liberty against its netlist, SS   +3.02, -4.65 ps      +3.59, -4.77 ps
+power at TT on the workload            118.31 mW            109.81 mW
+IR drop of the top, VDD and VSS        2.289%, 2.225%       2.333%, 2.269%
+flops on chain 0                       2,144                2,144
 =====================================  ===================  ==========================
 
 Power is given over the whole workload run, as the sign-off command
 counts it. The 20 RBs of that run take 2,520 of its 3,583 cycles at the
 interval of 126 cycles (70.3%). At one RB in 126 cycles the census puts
-the release 3.0 run's node at about 148 mW (147.9 mW) and a tile at 5.87
-mW (top-level floorplan notes, Where the power goes). These are estimates
+the recovery run's node at about 141 mW (140.8 mW), against 147.9 mW for
+the release 3.0 run at cecd31a, and a tile at 5.65 mW (5.87 mW), in the
+census tables of the recovery run. These are estimates
 scaled from the whole run, not sign-off figures, and a supply budget
 should allow for them.
 

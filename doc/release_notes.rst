@@ -11,8 +11,7 @@ Release 3.0 (in progress)
 -------------------------
 
 Main holds release 3.0, an area and power spin of the base layers for the
-four nodes of the chip. It is not a release yet: the recovery that it is
-for has not been built. So far it carries:
+four nodes of the chip. It is not a release yet. It carries:
 
 * release 2.0.1's function in the RTL, model, bench and proofs: STATUS bit
   6 ``err_lost`` is an ordinary register bit, and the ECO stage of release
@@ -26,28 +25,31 @@ for has not been built. So far it carries:
   makes, with their wrong copies as faults of both levels,
 * a spare mix with AND-OR and OR-AND kinds, on which release 2.0.1's change
   maps onto five cells in place of ten,
-* the census of the release 3.0 run and the recovery plan (top-level
-  floorplan notes, Release 3.0 plan).
+* the recovery of the top-level floorplan notes (Release 3.0 plan): the
+  late select of the ingress ready flag, 22 clock gates on the top's
+  holding registers with ``scan_en`` as their test enable, the top's bus
+  buffer settings, the tile's scan chains threaded by clock leaf and a
+  threshold voltage swap after routing at both levels.
 
-The RTL has not changed since commit 2f7dd58, and the bench is as at
-cecd31a, from which the recovery holds it fixed. The clean run at cecd31a
-(``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, 1 h 46
-min) gave:
+The bench is as at cecd31a, from which the recovery holds it fixed. The
+clean run at 9b0887f (``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder, 1 h 39 min) gave:
 
 =================  ==================================  ==========================
 level              verdict                             run
 =================  ==================================  ==========================
-``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 run
-``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 run
+``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 recovery run
+``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 recovery run
 =================  ==================================  ==========================
 
-Every project check that ``make signoff`` runs passed (run record of
-release 3.0). The top's setup slack at SS is +22.7 ps (+45.2 ps in release
-2.0.1), hold at FF +9.5 ps, the node's power on the workload 116.39 mW and
-its repair area 1,441 um2 (2,156 um2 in release 2.0). To build it, check out
-cecd31a or a later commit whose README gives release 3.0 as in progress,
-point ``build`` at an empty folder and run ``make signoff
-SIGNOFF_ARGS=--record``, then ``make census``.
+The node's power on the workload is 109.81 mW (116.39 mW at cecd31a) and
+the tile's 4.023 mW, both within the plan's targets. The project's checks
+passed but for the top's spare check, mended in ade1f06, and the census
+misses the top's repair area (1,120.3 um2 against 691 um2) and the tile's
+leakage (18.2 uW against 15.3 uW), which stand on the pending list (run
+record of the release 3.0 recovery run). To build it, check out 9b0887f or
+a later commit whose README gives release 3.0 as in progress, point
+``build`` at an empty folder and run ``make signoff SIGNOFF_ARGS=--record``.
 
 Release 2.0.1
 -------------
