@@ -157,7 +157,8 @@ survivors are the same four as before. The draws were run with::
   signoff run signoff/det_tile.toml --only mutants -j 2 --out build/signoff/mutants_tile
 
 One control mutant of the node survives and stays listed. Mutant 91
-(``det_seq_buffers``, the free-on-drop line) leaves buffer 0 filling instead
+(``det_seq_buffers``, the free-on-drop line, drawn as 92 on the recovered
+RTL of release 3.0) leaves buffer 0 filling instead
 of free when a frame that was filling it is discarded. No output can show
 the difference, because every reader of the input state treats filling and
 free alike:
