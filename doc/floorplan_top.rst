@@ -1202,6 +1202,13 @@ from ``flow/census_targets.toml``, and fails on a miss once its tables are
 written. A target that a build misses stands in the sign-off command's
 pending list under a key of the project's own (``census:LEVEL:FIGURE``).
 
+The recovery run at 9b0887f (run record of the release 3.0 recovery run)
+meets the power targets (109.81 mW and 4.023 mW), the node's leakage
+(696 uW) and the tile's repair area (133.7 um2), and misses the top's
+repair area (1,120.3 um2) and the tile's leakage (18.2 uW). The later
+attempts at both stand in the run records of the repair trials and of the
+tile leakage trials.
+
 Review
 ~~~~~~
 
