@@ -43,7 +43,8 @@ Idea and cause
 change on every valid beat, and the result register, behind
 ``u_cg_result``, loads only while ``s6_last`` is high. The result register
 D pins toggled 0.186 times a cycle against 0.042 at its outputs. The change
-(commit a5023be) feeds each accumulator part to the rounding through an AND
+(``runs/2026-12-26-release-3.0-tile-trials-n7.patch``, which applies to
+the RTL of cecd31a with ``patch -p1``) feeds each accumulator part to the rounding through an AND
 with ``s6_last``, so the rounding input is 0 except in the cycle in which
 the result is taken.
 
@@ -71,8 +72,8 @@ Figures
 -------
 
 The base is the release 3.0 run (``run30``, built on 8 threads). The trial
-is ``build/det_tile`` and ``build/signoff/power`` of this branch at
-a5023be.
+was built from that RTL into a build folder of its own (``build/det_tile``
+and ``build/signoff/power`` there), which is not kept.
 
 ===========================================  ===========  ===========
 figure                                       3.0 run      N7 trial
