@@ -12,7 +12,7 @@ NODE_SDC_ALL = $(NODE_SDC) $(PROJECT_ROOT)/constraints/det_node_shift.sdc
 NODE_SCRIPTS = $(NODE_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,node_floorplan.tcl node_pdn.tcl \
   node_pins.tcl node_scan_swap.tcl node_scan_stitch.tcl)
 NODE_PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,node_route_keepout.tcl node_global_place_post.tcl \
-  node_keep_cells.tcl node_revision.tcl spares.tcl node_scan_enable.tcl det_node/spares.txt)
+  node_keep_cells.tcl node_revision.tcl spares.tcl node_scan_enable.tcl node_qn_drivers.tcl det_node/spares.txt)
 NODE_NETLIST = $(NODE_BUILD)/synth.v
 
 # TILE ABSTRACT

@@ -59,6 +59,11 @@ export NODE_SCAN_EN_SPINE_CELL ?= BUFx12f_ASAP7_75t_SL
 export NODE_SCAN_EN_SPINE_ROWS ?= 2
 export NODE_SCAN_EN_BRANCH_CELL ?= BUFx4f_ASAP7_75t_SL
 export NODE_SCAN_EN_BRANCH_INVERTER ?= INVx4_ASAP7_75t_SL
+# NODE_QN_DRIVER sizes the inverters behind scan flops' QN that feed tile
+# or SRAM pins ahead of the placement repair. Empty leaves them as
+# synthesis mapped them: INVx3 lowered the repair area but not the cell
+# area (run record of the third repair trials).
+export NODE_QN_DRIVER ?=
 export SPARE_PLAN = $(NODE_ROOT)/flow/det_node/spares.txt
 export TNS_END_PERCENT = 100
 
