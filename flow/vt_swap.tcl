@@ -1,6 +1,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
+# RVT VIEWS
+# With VT_SWAP_RVT set, the platform's RVT abstracts and timing views are
+# read into this session, so that LVT cells can move on to their RVT twins.
+# The flow reads no RVT views of its own.
+set rvt_pass [expr {[info exists ::env(VT_SWAP_RVT)] && $::env(VT_SWAP_RVT)}]
+if {$rvt_pass} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  foreach {corner process} {slow SS fast FF} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $::env(LIB_DIR)/asap7sc7p5t_${group}_RVT_${process}_nldm_$date.lib.gz
+    }
+    read_liberty -corner $corner $::env(LIB_DIR)/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+  }
+}
+
 # PARASITICS
 # The extraction of the final report, read once for each corner. A swap
 # changes no wire, so these hold for the whole stage.
@@ -56,11 +71,14 @@ proc margins_met {} {
 }
 
 # CANDIDATES
-# Every SLVT function cell with an LVT twin of the same footprint. Spares,
+# Every SLVT function cell with an LVT twin of the same footprint, and in the
+# second pass every LVT one with an RVT twin. Spares,
 # untouchable cells and cells on a clock net keep their flavour. A register
 # is kept too, because its clock pin load moves the tree's arrivals and with
 # them the register at the mean arrival, from which the SDC counts the port
-# budgets: ten swapped registers moved the tile's port hold by 0.4 ps.
+# budgets: ten swapped registers moved the tile's port hold by 0.4 ps. The
+# same holds for RVT registers, whose clock pin is about 3% lighter than the
+# LVT one (DFFHQNx1 at TT) and whose clock-to-output and setup time grow.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -151,40 +169,51 @@ if {[info exists ::env(VT_SWAP_KEEP_PORT_PATHS)] && $::env(VT_SWAP_KEEP_PORT_PAT
   puts "vt_swap: [dict size $port_cells] cells on port paths or loading them"
 }
 
-set candidates {}
-set skipped 0
-set port_kept 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
-    continue
-  }
-  set twin [$db findMaster ${base}_ASAP7_75t_L]
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set on_clock 1
+# A function cell of one flavour with a twin of the same footprint in the
+# other, with its worst setup slack. Spares, untouchable cells, cells on a
+# clock net (registers included), tie and tap cells keep their flavour.
+proc candidates {from to} {
+  set ::skipped 0
+  set ::port_kept 0
+  set rows {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![regexp "^(.+)_ASAP7_75t_${from}\$" [$master getName] -> base]
+        || [regexp {^(TIE|TAPCELL)} $base]} {
+      continue
     }
-  }
-  if {$twin eq "NULL" || $on_clock || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
-    incr skipped
-    continue
-  }
-  if {[dict exists $port_cells [$inst getName]]} {
-    incr port_kept
-    continue
-  }
-  set slack 1e30
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set pin_slack [get_property $pin slack_max]
-    if {$pin_slack ne "" && $pin_slack < $slack} {
-      set slack $pin_slack
+    set twin [$::db findMaster ${base}_ASAP7_75t_$to]
+    if {$twin ne "NULL" && ([$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight])} {
+      set twin NULL
     }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$twin eq "NULL" || $on_clock || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+      incr ::skipped
+      continue
+    }
+    if {[dict exists $::port_cells [$inst getName]]} {
+      incr ::port_kept
+      continue
+    }
+    set slack 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    lappend rows [list $inst $master $twin $slack]
   }
-  lappend candidates [list $inst $master $twin $slack]
+  lsort -real -decreasing -index 3 $rows
 }
-set candidates [lsort -real -decreasing -index 3 $candidates]
+
+set candidates [candidates SL L]
 puts "vt_swap: [llength $candidates] SLVT cells to try, $skipped kept by rule, $port_kept on port paths"
 
 # SWAP
@@ -222,6 +251,23 @@ set batch_size [expr {[info exists ::env(VT_SWAP_BATCH)] ? $::env(VT_SWAP_BATCH)
 for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
   try_batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
 }
+set slvt_moved [llength $moved]
+set slvt_kept $kept
+set slvt_skipped $skipped
+set slvt_port_kept $port_kept
+
+# LVT TO RVT
+# The second pass works on what the first left, under the same floors and
+# rules, and the cells it just moved to LVT may go on to RVT.
+if {$rvt_pass} {
+  set leakage_between [leakage slow]
+  set candidates [candidates L R]
+  puts "vt_swap: [llength $candidates] LVT cells to try, $skipped kept by rule, $port_kept on port paths"
+  set kept 0
+  for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+    try_batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
+  }
+}
 
 # RESULT
 # The constraints and parasitics are read again, so the figures below come
@@ -256,10 +302,17 @@ foreach row [lsort -index 0 -command {apply {{a b} {string compare [$a getName] 
 close $list_file
 
 set summary [open $::env(REPORTS_DIR)/6_1_vt_swap.rpt w]
-puts $summary "moved to LVT          [llength $moved]"
-puts $summary "kept SLVT by margin   $kept"
-puts $summary "kept SLVT by rule     $skipped"
-puts $summary "kept SLVT, port paths $port_kept"
+puts $summary "moved to LVT          $slvt_moved"
+puts $summary "kept SLVT by margin   $slvt_kept"
+puts $summary "kept SLVT by rule     $slvt_skipped"
+puts $summary "kept SLVT, port paths $slvt_port_kept"
+if {$rvt_pass} {
+  puts $summary "moved to RVT          [expr {[llength $moved] - $slvt_moved}]"
+  puts $summary "kept LVT by margin    $kept"
+  puts $summary "kept LVT by rule      $skipped"
+  puts $summary "kept LVT, port paths  $port_kept"
+  puts $summary [format "leakage at SS after the LVT pass (uW) %.2f" [expr {$leakage_between * 1e6}]]
+}
 puts $summary [format "setup floor (ps)      %.2f" $setup_floor]
 puts $summary [format "hold floor (ps)       %.2f" $hold_floor]
 puts $summary "timing checks         $checks"
