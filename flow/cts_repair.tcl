@@ -226,6 +226,15 @@ foreach sdc_file $::env(TILE_SDC_FILES) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAKAGE IN SIZING
+# The repairs price area and slack but not leakage, and each threshold
+# voltage step costs ten times the leakage. TILE_SIZING_LEAKAGE_LIMIT bars
+# sizing to cells that leak more than that many times the cell they replace,
+# which keeps LVT cells out of SLVT and still allows drive steps.
+if {$::env(TILE_SIZING_LEAKAGE_LIMIT) ne ""} {
+  set_opt_config -limit_sizing_leakage $::env(TILE_SIZING_LEAKAGE_LIMIT)
+}
+
 # REPAIR
 # With TILE_SCAN_RESTITCH_AFTER_SETUP=1 the setup repair runs on the chains
 # of the placement, and the chains are threaded again ahead of the hold

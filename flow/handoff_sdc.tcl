@@ -15,7 +15,7 @@ read_db $::env(VIEW_DB)
 if {[[ord::get_db_block] getName] ne $design} {
   fail "the database holds [[ord::get_db_block] getName], not $design"
 }
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
     if {![string match *FAKE* $lib]} {
       read_liberty $lib

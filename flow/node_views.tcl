@@ -5,7 +5,7 @@ set corner $::env(VIEW_CORNER)
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 
 read_db $::env(VIEW_DB)
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
     if {![string match *FAKE* $lib]} {
       read_liberty $lib

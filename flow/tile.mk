@@ -81,8 +81,13 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 # the margins at every corner allow. The list of moved cells and a summary
 # are written to the reports. Cells of the port paths keep their flavour, so
 # that the tile's views, and with them the top, do not change. The setup
-# floor (ps) is derived in the top-level floorplan notes, N6.
+# floor (ps) is derived in the top-level floorplan notes, N6. A second pass
+# then moves LVT cells to RVT under the same floors and rules. Only the swap
+# reads RVT views, so every earlier stage sees the flavours of the
+# configuration, and the final steps add RVT to them.
 TILE_VT_SWAP_SETUP_FLOOR = 16
+TILE_VT_SWAP_RVT = 1
+TILE_FINAL_VT = ASAP7_USE_VT="LVT SLVT$(if $(filter 1,$(TILE_VT_SWAP_RVT)), RVT)"
 
 tile-vt-swap: $(TILE_RESULTS)/6_1_vt_swap.odb
 
@@ -90,25 +95,26 @@ $(TILE_RESULTS)/6_1_vt_swap.odb: $(TILE_RESULTS)/5_route.odb $(VT_SWAP_SCRIPT) $
 	rm -f $(TILE_RESULTS)/6_*
 	$(call TILE_LAYOUT,do-6_1_fill do-6_1_fill.sdc)
 	$(call TILE_LAYOUT,run RUN_SCRIPT=$(VT_SWAP_SCRIPT) RUN_LOG_NAME_STEM=6_1_vt_swap VT_SWAP_SDC="$(TILE_SDC)" \
-	  VT_SWAP_KEEP_PORT_PATHS=1 VT_SWAP_SETUP_FLOOR=$(TILE_VT_SWAP_SETUP_FLOOR))
+	  VT_SWAP_KEEP_PORT_PATHS=1 VT_SWAP_SETUP_FLOOR=$(TILE_VT_SWAP_SETUP_FLOOR) VT_SWAP_RVT=$(TILE_VT_SWAP_RVT))
 
 # FINAL DATABASE, PARASITICS AND GDS
 # The final report and the GDS read the filled database by name, so the
 # swapped one takes its place. The tile has no metal fill, and the database
-# before the swap is 5_route.odb.
+# before the swap is 5_route.odb. The GDS merge's layer file lists the cell
+# LEFs, so it is written again with the final flavours.
 tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_1_vt_swap.odb
-	rm -f $(TILE_RESULTS)/6_final.* $(TILE_RESULTS)/6_1_merged.gds
+	rm -f $(TILE_RESULTS)/6_final.* $(TILE_RESULTS)/6_1_merged.gds $(TILE_BUILD)/objects/asap7/det_tile/base/klayout.lyt
 	cp $< $(TILE_RESULTS)/6_1_fill.odb
-	$(call TILE_LAYOUT,do-6_final.sdc do-6_report elapsed do-gds)
+	$(call TILE_LAYOUT,$(TILE_FINAL_VT) do-6_final.sdc do-6_report elapsed do-klayout do-gds)
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds &: $(TILE_RESULTS)/6_final.odb
 	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 
 tile-report: $(TILE_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/tile_report_final.tcl
-	$(call TILE_LAYOUT,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile_report_final.tcl RUN_LOG_NAME_STEM=6_report_final)
+	$(call TILE_LAYOUT,$(TILE_FINAL_VT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile_report_final.tcl RUN_LOG_NAME_STEM=6_report_final)
 
 tile-picture: $(TILE_BUILD)/final.def
 	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py $(TILE_BUILD)/det_tile_routed.png 400 $< \

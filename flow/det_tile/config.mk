@@ -50,6 +50,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SCAN_RESTITCH ?= 1
 export TILE_SCAN_RESTITCH_AFTER_SETUP ?= 0
 export POST_CTS_TCL = $(TILE_ROOT)/flow/cts_repair.tcl
+# TILE_SIZING_LEAKAGE_LIMIT bars the repairs from cells that leak more than
+# that many times the cell they replace. Empty sets no limit. A limit of 4
+# saved leakage but cost power (run record of the tile leakage trials).
+export TILE_SIZING_LEAKAGE_LIMIT ?=
 export TILE_SDC_FILES = $(TILE_ROOT)/constraints/det_tile_func.sdc \
   $(TILE_ROOT)/constraints/det_tile_scan.sdc
 export HOLD_SLACK_MARGIN = 10
