@@ -20,16 +20,17 @@ origins, which give the census's repair area). The base is the flow's
 default; it reproduces the final DEF's 7,395 cells and 742.92 um2 exactly,
 since the later stages add no cells.
 
-=========  =================================================  ============
-build      setting                                            folder
-=========  =================================================  ============
-base       flow default                                       ``top/base8``
-QN x3      ``NODE_QN_DRIVER=INVx3``                           ``top/x3_8``
-slew 39    ``NODE_CTS_MAX_SLEW=39``                           ``top/slew39_8``
-=========  =================================================  ============
+=========  =================================================
+build      setting
+=========  =================================================
+base       flow default
+QN x3      ``NODE_QN_DRIVER=INVx3``
+slew 39    ``NODE_CTS_MAX_SLEW=39``
+=========  =================================================
 
-The folders are under ``/var/cache/zaratite`` on the build machine and are
-not in the repository.
+Each build's cell split and its logs of the tree and global route stages
+were kept on the build machine (``repair_cells_TAG.out``, ``cts_TAG.log``
+and ``grt5_TAG.log`` beside the clone) and are not in the repository.
 
 Slew buffers behind the broadcast registers
 -------------------------------------------
