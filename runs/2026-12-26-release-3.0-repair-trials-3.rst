@@ -101,23 +101,84 @@ buffers grew by 63.4 um2. The repair area rose to 759.3 um2. The 48 ps aim
 of N4 had already cost hold (+1.7 ps at FF in sign-off), so no slower aim
 was tried.
 
+The buffering pass after the tree
+---------------------------------
+
+The repair after the tree still ran its buffering pass over the whole top
+(design review, V1). Its first sizing pass leaves one endpoint short, and
+the buffering row then removes 293 buffers and inserts 1,406::
+
+        0 |   0 |    0 |    0 | 0 |  0 | +0.0% | -194.264 | -13385.4 | 164 | u_egress.out_data\[10\]$_SDFFE_PP0P_/D
+       1s |   0 | 3846 |    0 | 0 | 19 | +0.2% |  -36.850 |    -51.9 |   1 | u_egress.out_data\[10\]$_SDFFE_PP0P_/D
+       2b | 293 | 7786 | 1406 | 0 | 20 | +0.3% |   25.975 |      0.0 |   0 | g_tiles_16.u_tile_14/scan_en
+
+The endpoint's worst path before the repair starts at ``out_ready``, which
+arrives 400 ps after the clock, and runs through the egress's load enable,
+an OR2x4 with 89 loads and an OR2x2 with 70 loads at 263 ps of slew, into
+``u_egress.out_data[10]``. On global routes, the repair closes the same
+port paths by sizing alone. With the repair after the tree left out
+(``-few_cells``, which here changed nothing), the repair on global routes
+went from -169.6 ps on 137 endpoints to +41.0 ps in one sizing row, and
+inserted no buffer.
+
+We therefore gave the repair after the tree the moves that do not buffer
+(``NODE_CTS_REPAIR_ARGS=-sequence size,swap,vt_swap``, the flow's default
+from bd4f6d0). Its sizing row again leaves two endpoints short, and its
+finishing rows close them without a buffer::
+
+        0 |   0 |    0 |    0 | 0 |  0 | +0.0% | -194.264 | -13241.7 | 164 | u_egress.out_data\[10\]$_SDFFE_PP0P_/D
+       1s |   0 | 3857 |    0 | 0 | 19 | +0.2% |  -36.850 |    -54.6 |   2 | u_egress.out_data\[10\]$_SDFFE_PP0P_/D
+       3f |   0 | 3857 |    0 | 0 | 19 | +0.2% |  -13.453 |    -46.3 |   5 | scan_out[8]
+    final |   0 | 3857 |    0 | 0 | 19 | +0.2% |   14.130 |      0.0 |   0 | u_regs.sat_count\[8\]$_SDFF_PP0_/D
+
+Both were built to the final database at 4 threads (the grid builds above
+and these gave the same cells at 4 and 8 threads), and the sign-off
+command's slack, clocks and electrical groups ran on each
+(``signoff run signoff/det_node.toml --only slack,clocks,electrical -j 4``):
+
+=============================  ===============  ===============  ===============
+figure                         base             few cells        sizing only
+=============================  ===============  ===============  ===============
+repair cells, area (um2)       7,395, 742.92    6,747, 661.41    6,502, 706.82
+function cell area (um2)       4,289.32         4,283.22         4,305.66
+slew buffers                   2,787, 269.63    3,506, 280.74    3,285, 330.53
+setup repair buffers           1,422, 99.67     0                30, 2.22
+hold buffers                   2,053, 167.35    2,114, 172.19    2,057, 168.21
+BUFx12f                        478              485              586
+setup, hold in sign-off (ps)   +21.5, +9.5      +19.2, +10.2     +24.5, +10.5
+sign-off electrical group      passed           2 slews over     passed
+=============================  ===============  ===============  ===============
+
+The base's sign-off figures are those of the second repair trials' final
+build. With few cells, two BUFx2 slew buffers that drive ``wd_in`` pins of
+two SRAMs each read 333 ps of slew at SS against the limit of 320 ps
+(``load_slew26272``, ``load_slew26152``), because nothing sized them after
+the tree. The sizing-only repair keeps the sizing after the tree, inserts
+no buffer there, and passes. It lowers the repair area by 36.1 um2 and the
+standard-cell area by 19.8 um2.
+
 Result
 ------
 
-Three attempts over the two trial records and this one leave the flow's
-default as the best figure, 742.9 um2 at this build. What limits it is
-the top's bus structure: 2,787 slew buffers on the broadcast, collector and
-SRAM nets, whose drivers and spacing the trials above did not improve,
-and about 2,000 hold buffers, 1,607 of them added on global routes, where
-the clock tree's estimate changes and the repair pads every endpoint up to
-the 10 ps margin. The margin stays as it is. The miss stands on the pending
-list.
+Over the two trial records and this one, the sizing-only repair after the
+tree gives the lowest repair area that passes the sign-off groups tried,
+706.8 um2 on its trial build, 15.8 um2 over the plan's target. What limits
+it is the top's bus structure: some 3,300 slew buffers on the broadcast,
+collector and SRAM nets, whose drivers and spacing the trials above did not
+improve, and about 2,000 hold buffers, 1,600 of them added on global
+routes, where the clock tree's estimate changes and the repair pads every
+endpoint up to the 10 ps margin. The margin stays as it is. The miss stands
+on the pending list, and the clean run at bd4f6d0 gives the figure of the
+release.
 
 Not run
 -------
 
-* No build went past global route, and no sign-off group ran on either
-  trial.
+* The QN driver and tree slew trials went no further than global route,
+  and no sign-off group ran on them.
+* The few-cells and sizing-only builds ran only the slack, clocks and
+  electrical groups (and routing for few cells), on a tile without the RVT
+  pass of the swap.
 * The hold buffers on global routes were counted, not traced path by path.
 * Driver sizes other than INVx3 and INVx4 for the QN inverters, and sizes
   chosen net by net, were not tried.
