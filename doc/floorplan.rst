@@ -244,6 +244,12 @@ cells of the multiplier paths to LVT. The floorplan and post-tree repairs
 aim at 0 ps. ``TILE_GRT_SETUP_MARGIN`` sets the margin (run record of the
 tile leakage trials).
 
+After the SLVT cells, the swap moves LVT function cells to RVT under the
+same floors. Registers, clock cells, spares and the cells of the port paths
+stay LVT, so the routed tile holds all three flavours, while every stage
+before the swap uses LVT and SLVT alone. An RVT cell leaks a tenth of its
+LVT twin (run record of the tile leakage trials, third attempt).
+
 Clock tree
 ----------
 

@@ -1011,6 +1011,21 @@ the release 3.0 run: 759.9 um2 of repair cells (681.1 against 1,441.0 um2),
 1.79 mW in the top's standard cells (19.20 against 20.99 mW) and 564 fewer
 BUFx12f (365 against 929). We count 750 um2 and 1.7 mW.
 
+After the recovery run the repair area was still over its target, and
+three more causes were tried at global route (run records of the repair
+trials, parts one to three). SRAM clock pins on buffers of their own with
+a 60 ps lead and scan chains kept within one gate's branch took 1,120 um2
+to 946 um2, and a repeater spine for the tiles' ``scan_en`` to 851 um2 (743
+um2 on a later tile). Sizing the QN inverters that drive the broadcast
+buses moved the slew buffers into setup repair, and a slower slew aim for
+the clock tree moved them into the repair after the tree, so neither was
+kept. The repair after the tree then met one or two port paths from
+``out_ready`` short after its sizing pass and ran its buffering pass over
+the whole top, 1,406 buffers. Since the repair on global routes closes
+those paths by sizing alone, the repair after the tree now sizes and swaps
+cells only: 706.8 um2 on its trial build, with setup +24.5 ps and hold
++10.5 ps in sign-off.
+
 N4, the top's clock tree (clock tree settings). The 406 BUFx8 leaf buffers
 take 2.39 mW of the network's 3.46 mW. N2's saving on the gated branches is
 booked under N2. A smaller leaf buffer saves only the buffers' own share
@@ -1124,6 +1139,20 @@ against the run's 0.719 mW. The node's power on the workload was not
 measured, because its power step left the tiles out of this build's total.
 N6 stays in the flow at both levels, since sign-off and flat timing keep
 their margins.
+
+The tile's leakage stayed above its target after N6 (17.72 uW after the
+repair on global routes aimed at the swap's floor, run record of the tile
+leakage trials), because each step of threshold voltage costs ten times
+the leakage and the flow used only LVT and SLVT. In the tile the swap now
+runs a second pass, from LVT to RVT, under the same floors and rules, and
+registers, clock cells and the port paths keep LVT. On one build it moved
+4,241 cells and took the tile from 16.95 to 14.42 uW and from 4.031 to
+3.960 mW (run record of the tile leakage trials, third attempt). Only the
+swap stage reads the RVT views, and the final steps, the tile's views and
+the hand-off constraints read them after it. The tile's Liberty views then
+differ from those written before the swap by 0.01 ps in ``core_rst_n``'s
+setup and hold tables, where the timer takes the worst slew of a kept
+gate's inputs and one input comes from logic that moved.
 
 N7, isolation of the tile's rounding (RTL). The round and saturate logic
 took the accumulators directly and switched on every valid beat, while the
