@@ -85,10 +85,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the tap of its own clock buffer in the post-tree script.
 export NODE_SRAM_CLOCK_LEAD ?= 60
 export POST_CTS_TCL = $(NODE_ROOT)/flow/node_cts_repair.tcl
-# The setup repair after the tree only sizes and swaps cells. Its sizing
-# pass left one or two port paths short, and its buffering pass then put
-# some 1,400 buffers across the whole top (design review, V1).
-export NODE_CTS_REPAIR_ARGS ?= -sequence size,swap,vt_swap
 export NODE_SDC_FILES = $(NODE_ROOT)/constraints/det_node_func.sdc $(NODE_ROOT)/constraints/det_node_scan.sdc
 export HOLD_SLACK_MARGIN = 10
 
