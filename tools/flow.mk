@@ -18,10 +18,11 @@ synthesize = mkdir -p $(dir $(2)) && \
 
 # TIMING REPAIR AFTER THE TOP'S TREE
 # For a trial, NODE_CTS_REPAIR=few limits that repair to the cells of failing
-# paths, and short stops it after its first three passes. full is release
-# 2.0's repair.
+# paths, short stops it after its first three passes, and sizing allows it
+# no buffering. full is release 2.0's repair.
 NODE_CTS_REPAIR ?= full
 NODE_CTS_REPAIR_ARGS_few = -few_cells
+NODE_CTS_REPAIR_ARGS_sizing = -sequence size,swap,vt_swap
 NODE_CTS_REPAIR_ARGS_short = -max_passes 3
 export NODE_CTS_REPAIR_ARGS = $(NODE_CTS_REPAIR_ARGS_$(NODE_CTS_REPAIR))
 
