@@ -1021,10 +1021,11 @@ buses moved the slew buffers into setup repair, and a slower slew aim for
 the clock tree moved them into the repair after the tree, so neither was
 kept. The repair after the tree then met one or two port paths from
 ``out_ready`` short after its sizing pass and ran its buffering pass over
-the whole top, 1,406 buffers. Since the repair on global routes closes
-those paths by sizing alone, the repair after the tree now sizes and swaps
-cells only: 706.8 um2 on its trial build, with setup +24.5 ps and hold
-+10.5 ps in sign-off.
+the whole top, 1,406 buffers. On the trial build the repair on global routes
+closed those paths by sizing alone, and a repair after the tree that only
+sizes and swaps cells gave 706.8 um2, with setup +24.5 ps and hold +10.5
+ps in sign-off. It is a trial setting (``NODE_CTS_REPAIR=sizing``) that no
+whole run has built, so the release keeps the full repair.
 
 N4, the top's clock tree (clock tree settings). The 406 BUFx8 leaf buffers
 take 2.39 mW of the network's 3.46 mW. N2's saving on the gated branches is

@@ -122,8 +122,8 @@ went from -169.6 ps on 137 endpoints to +41.0 ps in one sizing row, and
 inserted no buffer.
 
 We therefore gave the repair after the tree the moves that do not buffer
-(``NODE_CTS_REPAIR_ARGS=-sequence size,swap,vt_swap``, the flow's default
-from bd4f6d0). Its sizing row again leaves two endpoints short, and its
+(``-sequence size,swap,vt_swap``, passed as ``NODE_CTS_REPAIR_ARGS`` on
+make's command line). Its sizing row again leaves two endpoints short, and its
 finishing rows close them without a buffer::
 
         0 |   0 |    0 |    0 | 0 |  0 | +0.0% | -194.264 | -13241.7 | 164 | u_egress.out_data\[10\]$_SDFFE_PP0P_/D
@@ -162,14 +162,19 @@ Result
 
 Over the two trial records and this one, the sizing-only repair after the
 tree gives the lowest repair area that passes the sign-off groups tried,
-706.8 um2 on its trial build, 15.8 um2 over the plan's target. What limits
+706.8 um2 on its trial build, 15.8 um2 over the plan's target. Commit
+bd4f6d0 set it in the top's configuration, but the make include sets
+``NODE_CTS_REPAIR_ARGS`` itself from ``NODE_CTS_REPAIR``, which shadowed
+the configuration's value, and the clean run at that commit ran the full
+repair. The configuration's line was dropped in 4ec21b9, and the
+sizing-only repair is a trial setting (``NODE_CTS_REPAIR=sizing``) that
+no whole run has built. What limits
 it is the top's bus structure: some 3,300 slew buffers on the broadcast,
 collector and SRAM nets, whose drivers and spacing the trials above did not
 improve, and about 2,000 hold buffers, 1,600 of them added on global
 routes, where the clock tree's estimate changes and the repair pads every
 endpoint up to the 10 ps margin. The margin stays as it is. The miss stands
-on the pending list, and the clean run at bd4f6d0 gives the figure of the
-release.
+on the pending list with the figure of the clean run at bd4f6d0.
 
 Not run
 -------
