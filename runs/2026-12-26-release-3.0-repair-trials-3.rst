@@ -8,7 +8,8 @@ still 51.9 um2 over the plan's 691 um2 (top-level floorplan notes, Release
 3.0 plan, Targets). This third attempt tried two causes that the census
 points at: the slew buffers behind the broadcast registers, and the
 growth of the clock tree. Neither lowers the area, and neither is the
-flow's default.
+flow's default. A fourth trial, on the buffering pass after the tree,
+lowers it to 706.8 um2 and stays a trial setting (Result).
 
 Builds
 ------
