@@ -168,6 +168,7 @@ $(TILE_CLOCK_RUNS): tile-clock-%:
 # SPARE_NODE_DEF.
 SPARE_BUILD = $(CHECKS_BUILD)/spares
 SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef)
 NODE_SPARE_LEFS = $(SPARE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_BUILD)/det_tile.lef
 SPARE_TILE_DEF ?= $(TILE_BUILD)/final.def
