@@ -20,8 +20,9 @@ ORIGIN_PREFIXES = [
     ("hold", "hold"),
     ("rebuffer", "setup repair"), ("split", "setup repair"), ("clone", "setup repair"),
     ("remap", "setup repair, logic rebuilt"),
+    ("scan_en_", "scan enable spine"),
 ]
-ORIGINS = ["clock tree", "tie", "port buffers", "placement buffering", "slew", "capacitance", "fanout",
+ORIGINS = ["clock tree", "SRAM clock buffers", "tie", "port buffers", "scan enable spine", "placement buffering", "slew", "capacitance", "fanout",
            "wire length", "setup repair", "setup repair, logic rebuilt", "hold"]
 ELECTRICAL = {"placement buffering", "slew", "capacitance", "fanout", "wire length"}
 
@@ -63,8 +64,10 @@ Each origin is recognised by the name that its step gives a new cell:
 ``clkbuf_`` for the clock tree, ``input`` and ``output`` for the port
 buffers, ``load_slew``, ``max_cap``, ``max_length`` and ``fanout`` for
 repair_design, ``rebuffer``, ``split`` and ``clone`` for setup repair,
-``remap`` for the logic that setup repair rebuilt, and ``hold`` for hold
-repair. A tie cell whose name is not in the synthesized netlist was added by
+``remap`` for the logic that setup repair rebuilt, ``hold`` for hold
+repair, ``scan_en_`` for the top's repeater spine of the tiles' scan
+enable, and ``u_sram_*_u_macro_clkbuf`` for the buffer that the script after
+the top's tree gives each SRAM clock pin. A tie cell whose name is not in the synthesized netlist was added by
 the tie repair of the floorplan. A ``rebuffer`` cell that is already in the
 placed DEF was added by the repair_design of timing-driven placement, and
 counts for the union of slew, capacitance, fanout and wire length. The
@@ -148,6 +151,8 @@ class Layout:
 def origin_of(name, master, placed):
     if re.match(r"^TIE", master):
         return "tie"
+    if re.fullmatch(r"u_sram_\w+_u_macro_clkbuf", name):
+        return "SRAM clock buffers"
     for prefix, origin in ORIGIN_PREFIXES:
         if name.startswith(prefix) and (prefix.endswith("_") or re.fullmatch(re.escape(prefix) + r"\d+", name)):
             if origin == "setup repair" and name in placed:
