@@ -1,19 +1,19 @@
 name,figure,value
 det_node,bench_pass_latency_cycles,13
 det_node,bench_rb_interval_cycles,126
-det_node,cell_area_um2,5454.19
+det_node,cell_area_um2,5144.8
 det_node,core_area_um2,79330.8
 det_node,die_area_um2,96132.4
 det_node,excepted_endpoints,2508
 det_node,exceptions,22
-det_node,hold_slack_ns,0.009095
+det_node,hold_slack_ns,0.008302
 det_node,max_delays_ns,8.85
 det_node,period_ns,1
-det_node,power_mw,109.806
-det_node,setup_slack_ns,0.020596
-det_node,synth_cells,19761
+det_node,power_mw,108.281
+det_node,setup_slack_ns,0.020345
+det_node,synth_cells,19755
 det_node,timed_endpoints,49346
-det_node,wire_length_um,801176
+det_node,wire_length_um,808909
 det_node_eco1,bench_pass_latency_cycles,13
 det_node_eco1,bench_rb_interval_cycles,126
 det_node_eco1,cell_area_um2,5724.12
@@ -46,15 +46,15 @@ det_node_eco2,timed_endpoints,49282
 det_node_eco2,wire_length_um,799767
 det_tile,bench_pass_latency_cycles,13
 det_tile,bench_rb_interval_cycles,126
-det_tile,cell_area_um2,1501.96
+det_tile,cell_area_um2,1518.36
 det_tile,core_area_um2,2241.24
 det_tile,die_area_um2,2464.02
 det_tile,excepted_endpoints,0
 det_tile,exceptions,1
-det_tile,hold_slack_ns,0.010437
+det_tile,hold_slack_ns,0.009043
 det_tile,period_ns,1
-det_tile,power_mw,4.02265
-det_tile,setup_slack_ns,0.020348
+det_tile,power_mw,3.96001
+det_tile,setup_slack_ns,0.020614
 det_tile,synth_cells,8449
 det_tile,timed_endpoints,8124
-det_tile,wire_length_um,45512.6
+det_tile,wire_length_um,46014.8
