@@ -199,7 +199,7 @@ stay open are carried by the plan into the build of the change.
      - serious
      - Every build of the recovery reads the endpoints that the repair leaves after its first passes and mends each at its cause. The census gives the BUFx12f count and the repair area of each build, so a new upsizing pass shows.
      - The census and the repair rows of each recovery build.
-     - open: in the recovery run at 9b0887f the repair after the tree left 13 endpoints after its first passes (the far tile's scan_en at -108 ps) and ran its buffering pass (1,835 BUFx12f); the scan_en spine on main leaves 2 (run record of the repair trials, second part), not yet signed off
+     - open: in the recovery run at 9b0887f the repair after the tree left 13 endpoints after its first passes (the far tile's scan_en at -108 ps) and ran its buffering pass (1,835 BUFx12f). The scan_en spine took the far tiles off that list, but in the release run at bd4f6d0 the sizing pass left 29 endpoints (the egress's out_ready paths at -19.1 ps) and the buffering pass inserted 1,428 buffers (450 BUFx12f, repair area 813.8 um2). A repair after the tree that only sizes and swaps cells closed its trial build without a buffer (706.8 um2), and is a trial setting that no whole run has built (run record of the third repair trials)
    * - V2
      - N1 gives no timing budget after the change, and its two candidates depend on in_valid and the reset as well as on registered state.
      - minor
