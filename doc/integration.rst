@@ -20,13 +20,13 @@ top, whose clock pins are on a tie, and passed once commit 28e2102 counted
 spare flops apart. The few figures that no check of release 2.0 gives are
 marked as release 1.0.1 figures.
 
-Release 3.0 (in progress)
--------------------------
+Release 3.0
+-----------
 
-Main holds release 3.0, a new base-layer spin that is not yet a release,
-so the views for integration are still those of release 2.0.1. What will
-differ for integration, as the recovery run at 9b0887f stands (run record
-of the release 3.0 recovery run):
+Release 3.0 is a new base-layer spin with release 2.0.1's function. Its
+views come from the clean run at bd4f6d0 (run record of the release 3.0
+release run), and ``make handoff`` writes them with a manifest that names
+that commit. What differs for integration from release 2.0.1:
 
 * ID reads 0x5A0D_0410 (revision 0x04), and STATUS bit 6 ``err_lost`` is
   an ordinary register bit with a scan flop of its own in the register
@@ -40,6 +40,14 @@ of the release 3.0 recovery run):
   runs its functional enable in capture, and each enable holds the core
   reset. No gate is on ``cfg_clk``, a synchronizer or the register bridge,
   and nothing changes at the ports,
+* each SRAM's clock pin hangs on a buffer of its own after the tree, 60 ps
+  ahead of the top's registers at FF, and the tiles' ``scan_en`` pins hang
+  on a repeater spine of their own up the channel between the tile
+  columns,
+* the tile's GDS and netlist hold RVT cells beside LVT and SLVT ones (4,241
+  RVT, 5,018 LVT and 612 SLVT cells of 9,871), and its abstract carries
+  obstructions on the RVT implant layers as on the others. The node's own
+  cells are LVT and SLVT,
 * the spare clusters hold the mix of section Spare cells, with AND-OR and
   OR-AND kinds, 342 spares at the top and 114 in each tile as before,
 * the outline, pins, pin order, grid, tile places and SRAM places are
@@ -48,24 +56,33 @@ of the release 3.0 recovery run):
 The figures of the run that differ:
 
 =====================================  ===================  ==========================
-figure                                 release 2.0.1        recovery run
+figure                                 release 2.0.1        release 3.0
 =====================================  ===================  ==========================
-functional setup at SS, hold at FF     +45.2 ps, +7.3 ps    +20.6 ps, +9.1 ps
-shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +409.3 ps, +9.1 ps
-node Liberty against its netlist, SS   +3.02, -4.65 ps      +3.59, -4.77 ps
-power at TT on the workload            118.31 mW            109.81 mW
-IR drop of the top, VDD and VSS        2.289%, 2.225%       2.333%, 2.269%
+functional setup at SS, hold at FF     +45.2 ps, +7.3 ps    +20.3 ps, +8.3 ps
+shift setup at SS, hold at FF          +412.8 ps, +7.3 ps   +399.7 ps, +8.3 ps
+flat timing, func setup and hold       +33.5 ps, +7.3 ps    +20.6 ps, +8.3 ps
+node Liberty against its netlist, SS   +3.02, -4.65 ps      +2.84, -4.36 ps
+power at TT on the workload            118.31 mW            108.28 mW
+IR drop of the top, VDD and VSS        2.289%, 2.225%       2.331%, 2.268%
 flops on chain 0                       2,144                2,144
 =====================================  ===================  ==========================
 
 Power is given over the whole workload run, as the sign-off command
 counts it. The 20 RBs of that run take 2,520 of its 3,583 cycles at the
 interval of 126 cycles (70.3%). At one RB in 126 cycles the census puts
-the recovery run's node at about 141 mW (140.8 mW), against 147.9 mW for
-the release 3.0 run at cecd31a, and a tile at 5.65 mW (5.87 mW), in the
-census tables of the recovery run. These are estimates
-scaled from the whole run, not sign-off figures, and a supply budget
-should allow for them.
+the node at about 139 mW (138.6 mW) and a tile at 5.57 mW, against 147.9
+mW and 5.87 mW for the release 3.0 run at cecd31a, in the census tables of
+the release run. These are estimates scaled from the whole run, not
+sign-off figures, and a supply budget should allow for them. Of the
+108.28 mW, the 16 tiles take 63.36 mW, the five SRAMs 29.56 mW (with the
+3 mW each that the locked limits add, so SRAM power is counted twice) and
+the top's own cells 15.36 mW.
+
+The sections below still give release 2.0's figures, as their runs say:
+clock arrivals, port budgets, the drop and the spare tables were not
+written again for release 3.0. Its hand-off Liberty, abstracts and
+constraints carry its own timing, and the table above gives the figures of
+the release run that differ.
 
 Release 2.0.1
 -------------

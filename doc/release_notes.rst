@@ -7,11 +7,11 @@ builds from a checkout of its commit with ``build`` pointing at an empty
 folder: ``make signoff SIGNOFF_ARGS=--record`` rebuilds and signs off every
 level, and ``make handoff`` then writes the views for chip integration.
 
-Release 3.0 (in progress)
--------------------------
+Release 3.0
+-----------
 
-Main holds release 3.0, an area and power spin of the base layers for the
-four nodes of the chip. It is not a release yet. It carries:
+Release 3.0 is an area and power spin of the base layers for the four
+nodes of the chip, with release 2.0.1's function. It carries:
 
 * release 2.0.1's function in the RTL, model, bench and proofs: STATUS bit
   6 ``err_lost`` is an ordinary register bit, and the ECO stage of release
@@ -28,28 +28,56 @@ four nodes of the chip. It is not a release yet. It carries:
 * the recovery of the top-level floorplan notes (Release 3.0 plan): the
   late select of the ingress ready flag, 22 clock gates on the top's
   holding registers with ``scan_en`` as their test enable, the top's bus
-  buffer settings, the tile's scan chains threaded by clock leaf and a
-  threshold voltage swap after routing at both levels.
+  buffer settings, a buffer of its own for each SRAM clock pin and a
+  repeater spine for the tiles' ``scan_en``, the tile's scan chains threaded
+  by clock leaf, and a threshold voltage swap after routing at both levels,
+  which in the tile also moves LVT cells to RVT.
 
-The bench is as at cecd31a, from which the recovery holds it fixed. The
-clean run at 9b0887f (``make signoff SIGNOFF_ARGS=--record`` from an empty
-build folder, 1 h 39 min) gave:
+The bench is as at cecd31a, from which the recovery holds it fixed.
+Release 3.0 is built from commit bd4f6d0. Its clean run (``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder, 1 h 34 min) and its
+release runs on that run's databases gave:
 
-=================  ==================================  ==========================
+=================  ==================================  ======================================
 level              verdict                             run
-=================  ==================================  ==========================
-``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 recovery run
-``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 recovery run
-=================  ==================================  ==========================
+=================  ==================================  ======================================
+``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 clean run
+``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 clean run
+RELEASE_ROWS
+=================  ==================================  ======================================
 
-The node's power on the workload is 109.81 mW (116.39 mW at cecd31a) and
-the tile's 4.023 mW, both within the plan's targets. The project's checks
-passed but for the top's spare check, mended in ade1f06, and the census
-misses the top's repair area (1,120.3 um2 against 691 um2) and the tile's
-leakage (18.2 uW against 15.3 uW), which stand on the pending list (run
-record of the release 3.0 recovery run). To build it, check out 9b0887f or
-a later commit whose README gives release 3.0 as in progress, point
-``build`` at an empty folder and run ``make signoff SIGNOFF_ARGS=--record``.
+The node's power on the workload is 108.28 mW (116.39 mW at cecd31a) and
+the tile's 3.960 mW (4.177 mW), both within the plan's targets, and both
+levels meet their leakage targets. The census misses the top's repair
+area, 813.8 um2 against the plan's 691 um2, which stands on the pending
+list after three attempts (run record of the release 3.0 release run).
+The project's checks stopped twice on that build, on the tile's spare
+check, which did not yet read the RVT cell LEF, and on the census, which
+did not yet classify the spine's cells and the SRAM clock buffers. Both
+were mended (1476993, 1a91316) and passed when run again on the same
+build. ``make handoff`` wrote the views of release 3.0 from it, with a
+manifest that names bd4f6d0.
+
+What changed for the chip since release 2.0.1:
+
+* the base layers are new: every cell of both levels was placed and routed
+  again, and the tile's GDS holds RVT cells beside LVT and SLVT ones, so
+  its abstract has obstructions on the RVT implant layers too,
+* the 22 new clock gates inside the node, each with ``scan_en`` as its
+  test enable (integration notes),
+* ID reads 0x5A0D_0410, and the interface specification is otherwise
+  unchanged: ports, pins, pin order, outline, grid and tile and SRAM
+  places are those of release 2.0.1,
+* power at TT on the workload 108.28 mW against 118.31 mW, and timing and
+  drop figures as the integration notes give them.
+
+To build release 3.0, check out bd4f6d0 or a later commit up to the one
+whose README gives release 3.0 as current (the later commits change
+documents, records, two project checks and a configuration line that had
+no effect), point ``build`` at an empty folder and run ``make signoff
+SIGNOFF_ARGS=--record``, then ``make handoff``. At bd4f6d0 itself the
+spare check and the census stop as described above. Release 2.0.1 builds
+from 01fb021 and release 2.0 from b9ef2c5, as their sections say.
 
 Release 2.0.1
 -------------
