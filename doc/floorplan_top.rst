@@ -1237,7 +1237,11 @@ meets the power targets (109.81 mW and 4.023 mW), the node's leakage
 (696 uW) and the tile's repair area (133.7 um2), and misses the top's
 repair area (1,120.3 um2) and the tile's leakage (18.2 uW). The later
 attempts at both stand in the run records of the repair trials and of the
-tile leakage trials.
+tile leakage trials. The release run at bd4f6d0 (run record of the release
+3.0 release run) meets both power targets (108.28 mW and 3.960 mW), both
+leakage targets (690 uW and 14.4 uW) and the tile's repair area (164.1
+um2), and misses the top's repair area with 813.8 um2, which stands on the
+pending list with the best figures of its attempts.
 
 Review
 ~~~~~~
