@@ -43,7 +43,8 @@ level              verdict                             run
 =================  ==================================  ======================================
 ``det_tile``       SIGNOFF PASS, 28 checks, 1 fault    release 3.0 clean run
 ``det_node``       SIGNOFF PASS, 30 checks, 57 faults  release 3.0 clean run
-RELEASE_ROWS
+``det_tile``       SIGNOFF PASS, 29 checks, 2 faults   release run (``--release``), 42 minutes
+``det_node``       SIGNOFF PASS, 31 checks, 76 faults  release run (``--release``), 97 minutes
 =================  ==================================  ======================================
 
 The node's power on the workload is 108.28 mW (116.39 mW at cecd31a) and
