@@ -1,5 +1,5 @@
 Release 3.0: the top's repair area, third attempt
-================================================
+=================================================
 
 The second repair trials left the top at 850.8 um2 of repair cells. Built
 again at 8 threads on the tile of the tile leakage trials (T4, the flow's
