@@ -172,6 +172,17 @@ repairs took another course, so the top's repair area moves by some 70
 um2 between builds of the same flow. The sizing-only repair after the tree
 gave 706.8 um2 on its trial build and has not been built by a whole run.
 
+Clean run of the released tree
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a new clone at 91e292b, which
+holds the two check mends, with ``build`` a new empty link, ran from 23:37
+to 01:30 (1 h 53 min). Both levels gave SIGNOFF PASS (28 and 30 checks),
+every project check passed, and the census then failed on the top's
+repair area alone (813.84 um2 above 691), as it must while that target is
+missed. The final DEFs of both levels equal, byte for byte, those of the
+run at bd4f6d0.
+
 Pictures
 --------
 
