@@ -35,7 +35,7 @@ Plan review
    * - R3
      - The core reset falls at 40.3 ns but ``in_ready`` is a flop that stays 1 until the edge at 41 ns, where a beat is retired that the reset then discards. The same holds for ``out_valid`` and ``reg_ack``.
      - serious
-     - Those outputs are gated by the synchronizer output of their domain, which asserts asynchronously.
+     - Those outputs are gated by the reset inputs themselves, through gates only: ``in_ready`` and ``out_valid`` by ``core_rst_n``, ``reg_ack`` by both reset inputs (interface specification, Resets). The synchronizer output of each domain asserts at a clock edge.
      - Testbench assertions that no handshake completes in reset, with each reset at several phases, alone and together, and an access in the first cycle after each reset.
      - closed: bench runs core_reset, cfg_reset, both_reset, xfer_reset
    * - R4

@@ -334,7 +334,8 @@ The register port crosses from ``cfg_clk`` to ``core_clk`` and back. The
 request and the acknowledge each pass a two-stage synchronizer, and the
 write data, address and read data are held stable while the synchronized
 level is up. Every path between the clocks is bounded to 1 ns inside the
-node and has no hold check. An access takes up to 8 ``cfg_clk`` cycles.
+node and has no hold check. The access time is given in the interface
+specification, Register port.
 
 Resets
 ~~~~~~

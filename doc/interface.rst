@@ -48,7 +48,8 @@ Links
 A transfer happens at a rising edge of ``core_clk`` where valid and ready
 are both 1. An offered egress beat stays unchanged until it is taken. The
 ingress may take several cycles to raise ``in_ready``, and the sender may
-drop ``in_valid`` between beats.
+drop ``in_valid`` between beats, and may withdraw or change a beat that waits for
+``in_ready``.
 
 Ingress frame
 ~~~~~~~~~~~~~
@@ -78,7 +79,8 @@ bits       field
 7:0        Gram exponent ``e``, signed, -127 to 127
 =========  ==================================================
 
-A header is bad if the code differs, a reserved bit is 1, or ``e`` is -128.
+A header is bad if the code differs, a reserved bit is 1, ``e`` is -128, or
+``in_last`` is 1.
 
 Egress frame
 ~~~~~~~~~~~~
@@ -171,6 +173,8 @@ addr     name          access  content
 0x6      ERR_COUNT     R       bits 15:0, frame discard events since START, sticks at ``0xFFFF`` (release 1.1 on)
 other    -             -       reads 0, writes ignored
 =======  ============  ======  ====================================================================
+
+Bits that the table does not name read 0, and writes to them are ignored.
 
 STATUS bits (W1C: writing 1 clears a sticky bit):
 

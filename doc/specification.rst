@@ -75,9 +75,11 @@ Seed
 * ``g = 0`` gives ``x = 32767``.
 
 A seed that is clamped, or whose ``g`` is zero, sets the sticky status bit
-``seed_sat``. The seed starts once the Gram part of a frame has arrived. For
-a frame that is discarded after that point, ``seed_sat`` may or may not be
-set. Seed saturation is not added to the saturation count. All
+``seed_sat``. The seed starts once the Gram part of a frame has arrived
+(beat 32 taken without ``in_first`` or ``in_last``, so a frame cut at beat
+32 or before never starts it). For a frame that is discarded after that
+point, ``seed_sat`` may or may not be set. Seed saturation is not added to
+the saturation count. All
 eight reciprocals of an RB take at most 80 core_clk cycles from the cycle
 after the Gram part of its frame has arrived (radix-4 division, at most ten
 cycles each).
@@ -241,14 +243,16 @@ one edge, and on a store row that is overwritten before its last read.
 Buffer life
 ~~~~~~~~~~~
 
-The ingress fills buffers in order: slot A then slot B of the pair parity
-that starts next. The held rows of a pair's first pass are read in the
+The ingress fills the four buffers in turn (0, 1, 2, 3, 0, ...), each once
+its input regions are free, and passes over slot B of a pair that starts
+with B idle. The held rows of a pair's first pass are read in the
 window before it, so the decision to start is taken at edge 0 of that
 window. A pair of parity ``p`` starts in window ``w + 1`` when, at ``T_w``,
 
 * buffer ``2p`` holds a complete frame whose seed is written, and
-* buffer ``2p + 1`` holds a complete seeded frame, or no frame has begun
-  for it (the pair then runs with B idle), and
+* buffer ``2p + 1`` holds a complete seeded frame, or it holds no frame,
+  because none has begun or the one begun was discarded (the pair then runs
+  with B idle), and
 * the egress has read out both output regions of parity ``p`` from the
   pair before.
 
