@@ -9,9 +9,10 @@ set scan_cfg [at_mean_arrival cfg_clk]
 set_input_delay {*}$scan_core -max 200 [get_ports scan_en]
 set_input_delay {*}$scan_core -min 0 [get_ports scan_en]
 
-# test_mode also gates reg_ack, whose budget counts on cfg_clk, so it is
-# launched from cfg_clk. Its paths into core_clk logic are then crossings and
-# keep their bound.
+# test_mode reaches the registers of both domains only through the reset
+# synchronizers' outputs. It is launched from cfg_clk, the slower clock, so
+# its paths into the cfg_clk registers keep the whole cycle, and its paths
+# into core_clk logic are crossings and keep their bound.
 set_input_delay {*}$scan_cfg -max 200 [get_ports test_mode]
 set_input_delay {*}$scan_cfg -min 0 [get_ports test_mode]
 
