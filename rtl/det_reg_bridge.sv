@@ -25,6 +25,8 @@ module det_reg_bridge (
   logic cross_request;                  // level to core_clk, payload held while it is 1
   logic cross_ack_seen;
   logic ack_q;
+  logic request_start;
+  logic dropped;                        // reg_req fell while its access was crossing
   logic [31:0] rdata_q;
   logic held_write;
   logic [3:0] held_addr;
@@ -53,26 +55,38 @@ module det_reg_bridge (
     .q     (cross_ack_seen)
   );
 
+  assign request_start = cfg_half_rst_n && !cross_request && !ack_q && reg_req && !cross_ack_seen;
+
+  // A request that falls while its access is crossing gets no reg_ack, even
+  // if reg_req rises again before the crossing returns, because the access
+  // performed is the old one. The new request waits for its own crossing.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_half_rst_n) begin
       cross_request <= 1'b0;
       ack_q <= 1'b0;
+      dropped <= 1'b0;
     end else if (!cross_request && !ack_q) begin
-      if (reg_req && !cross_ack_seen) begin
+      dropped <= 1'b0;
+      if (request_start) begin
         cross_request <= 1'b1;
       end
     end else if (cross_request) begin
+      if (!reg_req) begin
+        dropped <= 1'b1;
+      end
       if (cross_ack_seen) begin
         cross_request <= 1'b0;
-        ack_q <= 1'b1;
+        ack_q <= reg_req && !dropped;
       end
     end else if (!reg_req) begin
       ack_q <= 1'b0;
     end
   end
 
+  // The payload loads only as the request rises, and not in reset, so that
+  // it holds while the core half may still see the previous request.
   always_ff @(posedge cfg_clk) begin
-    if (!cross_request && !ack_q && reg_req) begin
+    if (request_start) begin
       held_write <= reg_write;
       held_addr <= reg_addr;
       held_wdata <= reg_wdata;
@@ -82,7 +96,7 @@ module det_reg_bridge (
   always_ff @(posedge cfg_clk) begin
     if (!cfg_half_rst_n) begin
       rdata_q <= 32'h0000_0000;
-    end else if (cross_request && cross_ack_seen) begin
+    end else if (cross_request && cross_ack_seen && reg_req && !dropped) begin
       rdata_q <= acc_rdata;
     end
   end
