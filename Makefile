@@ -69,6 +69,7 @@ formal:
 	tb/formal/run.sh
 	tb/formal/err_count.sh
 	tb/formal/err_lost.sh
+	tb/formal/bridge.sh
 
 # EQUIVALENCE OF CHANGED UNITS
 # Each unit is synthesized from the working tree and proved against the RTL
