@@ -153,8 +153,22 @@ The register port is a four-phase handshake on ``cfg_clk``:
 4. the node lowers ``reg_ack``. A new request may follow.
 
 The master holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from step 1 to
-step 3. An access crosses to core_clk and back, and takes up to 8 cfg_clk
-cycles.
+step 3. ``reg_ack`` rises only at a cfg_clk edge that samples ``reg_req`` at
+1, and only for the access that this request asked for.
+
+An access crosses to core_clk and back. We count its time in the cfg_clk
+edges that sample ``reg_req`` at 1 and ``reg_ack`` at 0, and the master sees
+``reg_ack`` at the edge after the last of them. With core_clk at ten times
+cfg_clk the access time is at most:
+
+===========================================================  =====
+request                                                      edges
+===========================================================  =====
+raised after the previous access has completed               4
+up at the release of a reset, counted from the release       7
+raised while the crossing still completes the access of a    8
+request that was lowered before its ``reg_ack``
+===========================================================  =====
 
 Registers
 ~~~~~~~~~
@@ -280,21 +294,29 @@ edge clears that work with the rest.
   registers, the buffers and any partial ingress or egress frame. SRAM
   contents are kept but are treated as empty. A partly sent egress frame is
   cut off, so the receiver sees a frame without ``out_last`` and must wait
-  for ``out_first``. A register access that is pending, or that arrives while
-  the core is in reset, is held without ``reg_ack`` and is performed once
-  both domains are out of reset, if ``reg_req`` is still 1. An access that had
-  been performed and then lost its acknowledge to the reset is performed
-  again, so a write can take effect twice; START is then issued again to a
-  core whose run the reset had ended.
+  for ``out_first``.
 
 ``cfg_rst_n`` alone
   clears the register port and both halves of the register crossing. The
-  compute domain goes on with its run. A pending access is abandoned; its
-  write has taken effect or not, and the master must not rely on either.
+  compute domain goes on with its run.
 
 both together
   clear everything. A port is usable from the first edge after its own
   synchronizer and the crossing synchronizer have released.
+
+A register request that is up at the release of either reset is performed
+once both domains are out of reset, and is then acknowledged. This holds
+whether the reset came before the access was performed, after it or after its
+``reg_ack``, so a write can take effect twice. After a core reset a repeated
+START is issued to a core whose run the reset had ended.
+
+A master can lower ``reg_req`` before ``reg_ack``, for instance after a reset
+has taken the ``reg_ack`` of its request. That request then gets no
+``reg_ack``, and its access may or may not have been performed. The crossing
+completes that access before it takes the next request, which is
+acknowledged for its own access within the longer time of the Register port
+section. A ``reg_ack`` that rose at the last edge to sample ``reg_req`` at 1
+is still seen at the next edge, and answers the lowered request.
 
 Minimum reset lengths, with both clocks running and ``test_mode`` at 0:
 
