@@ -153,22 +153,16 @@ The register port is a four-phase handshake on ``cfg_clk``:
 4. the node lowers ``reg_ack``. A new request may follow.
 
 The master holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` from step 1 to
-step 3. ``reg_ack`` rises only at a cfg_clk edge that samples ``reg_req`` at
-1, and only for the access that this request asked for.
-
-An access crosses to core_clk and back. We count its time in the cfg_clk
-edges that sample ``reg_req`` at 1 and ``reg_ack`` at 0, and the master sees
-``reg_ack`` at the edge after the last of them. With core_clk at ten times
-cfg_clk the access time is at most:
-
-===========================================================  =====
-request                                                      edges
-===========================================================  =====
-raised after the previous access has completed               4
-up at the release of a reset, counted from the release       7
-raised while the crossing still completes the access of a    8
-request that was lowered before its ``reg_ack``
-===========================================================  =====
+step 3. An access crosses to core_clk and back: the node raises ``reg_ack``
+within 8 cfg_clk cycles of the first cfg_clk edge that samples ``reg_req``
+at 1, and lowers it at the first edge that samples ``reg_req`` at 0.
+``reg_ack`` rises only at an edge that samples ``reg_req`` at 1, and only
+for the access that this request asked for. With core_clk at ten times
+cfg_clk, it rises at the latest at the fourth edge that samples ``reg_req``
+at 1 after a completed access, and at the eighth for a request that waits
+while the crossing completes the access of a request lowered before its
+``reg_ack`` (Resets). ``cfg_clk`` may stop while ``reg_req`` and
+``reg_ack`` are 0 and both reset inputs are high.
 
 Registers
 ~~~~~~~~~
@@ -180,7 +174,7 @@ addr     name          access  content
 =======  ============  ======  ====================================================================
 0x0      CTRL          W       bit 0 START, bit 1 CLEAR; reads 0
 0x1      RB_COUNT      R/W     bits 15:0, RBs in the next run
-0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run
+0x2      RB_DONE       R       bits 15:0, egress frames sent in the current or last run, each counted when its last beat is taken
 0x3      SAT_COUNT     R       saturated result parts since START, sticks at ``0xFFFFFFFF``
 0x4      STATUS        R/W1C   see below
 0x5      ID            R       ``0x5A0D_RRNN``, ``RR`` = revision (0x04 from 3.0), ``NN`` = NUM_TILES
@@ -305,7 +299,8 @@ both together
   synchronizer and the crossing synchronizer have released.
 
 A register request that is up at the release of either reset is performed
-once both domains are out of reset, and is then acknowledged. This holds
+once both domains are out of reset, and is then acknowledged, at the latest
+at the seventh cfg_clk edge after the reset input rises. This holds
 whether the reset came before the access was performed, after it or after its
 ``reg_ack``, so a write can take effect twice. After a core reset a repeated
 START is issued to a core whose run the reset had ended.
@@ -314,8 +309,8 @@ A master can lower ``reg_req`` before ``reg_ack``, for instance after a reset
 has taken the ``reg_ack`` of its request. That request then gets no
 ``reg_ack``, and its access may or may not have been performed. The crossing
 completes that access before it takes the next request, which is
-acknowledged for its own access within the longer time of the Register port
-section. A ``reg_ack`` that rose at the last edge to sample ``reg_req`` at 1
+acknowledged for its own access within the time that the Register port
+section gives. A ``reg_ack`` that rose at the last edge to sample ``reg_req`` at 1
 is still seen at the next edge, and answers the lowered request.
 
 Minimum reset lengths, with both clocks running and ``test_mode`` at 0:
