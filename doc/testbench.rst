@@ -5,12 +5,12 @@ The testbench drives ``det_node`` through its ports alone and checks every
 result word bit-exactly against the reference model. Its model of the
 SRAM records each access, so the bench also checks the SRAM port schedule
 and measures the pass latency and the RB interval. The sign-off command
-runs the twelve runs of the bench list in the simulator, measures coverage
-and draws mutants against it. For the area and power recovery of release
-3.0 the bench is held fixed as it stands at commit cecd31a (``tb/``, the
-bench lists in ``design.json`` and ``designs/det_tile.json``), on which
-the release 3.0 run passed every bench, coverage, mutants and faults check
-of both levels.
+runs the fourteen runs of the bench list in the simulator, measures
+coverage and draws mutants against it. For the area and power recovery of
+release 3.0 the bench was held fixed as it stood at commit cecd31a
+(``tb/``, the bench lists in ``design.json`` and ``designs/det_tile.json``),
+on which the release 3.0 run passed every bench, coverage, mutants and
+faults check of both levels.
 
 Runs
 ----
@@ -31,6 +31,10 @@ xfer_reset      each reset kind in every cycle of a register write and read, wit
 cases           the reference model's random, corner and framing cases
 lone            one RB alone, so slot B runs idle passes, then every register, then 50
                 pairs after swept idle gaps
+slot_b_drop     a frame of slot B discarded two edges before the next header, swept across
+                the start of its pair
+reg_rerun       a register write performed again after a reset, with the next access swept
+                across it
 ==============  ==============================================================
 
 Every run but the workload is given ``+sram_undefined=pattern``, so that
@@ -1008,3 +1012,84 @@ Not run or not checked
   bench, as for ERR_COUNT.
 * The sign-off command's faults check, gate-level runs, coverage and
   mutants were not run on these changes.
+
+Discard at the pair start
+-------------------------
+
+The slot_b_drop run discards the frame of slot B two edges before the
+header of the next frame, and moves the discard across every edge of four
+windows. Each point starts from a core reset at its minimum, writes
+RB_COUNT 2 and START, and offers frame A at the same edge of a window.
+A keeps its Gram part from point to point, so its seed ends at the same
+place every time. The link then carries:
+
+* frame A, good, which fills buffer 0,
+* after an idle gap of 0 to 31 cycles, the header of frame B and 19 more
+  beats,
+* beat 20 of B, with ``in_last`` at 1 or as a header with ``e`` = -128,
+  which discards B at edge E,
+* at E+1 no beat, or one beat with ``in_first`` at 0,
+* at E+2 the header of frame C, then its other 80 beats at full rate.
+
+The two ways of cutting B and the two kinds of edge E+1 give four forms,
+and with 32 gaps 128 points. B and C are new random frames at every
+point, so that no SRAM word left over from an earlier point can stand in
+for them. ``out_ready`` stays at 1. The run checks:
+
+* A's and C's egress frames bit-exact against the model. Only the first
+  wrong beat of a frame counts as an error, and the run prints how many
+  beats of the frame differ,
+* STATUS and ERR_COUNT after each point against the bench's models, so
+  ``frame_error`` is set and ERR_COUNT reads 1 in every form,
+* that the sweep reaches the start of the pair.
+
+The run begins with one point of A alone, whose pair of parity 0 starts at
+the first edge at which A is complete and seeded. A point reaches the start
+when C's header is offered at E+2, E+2 is that edge or a multiple of 8
+edges after it, and the pair of parity 0 has not started before E+2.
+Whether the pair starts at E+2 or waits for C is left to the design, and
+the run prints how many points had C's header taken at the edge where the
+pair started. The bench takes the edge of each start from the SRAM trace,
+10 edges before T of the pair's first window, which is where the
+sequencer decides. The run fails if no point reaches the start, and
+prints every point that reached it or failed, with the edges of C's
+header and of the pair start counted from E.
+
+Repeated register access
+------------------------
+
+The reg_rerun run meets a register access that the node performs again
+after a reset with the master's next access. The master writes RB_COUNT
+7, sees ``reg_ack`` and keeps ``reg_req`` at 1. One reset then falls 2 ns
+after the next cfg_clk edge and is held for its minimum. The master lowers
+``reg_req`` k cfg_clk edges after the release, for k from 0 to 12, and
+raises its next access as soon as it samples ``reg_ack`` at 0. With
+``cfg_rst_n`` the master is not reset and keeps its request.
+
+==============  ============================================================
+reset           next access
+==============  ============================================================
+``core_rst_n``  a read of ID, a write of RB_COUNT
+``cfg_rst_n``   a read of ID, a write of RB_COUNT, START
+==============  ============================================================
+
+After a core reset RB_COUNT is 0 or 7, depending on whether the write was
+performed again, and the bench allows either until the next access. START
+therefore follows the cfg reset alone, where RB_COUNT stays 7. The run
+checks:
+
+* ID 0x5A0D_0410, or 0x5A0D_040C at 12 tiles,
+* the written RB_COUNT on a read that follows,
+* ``busy`` after START, and the run of 7 RBs that it begins, bit-exact,
+* that the next access is acknowledged within ``RERUN_FOLLOW_CYCLES``
+  cfg_clk cycles (8), counted from the first edge that samples ``reg_req``
+  at 1 to the edge that samples ``reg_ack`` at 1. The run prints the worst
+  as ``FIGURE rerun_follow_access_cycles``,
+* that after each reset at least one point had its held write acknowledged
+  again before ``reg_req`` fell, so that the sweep covers both sides.
+
+The register port monitor of every run fails on ``reg_ack`` rising at an
+edge that sampled ``reg_req`` at 0. Its count of cycles without
+``reg_ack`` restarts when the master lowers ``reg_req``, and the access
+that follows a repeated one has the bound of ``RERUN_FOLLOW_CYCLES``
+there as well.

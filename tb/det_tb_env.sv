@@ -88,7 +88,8 @@ module det_tb_env #(
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = test_name == "xfer_reset" ? 400000.0 : test_name == "framing" ? 200000.0 :
+    watchdog_ns = test_name == "xfer_reset" || test_name == "slot_b_drop" ? 400000.0 :
+                  test_name == "framing" || test_name == "reg_rerun" ? 200000.0 :
                   test_name == "core_reset" || test_name == "lone" ? 100000.0 : 60000.0;
     start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
@@ -269,6 +270,7 @@ module det_tb_env #(
     beat_t data;
     bit    first;
     bit    last;
+    int    idle;                         // cycles without a beat after the beat ahead is taken
   } link_beat_t;
 
   link_beat_t ingress_queue [$];
@@ -289,6 +291,8 @@ module det_tb_env #(
       ingress_taken = 1'b0;
       if (ingress_gap_percent > 0 && $urandom_range(99) < ingress_gap_percent)
         ingress_gap_left = $urandom_range(4, 1);
+      if (ingress_queue.size() > 0 && ingress_queue[0].idle > ingress_gap_left)
+        ingress_gap_left = ingress_queue[0].idle;
     end
     if (!ingress_offered && ingress_queue.size() > 0) begin
       if (ingress_gap_left > 0)
@@ -327,21 +331,24 @@ module det_tb_env #(
     ingress_gap_left = 0;
   endfunction
 
-  function automatic void push_beat(beat_t data, bit first, bit last);
+  function automatic void push_beat(beat_t data, bit first, bit last, int idle = 0);
     link_beat_t beat;
     beat.data = data;
     beat.first = first;
     beat.last = last;
+    beat.idle = idle;
     ingress_queue.push_back(beat);
   endfunction
 
-  // The first `length` beats of a frame, with in_last moved to beat last_at.
-  function automatic void push_frame(rb_input_t rb, int length = 81, int last_at = 80, beat_t header_flip = '0);
+  // The first `length` beats of a frame, with in_last moved to beat last_at
+  // and `idle` cycles without a beat ahead of the header.
+  function automatic void push_frame(rb_input_t rb, int length = 81, int last_at = 80, beat_t header_flip = '0,
+                                     int idle = 0);
     beat_t beats [81];
     rb_maker::frame(rb, beats);
     beats[0] ^= header_flip;
     for (int i = 0; i < length; i++)
-      push_beat(i < 81 ? beats[i] : beat_t'({$urandom, $urandom}), i == 0, i == last_at);
+      push_beat(i < 81 ? beats[i] : beat_t'({$urandom, $urandom}), i == 0, i == last_at, i == 0 ? idle : 0);
   endfunction
 
   // INGRESS MONITOR
@@ -356,6 +363,9 @@ module det_tb_env #(
   bit          header_was_bad;
   int          discard_beats;            // beats taken since a bad header
   longint      error_event_ps;           // beat of the last frame_error event
+  longint      header_taken_ps;          // beat of the last header, good or bad
+  longint      header_follows_ps;        // the beat taken before that header
+  longint      beat_taken_ps;
   frame_record expected_frames [$];
 
   function automatic bit header_bad(beat_t header);
@@ -441,6 +451,9 @@ module det_tb_env #(
   function automatic void ingress_beat(beat_t data, bit first, bit last);
     longint t = now_ps();
     if (first) begin
+      header_follows_ps = beat_taken_ps;
+      header_taken_ps = t;
+      beat_taken_ps = t;
       if (link_state == INSIDE)
         frame_bad(t);
       frame_beats[0] = data;
@@ -458,6 +471,7 @@ module det_tb_env #(
       return;
     end
 
+    beat_taken_ps = t;
     case (link_state)
       WAITING: begin
         beat_drop_field.set(1, t, t + SLACK_CYCLES * period_ps);
@@ -497,6 +511,9 @@ module det_tb_env #(
   bit     held_first;
   bit     held_last;
   bit     egress_orphan_reported;
+  bit     one_error_per_frame;           // report only the first wrong beat of a frame
+  bit     frame_reported;
+  int     wrong_beats;                   // taken beats of the frame that differ from the model
 
   function automatic void egress_sample();
     longint t = now_ps();
@@ -525,9 +542,14 @@ module det_tb_env #(
     if (out_first !== (egress_beat == 0) || out_last !== (egress_beat == 48))
       fail($sformatf("egress frame %0d beat %0d: out_first %b out_last %b", frame.number, egress_beat, out_first,
                      out_last));
-    if (out_data !== frame.beats[egress_beat])
-      fail($sformatf("egress frame %0d beat %0d: out_data %h, expected %h", frame.number, egress_beat, out_data,
-                     frame.beats[egress_beat]));
+    if (out_data !== frame.beats[egress_beat]) begin
+      if (!one_error_per_frame || !frame_reported)
+        fail($sformatf("egress frame %0d beat %0d: out_data %h, expected %h", frame.number, egress_beat, out_data,
+                       frame.beats[egress_beat]));
+      frame_reported = 1'b1;
+      if (out_ready)
+        wrong_beats++;
+    end
     if (!out_ready)
       return;
 
@@ -541,6 +563,10 @@ module det_tb_env #(
     if (egress_beat == 49) begin
       if (verbose)
         $display("%0d ps: egress frame %0d sent", t, frame.number);
+      if (one_error_per_frame && wrong_beats > 1)
+        $display("egress frame %0d: %0d of 49 beats differ from the model", frame.number, wrong_beats);
+      frame_reported = 1'b0;
+      wrong_beats = 0;
       egress_beat = 0;
       void'(expected_frames.pop_front());
       rb_done_count.add(1, t, t + SLACK_CYCLES * period_ps);
@@ -612,7 +638,11 @@ module det_tb_env #(
   int            ack_count;
   int            usable_cycles;
   int            ack_wait;
+  int            access_limit;           // cfg_clk cycles allowed from reg_req to reg_ack
   int            slowest_access;         // cfg_clk cycles from reg_req to reg_ack
+  longint        access_first_edge;      // first cfg_clk edge that samples the request
+  longint        access_ack_edge;        // cfg_clk edge that samples its reg_ack
+  bit            master_keeps_request;   // the master is not reset by cfg_rst_n
   int            drop_wait;
   bit            prev_ack;
   bit            prev_req;
@@ -818,13 +848,15 @@ module det_tb_env #(
 
     if (reg_req && !ack && usable_cycles > 3) begin
       ack_wait++;
-      if (ack_wait == 9)
-        fail($sformatf("no reg_ack within 8 cfg_clk cycles (address %h)", access_address));
+      if (ack_wait == access_limit + 1)
+        fail($sformatf("no reg_ack within %0d cfg_clk cycles (address %h)", access_limit, access_address));
       if (ack_wait == 40)
         access_state = ACCESS_ABANDONED;
     end else if (ack) begin
       if (ack_wait > slowest_access)
         slowest_access = ack_wait;
+      ack_wait = 0;
+    end else if (!reg_req) begin
       ack_wait = 0;
     end
     if (!reg_req && ack) begin
@@ -838,6 +870,7 @@ module det_tb_env #(
     case (access_state)
       ACCESS_WAIT_ACK:
         if (ack) begin
+          access_ack_edge = cfg_edges + 1;
           access_rdata = reg_rdata;
           if (!access_write && $isunknown(reg_rdata))
             fail("reg_rdata is unknown while reg_ack is 1");
@@ -856,8 +889,11 @@ module det_tb_env #(
     prev_req = reg_req;
   endfunction
 
+  // With hold the master keeps reg_req at 1 after reg_ack, until
+  // lower_request.
   task automatic reg_access(input bit write, input bit [3:0] address, input bit [31:0] data,
-                            output bit [31:0] rdata, output bit completed, input bit at_once = 1'b0);
+                            output bit [31:0] rdata, output bit completed, input bit at_once = 1'b0,
+                            input bit hold = 1'b0);
     if (!at_once) begin
       @(cfg_drive_slot);
       while (cfg_rst_n !== 1'b1)
@@ -875,6 +911,7 @@ module det_tb_env #(
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    access_first_edge = cfg_edges + 1;
     access_state = ACCESS_WAIT_ACK;
     wait (access_state != ACCESS_WAIT_ACK);
     if (access_state == ACCESS_ABANDONED) begin
@@ -884,14 +921,26 @@ module det_tb_env #(
       access_state = ACCESS_IDLE;
       return;
     end
+    rdata = access_rdata;
+    completed = 1'b1;
+    if (hold)
+      return;
     @(cfg_drive_slot);
     if (access_state == ACCESS_ACKED) begin
       reg_req = 1'b0;
       access_state = ACCESS_WAIT_DROP;
       wait (access_state != ACCESS_WAIT_DROP);
     end
-    rdata = access_rdata;
-    completed = 1'b1;
+    access_state = ACCESS_IDLE;
+  endtask
+
+  // The master lowers a request that it holds and waits for reg_ack at 0.
+  task automatic lower_request();
+    reg_req = 1'b0;
+    if (access_state == ACCESS_ACKED) begin
+      access_state = ACCESS_WAIT_DROP;
+      wait (access_state != ACCESS_WAIT_DROP);
+    end
     access_state = ACCESS_IDLE;
   endtask
 
@@ -943,6 +992,8 @@ module det_tb_env #(
     expected_frames.delete();
     egress_beat = 0;
     egress_hold = 1'b0;
+    frame_reported = 1'b0;
+    wrong_beats = 0;
     run_busy = 1'b0;
     accept_open = 1'b0;
     run_length = 0;
@@ -956,6 +1007,8 @@ module det_tb_env #(
   // instant clears it either way, so it must be called ahead of
   // core_reset_asserted.
   function automatic void cfg_reset_asserted(bit with_core);
+    if (master_keeps_request && !with_core)
+      return;
     reg_req = 1'b0;
     if (access_state == ACCESS_WAIT_ACK) begin
       if (!with_core && access_write && access_address == RB_COUNT)
@@ -2585,6 +2638,261 @@ module det_tb_env #(
     run_case("framing");
   endtask
 
+  // SLOT B DISCARDED AT THE PAIR START
+
+  // Frame A fills buffer 0, and frame B begins buffer 1 after an idle gap.
+  // Beat 20 of B discards it at edge E, by in_last or by a header with
+  // e = -128. Edge E+1 takes an idle cycle or a stray beat, and edge E+2 the
+  // header of frame C. Each point starts from a core reset, which restarts
+  // the windows, and A is offered at the same edge of a window every time,
+  // with the same Gram part, so that its seed ends at the same place. The
+  // gap moves E across every edge of four windows.
+  localparam int DROP_GAPS = 32;
+  localparam int DROP_BEATS = 20;        // beats of B ahead of the one that discards it
+
+  // The sequencer decides to start a pair 10 edges before T of the pair's
+  // first window: its held-row reads are two edges behind the decision.
+  localparam int PAIR_DECISION_LEAD = 10;
+
+  typedef struct {
+    int     form;                        // -1 for A alone
+    int     gap;
+    int     epoch;
+    longint offer_edge;                  // edge at which A's header is first offered
+    longint discard_edge;                // E
+    longint stray_edge;                  // the beat taken before C's header
+    longint header_edge;                 // the edge that took C's header
+    int     errors;
+  } drop_point_t;
+
+  drop_point_t drop_points [$];
+  string       drop_forms [4] = '{"in_last, then an idle cycle", "in_last, then a stray beat",
+                                  "a bad header, then an idle cycle", "a bad header, then a stray beat"};
+
+  function automatic longint edge_of(longint t);
+    return (t - first_edge_ps + period_ps / 2) / period_ps;
+  endfunction
+
+  function automatic string edge_offset(longint edges);
+    return $sformatf("%s%0d", edges < 0 ? "-" : "+", edges < 0 ? -edges : edges);
+  endfunction
+
+  // The first point sends A alone, so that the pair of parity 0 starts at
+  // the first edge at which A is complete and seeded.
+  task automatic test_slot_b_drop();
+    rb_input_t frame_a = rb_maker::random_rb(next_tag);
+    one_error_per_frame = 1'b1;
+    for (int form = -1; form < 4; form++)
+      for (int gap = 0; gap < (form < 0 ? 1 : DROP_GAPS); gap++) begin
+        bit by_header = form >= 2;
+        bit stray = form == 1 || form == 3;
+        int errors_before = errors;
+        drop_point_t point;
+
+        assert_core_reset();
+        hold_core_reset();
+        start_run(form < 0 ? 1 : 2);
+        while ((core_edges - core_release_index) % 8 != 0)
+          @(core_drive_slot);
+        point.offer_edge = core_edges;
+
+        frame_a.tag = next_tag;
+        push_frame(frame_a);
+        if (form >= 0) begin
+          if (by_header) begin
+            push_frame(rb_maker::random_rb(next_tag + 1), DROP_BEATS, 80, '0, gap);
+            push_beat({8'hC3, 40'h0, 8'(next_tag + 1), 8'h80}, 1'b1, 1'b0);
+          end else begin
+            push_frame(rb_maker::random_rb(next_tag + 1), DROP_BEATS + 1, DROP_BEATS, '0, gap);
+          end
+          if (stray)
+            push_beat({$urandom, $urandom}, 1'b0, 1'b0);
+          push_frame(rb_maker::random_rb(next_tag + 2), 81, 80, '0, stray ? 0 : 1);
+        end
+        next_tag += 3;
+        wait_run_end(4000);
+        read_check(STATUS);
+        read_check(ERR_COUNT);
+
+        point.form = form;
+        point.gap = gap;
+        point.epoch = det_tb_sram_check_pkg::epoch_start_ps.size() - 1;
+        point.discard_edge = edge_of(error_event_ps);
+        point.stray_edge = edge_of(header_follows_ps);
+        point.header_edge = edge_of(header_taken_ps);
+        point.errors = errors - errors_before;
+        drop_points.push_back(point);
+      end
+    one_error_per_frame = 1'b0;
+  endtask
+
+  function automatic longint first_decision(int epoch, output bit lone);
+    lone = 1'b0;
+    foreach (det_tb_sram_check_pkg::pairs[k])
+      if (det_tb_sram_check_pkg::pairs[k].epoch == epoch) begin
+        lone = det_tb_sram_check_pkg::pairs[k].lone;
+        return det_tb_sram_check_pkg::pairs[k].start_edge - PAIR_DECISION_LEAD;
+      end
+    return -1;
+  endfunction
+
+  // Run after the SRAM check, which gives the edge at which each pair
+  // started. A point reaches the window when C's header is offered at E+2,
+  // E+2 is an edge at which the pair of parity 0 can start with A seeded,
+  // and the pair has not started before it. Whether the pair starts there
+  // or waits for C is left to the design.
+  function automatic void check_drop_points();
+    string slot_text [2] = '{"busy", "idle"};
+    longint ready_lead;
+    bit lone;
+    int reached = 0;
+    int on_start = 0;
+    int failed = 0;
+    if (drop_points.size() == 0)
+      return;
+    ready_lead = first_decision(drop_points[0].epoch, lone) - drop_points[0].offer_edge;
+    $display("A alone: the pair of parity 0 started %0d edges after A was offered", ready_lead);
+    if (ready_lead < 0 || !lone)
+      fail("bench: A sent alone did not start a pair with slot B idle");
+    for (int i = 1; i < drop_points.size(); i++) begin
+      drop_point_t point = drop_points[i];
+      longint target = point.discard_edge + 2;
+      longint ready = point.offer_edge + ready_lead;
+      longint decision = first_decision(point.epoch, lone);
+      bit offered = point.form % 2 == 0 ? point.stray_edge == point.discard_edge : point.stray_edge == target - 1;
+      bit in_window = offered && target >= ready && (target - ready) % 8 == 0 && decision >= target;
+      if (in_window)
+        reached++;
+      if (point.header_edge == decision)
+        on_start++;
+      if (point.errors > 0)
+        failed++;
+      if (in_window || point.errors > 0)
+        $display("slot B cut by %s, gap %0d: C's header at E%s, pair of parity 0 started at E%s with slot B %s, errors %0d",
+                 drop_forms[point.form], point.gap, edge_offset(point.header_edge - point.discard_edge),
+                 edge_offset(decision - point.discard_edge), slot_text[lone], point.errors);
+    end
+    $display("slot B discards: %0d points, %0d with C's header offered at E+2 on a start edge of the pair, %0d with C's header taken where the pair started, %0d with errors",
+             drop_points.size() - 1, reached, on_start, failed);
+    if (reached == 0)
+      fail("bench: no point offered C's header at E+2 on an edge at which the pair of parity 0 could start");
+  endfunction
+
+  // REPEATED ACCESS AFTER A RESET
+
+  // A request raised behind an access that a reset made the node perform
+  // again has a bound of its own, since it may have to wait for that access.
+  localparam int RERUN_FOLLOW_CYCLES = 8;
+  localparam int RERUN_DELAYS = 13;
+
+  // The master writes RB_COUNT = 7 and holds reg_req after reg_ack. A reset
+  // falls 2 ns after the next cfg_clk edge and is held for its minimum. The
+  // master lowers reg_req `delay` cfg_clk edges after the release and raises
+  // the next access as soon as it samples reg_ack at 0. Kind 0 is core_rst_n
+  // alone, kind 1 cfg_rst_n alone with a master that keeps its request.
+  task automatic rerun_point(int kind, int follow, int delay, output int cycles, output bit repeated);
+    string kinds [2] = '{"core_rst_n", "cfg_rst_n"};
+    bit [31:0] data;
+    bit completed;
+    bit [31:0] value = 32'h100 + 32'h20 * kind + delay;
+    field_change repeated_write = null;
+    repeated = 1'b0;
+
+    reg_access(1'b1, RB_COUNT, 7, data, completed, 1'b0, 1'b1);
+    @(posedge cfg_clk);
+    #(2.0);
+    if (kind == 0) begin
+      assert_core_reset();
+      hold_core_reset();
+      repeated_write = rb_count_field.set(7, now_ps(), NEVER, 1'b1);
+    end else begin
+      master_keeps_request = 1'b1;
+      assert_cfg_reset();
+      hold_cfg_reset();
+      master_keeps_request = 1'b0;
+    end
+
+    repeat (delay) begin
+      @(cfg_drive_slot);
+      if (reg_ack === 1'b1)
+        repeated = 1'b1;
+    end
+    lower_request();
+    @(cfg_drive_slot);
+    if (repeated_write != null)
+      repeated_write.t_hi = now_ps();
+
+    access_limit = RERUN_FOLLOW_CYCLES;
+    case (follow)
+      0: reg_access(1'b0, ID, 0, data, completed, 1'b1);
+      1: reg_access(1'b1, RB_COUNT, value, data, completed, 1'b1);
+      default: reg_access(1'b1, CTRL, START, data, completed, 1'b1);
+    endcase
+    access_limit = ACCESS_CYCLES;
+    cycles = int'(access_ack_edge - access_first_edge);
+    if (!completed)
+      fail($sformatf("access behind a repeated write was not acknowledged (%s, k %0d)", kinds[kind], delay));
+    else if (cycles > RERUN_FOLLOW_CYCLES)
+      fail($sformatf("access behind a repeated write acknowledged after %0d cfg_clk cycles, above %0d (%s, k %0d)",
+                     cycles, RERUN_FOLLOW_CYCLES, kinds[kind], delay));
+
+    case (follow)
+      1: begin
+        read_reg(RB_COUNT, data);
+        if (data != value)
+          fail($sformatf("RB_COUNT read %h after a write of %h behind a repeated write (%s, k %0d)", data, value,
+                         kinds[kind], delay));
+      end
+      2: begin
+        // a START that was not performed leaves the run to a core reset
+        read_reg(STATUS, data);
+        if (data[0]) begin
+          send_random(7);
+          wait_run_end(5000);
+        end else begin
+          assert_core_reset();
+          hold_core_reset();
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // RB_COUNT after a core reset depends on whether the write was performed
+  // again, so START follows only the cfg reset, where RB_COUNT stays 7.
+  task automatic test_reg_rerun();
+    string kinds [2] = '{"core_rst_n", "cfg_rst_n"};
+    string follows [3] = '{"a read of ID", "a write of RB_COUNT", "START"};
+    int slowest = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      int repeated_points = 0;
+      for (int follow = 0; follow < 3; follow++) begin
+        string text = "";
+        if (kind == 0 && follow == 2)
+          continue;
+        for (int delay = 0; delay < RERUN_DELAYS; delay++) begin
+          int cycles;
+          bit repeated;
+          int errors_before = errors;
+          rerun_point(kind, follow, delay, cycles, repeated);
+          if (errors > errors_before)
+            $display("%s, then %s, k %0d: errors %0d", kinds[kind], follows[follow], delay, errors - errors_before);
+          text = {text, $sformatf(" %0d", cycles)};
+          if (cycles > slowest)
+            slowest = cycles;
+          if (repeated)
+            repeated_points++;
+        end
+        $display("write repeated after %s, then %s: acknowledged after%s cfg_clk cycles for k 0 to %0d", kinds[kind],
+                 follows[follow], text, RERUN_DELAYS - 1);
+      end
+      if (repeated_points == 0)
+        fail($sformatf("bench: no repeated write after %s was acknowledged before the master lowered reg_req",
+                       kinds[kind]));
+    end
+    $display("FIGURE rerun_follow_access_cycles %0d", slowest);
+  endtask
+
   // END OF A RUN
 
   task automatic finish_run();
@@ -2601,6 +2909,7 @@ module det_tb_env #(
     if (frames_seen > 0 && det_tb_sram_check_pkg::passes_seen == 0)
       fail("frames were processed but the SRAM trace holds no pass");
     check_gaps();
+    check_drop_points();
     if (det_tb_sram_check_pkg::passes_seen > 0 && det_tb_sram_check_pkg::max_latency != LATENCY_EXPECTED)
       fail($sformatf("largest pass latency %0d, expected %0d", det_tb_sram_check_pkg::max_latency, LATENCY_EXPECTED));
     if (print_latency) begin
@@ -2659,11 +2968,21 @@ module det_tb_env #(
     egress_beat = 0;
     egress_hold = 1'b0;
     egress_orphan_reported = 1'b0;
+    one_error_per_frame = 1'b0;
+    frame_reported = 1'b0;
+    wrong_beats = 0;
+    header_taken_ps = -1;
+    header_follows_ps = -1;
+    beat_taken_ps = -1;
     access_state = ACCESS_IDLE;
     ack_count = 0;
     usable_cycles = 0;
     ack_wait = 0;
+    access_limit = ACCESS_CYCLES;
     slowest_access = 0;
+    access_first_edge = 0;
+    access_ack_edge = 0;
+    master_keeps_request = 1'b0;
     drop_wait = 0;
     prev_ack = 1'b0;
     prev_req = 1'b0;
@@ -2746,6 +3065,8 @@ module det_tb_env #(
       "both_reset": test_both_reset();
       "xfer_reset": test_xfer_reset();
       "cases": test_cases();
+      "slot_b_drop": test_slot_b_drop();
+      "reg_rerun": test_reg_rerun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

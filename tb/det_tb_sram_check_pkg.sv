@@ -40,6 +40,13 @@ package det_tb_sram_check_pkg;
     int step;
   } slot_pass_t;
 
+  typedef struct {
+    int     epoch;
+    longint start_edge;                  // T of the pair's first window
+    int     parity;
+    bit     lone;                        // slot B idle
+  } pair_record_t;
+
   // BENCH SETTINGS
 
   int     tiles = 16;
@@ -49,6 +56,7 @@ package det_tb_sram_check_pkg;
   longint epoch_end_ps [$];              // the following assertions
 
   bit [5:0] known_words [word_t];
+  int       access_epochs [];             // epoch of each access, -1 outside every epoch
 
   // RESULTS
 
@@ -58,6 +66,7 @@ package det_tb_sram_check_pkg;
   int max_latency;
   int idle_gaps [int];                   // pairs by idle windows since the pair before, in one reset epoch
   int lone_pairs;                        // pairs with slot B idle
+  pair_record_t pairs [$];
   string role_names [5];
 
   function automatic void add_word(word_t word, bit [5:0] kind);
@@ -136,7 +145,7 @@ package det_tb_sram_check_pkg;
     foreach (det_sram_trace_pkg::accesses[i]) begin
       det_sram_trace_pkg::access_t access = det_sram_trace_pkg::accesses[i];
       bit [4:0] roles;
-      if (epoch_of(access.time_ps) < 0)
+      if (access_epochs[i] < 0)
         continue;
       if (!candidates.exists(access.instance_name))
         candidates[access.instance_name] = 5'b11111;
@@ -189,12 +198,19 @@ package det_tb_sram_check_pkg;
     int apply_passes = (12 + rows - 1) / rows;
     int relative_edge [4] = '{0, 5, 6, 7};
 
+    // The epoch of each access is found once, since a run with a reset at
+    // every step holds over a hundred epochs.
+    access_epochs = new[det_sram_trace_pkg::accesses.size()];
+    foreach (det_sram_trace_pkg::accesses[i])
+      access_epochs[i] = epoch_of(det_sram_trace_pkg::accesses[i].time_ps);
+
     errors = 0;
     passes_seen = 0;
     pairs_seen = 0;
     max_latency = 0;
     idle_gaps.delete();
     lone_pairs = 0;
+    pairs.delete();
     if (!find_roles(instance_role, by_role))
       return;
     foreach (by_role[role]) begin
@@ -221,7 +237,7 @@ package det_tb_sram_check_pkg;
       longint offset = access.time_ps - edge_origin_ps;
       longint key;
       int role;
-      if (epoch_of(access.time_ps) < 0)
+      if (access_epochs[i] < 0)
         continue;
       if (offset % period_ps != 0) begin
         report($sformatf("access of %s at %0d ps is off the core_clk edges", access.instance_name, access.time_ps));
@@ -246,7 +262,7 @@ package det_tb_sram_check_pkg;
       passes.delete();
 
       // held-row reads
-      foreach (det_sram_trace_pkg::accesses[i]) begin
+      foreach (det_sram_trace_pkg::accesses[i]) if (access_epochs[i] == epoch) begin
         det_sram_trace_pkg::access_t access = det_sram_trace_pkg::accesses[i];
         longint cycle;
         longint window;
@@ -254,7 +270,7 @@ package det_tb_sram_check_pkg;
         int group = -1;
         int role;
         int kind;
-        if (epoch_of(access.time_ps) != epoch || !role_index.exists(access.instance_name) || access.write)
+        if (!role_index.exists(access.instance_name) || access.write)
           continue;
         role = role_index[access.instance_name];
         if (role == ITERATE)
@@ -434,6 +450,7 @@ package det_tb_sram_check_pkg;
         pairs_seen++;
         if (!slot_b_busy)
           lone_pairs++;
+        pairs.push_back('{epoch, first.start_edge, parity, !slot_b_busy});
         if (next_free_window > -1000000) begin
           int gap = int'(window - next_free_window);
           idle_gaps[gap] = idle_gaps.exists(gap) ? idle_gaps[gap] + 1 : 1;
@@ -475,7 +492,7 @@ package det_tb_sram_check_pkg;
       int role;
       bit [4:0] roles;
       longint cycle = (access.time_ps - edge_origin_ps) / period_ps;
-      if (epoch_of(access.time_ps) < 0 || !role_index.exists(access.instance_name))
+      if (access_epochs[i] < 0 || !role_index.exists(access.instance_name))
         continue;
       role = role_index[access.instance_name];
       roles = roles_of_word(access.data);
