@@ -74,10 +74,12 @@ module det_seq_buffers (
   // A header taken at the start edge itself would go to slot B after the
   // pair had started with B idle, because the ingress reports it one edge
   // later. Slot B is therefore closed to new headers for the two beats
-  // before each possible start.
+  // before each possible start while it is free. It is closed in the cycle
+  // of its frame_drop pulse too, since in_state still reads filling there
+  // while B reads free at the start edge.
   logic b_closing;
 
-  assign b_closing = start_near && fill_buf == buf_b && in_state[buf_b] == IN_FREE;
+  assign b_closing = start_near && fill_buf == buf_b && (in_state[buf_b] == IN_FREE || frame_drop);
   assign fill_free = (in_state[fill_buf] == IN_FREE || in_state[fill_buf] == IN_FILLING) && !b_closing;
 
   // INPUT REGIONS
