@@ -1,7 +1,10 @@
 #!/bin/bash
-# Proofs behind surviving mutant 91: a dropped frame always finds its buffer
-# filling, and under that rule the mutant's buffer state machine matches the
-# original at every output. Each job must end as its line below says.
+# Proofs on the buffer life of the ingress and sequencer. Behind surviving
+# mutant 91: a dropped frame always finds its buffer filling, and under that
+# rule the mutant's buffer state machine matches the original at every
+# output. The start rule: the ingress, the seed and the sequencer always name
+# the same buffer, and a pair never starts with slot B idle while a frame
+# for B is begun. Each job must end as its line below says.
 set -u
 cd "$(dirname "$0")"
 formal=$PWD
@@ -26,6 +29,20 @@ mutate() {
 mutate m91 0
 mutate m1 1
 
+# WRONG COPIES
+# $1 suffix, $2 sed expression; the module keeps its name
+wrong_copy() {
+  sed -e "$2" "$rtl"/det_seq_buffers.sv > "$work"/det_seq_buffers_$1.sv
+  if cmp -s "$rtl"/det_seq_buffers.sv "$work"/det_seq_buffers_$1.sv; then
+    echo "formal: the line that wrong copy $1 changes was not found in det_seq_buffers.sv"
+    exit 1
+  fi
+}
+# Slot B closes only while it reads free, not in the cycle of its drop
+wrong_copy late_drop "s/(in_state\[buf_b\] == IN_FREE || frame_drop)/in_state[buf_b] == IN_FREE/"
+# Slot A starts without its seed
+wrong_copy unseeded "s/^\(  assign a_ready = in_state\[buf_a\] == IN_FULL\) \&\& seeded\[buf_a\];/\1;/"
+
 # JOBS
 cd "$work"
 failed=0
@@ -46,5 +63,18 @@ PASS drop_rule_cover.sby
 PASS buf_m91.sby
 FAIL buf_m1.sby
 FAIL buf_m91_free.sby
+PASS start_rule_buffer.sby rtl
+PASS start_rule_buffer.sby rtl12
+FAIL start_rule_buffer.sby late_drop
+PASS start_rule_idle.sby rtl
+PASS start_rule_idle.sby rtl12
+FAIL start_rule_idle.sby late_drop
+PASS start_rule_write.sby rtl
+PASS start_rule_write.sby rtl12
+FAIL start_rule_write.sby late_drop
+PASS start_rule_seed.sby rtl
+PASS start_rule_seed.sby rtl12
+FAIL start_rule_seed.sby unseeded
+PASS start_rule_cover.sby
 JOBS
 exit $failed
