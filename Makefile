@@ -18,7 +18,7 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make reset-faults  wrong copies that the test_mode reset checks must catch"
 	@echo "make four-state  four-state lone and workload runs: no control output unknown after reset, no data unknown with its valid"
-	@echo "make formal      proofs behind the surviving buffer mutant"
+	@echo "make formal      proofs of the buffer life, the start rule, the register block and crossing"
 	@echo "make unit-equiv  changed units proved equal to their release 3.0 run version (cecd31a), reset included"
 	@echo "make unit-equiv-fault  the unit proof seen to fail on a wrong copy of the ingress"
 	@echo "make function    sign-off lock, design, bench and coverage checks of the top"

@@ -132,13 +132,16 @@ Back-pressure
 * no run is active, or the run has accepted all its frames,
 * the ingress waits for a header and the buffer that the next frame would
   fill is still in use,
+* the ingress waits for a header, the next frame would fill slot B, and
+  a pair may start within two edges,
 * the Gram part of a frame is complete and the seed is still working on
   the previous frame,
 * a Gram or matched-filter word waits for a free edge on its SRAM and the
   next word is complete.
 
 Discarded beats are taken at full rate while a run is active and the buffer
-that the next frame would fill is free.
+that the next frame would fill is free, outside those two edges before a
+start.
 
 Register port
 -------------

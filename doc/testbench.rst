@@ -1093,3 +1093,55 @@ edge that sampled ``reg_req`` at 0. Its count of cycles without
 ``reg_ack`` restarts when the master lowers ``reg_req``, and the access
 that follows a repeated one has the bound of ``RERUN_FOLLOW_CYCLES``
 there as well.
+
+Start rule and register crossing proofs
+---------------------------------------
+
+``make formal`` also runs two groups of proofs by property-directed
+reachability, which hold at any depth. Each group runs wrong copies that
+must fail, and a failed, undecided or timed-out job fails the target.
+
+The start rule proofs (``tb/formal/run.sh``) join the real ``det_ingress``
+and ``det_sequencer`` at 16 and 12 tiles. The seed is reduced to its
+handshake, and the egress, ``run_accept``, the SRAM grants and the reset
+are free inputs.
+
+===================  ==============================================================
+job                  property
+===================  ==============================================================
+start_rule_buffer    while the ingress is inside a frame, at ``frame_done`` and
+                     when the seed takes the diagonals, the ingress's buffer is
+                     the fill buffer
+start_rule_idle      a pair never starts with slot B idle while a header for B
+                     is being taken, was taken at the last edge, or began a
+                     frame still open
+start_rule_write     every ingress write goes to a buffer that is filling
+start_rule_seed      the seed's buffer is filling or full and not yet seeded
+start_rule_cover     a slot-B drop in the beat before a start, followed by a
+                     start with B idle, is reached
+===================  ==============================================================
+
+The wrong copy that closes slot B only while it reads free fails the
+first three. A copy that starts slot A unseeded fails the seed job.
+
+The register crossing proofs (``tb/formal/bridge.sh``) run
+``det_reg_bridge`` with the four reset synchronizers, a free master that
+keeps the four-phase rules but may lower ``reg_req`` at any edge, reset
+pulses of the minimum lengths, and a core register model with free read
+data. A synchronizer may resolve one edge late. Three jobs hold with free
+clocks: ``reg_ack`` rises only at an edge that sampled ``reg_req`` at 1 and
+falls only on a lowered request or a reset, with ``reg_rdata`` stable
+while it is 1 (handshake); each ``reg_ack`` answers an access performed
+with its own request's payload, and ``reg_rdata`` is that access's read
+data (answer); the payload holds while the core side sees the request, and
+one access is made per crossing (crossing). The access time job holds at
+core_clk ten times cfg_clk with a fixed phase: 4 edges after a completed
+access, 7 from a release, and 8 behind the crossing of a withdrawn
+request, and copies with 3 and 7 as bounds fail. Wrong copies that
+acknowledge whatever ``reg_req`` is, keep no record of a withdrawn
+request, or load the payload in reset fail.
+
+Not covered by these proofs: data contents, the egress order, liveness,
+``test_mode`` at 1, the real ``det_regs`` and ``det_seed`` (reduced by
+hand), the node's own wiring, which each harness rebuilds, and other clock
+ratios or drifting phases for the access time.

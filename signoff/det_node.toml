@@ -101,6 +101,34 @@ load_ff = 10
 figure = "power_mw"
 max = 110.5
 
+# PORT WRONG COPIES
+# The buffer life and the register crossing as released in 3.0, each of
+# which lost data at the ports. The 12-tile bench overrides NUM_TILES, so it
+# runs as a command, at a release.
+[[fault]]
+name = "rtl-slot-b-open-at-drop"
+patch = "tests/faults/ports/rtl-slot-b-open-at-drop.patch"
+fails = "bench:run/test=slot_b_drop,sram_undefined=pattern"
+
+[[fault]]
+name = "rtl-slot-b-open-at-drop-12"
+patch = "tests/faults/ports/rtl-slot-b-open-at-drop.patch"
+command = "make bench12"
+says = "FAIL det_node_12_tb test=slot_b_drop,sram_undefined=pattern"
+release = true
+
+[[fault]]
+name = "rtl-ack-after-withdrawn"
+patch = "tests/faults/ports/rtl-ack-after-withdrawn.patch"
+fails = "bench:run/test=reg_rerun,sram_undefined=pattern"
+
+[[fault]]
+name = "rtl-ack-after-withdrawn-12"
+patch = "tests/faults/ports/rtl-ack-after-withdrawn.patch"
+command = "make bench12"
+says = "FAIL det_node_12_tb test=reg_rerun,sram_undefined=pattern"
+release = true
+
 # RECOVERY WRONG COPIES
 # Changes of the kinds that an area and power recovery makes, each of which
 # the named run must fail. In two states the Gram copy shows only through
