@@ -160,9 +160,12 @@ survivors are the same four as before. The draws were run with::
   signoff run signoff/det_node.toml --only mutants -j 2 --out build/signoff/mutants
   signoff run signoff/det_tile.toml --only mutants -j 2 --out build/signoff/mutants_tile
 
-One control mutant of the node survives and stays listed. Mutant 91
+On the RTL of release 3.0.1, ``make mutants`` catches 30 of 30 in the
+node's draw over all modules and 18 of 20 in control logic (698 s).
+
+Two control mutants of the node survive and stay listed. Mutant 91
 (``det_seq_buffers``, the free-on-drop line, drawn as 92 on the recovered
-RTL of release 3.0) leaves buffer 0 filling instead
+RTL of release 3.0 and after) leaves buffer 0 filling instead
 of free when a frame that was filling it is discarded. No output can show
 the difference, because every reader of the input state treats filling and
 free alike:
@@ -186,6 +189,14 @@ negative twin that must fail: the first asking for a free buffer, the
 second with the same change on buffer 1 (which slot B reads) or without the
 drop rule. The ``cases`` run drives such a drop twice and passes with the
 mutant.
+
+Mutant 110 (``det_reg_bridge``) keeps ``held_write`` only for the
+``cfg_clk`` cycle after it loads and clears it at the next edge. The core
+side takes the payload two or three ``core_clk`` edges after the request
+rises, well inside that cycle at the specified clocks, and a request is
+raised only when both domains are out of reset, so no access and no port
+shows the difference. The crossing proof, whose clocks are free, fails on
+the same change (wrong copy ``write_not_held`` in ``tb/formal/bridge.sh``).
 
 Three control mutants of the tile's own draw survive and stay listed: 91
 and 94, which drop the reset of ``s5_last`` and of ``s4_valid``, and 95,

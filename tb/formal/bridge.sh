@@ -26,6 +26,8 @@ mutate() {
 mutate ack_always 's/ack_q <= reg_req \&\& !dropped;/ack_q <= 1'"'"'b1;/'
 mutate ack_no_drop 's/ack_q <= reg_req \&\& !dropped;/ack_q <= reg_req;/'
 mutate load_in_reset 's/assign request_start = cfg_half_rst_n \&\& /assign request_start = /'
+# held_write kept only for the cycle after its load (surviving bench mutant 110)
+mutate write_not_held 's/^      held_wdata <= reg_wdata;/      held_wdata <= reg_wdata;\n    end else begin\n      held_write <= 1'"'"'b0;/'
 
 # JOBS
 cd "$work"
@@ -52,5 +54,6 @@ FAIL ack_always handshake
 FAIL ack_always answer
 FAIL ack_no_drop answer
 FAIL load_in_reset crossing
+FAIL write_not_held crossing
 JOBS
 exit $failed
