@@ -80,9 +80,7 @@
       "+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5 +sram_undefined=pattern",
       "+test=xfer_reset +sram_undefined=pattern",
       "+test=cases +sram_undefined=pattern",
-      "+test=lone +sram_undefined=pattern",
-      "+test=slot_b_drop +sram_undefined=pattern",
-      "+test=reg_rerun +sram_undefined=pattern"
+      "+test=lone +sram_undefined=pattern"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,7 +108,7 @@ max = 110.5
 [[fault]]
 name = "rtl-slot-b-open-at-drop"
 patch = "tests/faults/ports/rtl-slot-b-open-at-drop.patch"
-fails = "bench:run/test=slot_b_drop,sram_undefined=pattern"
+fails = "bench:run/test=framing,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-slot-b-open-at-drop-12"
@@ -120,7 +120,7 @@ release = true
 [[fault]]
 name = "rtl-ack-after-withdrawn"
 patch = "tests/faults/ports/rtl-ack-after-withdrawn.patch"
-fails = "bench:run/test=reg_rerun,sram_undefined=pattern"
+fails = "bench:run/test=regs,sram_undefined=pattern"
 
 [[fault]]
 name = "rtl-ack-after-withdrawn-12"

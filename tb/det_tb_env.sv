@@ -88,8 +88,8 @@ module det_tb_env #(
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = test_name == "xfer_reset" || test_name == "slot_b_drop" ? 400000.0 :
-                  test_name == "framing" || test_name == "reg_rerun" ? 200000.0 :
+    watchdog_ns = test_name == "xfer_reset" || test_name == "slot_b_drop" || test_name == "framing" ? 400000.0 :
+                  test_name == "regs" || test_name == "reg_rerun" ? 200000.0 :
                   test_name == "core_reset" || test_name == "lone" ? 100000.0 : 60000.0;
     start_random = $test$plusargs("start=random");
     void'($value$plusargs("seed=%d", seed));
@@ -3057,9 +3057,15 @@ module det_tb_env #(
       "workload": test_workload();
       "traffic": test_traffic();
       "lone": test_lone();
-      "framing": test_framing();
+      "framing": begin
+        test_framing();
+        test_slot_b_drop();
+      end
       "arith": test_arith();
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        test_reg_rerun();
+      end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_reset": test_both_reset();
