@@ -9,7 +9,7 @@ THREADS=2
 # of signoff/det_node.toml. These lists stand in while an entry is missing, or
 # always with BENCH_OWN_RUNS=1.
 declare -A DEFAULT_RUNS
-DEFAULT_RUNS[det_node_tb]="+test=workload|+test=traffic +seed=1 +sram_undefined=pattern|+test=traffic +seed=2 +cfg_offset_ps=7711 +sram_undefined=pattern|+test=framing +sram_undefined=pattern|+test=arith +sram_undefined=pattern|+test=regs +sram_undefined=pattern|+test=core_reset +sram_undefined=pattern|+test=cfg_reset +sram_undefined=pattern|+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5 +sram_undefined=pattern|+test=xfer_reset +sram_undefined=pattern|+test=cases +sram_undefined=pattern|+test=lone +sram_undefined=pattern|+test=slot_b_drop +sram_undefined=pattern|+test=reg_rerun +sram_undefined=pattern"
+DEFAULT_RUNS[det_node_tb]="+test=workload|+test=traffic +seed=1 +sram_undefined=pattern|+test=traffic +seed=2 +cfg_offset_ps=7711 +sram_undefined=pattern|+test=framing +sram_undefined=pattern|+test=arith +sram_undefined=pattern|+test=regs +sram_undefined=pattern|+test=core_reset +sram_undefined=pattern|+test=cfg_reset +sram_undefined=pattern|+test=both_reset +start=random +verilator+rand+reset+2 +verilator+seed+5 +sram_undefined=pattern|+test=xfer_reset +sram_undefined=pattern|+test=cases +sram_undefined=pattern|+test=lone +sram_undefined=pattern"
 DEFAULT_RUNS[det_node_12_tb]="+test=workload|+test=arith +sram_undefined=pattern|+test=traffic +seed=1 +sram_undefined=pattern|+test=lone +sram_undefined=pattern|+test=core_reset +sram_undefined=pattern|+test=slot_b_drop +sram_undefined=pattern|+test=reg_rerun +sram_undefined=pattern"
 
 runs_of() {
