@@ -5,7 +5,7 @@ The testbench drives ``det_node`` through its ports alone and checks every
 result word bit-exactly against the reference model. Its model of the
 SRAM records each access, so the bench also checks the SRAM port schedule
 and measures the pass latency and the RB interval. The sign-off command
-runs the fourteen runs of the bench list in the simulator, measures
+runs the twelve runs of the bench list in the simulator, measures
 coverage and draws mutants against it. For the area and power recovery of
 release 3.0 the bench was held fixed as it stood at commit cecd31a
 (``tb/``, the bench lists in ``design.json`` and ``designs/det_tile.json``),
@@ -20,9 +20,11 @@ run             what it drives
 ==============  ==============================================================
 workload        20 random RBs back to back, with the interval and latency
 traffic         runs of 1 to 8 RBs with ingress gaps and egress back-pressure
-framing         stray beats, bad and reserved headers, discarded frames
+framing         stray beats, bad and reserved headers, discarded frames, then the
+                slot_b_drop sweep
 arith           arithmetic corners, seed saturation with CLEAR between runs
-regs            every register address, writes that must not land
+regs            every register address, writes that must not land, then the reg_rerun
+                sweep
 core_reset      ``core_rst_n`` alone, idle and in mid-traffic, then with ``test_mode`` at 1
 cfg_reset       ``cfg_rst_n`` alone, idle and during register accesses, then with ``test_mode`` at 1
 both_reset      both resets, from a random start state, then with ``test_mode`` at 1
@@ -31,11 +33,12 @@ xfer_reset      each reset kind in every cycle of a register write and read, wit
 cases           the reference model's random, corner and framing cases
 lone            one RB alone, so slot B runs idle passes, then every register, then 50
                 pairs after swept idle gaps
-slot_b_drop     a frame of slot B discarded two edges before the next header, swept across
-                the start of its pair
-reg_rerun       a register write performed again after a reset, with the next access swept
-                across it
 ==============  ==============================================================
+
+The sign-off command's design check allows twelve runs. The slot_b_drop
+and reg_rerun sweeps below therefore run at the end of the framing and
+regs runs, and each can be selected alone (``+test=slot_b_drop``,
+``+test=reg_rerun``), as the 12-tile bench runs them.
 
 Every run but the workload is given ``+sram_undefined=pattern``, so that
 the SRAM model drives a changing pattern between reads (Area and power
@@ -1027,7 +1030,7 @@ Not run or not checked
 Discard at the pair start
 -------------------------
 
-The slot_b_drop run discards the frame of slot B two edges before the
+The slot_b_drop sweep discards the frame of slot B two edges before the
 header of the next frame, and moves the discard across every edge of four
 windows. Each point starts from a core reset at its minimum, writes
 RB_COUNT 2 and START, and offers frame A at the same edge of a window.
@@ -1045,31 +1048,31 @@ place every time. The link then carries:
 The two ways of cutting B and the two kinds of edge E+1 give four forms,
 and with 32 gaps 128 points. B and C are new random frames at every
 point, so that no SRAM word left over from an earlier point can stand in
-for them. ``out_ready`` stays at 1. The run checks:
+for them. ``out_ready`` stays at 1. The sweep checks:
 
 * A's and C's egress frames bit-exact against the model. Only the first
-  wrong beat of a frame counts as an error, and the run prints how many
+  wrong beat of a frame counts as an error, and the sweep prints how many
   beats of the frame differ,
 * STATUS and ERR_COUNT after each point against the bench's models, so
   ``frame_error`` is set and ERR_COUNT reads 1 in every form,
 * that the sweep reaches the start of the pair.
 
-The run begins with one point of A alone, whose pair of parity 0 starts at
+The sweep begins with one point of A alone, whose pair of parity 0 starts at
 the first edge at which A is complete and seeded. A point reaches the start
 when C's header is offered at E+2, E+2 is that edge or a multiple of 8
 edges after it, and the pair of parity 0 has not started before E+2.
 Whether the pair starts at E+2 or waits for C is left to the design, and
-the run prints how many points had C's header taken at the edge where the
+the sweep prints how many points had C's header taken at the edge where the
 pair started. The bench takes the edge of each start from the SRAM trace,
 10 edges before T of the pair's first window, which is where the
-sequencer decides. The run fails if no point reaches the start, and
+sequencer decides. The sweep fails if no point reaches the start, and
 prints every point that reached it or failed, with the edges of C's
 header and of the pair start counted from E.
 
 Repeated register access
 ------------------------
 
-The reg_rerun run meets a register access that the node performs again
+The reg_rerun sweep meets a register access that the node performs again
 after a reset with the master's next access. The master writes RB_COUNT
 7, sees ``reg_ack`` and keeps ``reg_req`` at 1. One reset then falls 2 ns
 after the next cfg_clk edge and is held for its minimum. The master lowers
@@ -1086,7 +1089,7 @@ reset           next access
 
 After a core reset RB_COUNT is 0 or 7, depending on whether the write was
 performed again, and the bench allows either until the next access. START
-therefore follows the cfg reset alone, where RB_COUNT stays 7. The run
+therefore follows the cfg reset alone, where RB_COUNT stays 7. The sweep
 checks:
 
 * ID 0x5A0D_0410, or 0x5A0D_040C at 12 tiles,
@@ -1094,7 +1097,7 @@ checks:
 * ``busy`` after START, and the run of 7 RBs that it begins, bit-exact,
 * that the next access is acknowledged within ``RERUN_FOLLOW_CYCLES``
   cfg_clk cycles (8), counted from the first edge that samples ``reg_req``
-  at 1 to the edge that samples ``reg_ack`` at 1. The run prints the worst
+  at 1 to the edge that samples ``reg_ack`` at 1. The sweep prints the worst
   as ``FIGURE rerun_follow_access_cycles``,
 * that after each reset at least one point had its held write acknowledged
   again before ``reg_req`` fell, so that the sweep covers both sides.
