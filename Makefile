@@ -244,8 +244,10 @@ tile-sources:
 # scan shift simulation and the tile's Liberty check come from
 # flow/checks.mk, the hand-off constraints and the node's Liberty check from
 # flow/views.mk.
+# The node's run takes THREADS cores, as the tile's does. With every core,
+# the bench builds of its faults check outgrew 48 GB of memory.
 signoff-node: node-final
-	signoff run signoff/det_node.toml --out build/signoff/det_node $(SIGNOFF_ARGS)
+	signoff run signoff/det_node.toml -j $(THREADS) --out build/signoff/det_node $(SIGNOFF_ARGS)
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/det_node/report.json build/signoff/det_tile/report.json
