@@ -6,7 +6,7 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # routed databases, with a manifest. The target builds no layout: a missing
 # input fails it, and a failed hand-off leaves no folder behind.
 HANDOFF = $(PROJECT_ROOT)/build/handoff
-HANDOFF_RELEASE = 3.0
+HANDOFF_RELEASE = 3.0.1
 NODE_SIGNOFF_CONFIG = signoff/det_node.toml
 HANDOFF_NODE_BUILD = $(NODE_BUILD)
 HANDOFF_NODE_RESULTS = $(NODE_RESULTS)
