@@ -20,6 +20,43 @@ top, whose clock pins are on a tie, and passed once commit 28e2102 counted
 spare flops apart. The few figures that no check of release 2.0 gives are
 marked as release 1.0.1 figures.
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 is release 3.0 with two mends at the ports, on a new layout
+of the top. Its views come from the clean run at 238ee21 (run record of
+release 3.0.1), and ``make handoff`` writes them with a manifest that names
+that commit. What differs for integration from release 3.0:
+
+* a register request that the master lowers before ``reg_ack`` gets no
+  ``reg_ack``, and the access that follows it waits for the crossing to
+  complete the lowered one, so its ``reg_ack`` can take up to the eighth
+  ``cfg_clk`` edge that samples its request (interface specification,
+  Register port and Resets). Firmware that lowers ``reg_req`` only after
+  ``reg_ack`` sees no change,
+* the ingress refuses a header at the second edge after slot B's frame
+  is discarded when a pair may start at that edge, and takes it at the
+  next edge that it may (interface specification, Back-pressure),
+* ID still reads 0x5A0D_0410, so firmware cannot tell release 3.0.1 from
+  3.0 by the register,
+* the tile is that of release 3.0: its RTL and scripts are unchanged and
+  its clean-run figures equal release 3.0's,
+* the top's cells were placed and routed again. The outline, pins, pin
+  order, grid, tile places, SRAM places and spare mix are unchanged.
+
+The figures of the run that differ:
+
+=====================================  ===================  ==========================
+figure                                 release 3.0          release 3.0.1
+=====================================  ===================  ==========================
+functional setup at SS, hold at FF     +20.3 ps, +8.3 ps    +15.3 ps, +9.5 ps
+shift setup at SS, hold at FF          +399.7 ps, +8.3 ps   +417.2 ps, +9.5 ps
+flat timing, func setup and hold       +20.6 ps, +8.3 ps    +15.3 ps, +9.0 ps
+node Liberty against its netlist, SS   +2.84, -4.36 ps      +3.16, -5.05 ps
+power at TT on the workload            108.28 mW            108.61 mW
+IR drop of the top, VDD and VSS        2.331%, 2.268%       2.333%, 2.270%
+=====================================  ===================  ==========================
+
 Release 3.0
 -----------
 

@@ -7,6 +7,78 @@ builds from a checkout of its commit with ``build`` pointing at an empty
 folder: ``make signoff SIGNOFF_ARGS=--record`` rebuilds and signs off every
 level, and ``make handoff`` then writes the views for chip integration.
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 mends two faults of release 3.0 that lost data at the ports,
+on a new layout of the top built from the RTL. Nothing else changes in
+function, and ID still reads 0x5A0D_0410 (0x5A0D_040C at 12 tiles).
+
+* A good frame whose header was taken two edges after slot B's frame was
+  discarded, at the edge at which its pair started, was written into slot
+  B while the sequencer computed it from the next buffer, so its 48 result
+  beats were wrong. Slot B is now closed to headers in the cycle of its
+  discard pulse before each possible start, as it already was while free.
+* After either reset, a register access that the node performed again was
+  acknowledged even when ``reg_req`` had fallen in the meantime, and that
+  acknowledge answered the master's next request, which was never
+  performed. A request that falls while its access is crossing now gets no
+  ``reg_ack``, the next request gets its own access, and the payload loads
+  only at the edge that raises the crossing.
+
+Each fault has a sweep in the bench, run at the end of the framing and
+regs runs and alone in the 12-tile bench, which fails on the RTL of
+release 3.0 at both tile counts, and proofs in ``make formal``. The RTL of
+release 3.0 is planted as two wrong copies of ``det_node``: each fails its
+run at 16 tiles in every sign-off and the 12-tile bench in a release run.
+The interface specification now gives the register access time as a rule
+with its nominal cases, what a request that stands at a release or is
+lowered before ``reg_ack`` gets, the slot-B closure among the reasons for
+``in_ready`` at 0, and answers to several questions that it left open
+(Links, Ingress frame, Registers). The tile's RTL, flow and layout scripts
+are those of release 3.0.
+
+Release 3.0.1 is built from commit 238ee21. Its clean run (``make signoff
+SIGNOFF_ARGS=--record`` in a new clone with an empty build folder) built
+both levels and signed off the tile at f9d60fc. The node's sign-off there
+was killed by the out-of-memory killer in its faults check, and commit
+238ee21 gives it 8 cores, as the tile's has, with no change to any build.
+In the same clone at 238ee21 the node's sign-off, the project's checks and
+the census then ran on the same build:
+
+=================  ==========================================  ==============================
+level              verdict                                     run
+=================  ==========================================  ==============================
+``det_tile``       SIGNOFF PASS, 27 checks, 1 fault            clean run, f9d60fc
+``det_node``       SIGNOFF PASS, 30 checks, 59 faults          clean run, 238ee21
+=================  ==========================================  ==============================
+
+The tile's lock check was not applicable in the clone and passed in a run
+of its own there. The node's power on the workload is 108.61 mW and the
+tile's 3.960 mW, both within the plan's targets, and both levels meet
+their leakage targets. The census misses the top's repair area, 866.2 um2
+against the plan's 691 um2, which stays on the pending list (run record
+of release 3.0.1). Every other project check passed. ``make handoff``
+wrote the views of release 3.0.1 from that build, with a manifest that
+names 238ee21.
+
+No release run (``signoff run --release``) has been made for release
+3.0.1, so the node's release faults, the 12-tile port copies among them,
+have not run on it. The tile is that of release 3.0, whose release run
+passed.
+
+What changed for the chip since release 3.0: the top's base layers are new,
+the register port's and ingress's behaviour differ only in the two cases
+above, and ports, pins, outline, grid, tile and SRAM places, spare mix and
+ID are those of release 3.0 (integration notes, Release 3.0.1).
+
+To build release 3.0.1, check out 238ee21 or a later commit up to the one
+whose README gives release 3.0.1 as current (the later commits change only
+documents, records and the run's figures), point ``build`` at an empty
+folder and run ``make signoff SIGNOFF_ARGS=--record``, then ``make
+handoff``. The census then fails on the top's repair area, as the README
+says.
+
 Release 3.0
 -----------
 

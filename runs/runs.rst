@@ -585,6 +585,29 @@ router's count of gcell edges over capacity. Area is the standard-cell area.
      - 29,358
      - 5,454.2
 
+   * - release 3.0.1 clean run
+     - f9d60fc
+     - det_tile
+     - sign-off (SIGNOFF PASS, 27 checks, 1 fault; lock judged alone)
+     - +20.6
+     - 0
+     - +9.0
+     - 0 (router)
+     - 0
+     - 9,871
+     - 1,518.4
+   * - release 3.0.1 clean run
+     - 238ee21
+     - det_node
+     - sign-off (SIGNOFF PASS, 30 checks, 59 faults); census misses the repair area
+     - +15.3
+     - 0
+     - +9.5
+     - 0 (router)
+     - 0
+     - 26,697
+     - 5,195.1
+
 The first four runs are described in the record of the first synthesis and
 placement, the next two in the record of the fanout fix, and the tile's
 sign-off in the record of the first whole sign-off run of the tile, and
@@ -603,5 +626,6 @@ tree in the record of the N3 and N4 trials, and the N5 trial in the record
 of the trial of release 3.0's plan item N5, and the tile leakage trials in
 the record of the tile leakage trials, and the recovery run in the record
 of the release 3.0 recovery run.
-The project checks' runs on copies of the layouts with spare cells are in
-the record of the project checks with spare cells.
+The release 3.0.1 runs are in the record of release 3.0.1. The project
+checks' runs on copies of the layouts with spare cells are in the record
+of the project checks with spare cells.

@@ -1,19 +1,20 @@
 name,figure,value
 det_node,bench_pass_latency_cycles,13
 det_node,bench_rb_interval_cycles,126
-det_node,cell_area_um2,5144.8
+det_node,bench_rerun_follow_access_cycles,8
+det_node,cell_area_um2,5195.13
 det_node,core_area_um2,79330.8
 det_node,die_area_um2,96132.4
-det_node,excepted_endpoints,2508
+det_node,excepted_endpoints,2596
 det_node,exceptions,22
-det_node,hold_slack_ns,0.008302
+det_node,hold_slack_ns,0.009479
 det_node,max_delays_ns,8.85
 det_node,period_ns,1
-det_node,power_mw,108.281
-det_node,setup_slack_ns,0.020345
-det_node,synth_cells,19755
-det_node,timed_endpoints,49346
-det_node,wire_length_um,808909
+det_node,power_mw,108.614
+det_node,setup_slack_ns,0.015315
+det_node,synth_cells,19770
+det_node,timed_endpoints,49350
+det_node,wire_length_um,803747
 det_node_eco1,bench_pass_latency_cycles,13
 det_node_eco1,bench_rb_interval_cycles,126
 det_node_eco1,cell_area_um2,5724.12
