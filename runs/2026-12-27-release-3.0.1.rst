@@ -138,8 +138,9 @@ repair (1,812 cells, 173.9 um2), with 1,370 hold cells (110.8 um2).
 
 The three changed files are the two top pictures and ``runs/signoff.csv``,
 which the run wrote. Commit 1713cc8 sets the hand-off's release name to
-3.0.1, which the run gave on the command line. A CI trial at ca0be73,
-whose test inputs are those of 238ee21, passed in 14 min 0 s.
+3.0.1, which the run gave on the command line. CI trials passed at
+ca0be73 in 14 min 0 s, beside the clean run, and at a3cfc11, the last
+commit with a test input, in 13 min 0 s.
 
 .. image:: ../doc/images/det_node_routed.png
    :width: 160
